@@ -1,0 +1,213 @@
+Blowhole-DEM interface
+======================
+
+Blowhole-DEM takes samples on one valid-only AXI4-Stream, sends demodulated
+carriers on another, and is configured over AXI4-Lite. This page gives every
+port and register, and the outcome wherever two requests can meet on one
+address or resource. The datapath arithmetic is in the plan (doc/plan.rst).
+
+Ports
+-----
+
+==================================  =====  ================  ==================================================
+Port                                Dir    Clock             Function
+==================================  =====  ================  ==================================================
+``clk``                             in                       core clock, 100 MHz
+``rst_n``                           in     ``clk``           core reset, synchronous, active low
+``s_axis_tvalid``                   in     ``clk``           sample beat valid
+``s_axis_tdata[63:0]``              in     ``clk``           I0 13:0, Q0 29:16, I1 45:32, Q1 61:48
+``s_axis_tuser``                    in     ``clk``           start tag: first sample of an FFT window
+``m_axis_tvalid``                   out    ``clk``           carrier valid
+``m_axis_tdata[63:0]``              out    ``clk``           carrier word, see below
+``m_axis_tuser``                    out    ``clk``           first carrier of a symbol
+``m_axis_tlast``                    out    ``clk``           last carrier of a symbol
+``s_axil_aclk``                     in                       AXI4-Lite clock, 50 MHz, rising edges on ``clk``'s
+``s_axil_aresetn``                  in     ``s_axil_aclk``   AXI4-Lite reset, synchronous, active low
+``s_axil_aw*``, ``s_axil_w*``,      \      ``s_axil_aclk``   AXI4-Lite slave, 16-bit address, 32-bit data
+``s_axil_b*``, ``s_axil_ar*``,
+``s_axil_r*``
+``scan_en``                         in     ``clk``           scan shift enable, also the clock gates' test enable
+``scan_in[7:0]``                    in     ``clk``           scan chain inputs
+``scan_out[7:0]``                   out    ``clk``           scan chain outputs
+==================================  =====  ================  ==================================================
+
+Both streams are valid-only: there is no ``tready``, and a beat is taken in
+every cycle in which ``tvalid`` is high. Bits of ``s_axis_tdata`` outside the
+four 14-bit fields are ignored. ``s_axis_tuser`` is read only with
+``s_axis_tvalid``. Beats must be at least two cycles apart.
+
+Carrier word
+~~~~~~~~~~~~
+
+=======  =====================================================================
+Bits     Field
+=======  =====================================================================
+13:0     combined I, 14-bit signed, 2,048 for a carrier equal to its estimate
+27:14    combined Q, 14-bit signed
+39:28    CSI, 12-bit unsigned
+50:40    carrier index k, 0 to K-1
+53:51    carrier class from the carrier map
+54       scattered pilot of this symbol
+55       mark: an estimate used for this carrier has not been refreshed
+63:56    zero
+=======  =====================================================================
+
+A symbol's carriers leave in order of k, one word per cycle with no gaps, with
+``m_axis_tuser`` on k = 0 and ``m_axis_tlast`` on k = K-1.
+
+Registers
+---------
+
+Every register is 32 bits at a word address; unlisted bits read 0 and ignore
+writes. ``wstrb`` is ignored: every write writes the whole word. An access to
+an address that is not listed, or that is not word aligned, returns SLVERR,
+reads 0 and changes nothing. A write of an illegal value returns SLVERR and
+changes nothing.
+
+======  ==================  ======  ==========  ===================================================
+Offset  Name                Access  Reset       Fields
+======  ==================  ======  ==========  ===================================================
+0x0000  ``ID``              RO      0x44454D01  block identifier
+0x0004  ``CTRL``            RW      0           0: ``ENABLE``
+0x0008  ``STATUS``          RO/W1C  0           0: ``IDLE`` (RO); sticky, write 1 to clear:
+                                                8: ``SAT_FFT``, 9: ``SAT_OUT``, 10: ``FIFO_OVERFLOW``,
+                                                11: ``WINDOW_ABORTED``, 12: ``TAG_DROPPED``
+0x000C  ``FIFO_PEAK``       RO/WC   0           9:0 highest FIFO occupancy; any write clears it
+0x0010  ``FFT_SIZE``        RW      11          3:0 log2(N), 7 to 11; other values SLVERR
+0x0014  ``FFT_SCALE``       RW      0x155555    21:0 two bits per pass, pass p in 2p+1:2p, shift 0 to 3
+0x0018  ``SEGMENTS``        RW      0x01B00003  1:0 segment count, 1 to 3 (0 is SLVERR);
+                                                24:16 carriers per segment, 1 to 432 (else SLVERR)
+0x001C  ``CARRIER_OFFSET``  RW      0           10:0 signed integer carrier offset in bins
+0x0020  ``PILOT_OFFSET``    RW      0           1:0 pilot offset for the next symbol; a write
+                                                requests it, read gives the last value written
+0x0024  ``CSI_SHIFT``       RW      20          4:0 right shift of CSI before its 12-bit clamp
+0x0028  ``SYMBOLS``         RO      0           15:0 symbols started by the loader (wraps);
+                                                17:16 pilot offset of the last symbol started
+0x0040  ``INTERP_COEF``     RW      see plan    11:0 c[r][j] at 0x0040 + 16 r + 4 j, r = 0 to 2,
+                                                j = 0 to T-1; taps j >= T are unlisted
+0x1000  twiddle table       RW      kept        word t at 0x1000 + 4 t (t = 0 to 511):
+                                                C 11:0, S 27:16
+0x2000  carrier map         RW      kept        word w at 0x2000 + 4 w (w = 0 to 511): 15:0, four
+                                                bits per carrier, carrier 4w + q in 4q+3:4q
+======  ==================  ======  ==========  ===================================================
+
+The configuration registers (``CTRL`` to ``CSI_SHIFT`` and ``INTERP_COEF``)
+sit in the AXI4-Lite domain. ``STATUS``, ``FIFO_PEAK``, ``SYMBOLS`` and the
+pilot offset request sit in the core and are read and written through it.
+SRAM contents are kept through both resets and are unknown at power-up.
+
+``ENABLE`` lets the input unit accept start tags. Clearing it stops new
+windows only: a window whose tag was accepted is captured, loaded and
+processed to its last carrier with its own context. ``IDLE`` is 1 when no
+window is being captured, the FIFO and the context queue are empty and no
+symbol is in the datapath.
+
+A write to ``PILOT_OFFSET`` requests that offset for the next symbol that the
+input unit accepts. That symbol also clears the refresh marks. Symbols after
+it count on from it.
+
+Conflicts and their outcomes
+----------------------------
+
+AXI4-Lite transactions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port handles one transaction at a time. A write is taken when both
+``awvalid`` and ``wvalid`` are high, and a read when ``arvalid`` is high. When
+a read and a write are offered in the same cycle, the read is taken first, so
+a read and a write of the same register in one cycle return the old value and
+then write the new one. Register accesses answer two AXI4-Lite cycles after
+they are taken. Table, status and pilot offset accesses are passed to the
+core and answer when it has done them, within eight AXI4-Lite cycles.
+
+Tables against the datapath
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The twiddle table and the carrier map are used by the datapath in every
+symbol. An AXI4-Lite access to either is done only while ``ENABLE`` is 0 and
+the datapath is idle; otherwise it returns SLVERR, reads 0 and changes
+nothing. Once ``ENABLE`` is 0 and ``IDLE`` is 1, no symbol can start, so the
+tables cannot change under a symbol.
+
+FIFO
+~~~~
+
+The FIFO's single port takes at most one access a cycle. A sample write
+always wins, and the loader reads only in cycles without a write.
+
+Pilot store
+~~~~~~~~~~~
+
+The pilot sweep writes and the carrier sweep reads. The carrier sweep starts
+after the last write of the pilot sweep, so they never meet.
+
+Register writes while a symbol is in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core copies the settings into the context queue at the start tag and
+uses only that copy for the symbol. A register write therefore never changes
+a window that is being captured or a symbol that is in the datapath. It
+applies from the next accepted tag on. A write in the same core cycle as the
+tag is either wholly before or wholly after it.
+
+Start tags
+~~~~~~~~~~
+
+==========================================  =====================================================
+Case                                        Outcome
+==========================================  =====================================================
+tag while disabled                          refused; the window is dropped, no status
+tag with the context queue full             refused; ``TAG_DROPPED``
+tag with the FIFO full                      refused and the beat dropped; ``TAG_DROPPED`` and
+                                            ``FIFO_OVERFLOW``
+tag before the window is complete (early)   the window is abandoned and a new one starts at this
+                                            beat; the loader restarts on it; ``WINDOW_ABORTED``
+                                            when the loader meets it
+repeated tag on consecutive beats           each is an early tag for the one before
+missing tag                                 beats after the window are dropped until a tag
+==========================================  =====================================================
+
+Input beyond the allowed rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beats closer than two cycles apart, or faster than the datapath drains them,
+fill the FIFO. A beat that finds the FIFO full is dropped, sets
+``FIFO_OVERFLOW`` and ends the capture of its window, which is then
+incomplete. The loader waits for the rest of that window until the next
+tagged word arrives, then restarts on it. ``FIFO_PEAK`` records the highest
+occupancy.
+
+Saturation
+~~~~~~~~~~
+
+The butterfly sum and difference, the butterfly outputs, the interpolated
+estimates and the combined I and Q saturate as the plan states. Saturation in
+a lane sets ``SAT_FFT``, in the combiner ``SAT_OUT``.
+
+Resets
+~~~~~~
+
+===================================  =================================================  ===================================================
+Port                                 ``rst_n`` alone                                    ``s_axil_aresetn`` alone
+===================================  =================================================  ===================================================
+Sample input                         beats dropped while asserted; the window, FIFO,    unaffected; the window and symbol in progress
+                                     context queue and symbol are discarded             finish with their own context, then ``ENABLE`` is
+                                                                                        0, so no new tag is accepted
+Carrier output                       ``m_axis_tvalid`` low while asserted and after it  carriers of the symbol in flight still leave
+                                     until a new symbol's carriers
+AXI4-Lite                            no request taken while asserted (``awready``,      every output low while asserted; configuration
+                                     ``wready``, ``arready`` low); a table, status or   registers return to their reset values
+                                     pilot offset access cut off ends with SLVERR;
+                                     configuration registers kept
+Core status                          ``STATUS`` stickies, ``FIFO_PEAK``, ``SYMBOLS``,   kept
+                                     pilot offset request and refresh marks cleared
+SRAMs                                contents kept                                      contents kept
+===================================  =================================================  ===================================================
+
+An access or a sample in the first cycle after either reset ends is handled
+normally: a beat with a tag is accepted if ``ENABLE`` is 1, and an AXI4-Lite
+request is taken. The core stretches ``rst_n`` to two core cycles, so a one
+cycle core reset still reaches the AXI4-Lite side and clears its end of a
+request. A request that was in flight when the AXI4-Lite reset arrived is
+dropped by the core, and a table write that the core had already made stays
+made.

@@ -1,0 +1,385 @@
+Blowhole-DEM plan
+=================
+
+Blowhole-DEM is the OFDM demodulator of the one- and three-segment ISDB-T
+receiver. It takes two diversity branches of time-domain samples, transforms
+each with an in-place radix-2 decimation-in-frequency FFT of 128 to 2,048
+points, picks out the carriers of the selected segments, estimates the channel
+from the scattered pilots and combines the two branches by maximal-ratio
+combining. It is closed as one flat hard macro on IHP SG13G2 at 100 MHz with
+eight SRAMs. The FFT arithmetic follows the INTI FFT core paper for OFDM
+(Sections II and III): radix-2 DIF butterflies in burst mode, scaling by 1, 2,
+4 or 8 after each butterfly, and convergent rounding after each twiddle
+multiply.
+
+This document is the block's specification. Ports, registers and the outcome
+of every conflict seen at them are in the interface specification
+(doc/interface.rst). The reference model in model/ implements the arithmetic
+below bit for bit.
+
+Units
+-----
+
+=========================  ======================  ==========================================================
+Unit                       Module                  Job
+=========================  ======================  ==========================================================
+AXI4-Lite port             ``dem_axil``            configuration registers, table access, status; the only
+                                                   logic on ``s_axil_aclk``
+Sample input               ``dem_input``           window capture from the start tag, context queue, FIFO
+                                                   write
+Sample FIFO                ``dem_fifo``            512x64 single-port SRAM, write first
+Sequencer                  ``dem_sequencer``       loader, pass schedule for both lanes, bank addressing,
+                                                   twiddle address, symbol context
+Twiddle table              ``dem_twiddle``         512x32 quarter-wave table, quadrant symmetry, one
+                                                   distribution register per lane
+Butterfly lane (two)       ``dem_lane``            bank pair, radix-2 DIF butterfly, per-pass scaling,
+                                                   16x12 complex multiply, convergent rounding, saturation
+Re-indexer                 ``dem_reindex``         pilot and carrier sweeps, offset-corrected bin, bit
+                                                   reversal, pilot phase, segment bounds, carrier map
+Channel estimator (two)    ``dem_estimator``       pilot de-rotation, estimate window, polyphase
+                                                   interpolation
+Pilot store                ``dem_pilot_store``     512x64 single-port SRAM shared by both estimators
+Combiner                   ``dem_combiner``        maximal-ratio combining, CSI, normalization, output
+                                                   stream
+Wrappers                   ``dem_sram_*``,         kit SRAMs and the clock gate cell
+                           ``dem_clock_gate``
+=========================  ======================  ==========================================================
+
+The top module is ``blowhole_dem``. Lane 0 and estimator 0 serve branch 0
+(``I0``, ``Q0``), lane 1 and estimator 1 serve branch 1.
+
+Symbol schedule
+---------------
+
+A symbol passes through four phases: load, passes, pilot sweep and carrier
+sweep. Only one symbol is in the datapath at a time.
+
+Capture and context
+~~~~~~~~~~~~~~~~~~~
+
+The input unit watches the sample stream for a start tag (``s_axis_tuser``
+with ``s_axis_tvalid``). When it accepts a tag, it copies every symbol setting
+(size, per-pass scaling, segment count, carriers per segment, carrier offset,
+interpolator coefficients and a pending pilot offset request) into the next
+entry of a two-entry context queue, and then writes that sample and the next
+N-1 samples into the FIFO. The tagged sample carries a tag bit in the FIFO
+word. Samples outside an accepted window are dropped.
+
+A tag is accepted when the datapath is enabled, the context queue has a free
+entry and the FIFO has room for the tagged sample. Every accepted tag puts
+exactly one context into the queue and exactly one tagged word into the FIFO,
+in the same order, so the loader always pops the context that belongs to the
+tagged word it takes. We copy N at the tag for the same reason: the input
+unit and the loader count the same window length even when software changes
+the size between the tag and the load.
+
+A tag that arrives while a window is still being captured is an early tag.
+The input unit abandons the window and starts a new one at the early tag. A
+tag that is refused (datapath disabled, queue full, FIFO full) leaves the
+stream dropped until the next tag, and a refusal while enabled sets the
+sticky ``TAG_DROPPED`` status bit. A beat that finds the FIFO full is
+dropped, sets ``FIFO_OVERFLOW``, and ends the capture of its window.
+
+Load
+~~~~
+
+The loader takes the tagged word at the FIFO head when the datapath is empty,
+that is, after the last carrier of the previous symbol has left the combiner.
+It pops the context queue into the symbol context, advances the pilot offset
+by one (mod 4), or takes the requested one, and writes the window into both lanes' banks in
+natural order. It reads the FIFO in every cycle in which the FIFO holds a
+word and no sample is being written, so a backlog drains at one word per two
+cycles or faster. Untagged words at the FIFO head while no load is running
+belong to an abandoned window and are discarded.
+
+If the loader meets a tagged word before it has loaded N samples, the window
+it was loading was abandoned by an early tag or an overflow. It pops the next
+context and restarts the load with the tagged word as sample 0, and sets the
+sticky ``WINDOW_ABORTED`` bit.
+
+Passes
+~~~~~~
+
+When the last sample is in, the sequencer runs log2(N) passes of N/2
+butterflies, one butterfly per cycle in each lane, with both lanes in
+lockstep. Butterflies are issued in address order and passes follow each
+other with no gap. The butterfly that writes an address in pass p is at most
+N/4 butterflies later than the one that reads it in pass p+1, so every read
+follows its write by at least N/4 minus the lane latency. At N = 128 and the
+largest allowed latency of 8 this is 24 cycles. An assertion in the sequencer
+checks that no read meets a pending write.
+
+Sweeps
+~~~~~~
+
+The re-indexer first makes a pilot sweep over the scattered pilots of the
+symbol, so that the estimators refresh the pilot store, then a carrier sweep
+over every carrier of the selected segments at one carrier per cycle, which
+feeds the estimators and the combiner. The next symbol's load starts only
+after the last carrier has left the combiner, so a carrier never sees the
+next symbol's context.
+
+Cycle budget
+~~~~~~~~~~~~
+
+For N = 2,048 with three segments (1,297 carriers, 109 scattered pilots in
+the symbols with pilot offset 0, 108 otherwise):
+
+==========================================  ===========================
+Phase                                       Cycles
+==========================================  ===========================
+Last window sample to last bank write       FIFO and loader, about 5
+Passes                                      11 x 1,024 + lane latency
+Pilot sweep                                 109 + pipeline, about 120
+Carrier sweep                               1,297 + pipeline, about 1,330
+Total                                       about 12,730
+==========================================  ===========================
+
+The specification's bound is 13,000 cycles. The testbench measures it as
+``FIGURE symbol_cycles`` in the sustained workload run, from the cycle in
+which the last sample of a window is on the input to the cycle in which the
+last carrier of that symbol is on the output.
+
+At three segments and 2,048 points the sample rate is fs/4 (2.03 MS/s), one
+beat in 49 cycles. A symbol with a guard of 1/32 lasts 2,112 beats, so the
+next window's tag arrives 64 beats (about 3,150 cycles) after the last sample,
+while the passes run. At most 13,000 / 49 = 266 beats arrive while the banks
+are busy. The loader then drains them at one word per two cycles or faster
+while new beats arrive at one per 49, so the backlog is gone after about 550
+cycles and the peak occupancy stays near 266 of 512 words. Beats are at least
+two cycles apart in any case.
+
+Datapath arithmetic
+-------------------
+
+All values are two's complement. ``>>>`` is an arithmetic shift right,
+``sat_n(x)`` clamps x to the n-bit signed range and sets the unit's
+saturation status bit when it clamps, and ``conv_n(x)`` divides by 2^n with
+convergent rounding (round half to even).
+
+Samples and banks
+~~~~~~~~~~~~~~~~~
+
+A bank word holds one complex value as 16-bit I in bits 15:0 and 16-bit Q in
+bits 31:16. The loader writes each 14-bit input sign-extended to 16 bits, so
+the two top bits are guard bits. Sample n of the window goes to index n.
+Index i (log2(N) bits) lives in bank ``parity(i)`` (the XOR of all index
+bits) at word ``i >> 1``. The two operands of every butterfly differ in
+exactly one index bit, so they always lie in different banks. Each bank is
+read on port A and written on port B.
+
+Butterfly
+~~~~~~~~~
+
+Pass p (0 to L-1, L = log2(N)) pairs index i with i + s, where s = N >> (p+1),
+for every i whose bit log2(s) is 0. For a = x[i] and b = x[i+s] (each
+component separately):
+
+.. code-block:: text
+
+   sh     = scale field of pass p (0 to 3)
+   u      = sat_16((a + b) >>> sh)
+   v      = sat_16((a - b) >>> sh)
+   x[i]   = u
+   x[i+s] = sat_16(conv_11(v * W))        complex multiply, 12-bit twiddle W
+
+The complex multiply is ``re = vr*Wr - vi*Wi`` and ``im = vr*Wi + vi*Wr``,
+each formed exactly (29 bits) before ``conv_11``. The sum and difference
+saturate before the multiplier because at a scale of 1 the difference of
+full-scale opposite inputs (20,000 and -20,000) needs 17 bits.
+
+The twiddle of the pair at position j = i mod s is W = e^(-2 pi j m / 2048)
+with m = 2^(p + 11 - L), that is, table index ``k = j << (p + 11 - L)``, which
+runs from 0 to 1,023.
+
+After the last pass, index ``bitrev_L(f)`` holds bin f.
+
+Twiddle table
+~~~~~~~~~~~~~
+
+The table holds a quarter wave: word t (0 to 511) holds ``C[t]`` in bits 11:0
+and ``S[t]`` in bits 27:16, both 12-bit signed. Software loads it. The values
+that the model and the testbench load are
+
+.. code-block:: text
+
+   C[t] = min(2047, round(2048 * cos(2 pi t / 2048)))
+   S[t] = min(2047, round(2048 * sin(2 pi t / 2048)))
+
+and the lanes use the table as follows, whatever it holds:
+
+.. code-block:: text
+
+   k < 512:   Wr =  C[k],        Wi = -S[k]
+   k >= 512:  Wr = -S[k - 512],  Wi = -C[k - 512]
+
+Negation is exact in 13 bits, since no table entry is -2048 in the loaded
+table. A table entry of -2048 negates to 2048 and is used as such.
+
+Re-indexing
+~~~~~~~~~~~
+
+The selected band has K = segments x carriers_per_segment + 1 carriers,
+numbered k = 0 to K-1 from the lowest frequency, with the band's centre on
+bin 0 shifted by the carrier offset:
+
+.. code-block:: text
+
+   bin(k)  = (k - floor((K - 1) / 2) + carrier_offset) mod N
+   index   = bitrev_L(bin(k))
+   bank    = parity(bin(k)),  word = index >> 1
+
+Bins outside the band are never read. Carriers are numbered across segment
+boundaries, and since every ISDB-T segment width is a multiple of 12, the
+pilot phase is the same whether it is counted per segment or across the band.
+
+Carrier k is a scattered pilot of the symbol when ``k mod 12 = 3 p``, where p
+is the symbol's pilot offset (0 to 3). The carrier map holds four bits for
+each carrier k (word ``k >> 2``, bits ``4 (k mod 4) + 3 .. 4 (k mod 4)``): bit 3
+is the pilot sign (1 for a pilot of -4/3) and bits 2:0 the carrier class,
+which is passed to the output unchanged.
+
+Pilot sweep and pilot store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first symbol after a core reset has pilot offset 0, and each later symbol
+the next offset mod 4, unless software requested one through
+``PILOT_OFFSET``.
+
+The pilot sweep visits k = 3p, 3p + 12, ... below K. For each such k and each
+branch, the estimator de-rotates the bin (each component separately):
+
+.. code-block:: text
+
+   e = (3 * y + 2) >>> 2          removes the 4/3 boost
+   E = sign ? -e : e              16 bits, never saturates
+
+and writes the pair {E1, E0} (branch 1 in bits 63:32, each as Q in the upper
+and I in the lower half) to pilot store address ``a = k / 3``. A symbol with
+pilot offset p therefore refreshes the addresses ``a = p mod 4`` up to
+``A = floor((K - 1) / 3)``.
+
+Refresh marks
+~~~~~~~~~~~~~
+
+Four flags say which pilot phases have been refreshed. All four are cleared
+when the datapath is enabled, by a core reset, and when a symbol starts whose
+size, segment count, carriers per segment or carrier offset differs from the
+previous symbol's, or whose pilot offset was set by software. The flag of
+phase p is set at the end of a pilot sweep with pilot offset p. Address a is
+refreshed when the flag of phase ``a mod 4`` is set. Because the band cannot
+change without clearing the flags, a set flag means that every address of
+that phase up to A holds an estimate of the current band.
+
+Interpolation
+~~~~~~~~~~~~~
+
+For carrier k = 3m + r (r = 0, 1, 2), each estimator forms, from the store as
+it stands after the pilot sweep,
+
+.. code-block:: text
+
+   h = sum over j = 0 .. T-1 of  c[r][j] * E[clamp(m - floor((T - 1) / 2) + j)]
+   H = sat_16((h + 512) >>> 10)
+
+where T is ``INTERP_TAPS`` (2 to 4), ``clamp`` limits the address to 0 .. A,
+so taps beyond either band edge repeat the edge estimate, and the
+coefficients c[r][j] are 12-bit signed registers with 1.0 = 1024. The output
+carries a mark when any of the T addresses used is not refreshed. After an
+enable, the first carrier sweep is fully marked, and marks disappear after
+the fourth symbol.
+
+The reset coefficients interpolate linearly between the two taps around the
+carrier (taps ``jm = floor((T - 1) / 2)`` and ``jm + 1``): 1024 and 0 for r = 0,
+683 and 341 for r = 1, 341 and 683 for r = 2, and 0 on every other tap.
+
+Combiner
+~~~~~~~~
+
+For carrier k with bins Y0, Y1 and estimates H0, H1:
+
+.. code-block:: text
+
+   P    = conj(H0) * Y0 + conj(H1) * Y1              exact, 34-bit I and Q
+   CSI  = |H0|^2 + |H1|^2                             exact, 33-bit unsigned
+   s    = leading zeros of CSI in 33 bits
+   M    = bits 32:21 of (CSI << s)                    12 bits, top bit set
+   R    = floor(2^23 / M)                             2,048 to 4,096
+   Z    = sat_14((P * R + 2^(32 - s)) >>> (33 - s))   each component
+   csi  = min(4095, CSI >> csi_shift)
+
+``Z`` approximates ``2^11 P / CSI``, so a carrier equal to its channel
+estimate comes out as 2,048. When CSI is 0, Z is 0. Saturation of Z sets the
+sticky ``SAT_OUT`` status bit.
+
+Clocks, resets and modes
+------------------------
+
+==========  ================  =============  ===========  =====================================
+Clock       Port              ``func``       ``shift``    Drives
+==========  ================  =============  ===========  =====================================
+core        ``clk``           10 ns          40 ns        everything except the AXI4-Lite port
+AXI4-Lite   ``s_axil_aclk``   20 ns          40 ns        ``dem_axil``
+==========  ================  =============  ===========  =====================================
+
+Both clocks come from the same divider with rising edges aligned, so paths
+between them are timed as synchronous, one core period long, and there are no
+synchronizers. The two clock trees are balanced to the same insertion delay.
+
+``rst_n`` resets the core domain and ``s_axil_aresetn`` the AXI4-Lite domain.
+Both are synchronous and active low. The core stretches ``rst_n`` to at least
+two core cycles internally, so that every core reset covers an AXI4-Lite edge,
+and the AXI4-Lite side clears its end of any request from that stretched
+reset. What each reset does at the ports is in the interface specification.
+
+The block has full scan with mux-D scan flops in eight chains stitched by
+placement. No chain crosses a clock domain. Clock gates (``dem_clock_gate``
+around ``sg13g2_slgcp_1``, test enable on ``scan_en``) stop each butterfly
+lane, each estimator and the combiner while they are idle. A lane's gate
+covers stages B to W and its twiddle register, and is open only during
+passes. The registers at the banks' pins (read capture, addresses, write
+data) run through load, passes and sweeps. Every gate is forced open while
+the core reset is asserted, so the synchronous reset reaches every flop.
+
+Butterfly lane
+--------------
+
+The lane latency from address issue to result write is fixed, and may lie
+from three to eight cycles.
+
+=====  ===================================================================
+Stage  Work
+=====  ===================================================================
+R      bank read (7.4 ns at the slow corner), captured at the bank's pins
+B      add and subtract, per-pass scaling, saturation, partial products
+M      rest of the reduction, final adds, complex combine
+W      convergent rounding, saturation, bank select, write to port B
+=====  ===================================================================
+
+Each stage, SRAM ports included, must have its worst path between 65% and
+100% of the period. The twiddle path has one register more than the data
+path, so the twiddle address runs one cycle ahead of the data address. The
+table's output register sits at the table, the quadrant swap and negation
+follow, and each lane has its own twiddle register at the lane.
+
+Memories
+--------
+
+==============  ====================================  =====  ===================================
+Memory          Macro                                 Count  Port use
+==============  ====================================  =====  ===================================
+Sample FIFO     RM_IHPSG13_1P_512x64_c2_bm_bist       1      one write or one read a cycle,
+                                                             writes first
+FFT banks       RM_IHPSG13_2P_1024x32_c2_bm_bist      4      port A reads, port B writes
+Twiddle table   RM_IHPSG13_1P_512x32_c2_bm_bist       1      one read a butterfly, AXI4-Lite
+                                                             access only while idle
+Carrier map     RM_IHPSG13_1P_512x16_c2_bm_bist       1      one read per four carriers, AXI4-Lite
+                                                             access only while idle
+Pilot store     RM_IHPSG13_1P_512x64_c2_bm_bist       1      one write per pilot, one read per
+                                                             three carriers
+==============  ====================================  =====  ===================================
+
+Every read is captured right at the macro's pins with no logic in front of
+the register, because read access at the slow corner is 6.3 ns for the
+single-port macros and 7.4 ns for the two-port ones. A_DLY and B_DLY are tied
+to 1 and the BIST pins are tied inactive inside the wrappers.
