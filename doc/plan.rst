@@ -286,8 +286,9 @@ where T is ``INTERP_TAPS`` (2 to 4), ``clamp`` limits the address to 0 .. A,
 so taps beyond either band edge repeat the edge estimate, and the
 coefficients c[r][j] are 12-bit signed registers with 1.0 = 1024. The output
 carries a mark when any of the T addresses used is not refreshed. After an
-enable, the first carrier sweep is fully marked, and marks disappear after
-the fourth symbol.
+enable, the first carrier sweep is marked wherever a tap falls on an address
+of another phase, which is nearly every carrier, and the fourth symbol's
+sweep carries no mark.
 
 The reset coefficients interpolate linearly between the two taps around the
 carrier (taps ``jm = floor((T - 1) / 2)`` and ``jm + 1``): 1024 and 0 for r = 0,
