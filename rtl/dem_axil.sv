@@ -1,0 +1,323 @@
+// AXI4-Lite port: configuration registers and the request path into the core.
+// One transaction is handled at a time, a read first when both are offered.
+// Status, FIFO peak, symbol count, pilot offset writes and table accesses go
+// to the core as a request that is held until the core acknowledges it.
+// Either reset clears the request, and a core reset that cuts one off ends it
+// with SLVERR.
+module dem_axil #(
+    parameter int INTERP_TAPS = 2
+) (
+    input  logic                        s_axil_aclk,
+    input  logic                        s_axil_aresetn,
+    input  logic [15:0]                 s_axil_awaddr,
+    input  logic                        s_axil_awvalid,
+    output logic                        s_axil_awready,
+    input  logic [31:0]                 s_axil_wdata,
+    input  logic [3:0]                  s_axil_wstrb,
+    input  logic                        s_axil_wvalid,
+    output logic                        s_axil_wready,
+    output logic [1:0]                  s_axil_bresp,
+    output logic                        s_axil_bvalid,
+    input  logic                        s_axil_bready,
+    input  logic [15:0]                 s_axil_araddr,
+    input  logic                        s_axil_arvalid,
+    output logic                        s_axil_arready,
+    output logic [31:0]                 s_axil_rdata,
+    output logic [1:0]                  s_axil_rresp,
+    output logic                        s_axil_rvalid,
+    input  logic                        s_axil_rready,
+
+    input  logic                        core_reset,
+
+    output logic                        config_enable,
+    output logic [3:0]                  config_log2n,
+    output logic [21:0]                 config_scale,
+    output logic [1:0]                  config_segments,
+    output logic [8:0]                  config_seg_carriers,
+    output logic [10:0]                 config_carrier_offset,
+    output logic [4:0]                  config_csi_shift,
+    output logic [3*INTERP_TAPS*12-1:0] config_coef,
+
+    output logic                        core_request,
+    output logic                        core_request_write,
+    output logic [2:0]                  core_request_target,
+    output logic [8:0]                  core_request_index,
+    output logic [31:0]                 core_request_data,
+    input  logic                        core_acknowledge,
+    input  logic [31:0]                 core_response_data,
+    input  logic                        core_response_error
+);
+
+    localparam logic [31:0] BLOCK_ID = 32'h44454d01;
+    localparam logic [1:0] OKAY = 2'b00;
+    localparam logic [1:0] SLVERR = 2'b10;
+
+    localparam logic [2:0] TARGET_STATUS = 3'd0;
+    localparam logic [2:0] TARGET_FIFO_PEAK = 3'd1;
+    localparam logic [2:0] TARGET_SYMBOLS = 3'd2;
+    localparam logic [2:0] TARGET_PILOT_OFFSET = 3'd3;
+    localparam logic [2:0] TARGET_TWIDDLE = 3'd4;
+    localparam logic [2:0] TARGET_MAP = 3'd5;
+
+    // Linear interpolation between the two taps around the carrier
+    function automatic logic [3*INTERP_TAPS*12-1:0] coefficient_reset();
+        logic [3*INTERP_TAPS*12-1:0] value;
+        int centre;
+        value = '0;
+        centre = (INTERP_TAPS - 1) / 2;
+        value[centre*12 +: 12] = 12'd1024;
+        value[(INTERP_TAPS + centre)*12 +: 12] = 12'd683;
+        value[(INTERP_TAPS + centre + 1)*12 +: 12] = 12'd341;
+        value[(2*INTERP_TAPS + centre)*12 +: 12] = 12'd341;
+        value[(2*INTERP_TAPS + centre + 1)*12 +: 12] = 12'd683;
+        return value;
+    endfunction
+
+    // wstrb is ignored: every write writes the whole word
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0] ignored_strobe;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign ignored_strobe = s_axil_wstrb;
+
+    typedef enum logic [2:0] {
+        IDLE,
+        ACCEPT,
+        EXECUTE,
+        CORE,
+        RESPOND
+    } state_t;
+
+    state_t      state;
+    logic        is_read;
+    logic        cut;
+    logic [15:0] address_q;
+    logic [31:0] data_q;
+    logic [1:0]  pilot_offset_value;
+
+    // Address decode
+    logic        decode_error;
+    logic        decode_core;
+    logic [2:0]  decode_target;
+    logic        coefficient_hit;
+    logic [3:0]  coefficient_slot;
+    logic [31:0] local_read_data;
+    logic        value_illegal;
+
+    always_comb begin
+        decode_error = 1'b0;
+        decode_core = 1'b0;
+        decode_target = TARGET_STATUS;
+        local_read_data = 32'd0;
+        coefficient_slot = {address_q[5:4], address_q[3:2]};
+        coefficient_hit = (address_q[15:6] == 10'h001) && (address_q[5:4] != 2'd3) && (int'(address_q[3:2]) < INTERP_TAPS);
+
+        if (address_q[1:0] != 2'd0) begin
+            decode_error = 1'b1;
+        end else if (address_q[15:11] == 5'b00010) begin
+            decode_core = 1'b1;
+            decode_target = TARGET_TWIDDLE;
+        end else if (address_q[15:11] == 5'b00100) begin
+            decode_core = 1'b1;
+            decode_target = TARGET_MAP;
+        end else if (coefficient_hit) begin
+            for (int r = 0; r < 3; r++) begin
+                for (int j = 0; j < INTERP_TAPS; j++) begin
+                    if (coefficient_slot == 4'(4 * r + j)) begin
+                        local_read_data = {20'd0, config_coef[(r*INTERP_TAPS + j)*12 +: 12]};
+                    end
+                end
+            end
+        end else begin
+            case (address_q)
+                16'h0000: local_read_data = BLOCK_ID;
+                16'h0004: local_read_data = {31'd0, config_enable};
+                16'h0008: begin
+                    decode_core = 1'b1;
+                    decode_target = TARGET_STATUS;
+                end
+                16'h000c: begin
+                    decode_core = 1'b1;
+                    decode_target = TARGET_FIFO_PEAK;
+                end
+                16'h0010: local_read_data = {28'd0, config_log2n};
+                16'h0014: local_read_data = {10'd0, config_scale};
+                16'h0018: local_read_data = {7'd0, config_seg_carriers, 14'd0, config_segments};
+                16'h001c: local_read_data = {21'd0, config_carrier_offset};
+                16'h0020: begin
+                    local_read_data = {30'd0, pilot_offset_value};
+                    decode_core = ~is_read;
+                    decode_target = TARGET_PILOT_OFFSET;
+                end
+                16'h0024: local_read_data = {27'd0, config_csi_shift};
+                16'h0028: begin
+                    decode_core = is_read;
+                    decode_target = TARGET_SYMBOLS;
+                end
+                default: decode_error = 1'b1;
+            endcase
+        end
+    end
+
+    // Illegal values of FFT_SIZE and SEGMENTS are refused
+    always_comb begin
+        value_illegal = 1'b0;
+        if (is_read) begin
+            value_illegal = 1'b0;
+        end else if (address_q == 16'h0010) begin
+            value_illegal = (data_q[3:0] < 4'd7) || (data_q[3:0] > 4'd11);
+        end else if (address_q == 16'h0018) begin
+            value_illegal = (data_q[1:0] == 2'd0) || (data_q[24:16] == 9'd0) || (data_q[24:16] > 9'd432);
+        end
+    end
+
+    // Transaction
+    always_ff @(posedge s_axil_aclk) begin
+        if (!s_axil_aresetn) begin
+            state <= IDLE;
+            is_read <= 1'b0;
+            cut <= 1'b0;
+            s_axil_awready <= 1'b0;
+            s_axil_wready <= 1'b0;
+            s_axil_arready <= 1'b0;
+            s_axil_bvalid <= 1'b0;
+            s_axil_bresp <= OKAY;
+            s_axil_rvalid <= 1'b0;
+            s_axil_rresp <= OKAY;
+            s_axil_rdata <= 32'd0;
+            core_request <= 1'b0;
+            core_request_write <= 1'b0;
+            core_request_target <= TARGET_STATUS;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (!core_reset) begin
+                        if (s_axil_arvalid) begin
+                            s_axil_arready <= 1'b1;
+                            is_read <= 1'b1;
+                            state <= ACCEPT;
+                        end else if (s_axil_awvalid && s_axil_wvalid) begin
+                            s_axil_awready <= 1'b1;
+                            s_axil_wready <= 1'b1;
+                            is_read <= 1'b0;
+                            state <= ACCEPT;
+                        end
+                    end
+                end
+                ACCEPT: begin
+                    if (is_read ? s_axil_arvalid : (s_axil_awvalid && s_axil_wvalid)) begin
+                        s_axil_arready <= 1'b0;
+                        s_axil_awready <= 1'b0;
+                        s_axil_wready <= 1'b0;
+                        cut <= core_reset;
+                        state <= EXECUTE;
+                    end
+                end
+                EXECUTE: begin
+                    if (cut || decode_error || value_illegal || (decode_core && core_reset)) begin
+                        state <= RESPOND;
+                        s_axil_rvalid <= is_read;
+                        s_axil_bvalid <= ~is_read;
+                        s_axil_rresp <= SLVERR;
+                        s_axil_bresp <= SLVERR;
+                        s_axil_rdata <= 32'd0;
+                    end else if (decode_core && !core_acknowledge) begin
+                        state <= CORE;
+                        core_request <= 1'b1;
+                        core_request_write <= ~is_read;
+                        core_request_target <= decode_target;
+                    end else if (!decode_core) begin
+                        state <= RESPOND;
+                        s_axil_rvalid <= is_read;
+                        s_axil_bvalid <= ~is_read;
+                        s_axil_rresp <= OKAY;
+                        s_axil_bresp <= OKAY;
+                        s_axil_rdata <= is_read ? local_read_data : 32'd0;
+                    end
+                end
+                CORE: begin
+                    if (core_acknowledge || core_reset) begin
+                        state <= RESPOND;
+                        core_request <= 1'b0;
+                        s_axil_rvalid <= is_read;
+                        s_axil_bvalid <= ~is_read;
+                        if (core_acknowledge && !core_response_error) begin
+                            s_axil_rresp <= OKAY;
+                            s_axil_bresp <= OKAY;
+                            s_axil_rdata <= is_read ? core_response_data : 32'd0;
+                        end else begin
+                            s_axil_rresp <= SLVERR;
+                            s_axil_bresp <= SLVERR;
+                            s_axil_rdata <= 32'd0;
+                        end
+                    end
+                end
+                default: begin
+                    if (is_read ? s_axil_rready : s_axil_bready) begin
+                        state <= IDLE;
+                        s_axil_rvalid <= 1'b0;
+                        s_axil_bvalid <= 1'b0;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Address and data of the transaction, taken while ready is raised
+    always_ff @(posedge s_axil_aclk) begin
+        if (state == IDLE) begin
+            address_q <= s_axil_arvalid ? s_axil_araddr : s_axil_awaddr;
+            data_q <= s_axil_wdata;
+        end
+    end
+
+    assign core_request_index = address_q[10:2];
+    assign core_request_data = data_q;
+
+    // Configuration registers
+    logic local_write;
+
+    assign local_write = (state == EXECUTE) && !is_read && !cut && !decode_error && !value_illegal && !decode_core;
+
+    always_ff @(posedge s_axil_aclk) begin
+        if (!s_axil_aresetn) begin
+            config_enable <= 1'b0;
+            config_log2n <= 4'd11;
+            config_scale <= 22'h155555;
+            config_segments <= 2'd3;
+            config_seg_carriers <= 9'd432;
+            config_carrier_offset <= 11'd0;
+            config_csi_shift <= 5'd20;
+            config_coef <= coefficient_reset();
+            pilot_offset_value <= 2'd0;
+        end else begin
+            if (local_write) begin
+                case (address_q)
+                    16'h0004: config_enable <= data_q[0];
+                    16'h0010: config_log2n <= data_q[3:0];
+                    16'h0014: config_scale <= data_q[21:0];
+                    16'h0018: begin
+                        config_segments <= data_q[1:0];
+                        config_seg_carriers <= data_q[24:16];
+                    end
+                    16'h001c: config_carrier_offset <= data_q[10:0];
+                    16'h0024: config_csi_shift <= data_q[4:0];
+                    default: begin
+                    end
+                endcase
+                if (coefficient_hit) begin
+                    for (int r = 0; r < 3; r++) begin
+                        for (int j = 0; j < INTERP_TAPS; j++) begin
+                            if (coefficient_slot == 4'(4 * r + j)) begin
+                                config_coef[(r*INTERP_TAPS + j)*12 +: 12] <= data_q[11:0];
+                            end
+                        end
+                    end
+                end
+            end
+            if ((state == CORE) && core_acknowledge && !core_response_error && (core_request_target == TARGET_PILOT_OFFSET)) begin
+                pilot_offset_value <= data_q[1:0];
+            end
+        end
+    end
+
+endmodule

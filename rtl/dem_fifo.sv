@@ -1,0 +1,83 @@
+// Sample FIFO on one single-port SRAM; a write always takes the port
+module dem_fifo (
+    input  logic        clk,
+    input  logic        rst,
+
+    input  logic        push,
+    input  logic [63:0] push_data,
+
+    input  logic        read,
+    output logic        read_taken,
+    output logic        read_valid,
+    output logic [63:0] read_data,
+
+    output logic        empty,
+    output logic        full,
+    output logic [9:0]  count
+);
+
+    logic [8:0] write_pointer;
+    logic [8:0] read_pointer;
+
+    assign empty = (count == 10'd0);
+    assign full = count[9];
+    assign read_taken = read & ~push & ~empty;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            write_pointer <= 9'd0;
+            read_pointer <= 9'd0;
+            count <= 10'd0;
+        end else begin
+            write_pointer <= write_pointer + {8'd0, push};
+            read_pointer <= read_pointer + {8'd0, read_taken};
+            count <= count + {9'd0, push} - {9'd0, read_taken};
+        end
+    end
+
+    // SRAM pins
+    logic        enable_q;
+    logic        write_q;
+    logic [8:0]  address_q;
+    logic [63:0] write_data_q;
+    logic [63:0] macro_read_data;
+    logic [63:0] read_data_q;
+    logic [2:0]  read_pending_q;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            enable_q <= 1'b0;
+            write_q <= 1'b0;
+            read_pending_q <= 3'd0;
+        end else begin
+            enable_q <= push | read_taken;
+            write_q <= push;
+            read_pending_q <= {read_pending_q[1:0], read_taken};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        address_q <= push ? write_pointer : read_pointer;
+        write_data_q <= push_data;
+    end
+
+    dem_sram_1p_512x64 u_sram (
+        .clk        (clk),
+        .enable     (enable_q),
+        .write      (write_q),
+        .address    (address_q),
+        .write_data (write_data_q),
+        .read_data  (macro_read_data)
+    );
+
+    always_ff @(posedge clk) begin
+        read_data_q <= macro_read_data;
+    end
+
+    assign read_valid = read_pending_q[2];
+    assign read_data = read_data_q;
+
+    assert property (@(posedge clk) disable iff (rst) push |-> !full)
+        else $error("FIFO written while full");
+
+endmodule

@@ -1,0 +1,504 @@
+// Sequencer: loader, symbol context, pass schedule, core status and the core
+// end of AXI4-Lite requests. The loader streams words out of the FIFO, and a
+// tagged word starts a symbol, pops its context and becomes sample 0 of both
+// lanes' banks. The passes then issue one butterfly a cycle to both lanes in
+// lockstep, and sweep_start hands the banks to the re-indexer once the last
+// result is written.
+module dem_sequencer #(
+    parameter int INTERP_TAPS = 2
+) (
+    input  logic                        clk,
+    input  logic                        rst,
+
+    input  logic                        config_enable,
+
+    // context queue head
+    input  logic                        context_valid,
+    input  logic [3:0]                  context_log2n,
+    input  logic [21:0]                 context_scale,
+    input  logic [1:0]                  context_segments,
+    input  logic [8:0]                  context_seg_carriers,
+    input  logic [10:0]                 context_carrier_offset,
+    input  logic [4:0]                  context_csi_shift,
+    input  logic [3*INTERP_TAPS*12-1:0] context_coef,
+    input  logic                        context_pilot_set,
+    input  logic [1:0]                  context_pilot_offset,
+    output logic                        context_pop,
+
+    // input unit
+    input  logic                        input_idle,
+    input  logic                        tag_accepted,
+    input  logic                        overflow_event,
+    input  logic                        tag_dropped_event,
+    input  logic [9:0]                  fifo_peak,
+    output logic                        fifo_peak_clear,
+    output logic                        pilot_request_valid,
+    output logic [1:0]                  pilot_request_offset,
+
+    // FIFO read side
+    input  logic                        fifo_empty,
+    output logic                        fifo_read,
+    input  logic                        fifo_read_taken,
+    input  logic                        fifo_read_valid,
+    input  logic                        fifo_read_tag,
+
+    // lanes
+    output logic                        lane_clock_enable,
+    output logic                        pass_valid,
+    output logic [9:0]                  pass_word0,
+    output logic [9:0]                  pass_word1,
+    output logic                        pass_swap,
+    output logic [1:0]                  pass_scale,
+    output logic                        load_write,
+    output logic                        load_bank,
+    output logic [9:0]                  load_word,
+    input  logic                        lane0_saturated,
+    input  logic                        lane1_saturated,
+
+    // twiddle table
+    output logic                        twiddle_read,
+    output logic [9:0]                  twiddle_index,
+    output logic                        twiddle_request,
+    output logic                        table_write,
+    output logic [8:0]                  table_address,
+    output logic [31:0]                 table_write_data,
+    input  logic                        twiddle_done,
+    input  logic [31:0]                 twiddle_read_data,
+
+    // carrier map
+    output logic                        map_request,
+    output logic                        map_write,
+    output logic [8:0]                  map_address,
+    output logic [15:0]                 map_write_data,
+    input  logic                        map_done,
+    input  logic [15:0]                 map_read_data,
+
+    // back end
+    output logic                        sweep_start,
+    output logic                        marks_clear,
+    output logic [3:0]                  ctx_log2n,
+    output logic [1:0]                  ctx_segments,
+    output logic [8:0]                  ctx_seg_carriers,
+    output logic [10:0]                 ctx_carrier_offset,
+    output logic [1:0]                  ctx_pilot_offset,
+    output logic [4:0]                  ctx_csi_shift,
+    output logic [3*INTERP_TAPS*12-1:0] ctx_coef,
+    input  logic                        backend_busy,
+    input  logic                        sat_out,
+
+    // AXI4-Lite requests
+    input  logic                        core_request,
+    input  logic                        core_request_write,
+    input  logic [2:0]                  core_request_target,
+    input  logic [8:0]                  core_request_index,
+    input  logic [31:0]                 core_request_data,
+    output logic                        core_acknowledge,
+    output logic [31:0]                 core_response_data,
+    output logic                        core_response_error
+);
+
+    // A butterfly whose issue registers are valid in cycle c is written into
+    // the banks at the end of cycle c + LANE_LATENCY. Its reads reach the
+    // banks at the end of cycle c + 1.
+    localparam int LANE_LATENCY = 5;
+    localparam int READ_DELAY = 1;
+
+    localparam logic [2:0] TARGET_STATUS = 3'd0;
+    localparam logic [2:0] TARGET_FIFO_PEAK = 3'd1;
+    localparam logic [2:0] TARGET_SYMBOLS = 3'd2;
+    localparam logic [2:0] TARGET_PILOT_OFFSET = 3'd3;
+    localparam logic [2:0] TARGET_TWIDDLE = 3'd4;
+    localparam logic [2:0] TARGET_MAP = 3'd5;
+
+    typedef enum logic [2:0] {
+        IDLE,
+        LOAD,
+        PASSES,
+        DRAIN,
+        SWEEP
+    } state_t;
+
+    state_t state;
+
+    // Loader
+    logic [1:0]  ctx_pilot_next;
+    logic [21:0] ctx_scale;
+    logic [1:0]  in_flight;
+    logic [1:0]  in_flight_next;
+    logic [10:0] remaining;
+    logic [10:0] load_index;
+    logic [10:0] load_last_index;
+    logic [10:0] head_window_last;
+    logic        word_arrives;
+    logic        symbol_start;
+    logic        sample_continue;
+    logic        load_done;
+    logic [10:0] write_index;
+    logic [1:0]  start_pilot_offset;
+    logic        band_changed;
+
+    assign in_flight_next = in_flight + {1'b0, fifo_read_taken} - {1'b0, fifo_read_valid};
+    assign word_arrives = fifo_read_valid & ((state == IDLE) | (state == LOAD));
+    assign symbol_start = word_arrives & fifo_read_tag;
+    assign sample_continue = word_arrives & ~fifo_read_tag & (state == LOAD);
+    assign load_done = sample_continue & (load_index == load_last_index);
+    assign head_window_last = 11'((12'd1 << context_log2n) - 12'd1);
+    assign start_pilot_offset = context_pilot_set ? context_pilot_offset : ctx_pilot_next;
+
+    assign band_changed = (context_log2n != ctx_log2n) | (context_segments != ctx_segments) | (context_seg_carriers != ctx_seg_carriers) | (context_carrier_offset != ctx_carrier_offset);
+
+    assign fifo_read = (state == IDLE) | ((state == LOAD) & (remaining != 11'd0));
+    assign context_pop = symbol_start;
+
+    assign write_index = symbol_start ? 11'd0 : load_index;
+    assign load_write = symbol_start | sample_continue;
+    assign load_bank = ^write_index;
+    assign load_word = write_index[10:1];
+
+    // Pass counters
+    logic [3:0]  pass_number;
+    logic [9:0]  butterfly;
+    logic [9:0]  butterfly_last;
+    logic [10:0] span;
+    logic [10:0] low_mask;
+    logic [10:0] twiddle_step;
+    logic [9:0]  twiddle_position;
+    logic [21:0] scale_queue;
+    logic        pass_last;
+    logic        butterfly_end;
+
+    assign butterfly_end = (butterfly == butterfly_last);
+    assign pass_last = span[0];
+
+    // Drain and symbol context
+    logic [2:0]  drain_count;
+    logic [15:0] symbol_count;
+    logic        marks_pending;
+    logic        enable_q;
+    logic        window_aborted_event;
+
+    assign window_aborted_event = symbol_start & (state == LOAD);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state <= IDLE;
+            in_flight <= 2'd0;
+            remaining <= 11'd0;
+            load_index <= 11'd0;
+            drain_count <= 3'd0;
+            sweep_start <= 1'b0;
+            marks_clear <= 1'b0;
+            lane_clock_enable <= 1'b0;
+        end else begin
+            in_flight <= in_flight_next;
+            sweep_start <= 1'b0;
+            marks_clear <= 1'b0;
+
+            if (symbol_start) begin
+                remaining <= head_window_last - {9'd0, in_flight_next};
+                load_index <= 11'd1;
+            end else if (sample_continue) begin
+                remaining <= remaining - {10'd0, fifo_read_taken};
+                load_index <= load_index + 11'd1;
+            end else if (state == LOAD) begin
+                remaining <= remaining - {10'd0, fifo_read_taken};
+            end
+
+            case (state)
+                IDLE: begin
+                    if (symbol_start) begin
+                        state <= LOAD;
+                    end
+                end
+                LOAD: begin
+                    if (load_done) begin
+                        state <= PASSES;
+                        lane_clock_enable <= 1'b1;
+                    end
+                end
+                PASSES: begin
+                    if (butterfly_end && pass_last) begin
+                        state <= DRAIN;
+                        drain_count <= 3'(LANE_LATENCY);
+                    end
+                end
+                DRAIN: begin
+                    if (drain_count == 3'd0) begin
+                        state <= SWEEP;
+                        sweep_start <= 1'b1;
+                        marks_clear <= marks_pending;
+                        lane_clock_enable <= 1'b0;
+                    end else begin
+                        drain_count <= drain_count - 3'd1;
+                    end
+                end
+                default: begin
+                    if (!sweep_start && !backend_busy) begin
+                        state <= IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Pass schedule
+    always_ff @(posedge clk) begin
+        if (load_done) begin
+            pass_number <= 4'd0;
+            butterfly <= 10'd0;
+            butterfly_last <= load_last_index[10:1];
+            span <= {1'b0, load_last_index[10:1]} + 11'd1;
+            low_mask <= {1'b0, load_last_index[10:1]};
+            twiddle_step <= 11'(12'd2048 >> ctx_log2n);
+            twiddle_position <= 10'd0;
+            scale_queue <= ctx_scale;
+        end else if (state == PASSES) begin
+            if (butterfly_end) begin
+                pass_number <= pass_number + 4'd1;
+                butterfly <= 10'd0;
+                span <= span >> 1;
+                low_mask <= low_mask >> 1;
+                twiddle_step <= twiddle_step << 1;
+                twiddle_position <= 10'd0;
+                scale_queue <= scale_queue >> 2;
+            end else begin
+                butterfly <= butterfly + 10'd1;
+                twiddle_position <= twiddle_position + twiddle_step[9:0];
+            end
+        end
+    end
+
+    // Butterfly indices: a zero is inserted at the span bit
+    logic [10:0] index_low;
+    logic [10:0] index_high;
+    logic        index_parity;
+
+    always_comb begin
+        index_low[0] = low_mask[0] & butterfly[0];
+        for (int n = 1; n < 10; n++) begin
+            index_low[n] = low_mask[n] ? butterfly[n] : (~span[n] & butterfly[n-1]);
+        end
+        index_low[10] = ~span[10] & butterfly[9];
+        index_high = index_low | span;
+        index_parity = ^index_low;
+    end
+
+    // Issue registers, shared by both lanes
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pass_valid <= 1'b0;
+        end else begin
+            pass_valid <= (state == PASSES);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        pass_word0 <= index_parity ? index_high[10:1] : index_low[10:1];
+        pass_word1 <= index_parity ? index_low[10:1] : index_high[10:1];
+        pass_swap <= index_parity;
+        pass_scale <= scale_queue[1:0];
+    end
+
+    // The table address register loads at the same edge as the issue
+    // registers, one stage nearer its macro than the bank addresses.
+    assign twiddle_read = (state == PASSES);
+    assign twiddle_index = twiddle_position;
+
+    // Symbol context
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ctx_log2n <= 4'd11;
+            ctx_segments <= 2'd3;
+            ctx_seg_carriers <= 9'd432;
+            ctx_carrier_offset <= 11'd0;
+            ctx_pilot_offset <= 2'd0;
+            ctx_pilot_next <= 2'd0;
+            symbol_count <= 16'd0;
+            load_last_index <= 11'd2047;
+        end else if (symbol_start) begin
+            ctx_log2n <= context_log2n;
+            ctx_segments <= context_segments;
+            ctx_seg_carriers <= context_seg_carriers;
+            ctx_carrier_offset <= context_carrier_offset;
+            ctx_pilot_offset <= start_pilot_offset;
+            ctx_pilot_next <= start_pilot_offset + 2'd1;
+            symbol_count <= symbol_count + 16'd1;
+            load_last_index <= head_window_last;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (symbol_start) begin
+            ctx_scale <= context_scale;
+            ctx_csi_shift <= context_csi_shift;
+            ctx_coef <= context_coef;
+        end
+    end
+
+    // Refresh marks: cleared at the next sweep after an enable, a band
+    // change or a pilot offset set by software
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            enable_q <= 1'b0;
+            marks_pending <= 1'b0;
+        end else begin
+            enable_q <= config_enable;
+            if ((config_enable && !enable_q) || (symbol_start && (band_changed || context_pilot_set))) begin
+                marks_pending <= 1'b1;
+            end else if (sweep_start) begin
+                marks_pending <= 1'b0;
+            end
+        end
+    end
+
+    // Status
+    logic idle;
+    logic sat_fft_sticky;
+    logic sat_out_sticky;
+    logic overflow_sticky;
+    logic aborted_sticky;
+    logic tag_dropped_sticky;
+    logic [31:0] status_word;
+
+    assign idle = input_idle & fifo_empty & (state == IDLE) & (in_flight == 2'd0);
+    assign status_word = {19'd0, tag_dropped_sticky, aborted_sticky, overflow_sticky, sat_out_sticky, sat_fft_sticky, 7'd0, idle};
+
+    // AXI4-Lite requests, each acted on once
+    typedef enum logic [1:0] {
+        REQUEST_IDLE,
+        REQUEST_TABLE,
+        REQUEST_DONE
+    } request_state_t;
+
+    request_state_t request_state;
+    logic           request_take;
+    logic           request_table;
+    logic           table_allowed;
+    logic           status_clear;
+    logic [4:0]     status_clear_bits;
+    logic           pilot_write;
+
+    assign request_take = core_request & (request_state == REQUEST_IDLE);
+    assign request_table = (core_request_target == TARGET_TWIDDLE) | (core_request_target == TARGET_MAP);
+    assign table_allowed = ~config_enable & idle;
+    assign status_clear = request_take & core_request_write & (core_request_target == TARGET_STATUS);
+    assign status_clear_bits = status_clear ? core_request_data[12:8] : 5'd0;
+    assign pilot_write = request_take & core_request_write & (core_request_target == TARGET_PILOT_OFFSET);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            request_state <= REQUEST_IDLE;
+            core_acknowledge <= 1'b0;
+            core_response_data <= 32'd0;
+            core_response_error <= 1'b0;
+            twiddle_request <= 1'b0;
+            map_request <= 1'b0;
+            fifo_peak_clear <= 1'b0;
+        end else begin
+            twiddle_request <= 1'b0;
+            map_request <= 1'b0;
+            fifo_peak_clear <= 1'b0;
+            case (request_state)
+                REQUEST_IDLE: begin
+                    if (core_request) begin
+                        core_response_data <= 32'd0;
+                        core_response_error <= 1'b0;
+                        if (request_table && table_allowed) begin
+                            request_state <= REQUEST_TABLE;
+                            twiddle_request <= (core_request_target == TARGET_TWIDDLE);
+                            map_request <= (core_request_target == TARGET_MAP);
+                        end else begin
+                            request_state <= REQUEST_DONE;
+                            core_acknowledge <= 1'b1;
+                            core_response_error <= request_table;
+                            fifo_peak_clear <= core_request_write & (core_request_target == TARGET_FIFO_PEAK);
+                            if (!core_request_write) begin
+                                case (core_request_target)
+                                    TARGET_STATUS: core_response_data <= status_word;
+                                    TARGET_FIFO_PEAK: core_response_data <= {22'd0, fifo_peak};
+                                    TARGET_SYMBOLS: core_response_data <= {14'd0, ctx_pilot_offset, symbol_count};
+                                    default: core_response_data <= 32'd0;
+                                endcase
+                            end
+                        end
+                    end
+                end
+                REQUEST_TABLE: begin
+                    // A request dropped by an AXI4-Lite reset is not answered
+                    if ((twiddle_done || map_done) && !core_request) begin
+                        request_state <= REQUEST_IDLE;
+                    end else if (twiddle_done) begin
+                        request_state <= REQUEST_DONE;
+                        core_acknowledge <= 1'b1;
+                        core_response_data <= core_request_write ? 32'd0 : (twiddle_read_data & 32'h0fff0fff);
+                    end else if (map_done) begin
+                        request_state <= REQUEST_DONE;
+                        core_acknowledge <= 1'b1;
+                        core_response_data <= core_request_write ? 32'd0 : {16'd0, map_read_data};
+                    end
+                end
+                default: begin
+                    if (!core_request) begin
+                        request_state <= REQUEST_IDLE;
+                        core_acknowledge <= 1'b0;
+                    end
+                end
+            endcase
+        end
+    end
+
+    assign table_write = core_request_write;
+    assign table_address = core_request_index;
+    assign table_write_data = core_request_data & 32'h0fff0fff;
+    assign map_write = core_request_write;
+    assign map_address = core_request_index;
+    assign map_write_data = core_request_data[15:0];
+
+    // Sticky status bits: an event in the cycle of a clear wins
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            sat_fft_sticky <= 1'b0;
+            sat_out_sticky <= 1'b0;
+            overflow_sticky <= 1'b0;
+            aborted_sticky <= 1'b0;
+            tag_dropped_sticky <= 1'b0;
+        end else begin
+            sat_fft_sticky <= lane0_saturated | lane1_saturated | (sat_fft_sticky & ~status_clear_bits[0]);
+            sat_out_sticky <= sat_out | (sat_out_sticky & ~status_clear_bits[1]);
+            overflow_sticky <= overflow_event | (overflow_sticky & ~status_clear_bits[2]);
+            aborted_sticky <= window_aborted_event | (aborted_sticky & ~status_clear_bits[3]);
+            tag_dropped_sticky <= tag_dropped_event | (tag_dropped_sticky & ~status_clear_bits[4]);
+        end
+    end
+
+    // Pilot offset request: a write in the cycle of an accepted tag applies
+    // to the next tag
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pilot_request_valid <= 1'b0;
+            pilot_request_offset <= 2'd0;
+        end else if (pilot_write) begin
+            pilot_request_valid <= 1'b1;
+            pilot_request_offset <= core_request_data[1:0];
+        end else if (tag_accepted) begin
+            pilot_request_valid <= 1'b0;
+        end
+    end
+
+    // Assertions
+    assert property (@(posedge clk) disable iff (rst) (state == PASSES) |-> (index_parity != (^index_high)))
+        else $error("butterfly operands in one bank");
+
+    assert property (@(posedge clk) disable iff (rst) fifo_read_valid |-> ((state == IDLE) || (state == LOAD)))
+        else $error("FIFO word arrived outside a load");
+
+    assert property (@(posedge clk) disable iff (rst) symbol_start |-> context_valid)
+        else $error("tagged word without a context");
+
+    for (genvar k = 1; k < LANE_LATENCY - READ_DELAY + 1; k++) begin : g_pending_write
+        assert property (@(posedge clk) disable iff (rst)
+            (pass_valid && $past(pass_valid, k)) |-> ((pass_word0 != $past(pass_word0, k)) && (pass_word1 != $past(pass_word1, k))))
+            else $error("bank read meets a pending write");
+    end
+
+endmodule
