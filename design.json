@@ -33,7 +33,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=sizes", "+test=scaling", "+test=band", "+test=context",
+                 "+test=tags", "+test=axil", "+test=reset_core", "+test=reset_axil"]
   },
   "spec": "doc/plan.rst",
   "model": "model/dem_model.py",
@@ -44,7 +45,7 @@
     "RM_IHPSG13_1P_512x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_symbol_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": ["the INTI FFT core paper for OFDM"]}
 }
