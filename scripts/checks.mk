@@ -1,0 +1,72 @@
+# Own checks of the targets that sign-off does not measure
+
+.PHONY: check-stages check-fanout check-latency clone-record
+
+TOP           ?= blowhole_dem
+BUILD         ?= build
+SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
+FUNC_SDC      ?= constraints/func.sdc
+OPENROAD      ?= openroad
+CHECK_PYTHON  ?= python3
+CHECKS_DIR    ?= $(BUILD)/checks
+
+# Kit views
+# The layout and sign-off read the flow platform's copies of the technology
+# LEF, cell LEF and cell Liberty, so the checks read the same files.
+PDK_ROOT          ?= /opt/pdk
+FLOW_HOME         ?= /opt/orfs/flow
+CHECK_PLATFORM    ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_TECH_LEF    ?= $(CHECK_PLATFORM)/lef/sg13g2_tech.lef
+CHECK_STDCELL_LEF ?= $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef
+CHECK_STDCELL_LIB ?= $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CHECK_RC          ?= $(CHECK_PLATFORM)/setRC.tcl
+CHECK_SRAMS       ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist \
+                     RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+CHECK_SRAM_DIR    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECK_MACRO_LEFS  ?= $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/lef/$(sram).lef)
+CHECK_SLOW_LIBS   ?= $(CHECK_STDCELL_LIB) $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+
+# Design under check
+# The placed DEF once the layout has written one, else the synthesized
+# netlist. Each check prints which one it read.
+CHECK_DESIGN ?= $(or $(wildcard $(PLACED_DEF)),$(SYNTH_NETLIST))
+
+CHECK_VIEWS = --liberty $(CHECK_STDCELL_LIB) --lef $(CHECK_STDCELL_LEF) $(CHECK_MACRO_LEFS)
+
+# Limits of the specification
+FANOUT_LIMIT      ?= 24
+LANE_LATENCY_MAX  ?= 8
+STAGE_GROUPS      ?= scripts/stage_groups.json
+
+# Per-arm copies of the re-indexer's bank read address, which the clone
+# record must show
+CLONE_EXPECT ?= u_reindex.reversed1* u_reindex.sweep_bank1*
+CLONE_RECORD ?= $(CHECKS_DIR)/$(TOP)_clones.csv
+
+check-stages:
+	@mkdir -p $(CHECKS_DIR)/stages
+	@test -f $(CHECK_DESIGN) || { echo "check-stages: $(CHECK_DESIGN) is missing"; exit 1; }
+	STAGE_DESIGN=$(CHECK_DESIGN) STAGE_OUTPUT=$(CHECKS_DIR)/stages DESIGN_TOP=$(TOP) \
+	STAGE_LIBS="$(CHECK_SLOW_LIBS)" STAGE_SDC=$(FUNC_SDC) STAGE_RC=$(CHECK_RC) \
+	STAGE_SCOPES="u_lane0 u_lane1 u_combiner" \
+	TECH_LEF=$(CHECK_TECH_LEF) STDCELL_LEF=$(CHECK_STDCELL_LEF) MACRO_LEFS="$(CHECK_MACRO_LEFS)" \
+		$(OPENROAD) -exit -no_init scripts/stage_timing.tcl > $(CHECKS_DIR)/stages/timing.log 2>&1 \
+		|| { tail -n 20 $(CHECKS_DIR)/stages/timing.log; echo "check-stages: timing failed"; exit 1; }
+	set -o pipefail; $(CHECK_PYTHON) scripts/check_stage_balance.py --groups $(STAGE_GROUPS) \
+		--timing $(CHECKS_DIR)/stages --liberty $(CHECK_STDCELL_LIB) | tee $(CHECKS_DIR)/stages.txt
+
+check-fanout:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(CHECK_PYTHON) scripts/check_fanout.py --netlist $(CHECK_DESIGN) --top $(TOP) \
+		$(CHECK_VIEWS) --limit $(FANOUT_LIMIT) | tee $(CHECKS_DIR)/fanout.txt
+
+check-latency:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(CHECK_PYTHON) scripts/check_lane_latency.py --netlist $(CHECK_DESIGN) --top $(TOP) \
+		$(CHECK_VIEWS) --limit $(LANE_LATENCY_MAX) | tee $(CHECKS_DIR)/latency.txt
+
+clone-record:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(CHECK_PYTHON) scripts/write_clone_record.py --netlist $(CHECK_DESIGN) --top $(TOP) \
+		$(CHECK_VIEWS) $(if $(filter %.def,$(CHECK_DESIGN)),--synthesized $(SYNTH_NETLIST)) \
+		--expect $(CLONE_EXPECT) --output $(CLONE_RECORD) | tee $(CHECKS_DIR)/clones.txt

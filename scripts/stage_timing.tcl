@@ -1,0 +1,83 @@
+# Worst setup path into every register and macro of the staged units, slow corner
+
+set design $::env(STAGE_DESIGN)
+set output $::env(STAGE_OUTPUT)
+file mkdir $output
+
+# Views
+read_lef $::env(TECH_LEF)
+read_lef $::env(STDCELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(STAGE_LIBS) {
+    read_liberty $lib
+}
+
+# Design
+set placed [expr {[file extension $design] eq ".def"}]
+if {$placed} {
+    read_def $design
+} else {
+    read_verilog $design
+    link_design $::env(DESIGN_TOP)
+}
+
+# Constraints
+read_sdc $::env(STAGE_SDC)
+
+# Parasitics
+# A placed design gets wire estimates from its placement. The synthesized
+# netlist has no positions, so its paths are timed without wires.
+if {$placed} {
+    source $::env(STAGE_RC)
+    estimate_parasitics -placement
+}
+
+# Registers and macros of the staged units
+set pattern "^([join $::env(STAGE_SCOPES) |])\[./\]"
+set staged {}
+set listing [open $output/registers.tsv w]
+foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {![regexp $pattern $name]} {
+        continue
+    }
+    lappend staged $cell
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    puts $listing "$name\t[$master getName]\t[$master isBlock]"
+}
+close $listing
+
+# Launching registers and macros
+set launching [all_registers -cells]
+if {![llength $staged]} {
+    puts "stage timing: no register matches $pattern"
+    exit 1
+}
+
+# Clock periods
+set periods [open $output/clocks.tsv w]
+foreach clock [all_clocks] {
+    puts $periods "[get_name $clock]\t[get_property $clock period]"
+}
+close $periods
+
+# One worst register-to-register path per endpoint pin
+# Paths from ports (the core reset among them) start no stage, so they are
+# left to the sign-off timing. Every staged register takes the rising edge,
+# so a path starts at its clock's first rising edge plus the clock latency at
+# the launching register.
+set ends [find_timing_paths -path_delay max -from $launching -to $staged -group_path_count 1000000 -endpoint_path_count 1]
+set paths [open $output/paths.tsv w]
+foreach end $ends {
+    set clock [get_property $end startpoint_clock]
+    set launch [expr {[lindex [$clock waveform] 0] + [$end source_clk_latency]}]
+    puts $paths [join [list [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]] \
+        [get_name $clock] [$end data_arrival_time] $launch [$end slack]] "\t"]
+}
+close $paths
+
+set source [open $output/source.txt w]
+puts $source [expr {$placed ? "placed $design, wires estimated from placement" : "synthesized $design, no wires"}]
+close $source
