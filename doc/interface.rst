@@ -53,7 +53,9 @@ Bits     Field
 =======  =====================================================================
 
 A symbol's carriers leave in order of k, one word per cycle with no gaps, with
-``m_axis_tuser`` on k = 0 and ``m_axis_tlast`` on k = K-1.
+``m_axis_tuser`` on k = 0 and ``m_axis_tlast`` on k = K-1. While
+``m_axis_tvalid`` is low, ``m_axis_tdata``, ``m_axis_tuser`` and
+``m_axis_tlast`` are 0.
 
 Registers
 ---------
@@ -62,14 +64,15 @@ Every register is 32 bits at a word address; unlisted bits read 0 and ignore
 writes. ``wstrb`` is ignored: every write writes the whole word. An access to
 an address that is not listed, or that is not word aligned, returns SLVERR,
 reads 0 and changes nothing. A write of an illegal value returns SLVERR and
-changes nothing.
+changes nothing. A write to a read-only register (``ID``, ``SYMBOLS``) returns
+OKAY and changes nothing.
 
 ======  ==================  ======  ==========  ===================================================
 Offset  Name                Access  Reset       Fields
 ======  ==================  ======  ==========  ===================================================
 0x0000  ``ID``              RO      0x44454D01  block identifier
 0x0004  ``CTRL``            RW      0           0: ``ENABLE``
-0x0008  ``STATUS``          RO/W1C  0           0: ``IDLE`` (RO); sticky, write 1 to clear:
+0x0008  ``STATUS``          RO/W1C  0x1         0: ``IDLE`` (RO); sticky, write 1 to clear:
                                                 8: ``SAT_FFT``, 9: ``SAT_OUT``, 10: ``FIFO_OVERFLOW``,
                                                 11: ``WINDOW_ABORTED``, 12: ``TAG_DROPPED``
 0x000C  ``FIFO_PEAK``       RO/WC   0           9:0 highest FIFO occupancy; any write clears it
@@ -104,7 +107,10 @@ symbol is in the datapath.
 
 A write to ``PILOT_OFFSET`` requests that offset for the next symbol that the
 input unit accepts. That symbol also clears the refresh marks. Symbols after
-it count on from it.
+it count on from it. Every tagged word that the loader takes counts in
+``SYMBOLS`` and advances the pilot offset, including a window that is later
+abandoned. Setting ``ENABLE`` clears the refresh marks at the start of the
+next symbol's sweeps.
 
 Conflicts and their outcomes
 ----------------------------
@@ -204,8 +210,9 @@ Core status                          ``STATUS`` stickies, ``FIFO_PEAK``, ``SYMBO
 SRAMs                                contents kept                                      contents kept
 ===================================  =================================================  ===================================================
 
-An access or a sample in the first cycle after either reset ends is handled
-normally: a beat with a tag is accepted if ``ENABLE`` is 1, and an AXI4-Lite
+Both resets are synchronous, so "while asserted" counts from the first clock
+edge at which the reset is sampled low. An access or a sample in the first
+cycle after either reset ends is handled normally: a beat with a tag is accepted if ``ENABLE`` is 1, and an AXI4-Lite
 request is taken. The core stretches ``rst_n`` to two core cycles, so a one
 cycle core reset still reaches the AXI4-Lite side and clears its end of a
 request. A request that was in flight when the AXI4-Lite reset arrived is

@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed before any RTL was written, by working concrete cases
+through it. Each row below is a case that broke the plan as it then stood,
+with the fix that the plan now carries and the test or run that shows the fix
+holds. Run names are the testbench's (doc/verification.rst) and the flow's
+(runs/).
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Bank taken as the low index bit. At N = 2,048, butterfly 0 of pass 0
+       reads indices 0 and 1,024, both in bank 0, so one read port gets two
+       reads in 10,240 of 11,264 butterflies.
+     - serious
+     - The bank is the XOR of all index bits and the word is index >> 1. Bit
+       reversal keeps the parity, so the re-indexer carries it along.
+     - Sequencer assertion that the two reads of a butterfly go to different
+       banks; FFT results against the model at 128, 512 and 2,048 points
+       (``test=sizes``, ``test=workload``).
+   * - 2
+     - Settings captured at the start tag, which arrives 3,150 cycles after
+       the last sample at a guard of 1/32, during pass 3 of 11. The pilot
+       offset moved under the running symbol and the pilot sweep wrote data
+       carriers into the pilot store.
+     - serious
+     - The tag travels through the FIFO in a spare bit. The settings are
+       copied into a context queue at the tag and become the symbol context
+       when the loader takes the tagged word. The pilot offset advances
+       there.
+     - Back-to-back symbols at a guard of 1/32 with a register write between
+       two tags, against the model (``test=workload``, ``test=context``).
+   * - 3
+     - The loader drained the FIFO at the sample rate, so the 194-word
+       backlog of each symbol stayed and grew until the third symbol
+       overflowed.
+     - serious
+     - The loader reads in every cycle with a word and no write, so it
+       drains at one word per two cycles or faster.
+     - Four continuous 2,048-point symbols at the highest rate, checking
+       ``FIFO_PEAK`` against about 266 words and no overflow
+       (``test=workload``).
+   * - 4
+     - Request toggles across the clock domains. An AXI4-Lite reset alone
+       returned the toggle to 0 and the core ran a phantom twiddle write; a
+       core reset replayed the last request or dropped one with no response.
+     - serious
+     - The core takes no request while either reset is asserted, both ends
+       are cleared by either reset, and a table access cut off by a core
+       reset ends with SLVERR.
+     - Each reset alone in mid-traffic, an access in the first cycle after
+       it, tables read back (``test=reset_core``, ``test=reset_axil``).
+   * - 5
+     - A flop behind a closed clock gate keeps its power-up value through
+       reset, so ``m_axis_tvalid`` could stay high and the banks be written
+       during the load.
+     - serious
+     - Every gate is forced open while the core reset is asserted.
+     - Four-state reset simulation (no control output unknown after reset)
+       and the sign-off gate simulation from random and all-ones starts.
+   * - 6
+     - The read capture registers belonged to the gated lane, so with the
+       gate closed every swept carrier repeated the last butterfly's
+       operands.
+     - moderate
+     - The registers at the banks' pins run through load, passes and sweeps.
+       The lane gate covers stages B to W and the twiddle register only.
+     - Every run against the model; the power run's activity.
+   * - 7
+     - With a two-cycle twiddle lead, stage B saw the next butterfly's
+       twiddle, so butterfly 0 of pass 0 was multiplied by W^1.
+     - moderate
+     - The twiddle address leads the data address by one cycle.
+     - Impulse and single tone at every size against the model
+       (``test=sizes``).
+   * - 8
+     - At a scale of 1, a = 20,000 and b = -20,000 give a difference of
+       40,000, which wrapped to -25,536 at the multiplier input.
+     - moderate
+     - The scaled sum and difference saturate to 16 bits in stage B and set
+       a sticky status bit.
+     - Full-scale opposite values at scale 1 against the model, with
+       ``SAT_FFT`` checked (``test=scaling``).
+   * - 9
+     - The SRAMs' input hold time at the slow corner is 0.85 to 1.03 ns,
+       and hold is checked at the slow corner too.
+     - minor
+     - Address logic stays in the issue cycle, and the cell budget allows
+       for hold buffers in front of the macros.
+     - Sign-off hold check at both corners.
+
+Cases of the second review
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10
+     - N copied twice, by the input unit at the tag and by the loader 9,500
+       cycles later. A size written in between makes the loader transform
+       half a window or mix two.
+     - serious
+     - Every setting, N included, is copied once at the tag into the context
+       queue. The input unit and the loader both count the queued N.
+     - Size written between a tag and its load (``test=context``).
+   * - 11
+     - A window cut short by a disable or an early tag hangs the loader or
+       mixes two windows, because the input unit and the loader disagree on
+       where the window restarts.
+     - serious
+     - A disable accepts no new tag and finishes every accepted window. An
+       early tag restarts the capture, and the loader restarts when it meets
+       an unexpected tagged word.
+     - Disable and AXI4-Lite reset in mid-window, early and repeated tags
+       (``test=tags``, ``test=reset_axil``).
+   * - 12
+     - A one-cycle core reset falls between two AXI4-Lite edges, so the
+       AXI4-Lite end of a table read stays pending and the bus hangs.
+     - serious
+     - The core stretches its reset to two core cycles, and the AXI4-Lite
+       side clears its end from the stretched reset.
+     - One-cycle ``rst_n`` during a table read ends with SLVERR
+       (``test=reset_core``).
+   * - 13
+     - The loader took the next tagged word as soon as the banks were free,
+       while the last carriers were still in the estimators and combiner, so
+       they saw the next symbol's coefficients.
+     - serious
+     - The loader waits until the last carrier has left the combiner.
+     - Coefficients written while a symbol is in flight (``test=context``).
+   * - 14
+     - The interpolator needs estimates beyond the band edges that the pilot
+       sweep never writes, so edge carriers read stale or unknown data.
+     - moderate
+     - Tap addresses are clamped to the written range, so taps beyond either
+       edge repeat the edge estimate, and the mark follows the taps used.
+     - Edge carriers against the model at 1 and 3 segments (``test=band``).
+   * - 15
+     - After the carrier or pilot offset is corrected, estimates made from
+       the wrong bins still count as refreshed, so three symbols leave with
+       wrong values and no mark.
+     - moderate
+     - The refresh flags are cleared when a symbol starts with a changed
+       size, segment count, carriers per segment or carrier offset, or with
+       a pilot offset set by software.
+     - Marks after an offset change and a pilot offset write
+       (``test=band``).
+
+Held up under review
+--------------------
+
+Read-after-write between passes (at least 24 cycles at N = 128 and a latency
+of 8), the cycle count of about 12,730 against 13,000, a FIFO peak of about
+266 words, the quarter-wave table's coverage of every twiddle index, the
+pilot store and carrier map sizes, the read stage at about 85% of the period,
+the utilization of 52% with the plan's outline, the east arm's width for lane
+1's banks (no margin) and the south edge's room for its pins.
