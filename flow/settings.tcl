@@ -1,0 +1,71 @@
+# Layout settings of blowhole_dem, by stage
+
+# Kit
+set site CoreSite
+set signal_layers {Metal2 Metal5}
+set clock_layers {Metal2 Metal5}
+set dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlygate* sg13g2_sdf* sg13g2_dl*
+    sg13g2_decap_* sg13g2_fill_*
+}
+
+# Floorplan
+# The L is sized from the scan netlist: cells over the L less the SRAM halos.
+set target_utilization 0.52
+set utilization_tolerance 0.02
+set box_aspect 1.6
+set notch_share 0.25
+set macro_halo 20.0
+set core_margin_sites 20
+set core_margin_rows 3
+
+# Macros by role, found by master and instance name
+# The four 1024x32 banks are sorted by name, so lane 0's pair comes first.
+set macro_roles {
+    fifo        RM_IHPSG13_1P_512x64_c2_bm_bist   *fifo*
+    pilot_store RM_IHPSG13_1P_512x64_c2_bm_bist   *pilot*
+    twiddle     RM_IHPSG13_1P_512x32_c2_bm_bist   *
+    carrier_map RM_IHPSG13_1P_512x16_c2_bm_bist   *
+    bank        RM_IHPSG13_2P_1024x32_c2_bm_bist  *
+}
+
+# Channel between the pilot store's and the FIFO's halos
+set corner_channel 80.0
+
+# Pins
+set pin_pitch_tracks 4
+set pin_length 1.0
+set pin_layer_horizontal_edge Metal4
+set pin_layer_vertical_edge Metal3
+set pin_groups {
+    sample   notch  {s_axis_*}
+    carrier  east   {m_axis_*}
+    south    south  {s_axil_* clk rst_n scan_*}
+}
+
+# Power grid
+set rail_width 0.44
+set strap5_width 2.0
+set strap5_pitch_rows 14
+set strap_tm1_width 2.2
+set strap_tm1_pitch 25.2
+set strap_tm1_offset 13.6
+
+# Scan
+set scan_chains 8
+set scan_balance 0.10
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_enable_fanout 8
+set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4}
+
+# Placement
+set place_density 0.60
+set place_timing_driven 1
+set place_routability_driven 1
+set route_layer_adjustment 0.3

@@ -1,0 +1,210 @@
+# Views, design and constraints for every layout stage
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set design $::env(DESIGN_TOP)
+set layout_dir $::env(LAYOUT_DIR)
+set report_dir $layout_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+
+# Corners
+# Placement is timed at the slow corner. The fast corner is there for the
+# hold checks of the later stages.
+define_corners slow fast
+foreach lib [concat $::env(STDCELL_SLOW_LIB) $::env(MACRO_SLOW_LIBS)] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(STDCELL_FAST_LIB) $::env(MACRO_FAST_LIBS)] {
+    read_liberty -corner fast $lib
+}
+
+# Design
+set input $::env(LAYOUT_INPUT)
+if {[file extension $input] eq ".odb"} {
+    read_db $input
+} else {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(STDCELL_LEF)
+    foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+    }
+    read_verilog $input
+    link_design $design
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Constraints
+# The selection commands are wrapped while the SDC is read, so that a
+# pattern that matches nothing stops the flow instead of leaving a warning.
+proc read_checked_sdc {path} {
+    set ::sdc_unmatched {}
+    set origins {}
+    foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        set origin [namespace origin $command]
+        dict set origins $command $origin
+        rename $origin ${origin}_unchecked
+        proc $origin {args} [string map [list @ORIGIN@ $origin @NAME@ $command] {
+            set found [uplevel 1 [list @ORIGIN@_unchecked {*}$args]]
+            if {"-quiet" ni $args && "-of_objects" ni $args} {
+                set flags {}
+                set patterns {}
+                for {set i 0} {$i < [llength $args]} {incr i} {
+                    set word [lindex $args $i]
+                    if {$word in {-filter -hsc}} {
+                        lappend flags $word [lindex $args [incr i]]
+                    } elseif {[string match -* $word]} {
+                        lappend flags $word
+                    } else {
+                        lappend patterns {*}$word
+                    }
+                }
+                foreach pattern $patterns {
+                    if {[uplevel 1 [list @ORIGIN@_unchecked -quiet {*}$flags $pattern]] eq {}} {
+                        lappend ::sdc_unmatched "@NAME@ $pattern"
+                    }
+                }
+            }
+            return $found
+        }]
+        if {[namespace which ::$command] ne $origin} {
+            rename ::$command {}
+            interp alias {} ::$command {} $origin
+        }
+    }
+    read_sdc $path
+    dict for {command origin} $origins {
+        if {[namespace which ::$command] ne $origin} {
+            interp alias {} ::$command {}
+        }
+        rename $origin {}
+        rename ${origin}_unchecked $origin
+        if {[namespace which ::$command] eq ""} {
+            interp alias {} ::$command {} $origin
+        }
+    }
+    if {[llength $::sdc_unmatched]} {
+        error "constraints match nothing in $path: [join $::sdc_unmatched {, }]"
+    }
+}
+
+# check_setup prints nothing on a clean design. Anything it prints
+# (unconstrained endpoints, unclocked registers, loops) stops the flow.
+proc check_constraints {stage} {
+    set report $::report_dir/${stage}_check_setup.rpt
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $report
+    set fh [open $report]
+    set text [string trim [read $fh]]
+    close $fh
+    if {$text ne ""} {
+        error "constraint check failed after $stage (see $report):\n[join [lrange [split $text \n] 0 20] \n]"
+    }
+}
+
+read_checked_sdc $::env(SDC_FILE)
+
+# Parasitics and layers
+# The floorplan sets the routing layers once it has made the tracks.
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[llength [$block getTrackGrids]]} {
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+# Stage output
+proc save_stage {name} {
+    write_db $::layout_dir/$name.odb
+    write_def $::layout_dir/$name.def
+}
+
+# Macro rules
+# Every SRAM placed, on the manufacturing grid, inside the die polygon, clear
+# of the others and in R0 or MX.
+proc die_points {} {
+    set points [[$::block getDieAreaPolygon] getPoints]
+    if {[llength [lindex $points 0]] != 2} {
+        error "the die polygon cannot be read as points: $points"
+    }
+    return $points
+}
+
+proc die_contains {x y} {
+    set inside 0
+    set points [die_points]
+    set count [llength $points]
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $points $i] ax ay
+        lassign [lindex $points [expr {($i + 1) % $count}]] bx by
+        if {$ax == $bx && $x == $ax && $y >= min($ay, $by) && $y <= max($ay, $by)} { return 1 }
+        if {$ay == $by && $y == $ay && $x >= min($ax, $bx) && $x <= max($ax, $bx)} { return 1 }
+        if {($ay > $y) != ($by > $y)} {
+            if {$x < $ax + double($bx - $ax) * ($y - $ay) / ($by - $ay)} {
+                set inside [expr {!$inside}]
+            }
+        }
+    }
+    return $inside
+}
+
+proc box_in_die {box} {
+    set xl [$box xMin]
+    set yl [$box yMin]
+    set xh [$box xMax]
+    set yh [$box yMax]
+    foreach {x y} [list $xl $yl $xh $yl $xh $yh $xl $yh] {
+        if {![die_contains $x $y]} { return 0 }
+    }
+    foreach point [die_points] {
+        lassign $point x y
+        if {$x > $xl && $x < $xh && $y > $yl && $y < $yh} { return 0 }
+    }
+    return 1
+}
+
+proc check_macros {stage} {
+    set grid [$::tech getManufacturingGrid]
+    set faults {}
+    set macros {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {![$inst isPlaced]} { lappend faults "$name is not placed" }
+        if {[$inst getOrient] ni {R0 MX}} { lappend faults "$name is in [$inst getOrient]" }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend faults "$name is off the manufacturing grid" }
+        if {![box_in_die $box]} { lappend faults "$name is outside the die" }
+    }
+    for {set i 0} {$i < [llength $macros]} {incr i} {
+        set box [[lindex $macros $i] getBBox]
+        for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+            set other [[lindex $macros $j] getBBox]
+            if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+                lappend faults "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "illegal macros after $stage:\n[join $faults \n]"
+    }
+    puts "Macro check after $stage: [llength $macros] macros legal"
+}
+
+# Supply pins
+# Every supply pin of every instance must be on a net.
+proc check_supplies {stage} {
+    set faults {}
+    foreach inst [$::block getInsts] {
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+                lappend faults "[$inst getName]/[[$term getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "[llength $faults] supply pins unconnected after $stage, such as [join [lrange $faults 0 9] {, }]"
+    }
+}
