@@ -95,3 +95,58 @@ define equiv_recipe
 	$(PINNED) $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; \
 	grep -E 'Verdict' run.log || tail -n 20 run.log; exit $$status
 endef
+
+# ---------------------------------------------------------------------------
+# Simulation of the project's own benches (scripts/sim.mk)
+
+# The simulator starts every net and variable at X and exits 1 on $error or
+# $fatal. The kit's cell models have zero-delay specify blocks, which are
+# switched off for netlists. The SRAM models run in their functional form.
+SIM_TIMEOUT_S ?= 900
+SIM_CELL_LIBS := $(STDCELL_DIR)/verilog/sg13g2_stdcell.v $(STDCELL_DIR)/verilog/sg13g2_udp.v
+SIM_SRAM_MODELS = $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# sim_file_list: file list $(1) for the design sources $(2) and bench $(3);
+# with $(4) = netlist, the cells' specify blocks are left out
+define sim_file_list
+	@mkdir -p $(dir $(1))
+	@for file in $(2) $(3) $(SIM_SRAM_MODELS) $(SIM_CELL_LIBS); do \
+		test -f $$file || { echo "$(1): $$file is missing"; exit 1; }; \
+	done
+	@{ echo '--timescale 1ns/1ps'; echo '-DFUNCTIONAL'; \
+	  $(if $(filter netlist,$(4)),echo '-nospecify';) \
+	  printf '%s\n' $(2) $(SIM_SRAM_MODELS) $(3); \
+	  printf -- '-v %s\n' $(SIM_CELL_LIBS); } > $(1)
+endef
+
+# sim_run: run bench top $(1) from file list $(2) with plusargs $(3), log $(4).
+# It passes only on exit 0 with a summary line of at least one pass and
+# none failed.
+define sim_run
+	@echo "$(SIMULATOR): $(1) $(3) > $(4)"
+	@status=0; \
+	timeout $(SIM_TIMEOUT_S) $(PINNED) $(SIMULATOR) sim -f $(2) --top $(1) --threads $(THREADS) $(3) \
+		> $(4) 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|reset|[0-9]+ passed, [0-9]+ failed$$)' $(4) || true; \
+	summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(4) | tail -n 1 || true); \
+	if [ $$status -ne 0 ] || ! echo "$$summary" | grep -qE '^[1-9][0-9]* passed, 0 failed$$'; then \
+		tail -n 5 $(4); echo "$(4): failed (exit $$status)"; exit 1; \
+	fi
+endef
+
+# reset_sim_recipe: four-state reset bench on design sources $(1) in folder $(2),
+# one run for each reset in $(3); $(4) = netlist for a netlist
+define reset_sim_recipe
+	rm -rf $(2)
+	$(call sim_file_list,$(2)/files.f,$(1),$(RESET_BENCH),$(4))
+	$(foreach mode,$(3),$(call sim_run,$(RESET_BENCH_TOP),$(2)/files.f,+reset=$(mode),$(2)/$(mode).log)
+	)
+endef
+
+# scan_sim_recipe: scan shift bench $(1), written for netlist $(2), in folder $(3)
+define scan_sim_recipe
+	$(call sim_file_list,$(3)/files.f,$(2),$(1),netlist)
+	$(call sim_run,$(SCAN_BENCH_TOP),$(3)/files.f,,$(3)/scan.log)
+endef
