@@ -1,0 +1,249 @@
+Blowhole-DEM scan and reset simulation
+======================================
+
+Blowhole-DEM has full scan. Every flop of the block becomes a mux-D scan
+flop (``sg13g2_sdfrbpq``), and the flops are stitched into eight chains
+between ``scan_in[7:0]`` and ``scan_out[7:0]``. In shift mode ``scan_en`` is
+high, both clock ports carry the same 25 MHz clock with rising edges aligned,
+and every clock gate is held open through its test enable, which is
+``scan_en`` as well. The RTL has no scan logic of its own: it declares the
+scan ports and ties ``scan_out`` low, and the layout flow builds the chains.
+
+This page describes how the chains are built and the two simulations that
+the sign-off command does not make: the scan shift simulation through every
+chain, and the four-state simulation in which no control output may be
+unknown after reset.
+
+Chains
+------
+
+The flop swap and the stitching are odb scripts in flow/scan.tcl. After the
+floorplan, each flop is replaced by its scan twin on the same nets, with SCE
+on ``scan_en`` and, until the chains exist, SCD on its own Q. After the first
+global placement, the flops are grouped by the clock port that their clock pin
+traces back to through buffers and clock gates. Each domain gets one chain,
+and every further chain goes to the domain whose chains are longest at that
+point, so no chain crosses a domain. A domain's flops are then cut into
+stripes of equal count along x, one stripe a chain, and each stripe is walked
+up its left half and down its right half. A chain therefore starts and ends
+near the south edge, where the scan pins are. Finally ``scan_en`` gets a
+buffer tree built by location.
+
+The stitching writes the chain list (build/layout/scan_chains.txt). It has one
+header line per chain, ``chain INDEX SCAN_IN SCAN_OUT CLOCK LENGTH``, followed
+by the chain's flops from ``scan_in`` on, as named in the netlist. The placed
+netlist of this run had 3,952 scan flops:
+
+=====  ===============  =====  ======================================
+Chain  Clock            Flops  Last flop
+=====  ===============  =====  ======================================
+0      ``clk``          532    ``u_lane0.bank1_capture_q[1]``
+1      ``clk``          533    ``u_lane0.bank1_capture_q[13]``
+2      ``clk``          533    ``u_twiddle.write_data_q[0]``
+3      ``clk``          532    ``u_twiddle.write_data_q[17]``
+4      ``clk``          533    ``u_reindex.map_sram_write_data[4]``
+5      ``s_axil_aclk``  223    ``u_axil.s_axil_bresp[1]``
+6      ``clk``          533    ``u_input.entry0_q[88]``
+7      ``clk``          533    ``u_estimator1.window[0][17]``
+=====  ===============  =====  ======================================
+
+The AXI4-Lite domain's 223 flops are fewer than a core chain holds, so that
+domain keeps a single chain. Shifting all chains takes 533 cycles, or 21.3 us
+at 25 MHz.
+
+Scan shift simulation
+---------------------
+
+``make scan-sim`` runs scripts/gen_scan_bench.py and then the generated
+testbench on the netlist with the kit's cell models. The netlist and the
+chain list are taken from ``SCAN_SIM_NETLIST`` and ``SCAN_SIM_CHAINS``, which
+default to the placed netlist and its chain list. The routed stages write
+both in the same format, so the same target checks them.
+
+The script first holds the chain list against the netlist. Every listed flop
+must exist and be a scan flop, no flop may appear twice, and every scan flop of
+the netlist must be on a chain. The SCD pin of the first flop must trace back
+to the chain's ``scan_in`` port, the SCD pin of every later flop to the Q pin
+of the flop before it, and the chain's ``scan_out`` port to the Q pin of the
+last flop. These traces pass through buffers, delay cells and inverters, and
+the inversions are counted so that the testbench can expect the right
+polarity. Every flop's clock pin must trace back to the chain's clock port
+through buffers and clock gates without inversion. The script reads pin
+directions and buffer functions from the kit's Verilog models. It stops with
+a list of the faults it found, and otherwise writes build/scan/scan_shift_tb.sv.
+
+The testbench holds ``scan_en`` high and runs 40 ns shift cycles. It drives
+``scan_in`` and samples ``scan_out`` 10 ns before each rising edge. It keeps
+every bit that went into each chain and compares ``scan_out`` in every cycle
+with the bit that went in exactly the chain's length earlier, so a chain that
+is one flop longer or shorter than listed fails. The run has three parts:
+
+1. Flush. All chains shift with both clocks for 533 + 192 cycles. Each chain
+   takes 192 bits: a walking one in groups of eight, a walking zero, and 64
+   random bits.
+2. Load. Each chain gets its own random pattern of exactly its length. The
+   core chains are loaded with ``clk`` alone and then the AXI4-Lite chain with
+   ``s_axil_aclk`` alone. A chain whose clock is stopped must hold its
+   ``scan_out``, and a chain with a flop on the other clock loses its pattern
+   here. After the load, the Q pin of every listed flop is compared with the
+   bit that the chain list puts there.
+3. Unload. All chains shift with both clocks for 533 cycles, and every loaded
+   bit is compared at ``scan_out``.
+
+Each chain is one item, and the run ends with ``N passed, M failed``. The
+target fails on any failed chain, on a missing input, on an exit status other
+than 0, and after ``SIM_TIMEOUT_S`` (900 s).
+
+The run on the placed netlist gave:
+
+=====  ===============  =====  ==========================  ==============  ======
+Chain  Clock            Flops  First bit out after shifts  Bits compared   Result
+=====  ===============  =====  ==========================  ==============  ======
+0      ``clk``          532    532                         1,792           pass
+1      ``clk``          533    533                         1,791           pass
+2      ``clk``          533    533                         1,791           pass
+3      ``clk``          532    532                         1,792           pass
+4      ``clk``          533    533                         1,791           pass
+5      ``s_axil_aclk``  223    223                         2,101           pass
+6      ``clk``          533    533                         1,791           pass
+7      ``clk``          533    533                         1,791           pass
+=====  ===============  =====  ==========================  ==============  ======
+
+The summary line was ``8 passed, 0 failed``. The whole target took 8 s, of
+which the chain check took 3 s and the simulation 3 s.
+
+Faulty inputs
+~~~~~~~~~~~~~
+
+Each of these scratch inputs was made from the placed netlist or its chain
+list, run once, and removed:
+
+=============================================  ===============================================
+Input                                          Outcome
+=============================================  ===============================================
+chain list with flops 100 and 101 of chain 3   the script stops with three errors, each naming
+swapped                                        the flop whose SCD does not come from the listed
+                                               flop
+netlist with the SCD pin of flop 200 of chain  the script stops with one error (SCD comes from
+2 left open                                    a constant z). The bench written from the good
+                                               netlist, run on the cut one, fails chain 2
+                                               (``7 passed, 1 failed``)
+netlist with the first ``clk`` flop of chain   the script reports the flop as clocked from
+4 moved to ``s_axil_aclk``                     ``s_axil_aclk``. The good bench fails chain 4,
+                                               which keeps its flush but loses its pattern in
+                                               the load on ``clk`` alone
+netlist with the test enable of the            the script passes, since it does not trace
+combiner's clock gate tied low                 the gates' test enables. The simulation fails
+                                               chains 1, 2, 3, 4, 6 and 7, which hold
+                                               combiner flops (``2 passed, 6 failed``)
+=============================================  ===============================================
+
+A run with a time limit of 1 s ended at the limit and failed, as did a run
+with a netlist path that does not exist.
+
+The netlist runs with zero delay. In some simulators a flop behind a deeper
+clock branch then takes the new value of the flop before it in the same
+edge, and a chain loses bits. To see whether this simulator does that, we ran
+a copy of the netlist in which every other flop on ``clk`` was clocked
+through three extra buffers. All eight chains still passed.
+
+Four-state reset simulation
+---------------------------
+
+The reset bench (tb/reset_x_tb.sv, top ``reset_x_tb``) checks that no control
+output is unknown after reset when the design starts unknown. The simulator
+starts every net and variable at X, and the bench initializes nothing inside
+the design. The SRAMs run on the kit's models, whose contents start unknown as
+well. Both clocks run at their functional periods (10 ns and 20 ns, rising
+edges aligned), ``scan_en`` is 0, and every input is held at its idle value.
+
+``make reset-sim`` runs the bench on the RTL of design.json twice:
+
+``+reset=hold``
+   Both resets are low from the start, ``rst_n`` for eight core cycles and
+   ``s_axil_aresetn`` for four AXI4-Lite cycles.
+
+``+reset=pulse``
+   ``rst_n`` is high from the start and low at exactly one core edge, the
+   sixth, which falls between two AXI4-Lite edges. The design runs from X for
+   five cycles before it. This checks that the core's own stretching of a
+   one-cycle reset reaches every core register and the AXI4-Lite side.
+   ``s_axil_aresetn`` is held as in the first run.
+
+From the release of the resets the bench samples the outputs in the middle of
+every core cycle for 400 core cycles. A STATUS read is offered in the first
+AXI4-Lite cycle after the release, so it is taken in the first cycle in which
+both resets are high and passes through the core's request path. The items
+are:
+
+==========================================  ==============================================
+Item                                        Passes when
+==========================================  ==============================================
+``m_axis_tvalid``, ``m_axis_tuser``,        0 or 1 in every sampled cycle
+``m_axis_tlast``, ``s_axil_awready``,
+``s_axil_wready``, ``s_axil_arready``,
+``s_axil_bvalid``, ``s_axil_rvalid``,
+``scan_out`` (one item each)
+``m_axis_tdata``                            known wherever ``m_axis_tvalid`` is not 0
+``s_axil_bresp``                            known wherever ``s_axil_bvalid`` is not 0
+``s_axil_rresp``, ``s_axil_rdata``          known wherever ``s_axil_rvalid`` is not 0
+STATUS read                                 answered within 64 cycles with OKAY, known
+                                            data and ``IDLE`` = 1
+unknown start                               ``m_axis_tvalid`` and ``s_axil_rvalid`` are X
+                                            before the first clock edge
+==========================================  ==============================================
+
+The last item guards the check itself, because a start from known values would
+let every other item pass. Each run ends with ``N passed, M failed``, and the
+target fails unless every item of both runs passes. ``make reset-sim-netlist``
+runs the same bench on the placed netlist with scan (``RESET_NETLIST``), with
+the kit's cell models and their specify blocks switched off.
+
+Results
+~~~~~~~
+
+============================================  ===========  ===========  ======
+Design                                        hold         pulse        Time
+============================================  ===========  ===========  ======
+RTL                                           15 passed    15 passed    0.4 s
+synthesized netlist                           15 passed    15 passed    0.6 s
+placed netlist with scan                      14 passed,   14 passed,   1.3 s
+                                              1 failed     1 failed
+============================================  ===========  ===========  ======
+
+Times are per run. In both runs of the placed netlist, ``scan_out`` was
+``xx0000xx`` from the release on. Chains 0, 1, 6 and 7 end on flops without a
+reset (two lane capture registers, an entry of the context queue and an
+estimator window register), so their ``scan_out`` shows an unknown value in
+function mode. Every other item passed, the STATUS read included. This stands
+until the stitching ends each chain on a flop that has a reset. The
+synthesized netlist has no chains yet, and its ``scan_out`` is tied low.
+
+Faulty resets
+~~~~~~~~~~~~~
+
+A scratch copy of the RTL in which the combiner's output register no longer
+cleared ``m_axis_tvalid`` on reset failed the hold run with ``14 passed,
+1 failed``: ``m_axis_tvalid`` was unknown in all 400 sampled cycles. A run in
+which the simulator started every register at 0 failed the unknown start item.
+The placed netlist fails as shown above.
+
+Limits
+~~~~~~
+
+An X on a clock gate's enable makes the gated clock X, and the simulator
+takes the change from 0 to X as a rising edge, so flops behind the gate see
+the reset anyway. A copy of the RTL in which the combiner's gate was not
+forced open during reset therefore still passed. The sign-off gate
+simulation, which starts from random values and from all ones, covers that
+case. The bench checks outputs only, not internal registers, and it runs no
+traffic.
+
+What was not run
+----------------
+
+The routed netlist and the netlist after the clock tree did not exist when
+these runs were made, so neither simulation has seen the clock tree. Capture
+cycles, test patterns and fault coverage are outside these checks, and the
+timing of the shift paths belongs to the shift mode of the sign-off timing.
+The SRAMs are on no chain, and their BIST ports are tied inactive.
