@@ -34,7 +34,11 @@ include tools/tools.mk
 #   FLOW_CLEAN       its own output folders
 -include flow/flow.mk
 
-.PHONY: synth equiv equiv-flow check-early ci ci-signoff ci-flow flow-defined handoff clean FORCE
+# The project's own checks and simulations
+include scripts/checks.mk
+-include scripts/sim.mk
+
+.PHONY: synth equiv equiv-flow check-early ci ci-model ci-signoff ci-flow flow-defined handoff clean FORCE
 
 # Content stamps
 # A stage's outputs depend on its stamp, never on its inputs directly. The
@@ -89,11 +93,15 @@ check-early: $(EARLY_INPUT)
 	$(PINNED) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
 
 # Continuous integration
-# The sign-off groups that need only the sources, then the flow through
-# global placement with its early sign-off and its equivalence.
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+# The model's own checks, the sign-off groups that need only the sources
+# (mutants since the bench first passed), then the flow through global
+# placement with its early sign-off and its equivalence.
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 
-ci: ci-signoff ci-flow
+ci: ci-model ci-signoff ci-flow
+
+ci-model:
+	python3 model/check_model.py
 
 ci-signoff:
 	$(PINNED) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-ci
