@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derates and the specification's uncertainty; before
+the clock tree it is taken with ideal clocks and wires estimated from
+placement. Cell counts include scan, repair and tie cells but no fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R01
+     - b6781b8
+     - synthesis
+     - 43,920
+     - 0.00 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 576,716 cells
+     - r01_first_synthesis.rst
+   * - R02
+     - 1c8ac8d
+     - detailed placement
+     - 48,945
+     - +0.85 (clk), +2.78 (s_axil_aclk)
+     - 0
+     - not timed
+     - 4 gcell edges (trial route)
+     - n/a
+     - 634,274 cells (scan), die 2,551.68 x 1,606.50 L
+     - r02_first_placement.rst
