@@ -74,7 +74,7 @@ module blowhole_dem #(
     logic        core_request_write;
     logic [2:0]  core_request_target;
     logic [8:0]  core_request_index;
-    logic [31:0] core_request_data;
+    logic [27:0] core_request_data;
     logic        core_acknowledge;
     logic [31:0] core_response_data;
     logic        core_response_error;
@@ -125,14 +125,14 @@ module blowhole_dem #(
     logic                 pilot_request_valid;
     logic [1:0]           pilot_request_offset;
     logic                 push;
-    logic [63:0]          push_data;
+    logic [56:0]          push_data;
     logic                 fifo_empty;
     logic                 fifo_full;
     logic [9:0]           fifo_count;
     logic                 fifo_read;
     logic                 fifo_read_taken;
     logic                 fifo_read_valid;
-    logic [63:0]          fifo_read_data;
+    logic [56:0]          fifo_read_data;
     logic                 context_valid;
     logic [3:0]           context_log2n;
     logic [21:0]          context_scale;
@@ -191,12 +191,6 @@ module blowhole_dem #(
         .fifo_peak_clear        (fifo_peak_clear)
     );
 
-    // Spare bits of the FIFO word, written as zero
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [6:0] fifo_spare_bits;
-    /* verilator lint_on UNUSEDSIGNAL */
-    assign fifo_spare_bits = {fifo_read_data[62], fifo_read_data[47:46], fifo_read_data[31:30], fifo_read_data[15:14]};
-
     dem_fifo u_fifo (
         .clk        (clk),
         .rst        (rst),
@@ -228,9 +222,9 @@ module blowhole_dem #(
     logic                 twiddle_request;
     logic                 table_write;
     logic [8:0]           table_address;
-    logic [31:0]          table_write_data;
+    logic [23:0]          table_write_data;
     logic                 twiddle_done;
-    logic [31:0]          twiddle_read_data;
+    logic [23:0]          twiddle_read_data;
     logic                 map_request;
     logic                 map_write;
     logic [8:0]           map_address;
@@ -278,7 +272,7 @@ module blowhole_dem #(
         .fifo_read              (fifo_read),
         .fifo_read_taken        (fifo_read_taken),
         .fifo_read_valid        (fifo_read_valid),
-        .fifo_read_tag          (fifo_read_data[63]),
+        .fifo_read_tag          (fifo_read_data[56]),
         .lane_clock_enable      (lane_clock_enable),
         .pass_valid             (pass_valid),
         .pass_word0             (pass_word0),
@@ -326,16 +320,18 @@ module blowhole_dem #(
     );
 
     // Twiddle table
-    logic [12:0] twiddle_real;
-    logic [12:0] twiddle_imag;
+    logic        twiddle_quadrant;
+    logic [11:0] twiddle_cosine;
+    logic [11:0] twiddle_sine;
 
     dem_twiddle u_twiddle (
         .clk              (clk),
         .rst              (rst),
         .twiddle_read     (twiddle_read),
         .twiddle_index    (twiddle_index),
-        .twiddle_real     (twiddle_real),
-        .twiddle_imag     (twiddle_imag),
+        .twiddle_quadrant (twiddle_quadrant),
+        .twiddle_cosine   (twiddle_cosine),
+        .twiddle_sine     (twiddle_sine),
         .table_request    (twiddle_request),
         .table_write      (table_write),
         .table_address    (table_address),
@@ -354,51 +350,53 @@ module blowhole_dem #(
     logic [31:0] lane1_sweep_data;
 
     dem_lane u_lane0 (
-        .clk          (clk),
-        .rst          (rst),
-        .scan_en      (scan_en),
-        .clock_enable (lane_clock_enable),
-        .pass_valid   (pass_valid),
-        .pass_word0   (pass_word0),
-        .pass_word1   (pass_word1),
-        .pass_swap    (pass_swap),
-        .pass_scale   (pass_scale),
-        .twiddle_real (twiddle_real),
-        .twiddle_imag (twiddle_imag),
-        .load_write   (load_write),
-        .load_bank    (load_bank),
-        .load_word    (load_word),
-        .load_real    (fifo_read_data[13:0]),
-        .load_imag    (fifo_read_data[29:16]),
-        .sweep_read   (sweep_read),
-        .sweep_word   (sweep_word0),
-        .sweep_bank   (sweep_bank0),
-        .sweep_data   (lane0_sweep_data),
-        .saturated    (lane0_saturated)
+        .clk              (clk),
+        .rst              (rst),
+        .scan_en          (scan_en),
+        .clock_enable     (lane_clock_enable),
+        .pass_valid       (pass_valid),
+        .pass_word0       (pass_word0),
+        .pass_word1       (pass_word1),
+        .pass_swap        (pass_swap),
+        .pass_scale       (pass_scale),
+        .twiddle_quadrant (twiddle_quadrant),
+        .twiddle_cosine   (twiddle_cosine),
+        .twiddle_sine     (twiddle_sine),
+        .load_write       (load_write),
+        .load_bank        (load_bank),
+        .load_word        (load_word),
+        .load_real        (fifo_read_data[13:0]),
+        .load_imag        (fifo_read_data[27:14]),
+        .sweep_read       (sweep_read),
+        .sweep_word       (sweep_word0),
+        .sweep_bank       (sweep_bank0),
+        .sweep_data       (lane0_sweep_data),
+        .saturated        (lane0_saturated)
     );
 
     dem_lane u_lane1 (
-        .clk          (clk),
-        .rst          (rst),
-        .scan_en      (scan_en),
-        .clock_enable (lane_clock_enable),
-        .pass_valid   (pass_valid),
-        .pass_word0   (pass_word0),
-        .pass_word1   (pass_word1),
-        .pass_swap    (pass_swap),
-        .pass_scale   (pass_scale),
-        .twiddle_real (twiddle_real),
-        .twiddle_imag (twiddle_imag),
-        .load_write   (load_write),
-        .load_bank    (load_bank),
-        .load_word    (load_word),
-        .load_real    (fifo_read_data[45:32]),
-        .load_imag    (fifo_read_data[61:48]),
-        .sweep_read   (sweep_read),
-        .sweep_word   (sweep_word1),
-        .sweep_bank   (sweep_bank1),
-        .sweep_data   (lane1_sweep_data),
-        .saturated    (lane1_saturated)
+        .clk              (clk),
+        .rst              (rst),
+        .scan_en          (scan_en),
+        .clock_enable     (lane_clock_enable),
+        .pass_valid       (pass_valid),
+        .pass_word0       (pass_word0),
+        .pass_word1       (pass_word1),
+        .pass_swap        (pass_swap),
+        .pass_scale       (pass_scale),
+        .twiddle_quadrant (twiddle_quadrant),
+        .twiddle_cosine   (twiddle_cosine),
+        .twiddle_sine     (twiddle_sine),
+        .load_write       (load_write),
+        .load_bank        (load_bank),
+        .load_word        (load_word),
+        .load_real        (fifo_read_data[41:28]),
+        .load_imag        (fifo_read_data[55:42]),
+        .sweep_read       (sweep_read),
+        .sweep_word       (sweep_word1),
+        .sweep_bank       (sweep_bank1),
+        .sweep_data       (lane1_sweep_data),
+        .saturated        (lane1_saturated)
     );
 
     // Back end: re-indexer, pilot store, estimators and combiner

@@ -42,7 +42,7 @@ module dem_axil #(
     output logic                        core_request_write,
     output logic [2:0]                  core_request_target,
     output logic [8:0]                  core_request_index,
-    output logic [31:0]                 core_request_data,
+    output logic [27:0]                 core_request_data,
     input  logic                        core_acknowledge,
     input  logic [31:0]                 core_response_data,
     input  logic                        core_response_error
@@ -91,7 +91,7 @@ module dem_axil #(
     logic        is_read;
     logic        cut;
     logic [15:0] address_q;
-    logic [31:0] data_q;
+    logic [27:0] data_q;
     logic [1:0]  pilot_offset_value;
 
     // Address decode
@@ -170,6 +170,67 @@ module dem_axil #(
         end
     end
 
+    // Transaction events
+    logic take_read;
+    logic take_write;
+    logic accepted;
+    logic refused;
+    logic forward;
+    logic answer_local;
+    logic answer_core;
+    logic answer;
+    logic answer_ok;
+    logic released;
+
+    assign take_read = (state == IDLE) & ~core_reset & s_axil_arvalid;
+    assign take_write = (state == IDLE) & ~core_reset & ~s_axil_arvalid & s_axil_awvalid & s_axil_wvalid;
+    assign accepted = (state == ACCEPT) & (is_read ? s_axil_arvalid : (s_axil_awvalid & s_axil_wvalid));
+    assign refused = (state == EXECUTE) & (cut | decode_error | value_illegal | (decode_core & core_reset));
+    assign forward = (state == EXECUTE) & ~refused & decode_core & ~core_acknowledge;
+    assign answer_local = (state == EXECUTE) & ~refused & ~decode_core;
+    assign answer_core = (state == CORE) & (core_acknowledge | core_reset);
+    assign answer = refused | answer_local | answer_core;
+    assign answer_ok = answer_local | (answer_core & core_acknowledge & ~core_response_error);
+    assign released = (state == RESPOND) & (is_read ? s_axil_rready : s_axil_bready);
+
+    // Next state
+    state_t state_next;
+
+    always_comb begin
+        state_next = state;
+        case (state)
+            IDLE: begin
+                if (take_read || take_write) begin
+                    state_next = ACCEPT;
+                end
+            end
+            ACCEPT: begin
+                if (accepted) begin
+                    state_next = EXECUTE;
+                end
+            end
+            // A core access waits here while the core still acknowledges
+            // the previous one
+            EXECUTE: begin
+                if (forward) begin
+                    state_next = CORE;
+                end else if (answer) begin
+                    state_next = RESPOND;
+                end
+            end
+            CORE: begin
+                if (answer) begin
+                    state_next = RESPOND;
+                end
+            end
+            default: begin
+                if (released) begin
+                    state_next = IDLE;
+                end
+            end
+        endcase
+    end
+
     // Transaction
     always_ff @(posedge s_axil_aclk) begin
         if (!s_axil_aresetn) begin
@@ -188,85 +249,42 @@ module dem_axil #(
             core_request_write <= 1'b0;
             core_request_target <= TARGET_STATUS;
         end else begin
-            case (state)
-                IDLE: begin
-                    if (!core_reset) begin
-                        if (s_axil_arvalid) begin
-                            s_axil_arready <= 1'b1;
-                            is_read <= 1'b1;
-                            state <= ACCEPT;
-                        end else if (s_axil_awvalid && s_axil_wvalid) begin
-                            s_axil_awready <= 1'b1;
-                            s_axil_wready <= 1'b1;
-                            is_read <= 1'b0;
-                            state <= ACCEPT;
-                        end
-                    end
-                end
-                ACCEPT: begin
-                    if (is_read ? s_axil_arvalid : (s_axil_awvalid && s_axil_wvalid)) begin
-                        s_axil_arready <= 1'b0;
-                        s_axil_awready <= 1'b0;
-                        s_axil_wready <= 1'b0;
-                        cut <= core_reset;
-                        state <= EXECUTE;
-                    end
-                end
-                EXECUTE: begin
-                    if (cut || decode_error || value_illegal || (decode_core && core_reset)) begin
-                        state <= RESPOND;
-                        s_axil_rvalid <= is_read;
-                        s_axil_bvalid <= ~is_read;
-                        s_axil_rresp <= SLVERR;
-                        s_axil_bresp <= SLVERR;
-                        s_axil_rdata <= 32'd0;
-                    end else if (decode_core && !core_acknowledge) begin
-                        state <= CORE;
-                        core_request <= 1'b1;
-                        core_request_write <= ~is_read;
-                        core_request_target <= decode_target;
-                    end else if (!decode_core) begin
-                        state <= RESPOND;
-                        s_axil_rvalid <= is_read;
-                        s_axil_bvalid <= ~is_read;
-                        s_axil_rresp <= OKAY;
-                        s_axil_bresp <= OKAY;
-                        s_axil_rdata <= is_read ? local_read_data : 32'd0;
-                    end
-                end
-                CORE: begin
-                    if (core_acknowledge || core_reset) begin
-                        state <= RESPOND;
-                        core_request <= 1'b0;
-                        s_axil_rvalid <= is_read;
-                        s_axil_bvalid <= ~is_read;
-                        if (core_acknowledge && !core_response_error) begin
-                            s_axil_rresp <= OKAY;
-                            s_axil_bresp <= OKAY;
-                            s_axil_rdata <= is_read ? core_response_data : 32'd0;
-                        end else begin
-                            s_axil_rresp <= SLVERR;
-                            s_axil_bresp <= SLVERR;
-                            s_axil_rdata <= 32'd0;
-                        end
-                    end
-                end
-                default: begin
-                    if (is_read ? s_axil_rready : s_axil_bready) begin
-                        state <= IDLE;
-                        s_axil_rvalid <= 1'b0;
-                        s_axil_bvalid <= 1'b0;
-                    end
-                end
-            endcase
+            state <= state_next;
+            s_axil_arready <= take_read | (s_axil_arready & ~accepted);
+            s_axil_awready <= take_write | (s_axil_awready & ~accepted);
+            s_axil_wready <= take_write | (s_axil_wready & ~accepted);
+            s_axil_rvalid <= answer ? is_read : (s_axil_rvalid & ~released);
+            s_axil_bvalid <= answer ? ~is_read : (s_axil_bvalid & ~released);
+            core_request <= forward | (core_request & ~answer_core);
+            if (take_read || take_write) begin
+                is_read <= take_read;
+            end
+            if (accepted) begin
+                cut <= core_reset;
+            end
+            if (answer) begin
+                s_axil_rresp <= answer_ok ? OKAY : SLVERR;
+                s_axil_bresp <= answer_ok ? OKAY : SLVERR;
+                s_axil_rdata <= (is_read && answer_ok) ? (answer_local ? local_read_data : core_response_data) : 32'd0;
+            end
+            if (forward) begin
+                core_request_write <= ~is_read;
+                core_request_target <= decode_target;
+            end
         end
     end
 
-    // Address and data of the transaction, taken while ready is raised
+    // Address and data of the transaction, taken while ready is raised.
+    // No register or table holds bits 31:28 of a write.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0] ignored_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign ignored_data = s_axil_wdata[31:28];
+
     always_ff @(posedge s_axil_aclk) begin
         if (state == IDLE) begin
             address_q <= s_axil_arvalid ? s_axil_araddr : s_axil_awaddr;
-            data_q <= s_axil_wdata;
+            data_q <= s_axil_wdata[27:0];
         end
     end
 

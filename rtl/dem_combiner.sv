@@ -3,6 +3,7 @@
 // branches and normalizes CSI to a 12-bit mantissa M, three stages divide
 // 2^23 by M four quotient bits at a time, and the last two multiply P by the
 // reciprocal and round, shift and saturate the result into the carrier word.
+// The 12-bit CSI field is taken from M in the first division stage.
 // The carrier fields are delayed alongside, and the output registers hold
 // zero between carriers.
 module dem_combiner (
@@ -33,7 +34,6 @@ module dem_combiner (
 );
 
     localparam int DIVIDE_STAGES = 3;
-    localparam int DIVIDE_STEPS = 4;
 
     // Carrier fields: {last, first, mark, pilot, class, index}
     localparam int FIELDS = 18;
@@ -60,11 +60,16 @@ module dem_combiner (
     logic signed [33:0] combined_imag [DIVIDE_STAGES + 1];
     logic [5:0]         lead_zeros [DIVIDE_STAGES + 2];
     logic               csi_zero [DIVIDE_STAGES + 2];
-    logic [11:0]        csi_field [DIVIDE_STAGES + 2];
+    logic [11:0]        csi_field [1:DIVIDE_STAGES + 1];
     logic [11:0]        divisor [DIVIDE_STAGES];
-    logic [11:0]        remainder [DIVIDE_STAGES - 1];
-    logic [12:0]        quotient [DIVIDE_STAGES];
-    logic [DIVIDE_STEPS+11:0] division [DIVIDE_STAGES];
+    logic [11:0]        remainder1;
+    logic [11:0]        remainder2;
+    logic [4:0]         quotient1;
+    logic [8:0]         quotient2;
+    logic [12:0]        quotient3;
+    logic [15:0]        division1;
+    logic [15:0]        division2;
+    logic [3:0]         division3;
 
     // Multiply
     logic signed [46:0] scaled_real;
@@ -73,7 +78,6 @@ module dem_combiner (
     logic [32:0] csi_sum;
     logic [5:0]  csi_lead;
     logic [11:0] csi_mantissa;
-    logic [32:0] csi_shifted;
     logic [13:0] output_real;
     logic [13:0] output_imag;
     logic        saturated_real;
@@ -103,16 +107,28 @@ module dem_combiner (
         return count;
     endfunction
 
-    // Restoring division steps: {remainder, quotient bits}
-    function automatic logic [DIVIDE_STEPS+11:0] divide(input logic [11:0] partial, input logic [11:0] denominator);
+    // Four restoring division steps: {remainder, quotient bits}
+    function automatic logic [15:0] divide(input logic [11:0] partial, input logic [11:0] denominator);
         logic [11:0] current;
-        logic [DIVIDE_STEPS-1:0] bits;
+        logic [3:0] bits;
         current = partial;
-        for (int step = DIVIDE_STEPS - 1; step >= 0; step--) begin
+        for (int step = 3; step >= 0; step--) begin
             bits[step] = {current, 1'b0} >= {1'b0, denominator};
             current = bits[step] ? 12'({current, 1'b0} - {1'b0, denominator}) : {current[10:0], 1'b0};
         end
         return {current, bits};
+    endfunction
+
+    // csi = min(4095, CSI >> csi_shift). M holds bits 32 - s down to 21 - s
+    // of CSI, so CSI >> csi_shift is M >> (s + csi_shift - 21) when that
+    // shift is 0 or more, and has more than 12 bits when it is not.
+    function automatic logic [11:0] csi_clamp(input logic [11:0] mantissa, input logic [5:0] lead, input logic [4:0] shift);
+        logic [6:0] position;
+        position = 7'(lead) + 7'(shift);
+        if (position < 7'd21) begin
+            return 12'd4095;
+        end
+        return mantissa >> (position - 7'd21);
     endfunction
 
     // Z = sat_14((P R + 2^(32 - s)) >>> (33 - s))
@@ -166,7 +182,6 @@ module dem_combiner (
     assign csi_sum = 33'(power0) + 33'(power1);
     assign csi_lead = leading_zeros(csi_sum);
     assign csi_mantissa = 12'((csi_sum << csi_lead) >> 21);
-    assign csi_shifted = csi_sum >> ctx_csi_shift;
 
     // Stage 2 registers, and the values carried past the division
     always_ff @(posedge gated_clk) begin
@@ -174,7 +189,6 @@ module dem_combiner (
         combined_imag[0] <= 34'(dot_imag0) + 34'(dot_imag1);
         lead_zeros[0] <= csi_lead;
         csi_zero[0] <= csi_sum == 33'd0;
-        csi_field[0] <= (csi_shifted > 33'd4095) ? 12'd4095 : csi_shifted[11:0];
         divisor[0] <= csi_mantissa;
         for (int stage = 1; stage < DIVIDE_STAGES; stage++) begin
             divisor[stage] <= divisor[stage - 1];
@@ -186,6 +200,9 @@ module dem_combiner (
         for (int stage = 1; stage <= DIVIDE_STAGES + 1; stage++) begin
             lead_zeros[stage] <= lead_zeros[stage - 1];
             csi_zero[stage] <= csi_zero[stage - 1];
+        end
+        csi_field[1] <= csi_clamp(divisor[0], lead_zeros[0], ctx_csi_shift);
+        for (int stage = 2; stage <= DIVIDE_STAGES + 1; stage++) begin
             csi_field[stage] <= csi_field[stage - 1];
         end
     end
@@ -194,27 +211,23 @@ module dem_combiner (
     // M has its top bit set, so the first quotient bit (weight 2^12) is set
     // only for M = 2048, and the remainder then starts at 2^11 or 0.
     always_comb begin
-        division[0] = divide((divisor[0] == 12'd2048) ? 12'd0 : 12'd2048, divisor[0]);
-        for (int stage = 1; stage < DIVIDE_STAGES; stage++) begin
-            division[stage] = divide(remainder[stage - 1], divisor[stage]);
-        end
+        division1 = divide((divisor[0] == 12'd2048) ? 12'd0 : 12'd2048, divisor[0]);
+        division2 = divide(remainder1, divisor[1]);
+        division3 = 4'(divide(remainder2, divisor[2]));
     end
 
     always_ff @(posedge gated_clk) begin
-        remainder[0] <= division[0][DIVIDE_STEPS+11:DIVIDE_STEPS];
-        quotient[0] <= 13'({divisor[0] == 12'd2048, division[0][DIVIDE_STEPS-1:0]});
-        for (int stage = 1; stage < DIVIDE_STAGES - 1; stage++) begin
-            remainder[stage] <= division[stage][DIVIDE_STEPS+11:DIVIDE_STEPS];
-        end
-        for (int stage = 1; stage < DIVIDE_STAGES; stage++) begin
-            quotient[stage] <= {quotient[stage - 1][12-DIVIDE_STEPS:0], division[stage][DIVIDE_STEPS-1:0]};
-        end
+        remainder1 <= division1[15:4];
+        quotient1 <= {divisor[0] == 12'd2048, division1[3:0]};
+        remainder2 <= division2[15:4];
+        quotient2 <= {quotient1, division2[3:0]};
+        quotient3 <= {quotient2, division3};
     end
 
     // Multiply by the reciprocal
     always_ff @(posedge gated_clk) begin
-        scaled_real <= 47'(combined_real[DIVIDE_STAGES] * $signed({1'b0, quotient[DIVIDE_STAGES - 1]}));
-        scaled_imag <= 47'(combined_imag[DIVIDE_STAGES] * $signed({1'b0, quotient[DIVIDE_STAGES - 1]}));
+        scaled_real <= 47'(combined_real[DIVIDE_STAGES] * $signed({1'b0, quotient3}));
+        scaled_imag <= 47'(combined_imag[DIVIDE_STAGES] * $signed({1'b0, quotient3}));
     end
 
     // Round, shift and saturate

@@ -25,16 +25,20 @@ module dem_estimator #(
     output logic [31:0]                   estimate
 );
 
+    // A tap product takes 28 bits. The sums are registered without their low
+    // nine bits, which cannot change the rounded estimate.
+    localparam int SUM_BITS = 28 + $clog2(INTERP_TAPS);
+
     logic gated_clk;
 
     logic [1:0]                phase;
     logic                      negate;
     logic signed [11:0]        coefficient [INTERP_TAPS];
     logic [31:0]               window [INTERP_TAPS];
-    logic signed [29:0]        sum_real;
-    logic signed [29:0]        sum_imag;
-    logic signed [29:0]        sum_real_next;
-    logic signed [29:0]        sum_imag_next;
+    logic signed [SUM_BITS-10:0] sum_real;
+    logic signed [SUM_BITS-10:0] sum_imag;
+    logic signed [SUM_BITS-1:0]  sum_real_next;
+    logic signed [SUM_BITS-1:0]  sum_imag_next;
 
     // Pilot de-rotation: (3y + 2) >>> 2 removes the 4/3 boost
     function automatic logic [15:0] derotate(input logic signed [15:0] value, input logic negative);
@@ -45,15 +49,15 @@ module dem_estimator #(
         return negative ? 16'(-scaled) : scaled;
     endfunction
 
-    // Rounding to 16 bits with saturation: sat_16((h + 512) >>> 10)
-    function automatic logic [15:0] round_saturate(input logic signed [29:0] value);
-        logic signed [30:0] rounded;
-        logic signed [20:0] shifted;
-        rounded = 31'(value) + 31'sd512;
-        shifted = 21'(rounded >>> 10);
-        if (shifted > 21'sd32767) begin
+    // sat_16((h + 512) >>> 10) from h >>> 9
+    function automatic logic [15:0] round_saturate(input logic signed [SUM_BITS-10:0] value);
+        logic signed [SUM_BITS-9:0] rounded;
+        logic signed [SUM_BITS-10:0] shifted;
+        rounded = (SUM_BITS-8)'(value) + 1;
+        shifted = (SUM_BITS-9)'(rounded >>> 1);
+        if (shifted > 32767) begin
             return 16'h7fff;
-        end else if (shifted < -21'sd32768) begin
+        end else if (shifted < -32768) begin
             return 16'h8000;
         end
         return shifted[15:0];
@@ -102,14 +106,14 @@ module dem_estimator #(
         sum_real_next = '0;
         sum_imag_next = '0;
         for (int tap = 0; tap < INTERP_TAPS; tap++) begin
-            sum_real_next = sum_real_next + 30'(coefficient[tap] * $signed(window[tap][15:0]));
-            sum_imag_next = sum_imag_next + 30'(coefficient[tap] * $signed(window[tap][31:16]));
+            sum_real_next = sum_real_next + SUM_BITS'(coefficient[tap] * $signed(window[tap][15:0]));
+            sum_imag_next = sum_imag_next + SUM_BITS'(coefficient[tap] * $signed(window[tap][31:16]));
         end
     end
 
     always_ff @(posedge gated_clk) begin
-        sum_real <= sum_real_next;
-        sum_imag <= sum_imag_next;
+        sum_real <= sum_real_next[SUM_BITS-1:9];
+        sum_imag <= sum_imag_next[SUM_BITS-1:9];
         estimate <= {round_saturate(sum_imag), round_saturate(sum_real)};
         sample <= lane_sweep_data;
         pilot_estimate <= {derotate(sample[31:16], negate), derotate(sample[15:0], negate)};

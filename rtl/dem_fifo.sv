@@ -4,12 +4,12 @@ module dem_fifo (
     input  logic        rst,
 
     input  logic        push,
-    input  logic [63:0] push_data,
+    input  logic [56:0] push_data,
 
     input  logic        read,
     output logic        read_taken,
     output logic        read_valid,
-    output logic [63:0] read_data,
+    output logic [56:0] read_data,
 
     output logic        empty,
     output logic        full,
@@ -36,12 +36,14 @@ module dem_fifo (
     end
 
     // SRAM pins
+    // A word fills bits 56:0 of the macro; the top bits are written as zero
+    // and never read.
     logic        enable_q;
     logic        write_q;
     logic [8:0]  address_q;
-    logic [63:0] write_data_q;
+    logic [56:0] write_data_q;
     logic [63:0] macro_read_data;
-    logic [63:0] read_data_q;
+    logic [56:0] read_data_q;
     logic [2:0]  read_pending_q;
 
     always_ff @(posedge clk) begin
@@ -66,12 +68,17 @@ module dem_fifo (
         .enable     (enable_q),
         .write      (write_q),
         .address    (address_q),
-        .write_data (write_data_q),
+        .write_data ({7'd0, write_data_q}),
         .read_data  (macro_read_data)
     );
 
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [6:0] spare_read_bits;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign spare_read_bits = macro_read_data[63:57];
+
     always_ff @(posedge clk) begin
-        read_data_q <= macro_read_data;
+        read_data_q <= macro_read_data[56:0];
     end
 
     assign read_valid = read_pending_q[2];

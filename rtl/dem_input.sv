@@ -26,7 +26,7 @@ module dem_input #(
     output logic                        tag_accepted,
 
     output logic                        push,
-    output logic [63:0]                 push_data,
+    output logic [56:0]                 push_data,
     input  logic                        fifo_full,
     input  logic [9:0]                  fifo_count,
 
@@ -97,28 +97,23 @@ module dem_input #(
     assign tag_dropped_event = tag_enabled & ~accept;
     assign overflow_event = (sample_beat | tag_enabled) & fifo_full;
 
-    always_comb begin
-        push_data = 64'd0;
-        push_data[63] = beat_tag_q;
-        push_data[13:0] = beat_sample_q[13:0];
-        push_data[29:16] = beat_sample_q[27:14];
-        push_data[45:32] = beat_sample_q[41:28];
-        push_data[61:48] = beat_sample_q[55:42];
-    end
+    // FIFO word: the tag above Q1, I1, Q0 and I0
+    assign push_data = {beat_tag_q, beat_sample_q};
 
     // A refused tag or an overflow ends the window being captured
+    logic window_end;
+
+    assign window_end = (tag_beat & ~accept) | (sample_beat & fifo_full) | (sample_write & (remaining == 11'd1));
+
     always_ff @(posedge clk) begin
         if (rst) begin
             capturing <= 1'b0;
             remaining <= 11'd0;
-        end else if (accept) begin
-            capturing <= 1'b1;
-            remaining <= 11'((12'd1 << config_log2n) - 12'd1);
-        end else if (tag_beat || (sample_beat && fifo_full)) begin
-            capturing <= 1'b0;
-        end else if (sample_write) begin
-            remaining <= remaining - 11'd1;
-            capturing <= (remaining != 11'd1);
+        end else begin
+            capturing <= accept | (capturing & ~window_end);
+            if (accept || sample_write) begin
+                remaining <= accept ? 11'((12'd1 << config_log2n) - 12'd1) : remaining - 11'd1;
+            end
         end
     end
 

@@ -15,8 +15,9 @@ module dem_lane (
     input  logic [9:0]  pass_word1,
     input  logic        pass_swap,
     input  logic [1:0]  pass_scale,
-    input  logic [12:0] twiddle_real,
-    input  logic [12:0] twiddle_imag,
+    input  logic        twiddle_quadrant,
+    input  logic [11:0] twiddle_cosine,
+    input  logic [11:0] twiddle_sine,
 
     input  logic        load_write,
     input  logic        load_bank,
@@ -163,7 +164,7 @@ module dem_lane (
     logic [1:0]  scale_capture_q;
     logic [9:0]  word0_capture_q;
     logic [9:0]  word1_capture_q;
-    logic [25:0] twiddle_q;
+    logic [24:0] twiddle_q;
 
     always_ff @(posedge gated_clk) begin
         if (rst) begin
@@ -188,7 +189,7 @@ module dem_lane (
         scale_capture_q <= scale_read_q;
         word0_capture_q <= word0_read_q;
         word1_capture_q <= word1_read_q;
-        twiddle_q <= {twiddle_imag, twiddle_real};
+        twiddle_q <= {twiddle_quadrant, twiddle_sine, twiddle_cosine};
     end
 
     // Stage B: operands, sum and difference, scaling
@@ -234,24 +235,29 @@ module dem_lane (
 
     // Stage B: Booth rows of the complex product and the first four
     // carry-save levels (15 rows to 4)
-    logic [13:0]      w_real;
-    logic [13:0]      w_imag;
+    logic             quadrant;
+    logic [13:0]      wr_table;
+    logic [13:0]      wi_table;
     logic [2:0]       digit_real [7];
     logic [2:0]       digit_imag [7];
     logic [2:0]       digit_imag_negated [7];
     logic [WIDTH-1:0] real_rows [ROWS];
     logic [WIDTH-1:0] imag_rows [ROWS];
 
+    // Wr is C, or -S for k >= 512, and Wi is -S, or -C for k >= 512. The
+    // lane swaps the table values and puts each sign into the Booth digits,
+    // where negation is exact.
     always_comb begin
-        w_real = {twiddle_q[12], twiddle_q[12:0]};
-        w_imag = {twiddle_q[25], twiddle_q[25:13]};
-        digit_real[0] = booth_digit({w_real[1:0], 1'b0}, 1'b0);
-        digit_imag[0] = booth_digit({w_imag[1:0], 1'b0}, 1'b0);
-        digit_imag_negated[0] = booth_digit({w_imag[1:0], 1'b0}, 1'b1);
+        quadrant = twiddle_q[24];
+        wr_table = quadrant ? {{2{twiddle_q[23]}}, twiddle_q[23:12]} : {{2{twiddle_q[11]}}, twiddle_q[11:0]};
+        wi_table = quadrant ? {{2{twiddle_q[11]}}, twiddle_q[11:0]} : {{2{twiddle_q[23]}}, twiddle_q[23:12]};
+        digit_real[0] = booth_digit({wr_table[1:0], 1'b0}, quadrant);
+        digit_imag[0] = booth_digit({wi_table[1:0], 1'b0}, 1'b1);
+        digit_imag_negated[0] = booth_digit({wi_table[1:0], 1'b0}, 1'b0);
         for (int d = 1; d < 7; d++) begin
-            digit_real[d] = booth_digit(w_real[2*d+1 -: 3], 1'b0);
-            digit_imag[d] = booth_digit(w_imag[2*d+1 -: 3], 1'b0);
-            digit_imag_negated[d] = booth_digit(w_imag[2*d+1 -: 3], 1'b1);
+            digit_real[d] = booth_digit(wr_table[2*d+1 -: 3], quadrant);
+            digit_imag[d] = booth_digit(wi_table[2*d+1 -: 3], 1'b1);
+            digit_imag_negated[d] = booth_digit(wi_table[2*d+1 -: 3], 1'b0);
         end
     end
 
@@ -275,6 +281,10 @@ module dem_lane (
         imag_rows[14][13:12] = {digit_imag[6][2] & digit_real[6][2], digit_imag[6][2] ^ digit_real[6][2]};
     end
 
+    // The vectors that skip a carry-save level are chosen so that three of
+    // the four at the B/W cut have their low 2, 5 and 7 bits fixed for every
+    // operand (all ones in the third, zeros in the others). Those bits get no
+    // register.
     logic [WIDTH-1:0] real_level1 [10];
     logic [WIDTH-1:0] imag_level1 [10];
     logic [WIDTH-1:0] real_level2 [7];
@@ -290,26 +300,28 @@ module dem_lane (
             {imag_level1[2*g+1], imag_level1[2*g]} = csa(imag_rows[3*g], imag_rows[3*g+1], imag_rows[3*g+2]);
         end
 
-        for (int g = 0; g < 3; g++) begin
-            {real_level2[2*g+1], real_level2[2*g]} = csa(real_level1[3*g], real_level1[3*g+1], real_level1[3*g+2]);
-            {imag_level2[2*g+1], imag_level2[2*g]} = csa(imag_level1[3*g], imag_level1[3*g+1], imag_level1[3*g+2]);
-        end
-        real_level2[6] = real_level1[9];
-        imag_level2[6] = imag_level1[9];
+        {real_level2[1], real_level2[0]} = csa(real_level1[0], real_level1[1], real_level1[2]);
+        {real_level2[3], real_level2[2]} = csa(real_level1[4], real_level1[5], real_level1[6]);
+        {real_level2[5], real_level2[4]} = csa(real_level1[7], real_level1[8], real_level1[9]);
+        real_level2[6] = real_level1[3];
+        {imag_level2[1], imag_level2[0]} = csa(imag_level1[0], imag_level1[1], imag_level1[2]);
+        {imag_level2[3], imag_level2[2]} = csa(imag_level1[4], imag_level1[5], imag_level1[6]);
+        {imag_level2[5], imag_level2[4]} = csa(imag_level1[7], imag_level1[8], imag_level1[9]);
+        imag_level2[6] = imag_level1[3];
 
-        for (int g = 0; g < 2; g++) begin
-            {real_level3[2*g+1], real_level3[2*g]} = csa(real_level2[3*g], real_level2[3*g+1], real_level2[3*g+2]);
-            {imag_level3[2*g+1], imag_level3[2*g]} = csa(imag_level2[3*g], imag_level2[3*g+1], imag_level2[3*g+2]);
-        end
-        real_level3[4] = real_level2[6];
-        imag_level3[4] = imag_level2[6];
+        {real_level3[1], real_level3[0]} = csa(real_level2[0], real_level2[1], real_level2[2]);
+        {real_level3[3], real_level3[2]} = csa(real_level2[4], real_level2[5], real_level2[6]);
+        real_level3[4] = real_level2[3];
+        {imag_level3[1], imag_level3[0]} = csa(imag_level2[0], imag_level2[1], imag_level2[2]);
+        {imag_level3[3], imag_level3[2]} = csa(imag_level2[4], imag_level2[5], imag_level2[6]);
+        imag_level3[4] = imag_level2[3];
 
-        {real_level4[1], real_level4[0]} = csa(real_level3[0], real_level3[1], real_level3[2]);
-        real_level4[2] = real_level3[3];
-        real_level4[3] = real_level3[4];
-        {imag_level4[1], imag_level4[0]} = csa(imag_level3[0], imag_level3[1], imag_level3[2]);
-        imag_level4[2] = imag_level3[3];
-        imag_level4[3] = imag_level3[4];
+        {real_level4[1], real_level4[0]} = csa(real_level3[0], real_level3[1], real_level3[4]);
+        real_level4[2] = real_level3[2];
+        real_level4[3] = real_level3[3];
+        {imag_level4[1], imag_level4[0]} = csa(imag_level3[0], imag_level3[1], imag_level3[4]);
+        imag_level4[2] = imag_level3[2];
+        imag_level4[3] = imag_level3[3];
     end
 
     // B/W cut
@@ -319,8 +331,14 @@ module dem_lane (
     logic [9:0]       word0_product_q;
     logic [9:0]       word1_product_q;
     logic [31:0]      upper_product_q;
-    logic [WIDTH-1:0] real_partial_q [4];
-    logic [WIDTH-1:0] imag_partial_q [4];
+    logic [WIDTH-1:0] real_partial0_q;
+    logic [WIDTH-1:2] real_partial1_q;
+    logic [WIDTH-1:5] real_partial2_q;
+    logic [WIDTH-1:7] real_partial3_q;
+    logic [WIDTH-1:0] imag_partial0_q;
+    logic [WIDTH-1:2] imag_partial1_q;
+    logic [WIDTH-1:5] imag_partial2_q;
+    logic [WIDTH-1:7] imag_partial3_q;
 
     always_ff @(posedge gated_clk) begin
         if (rst) begin
@@ -336,8 +354,14 @@ module dem_lane (
         word0_product_q <= word0_capture_q;
         word1_product_q <= word1_capture_q;
         upper_product_q <= {upper_imag[15:0], upper_real[15:0]};
-        real_partial_q <= real_level4;
-        imag_partial_q <= imag_level4;
+        real_partial0_q <= real_level4[0];
+        real_partial1_q <= real_level4[1][WIDTH-1:2];
+        real_partial2_q <= real_level4[2][WIDTH-1:5];
+        real_partial3_q <= real_level4[3][WIDTH-1:7];
+        imag_partial0_q <= imag_level4[0];
+        imag_partial1_q <= imag_level4[1][WIDTH-1:2];
+        imag_partial2_q <= imag_level4[2][WIDTH-1:5];
+        imag_partial3_q <= imag_level4[3][WIDTH-1:7];
     end
 
     // Stage W: final sum, rounding, saturation, bank select
@@ -349,8 +373,8 @@ module dem_lane (
     logic [31:0]      load_sample;
 
     always_comb begin
-        real_biased = real_partial_q[0] + real_partial_q[1] + real_partial_q[2] + real_partial_q[3];
-        imag_biased = imag_partial_q[0] + imag_partial_q[1] + imag_partial_q[2] + imag_partial_q[3];
+        real_biased = real_partial0_q + {real_partial1_q, 2'b00} + {real_partial2_q, 5'b11111} + {real_partial3_q, 7'd0};
+        imag_biased = imag_partial0_q + {imag_partial1_q, 2'b00} + {imag_partial2_q, 5'b11111} + {imag_partial3_q, 7'd0};
         real_result = round_product(real_biased);
         imag_result = round_product(imag_biased);
         lower_result = {imag_result[15:0], real_result[15:0]};

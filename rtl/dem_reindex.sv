@@ -79,21 +79,26 @@ module dem_reindex #(
         return result;
     endfunction
 
-    // Bit reversal over log2n bits
+    // Bit reversal over log2n bits. Each of the five sizes selects its own
+    // shift, so the size register drives only the decode of the selects.
     function automatic logic [10:0] bit_reverse(input logic [10:0] value, input logic [3:0] log2n);
         logic [10:0] mirrored;
         for (int bit_index = 0; bit_index < 11; bit_index++) begin
             mirrored[bit_index] = value[10 - bit_index];
         end
-        return mirrored >> (4'd11 - log2n);
+        case (log2n)
+            4'd7: return mirrored >> 4;
+            4'd8: return mirrored >> 3;
+            4'd9: return mirrored >> 2;
+            4'd10: return mirrored >> 1;
+            default: return mirrored;
+        endcase
     endfunction
 
     logic [2:0]  state;
     logic [10:0] last_carrier;
     logic [10:0] pilot_bin;
     logic [10:0] carrier_bin;
-    logic [10:0] carrier_reversed;
-    logic        carrier_parity;
     logic [3:0]  gap_count;
 
     // Read stage: the carrier whose bank read is issued in this cycle
@@ -130,7 +135,8 @@ module dem_reindex #(
     logic        delay2_valid;
     logic        delay2_pilot;
     logic [10:0] delay2_carrier;
-    logic        delay2_fresh;
+    logic        delay2_fresh_low;
+    logic        delay2_fresh_high;
     logic        delay2_scattered;
     logic        delay2_first;
     logic        delay2_last;
@@ -146,6 +152,8 @@ module dem_reindex #(
     logic        pilots_exist;
     logic        pilot_final;
     logic [10:0] reversed_next;
+    logic [10:0] start_bin;
+    logic [10:0] start_reversed;
     logic        map_fresh;
     logic [3:0]  map_nibble;
     logic        store_read;
@@ -166,6 +174,11 @@ module dem_reindex #(
     assign pilots_exist = ~pilot_left[11];
     assign pilot_final = $signed(read_left) < $signed(12'd12);
 
+    // First bank index of each sweep: the pilot sweep's while loading, the
+    // carrier sweep's at the end of the gap
+    assign start_bin = (state == STATE_LOAD) ? pilot_bin : carrier_bin;
+    assign start_reversed = bit_reverse(start_bin, ctx_log2n);
+
     always_comb begin
         if (state == STATE_PILOT) begin
             reversed_next = reversed_step(reversed_step(reversed0, active_four), active_eight);
@@ -184,6 +197,7 @@ module dem_reindex #(
         end else begin
             refresh_set <= 1'b0;
             backend_busy <= sweep_start | (backend_busy & ~output_last);
+            gap_count <= (state == STATE_GAP) ? gap_count + 4'd1 : 4'd0;
             if (sweep_start) begin
                 state <= STATE_BINS;
             end else begin
@@ -192,7 +206,6 @@ module dem_reindex #(
                         state <= STATE_LOAD;
                     end
                     STATE_LOAD: begin
-                        gap_count <= 4'd0;
                         if (pilots_exist) begin
                             state <= STATE_PILOT;
                         end else begin
@@ -207,7 +220,6 @@ module dem_reindex #(
                         end
                     end
                     STATE_GAP: begin
-                        gap_count <= gap_count + 4'd1;
                         if (gap_count == GAP_LAST) begin
                             state <= STATE_CARRIER;
                         end
@@ -243,8 +255,30 @@ module dem_reindex #(
     end
 
     // Read stage
-    // The reversed index is kept twice, once for each arm's bank address, so
-    // neither copy drives a wire across the block's corner.
+    // A sweep starts from its first bank index, the pilot sweep's while
+    // loading and the carrier sweep's at the end of the gap, and then steps
+    // once a cycle. The reversed index is kept twice, once for each arm's
+    // bank address, so neither copy drives a wire across the block's corner.
+    logic        pilot_begin;
+    logic        carrier_begin;
+    logic        sweep_begin;
+    logic        sweep_step;
+    logic        carrier_step;
+    logic        sweep_final;
+    logic [3:0]  read_stride;
+    logic [10:0] read_index;
+    logic        read_parity;
+
+    assign pilot_begin = (state == STATE_LOAD);
+    assign carrier_begin = (state == STATE_GAP) && (gap_count == GAP_LAST);
+    assign sweep_begin = pilot_begin | carrier_begin;
+    assign carrier_step = (state == STATE_CARRIER);
+    assign sweep_step = (state == STATE_PILOT) | carrier_step;
+    assign sweep_final = ((state == STATE_PILOT) & pilot_final) | (carrier_step & read_last);
+    assign read_stride = carrier_step ? 4'd1 : 4'd12;
+    assign read_index = sweep_begin ? start_reversed : reversed_next;
+    assign read_parity = sweep_begin ? ^start_bin : ^reversed_next;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             sweep_read <= 1'b0;
@@ -259,74 +293,24 @@ module dem_reindex #(
             read_phase3 <= 2'd0;
             read_first <= 1'b0;
             read_last <= 1'b0;
-            carrier_reversed <= 11'd0;
-            carrier_parity <= 1'b0;
         end else begin
-            case (state)
-                STATE_LOAD: begin
-                    sweep_read <= pilots_exist;
-                    read_pilot <= 1'b1;
-                    read_carrier <= first_pilot;
-                    read_left <= pilot_left;
-                    reversed0 <= bit_reverse(pilot_bin, ctx_log2n);
-                    reversed1 <= 10'(bit_reverse(pilot_bin, ctx_log2n) >> 1);
-                    sweep_bank0 <= ^pilot_bin;
-                    sweep_bank1 <= ^pilot_bin;
-                    read_phase12 <= first_pilot[3:0];
-                    read_phase3 <= 2'd0;
-                    read_first <= 1'b0;
-                    read_last <= 1'b0;
-                    carrier_reversed <= bit_reverse(carrier_bin, ctx_log2n);
-                    carrier_parity <= ^carrier_bin;
-                end
-                STATE_PILOT: begin
-                    read_carrier <= read_carrier + 11'd12;
-                    read_left <= read_left - 12'd12;
-                    reversed0 <= reversed_next;
-                    reversed1 <= reversed_next[10:1];
-                    sweep_bank0 <= ^reversed_next;
-                    sweep_bank1 <= ^reversed_next;
-                    if (pilot_final) begin
-                        sweep_read <= 1'b0;
-                    end
-                end
-                STATE_GAP: begin
-                    if (gap_count == GAP_LAST) begin
-                        sweep_read <= 1'b1;
-                        read_pilot <= 1'b0;
-                        read_carrier <= 11'd0;
-                        read_left <= {1'b0, last_carrier};
-                        reversed0 <= carrier_reversed;
-                        reversed1 <= carrier_reversed[10:1];
-                        sweep_bank0 <= carrier_parity;
-                        sweep_bank1 <= carrier_parity;
-                        read_phase12 <= 4'd0;
-                        read_phase3 <= 2'd0;
-                        read_first <= 1'b1;
-                        read_last <= last_carrier == 11'd0;
-                    end
-                end
-                STATE_CARRIER: begin
-                    read_carrier <= read_carrier + 11'd1;
-                    read_left <= read_left - 12'd1;
-                    reversed0 <= reversed_next;
-                    reversed1 <= reversed_next[10:1];
-                    sweep_bank0 <= ^reversed_next;
-                    sweep_bank1 <= ^reversed_next;
-                    read_phase12 <= (read_phase12 == 4'd11) ? 4'd0 : read_phase12 + 4'd1;
-                    read_phase3 <= (read_phase3 == 2'd2) ? 2'd0 : read_phase3 + 2'd1;
-                    read_first <= 1'b0;
-                    read_last <= read_left == 12'd1;
-                    if (read_last) begin
-                        sweep_read <= 1'b0;
-                    end
-                end
-                default: begin
-                    sweep_read <= 1'b0;
-                end
-            endcase
-            if (sweep_start) begin
-                sweep_read <= 1'b0;
+            sweep_read <= ~sweep_start & ((pilot_begin & pilots_exist) | carrier_begin | (sweep_read & sweep_step & ~sweep_final));
+            if (sweep_begin) begin
+                read_pilot <= pilot_begin;
+            end
+            if (sweep_begin || sweep_step) begin
+                read_carrier <= sweep_begin ? (pilot_begin ? first_pilot : 11'd0) : read_carrier + 11'(read_stride);
+                read_left <= sweep_begin ? (pilot_begin ? pilot_left : {1'b0, last_carrier}) : read_left - 12'(read_stride);
+                reversed0 <= read_index;
+                reversed1 <= read_index[10:1];
+                sweep_bank0 <= read_parity;
+                sweep_bank1 <= read_parity;
+            end
+            if (sweep_begin || carrier_step) begin
+                read_phase12 <= sweep_begin ? (pilot_begin ? first_pilot[3:0] : 4'd0) : ((read_phase12 == 4'd11) ? 4'd0 : read_phase12 + 4'd1);
+                read_phase3 <= (sweep_begin || (read_phase3 == 2'd2)) ? 2'd0 : read_phase3 + 2'd1;
+                read_first <= carrier_begin;
+                read_last <= (carrier_begin & (last_carrier == 11'd0)) | (carrier_step & (read_left == 12'd1));
             end
         end
     end
@@ -467,7 +451,8 @@ module dem_reindex #(
         delay1_last <= read_last;
         delay2_pilot <= delay1_pilot;
         delay2_carrier <= delay1_carrier;
-        delay2_fresh <= delay1_fresh;
+        delay2_fresh_low <= delay1_fresh;
+        delay2_fresh_high <= delay1_fresh;
         delay2_scattered <= delay1_scattered;
         delay2_first <= delay1_first;
         delay2_last <= delay1_last;
@@ -476,13 +461,18 @@ module dem_reindex #(
     // Carrier fields from the map word
     // The map word arrives two cycles after its read. Its upper three
     // carriers are held for the carrier sweep's next three cycles, and the
-    // carrier sweep takes a fresh word exactly when k mod 4 = 0.
+    // carrier sweep takes a fresh word exactly when k mod 4 = 0. The hold
+    // enable has a copy for each half of the hold register, to keep its
+    // fanout within the limit.
     assign map_fresh = delay2_pilot | (delay2_carrier[1:0] == 2'd0);
     assign map_nibble = map_fresh ? 4'(map_capture >> {delay2_carrier[1:0], 2'b00}) : 4'(map_hold >> {delay2_carrier[1:0] - 2'd1, 2'b00});
 
     always_ff @(posedge clk) begin
-        if (delay2_fresh) begin
-            map_hold <= map_capture[15:4];
+        if (delay2_fresh_low) begin
+            map_hold[5:0] <= map_capture[9:4];
+        end
+        if (delay2_fresh_high) begin
+            map_hold[11:6] <= map_capture[15:10];
         end
         pilot_sign <= map_nibble[3];
         carrier_class <= map_nibble[2:0];

@@ -61,9 +61,9 @@ module dem_sequencer #(
     output logic                        twiddle_request,
     output logic                        table_write,
     output logic [8:0]                  table_address,
-    output logic [31:0]                 table_write_data,
+    output logic [23:0]                 table_write_data,
     input  logic                        twiddle_done,
-    input  logic [31:0]                 twiddle_read_data,
+    input  logic [23:0]                 twiddle_read_data,
 
     // carrier map
     output logic                        map_request,
@@ -91,15 +91,15 @@ module dem_sequencer #(
     input  logic                        core_request_write,
     input  logic [2:0]                  core_request_target,
     input  logic [8:0]                  core_request_index,
-    input  logic [31:0]                 core_request_data,
+    input  logic [27:0]                 core_request_data,
     output logic                        core_acknowledge,
     output logic [31:0]                 core_response_data,
     output logic                        core_response_error
 );
 
-    // A butterfly whose issue registers are valid in cycle c is written into
-    // the banks at the end of cycle c + LANE_LATENCY. Its reads reach the
-    // banks at the end of cycle c + 1.
+    // A butterfly issued in cycle c is in the lanes' address registers in
+    // cycle c + 1, its reads reach the banks at the end of that cycle, and its
+    // results are written into the banks at the end of cycle c + LANE_LATENCY.
     localparam int LANE_LATENCY = 5;
     localparam int READ_DELAY = 1;
 
@@ -156,27 +156,33 @@ module dem_sequencer #(
     assign load_word = write_index[10:1];
 
     // Pass counters
-    logic [3:0]  pass_number;
     logic [9:0]  butterfly;
     logic [9:0]  butterfly_last;
     logic [10:0] span;
-    logic [10:0] low_mask;
-    logic [10:0] twiddle_step;
+    logic [9:0]  low_mask;
+    logic [9:0]  twiddle_step;
     logic [9:0]  twiddle_position;
+    logic [9:0]  twiddle_next;
     logic [21:0] scale_queue;
+    logic        pass_step;
     logic        pass_last;
     logic        butterfly_end;
 
+    assign pass_step = (state == PASSES);
     assign butterfly_end = (butterfly == butterfly_last);
     assign pass_last = span[0];
 
     // Drain and symbol context
     logic [2:0]  drain_count;
+    logic        issue_last;
+    logic        drain_done;
     logic [15:0] symbol_count;
     logic        marks_pending;
     logic        enable_q;
     logic        window_aborted_event;
 
+    assign issue_last = pass_step & butterfly_end & pass_last;
+    assign drain_done = (state == DRAIN) & (drain_count == 3'd0);
     assign window_aborted_event = symbol_start & (state == LOAD);
 
     always_ff @(posedge clk) begin
@@ -191,17 +197,19 @@ module dem_sequencer #(
             lane_clock_enable <= 1'b0;
         end else begin
             in_flight <= in_flight_next;
-            sweep_start <= 1'b0;
-            marks_clear <= 1'b0;
+            load_index <= symbol_start ? 11'd1 : load_index + {10'd0, sample_continue};
+            sweep_start <= drain_done;
+            marks_clear <= drain_done & marks_pending;
+            lane_clock_enable <= load_done | (lane_clock_enable & ~drain_done);
 
             if (symbol_start) begin
                 remaining <= head_window_last - {9'd0, in_flight_next};
-                load_index <= 11'd1;
-            end else if (sample_continue) begin
-                remaining <= remaining - {10'd0, fifo_read_taken};
-                load_index <= load_index + 11'd1;
             end else if (state == LOAD) begin
                 remaining <= remaining - {10'd0, fifo_read_taken};
+            end
+
+            if (issue_last || (state == DRAIN)) begin
+                drain_count <= issue_last ? 3'(LANE_LATENCY - 1) : drain_count - 3'd1;
             end
 
             case (state)
@@ -213,23 +221,16 @@ module dem_sequencer #(
                 LOAD: begin
                     if (load_done) begin
                         state <= PASSES;
-                        lane_clock_enable <= 1'b1;
                     end
                 end
                 PASSES: begin
-                    if (butterfly_end && pass_last) begin
+                    if (issue_last) begin
                         state <= DRAIN;
-                        drain_count <= 3'(LANE_LATENCY);
                     end
                 end
                 DRAIN: begin
-                    if (drain_count == 3'd0) begin
+                    if (drain_done) begin
                         state <= SWEEP;
-                        sweep_start <= 1'b1;
-                        marks_clear <= marks_pending;
-                        lane_clock_enable <= 1'b0;
-                    end else begin
-                        drain_count <= drain_count - 3'd1;
                     end
                 end
                 default: begin
@@ -242,29 +243,37 @@ module dem_sequencer #(
     end
 
     // Pass schedule
+    // A pass starts after the load and after the last butterfly of a pass.
+    logic pass_start;
+    logic pass_end;
+
+    assign pass_start = load_done | (pass_step & butterfly_end);
+    assign pass_end = pass_step & butterfly_end;
+
     always_ff @(posedge clk) begin
         if (load_done) begin
-            pass_number <= 4'd0;
-            butterfly <= 10'd0;
             butterfly_last <= load_last_index[10:1];
-            span <= {1'b0, load_last_index[10:1]} + 11'd1;
-            low_mask <= {1'b0, load_last_index[10:1]};
-            twiddle_step <= 11'(12'd2048 >> ctx_log2n);
-            twiddle_position <= 10'd0;
-            scale_queue <= ctx_scale;
-        end else if (state == PASSES) begin
-            if (butterfly_end) begin
-                pass_number <= pass_number + 4'd1;
-                butterfly <= 10'd0;
-                span <= span >> 1;
-                low_mask <= low_mask >> 1;
-                twiddle_step <= twiddle_step << 1;
-                twiddle_position <= 10'd0;
-                scale_queue <= scale_queue >> 2;
-            end else begin
-                butterfly <= butterfly + 10'd1;
-                twiddle_position <= twiddle_position + twiddle_step[9:0];
-            end
+        end
+        if (load_done || pass_step) begin
+            butterfly <= pass_start ? 10'd0 : butterfly + 10'd1;
+        end
+        if (pass_start) begin
+            span <= pass_end ? span >> 1 : {1'b0, load_last_index[10:1]} + 11'd1;
+            low_mask <= pass_end ? low_mask >> 1 : load_last_index[10:1];
+            twiddle_step <= pass_end ? twiddle_step << 1 : 10'(12'd2048 >> ctx_log2n);
+            scale_queue <= pass_end ? scale_queue >> 2 : ctx_scale;
+        end
+    end
+
+    // The table address register loads one cycle before the lanes' address
+    // registers, so it takes the twiddle of the butterfly issued next.
+    assign twiddle_next = pass_start ? 10'd0 : twiddle_position + twiddle_step;
+    assign twiddle_read = load_done | (pass_step & ~(butterfly_end & pass_last));
+    assign twiddle_index = twiddle_next;
+
+    always_ff @(posedge clk) begin
+        if (load_done || pass_step) begin
+            twiddle_position <= twiddle_next;
         end
     end
 
@@ -283,26 +292,13 @@ module dem_sequencer #(
         index_parity = ^index_low;
     end
 
-    // Issue registers, shared by both lanes
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            pass_valid <= 1'b0;
-        end else begin
-            pass_valid <= (state == PASSES);
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        pass_word0 <= index_parity ? index_high[10:1] : index_low[10:1];
-        pass_word1 <= index_parity ? index_low[10:1] : index_high[10:1];
-        pass_swap <= index_parity;
-        pass_scale <= scale_queue[1:0];
-    end
-
-    // The table address register loads at the same edge as the issue
-    // registers, one stage nearer its macro than the bank addresses.
-    assign twiddle_read = (state == PASSES);
-    assign twiddle_index = twiddle_position;
+    // Butterfly issue, registered at both lanes' bank pins at the end of this
+    // cycle. Word 0 addresses bank 0, so the parity steers the two indices.
+    assign pass_valid = pass_step;
+    assign pass_word0 = index_parity ? index_high[10:1] : index_low[10:1];
+    assign pass_word1 = index_parity ? index_low[10:1] : index_high[10:1];
+    assign pass_swap = index_parity;
+    assign pass_scale = scale_queue[1:0];
 
     // Symbol context
     always_ff @(posedge clk) begin
@@ -358,10 +354,10 @@ module dem_sequencer #(
     logic overflow_sticky;
     logic aborted_sticky;
     logic tag_dropped_sticky;
-    logic [31:0] status_word;
+    logic [27:0] status_word;
 
     assign idle = input_idle & fifo_empty & (state == IDLE) & (in_flight == 2'd0);
-    assign status_word = {19'd0, tag_dropped_sticky, aborted_sticky, overflow_sticky, sat_out_sticky, sat_fft_sticky, 7'd0, idle};
+    assign status_word = {15'd0, tag_dropped_sticky, aborted_sticky, overflow_sticky, sat_out_sticky, sat_fft_sticky, 7'd0, idle};
 
     // AXI4-Lite requests, each acted on once
     typedef enum logic [1:0] {
@@ -371,6 +367,7 @@ module dem_sequencer #(
     } request_state_t;
 
     request_state_t request_state;
+    logic [27:0]    response_data;
     logic           request_take;
     logic           request_table;
     logic           table_allowed;
@@ -389,7 +386,6 @@ module dem_sequencer #(
         if (rst) begin
             request_state <= REQUEST_IDLE;
             core_acknowledge <= 1'b0;
-            core_response_data <= 32'd0;
             core_response_error <= 1'b0;
             twiddle_request <= 1'b0;
             map_request <= 1'b0;
@@ -401,7 +397,6 @@ module dem_sequencer #(
             case (request_state)
                 REQUEST_IDLE: begin
                     if (core_request) begin
-                        core_response_data <= 32'd0;
                         core_response_error <= 1'b0;
                         if (request_table && table_allowed) begin
                             request_state <= REQUEST_TABLE;
@@ -412,14 +407,6 @@ module dem_sequencer #(
                             core_acknowledge <= 1'b1;
                             core_response_error <= request_table;
                             fifo_peak_clear <= core_request_write & (core_request_target == TARGET_FIFO_PEAK);
-                            if (!core_request_write) begin
-                                case (core_request_target)
-                                    TARGET_STATUS: core_response_data <= status_word;
-                                    TARGET_FIFO_PEAK: core_response_data <= {22'd0, fifo_peak};
-                                    TARGET_SYMBOLS: core_response_data <= {14'd0, ctx_pilot_offset, symbol_count};
-                                    default: core_response_data <= 32'd0;
-                                endcase
-                            end
                         end
                     end
                 end
@@ -427,14 +414,9 @@ module dem_sequencer #(
                     // A request dropped by an AXI4-Lite reset is not answered
                     if ((twiddle_done || map_done) && !core_request) begin
                         request_state <= REQUEST_IDLE;
-                    end else if (twiddle_done) begin
+                    end else if (twiddle_done || map_done) begin
                         request_state <= REQUEST_DONE;
                         core_acknowledge <= 1'b1;
-                        core_response_data <= core_request_write ? 32'd0 : (twiddle_read_data & 32'h0fff0fff);
-                    end else if (map_done) begin
-                        request_state <= REQUEST_DONE;
-                        core_acknowledge <= 1'b1;
-                        core_response_data <= core_request_write ? 32'd0 : {16'd0, map_read_data};
                     end
                 end
                 default: begin
@@ -447,9 +429,36 @@ module dem_sequencer #(
         end
     end
 
+    // Read data of the request being answered
+    logic        response_load;
+    logic [27:0] register_value;
+    logic [27:0] table_value;
+
+    always_comb begin
+        case (core_request_target)
+            TARGET_STATUS: register_value = status_word;
+            TARGET_FIFO_PEAK: register_value = {18'd0, fifo_peak};
+            TARGET_SYMBOLS: register_value = {10'd0, ctx_pilot_offset, symbol_count};
+            default: register_value = 28'd0;
+        endcase
+    end
+
+    assign table_value = twiddle_done ? {twiddle_read_data[23:12], 4'd0, twiddle_read_data[11:0]} : {12'd0, map_read_data};
+    assign response_load = request_take | ((request_state == REQUEST_TABLE) & (twiddle_done | map_done) & core_request);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            response_data <= 28'd0;
+        end else if (response_load) begin
+            response_data <= core_request_write ? 28'd0 : ((request_state == REQUEST_TABLE) ? table_value : register_value);
+        end
+    end
+
+    assign core_response_data = {4'd0, response_data};
+
     assign table_write = core_request_write;
     assign table_address = core_request_index;
-    assign table_write_data = core_request_data & 32'h0fff0fff;
+    assign table_write_data = {core_request_data[27:16], core_request_data[11:0]};
     assign map_write = core_request_write;
     assign map_address = core_request_index;
     assign map_write_data = core_request_data[15:0];

@@ -5,24 +5,27 @@ module dem_twiddle (
 
     input  logic        twiddle_read,
     input  logic [9:0]  twiddle_index,
-    output logic [12:0] twiddle_real,
-    output logic [12:0] twiddle_imag,
+    output logic        twiddle_quadrant,
+    output logic [11:0] twiddle_cosine,
+    output logic [11:0] twiddle_sine,
 
     input  logic        table_request,
     input  logic        table_write,
     input  logic [8:0]  table_address,
-    input  logic [31:0] table_write_data,
+    input  logic [23:0] table_write_data,
     output logic        table_done,
-    output logic [31:0] table_read_data
+    output logic [23:0] table_read_data
 );
 
     // Table pins
+    // A word holds C in bits 11:0 and S in bits 27:16; the other bits are
+    // written as zero and never read.
     logic        enable_q;
     logic        write_q;
     logic [8:0]  address_q;
-    logic [31:0] write_data_q;
+    logic [23:0] write_data_q;
     logic [31:0] read_data;
-    logic [31:0] table_data_q;
+    logic [23:0] table_data_q;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -44,12 +47,18 @@ module dem_twiddle (
         .enable     (enable_q),
         .write      (write_q),
         .address    (address_q),
-        .write_data (write_data_q),
+        .write_data ({4'd0, write_data_q[23:12], 4'd0, write_data_q[11:0]}),
         .read_data  (read_data)
     );
 
+    // Bits 31:28 and 15:12 of the word are not captured
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [7:0] spare_read_bits;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign spare_read_bits = {read_data[31:28], read_data[15:12]};
+
     always_ff @(posedge clk) begin
-        table_data_q <= read_data;
+        table_data_q <= {read_data[27:16], read_data[11:0]};
     end
 
     assign table_read_data = table_data_q;
@@ -72,19 +81,10 @@ module dem_twiddle (
 
     assign table_done = request_q[2];
 
-    // Quadrant swap and negation
-    logic [12:0] cosine;
-    logic [12:0] sine;
-    logic [12:0] cosine_negated;
-    logic [12:0] sine_negated;
-
-    always_comb begin
-        cosine = {table_data_q[11], table_data_q[11:0]};
-        sine = {table_data_q[27], table_data_q[27:16]};
-        cosine_negated = -cosine;
-        sine_negated = -sine;
-        twiddle_real = quadrant_q[2] ? sine_negated : cosine;
-        twiddle_imag = quadrant_q[2] ? cosine_negated : sine_negated;
-    end
+    // Each lane registers the table value with its quadrant and makes the
+    // swap and negation itself, so every bit here drives one pin per lane.
+    assign twiddle_quadrant = quadrant_q[2];
+    assign twiddle_cosine = table_data_q[11:0];
+    assign twiddle_sine = table_data_q[23:12];
 
 endmodule
