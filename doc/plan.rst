@@ -360,8 +360,10 @@ W      convergent rounding, saturation, bank select, write to port B
 Each stage, SRAM ports included, must have its worst path between 65% and
 100% of the period. The twiddle path has one register more than the data
 path, so the twiddle address runs one cycle ahead of the data address. The
-table's output register sits at the table, the quadrant swap and negation
-follow, and each lane has its own twiddle register at the lane.
+table's output register sits at the table and holds the entry with its
+quadrant. Each lane has its own twiddle register, which takes that word
+unchanged, and the lane swaps C and S and takes the sign into its Booth
+digits itself, so no twiddle bit fans out across the block.
 
 Memories
 --------

@@ -222,7 +222,7 @@ Results
 Check                                  Result
 =====================================  ==================================================
 bench on the RTL                       all nine runs pass
-``symbol_cycles`` (bound 13,000)       12,702 (12,701 to 12,702 over the four symbols)
+``symbol_cycles`` (bound 13,000)       12,701 (12,701 to 12,701 over the four symbols)
 ``FIFO_PEAK`` in the workload (266)    195 words
 line and branch coverage               passes the sign-off's 90%
 mutants                                passes (26 of 30 and 14 of 20 needed), with five
