@@ -22,11 +22,16 @@ A case file holds four parts:
 Part         Contents
 ===========  ===================================================================
 commands     AXI4-Lite reads and writes with their expected data and response,
-             table loads and read-backs, sample sends, waits and resets
+             table loads and read-backs, polls, sample sends, waits and resets
 beats        every sample beat with its spacing in core cycles and its tag
 carriers     each expected output word and the mask of bits that are compared
 symbols      carriers per symbol, and the cycle bound where one applies
 ===========  ===================================================================
+
+A poll repeats a group of AXI4-Lite accesses in turn, each checked as usual,
+until a send in the background has ended or a given carrier of a symbol has
+left. It places requests at every stage of a window without the generator
+having to know the cycle in which a stage begins.
 
 The mask is all ones except where a carrier's estimate uses a pilot store
 address that was never written since power-up. The store's contents are
@@ -121,12 +126,18 @@ Run             Cycles     Time    What it checks
                                    and spare data bits set, early and repeated tags, beats on
                                    consecutive cycles, a full context queue, FIFO overflow,
                                    the status bits and ``FIFO_PEAK``
-``axil``        32,000     0.1 s   reset values of every register, unlisted and unaligned
+``axil``        43,000     0.2 s   reset values of every register, unlisted and unaligned
                                    addresses, illegal values, bits outside the fields,
                                    ``wstrb`` ignored, late ``bready``, ``rready`` and
                                    ``wvalid``, a read and a write of one register in the same
                                    cycle, table load and read-back, table access while
-                                   enabled or busy
+                                   enabled or busy; ``STATUS`` and table accesses polled
+                                   through 128 tagged beats and a tagged window while
+                                   disabled (``IDLE`` 1, accesses done), and through a window
+                                   whose tag came just before a disable, once with the
+                                   datapath idle and once waiting in the FIFO behind a
+                                   1,024-point symbol (``IDLE`` 0 and SLVERR until 40
+                                   carriers before its end)
 ``reset_core``  38,000     0.1 s   ``rst_n`` alone in the middle of a window with a tag in the
                                    first cycle after it, and during carrier output with a
                                    status read in the first AXI4-Lite cycle after it; cleared
@@ -224,26 +235,60 @@ Check                                  Result
 bench on the RTL                       all nine runs pass
 ``symbol_cycles`` (bound 13,000)       12,701 (12,701 to 12,701 over the four symbols)
 ``FIFO_PEAK`` in the workload (266)    195 words
-line and branch coverage               passes the sign-off's 90%
-mutants                                passes (26 of 30 and 14 of 20 needed), with five
-                                       survivors, listed below
+line and branch coverage (90%)         99.6% of lines, 98.6% of branches
+mutants (26 of 30, 14 of 20)           30 of 30 and 18 of 20 caught, two of the control
+                                       draw proved equivalent, two survivors (see Mutants)
 gate simulation, synthesized netlist   all nine runs pass from three random starts and
                                        from all ones (the workload takes about 10 s)
 gate simulation, routed netlist        not run yet: there is no routed database
 =====================================  ==================================================
 
-The surviving mutants change no port behaviour that the specification fixes:
+Mutants
+-------
 
-* two stuck inputs of the input unit's idle term for an empty context queue,
-  which is only reached with a tagged word in the FIFO, so ``IDLE`` is low
-  anyway;
-* the sequencer's request-taken term in other request states, which repeats a
-  status clear or a pilot offset request with the same value;
-* a case match of the re-indexer's load state in its carrier read;
-* the AXI4-Lite port's cut flag for a request whose handshake falls on the
-  first AXI4-Lite edge of a core reset. The interface specification does not
-  state whether such a request is taken and cut off or refused, so no run
-  places one there.
+Both survivors are inputs of the input unit's idle term (rtl/dem_input.sv,
+``input_idle``) stuck at 1, and neither can change a port. ``STATUS.IDLE``,
+which also decides whether a table access is made, is the AND of that term
+with three terms of the sequencer: the FIFO is empty, the loader is idle and
+no FIFO read is in flight. The input unit's term is the AND of "not
+capturing", "context queue empty" and "no enabled tag in this cycle".
+
+===========================================  ===============================================
+Survivor                                     Why no port can see it
+===========================================  ===============================================
+99: context queue empty, stuck at 1          The queue holds one entry for each accepted tag
+                                             whose tagged word has not reached the loader.
+                                             The entry is added in the cycle the word is
+                                             written to the FIFO and removed in the cycle
+                                             the word leaves the FIFO's three-cycle read
+                                             pipeline. A refused tag writes neither, and
+                                             every word read from the FIFO reaches the
+                                             loader in its idle or load state (the
+                                             sequencer asserts this). While the queue is not
+                                             empty its tagged word is therefore in the FIFO
+                                             or in the read pipeline, and the FIFO-empty or
+                                             the read-in-flight term is already 0.
+107: "not capturing and queue empty",        This also drops the capture term. A capture
+stuck at 1                                   with a non-empty queue is the case above. With
+                                             the queue empty, the tagged word of the window
+                                             being captured has reached the loader, which
+                                             went to its load state. It leaves that state
+                                             only after N-1 more untagged words, and these
+                                             can only be the window's own samples. Until the
+                                             capture ends at most N-2 of them are written,
+                                             and a word reaches the loader at least four
+                                             cycles after it is written. The loader is thus
+                                             loading in every cycle of the capture, and the
+                                             loader-idle term is already 0.
+===========================================  ===============================================
+
+The argument is an induction over the FIFO's contents, which the sign-off's
+proof does not finish within its time limit. Both invariants held as
+assertions on a copy of the RTL in all nine runs, which pass through about
+425,000 cycles of capture with an empty queue. The polls in the
+``axil`` run were written to look for a difference at the ports and found
+none. They stay in because they check the specification's rule for table
+access at every stage of a window that was accepted before a disable.
 
 Regenerating the cases
 ----------------------

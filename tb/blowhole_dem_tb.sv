@@ -1,6 +1,6 @@
 // The testbench drives blowhole_dem only at its ports. Each run reads a case image that
-// tests/gen_cases.py writes with the reference model: commands (register accesses, sample sends, resets
-// and waits), the sample beats and the expected carrier words. A monitor compares every carrier with its
+// tests/gen_cases.py writes with the reference model: commands (register accesses and polls, sample sends,
+// resets and waits), the sample beats and the expected carrier words. A monitor compares every carrier with its
 // expected word under a mask and checks the framing of each symbol, and the AXI4-Lite master checks
 // every response and its latency.
 `timescale 1ns/1ps
@@ -33,11 +33,13 @@ module blowhole_dem_tb;
     localparam logic [7:0] OP_RESET_CORE = 8'd13;
     localparam logic [7:0] OP_RESET_AXIL = 8'd14;
     localparam logic [7:0] OP_FIGURE = 8'd15;
+    localparam logic [7:0] OP_POLL = 8'd16;
 
     localparam int FLAG_BACKGROUND = 4;
     localparam int FLAG_ALIGN = 5;
     localparam int FLAG_JUNK = 6;
     localparam int FLAG_MAY_DROP = 7;
+    localparam int FLAG_UNTIL_SENT = 8;
 
     localparam logic [15:0] STATUS_ADDRESS = 16'h0008;
     localparam logic [1:0] OKAY = 2'b00;
@@ -527,6 +529,14 @@ module blowhole_dem_tb;
     endtask
 
     // command interpreter
+
+    // A poll ends once the send in the background is over, or once the given carrier of a symbol has left.
+    function automatic bit poll_done(input int symbol, input int carrier, input bit until_sent);
+        if (until_sent)
+            return !sending;
+        return expected_symbol > symbol || (expected_symbol == symbol && word_in_symbol >= carrier);
+    endfunction
+
     task automatic run_command(input logic [127:0] command);
         logic [7:0] opcode;
         int a;
@@ -537,6 +547,7 @@ module blowhole_dem_tb;
         logic [1:0] resp;
         bit dropped;
         int waited;
+        int accesses;
 
         opcode = command[127:120];
         a = int'(command[119:96]);
@@ -642,6 +653,18 @@ module blowhole_dem_tb;
                 s_axil_aresetn = 1'b0;
                 repeat (2 * a) @(negedge clk);
                 s_axil_aresetn = 1'b1;
+            end
+
+            // The next a commands are AXI4-Lite accesses, made in turn and checked as usual. The end is
+            // tested before each one, and every access is made at least once.
+            OP_POLL: begin
+                accesses = 0;
+                while (accesses < a || !poll_done(int'(b), int'(c), flags[FLAG_UNTIL_SENT])) begin
+                    run_axi_command(image[pc + 1 + accesses % a]);
+                    accesses++;
+                end
+                $display("poll at command %0d: %0d accesses", pc - program_base, accesses);
+                pc = pc + a;
             end
 
             OP_FIGURE: begin

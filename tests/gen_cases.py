@@ -64,11 +64,13 @@ OP_WAIT_IDLE = 12
 OP_RESET_CORE = 13
 OP_RESET_AXIL = 14
 OP_FIGURE = 15
+OP_POLL = 16
 
 FLAG_BACKGROUND = 1 << 4
 FLAG_ALIGN = 1 << 5
 FLAG_JUNK = 1 << 6
 FLAG_MAY_DROP = 1 << 7
+FLAG_UNTIL_SENT = 1 << 8
 
 BEAT_TAG = 1
 BEAT_MEASURE = 2
@@ -571,6 +573,21 @@ class Case:
         self.command(OP_RESET_AXIL, cycles, cycles=2 * cycles + 4)
         self.registers = self.reset_registers()
 
+    def poll(self, accesses, symbol=None, carrier=0):
+        """Repeat the accesses in turn until the background send ends, or until carrier `carrier`
+        of `symbol` has left. Each access is a function that adds one AXI4-Lite command."""
+        flags = FLAG_UNTIL_SENT if symbol is None else 0
+        self.command(OP_POLL, len(accesses), symbol or 0, carrier, flags)
+        start = len(self.commands)
+        for access in accesses:
+            access()
+        if len(self.commands) - start != len(accesses):
+            raise ValueError("a polled access must add exactly one command")
+        if any(self.commands[n] >> 120 not in (OP_READ, OP_WRITE) for n in range(start, len(self.commands))):
+            raise ValueError("only AXI4-Lite accesses can be polled")
+        if any(self.commands[n] & FLAG_BACKGROUND for n in range(start, len(self.commands))):
+            raise ValueError("a polled access runs in the foreground")
+
     def figure_fifo_peak(self, limit):
         self.command(OP_FIGURE, FIFO_PEAK, limit, 0x3FF, 0, cycles=40)
 
@@ -1051,6 +1068,55 @@ def run_axil(case):
     case.read(MAP_BASE + 4 * 9, case.carrier_map[9])
     case.read_status()
     case.read(SYMBOLS, 1)
+
+    # tags while disabled leave the block idle, so table accesses are made all through them
+    window = ofdm_window(case.settings(), 0, tables, rng)
+    tagged = [(2, BEAT_TAG, word) for word in window[:128]]
+    case.send(tagged + case.beats_for(window, 3), background=True)
+    case.poll([
+        lambda: case.read_status(),
+        lambda: case.read(TWIDDLE_BASE + 4 * 21, case.twiddle[21]),
+        lambda: case.write(MAP_BASE + 4 * 33, case.carrier_map[33], resp=OKAY),
+        lambda: case.read(MAP_BASE + 4 * 33, case.carrier_map[33]),
+    ])
+    case.read_status()
+    case.read(SYMBOLS, 1)
+
+    # a window whose tag came just before a disable keeps IDLE at 0 and the tables refused
+    # while it is captured and loaded, and until its last carriers
+    busy = [
+        lambda: case.read(STATUS, 0, IDLE),
+        lambda: case.write(TWIDDLE_BASE + 4 * 77, 0x0ABC0DEF, resp=SLVERR),
+        lambda: case.read(MAP_BASE + 4 * 45, 0, resp=SLVERR),
+    ]
+
+    def window_before_disable():
+        window = ofdm_window(case.settings(), case.next_pilot_offset(), tables, rng)
+        settings = case.settings()
+        beats = case.beats_for(window, 2)
+        case.send(beats[:6])
+        case.disable()
+        case.send(beats[6:], background=True)
+        result = case.expect(window, settings)
+        # Stop 40 carriers before the end. A status read is sampled within about 20 core
+        # cycles of the test, and IDLE may rise right after the last carrier.
+        case.poll(busy, len(case.symbols) - 1, len(result.words) - 40)
+        case.wait_symbols()
+        case.wait_idle()
+
+    case.enable()
+    window_before_disable()
+
+    # the same with the window waiting in the FIFO behind a 1,024-point symbol
+    case.configure(ofdm_settings(10, 1, 300, 6, 5))
+    case.enable()
+    case.symbol(ofdm_window(case.settings(), case.next_pilot_offset(), tables, rng))
+    case.configure(ofdm_settings(7, 1, 108, -2, 2))
+    window_before_disable()
+    case.read(TWIDDLE_BASE + 4 * 77, case.twiddle[77])
+    case.read(MAP_BASE + 4 * 45, case.carrier_map[45])
+    case.read_status()
+    case.read_symbols()
     case.finish()
 
 
