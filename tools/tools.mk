@@ -150,3 +150,7 @@ define scan_sim_recipe
 	$(call sim_file_list,$(3)/files.f,$(2),$(1),netlist)
 	$(call sim_run,$(SCAN_BENCH_TOP),$(3)/files.f,,$(3)/scan.log)
 endef
+
+# ---------------------------------------------------------------------------
+# Router options beyond OpenROAD's, which the layout scripts in flow/ source
+ROUTER_HOOKS := tools/router_hooks.tcl
