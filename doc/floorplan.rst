@@ -4,10 +4,10 @@ Floorplan
 Blowhole-DEM is laid out as an L. The front end of the receiver takes the
 notch at the northwest corner, so the block wraps around it: lane 0 and its
 banks run along the whole south side, lane 1 and its banks fill the east arm,
-and the shared units sit where the two arms meet. This page derives the
-outline, explains where each SRAM and pin group goes and why, and describes
-the power grid and the scan chains. The figures below come from the layout of
-the first full synthesis of the RTL (43,920 cells), made by ``make place``.
+and the shared units sit where the two arms meet. The outline figures below
+come from the first full synthesis of the RTL (43,920 cells). The figures
+from placement on come from the current netlist (42,019 cells after
+synthesis), made by ``make handoff``.
 
 All sizes are set in ``flow/settings.tcl`` and everything else is computed by
 the scripts from the netlist they read. The SRAMs are found by their master
@@ -237,37 +237,195 @@ Placement
 ---------
 
 Global placement is timing-driven and routability-driven, at a target
-density of 0.60. The scan chains and the ``scan_en`` tree follow, then
-``repair_design``, detailed placement and ``check_placement``. Timing is
-taken at the slow corner with the function-mode constraints (5% OCV, 0.3 ns
-setup uncertainty on ``clk``, 0.6 ns on ``s_axil_aclk``) and ideal clocks.
+density of 0.60. The scan chains and the ``scan_en`` tree follow. Every
+port then gets a buffer of its own at its pin, so that the sign-off finds a
+buffer between each port and the logic and the ports' slew does not depend
+on the cells behind them. ``repair_design``, detailed placement and
+``check_placement`` close the stage. Timing is taken with the function-mode
+constraints (5% OCV, 0.3 ns setup uncertainty on ``clk``, 0.6 ns on
+``s_axil_aclk``) and ideal clocks.
+
+Wire estimates use the platform's resistance and capacitance per layer, with
+the capacitance raised by 12% at the slow corner and lowered by 12% at the
+fast one. That is the spread that the sign-off puts on its extraction with
+the kit's nominal rules, so the flow and the sign-off see the same wires.
 
 =======================================  ==================================
 Result                                   Value
 =======================================  ==================================
-Placed standard cells                    48,945
-Scan enable buffers                      565
-Buffers and tie cells added by repair    644 buffers, 1,620 tie cells
+Placed standard cells                    47,486
+Scan enable buffers                      547
+Port buffers                             133 inputs, 116 outputs
+Buffers added by repair                  663
 Utilization of the free area, placed     54.7%
-Worst setup slack, ``clk``               +0.851 ns
-Worst setup slack, ``s_axil_aclk``       +2.78 ns
+Worst setup slack, ``clk``               +0.12 ns
+Worst setup slack, ``s_axil_aclk``       +2.74 ns
 Total negative slack                     0
-Trial global route                       4 gcell edges over capacity, none full
-Run time, floorplan to placement         about 30 s on 8 threads
+Trial global route                       34 gcell edges over the reduced
+                                         capacity, each with free tracks
+Run time, floorplan to placement         under a minute on 8 threads
 =======================================  ==================================
 
-The ten worst endpoints all lie in the combiner: the paths run from its
-``power0`` register to ``csi_field`` and ``divisor``, with 8.45 ns of 9.31 ns
-used. These are estimates before the clock tree, and the SRAM figures rest
-on the kit's slow-corner Liberty model. Repair adds 1,620 tie cells, because
-a tie cell may drive only a few pins close by, and the RTL's constants go to
-many of them (the flops' reset pins, since the resets are synchronous, and
-the SRAMs' BIST and mask pins).
+The worst endpoints lie in the combiner's divider (``divisor`` to
+``remainder1``). These are estimates before the clock tree, and the SRAM
+figures rest on the kit's slow-corner Liberty model.
 
 A trial global route at the end of placement, which is not kept, shows what
 the routing stage can expect. Its congestion report goes to
 ``build/layout/reports/5_detail_congestion.rpt``, and ``make layout-picture``
 draws the placement and an estimate of congestion.
+
+Clock trees
+-----------
+
+Each clock gets its own tree (``flow/cts.tcl``). Every leaf buffer drives at
+most eight pins, the library's fanout limit, and the core tree's skew is
+bounded at 0.15 ns. The twelve SRAM clock pins are sinks of the core tree
+like the flops, so the tree balances them with the registers that capture
+their reads and drive their inputs. The five clock gates sit inside the
+core tree, each driven by a tree buffer and driving a tree of its own.
+
+No distance between tree buffers is set. A first tree with a limit of 160 um
+had 29 to 31 levels and an insertion delay of 3.7 ns at the slow corner,
+because every path became as deep as the hops from the south edge to the far
+end of the L. Without the limit the core tree has 10 to 11 levels and about
+1.9 ns.
+
+The two trees must end at the same mean insertion delay, because every
+path between the core and the AXI4-Lite port is timed as one core period.
+The AXI4-Lite tree drives only 223 registers in three levels and ends about
+1.3 ns before the core's tree. ``flow/clock_balance.tcl`` therefore puts a
+chain of ``sg13g2_buf_2`` between the ``s_axil_aclk`` port and the root of
+its tree, one buffer at a time for as long as the worse corner gains. It
+runs on the placement estimate after the tree, and again on the global
+routes, where the core tree comes out faster and the chain loses a buffer.
+The port keeps its own net through these edits.
+
+``flow/report_clocks.tcl`` reports, for every corner, the insertion delay
+and skew of each clock's registers, of the SRAM clock pins and of both
+together, each pin's delay taken midway between its early and late arrival.
+The flow stops when the two clocks' mean insertion delays differ by more
+than 0.10 ns at any corner. Its report after routing, on extracted wires:
+
+============  ======  =========  ======  =====  =====  =====  =====
+Clock         Corner  Sinks      Count   Min    Max    Mean   Skew
+============  ======  =========  ======  =====  =====  =====  =====
+clk           slow    registers  3,600   1.815  1.952  1.890  0.138
+clk           slow    SRAMs      12      1.795  1.875  1.829  0.080
+s_axil_aclk   slow    registers  223     1.850  1.874  1.859  0.024
+clk           fast    registers  3,600   0.752  0.822  0.788  0.070
+clk           fast    SRAMs      12      0.751  0.770  0.758  0.020
+s_axil_aclk   fast    registers  223     0.773  0.785  0.778  0.012
+============  ======  =========  ======  =====  =====  =====  =====
+
+All times are in ns. The means differ by 0.031 ns at the slow corner and
+0.010 ns at the fast one.
+
+Timing repair
+-------------
+
+Once the trees exist, the constraints are read again with
+``::clock_tree_built`` set, so that the port budgets count from the
+registers' mean clock arrival. Setup and hold are then repaired at both
+corners in one session, the slow corner with its heavier wires and the fast
+one with its lighter wires. The hold margin is 0.1 ns at both corners,
+because the SRAMs' inputs need about a nanosecond of hold at the slow
+corner. Hold repair may use the kit's delay cells, which cut the hold cells
+from about 2,500 buffers to about 600. Repair keeps the logic and its pin
+order (no rebuilt cones, swapped pins or cloned gates), which the
+equivalence checks pair by name.
+
+The ``scan_en`` tree is held by case analysis in both modes, so repair
+would take its buffers for idle ones. On the first run it removed 103 of
+them. Its buffers and nets are therefore marked to be left as they are, and
+the stage stops if their count changes.
+
+Routing
+-------
+
+Global routing uses Metal2 to Metal5 with 30% of each layer's capacity held
+back, and stops on any overflow. The blockages that fill the notch served
+the power grid only. The router keeps its wires out of the die's notch by
+itself, and the blockages' edges touched the sample pins, which its check
+counted as 132 shorts. They are removed before routing. Setup and hold are
+repaired once more on the global routes, and antenna diodes go in with a
+30% margin on the ratios. The detailed route then runs with its own antenna
+repair, which adds metal jumpers. Only plain fill cells go into the rows,
+since the kit's decap cells break rule M1.b next to routed wires. The final
+database, DEF and netlist are written before any extraction.
+
+The routed block is extracted once with the kit's nominal rules, and the
+SPEF is written for each corner with its capacitance scaled as above. These
+are the figures of the flow's own timing.
+
+=======================================  ===================  ===================
+Result                                   Slow corner          Fast corner
+=======================================  ===================  ===================
+Worst setup slack, after the tree        +1.19 ns             +4.07 ns
+Worst hold slack, after the tree         +0.26 ns             +0.10 ns
+Worst setup slack, global routes         +0.55 ns             +4.35 ns
+Worst hold slack, global routes          +0.30 ns             +0.09 ns
+Worst setup slack, extracted             +1.24 ns             +4.22 ns
+Worst hold slack, extracted              +0.19 ns             +0.07 ns
+Total negative slack                     0                    0
+=======================================  ===================  ===================
+
+=======================================  ==================================
+Result                                   Value
+=======================================  ==================================
+Standard cells, fill aside               48,654
+Clock tree buffers                       701 core, 38 AXI4-Lite, 12 in
+                                         the balance chain
+Hold cells                               about 730
+Utilization of the core, cells and       56.9%
+SRAMs without fill
+Global route                             16 gcell edges over the reduced
+                                         capacity by one track, none over
+                                         the real capacity
+Router DRC violations                    0
+Antenna violations                       0
+Wire length                              2.63 m
+Run time, clock tree to GDS              about 70 s on 8 threads
+=======================================  ==================================
+
+GDS and hand-off views
+----------------------
+
+KLayout merges the routed DEF with the standard cells' GDS and the four
+SRAMs' GDS (``flow/gds.py``). It reads run-time copies of the platform's
+technology file and layer map, and the LEF files by absolute path, since a
+DEF read with LEF paths that the reader cannot find loses its vias with
+only a warning. The merge stops if a cell has no layout or the DEF brings no
+vias. The layer map draws every pin on the metal's drawing datatype as well
+as on its pin datatype, so no pin shapes need copying before the kit's
+design rule check. ``make gds`` also draws ``build/layout/final.png``, the
+cells, SRAMs and clock tree wiring of the routed block.
+
+``make handoff`` writes these views to ``build/views``:
+
+======================================  ====================================================
+View                                    Content
+======================================  ====================================================
+``blowhole_dem.gds``                    merged layout
+``blowhole_dem.lef``                    abstract, with the L on OVERLAP
+``blowhole_dem_slow.lib``,              timing models, one corner to a session, from the
+``blowhole_dem_fast.lib``               function-mode constraints without the driving cell
+``blowhole_dem.v``                      routed netlist with scan, fill cells left out
+``blowhole_dem_slow.spef``,             extracted parasitics of each corner
+``blowhole_dem_fast.spef``
+``blowhole_dem_func.sdc``,              constraints of each mode as the layout meets them,
+``blowhole_dem_shift.sdc``              with the port budgets counted from the built trees
+``blowhole_dem_clones.csv``             clone record of the routed netlist
+======================================  ====================================================
+
+The driving cell is left out of the timing models' constraints because a
+model would count its delay into every arc, and the top level adds its own
+driver. The router's abstract blocks every layer over the notch, as it does
+for any part of the bounding box outside the die. ``flow/clip_abstract.py``
+cuts those obstructions back to the L and describes the L on the OVERLAP
+layer, and ``flow/check_abstract.py`` then confirms that no pin or
+obstruction of the abstract reaches into the notch, which stays free for
+the front end.
 
 Checks
 ------
@@ -286,3 +444,10 @@ the margin or an SRAM halo, every pin group on its edge, every SRAM in R0 or
 MX, eight chains that run as listed from ``scan_in`` to ``scan_out`` through
 at most buffers, each within one clock domain and balanced within 10% in its
 domain, and no signal layer or pin above Metal5.
+
+After the tree the flow also stops when a clock net drives more than eight
+pins, when the two clocks' mean insertion delays differ by more than
+0.10 ns, or when the ``scan_en`` tree has lost a buffer. After routing it
+stops on a global route overflow or on a port that lies on a net of
+another name. The router's DRC count and the antenna count go to
+``build/layout/reports/7_route_checks.rpt``.

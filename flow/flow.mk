@@ -1,4 +1,4 @@
-# Layout stages from the synthesized netlist through placement
+# Layout stages from the synthesized netlist to the GDS and the hand-off views
 
 FLOW_HOME      ?= /opt/orfs/flow
 LAYOUT_DIR     ?= $(BUILD)/layout
@@ -14,16 +14,22 @@ LAYOUT_TECH_LEF    := $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef
 LAYOUT_STDCELL_LEF := $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef
 LAYOUT_SLOW_LIB    := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 LAYOUT_FAST_LIB    := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+LAYOUT_EXTRACTION_RULES := $(LAYOUT_PLATFORM)/IHP_rcx_patterns.rules
 LAYOUT_VIEWS := $(LAYOUT_TECH_LEF) $(LAYOUT_STDCELL_LEF) $(MACRO_LEFS) \
                 $(LAYOUT_SLOW_LIB) $(LAYOUT_FAST_LIB) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS)
 LAYOUT_COMMON := flow/setup.tcl $(LAYOUT_SDC) $(SIGNOFF_DIR)/sdc.tcl $(LAYOUT_VIEWS)
 
-FLOORPLAN_DB := $(LAYOUT_DIR)/1_floorplan.odb
-SCAN_DB      := $(LAYOUT_DIR)/2_scan.odb
-PDN_DB       := $(LAYOUT_DIR)/3_pdn.odb
-GLOBAL_DB    := $(LAYOUT_DIR)/4_global.odb
-DETAIL_DB    := $(LAYOUT_DIR)/5_detail.odb
-SCAN_CHAINS  := $(LAYOUT_DIR)/scan_chains.txt
+FLOORPLAN_DB    := $(LAYOUT_DIR)/1_floorplan.odb
+SCAN_DB         := $(LAYOUT_DIR)/2_scan.odb
+PDN_DB          := $(LAYOUT_DIR)/3_pdn.odb
+GLOBAL_DB       := $(LAYOUT_DIR)/4_global.odb
+DETAIL_DB       := $(LAYOUT_DIR)/5_detail.odb
+CTS_DB          := $(LAYOUT_DIR)/6_cts.odb
+GROUTE_DB       := $(LAYOUT_DIR)/7_groute.odb
+ROUTE_DB        := $(LAYOUT_DIR)/7_route.odb
+ROUTED_DEF      := $(LAYOUT_DIR)/7_route.def
+ROUTED_NETLIST  := $(LAYOUT_DIR)/7_route.v
+SCAN_CHAINS     := $(LAYOUT_DIR)/scan_chains.txt
 FLOORPLAN_CHECK := $(LAYOUT_DIR)/reports/check_floorplan.txt
 
 # What the top level takes from this file
@@ -32,12 +38,14 @@ PLACED_DEF      := $(LAYOUT_DIR)/5_detail.def
 PLACED_NETLIST  := $(LAYOUT_DIR)/5_detail.v
 FLOW_CLEAN      := $(LAYOUT_DIR) $(STAMPS)/layout-*.sha256
 
-.PHONY: floorplan scan pdn place check-floorplan layout-picture
+.PHONY: floorplan scan pdn place cts route gds check-floorplan layout-picture
 
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 pdn: $(PDN_DB)
 place: $(DETAIL_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
 check-floorplan: $(FLOORPLAN_CHECK)
 layout-picture: $(LAYOUT_DIR)/place.png
 
@@ -45,23 +53,33 @@ layout-picture: $(LAYOUT_DIR)/place.png
 # Each stage's stamp takes the settings (not the comments) of the sections of
 # flow/settings.tcl that it reads, so a change of placement settings does not
 # redo the floorplan.
-settings_sections = $(shell awk '/^\# ($(1))$$/ { keep = 1; next } /^\# (Kit|Floorplan|Pins|Power grid|Scan|Placement)$$/ { keep = 0 } keep && !/^\#/' flow/settings.tcl)
+settings_sections = $(shell awk '/^\# ($(1))$$/ { keep = 1; next } /^\# (Kit|Floorplan|Pins|Power grid|Scan|Placement|Clock tree|Routing)$$/ { keep = 0 } keep && !/^\#/' flow/settings.tcl)
 layout-floorplan_SETTINGS = $(call settings_sections,Kit|Floorplan|Pins|Scan)
 layout-scan_SETTINGS      = $(call settings_sections,Kit|Scan)
 layout-pdn_SETTINGS       = $(call settings_sections,Kit|Power grid)
 layout-global_SETTINGS    = $(call settings_sections,Kit|Scan|Placement)
 layout-detail_SETTINGS    = $(call settings_sections,Kit|Placement)
+layout-cts_SETTINGS       = $(call settings_sections,Kit|Clock tree)
+layout-groute_SETTINGS    = $(call settings_sections,Kit|Placement|Clock tree|Routing)
+layout-route_SETTINGS     = $(call settings_sections,Kit|Clock tree|Routing)
+
+# The router runs eight threads on cores of its own, clear of the four that
+# the other recipes take.
+LAYOUT_THREADS ?= 8
+LAYOUT_CORES   ?= 4-11
+LAYOUT_PINNED  := taskset -c $(LAYOUT_CORES)
 
 # run_stage: stage $(1) from input $(2) with script $(3)
 define run_stage
 	@mkdir -p $(LAYOUT_DIR)/logs
 	@echo "layout: $(1)"
 	@DESIGN_TOP=$(TOP) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_STAGE=$(1) LAYOUT_INPUT=$(2) \
-	SDC_FILE=$(LAYOUT_SDC) THREADS=$(THREADS) PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+	SDC_FILE=$(LAYOUT_SDC) THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+	EXTRACTION_RULES=$(LAYOUT_EXTRACTION_RULES) ROUTER_HOOKS=$(ROUTER_HOOKS) \
 	TECH_LEF=$(LAYOUT_TECH_LEF) STDCELL_LEF=$(LAYOUT_STDCELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
 	STDCELL_SLOW_LIB=$(LAYOUT_SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" \
 	STDCELL_FAST_LIB=$(LAYOUT_FAST_LIB) MACRO_FAST_LIBS="$(MACRO_FAST_LIBS)" \
-	$(PINNED) $(ROUTER) -exit flow/$(3) > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+	$(LAYOUT_PINNED) $(ROUTER) -exit flow/$(3) > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
 		|| { tail -n 30 $(LAYOUT_DIR)/logs/$(1).log; echo "layout: $(1) failed, see $(LAYOUT_DIR)/logs/$(1).log"; exit 1; }
 endef
 
@@ -90,6 +108,122 @@ $(STAMPS)/layout-detail.sha256: $(GLOBAL_DB) $(LAYOUT_COMMON) flow/place.tcl
 $(DETAIL_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/layout-detail.sha256
 	$(call run_stage,5_detail,$(GLOBAL_DB),place.tcl)
 
+# Clock trees, their balance and timing repair
+$(STAMPS)/layout-cts.sha256: $(DETAIL_DB) $(LAYOUT_COMMON) $(ROUTER_HOOKS) flow/cts.tcl flow/report_clocks.tcl flow/clock_balance.tcl
+$(CTS_DB) $(LAYOUT_DIR)/6_cts.def &: $(STAMPS)/layout-cts.sha256
+	$(call run_stage,6_cts,$(DETAIL_DB),cts.tcl)
+
+# Global route, repair on its wires, antenna diodes
+$(STAMPS)/layout-groute.sha256: $(CTS_DB) $(LAYOUT_COMMON) $(LAYOUT_EXTRACTION_RULES) flow/route.tcl flow/report_clocks.tcl flow/clock_balance.tcl
+$(GROUTE_DB) $(LAYOUT_DIR)/7_groute.def &: $(STAMPS)/layout-groute.sha256
+	$(call run_stage,7_groute,$(CTS_DB),route.tcl)
+
+# Detailed route, fill, final database and netlist, extracted timing
+$(STAMPS)/layout-route.sha256: $(GROUTE_DB) $(LAYOUT_COMMON) $(LAYOUT_EXTRACTION_RULES) flow/route.tcl flow/report_clocks.tcl flow/clock_balance.tcl
+$(ROUTE_DB) $(ROUTED_DEF) $(ROUTED_NETLIST) $(LAYOUT_DIR)/7_route_slow.spef $(LAYOUT_DIR)/7_route_fast.spef &: $(STAMPS)/layout-route.sha256
+	$(call run_stage,7_route,$(GROUTE_DB),route.tcl)
+
+# GDS
+# KLayout merges the routed DEF with the cells' and the SRAMs' GDS. It reads
+# the platform's technology and layer map from run-time copies.
+FINAL_GDS       := $(LAYOUT_DIR)/final.gds
+LAYOUT_KIT_DIR  := $(LAYOUT_DIR)/kit
+LAYOUT_LYT      := $(LAYOUT_KIT_DIR)/sg13g2.lyt
+LAYOUT_CELL_GDS := $(LAYOUT_PLATFORM)/gds/sg13g2_stdcell.gds
+KLAYOUT         ?= klayout
+
+$(LAYOUT_LYT): $(LAYOUT_PLATFORM)/sg13g2.lyt $(LAYOUT_PLATFORM)/sg13g2.map $(LAYOUT_PLATFORM)/sg13g2.lyp
+	mkdir -p $(@D)
+	cp $^ $(@D)/
+
+$(FINAL_GDS): $(ROUTED_DEF) $(LAYOUT_LYT) flow/gds.py $(LAYOUT_CELL_GDS) $(MACRO_GDS)
+	$(LAYOUT_PINNED) $(KLAYOUT) -zz -r flow/gds.py -rd top=$(TOP) -rd def_file=$(ROUTED_DEF) -rd lyt_file=$(LAYOUT_LYT) \
+		-rd lef_files="$(LAYOUT_TECH_LEF) $(LAYOUT_STDCELL_LEF) $(MACRO_LEFS)" \
+		-rd gds_files="$(LAYOUT_CELL_GDS) $(MACRO_GDS)" -rd out_file=$@.next > $(LAYOUT_DIR)/logs/8_gds.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/logs/8_gds.log; exit 1; }
+	mv $@.next $@
+	tail -n 1 $(LAYOUT_DIR)/logs/8_gds.log
+
+# Picture of the routed block: cells, SRAMs and the clock trees' wires
+$(LAYOUT_DIR)/final.png: $(ROUTED_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=900 PICTURE_CONTENT=clock \
+	TECH_LEF=$(LAYOUT_TECH_LEF) STDCELL_LEF=$(LAYOUT_STDCELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+	$(LAYOUT_PINNED) $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/final_picture.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/logs/final_picture.log; exit 1; }
+
+gds: $(FINAL_GDS) $(LAYOUT_DIR)/final.png
+
+# Hand-off views
+# One corner to a session, and the timing models from constraints without
+# the driving cell, whose delay would otherwise count into every arc.
+VIEWS_DIR  := $(BUILD)/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+HANDOFF_VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+	$(foreach corner,slow fast,$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+	$(foreach mode,func shift,$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEWS_DIR)/$(TOP)_clones.csv \
+	$(VIEWS_DIR)/abstract_check.txt
+FLOW_CLEAN += $(VIEWS_DIR)
+
+view_libs_slow = $(LAYOUT_SLOW_LIB) $(MACRO_SLOW_LIBS)
+view_libs_fast = $(LAYOUT_FAST_LIB) $(MACRO_FAST_LIBS)
+
+# run_view: view $(1) to $(2) at corner $(3) with constraints $(4)
+define run_view
+	@mkdir -p $(VIEWS_WORK)
+	DESIGN_TOP=$(TOP) THREADS=$(LAYOUT_THREADS) VIEW_KIND=$(1) VIEW_OUTPUT=$(2).next VIEW_CORNER=$(3) \
+	VIEW_LIBS="$(view_libs_$(3))" VIEW_INPUT=$(ROUTE_DB) VIEW_SDC=$(4) VIEW_SPEF=$(LAYOUT_DIR)/7_route_$(3).spef \
+	$(LAYOUT_PINNED) $(ROUTER) -exit flow/views.tcl > $(VIEWS_WORK)/$(notdir $(2)).log 2>&1 \
+		|| { tail -n 20 $(VIEWS_WORK)/$(notdir $(2)).log; exit 1; }
+	mv $(2).next $(2)
+endef
+
+VIEW_DEPS := $(ROUTE_DB) $(LAYOUT_DIR)/7_route_slow.spef $(LAYOUT_DIR)/7_route_fast.spef flow/views.tcl flow/settings.tcl
+
+$(VIEWS_WORK)/func_no_driver.sdc: $(FUNC_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_DEPS) $(VIEWS_WORK)/func_no_driver.sdc
+	$(call run_view,liberty,$@,$*,$(VIEWS_WORK)/func_no_driver.sdc)
+
+$(VIEWS_DIR)/$(TOP)_func.sdc: $(VIEW_DEPS) $(FUNC_SDC)
+	$(call run_view,sdc,$@,slow,$(FUNC_SDC))
+
+$(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEW_DEPS) $(SHIFT_SDC)
+	$(call run_view,sdc,$@,slow,$(SHIFT_SDC))
+
+# The router's abstract blocks all of its bounding box outside the die, so
+# its obstructions are clipped to the L, which goes on OVERLAP.
+$(VIEWS_WORK)/$(TOP)_unclipped.lef: $(VIEW_DEPS)
+	$(call run_view,lef,$@,slow,)
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_WORK)/$(TOP)_unclipped.lef $(ROUTED_DEF) flow/clip_abstract.py flow/check_abstract.py
+	python3 flow/clip_abstract.py --lef $< --def $(ROUTED_DEF) --top $(TOP) --output $@.next
+	mv $@.next $@
+
+# The notch belongs to the front end, so the abstract must leave it free
+$(VIEWS_DIR)/abstract_check.txt: $(VIEWS_DIR)/$(TOP).lef $(ROUTED_DEF) flow/check_abstract.py
+	python3 flow/check_abstract.py --lef $< --def $(ROUTED_DEF) --top $(TOP) > $@.next || { cat $@.next; exit 1; }
+	mv $@.next $@
+	cat $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(ROUTED_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/7_route_%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+# Clone record of the routed netlist
+$(VIEWS_DIR)/$(TOP)_clones.csv: $(ROUTED_DEF) $(SYNTH_NETLIST) scripts/write_clone_record.py
+	$(MAKE) --no-print-directory clone-record CHECK_DESIGN=$(ROUTED_DEF) CLONE_RECORD=$@
+
 # Floorplan and scan targets, held against the placed DEF
 $(FLOORPLAN_CHECK): $(PLACED_DEF) $(SCAN_CHAINS) $(LAYOUT_DIR)/2_scan.def scripts/check_floorplan.py flow/settings.tcl
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --start-def $(LAYOUT_DIR)/2_scan.def \
@@ -105,3 +239,27 @@ $(LAYOUT_DIR)/place.png $(LAYOUT_DIR)/place_congestion.png &: $(PLACED_DEF) flow
 	TECH_LEF=$(LAYOUT_TECH_LEF) STDCELL_LEF=$(LAYOUT_STDCELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
 	$(PINNED) $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+
+# Whole sign-off
+# Everything from the synthesized netlist to the GDS and the views, then the
+# sign-off command on the routed block and the project's own checks on the
+# same layout. Every step runs, and the target fails at the end if any of
+# them failed. The sign-off command has a line of its own, so that make -n
+# prints it instead of running it.
+SIGNOFF_OUT  ?= $(BUILD)/signoff-full
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OWN_CHECKS := check-floorplan check-stages check-fanout check-latency clone-record \
+	$(if $(wildcard scripts/sim.mk),reset-sim reset-sim-netlist scan-sim)
+
+.PHONY: signoff
+signoff: $(HANDOFF_VIEWS) $(FINAL_GDS) $(LAYOUT_DIR)/final.png
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) && echo passed > $(BUILD)/signoff-status \
+		|| echo "sign-off" > $(BUILD)/signoff-status
+	@failed=""; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check CHECK_DESIGN=$(ROUTED_DEF) \
+			SCAN_NETLIST=$(ROUTED_NETLIST) RESET_NETLIST=$(ROUTED_NETLIST) || failed="$$failed $$check"; \
+	done; \
+	grep -qx passed $(BUILD)/signoff-status || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

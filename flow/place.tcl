@@ -34,8 +34,11 @@ if {$::env(LAYOUT_STAGE) eq "4_global"} {
 }
 
 # Repair and legalization
+# Every port meets the logic through a buffer of its own, placed at the
+# pin, so that its slew and load do not depend on the cells behind it.
 check_constraints 5_detail
 estimate_parasitics -placement
+buffer_ports
 repair_design
 global_connect
 check_supplies 5_detail

@@ -10,6 +10,9 @@ set dont_use_cells {
     sg13g2_decap_* sg13g2_fill_*
 }
 
+# Wire capacitance by corner, as sign-off extracts it
+set corner_capacitance_scale {slow 1.12 fast 0.88}
+
 # Floorplan
 # The L is sized from the scan netlist: cells over the L less the SRAM halos.
 set target_utilization 0.52
@@ -69,3 +72,22 @@ set place_density 0.60
 set place_timing_driven 1
 set place_routability_driven 1
 set route_layer_adjustment 0.3
+
+# Clock tree
+# The leaves drive at most eight pins, the library's fanout limit. No
+# distance between buffers is set, since a bound of 160 um made every path
+# as deep as the hops from the south edge to the far corner of the L.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set clock_balance_buffer sg13g2_buf_2
+set clock_balance_bound 0.10
+set setup_margin 0.05
+set hold_margin 0.10
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+
+# Routing
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -34,6 +34,7 @@ if {[file extension $input] eq ".odb"} {
 }
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
 
 # Constraints
 # The selection commands are wrapped while the SDC is read, so that a
@@ -105,8 +106,29 @@ proc check_constraints {stage} {
 read_checked_sdc $::env(SDC_FILE)
 
 # Parasitics and layers
+# The platform's wire values are nominal. Each corner gets them with its
+# capacitance scaled as in settings.tcl, the same spread that sign-off puts
+# on its extraction, so that repair sees the slow corner's heavier wires.
+proc source_corner_rc {path} {
+    set fh [open $path]
+    set lines [split [read $fh] \n]
+    close $fh
+    foreach line $lines {
+        set words [string trim $line]
+        if {[lindex $words 0] ni {set_layer_rc set_wire_rc}} { continue }
+        dict for {corner scale} $::corner_capacitance_scale {
+            set scaled $words
+            set at [lsearch -exact $scaled -capacitance]
+            if {$at >= 0} {
+                lset scaled [expr {$at + 1}] [expr {[lindex $scaled [expr {$at + 1}]] * $scale}]
+            }
+            {*}$scaled -corner $corner
+        }
+    }
+}
+
+source_corner_rc $::env(PLATFORM_DIR)/setRC.tcl
 # The floorplan sets the routing layers once it has made the tracks.
-source $::env(PLATFORM_DIR)/setRC.tcl
 if {[llength [$block getTrackGrids]]} {
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }
@@ -207,4 +229,41 @@ proc check_supplies {stage} {
     if {[llength $faults]} {
         error "[llength $faults] supply pins unconnected after $stage, such as [join [lrange $faults 0 9] {, }]"
     }
+}
+
+# Stage timing report
+# Setup and hold at each corner, the worst paths, the limit checks and the
+# cell count, in reports/STAGE_timing.rpt. The summary lines also go to the
+# log, in ns.
+proc report_stage_timing {stage} {
+    set report $::report_dir/${stage}_timing.rpt
+    set fh [open $report w]
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        puts $fh [format "%-5s setup WNS %8.3f TNS %10.3f   hold WNS %8.3f TNS %10.3f" $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+    }
+    set cells 0
+    set area 0.0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "BLOCK" || [string match sg13g2_fill_* [$master getName]]} { continue }
+        incr cells
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / 1.0 / $::dbu / $::dbu}]
+    }
+    puts $fh [format "standard cells %d, area %.0f um2" $cells $area]
+    close $fh
+    puts [exec cat $report]
+
+    set fh [open $report a]
+    puts $fh ""
+    close $fh
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        report_checks -path_delay max -scenes $corner -group_path_count 10 -format end >> $report
+        report_checks -path_delay min -scenes $corner -group_path_count 10 -format end >> $report
+    }
+    report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 3 >> $report
+    report_checks -path_delay min -group_path_count 2 -fields {slew cap fanout} -digits 3 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }

@@ -1,0 +1,82 @@
+# Insertion delay and skew of both clock trees at every corner
+
+# Sinks are the clock pins of the registers and of the SRAMs. A pin's
+# insertion delay is the rising edge's arrival, midway between its early and
+# late value, so the derates count half each way.
+proc clock_sinks {clock} {
+    set sinks {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set inst [$pin instance]
+        set kind register
+        if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+            set kind sram
+        } elseif {[llength [get_pins -quiet -of_objects $inst -filter "direction == output"]] \
+                && [sta::is_clock [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]]} {
+            continue
+        }
+        lappend sinks [list $pin $kind]
+    }
+    return $sinks
+}
+
+proc sink_arrival {pin clock corner} {
+    with_output_to_variable result [list report_arrival -scene $corner -digits 6 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $result]
+    if {$at < 0 || [scan [string range $result [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no rising arrival of $clock at [get_full_name $pin] ($corner): $result"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc summary {values} {
+    set count [llength $values]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double($count)}]
+    list $count $low $high $mean
+}
+
+# report_clock_balance: write reports/STAGE_clocks.rpt and stop the flow when
+# the mean insertion delays of the two clocks differ by more than the bound
+# at any corner.
+proc report_clock_balance {stage clocks bound} {
+    set report $::report_dir/${stage}_clocks.rpt
+    set fh [open $report w]
+    puts $fh [format "%-12s %-6s %-9s %6s %8s %8s %8s %8s" clock corner sinks count min max mean skew]
+    set faults {}
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        set means {}
+        foreach clock $clocks {
+            set by_kind {all {} register {} sram {}}
+            foreach sink [clock_sinks $clock] {
+                lassign $sink pin kind
+                set arrival [sink_arrival $pin $clock $corner]
+                dict lappend by_kind all $arrival
+                dict lappend by_kind $kind $arrival
+            }
+            if {![llength [dict get $by_kind all]]} {
+                error "clock $clock reaches no register"
+            }
+            foreach kind {register sram all} {
+                if {![llength [dict get $by_kind $kind]]} { continue }
+                lassign [summary [dict get $by_kind $kind]] count low high mean
+                puts $fh [format "%-12s %-6s %-9s %6d %8.3f %8.3f %8.3f %8.3f" $clock $corner $kind $count $low $high $mean [expr {$high - $low}]]
+                if {$kind eq "all"} {
+                    dict set means $clock $mean
+                }
+            }
+        }
+        set values [dict values $means]
+        set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        puts $fh [format "%-12s %-6s mean insertion delays differ by %.3f ns (bound %.3f ns)" {} $corner $spread $bound]
+        if {$spread > $bound} {
+            lappend faults [format "%s: %.3f ns" $corner $spread]
+        }
+    }
+    close $fh
+    puts [exec cat $report]
+    if {[llength $faults]} {
+        error "clock trees out of balance after $stage ([join $faults {, }]), see $report"
+    }
+}

@@ -1,0 +1,135 @@
+# Routing: global route with repair and antennas, then detailed route and fill
+
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report_clocks.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+check_constraints $::env(LAYOUT_STAGE)
+set start [clock seconds]
+
+# The scan enable tree stays as placement built it
+set_dont_touch [get_cells scan_enable_buffer_*]
+set_dont_touch [get_nets {scan_en scan_enable_*}]
+
+# Notch keep-out
+# The blockages over the notch served the grid. The router keeps its wires
+# out of the die's notch by itself, and the blockages' edges touch the
+# sample pins on the notch's edges, which its check counts as shorts.
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {![die_contains [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
+# Global route
+# The global stage ends with repaired timing and the antenna diodes in
+# place, and saves its database for the detailed route.
+if {$::env(LAYOUT_STAGE) eq "7_groute"} {
+    set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment
+    global_route -congestion_report_file $report_dir/7_groute_congestion.rpt
+    puts "Global route: [expr {[clock seconds] - $start}] s"
+
+    # Clock balance and repair on the routes at both corners
+    global_route -start_incremental
+    balance_clock_trees global_routing
+    estimate_parasitics -global_routing
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/7_groute_congestion.rpt
+
+    # Antennas
+    # Diodes go in on the global routes, so that the detailed route can
+    # take them into account. The margin keeps a wire that detailed routing
+    # lengthens a little within the rule.
+    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    check_supplies 7_groute
+    check_antennas -report_file $report_dir/7_groute_antennas.rpt
+
+    estimate_parasitics -global_routing
+    report_stage_timing 7_groute
+    report_clock_balance 7_groute {clk s_axil_aclk} $clock_balance_bound
+    save_stage 7_groute
+    puts "Global route and repair: [expr {[clock seconds] - $start}] s"
+    exit
+}
+
+# Detailed route
+detailed_route -output_drc $report_dir/7_route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers 1] -verbose 1
+puts "Detailed route: [expr {[clock seconds] - $start}] s"
+
+# Fill
+# Plain fill cells only. The kit's decap cells break rule M1.b next to the
+# routed wires.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies 7_route
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $report_dir/7_route_${net}.rpt
+}
+
+# Ports on nets of their own names
+# A netlist written from the DEF joins a port to its logic only through a
+# net of the port's name.
+set renamed {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getName] ne [$bterm getName]} {
+        lappend renamed "[$bterm getName] on [[$bterm getNet] getName]"
+    }
+}
+if {[llength $renamed]} {
+    error "ports on nets of other names: [join [lrange $renamed 0 9] {, }]"
+}
+
+# Final database, before any extraction
+save_stage 7_route
+write_verilog -remove_cells $fill_cells $layout_dir/7_route.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $layout_dir/7_route_power.v
+
+# Router checks
+# The design rule check runs again on the filled layout, and each
+# violation in its report opens with a line of its type.
+set antennas [check_antennas -report_file $report_dir/7_route_antennas.rpt]
+drt::check_drc -output_file $report_dir/7_route_check_drc.rpt
+set fh [open $report_dir/7_route_check_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $fh]]
+close $fh
+set fh [open $report_dir/7_route_checks.rpt w]
+puts $fh "antenna violations $antennas"
+puts $fh "router drc violations $violations"
+close $fh
+puts [exec cat $report_dir/7_route_checks.rpt]
+
+# Timing on extracted parasitics
+# One extraction with the nominal rules, written once for each corner with
+# its capacitance scaled as in settings.tcl.
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+write_spef $layout_dir/7_route_nominal.spef
+set fh [open $layout_dir/7_route_nominal.spef]
+set nominal [read $fh]
+close $fh
+if {![string match "*\n\*C_UNIT 1 PF*" $nominal]} {
+    error "the extracted SPEF gives no capacitance unit of 1 PF"
+}
+dict for {corner scale} $corner_capacitance_scale {
+    set spef $layout_dir/7_route_$corner.spef
+    set fh [open $spef w]
+    puts -nonewline $fh [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+    close $fh
+    read_spef -corner $corner $spef
+}
+file delete $layout_dir/7_route_nominal.spef
+report_stage_timing 7_route
+report_clock_balance 7_route {clk s_axil_aclk} $clock_balance_bound
+puts "Routing: [expr {[clock seconds] - $start}] s"
