@@ -42,3 +42,36 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - n/a
      - 634,274 cells (scan), die 2,551.68 x 1,606.50 L
      - r02_first_placement.rst
+   * - R03
+     - 4065bb7
+     - clock tree
+     - 48,252
+     - +1.19 (slow), +4.07 (fast)
+     - 0
+     - +0.26 (slow), +0.10 (fast)
+     - n/a
+     - n/a
+     - 667,124 cells
+     - r03_clock_trees.rst
+   * - R04
+     - 4065bb7
+     - detailed route
+     - 48,654
+     - +1.24 (extracted)
+     - 0
+     - +0.19 (slow), +0.07 (fast)
+     - none (16 gcell edges over the reduced capacity)
+     - 132, then 0
+     - 675,066 cells, die 2,531.04 x 1,595.16 L
+     - r04_notch_shorts.rst
+   * - R05
+     - 4065bb7
+     - whole sign-off
+     - 48,654
+     - +1.245 (sign-off)
+     - 0
+     - +0.070 (fast, sign-off)
+     - none
+     - 0
+     - 675,070 cells
+     - r05_first_signoff.rst

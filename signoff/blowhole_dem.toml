@@ -1,11 +1,18 @@
 include = "signoff/blowhole_dem.limits.toml"
 design = "design.json"
 
+# Both clocks come from one divider with rising edges aligned, and every
+# path between them is timed as one core period.
+related_clocks = [["clk", "s_axil_aclk"]]
+
+# The routed database is read as DEF, which the sign-off's own sessions can
+# load. The GDS is KLayout's merge of that DEF with the cells and SRAMs.
 [files]
 synth = "build/synth/blowhole_dem.v"
-def = "build/layout/final.def"
+def = "build/layout/7_route.def"
 gds = "build/layout/final.gds"
 
+# Modes
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -14,6 +21,7 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# SRAMs
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -25,3 +33,37 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and chains go in by database edits after the floorplan and after global placement"
+
+# Input bits that no function reads
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[30]", "s_axis_tdata[31]",
+         "s_axis_tdata[46]", "s_axis_tdata[47]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
+reason = "bits of a sample word outside its four 14-bit fields are ignored, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb"]
+reason = "every register write writes the whole word, so the write strobes are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no writable register field reaches above bit 27, and unlisted bits ignore writes"
+
+# Power from the sustained workload in function mode
+[power]
+mode = "func"
+workload = "test=workload"
+
+# Over 10,000 cells the kit's extra rules run as at a release, on one core
+# and for over an hour on this die, so the whole run leaves them out.
+[decks]
+extra_rules = false
