@@ -248,18 +248,19 @@ $(LAYOUT_DIR)/place.png $(LAYOUT_DIR)/place_congestion.png &: $(PLACED_DEF) flow
 # prints it instead of running it.
 SIGNOFF_OUT  ?= $(BUILD)/signoff-full
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS := check-floorplan check-stages check-fanout check-latency clone-record \
 	$(if $(wildcard scripts/sim.mk),reset-sim reset-sim-netlist scan-sim)
 
 .PHONY: signoff
 signoff: $(HANDOFF_VIEWS) $(FINAL_GDS) $(LAYOUT_DIR)/final.png
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) && echo passed > $(BUILD)/signoff-status \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) && echo passed > $(BUILD)/signoff-status \
 		|| echo "sign-off" > $(BUILD)/signoff-status
 	@failed=""; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check CHECK_DESIGN=$(ROUTED_DEF) \
-			SCAN_NETLIST=$(ROUTED_NETLIST) RESET_NETLIST=$(ROUTED_NETLIST) || failed="$$failed $$check"; \
+			SCAN_SIM_NETLIST=$(ROUTED_NETLIST) RESET_NETLIST=$(ROUTED_NETLIST) || failed="$$failed $$check"; \
 	done; \
 	grep -qx passed $(BUILD)/signoff-status || failed="$$failed sign-off"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

@@ -24,6 +24,29 @@ foreach obstruction [$block getObstructions] {
     }
 }
 
+# Notch corner
+# At the notch's inner corner a track lies so close to the die's edge that a
+# clock wire there reached 0.1 um into the notch (two Outside Die markers
+# on Metal3 and Metal4). A small blockage over the corner, clear of the
+# nearest sample pins, keeps the router off that track.
+set die_box [$block getDieArea]
+set corner {}
+foreach point [die_points] {
+    lassign $point x y
+    if {$x > [$die_box xMin] && $x < [$die_box xMax] && $y > [$die_box yMin] && $y < [$die_box yMax]} {
+        set corner $point
+    }
+}
+if {$corner eq ""} {
+    error "the die has no inner corner, so the notch corner blockage has no place"
+}
+lassign $corner corner_x corner_y
+set keepout [expr {round($notch_corner_keepout * [$block getDbUnitsPerMicron])}]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {$corner_x - $keepout}] $corner_y $corner_x [expr {$corner_y + $keepout}]
+}
+
 # Global route
 # The global stage ends with repaired timing and the antenna diodes in
 # place, and saves its database for the detailed route.
@@ -110,6 +133,9 @@ puts $fh "antenna violations $antennas"
 puts $fh "router drc violations $violations"
 close $fh
 puts [exec cat $report_dir/7_route_checks.rpt]
+if {$violations > 0 || $antennas > 0} {
+    error "the routed block has $violations router violations and $antennas antenna violations"
+}
 
 # Timing on extracted parasitics
 # One extraction with the nominal rules, written once for each corner with

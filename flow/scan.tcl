@@ -72,6 +72,21 @@ proc clock_root {inst} {
     return ""
 }
 
+# Chain end
+# A scan output shows its chain's last flop in function mode, so the last
+# flop must be one with a synchronous reset, or scan_out stays unknown after
+# reset. Synthesis names those flops after their cell type ($_SDFF...). The
+# reset flop nearest the end of the walk moves to the end.
+proc end_on_reset_flop {order} {
+    for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
+        if {[string match {*$_SDFF*} [[lindex $order $i 0] getName]]} {
+            set last [lindex $order $i]
+            return [concat [lreplace $order $i $i] [list $last]]
+        }
+    }
+    error "no flop with a reset in a chain of [llength $order] flops, so its scan output would be unknown after reset"
+}
+
 # Stitching
 # A domain's flops are cut into stripes of equal count along x, one stripe a
 # chain, and each stripe is walked up its left half and down its right half,
@@ -124,6 +139,7 @@ proc stitch_scan_chains {chain_file} {
                 if {[lindex $flop 1] < $middle} { lappend up $flop } else { lappend down $flop }
             }
             set order [concat [lsort -integer -index 2 $up] [lsort -integer -decreasing -index 2 $down]]
+            set order [end_on_reset_flop $order]
             lappend stripes [list [lindex $part 0 1] $root [lmap flop $order { lindex $flop 0 }]]
         }
     }
