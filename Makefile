@@ -94,9 +94,10 @@ check-early: $(EARLY_INPUT)
 
 # Continuous integration
 # The model's own checks, the sign-off groups that need only the sources
-# (mutants since the bench first passed), then the flow through global
-# placement with its early sign-off and its equivalence.
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+# (mutants since the bench first passed, coverage since the RTL freeze),
+# then the flow through global placement with its early sign-off and its
+# equivalence.
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci: ci-model ci-signoff ci-flow
 
