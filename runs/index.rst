@@ -43,7 +43,7 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 634,274 cells (scan), die 2,551.68 x 1,606.50 L
      - r02_first_placement.rst
    * - R03
-     - 4065bb7
+     - 27a4171
      - clock tree
      - 48,252
      - +1.19 (slow), +4.07 (fast)
@@ -54,7 +54,7 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 667,124 cells
      - r03_clock_trees.rst
    * - R04
-     - 4065bb7
+     - 27a4171
      - detailed route
      - 48,654
      - +1.24 (extracted)
@@ -65,7 +65,7 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 675,066 cells, die 2,531.04 x 1,595.16 L
      - r04_notch_shorts.rst
    * - R05
-     - 4065bb7
+     - 06d1d1d
      - whole sign-off
      - 48,654
      - +1.245 (sign-off)
@@ -75,3 +75,14 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0
      - 675,070 cells
      - r05_first_signoff.rst
+   * - R06
+     - f5575bb
+     - whole sign-off, SIGNOFF PASS
+     - 48,737
+     - +1.274 (sign-off)
+     - 0
+     - +0.254 (slow), +0.072 (fast, sign-off)
+     - none
+     - 0
+     - 678,266 cells, die 2,531.04 x 1,595.16 L
+     - r06_signoff_pass.rst

@@ -2,7 +2,7 @@ R05: first whole sign-off of the routed block
 =============================================
 
 The first whole sign-off ran on the routed block of the current RTL (commit
-4065bb7 and the layout scripts of this change). Placement, routing, design
+4065bb7 and the layout scripts of commit 27a4171). Placement, routing, design
 rule and LVS checks, slack and the clock checks passed. Five checks failed
 and three could not run, all from one fault:
 
