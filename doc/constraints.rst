@@ -12,13 +12,13 @@ interface.
 Clocks
 ------
 
-=================  ========  =========  =============  ============
-Clock              ``func``  ``shift``  Setup margin   Hold margin
-=================  ========  =========  =============  ============
-``clk``            10 ns     40 ns      0.3 ns         0.05 ns
-``s_axil_aclk``    20 ns     40 ns      0.6 ns (func)  0.05 ns
+=================  ========  =========  ==============  ============
+Clock              ``func``  ``shift``  Setup margin    Hold margin
+=================  ========  =========  ==============  ============
+``clk``            10 ns     40 ns      0.3 ns          0.05 ns
+``s_axil_aclk``    20 ns     40 ns      0.6 ns (func)   0.05 ns
                                         0.3 ns (shift)
-=================  ========  =========  =============  ============
+=================  ========  =========  ==============  ============
 
 The margins are the specification's clock uncertainties. A path takes the
 setup uncertainty of the clock that captures it. Every cell and net delay is
@@ -65,18 +65,18 @@ timing. Every input is driven by ``sg13g2_buf_4`` and every output drives
 The minimum delays are 0 everywhere, the highest value that the
 specification's ranges allow. The maximum delays are the specification's:
 
-====================  ==============================================  ===============  ===========  ============
-Interface             Ports                                           Clock            Input max    Output max
-====================  ==============================================  ===============  ===========  ============
+====================  ==============================================  ===============  =============  ============
+Interface             Ports                                           Clock            Input max      Output max
+====================  ==============================================  ===============  =============  ============
 Sample input          ``s_axis_tvalid``, ``s_axis_tdata``,            ``clk``          3.5 ns
                       ``s_axis_tuser``
-Carrier output        ``m_axis_tvalid``, ``m_axis_tdata``,            ``clk``                       4.5 ns
+Carrier output        ``m_axis_tvalid``, ``m_axis_tdata``,            ``clk``                         4.5 ns
                       ``m_axis_tuser``, ``m_axis_tlast``
 Core reset            ``rst_n``                                       ``clk``          3.5 ns (35%)
-Scan                  ``scan_en``, ``scan_in``, ``scan_out``          ``clk``          3.5 ns (35%)  4.5 ns (45%)
-AXI4-Lite             ``s_axil_*``, ``s_axil_aresetn`` included       ``s_axil_aclk``  10 ns        9 ns
-Every port, shift     all of the above                                their clock      14 ns (35%)  18 ns (45%)
-====================  ==============================================  ===============  ===========  ============
+Scan                  ``scan_en``, ``scan_in``, ``scan_out``          ``clk``          3.5 ns (35%)   4.5 ns (45%)
+AXI4-Lite             ``s_axil_*``, ``s_axil_aresetn`` included       ``s_axil_aclk``  10 ns          9 ns
+Every port, shift     all of the above                                their clock      14 ns (35%)    18 ns (45%)
+====================  ==============================================  ===============  =============  ============
 
 What is left inside the block follows from the period, the budget and the
 setup uncertainty, and the 5% derate then takes about a twentieth of it:

@@ -31,25 +31,28 @@ buffer tree built by location.
 
 The stitching writes the chain list (build/layout/scan_chains.txt). It has one
 header line per chain, ``chain INDEX SCAN_IN SCAN_OUT CLOCK LENGTH``, followed
-by the chain's flops from ``scan_in`` on, as named in the netlist. The placed
-netlist of this run had 3,952 scan flops:
+by the chain's flops from ``scan_in`` on, as named in the netlist. The routed
+netlist of run R06 has 3,823 scan flops, and every chain ends on a flop
+with a synchronous reset:
 
-=====  ===============  =====  ======================================
+=====  ===============  =====  ============================================
 Chain  Clock            Flops  Last flop
-=====  ===============  =====  ======================================
-0      ``clk``          532    ``u_lane0.bank1_capture_q[1]``
-1      ``clk``          533    ``u_lane0.bank1_capture_q[13]``
-2      ``clk``          533    ``u_twiddle.write_data_q[0]``
-3      ``clk``          532    ``u_twiddle.write_data_q[17]``
-4      ``clk``          533    ``u_reindex.map_sram_write_data[4]``
-5      ``s_axil_aclk``  223    ``u_axil.s_axil_bresp[1]``
-6      ``clk``          533    ``u_input.entry0_q[88]``
-7      ``clk``          533    ``u_estimator1.window[0][17]``
-=====  ===============  =====  ======================================
+=====  ===============  =====  ============================================
+0      ``clk``            514    ``u_sequencer.load_index[4]``
+1      ``clk``            514    ``u_sequencer.remaining[9]``
+2      ``clk``            514    ``u_input.remaining[4]``
+3      ``clk``            515    ``u_sequencer.response_data[22]``
+4      ``s_axil_aclk``    223    ``u_axil.s_axil_rresp[0]``
+5      ``clk``            514    ``u_reindex.map_sram_address[8]``
+6      ``clk``            514    ``u_estimator1.phase[0]``
+7      ``clk``            515    ``u_combiner.m_axis_tdata[43]``
+=====  ===============  =====  ============================================
 
 The AXI4-Lite domain's 223 flops are fewer than a core chain holds, so that
-domain keeps a single chain. Shifting all chains takes 533 cycles, or 21.3 us
-at 25 MHz.
+domain keeps a single chain. The seven core chains are balanced within one
+flop, but the eight chains together cannot be balanced within 10% without a
+chain crossing a clock domain. Shifting all chains takes 515 cycles, or
+20.6 us at 25 MHz.
 
 Scan shift simulation
 ---------------------
@@ -207,17 +210,19 @@ Design                                        hold         pulse        Time
 ============================================  ===========  ===========  ======
 RTL                                           15 passed    15 passed    0.4 s
 synthesized netlist                           15 passed    15 passed    0.6 s
-placed netlist with scan                      14 passed,   14 passed,   1.3 s
+placed netlist with scan, first stitching     14 passed,   14 passed,   1.3 s
                                               1 failed     1 failed
+routed netlist with scan, run R06             15 passed    15 passed    1.3 s
 ============================================  ===========  ===========  ======
 
-Times are per run. In both runs of the placed netlist, ``scan_out`` was
-``xx0000xx`` from the release on. Chains 0, 1, 6 and 7 end on flops without a
-reset (two lane capture registers, an entry of the context queue and an
-estimator window register), so their ``scan_out`` shows an unknown value in
-function mode. Every other item passed, the STATUS read included. This stands
-until the stitching ends each chain on a flop that has a reset. The
-synthesized netlist has no chains yet, and its ``scan_out`` is tied low.
+Times are per run. In both runs of the first placed netlist, ``scan_out`` was
+``xx0000xx`` from the release on. Chains 0, 1, 6 and 7 ended on flops without
+a reset (two lane capture registers, an entry of the context queue and an
+estimator window register), so their ``scan_out`` showed an unknown value in
+function mode. The stitching now moves the nearest flop with a synchronous
+reset to the end of every chain (flow/scan.tcl), and the routed netlist of
+run R06 passes every item. The synthesized netlist has no chains yet, and its
+``scan_out`` is tied low.
 
 Faulty resets
 ~~~~~~~~~~~~~
