@@ -70,12 +70,7 @@ check_constraints 6_cts
 set_dont_touch [get_cells scan_enable_buffer_*]
 set_dont_touch [get_nets {scan_en scan_enable_*}]
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-detailed_placement
+repair_setup_and_hold
 optimize_mirroring
 check_placement -verbose
 check_macros 6_cts

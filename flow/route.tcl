@@ -59,12 +59,7 @@ if {$::env(LAYOUT_STAGE) eq "7_groute"} {
     global_route -start_incremental
     balance_clock_trees global_routing
     estimate_parasitics -global_routing
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $hold_margin
-    set_dont_use $hold_cells
-    detailed_placement
+    repair_setup_and_hold
     global_route -end_incremental -congestion_report_file $report_dir/7_groute_congestion.rpt
 
     # Antennas

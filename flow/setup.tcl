@@ -267,3 +267,14 @@ proc report_stage_timing {stage} {
     report_checks -path_delay min -group_path_count 2 -fields {slew cap fanout} -digits 3 >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
+
+# Repair after the tree and on the global routes
+# Setup first, then hold, with the delay cells allowed for the hold step only.
+proc repair_setup_and_hold {} {
+    repair_design
+    repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $::hold_margin
+    set_dont_use $::hold_cells
+    detailed_placement
+}
