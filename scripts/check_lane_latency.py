@@ -40,17 +40,9 @@ def main():
     placed = arguments.netlist.endswith(".def")
     print(f"lane latency on the {'placed' if placed else 'synthesized'} netlist {arguments.netlist}, limit {arguments.limit} cycles")
 
-    passed = 0
-    failed = 0
+    tally = netlist_graph.Tally()
+    item = tally.item
     rows = []
-
-    def item(ok, text):
-        nonlocal passed, failed
-        print(f"{'PASS' if ok else 'FAIL'}  {text}")
-        if ok:
-            passed += 1
-        else:
-            failed += 1
 
     for lane in arguments.lane:
         banks = [i for i in netlist.instances.values()
@@ -181,8 +173,7 @@ def main():
     for lane, bank, group, hit, total, counts in rows:
         print(f"{lane:<10} {bank:<18} {group:<8} {hit:>4}/{total:<4}  {', '.join(map(str, counts)) or '-'}")
     print()
-    print(f"{passed} passed, {failed} failed")
-    sys.exit(1 if failed else 0)
+    sys.exit(tally.close())
 
 
 if __name__ == "__main__":

@@ -105,17 +105,9 @@ def main():
     print(f"stage balance on the {source}")
     print(f"clock {clock}: period {period:.2f} ns, floor {floor:.2f} ns ({groups['floor_percent']}%)")
 
-    passed = 0
-    failed = 0
+    tally = netlist_graph.Tally()
+    item = tally.item
     rows = []
-
-    def item(ok, text):
-        nonlocal passed, failed
-        print(f"{'PASS' if ok else 'FAIL'}  {text}")
-        if ok:
-            passed += 1
-        else:
-            failed += 1
 
     for unit in groups["units"]:
         stages = unit["stages"]
@@ -242,8 +234,7 @@ def main():
         print(f"{label:<28} {count:>9} {delay:>8.2f} ns {percent:>6.1f}% {slack:>5.2f} ns  {result}"
               + (f" ({reason})" if reason else ""))
     print()
-    print(f"{passed} passed, {failed} failed")
-    sys.exit(1 if failed else 0)
+    sys.exit(tally.close())
 
 
 if __name__ == "__main__":

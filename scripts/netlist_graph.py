@@ -4,6 +4,25 @@ import re
 from dataclasses import dataclass, field
 
 
+class Tally:
+    """PASS and FAIL lines of a check, and its closing count."""
+
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def item(self, ok, text):
+        print(f"{'PASS' if ok else 'FAIL'}  {text}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+    def close(self):
+        print(f"{self.passed} passed, {self.failed} failed")
+        return 1 if self.failed else 0
+
+
 class NetlistError(Exception):
     pass
 
