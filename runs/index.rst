@@ -1,6 +1,10 @@
 Runs
 ====
 
+The RTL is frozen at commit e1a449e, the last RTL change, which the fanout
+and stage reports of R02 called for. From there on, an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+
 Each row is a run that decided something. Slack is at the slow corner
 (1.08 V, 125 C) with 5% derates and the specification's uncertainty; before
 the clock tree it is taken with ideal clocks and wires estimated from
