@@ -55,7 +55,7 @@ Port budgets
 
 Port delays count from the mean clock arrival at the block's registers, not
 from the clock pin. The SDC takes the clock argument from the sign-off
-helper (``at_mean_arrival``), which gives the bare clock before the clock
+command's procedure ``at_mean_arrival``, which gives the bare clock before the clock
 tree is built and adds a reference pin at the register nearest the mean
 arrival afterwards. The flow must therefore source the SDC again after clock
 tree synthesis, with ``::clock_tree_built`` set to 1, before it repairs

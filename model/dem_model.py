@@ -16,7 +16,7 @@ CSI_MAX = 4095
 OutputWord = namedtuple("OutputWord", "i q csi k cls pilot mark")
 
 
-# Integer helpers
+# Integer arithmetic
 
 def sign_extend(value, bits):
     """Read the low `bits` bits of `value` as a two's complement number."""
