@@ -4,10 +4,10 @@ Floorplan
 Blowhole-DEM is laid out as an L. The front end of the receiver takes the
 notch at the northwest corner, so the block wraps around it: lane 0 and its
 banks run along the whole south side, lane 1 and its banks fill the east arm,
-and the shared units sit where the two arms meet. The outline figures below
-come from the first full synthesis of the RTL (43,920 cells). The figures
-from placement on come from the current netlist (42,019 cells after
-synthesis), made by ``make handoff``.
+and the shared units sit where the two arms meet. The figures below come
+from the netlist of the RTL freeze (42,019 cells after synthesis), laid out
+in run R06 (runs/r06_signoff_pass.rst). The first synthesis (43,920 cells,
+run R02) gave an outline 20 um wider and 11 um taller by the same rules.
 
 All sizes are set in ``flow/settings.tcl`` and everything else is computed by
 the scripts from the netlist they read. The SRAMs are found by their master
@@ -25,37 +25,37 @@ floorplan counts every flop at the area of the scan flop that will replace it
 =====================================  ==============
 Quantity                               Value
 =====================================  ==============
-Cell area of the synthesized netlist   576,910 um2
-Cell area with scan flops              634,274 um2
+Cell area of the synthesized netlist   553,719 um2
+Cell area with scan flops              609,210 um2
 SRAM area (eight macros)               1,481,903 um2
 SRAM area with 20 um halos             1,785,551 um2
-Free area at 52%                       1,219,758 um2
-Area of the L                          3,005,309 um2
+Free area at 52%                       1,171,558 um2
+Area of the L                          2,957,109 um2
 =====================================  ==============
 
 The bounding box is the L plus the notch, and the notch is a quarter of the
-box, so the box is 3,005,309 / 0.75 = 4,007,079 um2. At an aspect ratio of
-1.6 that gives a core box of 2,532.48 by 1,583.82 um, rounded up to whole
+box, so the box is 2,957,109 / 0.75 = 3,942,812 um2. At an aspect ratio of
+1.6 that gives a core box of 2,511.84 by 1,572.48 um, rounded up to whole
 sites (0.48 um) and rows (3.78 um).
 
 The east arm must hold lane 1's two 1024x32 banks side by side with their
 halos. Each bank is 685.49 um wide, so the arm needs 20 + 685.49 + 40 +
-685.49 + 20 um, which is 1,451.52 um on the site grid. The notch takes the
-rest of the width, 1,080.96 um, and its height follows from its quarter of
-the box: 0.25 x 4,010,971 / 1,080.96 = 927.6 um, or 926.10 um in whole rows.
-Had the synthesis come out smaller, the box would be narrower and the notch
-narrower and taller, since the arm cannot shrink below the two banks.
+685.49 + 20 um, which is 1,451.52 um, or 1,452.00 um on the site grid. The
+notch takes the rest of the width, 1,059.84 um, and its height follows from
+its quarter of the box: 0.25 x 2,511.84 x 1,572.48 / 1,059.84 = 931.7 um, or
+929.88 um in whole rows. A smaller synthesis gives a narrower box and so a
+narrower and taller notch, since the arm cannot shrink below the two banks.
 
 ==========================  ======================  =========================
 Item                        Core                    Die
 ==========================  ======================  =========================
-Bounding box                2,532.48 x 1,583.82 um  2,551.68 x 1,606.50 um
-Notch (northwest)           1,080.96 x 926.10 um    1,080.96 x 926.10 um
-East arm width              1,451.52 um             1,470.72 um
-South band height           657.72 um               680.40 um
-Area of the L               3,009,915 um2           3,098,196 um2
-Free area after halos       1,224,364 um2
-Starting utilization        51.8%
+Bounding box                2,511.84 x 1,572.48 um  2,531.04 x 1,595.16 um
+Notch (northwest)           1,059.84 x 929.88 um    1,059.84 x 929.88 um
+East arm width              1,452.00 um             1,471.20 um
+South band height           642.60 um               665.28 um
+Area of the L               2,964,294 um2           3,051,890 um2
+Free area after halos       1,178,743 um2
+Starting utilization        51.7%
 ==========================  ======================  =========================
 
 The die's box comes out at 1.59 to 1, and the notch takes 24.4% of it.
@@ -249,15 +249,16 @@ Wire estimates use the platform's resistance and capacitance per layer, with
 the capacitance raised by 12% at the slow corner and lowered by 12% at the
 fast one. That is the spread that the sign-off puts on its extraction with
 the kit's nominal rules, so the flow and the sign-off see the same wires.
+The placement of run R06 gave:
 
 =======================================  ==================================
 Result                                   Value
 =======================================  ==================================
-Placed standard cells                    47,486
+Placed standard cells                    47,484
 Scan enable buffers                      547
 Port buffers                             133 inputs, 116 outputs
 Buffers added by repair                  663
-Utilization of the free area, placed     54.7%
+Utilization of the free area, placed     54.9%
 Worst setup slack, ``clk``               +0.12 ns
 Worst setup slack, ``s_axil_aclk``       +2.74 ns
 Total negative slack                     0
