@@ -306,21 +306,22 @@ The port keeps its own net through these edits.
 and skew of each clock's registers, of the SRAM clock pins and of both
 together, each pin's delay taken midway between its early and late arrival.
 The flow stops when the two clocks' mean insertion delays differ by more
-than 0.10 ns at any corner. Its report after routing, on extracted wires:
+than 0.10 ns at any corner. Its report after routing in run R06, on
+extracted wires:
 
 ============  ======  =========  ======  =====  =====  =====  =====
 Clock         Corner  Sinks      Count   Min    Max    Mean   Skew
 ============  ======  =========  ======  =====  =====  =====  =====
-clk           slow    registers  3,600   1.815  1.952  1.890  0.138
-clk           slow    SRAMs      12      1.795  1.875  1.829  0.080
-s_axil_aclk   slow    registers  223     1.850  1.874  1.859  0.024
-clk           fast    registers  3,600   0.752  0.822  0.788  0.070
-clk           fast    SRAMs      12      0.751  0.770  0.758  0.020
-s_axil_aclk   fast    registers  223     0.773  0.785  0.778  0.012
+clk           slow    registers  3,600   1.554  1.691  1.633  0.137
+clk           slow    SRAMs      12      1.481  1.550  1.529  0.069
+s_axil_aclk   slow    registers  223     1.630  1.651  1.639  0.021
+clk           fast    registers  3,600   0.669  0.751  0.712  0.082
+clk           fast    SRAMs      12      0.661  0.685  0.673  0.024
+s_axil_aclk   fast    registers  223     0.682  0.692  0.686  0.010
 ============  ======  =========  ======  =====  =====  =====  =====
 
-All times are in ns. The means differ by 0.031 ns at the slow corner and
-0.010 ns at the fast one.
+All times are in ns. The means differ by 0.006 ns at the slow corner and
+0.026 ns at the fast one.
 
 Timing repair
 -------------
@@ -357,35 +358,34 @@ database, DEF and netlist are written before any extraction.
 
 The routed block is extracted once with the kit's nominal rules, and the
 SPEF is written for each corner with its capacitance scaled as above. These
-are the figures of the flow's own timing.
+are the figures of the flow's own timing in run R06.
 
 =======================================  ===================  ===================
 Result                                   Slow corner          Fast corner
 =======================================  ===================  ===================
 Worst setup slack, after the tree        +1.19 ns             +4.07 ns
-Worst hold slack, after the tree         +0.26 ns             +0.10 ns
-Worst setup slack, global routes         +0.55 ns             +4.35 ns
-Worst hold slack, global routes          +0.30 ns             +0.09 ns
-Worst setup slack, extracted             +1.24 ns             +4.22 ns
-Worst hold slack, extracted              +0.19 ns             +0.07 ns
+Worst hold slack, after the tree         +0.28 ns             +0.10 ns
+Worst setup slack, global routes         +0.66 ns             +4.37 ns
+Worst hold slack, global routes          +0.31 ns             +0.10 ns
+Worst setup slack, extracted             +1.27 ns             +4.30 ns
+Worst hold slack, extracted              +0.26 ns             +0.07 ns
 Total negative slack                     0                    0
 =======================================  ===================  ===================
 
 =======================================  ==================================
 Result                                   Value
 =======================================  ==================================
-Standard cells, fill aside               48,654
-Clock tree buffers                       701 core, 38 AXI4-Lite, 12 in
-                                         the balance chain
-Hold cells                               about 730
-Utilization of the core, cells and       56.9%
-SRAMs without fill
-Global route                             16 gcell edges over the reduced
-                                         capacity by one track, none over
-                                         the real capacity
+Standard cells, fill aside               48,737
+Clock tree buffers                       729, and 10 in the AXI4-Lite
+                                         balance chain
+Hold cells                               827
+Utilization of the free area, cells      57.5%
+without fill
+Global route                             23 gcell edges over the reduced
+                                         capacity by one or two tracks
 Router DRC violations                    0
 Antenna violations                       0
-Wire length                              2.63 m
+Wire length                              2.64 m
 Run time, clock tree to GDS              about 70 s on 8 threads
 =======================================  ==================================
 
