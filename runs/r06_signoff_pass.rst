@@ -72,3 +72,8 @@ Not run: the kit's extra DRC rules (``[decks] extra_rules = false``, as the
 sign-off command leaves them out at a release of over 10,000 cells). The
 static drop is fed over every TopMetal1 pin of the block, so it leaves out
 the chip's grid above it.
+
+A clean clone of commit fedd05c then ran ``make signoff`` from nothing. It
+rebuilt the routed DEF byte for byte and gave SIGNOFF PASS again, this time
+with the ``record`` check comparing its figures with runs/signoff.csv (16 of
+16 within 2%). Its own checks gave the same result, stage balance aside.
