@@ -73,7 +73,8 @@ sign-off command leaves them out at a release of over 10,000 cells). The
 static drop is fed over every TopMetal1 pin of the block, so it leaves out
 the chip's grid above it.
 
-A clean clone of commit fedd05c then ran ``make signoff`` from nothing. It
-rebuilt the routed DEF byte for byte and gave SIGNOFF PASS again, this time
+A clean clone of commit fedd05c, whose build folder held only what CI had
+built through placement, then ran ``make signoff``. It built the clock tree,
+routing, GDS and views, produced the routed DEF byte for byte and gave SIGNOFF PASS again, this time
 with the ``record`` check comparing its figures with runs/signoff.csv (16 of
 16 within 2%). Its own checks gave the same result, stage balance aside.
