@@ -2,7 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 34,000 cells as placed; this is the ceiling for synthesis.
+# The specification estimated about 34,000 cells as placed. This setting is twice
+# that estimate; the sign-off command holds the synthesized count to 1.5 times it.
 cells = 68000
 
 [limits]
@@ -74,3 +75,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 13000
+
+# Outline fixed at the RTL freeze: the bounding box of the L that a starting
+# utilization of 52% after 20 um SRAM halos gives for the frozen netlist,
+# 2,531.04 by 1,595.16 um at the die.
+[[goal]]
+figure = "die_area_um2"
+max = 4037414
