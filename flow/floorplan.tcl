@@ -65,15 +65,9 @@ foreach inst $macros {
 }
 
 # Outline
-# The core L is the free area at the target utilization plus every SRAM with
-# its halo. Its box keeps the aspect ratio, and the notch takes a quarter of
-# the box. The east arm is exactly as wide as lane 1's two banks with their
-# halos, so the notch takes the rest of the width and its height follows.
-set l_area [expr {$cell_area / $target_utilization + $halo_area}]
-set box_area [expr {$l_area / (1.0 - $notch_share)}]
-set core_width [expr {ceil(sqrt($box_area * $box_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $box_aspect / $row_height) * $row_height}]
-
+# The die is the fixed L. The core keeps a margin of a few sites and rows
+# inside it, and the east arm must still hold lane 1's two banks with their
+# halos.
 proc snap_up {value step} {
     expr {ceil($value / $step - 1e-9) * $step}
 }
@@ -82,27 +76,34 @@ proc snap_down {value step} {
     expr {floor($value / $step + 1e-9) * $step}
 }
 
+set margin_x [expr {$core_margin_sites * $site_width}]
+set margin_y [expr {$core_margin_rows * $row_height}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set notch_width $die_notch_width
+set notch_height $die_notch_height
+foreach {name value step} [list core_width $core_width $site_width core_height $core_height $row_height \
+        notch_width $notch_width $site_width notch_height $notch_height $row_height] {
+    if {abs($value / $step - round($value / $step)) > 1e-6} {
+        error "$name $value um is not on the grid of $step um"
+    }
+}
+
 set bank [$block findInst [lindex $lane1_banks 0]]
 lassign [macro_size $bank] bank_width bank_height
 set arm_width [expr {[snap_up $macro_halo $site_width] + [snap_up [expr {$bank_width + 2 * $macro_halo}] $site_width] + [snap_up [expr {$bank_width + $macro_halo}] $site_width]}]
-set notch_width [expr {floor(($core_width - $arm_width) / $site_width) * $site_width}]
-set notch_height [expr {round($notch_share * $core_width * $core_height / $notch_width / $row_height) * $row_height}]
-if {$notch_width <= 0 || $notch_height >= $core_height} {
-    error "the L cannot hold lane 1's banks: core $core_width x $core_height, arm $arm_width"
+if {$core_width - $notch_width < $arm_width - 1e-6 || $notch_height >= $core_height} {
+    error "the L cannot hold lane 1's banks: core $core_width x $core_height, notch $notch_width x $notch_height, arm $arm_width"
 }
 
-set margin_x [expr {$core_margin_sites * $site_width}]
-set margin_y [expr {$core_margin_rows * $row_height}]
 set core_left $margin_x
 set core_bottom $margin_y
 set core_right [expr {$margin_x + $core_width}]
 set core_top [expr {$margin_y + $core_height}]
-set notch_x [expr {$core_left + $notch_width}]
-set notch_y [expr {$core_top - $notch_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set die_notch_x [expr {$notch_x - $margin_x}]
-set die_notch_y [expr {$notch_y + $margin_y}]
+set die_notch_x $die_notch_width
+set die_notch_y [expr {$die_height - $die_notch_height}]
+set notch_x [expr {$die_notch_x + $margin_x}]
+set notch_y [expr {$die_notch_y - $margin_y}]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width 0 $die_width $die_height $die_notch_x $die_height $die_notch_x $die_notch_y 0 $die_notch_y] \
@@ -241,11 +242,11 @@ proc place_pin_span {ports side line from to} {
     set width [expr {[[$::tech findLayer $layer] getWidth] / 1.0 / $::dbu}]
     set count [llength $ports]
     set tracks $::pin_pitch_tracks
-    while {$tracks > 1 && $count * $tracks * $track > abs($to - $from)} {
+    while {$tracks > 1 && $count * $tracks * $track > abs($to - $from) + 1e-6} {
         incr tracks -1
     }
     set pitch [expr {$tracks * $track * ($to >= $from ? 1 : -1)}]
-    if {$count * abs($pitch) > abs($to - $from)} {
+    if {$count * abs($pitch) > abs($to - $from) + 1e-6} {
         error "[llength $ports] pins do not fit between $from and $to on the $side side"
     }
     set start [expr {round(($from + $to - ($count - 1) * $pitch) / 2.0 / $track) * $track}]

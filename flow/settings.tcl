@@ -14,11 +14,16 @@ set dont_use_cells {
 set corner_capacitance_scale {slow 1.12 fast 0.88}
 
 # Floorplan
-# The L is sized from the scan netlist: cells over the L less the SRAM halos.
+# The outline was fixed at the RTL freeze, when the scan netlist at a
+# starting utilization of 52% after the SRAM halos gave this L. Chip
+# integration plans around it, so every later netlist is laid out in it and
+# its utilization is only reported against the 52%.
+set die_width 2531.04
+set die_height 1595.16
+set die_notch_width 1059.84
+set die_notch_height 929.88
 set target_utilization 0.52
 set utilization_tolerance 0.02
-set box_aspect 1.6
-set notch_share 0.25
 set macro_halo 20.0
 set core_margin_sites 20
 set core_margin_rows 3

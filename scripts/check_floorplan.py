@@ -240,6 +240,20 @@ def main():
             boxes[name] = (xl - halo, yl - halo, xh + halo, yh + halo)
         return boxes
 
+    # Outline: the fixed L, the notch at the northwest
+    width, height = float(settings["die_width"]), float(settings["die_height"])
+    notch_width, notch_height = float(settings["die_notch_width"]), float(settings["die_notch_height"])
+    expected = [(0.0, 0.0), (width, 0.0), (width, height), (notch_width, height),
+                (notch_width, height - notch_height), (0.0, height - notch_height)]
+
+    def same_polygon(a, b):
+        return len(a) == len(b) and all(abs(p[0] - q[0]) < 1e-3 and abs(p[1] - q[1]) < 1e-3
+                                        for p, q in zip(sorted(a), sorted(b)))
+
+    checks.report("outline", same_polygon([(float(x), float(y)) for x, y in die], expected),
+                  f"die {', '.join(f'({x:.2f} {y:.2f})' for x, y in die)}; fixed L {width:.2f} x {height:.2f} um "
+                  f"with a {notch_width:.2f} x {notch_height:.2f} um notch at the northwest")
+
     # Utilization of the L after the SRAM halos
     halo_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in halo_boxes(placed).values())
     free_area = core_area - halo_area
