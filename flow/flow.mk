@@ -29,6 +29,9 @@ GROUTE_DB       := $(LAYOUT_DIR)/7_groute.odb
 ROUTE_DB        := $(LAYOUT_DIR)/7_route.odb
 ROUTED_DEF      := $(LAYOUT_DIR)/7_route.def
 ROUTED_NETLIST  := $(LAYOUT_DIR)/7_route.v
+ECO_DB          := $(LAYOUT_DIR)/8_eco.odb
+FINAL_DEF       := $(LAYOUT_DIR)/8_eco.def
+FINAL_NETLIST   := $(LAYOUT_DIR)/8_eco.v
 SCAN_CHAINS     := $(LAYOUT_DIR)/scan_chains.txt
 FLOORPLAN_CHECK := $(LAYOUT_DIR)/reports/check_floorplan.txt
 
@@ -38,7 +41,7 @@ PLACED_DEF      := $(LAYOUT_DIR)/5_detail.def
 PLACED_NETLIST  := $(LAYOUT_DIR)/5_detail.v
 FLOW_CLEAN      := $(LAYOUT_DIR) $(STAMPS)/layout-*.sha256
 
-.PHONY: floorplan scan pdn place cts route gds check-floorplan layout-picture
+.PHONY: floorplan scan pdn place cts route eco gds check-floorplan layout-picture
 
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
@@ -46,6 +49,7 @@ pdn: $(PDN_DB)
 place: $(DETAIL_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 check-floorplan: $(FLOORPLAN_CHECK)
 layout-picture: $(LAYOUT_DIR)/place.png
 
@@ -53,7 +57,7 @@ layout-picture: $(LAYOUT_DIR)/place.png
 # Each stage's stamp takes the settings (not the comments) of the sections of
 # flow/settings.tcl that it reads, so a change of placement settings does not
 # redo the floorplan.
-settings_sections = $(shell awk '/^\# ($(1))$$/ { keep = 1; next } /^\# (Kit|Floorplan|Pins|Power grid|Scan|Placement|Clock tree|Routing)$$/ { keep = 0 } keep && !/^\#/' flow/settings.tcl)
+settings_sections = $(shell awk '/^\# ($(1))$$/ { keep = 1; next } /^\# (Kit|Floorplan|Pins|Power grid|Scan|Placement|Clock tree|Routing|ECO)$$/ { keep = 0 } keep && !/^\#/' flow/settings.tcl)
 layout-floorplan_SETTINGS = $(call settings_sections,Kit|Floorplan|Pins|Scan)
 layout-scan_SETTINGS      = $(call settings_sections,Kit|Scan)
 layout-pdn_SETTINGS       = $(call settings_sections,Kit|Power grid)
@@ -62,6 +66,7 @@ layout-detail_SETTINGS    = $(call settings_sections,Kit|Placement)
 layout-cts_SETTINGS       = $(call settings_sections,Kit|Clock tree)
 layout-groute_SETTINGS    = $(call settings_sections,Kit|Placement|Clock tree|Routing)
 layout-route_SETTINGS     = $(call settings_sections,Kit|Clock tree|Routing)
+layout-eco_SETTINGS       = $(call settings_sections,Kit|Clock tree|Routing|ECO)
 
 # The router runs eight threads on cores of its own, clear of the four that
 # the other recipes take.
@@ -123,6 +128,11 @@ $(STAMPS)/layout-route.sha256: $(GROUTE_DB) $(LAYOUT_COMMON) $(LAYOUT_EXTRACTION
 $(ROUTE_DB) $(ROUTED_DEF) $(ROUTED_NETLIST) $(LAYOUT_DIR)/7_route_slow.spef $(LAYOUT_DIR)/7_route_fast.spef &: $(STAMPS)/layout-route.sha256
 	$(call run_stage,7_route,$(GROUTE_DB),route.tcl)
 
+# ECO: last repair on the extracted wires, and the block that sign-off reads
+$(STAMPS)/layout-eco.sha256: $(ROUTE_DB) $(LAYOUT_DIR)/7_route_slow.spef $(LAYOUT_DIR)/7_route_fast.spef $(LAYOUT_COMMON) $(LAYOUT_EXTRACTION_RULES) flow/eco.tcl flow/report_clocks.tcl flow/clock_balance.tcl
+$(ECO_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT_DIR)/8_eco_slow.spef $(LAYOUT_DIR)/8_eco_fast.spef &: $(STAMPS)/layout-eco.sha256
+	$(call run_stage,8_eco,$(ROUTE_DB),eco.tcl)
+
 # GDS
 # KLayout merges the routed DEF with the cells' and the SRAMs' GDS. It reads
 # the platform's technology and layer map from run-time copies.
@@ -136,8 +146,8 @@ $(LAYOUT_LYT): $(LAYOUT_PLATFORM)/sg13g2.lyt $(LAYOUT_PLATFORM)/sg13g2.map $(LAY
 	mkdir -p $(@D)
 	cp $^ $(@D)/
 
-$(FINAL_GDS): $(ROUTED_DEF) $(LAYOUT_LYT) flow/gds.py $(LAYOUT_CELL_GDS) $(MACRO_GDS)
-	$(LAYOUT_PINNED) $(KLAYOUT) -zz -r flow/gds.py -rd top=$(TOP) -rd def_file=$(ROUTED_DEF) -rd lyt_file=$(LAYOUT_LYT) \
+$(FINAL_GDS): $(FINAL_DEF) $(LAYOUT_LYT) flow/gds.py $(LAYOUT_CELL_GDS) $(MACRO_GDS)
+	$(LAYOUT_PINNED) $(KLAYOUT) -zz -r flow/gds.py -rd top=$(TOP) -rd def_file=$(FINAL_DEF) -rd lyt_file=$(LAYOUT_LYT) \
 		-rd lef_files="$(LAYOUT_TECH_LEF) $(LAYOUT_STDCELL_LEF) $(MACRO_LEFS)" \
 		-rd gds_files="$(LAYOUT_CELL_GDS) $(MACRO_GDS)" -rd out_file=$@.next > $(LAYOUT_DIR)/logs/8_gds.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/logs/8_gds.log; exit 1; }
@@ -145,8 +155,8 @@ $(FINAL_GDS): $(ROUTED_DEF) $(LAYOUT_LYT) flow/gds.py $(LAYOUT_CELL_GDS) $(MACRO
 	tail -n 1 $(LAYOUT_DIR)/logs/8_gds.log
 
 # Picture of the routed block: cells, SRAMs and the clock trees' wires
-$(LAYOUT_DIR)/final.png: $(ROUTED_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=900 PICTURE_CONTENT=clock \
+$(LAYOUT_DIR)/final.png: $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=900 PICTURE_CONTENT=clock \
 	TECH_LEF=$(LAYOUT_TECH_LEF) STDCELL_LEF=$(LAYOUT_STDCELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
 	$(LAYOUT_PINNED) $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/final_picture.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/logs/final_picture.log; exit 1; }
@@ -171,13 +181,13 @@ view_libs_fast = $(LAYOUT_FAST_LIB) $(MACRO_FAST_LIBS)
 define run_view
 	@mkdir -p $(VIEWS_WORK)
 	DESIGN_TOP=$(TOP) THREADS=$(LAYOUT_THREADS) VIEW_KIND=$(1) VIEW_OUTPUT=$(2).next VIEW_CORNER=$(3) \
-	VIEW_LIBS="$(view_libs_$(3))" VIEW_INPUT=$(ROUTE_DB) VIEW_SDC=$(4) VIEW_SPEF=$(LAYOUT_DIR)/7_route_$(3).spef \
+	VIEW_LIBS="$(view_libs_$(3))" VIEW_INPUT=$(ECO_DB) VIEW_SDC=$(4) VIEW_SPEF=$(LAYOUT_DIR)/8_eco_$(3).spef \
 	$(LAYOUT_PINNED) $(ROUTER) -exit flow/views.tcl > $(VIEWS_WORK)/$(notdir $(2)).log 2>&1 \
 		|| { tail -n 20 $(VIEWS_WORK)/$(notdir $(2)).log; exit 1; }
 	mv $(2).next $(2)
 endef
 
-VIEW_DEPS := $(ROUTE_DB) $(LAYOUT_DIR)/7_route_slow.spef $(LAYOUT_DIR)/7_route_fast.spef flow/views.tcl flow/settings.tcl
+VIEW_DEPS := $(ECO_DB) $(LAYOUT_DIR)/8_eco_slow.spef $(LAYOUT_DIR)/8_eco_fast.spef flow/views.tcl flow/settings.tcl
 
 $(VIEWS_WORK)/func_no_driver.sdc: $(FUNC_SDC)
 	mkdir -p $(@D)
@@ -198,13 +208,13 @@ $(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEW_DEPS) $(SHIFT_SDC)
 $(VIEWS_WORK)/$(TOP)_unclipped.lef: $(VIEW_DEPS)
 	$(call run_view,lef,$@,slow,)
 
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_WORK)/$(TOP)_unclipped.lef $(ROUTED_DEF) flow/clip_abstract.py flow/check_abstract.py
-	python3 flow/clip_abstract.py --lef $< --def $(ROUTED_DEF) --top $(TOP) --output $@.next
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_WORK)/$(TOP)_unclipped.lef $(FINAL_DEF) flow/clip_abstract.py flow/check_abstract.py
+	python3 flow/clip_abstract.py --lef $< --def $(FINAL_DEF) --top $(TOP) --output $@.next
 	mv $@.next $@
 
 # The notch belongs to the front end, so the abstract must leave it free
-$(VIEWS_DIR)/abstract_check.txt: $(VIEWS_DIR)/$(TOP).lef $(ROUTED_DEF) flow/check_abstract.py
-	python3 flow/check_abstract.py --lef $< --def $(ROUTED_DEF) --top $(TOP) > $@.next || { cat $@.next; exit 1; }
+$(VIEWS_DIR)/abstract_check.txt: $(VIEWS_DIR)/$(TOP).lef $(FINAL_DEF) flow/check_abstract.py
+	python3 flow/check_abstract.py --lef $< --def $(FINAL_DEF) --top $(TOP) > $@.next || { cat $@.next; exit 1; }
 	mv $@.next $@
 	cat $@
 
@@ -212,17 +222,17 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).v: $(ROUTED_NETLIST)
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/7_route_%.spef
+$(VIEWS_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/8_eco_%.spef
 	mkdir -p $(@D)
 	cp $< $@
 
 # Clone record of the routed netlist
-$(VIEWS_DIR)/$(TOP)_clones.csv: $(ROUTED_DEF) $(SYNTH_NETLIST) scripts/write_clone_record.py
-	$(MAKE) --no-print-directory clone-record CHECK_DESIGN=$(ROUTED_DEF) CLONE_RECORD=$@
+$(VIEWS_DIR)/$(TOP)_clones.csv: $(FINAL_DEF) $(SYNTH_NETLIST) scripts/write_clone_record.py
+	$(MAKE) --no-print-directory clone-record CHECK_DESIGN=$(FINAL_DEF) CLONE_RECORD=$@
 
 # Floorplan and scan targets, held against the placed DEF
 $(FLOORPLAN_CHECK): $(PLACED_DEF) $(SCAN_CHAINS) $(LAYOUT_DIR)/2_scan.def scripts/check_floorplan.py flow/settings.tcl
@@ -259,8 +269,8 @@ signoff: $(HANDOFF_VIEWS) $(FINAL_GDS) $(LAYOUT_DIR)/final.png
 		|| echo "sign-off" > $(BUILD)/signoff-status
 	@failed=""; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check CHECK_DESIGN=$(ROUTED_DEF) \
-			SCAN_SIM_NETLIST=$(ROUTED_NETLIST) RESET_NETLIST=$(ROUTED_NETLIST) || failed="$$failed $$check"; \
+		$(MAKE) --no-print-directory $$check CHECK_DESIGN=$(FINAL_DEF) \
+			SCAN_SIM_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) || failed="$$failed $$check"; \
 	done; \
 	grep -qx passed $(BUILD)/signoff-status || failed="$$failed sign-off"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

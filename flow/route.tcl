@@ -82,8 +82,7 @@ if {$::env(LAYOUT_STAGE) eq "7_groute"} {
 }
 
 # Detailed route
-detailed_route -output_drc $report_dir/7_route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers 1] -verbose 1
+route_details
 puts "Detailed route: [expr {[clock seconds] - $start}] s"
 
 # Fill
@@ -97,60 +96,14 @@ foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $report_dir/7_route_${net}.rpt
 }
 
-# Ports on nets of their own names
-# A netlist written from the DEF joins a port to its logic only through a
-# net of the port's name.
-set renamed {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getName] ne [$bterm getName]} {
-        lappend renamed "[$bterm getName] on [[$bterm getNet] getName]"
-    }
-}
-if {[llength $renamed]} {
-    error "ports on nets of other names: [join [lrange $renamed 0 9] {, }]"
-}
-
 # Final database, before any extraction
+check_port_nets
 save_stage 7_route
 write_verilog -remove_cells $fill_cells $layout_dir/7_route.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $layout_dir/7_route_power.v
 
-# Router checks
-# The design rule check runs again on the filled layout, and each
-# violation in its report opens with a line of its type.
-set antennas [check_antennas -report_file $report_dir/7_route_antennas.rpt]
-drt::check_drc -output_file $report_dir/7_route_check_drc.rpt
-set fh [open $report_dir/7_route_check_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $fh]]
-close $fh
-set fh [open $report_dir/7_route_checks.rpt w]
-puts $fh "antenna violations $antennas"
-puts $fh "router drc violations $violations"
-close $fh
-puts [exec cat $report_dir/7_route_checks.rpt]
-if {$violations > 0 || $antennas > 0} {
-    error "the routed block has $violations router violations and $antennas antenna violations"
-}
-
-# Timing on extracted parasitics
-# One extraction with the nominal rules, written once for each corner with
-# its capacitance scaled as in settings.tcl.
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-write_spef $layout_dir/7_route_nominal.spef
-set fh [open $layout_dir/7_route_nominal.spef]
-set nominal [read $fh]
-close $fh
-if {![string match "*\n\*C_UNIT 1 PF*" $nominal]} {
-    error "the extracted SPEF gives no capacitance unit of 1 PF"
-}
-dict for {corner scale} $corner_capacitance_scale {
-    set spef $layout_dir/7_route_$corner.spef
-    set fh [open $spef w]
-    puts -nonewline $fh [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
-    close $fh
-    read_spef -corner $corner $spef
-}
-file delete $layout_dir/7_route_nominal.spef
+check_routed_block 7_route
+extract_corners 7_route
 report_stage_timing 7_route
 report_clock_balance 7_route {clk s_axil_aclk} $clock_balance_bound
 puts "Routing: [expr {[clock seconds] - $start}] s"

@@ -98,3 +98,10 @@ set notch_corner_keepout 10.0
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+# The routed block is repaired once more when a check at either corner,
+# timed on the extracted wires, misses these margins. The hold margin keeps
+# a little room for the sign-off's own extraction.
+set eco_setup_margin 0.02
+set eco_hold_margin 0.03

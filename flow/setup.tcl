@@ -268,13 +268,102 @@ proc report_stage_timing {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
 
+# Nets from logic into the SRAMs' inputs
+# Each bank pin has long paths and a short one that meet in the last gate
+# before it. Hold buffers on that gate's output net would delay the long
+# paths too, so these nets are kept out of hold repair, which then pads the
+# short branch further back. A net that a register drives straight into a
+# pin carries one path only and stays free.
+proc sram_input_nets {} {
+    set nets {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isSequential] && ![$net isDoNotTouch]} {
+                    lappend nets $net
+                }
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
 # Repair after the tree and on the global routes
 # Setup first, then hold, with the delay cells allowed for the hold step only.
 proc repair_setup_and_hold {} {
     repair_design
     repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning
+    set pin_nets [sram_input_nets]
+    foreach net $pin_nets { $net setDoNotTouch 1 }
     unset_dont_use $::hold_cells
     repair_timing -hold -hold_margin $::hold_margin
     set_dont_use $::hold_cells
+    foreach net $pin_nets { $net setDoNotTouch 0 }
     detailed_placement
+}
+
+# Detailed route on the signal layers
+proc route_details {} {
+    detailed_route -output_drc $::report_dir/$::env(LAYOUT_STAGE)_drc.rpt \
+        -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1] -verbose 1
+}
+
+# Ports on nets of their own names
+# A netlist written from the DEF joins a port to its logic only through a
+# net of the port's name.
+proc check_port_nets {} {
+    set renamed {}
+    foreach bterm [$::block getBTerms] {
+        if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getName] ne [$bterm getName]} {
+            lappend renamed "[$bterm getName] on [[$bterm getNet] getName]"
+        }
+    }
+    if {[llength $renamed]} {
+        error "ports on nets of other names: [join [lrange $renamed 0 9] {, }]"
+    }
+}
+
+# Router checks
+# The design rule check runs again on the filled layout, and each
+# violation in its report opens with a line of its type.
+proc check_routed_block {stage} {
+    set antennas [check_antennas -report_file $::report_dir/${stage}_antennas.rpt]
+    drt::check_drc -output_file $::report_dir/${stage}_check_drc.rpt
+    set fh [open $::report_dir/${stage}_check_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $fh]]
+    close $fh
+    set fh [open $::report_dir/${stage}_checks.rpt w]
+    puts $fh "antenna violations $antennas"
+    puts $fh "router drc violations $violations"
+    close $fh
+    puts [exec cat $::report_dir/${stage}_checks.rpt]
+    if {$violations > 0 || $antennas > 0} {
+        error "the routed block has $violations router violations and $antennas antenna violations"
+    }
+}
+
+# Timing on extracted parasitics
+# One extraction with the nominal rules, written once for each corner with
+# its capacitance scaled as in settings.tcl.
+proc extract_corners {stage} {
+    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+    set nominal_spef $::layout_dir/${stage}_nominal.spef
+    write_spef $nominal_spef
+    set fh [open $nominal_spef]
+    set nominal [read $fh]
+    close $fh
+    if {![string match "*\n\*C_UNIT 1 PF*" $nominal]} {
+        error "the extracted SPEF gives no capacitance unit of 1 PF"
+    }
+    dict for {corner scale} $::corner_capacitance_scale {
+        set spef $::layout_dir/${stage}_$corner.spef
+        set fh [open $spef w]
+        puts -nonewline $fh [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+        close $fh
+        read_spef -corner $corner $spef
+    }
+    file delete $nominal_spef
 }

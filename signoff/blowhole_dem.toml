@@ -9,7 +9,7 @@ related_clocks = [["clk", "s_axil_aclk"]]
 # load. The GDS is KLayout's merge of that DEF with the cells and SRAMs.
 [files]
 synth = "build/synth/blowhole_dem.v"
-def = "build/layout/7_route.def"
+def = "build/layout/8_eco.def"
 gds = "build/layout/final.gds"
 
 # Modes

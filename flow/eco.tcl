@@ -1,0 +1,152 @@
+# ECO on the routed block: last setup and hold repair on the extracted wires
+
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report_clocks.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+check_constraints 8_eco
+set start [clock seconds]
+
+set_dont_touch [get_cells scan_enable_buffer_*]
+set_dont_touch [get_nets {scan_en scan_enable_*}]
+
+# Extracted wires of the routed block, one file for each corner
+foreach corner {slow fast} {
+    read_spef -corner $corner $layout_dir/7_route_$corner.spef
+}
+
+# Worst slack of each check over both corners, in ns
+proc worst_slacks {} {
+    set setup 1e9
+    set hold 1e9
+    foreach scene [sta::scenes] {
+        set setup [expr {min($setup, [sta::worst_slack_scene $scene max] * 1e9)}]
+        set hold [expr {min($hold, [sta::worst_slack_scene $scene min] * 1e9)}]
+    }
+    list $setup $hold
+}
+
+proc cell_list {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[string match sg13g2_fill_* [$master getName]]} { continue }
+        dict set cells [$inst getName] [$master getName]
+    }
+    return $cells
+}
+
+set cells_before [cell_list]
+lassign [worst_slacks] setup_before hold_before
+set fix_setup [expr {$setup_before < $eco_setup_margin}]
+set fix_hold [expr {$hold_before < $eco_hold_margin}]
+puts [format "ECO: setup %.3f ns (margin %.3f), hold %.3f ns (margin %.3f)" \
+    $setup_before $eco_setup_margin $hold_before $eco_hold_margin]
+
+if {$fix_setup || $fix_hold} {
+    remove_fillers
+    global_route -start_incremental
+
+    if {$fix_setup} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
+    }
+    if {$fix_hold} {
+        set pin_nets [sram_input_nets]
+        foreach net $pin_nets { $net setDoNotTouch 1 }
+        unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+        set_dont_use $hold_cells
+        foreach net $pin_nets { $net setDoNotTouch 0 }
+    }
+
+    # Legalize the new and resized cells only
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Wires of every net on a new or changed cell are routed again
+    set rerouted 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} { continue }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} { continue }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr rerouted
+            }
+        }
+    }
+    global_route -end_incremental
+    route_details
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    check_supplies 8_eco
+    puts "ECO: $rerouted nets routed again, [expr {[clock seconds] - $start}] s"
+}
+
+check_port_nets
+save_stage 8_eco
+write_verilog -remove_cells $fill_cells $layout_dir/8_eco.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $layout_dir/8_eco_power.v
+
+# The block is checked and extracted again even when nothing changed, so
+# that every later step reads this stage's files.
+check_routed_block 8_eco
+extract_corners 8_eco
+lassign [worst_slacks] setup_after hold_after
+
+# Change report
+set cells_after [cell_list]
+set added {}
+set resized {}
+set removed {}
+dict for {name master} $cells_after {
+    if {![dict exists $cells_before $name]} {
+        lappend added "$name $master"
+    } elseif {[dict get $cells_before $name] ne $master} {
+        lappend resized "$name [dict get $cells_before $name] -> $master"
+    }
+}
+dict for {name master} $cells_before {
+    if {![dict exists $cells_after $name]} {
+        lappend removed "$name $master"
+    }
+}
+set fh [open $report_dir/8_eco.rpt w]
+puts $fh [format "before: setup WNS %.3f ns, hold WNS %.3f ns over both corners" $setup_before $hold_before]
+puts $fh [format "after:  setup WNS %.3f ns, hold WNS %.3f ns over both corners" $setup_after $hold_after]
+puts $fh [format "margins: setup %.3f ns, hold %.3f ns" $eco_setup_margin $eco_hold_margin]
+if {!$fix_setup && !$fix_hold} {
+    puts $fh "nothing to fix: both checks meet their margins at both corners, and the routed block is kept as it is"
+}
+if {$setup_after < 0 || $hold_after < 0} {
+    puts $fh "still missing after the ECO: the sign-off timing will fail"
+}
+puts $fh "cells added [llength $added], resized [llength $resized], removed [llength $removed]"
+foreach {title lines} [list added $added resized $resized removed $removed] {
+    foreach line $lines {
+        puts $fh "$title $line"
+    }
+}
+close $fh
+puts [exec head -n 5 $report_dir/8_eco.rpt]
+
+report_stage_timing 8_eco
+report_clock_balance 8_eco {clk s_axil_aclk} $clock_balance_bound
+puts "ECO: [expr {[clock seconds] - $start}] s"
