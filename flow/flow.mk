@@ -177,17 +177,19 @@ FLOW_CLEAN += $(VIEWS_DIR)
 view_libs_slow = $(LAYOUT_SLOW_LIB) $(MACRO_SLOW_LIBS)
 view_libs_fast = $(LAYOUT_FAST_LIB) $(MACRO_FAST_LIBS)
 
-# run_view: view $(1) to $(2) at corner $(3) with constraints $(4)
+# run_view: view $(1) to $(2) at corner $(3) with constraints $(4), and
+# the project's header for a view of kind $(5)
 define run_view
 	@mkdir -p $(VIEWS_WORK)
 	DESIGN_TOP=$(TOP) THREADS=$(LAYOUT_THREADS) VIEW_KIND=$(1) VIEW_OUTPUT=$(2).next VIEW_CORNER=$(3) \
 	VIEW_LIBS="$(view_libs_$(3))" VIEW_INPUT=$(ECO_DB) VIEW_SDC=$(4) VIEW_SPEF=$(LAYOUT_DIR)/8_eco_$(3).spef \
 	$(LAYOUT_PINNED) $(ROUTER) -exit flow/views.tcl > $(VIEWS_WORK)/$(notdir $(2)).log 2>&1 \
 		|| { tail -n 20 $(VIEWS_WORK)/$(notdir $(2)).log; exit 1; }
+	$(if $(5),python3 flow/view_header.py --kind $(5) --source "the routed block at the $(3) corner" $(2).next)
 	mv $(2).next $(2)
 endef
 
-VIEW_DEPS := $(ECO_DB) $(LAYOUT_DIR)/8_eco_slow.spef $(LAYOUT_DIR)/8_eco_fast.spef flow/views.tcl flow/settings.tcl
+VIEW_DEPS := $(ECO_DB) $(LAYOUT_DIR)/8_eco_slow.spef $(LAYOUT_DIR)/8_eco_fast.spef flow/views.tcl flow/settings.tcl flow/view_header.py
 
 $(VIEWS_WORK)/func_no_driver.sdc: $(FUNC_SDC)
 	mkdir -p $(@D)
@@ -195,21 +197,22 @@ $(VIEWS_WORK)/func_no_driver.sdc: $(FUNC_SDC)
 	! grep -q set_driving_cell $@
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_DEPS) $(VIEWS_WORK)/func_no_driver.sdc
-	$(call run_view,liberty,$@,$*,$(VIEWS_WORK)/func_no_driver.sdc)
+	$(call run_view,liberty,$@,$*,$(VIEWS_WORK)/func_no_driver.sdc,liberty)
 
 $(VIEWS_DIR)/$(TOP)_func.sdc: $(VIEW_DEPS) $(FUNC_SDC)
-	$(call run_view,sdc,$@,slow,$(FUNC_SDC))
+	$(call run_view,sdc,$@,slow,$(FUNC_SDC),sdc)
 
 $(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEW_DEPS) $(SHIFT_SDC)
-	$(call run_view,sdc,$@,slow,$(SHIFT_SDC))
+	$(call run_view,sdc,$@,slow,$(SHIFT_SDC),sdc)
 
 # The router's abstract blocks all of its bounding box outside the die, so
 # its obstructions are clipped to the L, which goes on OVERLAP.
 $(VIEWS_WORK)/$(TOP)_unclipped.lef: $(VIEW_DEPS)
 	$(call run_view,lef,$@,slow,)
 
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_WORK)/$(TOP)_unclipped.lef $(FINAL_DEF) flow/clip_abstract.py flow/check_abstract.py
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_WORK)/$(TOP)_unclipped.lef $(FINAL_DEF) flow/clip_abstract.py flow/check_abstract.py flow/view_header.py
 	python3 flow/clip_abstract.py --lef $< --def $(FINAL_DEF) --top $(TOP) --output $@.next
+	python3 flow/view_header.py --kind lef --source "the routed block" $@.next
 	mv $@.next $@
 
 # The notch belongs to the front end, so the abstract must leave it free
@@ -229,6 +232,18 @@ $(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST)
 $(VIEWS_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/8_eco_%.spef
 	mkdir -p $(@D)
 	cp $< $@
+
+# Committed views
+# The views that chip integration reads and that are small enough to keep
+# in the repository are copied to views/ from a signed-off build, and the
+# sign-off compares each with the one that the run just built. The GDS,
+# the netlist and the SPEF stay build products.
+COMMITTED_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_clones.csv
+
+.PHONY: update-views
+update-views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
+	mkdir -p views
+	cp $^ views/
 
 # Clone record of the routed netlist
 $(VIEWS_DIR)/$(TOP)_clones.csv: $(FINAL_DEF) $(SYNTH_NETLIST) scripts/write_clone_record.py
