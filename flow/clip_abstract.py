@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Clip the obstructions of the block's LEF abstract to its L, and describe the L on OVERLAP."""
+"""Clip the obstructions of the block's LEF abstract to its L, and describe the L on OVERLAP.
+
+Layers named in --cover get the whole L as one obstruction instead of the
+router's detailed boxes, so the chip level routes nothing through the block
+on them. Layers named in --open lose their obstructions, where the block
+has nothing but its supply pins.
+"""
 
 import argparse
 import os
@@ -39,6 +45,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--cover", nargs="*", default=[], help="layers blocked over the whole L")
+    parser.add_argument("--open", nargs="*", default=[], help="layers left without obstructions")
     args = parser.parse_args()
 
     points = check_abstract.die_polygon(args.def_path)
@@ -51,6 +59,7 @@ def main():
     result = []
     in_macro = in_obstruction = False
     clipped = removed = 0
+    opened = set()
     for line in lines:
         words = line.split()
         if words[:2] == ["MACRO", args.top]:
@@ -62,9 +71,19 @@ def main():
             result.append(line)
             result.append("    LAYER OVERLAP ;")
             result.extend(f"     RECT  {' '.join(number(value) for value in box)} ;" for box in outline)
+            for layer in args.cover:
+                result.append(f"    LAYER {layer} ;")
+                result.extend(f"     RECT  {' '.join(number(value) for value in box)} ;" for box in outline)
+            layer = None
             continue
         elif in_obstruction and words == ["END"]:
             in_obstruction = False
+        if in_obstruction and words[:1] == ["LAYER"]:
+            layer = words[1]
+        if in_obstruction and layer in args.cover + args.open:
+            if words[:1] == ["LAYER"] and layer in args.open:
+                opened.add(layer)
+            continue
         if in_obstruction and words[:1] == ["POLYGON"]:
             check_abstract.fail(f"polygons are not clipped: '{line.strip()}'")
         if in_obstruction and words[:1] == ["RECT"]:
@@ -89,7 +108,8 @@ def main():
         kept.append(line)
     with open(args.output, "w") as handle:
         handle.write("\n".join(kept) + "\n")
-    print(f"clip_abstract: {clipped} obstruction boxes clipped to the L, {removed} of them wholly in the notch")
+    print(f"clip_abstract: {clipped} obstruction boxes clipped to the L, {removed} of them wholly in the notch; "
+          f"the whole L blocked on {', '.join(args.cover) or 'no layer'}; obstructions removed on {', '.join(sorted(opened)) or 'no layer'}")
 
 
 if __name__ == "__main__":

@@ -130,7 +130,7 @@ $(ROUTE_DB) $(ROUTED_DEF) $(ROUTED_NETLIST) $(LAYOUT_DIR)/7_route_slow.spef $(LA
 
 # ECO: last repair on the extracted wires, and the block that sign-off reads
 $(STAMPS)/layout-eco.sha256: $(ROUTE_DB) $(LAYOUT_DIR)/7_route_slow.spef $(LAYOUT_DIR)/7_route_fast.spef $(LAYOUT_COMMON) $(LAYOUT_EXTRACTION_RULES) flow/eco.tcl flow/report_clocks.tcl flow/clock_balance.tcl
-$(ECO_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT_DIR)/8_eco_slow.spef $(LAYOUT_DIR)/8_eco_fast.spef &: $(STAMPS)/layout-eco.sha256
+$(ECO_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT_DIR)/8_eco_power.v $(LAYOUT_DIR)/8_eco_slow.spef $(LAYOUT_DIR)/8_eco_fast.spef &: $(STAMPS)/layout-eco.sha256
 	$(call run_stage,8_eco,$(ROUTE_DB),eco.tcl)
 
 # GDS
@@ -171,6 +171,7 @@ VIEWS_WORK := $(VIEWS_DIR)/work
 HANDOFF_VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
 	$(foreach corner,slow fast,$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
 	$(foreach mode,func shift,$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEWS_DIR)/$(TOP)_clones.csv \
+	$(VIEWS_DIR)/$(TOP)_power.v $(VIEWS_DIR)/$(TOP)_scan_chains.txt \
 	$(VIEWS_DIR)/abstract_check.txt
 FLOW_CLEAN += $(VIEWS_DIR)
 
@@ -206,12 +207,18 @@ $(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEW_DEPS) $(SHIFT_SDC)
 	$(call run_view,sdc,$@,slow,$(SHIFT_SDC),sdc)
 
 # The router's abstract blocks all of its bounding box outside the die, so
-# its obstructions are clipped to the L, which goes on OVERLAP.
+# its obstructions are clipped to the L, which goes on OVERLAP. The signal
+# layers and their vias are blocked over the whole L, and TopMetal1 keeps
+# only the supply straps, which are pins, so that the chip level can drop
+# its vias onto them from TopMetal2.
+ABSTRACT_COVER := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1
+ABSTRACT_OPEN  := TopMetal1
 $(VIEWS_WORK)/$(TOP)_unclipped.lef: $(VIEW_DEPS)
 	$(call run_view,lef,$@,slow,)
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_WORK)/$(TOP)_unclipped.lef $(FINAL_DEF) flow/clip_abstract.py flow/check_abstract.py flow/view_header.py
-	python3 flow/clip_abstract.py --lef $< --def $(FINAL_DEF) --top $(TOP) --output $@.next
+	python3 flow/clip_abstract.py --lef $< --def $(FINAL_DEF) --top $(TOP) --output $@.next \
+		--cover $(ABSTRACT_COVER) --open $(ABSTRACT_OPEN)
 	python3 flow/view_header.py --kind lef --source "the routed block" $@.next
 	mv $@.next $@
 
@@ -229,6 +236,14 @@ $(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
 
+$(VIEWS_DIR)/$(TOP)_power.v: $(LAYOUT_DIR)/8_eco_power.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_scan_chains.txt: $(SCAN_CHAINS)
+	mkdir -p $(@D)
+	cp $< $@
+
 $(VIEWS_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/8_eco_%.spef
 	mkdir -p $(@D)
 	cp $< $@
@@ -238,7 +253,8 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/8_eco_%.spef
 # in the repository are copied to views/ from a signed-off build, and the
 # sign-off compares each with the one that the run just built. The GDS,
 # the netlist and the SPEF stay build products.
-COMMITTED_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_clones.csv
+COMMITTED_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_clones.csv \
+	$(TOP)_scan_chains.txt
 
 .PHONY: update-views
 update-views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
