@@ -207,7 +207,7 @@ module blowhole_dem #(
 
     // Sequencer
     logic                 lane_clock_enable;
-    logic                 pass_valid;
+    logic [3:0]           pass_valid;
     logic [9:0]           pass_word0;
     logic [9:0]           pass_word1;
     logic                 pass_swap;
@@ -354,7 +354,7 @@ module blowhole_dem #(
         .rst              (rst),
         .scan_en          (scan_en),
         .clock_enable     (lane_clock_enable),
-        .pass_valid       (pass_valid),
+        .pass_valid       (pass_valid[1:0]),
         .pass_word0       (pass_word0),
         .pass_word1       (pass_word1),
         .pass_swap        (pass_swap),
@@ -379,7 +379,7 @@ module blowhole_dem #(
         .rst              (rst),
         .scan_en          (scan_en),
         .clock_enable     (lane_clock_enable),
-        .pass_valid       (pass_valid),
+        .pass_valid       (pass_valid[3:2]),
         .pass_word0       (pass_word0),
         .pass_word1       (pass_word1),
         .pass_swap        (pass_swap),

@@ -1,16 +1,16 @@
 // Butterfly lane: one branch's two FFT banks and its radix-2 DIF butterfly.
-// A butterfly reads both banks on port A in one cycle, forms the scaled and
-// saturated sum and difference in stage B, multiplies the difference by the
-// twiddle across stages B and W, and writes both results back in place on
-// port B. The multiplier is built from radix-4 Booth rows and carry-save
-// adders, so the cut between B and W can sit inside the reduction tree.
+// A butterfly issued in cycle c is read from both banks at the end of c and
+// captured at the end of c + 1. Stage B forms the scaled and saturated sum
+// and difference and reduces the twiddle product to two carry-save vectors,
+// and stage W adds them, rounds, and drives the write pins, which take both
+// results at the end of c + 3.
 module dem_lane (
     input  logic        clk,
     input  logic        rst,
     input  logic        scan_en,
 
     input  logic        clock_enable,
-    input  logic        pass_valid,
+    input  logic [1:0]  pass_valid,
     input  logic [9:0]  pass_word0,
     input  logic [9:0]  pass_word1,
     input  logic        pass_swap,
@@ -106,31 +106,23 @@ module dem_lane (
     endfunction
 
     // Bank pins: read side
-    logic        bank0_read_q;
-    logic        bank1_read_q;
-    logic [9:0]  bank0_read_address_q;
-    logic [9:0]  bank1_read_address_q;
+    // Each bank's pass flag selects the butterfly's word, otherwise a sweep
+    // reads the bank that holds its bin. The banks latch address and enable
+    // at the end of the issue cycle.
+    logic        bank0_read;
+    logic        bank1_read;
+    logic [9:0]  bank0_read_address;
+    logic [9:0]  bank1_read_address;
     logic [31:0] bank0_read_data;
     logic [31:0] bank1_read_data;
     logic [31:0] bank0_capture_q;
     logic [31:0] bank1_capture_q;
-    logic [2:0]  sweep_bank_q;
+    logic [1:0]  sweep_bank_q;
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            bank0_read_q <= 1'b0;
-            bank1_read_q <= 1'b0;
-        end else begin
-            bank0_read_q <= pass_valid | (sweep_read & ~sweep_bank);
-            bank1_read_q <= pass_valid | (sweep_read & sweep_bank);
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        bank0_read_address_q <= pass_valid ? pass_word0 : sweep_word;
-        bank1_read_address_q <= pass_valid ? pass_word1 : sweep_word;
-        sweep_bank_q <= {sweep_bank_q[1:0], sweep_bank};
-    end
+    assign bank0_read = pass_valid[0] | (sweep_read & ~sweep_bank);
+    assign bank1_read = pass_valid[1] | (sweep_read & sweep_bank);
+    assign bank0_read_address = pass_valid[0] ? pass_word0 : sweep_word;
+    assign bank1_read_address = pass_valid[1] ? pass_word1 : sweep_word;
 
     // Read data is taken straight from the macro pins
     always_ff @(posedge clk) begin
@@ -138,7 +130,15 @@ module dem_lane (
         bank1_capture_q <= bank1_read_data;
     end
 
-    assign sweep_data = sweep_bank_q[2] ? bank1_capture_q : bank0_capture_q;
+    // Sweep output
+    // A sweep read issued in cycle t leaves the lane in cycle t + 3, where
+    // the re-indexer's delay line and the estimators expect it, so the bank
+    // select follows the read for two cycles and the selected word is
+    // registered once more.
+    always_ff @(posedge clk) begin
+        sweep_bank_q <= {sweep_bank_q[0], sweep_bank};
+        sweep_data <= sweep_bank_q[1] ? bank1_capture_q : bank0_capture_q;
+    end
 
     // Gated part of the lane
     logic gated_clk;
@@ -150,15 +150,12 @@ module dem_lane (
         .gated_clk   (gated_clk)
     );
 
-    // Butterfly control, aligned with the read and then with the capture
+    // Butterfly control, aligned with the bank read and then with the capture
     logic        valid_issue_q;
     logic        swap_issue_q;
     logic [1:0]  scale_issue_q;
-    logic        valid_read_q;
-    logic        swap_read_q;
-    logic [1:0]  scale_read_q;
-    logic [9:0]  word0_read_q;
-    logic [9:0]  word1_read_q;
+    logic [9:0]  word0_issue_q;
+    logic [9:0]  word1_issue_q;
     logic        valid_capture_q;
     logic        swap_capture_q;
     logic [1:0]  scale_capture_q;
@@ -169,26 +166,22 @@ module dem_lane (
     always_ff @(posedge gated_clk) begin
         if (rst) begin
             valid_issue_q <= 1'b0;
-            valid_read_q <= 1'b0;
             valid_capture_q <= 1'b0;
         end else begin
-            valid_issue_q <= pass_valid;
-            valid_read_q <= valid_issue_q;
-            valid_capture_q <= valid_read_q;
+            valid_issue_q <= pass_valid[0];
+            valid_capture_q <= valid_issue_q;
         end
     end
 
     always_ff @(posedge gated_clk) begin
         swap_issue_q <= pass_swap;
         scale_issue_q <= pass_scale;
-        swap_read_q <= swap_issue_q;
-        scale_read_q <= scale_issue_q;
-        word0_read_q <= bank0_read_address_q;
-        word1_read_q <= bank1_read_address_q;
-        swap_capture_q <= swap_read_q;
-        scale_capture_q <= scale_read_q;
-        word0_capture_q <= word0_read_q;
-        word1_capture_q <= word1_read_q;
+        word0_issue_q <= pass_word0;
+        word1_issue_q <= pass_word1;
+        swap_capture_q <= swap_issue_q;
+        scale_capture_q <= scale_issue_q;
+        word0_capture_q <= word0_issue_q;
+        word1_capture_q <= word1_issue_q;
         twiddle_q <= {twiddle_quadrant, twiddle_sine, twiddle_cosine};
     end
 
@@ -233,8 +226,8 @@ module dem_lane (
         operand_saturated = upper_real[16] | upper_imag[16] | lower_real[16] | lower_imag[16];
     end
 
-    // Stage B: Booth rows of the complex product and the first four
-    // carry-save levels (15 rows to 4)
+    // Stage B: Booth rows of the complex product and all six carry-save
+    // levels (15 rows to 2)
     logic             quadrant;
     logic [13:0]      wr_table;
     logic [13:0]      wi_table;
@@ -281,10 +274,8 @@ module dem_lane (
         imag_rows[14][13:12] = {digit_imag[6][2] & digit_real[6][2], digit_imag[6][2] ^ digit_real[6][2]};
     end
 
-    // The vectors that skip a carry-save level are chosen so that three of
-    // the four at the B/W cut have their low 2, 5 and 7 bits fixed for every
-    // operand (all ones in the third, zeros in the others). Those bits get no
-    // register.
+    // The low two bits of the carry vector at the B/W cut are zero for every
+    // operand, so they get no register.
     logic [WIDTH-1:0] real_level1 [10];
     logic [WIDTH-1:0] imag_level1 [10];
     logic [WIDTH-1:0] real_level2 [7];
@@ -293,6 +284,10 @@ module dem_lane (
     logic [WIDTH-1:0] imag_level3 [5];
     logic [WIDTH-1:0] real_level4 [4];
     logic [WIDTH-1:0] imag_level4 [4];
+    logic [WIDTH-1:0] real_level5 [3];
+    logic [WIDTH-1:0] imag_level5 [3];
+    logic [WIDTH-1:0] real_level6 [2];
+    logic [WIDTH-1:0] imag_level6 [2];
 
     always_comb begin
         for (int g = 0; g < 5; g++) begin
@@ -322,9 +317,19 @@ module dem_lane (
         {imag_level4[1], imag_level4[0]} = csa(imag_level3[0], imag_level3[1], imag_level3[4]);
         imag_level4[2] = imag_level3[2];
         imag_level4[3] = imag_level3[3];
+
+        {real_level5[1], real_level5[0]} = csa(real_level4[0], real_level4[1], real_level4[2]);
+        real_level5[2] = real_level4[3];
+        {imag_level5[1], imag_level5[0]} = csa(imag_level4[0], imag_level4[1], imag_level4[2]);
+        imag_level5[2] = imag_level4[3];
+
+        {real_level6[1], real_level6[0]} = csa(real_level5[0], real_level5[1], real_level5[2]);
+        {imag_level6[1], imag_level6[0]} = csa(imag_level5[0], imag_level5[1], imag_level5[2]);
     end
 
     // B/W cut
+    // Stage W adds the sum and carry vectors. To move the cut, register
+    // another level's vectors here and find their constant low bits again.
     logic             valid_product_q;
     logic             swap_product_q;
     logic             saturated_product_q;
@@ -333,12 +338,8 @@ module dem_lane (
     logic [31:0]      upper_product_q;
     logic [WIDTH-1:0] real_partial0_q;
     logic [WIDTH-1:2] real_partial1_q;
-    logic [WIDTH-1:5] real_partial2_q;
-    logic [WIDTH-1:7] real_partial3_q;
     logic [WIDTH-1:0] imag_partial0_q;
     logic [WIDTH-1:2] imag_partial1_q;
-    logic [WIDTH-1:5] imag_partial2_q;
-    logic [WIDTH-1:7] imag_partial3_q;
 
     always_ff @(posedge gated_clk) begin
         if (rst) begin
@@ -354,17 +355,13 @@ module dem_lane (
         word0_product_q <= word0_capture_q;
         word1_product_q <= word1_capture_q;
         upper_product_q <= {upper_imag[15:0], upper_real[15:0]};
-        real_partial0_q <= real_level4[0];
-        real_partial1_q <= real_level4[1][WIDTH-1:2];
-        real_partial2_q <= real_level4[2][WIDTH-1:5];
-        real_partial3_q <= real_level4[3][WIDTH-1:7];
-        imag_partial0_q <= imag_level4[0];
-        imag_partial1_q <= imag_level4[1][WIDTH-1:2];
-        imag_partial2_q <= imag_level4[2][WIDTH-1:5];
-        imag_partial3_q <= imag_level4[3][WIDTH-1:7];
+        real_partial0_q <= real_level6[0];
+        real_partial1_q <= real_level6[1][WIDTH-1:2];
+        imag_partial0_q <= imag_level6[0];
+        imag_partial1_q <= imag_level6[1][WIDTH-1:2];
     end
 
-    // Stage W: final sum, rounding, saturation, bank select
+    // Stage W: final sum, rounding, saturation
     logic [WIDTH-1:0] real_biased;
     logic [WIDTH-1:0] imag_biased;
     logic [16:0]      real_result;
@@ -373,67 +370,63 @@ module dem_lane (
     logic [31:0]      load_sample;
 
     always_comb begin
-        real_biased = real_partial0_q + {real_partial1_q, 2'b00} + {real_partial2_q, 5'b11111} + {real_partial3_q, 7'd0};
-        imag_biased = imag_partial0_q + {imag_partial1_q, 2'b00} + {imag_partial2_q, 5'b11111} + {imag_partial3_q, 7'd0};
+        real_biased = real_partial0_q + {real_partial1_q, 2'b00};
+        imag_biased = imag_partial0_q + {imag_partial1_q, 2'b00};
         real_result = round_product(real_biased);
         imag_result = round_product(imag_biased);
         lower_result = {imag_result[15:0], real_result[15:0]};
         load_sample = {{2{load_imag[13]}}, load_imag, {2{load_real[13]}}, load_real};
     end
 
-    // Bank pins: write side
-    logic        bank0_write_q;
-    logic        bank1_write_q;
-    logic [9:0]  bank0_write_address_q;
-    logic [9:0]  bank1_write_address_q;
-    logic [31:0] bank0_write_data_q;
-    logic [31:0] bank1_write_data_q;
-
     always_ff @(posedge clk) begin
         if (rst) begin
-            bank0_write_q <= 1'b0;
-            bank1_write_q <= 1'b0;
             saturated <= 1'b0;
         end else begin
-            bank0_write_q <= (load_write & ~load_bank) | valid_product_q;
-            bank1_write_q <= (load_write & load_bank) | valid_product_q;
             saturated <= valid_product_q & (saturated_product_q | real_result[16] | imag_result[16]);
         end
     end
 
-    // The operand at the lower index goes back to the bank it came from
-    always_ff @(posedge clk) begin
-        if (load_write) begin
-            bank0_write_address_q <= load_word;
-            bank1_write_address_q <= load_word;
-            bank0_write_data_q <= load_sample;
-            bank1_write_data_q <= load_sample;
-        end else begin
-            bank0_write_address_q <= word0_product_q;
-            bank1_write_address_q <= word1_product_q;
-            bank0_write_data_q <= swap_product_q ? lower_result : upper_product_q;
-            bank1_write_data_q <= swap_product_q ? upper_product_q : lower_result;
-        end
-    end
+    // Bank pins: write side
+    // The loader's samples take port B during the load and the results
+    // during the passes. The operand at the lower index goes back to the
+    // bank it came from. The banks latch enable, address and data at the end
+    // of stage W.
+    logic        bank0_write;
+    logic        bank1_write;
+    logic [9:0]  bank0_write_address;
+    logic [9:0]  bank1_write_address;
+    logic [31:0] bank0_result;
+    logic [31:0] bank1_result;
+    logic [31:0] bank0_write_data;
+    logic [31:0] bank1_write_data;
+
+    assign bank0_write = (load_write & ~load_bank) | valid_product_q;
+    assign bank1_write = (load_write & load_bank) | valid_product_q;
+    assign bank0_write_address = load_write ? load_word : word0_product_q;
+    assign bank1_write_address = load_write ? load_word : word1_product_q;
+    assign bank0_result = swap_product_q ? lower_result : upper_product_q;
+    assign bank1_result = swap_product_q ? upper_product_q : lower_result;
+    assign bank0_write_data = load_write ? load_sample : bank0_result;
+    assign bank1_write_data = load_write ? load_sample : bank1_result;
 
     dem_sram_2p_1024x32 u_bank0 (
         .clk           (clk),
-        .read          (bank0_read_q),
-        .read_address  (bank0_read_address_q),
+        .read          (bank0_read),
+        .read_address  (bank0_read_address),
         .read_data     (bank0_read_data),
-        .write         (bank0_write_q),
-        .write_address (bank0_write_address_q),
-        .write_data    (bank0_write_data_q)
+        .write         (bank0_write),
+        .write_address (bank0_write_address),
+        .write_data    (bank0_write_data)
     );
 
     dem_sram_2p_1024x32 u_bank1 (
         .clk           (clk),
-        .read          (bank1_read_q),
-        .read_address  (bank1_read_address_q),
+        .read          (bank1_read),
+        .read_address  (bank1_read_address),
         .read_data     (bank1_read_data),
-        .write         (bank1_write_q),
-        .write_address (bank1_write_address_q),
-        .write_data    (bank1_write_data_q)
+        .write         (bank1_write),
+        .write_address (bank1_write_address),
+        .write_data    (bank1_write_data)
     );
 
 endmodule

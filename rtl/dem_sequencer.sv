@@ -44,7 +44,7 @@ module dem_sequencer #(
 
     // lanes
     output logic                        lane_clock_enable,
-    output logic                        pass_valid,
+    output logic [3:0]                  pass_valid,
     output logic [9:0]                  pass_word0,
     output logic [9:0]                  pass_word1,
     output logic                        pass_swap,
@@ -97,11 +97,9 @@ module dem_sequencer #(
     output logic                        core_response_error
 );
 
-    // A butterfly issued in cycle c is in the lanes' address registers in
-    // cycle c + 1, its reads reach the banks at the end of that cycle, and its
-    // results are written into the banks at the end of cycle c + LANE_LATENCY.
-    localparam int LANE_LATENCY = 5;
-    localparam int READ_DELAY = 1;
+    // A butterfly issued in cycle c is read from the banks at the end of c,
+    // and its results are written into them at the end of c + LANE_LATENCY.
+    localparam int LANE_LATENCY = 3;
 
     localparam logic [2:0] TARGET_STATUS = 3'd0;
     localparam logic [2:0] TARGET_FIFO_PEAK = 3'd1;
@@ -157,6 +155,7 @@ module dem_sequencer #(
 
     // Pass counters
     logic [9:0]  butterfly;
+    logic [9:0]  butterfly_previous;
     logic [9:0]  butterfly_last;
     logic [10:0] span;
     logic [9:0]  low_mask;
@@ -250,12 +249,18 @@ module dem_sequencer #(
     assign pass_start = load_done | (pass_step & butterfly_end);
     assign pass_end = pass_step & butterfly_end;
 
+    // The count of the butterfly issued in this cycle is the previous count
+    // plus one, formed in the issue cycle so that the increment belongs to
+    // the stage that ends at the bank pins. A pass starts the previous count
+    // at all ones.
+    assign butterfly = butterfly_previous + 10'd1;
+
     always_ff @(posedge clk) begin
         if (load_done) begin
             butterfly_last <= load_last_index[10:1];
         end
         if (load_done || pass_step) begin
-            butterfly <= pass_start ? 10'd0 : butterfly + 10'd1;
+            butterfly_previous <= pass_start ? 10'h3ff : butterfly;
         end
         if (pass_start) begin
             span <= pass_end ? span >> 1 : {1'b0, load_last_index[10:1]} + 11'd1;
@@ -265,8 +270,10 @@ module dem_sequencer #(
         end
     end
 
-    // The table address register loads one cycle before the lanes' address
-    // registers, so it takes the twiddle of the butterfly issued next.
+    // The twiddle table latches its index one cycle before the banks latch
+    // the butterfly's addresses, so the index is that of the butterfly issued
+    // next. The table's output register and the lanes' twiddle registers then
+    // meet the capture registers in stage B.
     assign twiddle_next = pass_start ? 10'd0 : twiddle_position + twiddle_step;
     assign twiddle_read = load_done | (pass_step & ~(butterfly_end & pass_last));
     assign twiddle_index = twiddle_next;
@@ -292,13 +299,27 @@ module dem_sequencer #(
         index_parity = ^index_low;
     end
 
-    // Butterfly issue, registered at both lanes' bank pins at the end of this
-    // cycle. Word 0 addresses bank 0, so the parity steers the two indices.
-    assign pass_valid = pass_step;
+    // Butterfly issue, latched by both lanes' banks at the end of this cycle.
+    // Word 0 addresses bank 0, so the parity steers the two indices.
     assign pass_word0 = index_parity ? index_high[10:1] : index_low[10:1];
     assign pass_word1 = index_parity ? index_low[10:1] : index_high[10:1];
     assign pass_swap = index_parity;
     assign pass_scale = scale_queue[1:0];
+
+    // Pass flags, set when the load ends and cleared after the last issue.
+    // Each bank's read pins select between pass and sweep addresses on a
+    // copy of their own (lane 0 in bits 1:0, lane 1 in bits 3:2), so the
+    // state decode reaches neither the read nor the write pins and no copy
+    // drives more than one bank's selects.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pass_valid <= 4'b0000;
+        end else if (load_done) begin
+            pass_valid <= 4'b1111;
+        end else if (issue_last) begin
+            pass_valid <= 4'b0000;
+        end
+    end
 
     // Symbol context
     always_ff @(posedge clk) begin
@@ -504,9 +525,18 @@ module dem_sequencer #(
     assert property (@(posedge clk) disable iff (rst) symbol_start |-> context_valid)
         else $error("tagged word without a context");
 
-    for (genvar k = 1; k < LANE_LATENCY - READ_DELAY + 1; k++) begin : g_pending_write
+    assert property (@(posedge clk) disable iff (rst) pass_step |-> (pass_valid == 4'b1111))
+        else $error("pass flag clear during the passes");
+
+    assert property (@(posedge clk) disable iff (rst) !pass_step |-> (pass_valid == 4'b0000))
+        else $error("pass flag set outside the passes");
+
+    // The read of a butterfly and the write of the one issued LANE_LATENCY
+    // cycles before it are latched on the same edge, so that distance counts
+    // as pending too.
+    for (genvar k = 1; k <= LANE_LATENCY; k++) begin : g_pending_write
         assert property (@(posedge clk) disable iff (rst)
-            (pass_valid && $past(pass_valid, k)) |-> ((pass_word0 != $past(pass_word0, k)) && (pass_word1 != $past(pass_word1, k))))
+            (pass_step && $past(pass_step, k)) |-> ((pass_word0 != $past(pass_word0, k)) && (pass_word1 != $past(pass_word1, k))))
             else $error("bank read meets a pending write");
     end
 

@@ -18,36 +18,26 @@ module dem_twiddle (
 );
 
     // Table pins
-    // A word holds C in bits 11:0 and S in bits 27:16; the other bits are
-    // written as zero and never read.
-    logic        enable_q;
-    logic        write_q;
-    logic [8:0]  address_q;
-    logic [23:0] write_data_q;
+    // The sequencer's index and the table requests drive the pins directly,
+    // and the table latches them at the end of the cycle. A word holds C in
+    // bits 11:0 and S in bits 27:16; the other bits are written as zero and
+    // never read.
+    logic        enable;
+    logic        write;
+    logic [8:0]  address;
     logic [31:0] read_data;
     logic [23:0] table_data_q;
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            enable_q <= 1'b0;
-            write_q <= 1'b0;
-        end else begin
-            enable_q <= twiddle_read | table_request;
-            write_q <= table_request & table_write;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        address_q <= table_request ? table_address : twiddle_index[8:0];
-        write_data_q <= table_write_data;
-    end
+    assign enable = twiddle_read | table_request;
+    assign write = table_request & table_write;
+    assign address = table_request ? table_address : twiddle_index[8:0];
 
     dem_sram_1p_512x32 u_table (
         .clk        (clk),
-        .enable     (enable_q),
-        .write      (write_q),
-        .address    (address_q),
-        .write_data ({4'd0, write_data_q[23:12], 4'd0, write_data_q[11:0]}),
+        .enable     (enable),
+        .write      (write),
+        .address    (address),
+        .write_data ({4'd0, table_write_data[23:12], 4'd0, table_write_data[11:0]}),
         .read_data  (read_data)
     );
 
@@ -64,11 +54,13 @@ module dem_twiddle (
     assign table_read_data = table_data_q;
 
     // Quadrant of each read and completion of table accesses
-    logic [2:0] quadrant_q;
+    // A table access answers in the same cycle as a carrier map access,
+    // one cycle after its data is in the output register.
+    logic [1:0] quadrant_q;
     logic [2:0] request_q;
 
     always_ff @(posedge clk) begin
-        quadrant_q <= {quadrant_q[1:0], twiddle_index[9]};
+        quadrant_q <= {quadrant_q[0], twiddle_index[9]};
     end
 
     always_ff @(posedge clk) begin
@@ -83,7 +75,7 @@ module dem_twiddle (
 
     // Each lane registers the table value with its quadrant and makes the
     // swap and negation itself, so every bit here drives one pin per lane.
-    assign twiddle_quadrant = quadrant_q[2];
+    assign twiddle_quadrant = quadrant_q[1];
     assign twiddle_cosine = table_data_q[11:0];
     assign twiddle_sine = table_data_q[23:12];
 
