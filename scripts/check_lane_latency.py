@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lane latency: register stages from each lane's read address registers to its banks' write pins."""
+"""Lane latency: register stages from the issue registers behind each lane's read pins to its write pins."""
 
 import argparse
 import os
@@ -19,6 +19,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lane", nargs="+", default=["u_lane0", "u_lane1"])
     parser.add_argument("--limit", type=int, default=8)
+    parser.add_argument("--sequencer", required=True,
+                        help="sequencer RTL, whose LANE_LATENCY the netlist must match")
     parser.add_argument("--read-port", default=r"A_(ADDR|MEN|REN)(\[\d+\])?", help="bank inputs that start a read")
     parser.add_argument("--read-data", default=r"A_DOUT\[\d+\]", help="bank outputs of a read")
     parser.add_argument("--write-pins", default=r"B_(DIN|ADDR)\[\d+\]", help="bank write pins that the paths must reach")
@@ -32,13 +34,26 @@ def main():
         print("0 passed, 1 failed")
         sys.exit(1)
 
+    try:
+        with open(arguments.sequencer) as handle:
+            found = re.findall(r"localparam\s+int\s+LANE_LATENCY\s*=\s*(\d+)\s*;", handle.read())
+    except OSError as error:
+        found = []
+        print(f"lane latency: cannot read {arguments.sequencer}: {error}")
+    if len(found) != 1:
+        print(f"lane latency: no single LANE_LATENCY in {arguments.sequencer}")
+        print("0 passed, 1 failed")
+        sys.exit(1)
+    expected_latency = int(found[0])
+
     read_port = re.compile(arguments.read_port + r"\Z")
     read_data = re.compile(arguments.read_data + r"\Z")
     write_pins = re.compile(arguments.write_pins + r"\Z")
     depth_cap = arguments.limit + 4
 
     placed = arguments.netlist.endswith(".def")
-    print(f"lane latency on the {'placed' if placed else 'synthesized'} netlist {arguments.netlist}, limit {arguments.limit} cycles")
+    print(f"lane latency on the {'placed' if placed else 'synthesized'} netlist {arguments.netlist}, limit {arguments.limit} cycles, "
+          f"{expected_latency} cycles in the sequencer")
 
     tally = netlist_graph.Tally()
     item = tally.item
@@ -53,10 +68,11 @@ def main():
             continue
         bank_names = {b.name for b in banks}
 
-        # Address issue: flops behind the A_ADDR pins
+        # Address issue: flops behind the read pins. The issue logic drives
+        # the pins directly, so none of these flops may belong to the lane.
         sources = set()
         seen = set()
-        pending = [b.pins[p] for b in banks for p in b.pins if p.startswith("A_ADDR")]
+        pending = [b.pins[p] for b in banks for p in b.pins if read_port.match(p)]
         undriven = []
         while pending:
             net = pending.pop()
@@ -79,13 +95,18 @@ def main():
                 elif instance.cell.kind != "tie":
                     undriven.append(f"{name}/{pin} ({instance.cell.kind})")
         if undriven or not sources:
-            item(False, f"{lane}: bank read address not driven by flops alone: {undriven[:4]}")
+            item(False, f"{lane}: bank read pins not driven by flops alone: {undriven[:4]}")
+            continue
+        inside = sorted(name for name in sources if netlist_graph.under(name, lane))
+        if inside:
+            item(False, f"{lane}: {len(inside)} registers of the lane drive its read pins "
+                        f"({', '.join(inside[:4])}{', ...' if len(inside) > 4 else ''})")
             continue
 
         # Walk forward, counting register stages
         # The bank read counts as a stage (an A-port input reaches A_DOUT one
-        # clock later). A pin reached after c stages sees the address leave its
-        # register in cycle t and the result arrive in cycle t + c.
+        # clock later). A write pin reached after c stages takes the result of
+        # a butterfly issued in cycle t at the end of cycle t + c.
         reached = {}
         left = set()
         queue = deque()
@@ -148,9 +169,10 @@ def main():
 
         fixed = len(counts) == 1 and ("over", "", "") not in reached
         latency = max(counts) if counts else None
-        ok = fixed and not missing and latency is not None and latency <= arguments.limit
+        ok = (fixed and not missing and latency is not None and latency <= arguments.limit
+              and latency == expected_latency)
         issue = sorted({netlist_graph.register_base(name, "") for name in sources})
-        detail = (f"{len(sources)} address registers ({', '.join(issue[:4])}{', ...' if len(issue) > 4 else ''}), "
+        detail = (f"{len(sources)} issue registers ({', '.join(issue[:4])}{', ...' if len(issue) > 4 else ''}), "
                   f"{len(expected) - len(missing)} of {len(expected)} write pins reached")
         if counts:
             detail += f", stages on the paths {sorted(counts)}"
@@ -161,6 +183,8 @@ def main():
         if len(counts) > 1:
             odd = sorted(f"{b}/{p} {sorted(v)}" for (b, _, p), v in reached.items() if b != "over" and v != {min(counts)})
             detail += f", not fixed: {', '.join(odd[:3])}"
+        if fixed and latency != expected_latency:
+            detail += f", latency {latency} cycles against {expected_latency} in the sequencer"
         if ok:
             detail += f", fixed latency {latency} cycles"
         item(ok, f"{lane}: {detail}")

@@ -36,11 +36,12 @@ CHECK_VIEWS = --liberty $(CHECK_STDCELL_LIB) --lef $(CHECK_STDCELL_LEF) $(CHECK_
 # Limits of the specification
 FANOUT_LIMIT      ?= 24
 LANE_LATENCY_MAX  ?= 8
+LANE_SEQUENCER    ?= rtl/dem_sequencer.sv
 STAGE_GROUPS      ?= scripts/stage_groups.json
 
-# Per-arm copies of the re-indexer's bank read address, which the clone
-# record must show
-CLONE_EXPECT ?= u_reindex.reversed1* u_reindex.sweep_bank1*
+# Copies that the clone record must show: each arm's copy of the
+# re-indexer's bank read address and each bank's copy of the pass flag
+CLONE_EXPECT ?= u_reindex.reversed1* u_reindex.sweep_bank1* u_sequencer.pass_valid*
 CLONE_RECORD ?= $(CHECKS_DIR)/$(TOP)_clones.csv
 
 check-stages:
@@ -63,7 +64,7 @@ check-fanout:
 check-latency:
 	@mkdir -p $(CHECKS_DIR)
 	set -o pipefail; $(CHECK_PYTHON) scripts/check_lane_latency.py --netlist $(CHECK_DESIGN) --top $(TOP) \
-		$(CHECK_VIEWS) --limit $(LANE_LATENCY_MAX) | tee $(CHECKS_DIR)/latency.txt
+		$(CHECK_VIEWS) --limit $(LANE_LATENCY_MAX) --sequencer $(LANE_SEQUENCER) | tee $(CHECKS_DIR)/latency.txt
 
 clone-record:
 	@mkdir -p $(CHECKS_DIR)
