@@ -67,26 +67,30 @@ timed endpoint. Registers that no register path reaches (the constant low
 bits of the Booth rows, for example) are listed and not measured.
 
 The lane's stages follow the edge on which they load, counted from the edge
-that loads the bank read address:
+at which the banks latch a butterfly's read:
 
 =========  =====  ==================================================================
 Stage      Edge   Endpoints
 =========  =====  ==================================================================
-issue      0      bank read enables and addresses, issue control, ``sweep_bank_q[0]``
-read       1      bank A-port pins, read control, ``word?_read_q``
-R          2      read capture, capture control, lane twiddle register
-B          3      partial products, upper result, product control
-W          4      bank write enables, addresses and data, saturation flag
-write      5      bank B-port pins
+I          0      bank A-port pins, issue control, ``sweep_bank_q[0]``
+R          1      read capture, capture control, ``sweep_bank_q[1]``, lane twiddle
+                  register
+B          2      sum and carry vectors of the B/W cut, upper result, product control,
+                  sweep output register (``sweep_data``)
+W          3      bank B-port pins, saturation flag
 =========  =====  ==================================================================
+
+Stage I starts at the sequencer's and the re-indexer's registers, which lie
+outside the staged instances, so only its endpoints in the lane are listed.
 
 The combiner's stages are ``products``, ``sums``, one ``divide`` stage per
 division step, ``multiply`` and ``output``. When the RTL moves a cut, the
 group file has to follow it.
 
-Because the bank addresses, write data and read capture sit right at the
-bank pins, the issue, read and write stages hold little more than a wire and
-the hold buffers. The check reports them as it measures them.
+The banks' input pins have no registers of their own. A register put back
+at a bank's pins would need a stage of its own in the group file, and that
+stage would carry little more than a wire and the hold buffers, far below
+the floor.
 
 Fanout and the clone record
 ---------------------------
@@ -116,31 +120,41 @@ The CSV has the columns ``group``, ``register``, ``cell``, ``origin``,
 synthesis copy (named ``_copyN``), or ``layout`` for a register that the
 synthesized netlist does not have. A copy without loads fails, and so does
 each pattern of ``CLONE_EXPECT`` (the re-indexer's ``reversed1`` and
-``sweep_bank1``) that matches no register in the record.
+``sweep_bank1``, and the sequencer's four ``pass_valid`` flags, one for each
+bank) that matches no register in the record.
 
 Lane latency
 ------------
 
-The latency from address issue to result write must be fixed and at most 8
-cycles. For each lane, the address issue registers are the flops that drive
-the A_ADDR pins of its banks through logic. From these the check walks the
-netlist forward through logic, through the lane's registers and through the
-bank read (an A-port input reaches A_DOUT one clock later), until it reaches
-the write data and write address pins (B_DIN, B_ADDR) of the same banks. A
-pin reached after c register stages receives the result c cycles after the
-address left its register, so c is the latency. Every one of these pins must
-be reached, and every path must count the same c. Paths into registers
-outside the lane (the sweep data to the estimators) are not followed, and a
-path that comes back to an issue register is dropped.
+The latency from address issue to result write must be fixed, at most 8
+cycles, and equal to ``LANE_LATENCY`` in the sequencer
+(``LANE_SEQUENCER``), on which its drain and its read-after-write assertion
+rest. For each lane, the address issue registers are the flops that drive the
+read pins of its banks (A_ADDR, A_MEN, A_REN) through logic. The issue logic
+drives these pins directly, so the issue registers are the sequencer's and
+the re-indexer's, and a register of the lane among them, which means a
+register at the read pins, fails the lane. From the issue registers the check
+walks the netlist forward through logic, through the lane's registers and
+through the bank read (an A-port input reaches A_DOUT one clock later), until
+it reaches the write data and write address pins (B_DIN, B_ADDR) of the same
+banks. A pin reached after c register stages takes the result of a butterfly
+issued in cycle t at the end of cycle t + c, so c is the latency. Every one
+of these pins must be reached, and every path must count the same c. Paths
+into registers outside the lane (the sweep data to the estimators) are not
+followed, and a path that comes back to an issue register is dropped.
 
 The count is structural: a register with an enable still counts as one
 stage. The lane's pipeline has no enables and runs on the lane's gated clock,
-which is open through the passes.
+which is open through the passes. A decode that selected both the read and
+the write pins would show up as a second count of 0, which is why the read
+pins take the pass flags and not the sequencer's state.
 
 Seen to fail
 ------------
 
-Each check was run on a bad input to see that it fails.
+Each check was run on a bad input to see that it fails. The two patches in
+tests/faults are kept for this. Each applies with ``patch -p1`` to a scratch
+copy of the repository, which is then synthesized or placed as usual.
 
 =============  ======================================  ==========================================
 Check          Bad input                               Result
@@ -150,9 +164,15 @@ Stage balance  group file with a pattern               ``FAIL dem_lane stage B: 
                stage B                                 rtl/dem_lane.sv``, and the coverage item
                                                        of each lane fails (13 passed, 13 failed)
 Fanout         limit of 2 instead of 24                every unit fails (0 passed, 3 failed)
-Lane latency   netlist with an extra flop in front     ``stages on the paths [4, 5], not fixed:
-               of ``u_lane0`` bank 0's ``B_DIN[0]``    u_lane0.u_bank0.u_macro/B_DIN[0] [5]``
-                                                       (1 passed, 1 failed)
+Lane latency   tests/faults/lane_extra_register.patch  ``stages on the paths [3, 4], not fixed:
+               (a register in front of bank 0's write  u_lane0.u_bank0.u_macro/B_DIN[0] [4]``
+               data in each lane), placed              for both lanes (0 passed, 2 failed)
+Lane latency   RTL with a register at bank 0's read    ``10 registers of the lane drive its read
+               address in each lane, synthesized       pins`` for both lanes (0 passed, 2 failed)
+Stage balance  tests/faults/stage_pin_register.patch   ``FAIL u_lane0 write: 44 endpoints, worst
+               (registers in front of all of bank 0's  path 0.30 ns (3.0%) ... below 65%``, and
+               write pins, with a stage ``write`` for  the same for lane 1. The lane-latency
+               them in the group file), synthesized    check fails on it too (``[3, 4]``)
 Clone record   an expected copy ``u_sequencer.state``  ``FAIL expected copy u_sequencer.state[*:
                that is no copy                         not in the record``
 All four       a netlist with an ``always`` block      ``cannot read the design`` from the Python

@@ -163,6 +163,86 @@ Cases of the second review
      - Marks after an offset change and a pilot offset write
        (``test=band``).
 
+Review of the lane rebalance
+----------------------------
+
+The first routed layout left the lanes' issue stage at 42 to 44% of the
+period, the address register to the read pins at 37% and the write register
+to the write pins at 22 to 27%. The change that followed drops both pin
+registers, so stage I drives the read pins and stage W the write pins, and
+moves the cut between B and W. It was reviewed in the same way, against the
+RTL of the lane, the sequencer, the twiddle table, the re-indexer and the
+estimators and against the stage and latency checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - Without the address register, a butterfly's data reach stage B two
+       cycles after issue, but the twiddle path kept its table address
+       register, so stage B saw the previous butterfly's twiddle. At N = 128,
+       butterfly 1 of pass 0 was multiplied by index 0 instead of 16, and
+       every pass but the last was wrong.
+     - serious
+     - The twiddle table's address register goes too. The index still leads
+       the issue by one cycle, and the twiddle path (table, output register,
+       lane register) stays exactly one register longer than the data path
+       (bank, capture register).
+     - FFT runs against the model's vectors, unchanged (``test=sizes``,
+       ``test=scaling``, ``test=workload``).
+   * - 17
+     - A sweep read issued in cycle t is now captured at the end of t + 1,
+       while the re-indexer's delay line and the estimators expect it in
+       t + 3. At N = 2,048, three segments and offset 0, carrier 1 (bin
+       1,401) left with bin 1,402's value, and about a third of the carriers
+       and some pilots were wrong.
+     - serious
+     - The lane keeps the sweep's bank select for two cycles and registers
+       the selected word on the ungated clock, so the sweep latency stays at
+       three cycles and the re-indexer and estimators are unchanged.
+     - Carrier outputs at one and three segments against the model's
+       vectors, unchanged (``test=band``, ``test=workload``).
+   * - 18
+     - The pass or sweep select at the read pins and the load select at the
+       write pins both decoded the sequencer's state. With no register in
+       front of the pins, the latency walk from the read pins reached the
+       write pins through the lane (three registers) and through the decode
+       (none), and reported the latency as not fixed.
+     - serious, in the project's check
+     - The read pins select on pass flags of their own, set when the load
+       ends and cleared after the last issue, one copy for each bank. The
+       stage groups follow the new registers, and the check also holds the
+       latency to the sequencer's and rejects lane registers at the read
+       pins.
+     - Lane-latency check on the placed layout (fixed at 3 cycles), and the
+       same check failing on tests/faults/lane_extra_register.patch.
+   * - 19
+     - Every bank pin keeps a short path (the upper result through the swap,
+       the FIFO read register to the write data, the write address beside
+       the data, the re-indexer's address copy to the read address). Hold
+       repair on the net after the last select would also delay the long
+       path, so stage W could pass at placement and fail after repair.
+     - moderate
+     - Hold buffers go on the short branches only, and the stage table is
+       taken after hold repair and extraction.
+     - Stage-balance check on the routed, extracted layout, and the sign-off
+       hold check at both corners.
+   * - 20
+     - Stage I was estimated at 42 to 44% plus 37% less one clock-to-output.
+       If the 37% was mostly wire and hold delay, stage I lands near or
+       below 65%.
+     - moderate
+     - The sequencer's own address computation moves into stage I from the
+       cycle before (the butterfly count is formed from the previous count
+       in the issue cycle). No delay is added.
+     - Stage-balance check on the routed layout.
+
 Held up under review
 --------------------
 
@@ -172,3 +252,10 @@ of 8), the cycle count of about 12,730 against 13,000, a FIFO peak of about
 pilot store and carrier map sizes, the read stage at about 85% of the period,
 the utilization of 52% with the plan's outline, the east arm's width for lane
 1's banks (no margin) and the south edge's room for its pins.
+
+In the lane rebalance, the arithmetic of the merged B and W stages (two
+stages at about 78 to 85% of the period, where three would each fall below
+65%), stage W's slack at the slow corner, the read-after-write gap at
+N = 128 (29 cycles at a lane latency of 3), the loader's last write against
+the first pass read, the closing of the lane gate after the last product,
+and the bank enables during reset and scan shift held up.

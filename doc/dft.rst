@@ -251,4 +251,8 @@ The routed netlist and the netlist after the clock tree did not exist when
 these runs were made, so neither simulation has seen the clock tree. Capture
 cycles, test patterns and fault coverage are outside these checks, and the
 timing of the shift paths belongs to the shift mode of the sign-off timing.
-The SRAMs are on no chain, and their BIST ports are tied inactive.
+The SRAMs are on no chain, and their BIST ports are tied inactive. The FFT
+banks and the twiddle table have no registers at their inputs, and every
+SRAM's enables come from flops on the chains, directly or through logic, so
+a shift can read and write every SRAM. The twiddle table and the carrier map
+must be loaded again after a scan test.

@@ -103,11 +103,17 @@ Passes
 When the last sample is in, the sequencer runs log2(N) passes of N/2
 butterflies, one butterfly per cycle in each lane, with both lanes in
 lockstep. Butterflies are issued in address order and passes follow each
-other with no gap. The butterfly that writes an address in pass p is at most
-N/4 butterflies later than the one that reads it in pass p+1, so every read
-follows its write by at least N/4 minus the lane latency. At N = 128 and the
-largest allowed latency of 8 this is 24 cycles. An assertion in the sequencer
-checks that no read meets a pending write.
+other with no gap. The butterfly that reads an address in pass p+1 is issued
+at least N/4 cycles after the one that writes it in pass p, so every read
+follows its write by at least N/4 minus the lane latency. With the lane
+latency of 3, a read at N = 128 is latched 29 cycles or more after the write
+it depends on (24 at the largest allowed latency of 8).
+
+An assertion in the sequencer checks that no read meets a pending write. A
+butterfly's read is latched at the end of its issue cycle and its write 3
+cycles later, so the assertion compares each issued word with the words of
+the 1, 2 and 3 butterflies before it. The distance of 3 is a read and a write
+of the same word latched on the same edge, which counts as a conflict too.
 
 Sweeps
 ~~~~~~
@@ -337,33 +343,76 @@ The block has full scan with mux-D scan flops in eight chains stitched by
 placement. No chain crosses a clock domain. Clock gates (``dem_clock_gate``
 around ``sg13g2_slgcp_1``, test enable on ``scan_en``) stop each butterfly
 lane, each estimator and the combiner while they are idle. A lane's gate
-covers stages B to W and its twiddle register, and is open only during
-passes. The registers at the banks' pins (read capture, addresses, write
-data) run through load, passes and sweeps. Every gate is forced open while
-the core reset is asserted, so the synchronous reset reaches every flop.
+covers stages B to W (the butterfly's control registers and the B/W cut) and
+its twiddle register, and is open only during passes, from the first issue
+to the last write. The read capture registers and the sweep output register
+stay on the ungated clock, because the sweeps read the banks through them,
+and so do the registers that drive the loader's writes (the FIFO's read
+register and the sequencer's load counter). The banks' pins have no
+registers of their own. Every gate is forced open while the core reset is
+asserted, so the synchronous reset reaches every flop.
 
 Butterfly lane
 --------------
 
-The lane latency from address issue to result write is fixed, and may lie
-from three to eight cycles.
+The lane latency from address issue to result write is fixed at 3 cycles,
+inside the allowed range of three to eight. A butterfly issued in cycle c
+drives the banks' read pins during c, and the banks latch its addresses at
+the end of c. The capture registers take the two operands at the end of
+c + 1, the registers of the B/W cut at the end of c + 2, and the banks latch
+both results on port B at the end of c + 3.
 
-=====  ===================================================================
-Stage  Work
-=====  ===================================================================
-R      bank read (7.4 ns at the slow corner), captured at the bank's pins
-B      add and subtract, per-pass scaling, saturation, partial products
-M      rest of the reduction, final adds, complex combine
-W      convergent rounding, saturation, bank select, write to port B
-=====  ===================================================================
+=====  ======================  ===============================================================
+Stage  Ends at                 Work
+=====  ======================  ===============================================================
+I      the banks' port A pins  the butterfly count's increment, the index with a zero inserted
+                               at the span bit, bank parity and word steering, and each bank's
+                               choice between the pass and the sweep address
+R      read capture registers  bank read (7.4 ns at the slow corner), captured right at the
+                               bank's pins with no logic in front
+B      B/W cut registers       operand swap, sum and difference, per-pass scaling, saturation
+                               to 16 bits, Booth digits and rows, and all six carry-save
+                               levels, which leave a sum and a carry vector
+W      the banks' port B pins  final add, convergent rounding, saturation, the swap of the
+                               results and the loader's write select
+=====  ======================  ===============================================================
 
-Each stage, SRAM ports included, must have its worst path between 65% and
-100% of the period. The twiddle path has one register more than the data
-path, so the twiddle address runs one cycle ahead of the data address. The
-table's output register sits at the table and holds the entry with its
-quadrant. Each lane has its own twiddle register, which takes that word
-unchanged, and the lane swaps C and S and takes the sign into its Booth
-digits itself, so no twiddle bit fans out across the block.
+Every register-to-register stage, including the stages that end at a bank's
+input pins or start at its outputs, must have its worst path between 65% and
+100% of the period. A register that only carries a value to a bank's pins
+would make a stage of its own far below 65%, so the banks are driven from
+the last logic of stages I and W. The cut between B and W sits after the
+last carry-save level. It was chosen from placed timing, where B and W
+came out near 77% and 85%. Moving it means registering another level's
+vectors and finding their constant low bits again.
+
+The sequencer forms the butterfly count in the issue cycle from the
+previous count, so the increment belongs to stage I rather than to the cycle
+before. The pass flag that selects the pass addresses at the read pins is a
+register of its own, set when the load ends and cleared after the last
+issue, with one copy for each bank to keep every copy within 24 loads. The
+write pins take the loader's samples during the load and the results during
+the passes, selected by the loader's write signal. No decode of the
+sequencer's state reaches either side's pins, so the latency from the read
+pins to the write pins is the same on every path.
+
+The twiddle path has one register more than the data path. The data path
+holds the bank and the capture register, and the twiddle path the table, the
+table's output register and the lane's twiddle register. The sequencer
+therefore issues the twiddle index one cycle ahead of the butterfly, the
+table latches it at the end of that cycle, the output register takes the
+entry at the end of the issue cycle, and the lane's twiddle register at the
+end of c + 1, beside the capture registers. The table's output register sits
+at the table and holds the entry with its quadrant. Each lane's twiddle
+register takes that word unchanged, and the lane swaps C and S and takes the
+sign into its Booth digits itself, so no twiddle bit fans out across the
+block.
+
+The sweeps read the banks through the same pins. A sweep read that the
+re-indexer issues in cycle t is latched at the end of t and captured at the
+end of t + 1. The lane keeps the sweep's bank select for two cycles and
+registers the word from that bank at the end of t + 2, so the word reaches
+the estimators in cycle t + 3, together with the re-indexer's delay line.
 
 Memories
 --------
@@ -384,5 +433,7 @@ Pilot store     RM_IHPSG13_1P_512x64_c2_bm_bist       1      one write per pilot
 
 Every read is captured right at the macro's pins with no logic in front of
 the register, because read access at the slow corner is 6.3 ns for the
-single-port macros and 7.4 ns for the two-port ones. A_DLY and B_DLY are tied
-to 1 and the BIST pins are tied inactive inside the wrappers.
+single-port macros and 7.4 ns for the two-port ones. The FFT banks and the
+twiddle table have no registers at their inputs: the last logic of a stage
+drives their pins. A_DLY and B_DLY are tied to 1 and the BIST pins are tied
+inactive inside the wrappers.
