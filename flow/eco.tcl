@@ -40,23 +40,34 @@ proc cell_list {} {
 
 set cells_before [cell_list]
 lassign [worst_slacks] setup_before hold_before
-set fix_setup [expr {$setup_before < $eco_setup_margin}]
-set fix_hold [expr {$hold_before < $eco_hold_margin}]
-puts [format "ECO: setup %.3f ns (margin %.3f), hold %.3f ns (margin %.3f)" \
-    $setup_before $eco_setup_margin $hold_before $eco_hold_margin]
 
-if {$fix_setup || $fix_hold} {
+# Repair rounds
+# Each round repairs what misses a margin, routes the changed nets again
+# and extracts the block anew, since the repair's own estimate of the new
+# wires can be tens of picoseconds off. Existing cells keep their sizes, so
+# that a round cannot speed up a short path that it does not see.
+set rounds 0
+set rerouted 0
+while {$rounds < $eco_rounds} {
+    lassign [worst_slacks] setup hold
+    puts [format "ECO round %d: setup %.3f ns (margin %.3f), hold %.3f ns (margin %.3f)" \
+        [expr {$rounds + 1}] $setup $eco_setup_margin $hold $eco_hold_margin]
+    if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} {
+        break
+    }
+    incr rounds
+    set cells_round [cell_list]
     remove_fillers
     global_route -start_incremental
 
-    if {$fix_setup} {
-        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
+    if {$setup < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_size_down
     }
-    if {$fix_hold} {
+    if {$hold < $eco_hold_margin} {
         set pin_nets [sram_input_nets]
         foreach net $pin_nets { $net setDoNotTouch 1 }
         unset_dont_use $hold_cells
-        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_size_down
         set_dont_use $hold_cells
         foreach net $pin_nets { $net setDoNotTouch 0 }
     }
@@ -65,7 +76,7 @@ if {$fix_setup || $fix_hold} {
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]
+        if {[dict exists $cells_round $name] && [dict get $cells_round $name] eq [[$inst getMaster] getName]
                 && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -77,10 +88,9 @@ if {$fix_setup || $fix_hold} {
     }
 
     # Wires of every net on a new or changed cell are routed again
-    set rerouted 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} { continue }
+        if {[dict exists $cells_round $name] && [dict get $cells_round $name] eq [[$inst getMaster] getName]} { continue }
         foreach term [$inst getITerms] {
             set net [$term getNet]
             if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} { continue }
@@ -97,8 +107,9 @@ if {$fix_setup || $fix_hold} {
     global_connect
     check_placement -verbose
     check_supplies 8_eco
-    puts "ECO: $rerouted nets routed again, [expr {[clock seconds] - $start}] s"
+    extract_corners 8_eco
 }
+puts "ECO: $rounds rounds, $rerouted nets routed again, [expr {[clock seconds] - $start}] s"
 
 check_port_nets
 save_stage 8_eco
@@ -132,8 +143,13 @@ set fh [open $report_dir/8_eco.rpt w]
 puts $fh [format "before: setup WNS %.3f ns, hold WNS %.3f ns over both corners" $setup_before $hold_before]
 puts $fh [format "after:  setup WNS %.3f ns, hold WNS %.3f ns over both corners" $setup_after $hold_after]
 puts $fh [format "margins: setup %.3f ns, hold %.3f ns" $eco_setup_margin $eco_hold_margin]
-if {!$fix_setup && !$fix_hold} {
+if {$rounds == 0} {
     puts $fh "nothing to fix: both checks meet their margins at both corners, and the routed block is kept as it is"
+} else {
+    puts $fh "repair rounds: $rounds of at most $eco_rounds"
+}
+if {$setup_after < $eco_setup_margin || $hold_after < $eco_hold_margin} {
+    puts $fh "margins still missed after the last round"
 }
 if {$setup_after < 0 || $hold_after < 0} {
     puts $fh "still missing after the ECO: the sign-off timing will fail"

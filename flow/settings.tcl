@@ -101,7 +101,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
 # The routed block is repaired once more when a check at either corner,
-# timed on the extracted wires, misses these margins. The hold margin keeps
-# a little room for the sign-off's own extraction.
-set eco_setup_margin 0.02
-set eco_hold_margin 0.03
+# timed on the extracted wires, misses these margins. The flow's timing has
+# read up to 25 ps away from the sign-off's, so the hold margin is twice
+# that, which also leaves the few picoseconds that flat timing at the chip
+# level loses against the block alone.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set eco_rounds 3

@@ -38,6 +38,10 @@ FANOUT_LIMIT      ?= 24
 LANE_LATENCY_MAX  ?= 8
 LANE_SEQUENCER    ?= rtl/dem_sequencer.sv
 STAGE_GROUPS      ?= scripts/stage_groups.json
+STAGE_SCOPES      ?= u_lane0 u_lane1 u_combiner
+
+# A routed DEF is timed on the slow corner's extraction written beside it
+STAGE_SPEF ?= $(wildcard $(basename $(CHECK_DESIGN))_slow.spef)
 
 # Copies that the clone record must show: each arm's copy of the
 # re-indexer's bank read address and each bank's copy of the pass flag
@@ -49,7 +53,7 @@ check-stages:
 	@test -f $(CHECK_DESIGN) || { echo "check-stages: $(CHECK_DESIGN) is missing"; exit 1; }
 	STAGE_DESIGN=$(CHECK_DESIGN) STAGE_OUTPUT=$(CHECKS_DIR)/stages DESIGN_TOP=$(TOP) \
 	STAGE_LIBS="$(CHECK_SLOW_LIBS)" STAGE_SDC=$(FUNC_SDC) STAGE_RC=$(CHECK_RC) \
-	STAGE_SCOPES="u_lane0 u_lane1 u_combiner" \
+	STAGE_SCOPES="$(STAGE_SCOPES)" STAGE_SPEF=$(STAGE_SPEF) \
 	TECH_LEF=$(CHECK_TECH_LEF) STDCELL_LEF=$(CHECK_STDCELL_LEF) MACRO_LEFS="$(CHECK_MACRO_LEFS)" \
 		$(OPENROAD) -exit -no_init scripts/stage_timing.tcl > $(CHECKS_DIR)/stages/timing.log 2>&1 \
 		|| { tail -n 20 $(CHECKS_DIR)/stages/timing.log; echo "check-stages: timing failed"; exit 1; }

@@ -27,9 +27,15 @@ if {$placed} {
 read_sdc $::env(STAGE_SDC)
 
 # Parasitics
-# A placed design gets wire estimates from its placement. The synthesized
-# netlist has no positions, so its paths are timed without wires.
-if {$placed} {
+# A routed design is timed on its extracted slow-corner wires, with its
+# clock trees propagated. A placed design gets wire estimates from its
+# placement. The synthesized netlist has no positions, so its paths are
+# timed without wires.
+set spef [expr {[info exists ::env(STAGE_SPEF)] ? $::env(STAGE_SPEF) : ""}]
+if {$spef ne ""} {
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+} elseif {$placed} {
     source $::env(STAGE_RC)
     estimate_parasitics -placement
 }
@@ -68,16 +74,44 @@ close $periods
 # left to the sign-off timing. Every staged register takes the rising edge,
 # so a path starts at its clock's first rising edge plus the clock latency at
 # the launching register.
+# With the clock trees propagated, that latency is the rising edge's
+# arrival at the launching register's clock pin, the pin that follows the
+# start point when the path's pins are walked from its end. Arrivals are
+# asked for only once every path has been read, since the query can free
+# the paths that are still to be read.
 set ends [find_timing_paths -path_delay max -from $launching -to $staged -group_path_count 1000000 -endpoint_path_count 1]
-set paths [open $output/paths.tsv w]
+set rows {}
 foreach end $ends {
     set clock [get_property $end startpoint_clock]
-    set launch [expr {[lindex [$clock waveform] 0] + [$end source_clk_latency]}]
-    puts $paths [join [list [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]] \
-        [get_name $clock] [$end data_arrival_time] $launch [$end slack]] "\t"]
+    set clock_pin ""
+    if {$spef ne ""} {
+        set path [$end path]
+        set pins [$path pins]
+        set at [lsearch -exact $pins [[$path start_path] pin]]
+        if {$at < 0 || $at + 1 >= [llength $pins]} {
+            error "no clock pin before the start of the path to [get_full_name [get_property $end endpoint]]"
+        }
+        set clock_pin [lindex $pins [expr {$at + 1}]]
+    }
+    lappend rows [list [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]] \
+        [get_name $clock] [$end data_arrival_time] [expr {[lindex [$clock waveform] 0] + [$end source_clk_latency]}] \
+        [$end slack] $clock_pin]
+}
+
+set paths [open $output/paths.tsv w]
+foreach row $rows {
+    lassign $row endpoint startpoint clock arrival launch slack clock_pin
+    if {$clock_pin ne ""} {
+        set launch [expr {[get_property $clock_pin arrival_max_rise] * 1e-9}]
+    }
+    puts $paths [join [list $endpoint $startpoint $clock $arrival $launch $slack] "\t"]
 }
 close $paths
 
 set source [open $output/source.txt w]
-puts $source [expr {$placed ? "placed $design, wires estimated from placement" : "synthesized $design, no wires"}]
+if {$spef ne ""} {
+    puts $source "routed $design, extracted wires from $spef, clock trees propagated"
+} else {
+    puts $source [expr {$placed ? "placed $design, wires estimated from placement" : "synthesized $design, no wires"}]
+}
 close $source
