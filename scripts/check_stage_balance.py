@@ -46,6 +46,8 @@ def main():
     parser.add_argument("--timing", required=True, help="folder written by stage_timing.tcl")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--root", default=".", help="repository root, for the RTL files")
+    parser.add_argument("--instances", nargs="+", default=None,
+                        help="check only these instances (default: every instance in the groups)")
     arguments = parser.parse_args()
 
     try:
@@ -141,6 +143,9 @@ def main():
                  + (f" (not so: {', '.join(f'{n} {rtl_owner.get(n, [])}' for n in unowned[:8])})" if unowned else ""))
 
         for scope in unit["instances"]:
+            if arguments.instances is not None and scope not in arguments.instances:
+                print(f"      {scope}: left out of this run, not checked")
+                continue
             members = {stage["name"]: [] for stage in stages}
             pattern_hits = {(stage["name"], p): 0 for stage in stages for p in stage.get("registers", []) + stage.get("macro_pins", [])}
             problems = []

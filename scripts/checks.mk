@@ -58,7 +58,7 @@ check-stages:
 		$(OPENROAD) -exit -no_init scripts/stage_timing.tcl > $(CHECKS_DIR)/stages/timing.log 2>&1 \
 		|| { tail -n 20 $(CHECKS_DIR)/stages/timing.log; echo "check-stages: timing failed"; exit 1; }
 	set -o pipefail; $(CHECK_PYTHON) scripts/check_stage_balance.py --groups $(STAGE_GROUPS) \
-		--timing $(CHECKS_DIR)/stages --liberty $(CHECK_STDCELL_LIB) | tee $(CHECKS_DIR)/stages.txt
+		--timing $(CHECKS_DIR)/stages --liberty $(CHECK_STDCELL_LIB) --instances $(STAGE_SCOPES) | tee $(CHECKS_DIR)/stages.txt
 
 check-fanout:
 	@mkdir -p $(CHECKS_DIR)
