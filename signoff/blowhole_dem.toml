@@ -67,3 +67,59 @@ workload = "test=workload"
 # and for over an hour on this die, so the whole run leaves them out.
 [decks]
 extra_rules = false
+
+# Faults of the project's own checks
+[[fault]]
+name = "fanout_raised"
+build = "python3 tests/faults/raise_fanout.py build/layout/8_eco.def"
+command = "make check-fanout CHECK_DESIGN=build/layout/8_eco.def"
+says = "FAIL  u_sequencer"
+needs = ["build/layout/8_eco.def"]
+
+[[fault]]
+name = "lane_extra_register"
+patch = "tests/faults/lane_extra_register.patch"
+build = "make synth THREADS=4"
+command = "make check-latency CHECK_DESIGN=build/synth/blowhole_dem.v"
+says = "stages on the paths [3, 4]"
+
+# Lane 0's issue stage misses the floor on the clean layout too (listed as
+# pending), so this fault is judged on lane 1 and the combiner, whose stages
+# all pass on the clean layout after the clock tree.
+[[fault]]
+name = "stage_pin_register"
+patch = "tests/faults/stage_pin_register.patch"
+build = "make cts THREADS=4"
+command = "make check-stages CHECK_DESIGN=build/layout/6_cts.def STAGE_SCOPES='u_lane1 u_combiner'"
+says = "u_lane1 write"
+release = true
+
+# Committed hand-off views against the ones this build made
+
+[[rebuilt]]
+committed = "views/blowhole_dem.lef"
+built = "build/views/blowhole_dem.lef"
+
+[[rebuilt]]
+committed = "views/blowhole_dem_slow.lib"
+built = "build/views/blowhole_dem_slow.lib"
+
+[[rebuilt]]
+committed = "views/blowhole_dem_fast.lib"
+built = "build/views/blowhole_dem_fast.lib"
+
+[[rebuilt]]
+committed = "views/blowhole_dem_func.sdc"
+built = "build/views/blowhole_dem_func.sdc"
+
+[[rebuilt]]
+committed = "views/blowhole_dem_shift.sdc"
+built = "build/views/blowhole_dem_shift.sdc"
+
+[[rebuilt]]
+committed = "views/blowhole_dem_clones.csv"
+built = "build/views/blowhole_dem_clones.csv"
+
+[[rebuilt]]
+committed = "views/blowhole_dem_scan_chains.txt"
+built = "build/views/blowhole_dem_scan_chains.txt"
