@@ -285,10 +285,25 @@ proc buffer_scan_enable {} {
         set loads $next
         incr level
     }
+    # Root buffer
+    # The top level's buffers lie across the whole die, so the port would
+    # drive millimetres of wire. A strong buffer just inside the core at the
+    # pin drives them instead.
+    set pin [[$::block findBTerm scan_en] getBBox]
+    set core [$::block getCoreArea]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin])}]
+    set buffer [odb::dbInst_create $::block [$db findMaster $::scan_enable_root_buffer] scan_enable_buffer_root]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block scan_enable_root]
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm A] connect $root
     foreach load $loads {
-        [lindex $load 0] connect $root
+        [lindex $load 0] connect $net
     }
-    puts "Scan enable tree: $buffers buffers in $level levels"
+    incr buffers
+    puts "Scan enable tree: $buffers buffers in [expr {$level + 1}] levels"
 }
 
 # Swap stage

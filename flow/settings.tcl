@@ -71,6 +71,7 @@ set scan_twins {
 }
 set scan_enable_fanout 8
 set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4}
+set scan_enable_root_buffer sg13g2_buf_16
 
 # Placement
 set place_density 0.60
