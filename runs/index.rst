@@ -1,9 +1,12 @@
 Runs
 ====
 
-The RTL is frozen at commit e1a449e, the last RTL change, which the fanout
-and stage reports of R02 called for. From there on, an RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
+The RTL was frozen at commit e1a449e, which the fanout and stage reports of
+R02 called for. From there on, an RTL change needs a reason from a report, a
+review or a failing test, written in its commit. The one change since, the
+lane rebalance of commit 932de6e, answers R06's stage report: the stages
+that only carried a register to the bank pins (22% to 37% of the period)
+were removed. The outline has been fixed at R06's dimensions since then.
 
 Each row is a run that decided something. Slack is at the slow corner
 (1.08 V, 125 C) with 5% derates and the specification's uncertainty; before
@@ -90,3 +93,25 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0
      - 678,266 cells, die 2,531.04 x 1,595.16 L
      - r06_signoff_pass.rst
+   * - R07
+     - 190a670
+     - whole sign-off, failed on slew
+     - 48,819
+     - +1.222 (sign-off)
+     - 0
+     - +0.259 (slow), +0.092 (fast, sign-off)
+     - none
+     - 0
+     - 651,727 cells, die 2,531.04 x 1,595.16 L (fixed)
+     - r07_rebalanced_layout.rst
+   * - R08
+     - 46c6dd7
+     - whole sign-off, SIGNOFF PASS
+     - 49,025
+     - +1.243 (sign-off)
+     - 0
+     - +0.264 (slow), +0.089 (fast, sign-off)
+     - none
+     - 0
+     - 653,023 cells, die 2,531.04 x 1,595.16 L (fixed)
+     - r08_signoff_pass.rst
