@@ -47,9 +47,13 @@ period, SRAM ports included. A stage passes when its longest path is at least
 period less the 0.3 ns setup uncertainty and the capture setup time.
 
 ``stage_timing.tcl`` runs in OpenROAD at the slow corner (1.08 V, 125 C) with
-``constraints/func.sdc``. On a placed DEF the wires are estimated from the
-placement with the platform's layer resistance and capacitance. The
-synthesized netlist is timed without wires. For every data pin of the staged
+``constraints/func.sdc``. A routed DEF is timed on the slow-corner SPEF that
+the flow writes beside it, with the clock trees propagated, and each path
+starts at the clock's arrival at its launching register. On a placed DEF the
+wires are estimated from the placement with the platform's layer resistance
+and capacitance. The synthesized netlist is timed without wires.
+``STAGE_SCOPES`` limits a run to some of the instances, and the others are
+reported as not checked. For every data pin of the staged
 registers and SRAMs it takes the worst path that starts at a register or an
 SRAM. Paths from ports start no stage (the core reset reaches most registers
 this way) and are left to sign-off. The path delay is the data arrival less
@@ -152,9 +156,29 @@ pins take the pass flags and not the sequencer's state.
 Seen to fail
 ------------
 
-Each check was run on a bad input to see that it fails. The two patches in
-tests/faults are kept for this. Each applies with ``patch -p1`` to a scratch
-copy of the repository, which is then synthesized or placed as usual.
+Each check was run on a bad input to see that it fails. The two patches and
+the script in tests/faults are kept for this, and the sign-off command plants
+them as faults of the project (``[[fault]]`` in signoff/blowhole_dem.toml),
+each in a copy of the project and its build, where the check must pass
+before the fault and fail after it:
+
+====================  ====================================================  ===============================
+Fault                 Build and check                                       When
+====================  ====================================================  ===============================
+fanout_raised         ``tests/faults/raise_fanout.py`` moves the loads of   every whole run
+                      other sequencer flops onto one in the routed DEF;
+                      ``make check-fanout`` fails with over 24 loads
+lane_extra_register   the patch, synthesis; ``make check-latency`` on the   every whole run
+                      synthesized netlist finds the depths 3 and 4
+stage_pin_register    the patch, the layout to the clock tree;              release runs only, since it
+                      ``make check-stages`` on lane 1 and the combiner      takes a few minutes
+                      fails lane 1's new ``write`` stage at 17.8%
+====================  ====================================================  ===============================
+
+The stage fault is judged on lane 1 and the combiner, because lane 0's issue
+stage misses the floor on the clean layout too (signoff/pending). The
+results below are from the first runs by hand, each on a scratch copy of
+the repository.
 
 =============  ======================================  ==========================================
 Check          Bad input                               Result
@@ -185,8 +209,8 @@ All four       a netlist that does not exist           every target fails before
 What is not checked
 -------------------
 
-The stage check times the slow corner only, with wires from the placement
-estimate and not from extraction, and it takes every launch on a rising edge,
+The stage check times the slow corner only, and on a placed design with
+wires from the placement estimate, and it takes every launch on a rising edge,
 which is true of every register in the lanes and the combiner. It reads one
 path per endpoint, the one with the least slack, so a longer path with more
 slack into the same pin is not seen. The clone record does not merge

@@ -62,8 +62,8 @@ tree synthesis, with ``::clock_tree_built`` set to 1, before it repairs
 timing. Every input is driven by ``sg13g2_buf_4`` and every output drives
 20 fF, clock ports included.
 
-The minimum delays are 0 everywhere, the highest value that the
-specification's ranges allow. The maximum delays are the specification's:
+The minimum delays are 0 everywhere, as the specification gives them, and
+the maximum delays are the specification's:
 
 ====================  ==============================================  ===============  =============  ============
 Interface             Ports                                           Clock            Input max      Output max

@@ -31,28 +31,37 @@ buffer tree built by location.
 
 The stitching writes the chain list (build/layout/scan_chains.txt). It has one
 header line per chain, ``chain INDEX SCAN_IN SCAN_OUT CLOCK LENGTH``, followed
-by the chain's flops from ``scan_in`` on, as named in the netlist. The routed
-netlist of run R06 has 3,823 scan flops, and every chain ends on a flop
+by the chain's flops from ``scan_in`` on, as named in the netlist. The same
+list is handed off as ``views/blowhole_dem_scan_chains.txt``. The routed
+netlist of run R08 has 3,445 scan flops, and every chain ends on a flop
 with a synchronous reset:
 
-=====  ===============  =====  ============================================
+=====  ===============  =====  ================================================
 Chain  Clock            Flops  Last flop
-=====  ===============  =====  ============================================
-0      ``clk``            514    ``u_sequencer.load_index[4]``
-1      ``clk``            514    ``u_sequencer.remaining[9]``
-2      ``clk``            514    ``u_input.remaining[4]``
-3      ``clk``            515    ``u_sequencer.response_data[22]``
-4      ``s_axil_aclk``    223    ``u_axil.s_axil_rresp[0]``
-5      ``clk``            514    ``u_reindex.map_sram_address[8]``
-6      ``clk``            514    ``u_estimator1.phase[0]``
-7      ``clk``            515    ``u_combiner.m_axis_tdata[43]``
-=====  ===============  =====  ============================================
+=====  ===============  =====  ================================================
+0      ``clk``            460    ``u_sequencer.load_index[10]``
+1      ``clk``            460    ``u_reindex.sweep_bank1``
+2      ``clk``            460    ``u_sequencer.pilot_request_offset[0]``
+3      ``clk``            461    ``u_sequencer.core_acknowledge``
+4      ``clk``            460    ``u_reindex.map_sram_address[5]``
+5      ``s_axil_aclk``    223    ``u_axil.s_axil_rresp[0]``
+6      ``clk``            460    ``u_reindex.read_carrier[6]``
+7      ``clk``            461    ``u_combiner.m_axis_tdata[29]``
+=====  ===============  =====  ================================================
+
+Which index the AXI4-Lite chain takes follows from where its flops lie (it
+was chain 4 in run R06), so a test program reads the clock of each chain from
+the list. Its ports, ``scan_in[5]`` and ``scan_out[5]`` in R08, are timed
+against ``clk`` in both modes like the other scan ports. In shift mode both
+clocks have the same 40 ns period with rising edges aligned, so that timing
+is the same as against ``s_axil_aclk``, and in function mode ``scan_en`` is
+held low and no scan path is timed.
 
 The AXI4-Lite domain's 223 flops are fewer than a core chain holds, so that
 domain keeps a single chain. The seven core chains are balanced within one
 flop, but the eight chains together cannot be balanced within 10% without a
-chain crossing a clock domain. Shifting all chains takes 515 cycles, or
-20.6 us at 25 MHz.
+chain crossing a clock domain. Shifting all chains takes 461 cycles, or
+18.4 us at 25 MHz.
 
 Scan shift simulation
 ---------------------
@@ -81,7 +90,8 @@ every bit that went into each chain and compares ``scan_out`` in every cycle
 with the bit that went in exactly the chain's length earlier, so a chain that
 is one flop longer or shorter than listed fails. The run has three parts:
 
-1. Flush. All chains shift with both clocks for 533 + 192 cycles. Each chain
+1. Flush. All chains shift with both clocks for the longest chain's length
+   plus 192 cycles. Each chain
    takes 192 bits: a walking one in groups of eight, a walking zero, and 64
    random bits.
 2. Load. Each chain gets its own random pattern of exactly its length. The
@@ -90,26 +100,26 @@ is one flop longer or shorter than listed fails. The run has three parts:
    ``scan_out``, and a chain with a flop on the other clock loses its pattern
    here. After the load, the Q pin of every listed flop is compared with the
    bit that the chain list puts there.
-3. Unload. All chains shift with both clocks for 533 cycles, and every loaded
-   bit is compared at ``scan_out``.
+3. Unload. All chains shift with both clocks for the longest chain's length,
+   and every loaded bit is compared at ``scan_out``.
 
 Each chain is one item, and the run ends with ``N passed, M failed``. The
 target fails on any failed chain, on a missing input, on an exit status other
 than 0, and after ``SIM_TIMEOUT_S`` (900 s).
 
-The run on the placed netlist gave:
+The run on the routed netlist of run R08 (after the ECO stage) gave:
 
 =====  ===============  =====  ==========================  ==============  ======
 Chain  Clock            Flops  First bit out after shifts  Bits compared   Result
 =====  ===============  =====  ==========================  ==============  ======
-0      ``clk``          532    532                         1,792           pass
-1      ``clk``          533    533                         1,791           pass
-2      ``clk``          533    533                         1,791           pass
-3      ``clk``          532    532                         1,792           pass
-4      ``clk``          533    533                         1,791           pass
-5      ``s_axil_aclk``  223    223                         2,101           pass
-6      ``clk``          533    533                         1,791           pass
-7      ``clk``          533    533                         1,791           pass
+0      ``clk``          460    460                         1,576           pass
+1      ``clk``          460    460                         1,576           pass
+2      ``clk``          460    460                         1,576           pass
+3      ``clk``          461    461                         1,575           pass
+4      ``clk``          460    460                         1,576           pass
+5      ``s_axil_aclk``  223    223                         1,813           pass
+6      ``clk``          460    460                         1,576           pass
+7      ``clk``          461    461                         1,575           pass
 =====  ===============  =====  ==========================  ==============  ======
 
 The summary line was ``8 passed, 0 failed``. The whole target took 8 s, of
@@ -213,6 +223,7 @@ synthesized netlist                           15 passed    15 passed    0.6 s
 placed netlist with scan, first stitching     14 passed,   14 passed,   1.3 s
                                               1 failed     1 failed
 routed netlist with scan, run R06             15 passed    15 passed    1.3 s
+routed netlist with scan, run R08             15 passed    15 passed    1.3 s
 ============================================  ===========  ===========  ======
 
 Times are per run. In both runs of the first placed netlist, ``scan_out`` was
@@ -247,8 +258,8 @@ traffic.
 What was not run
 ----------------
 
-The routed netlist and the netlist after the clock tree did not exist when
-these runs were made, so neither simulation has seen the clock tree. Capture
+Both simulations ran on the routed netlist, so they have seen the clock tree,
+but with the cell models' delays switched off. Capture
 cycles, test patterns and fault coverage are outside these checks, and the
 timing of the shift paths belongs to the shift mode of the sign-off timing.
 The SRAMs are on no chain, and their BIST ports are tied inactive. The FFT

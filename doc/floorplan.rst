@@ -4,10 +4,12 @@ Floorplan
 Blowhole-DEM is laid out as an L. The front end of the receiver takes the
 notch at the northwest corner, so the block wraps around it: lane 0 and its
 banks run along the whole south side, lane 1 and its banks fill the east arm,
-and the shared units sit where the two arms meet. The figures below come
-from the netlist of the RTL freeze (42,019 cells after synthesis), laid out
-in run R06 (runs/r06_signoff_pass.rst). The first synthesis (43,920 cells,
-run R02) gave an outline 20 um wider and 11 um taller by the same rules.
+and the shared units sit where the two arms meet. The outline was derived
+from the netlist of the RTL freeze (42,019 cells after synthesis) and is fixed
+since then, because chip integration plans around it. Later netlists are laid
+out in the same L. The figures below come from the rebalanced netlist
+(42,385 cells after synthesis) laid out in run R08
+(runs/r08_signoff_pass.rst), unless a paragraph names another run.
 
 All sizes are set in ``flow/settings.tcl`` and everything else is computed by
 the scripts from the netlist they read. The SRAMs are found by their master
@@ -18,33 +20,24 @@ Outline
 
 The specification sizes the L from a starting utilization of 52%: the cell
 area of the scan netlist over the area of the L less every SRAM with a 20 um
-halo. The scan netlist does not exist yet when the outline is drawn, so the
-floorplan counts every flop at the area of the scan flop that will replace it
-(``sg13g2_dfrbpq_1`` at 49.0 um2 becomes ``sg13g2_sdfrbpq_1`` at 63.5 um2).
+halo. The outline was computed this way once, from the netlist of the RTL
+freeze in run R06, and its dimensions now stand in ``flow/settings.tcl``. The
+floorplan draws that L for every netlist and reports the utilization against
+it, and the floorplan check fails if the die differs from the settings or the
+starting utilization strays more than 2% from 52%. The scan netlist does not
+exist yet when the outline is drawn, so the floorplan counts every flop at the
+area of the scan flop that will replace it (``sg13g2_dfrbpq_1`` at 49.0 um2
+becomes ``sg13g2_sdfrbpq_1`` at 63.5 um2).
 
-=====================================  ==============
-Quantity                               Value
-=====================================  ==============
-Cell area of the synthesized netlist   553,719 um2
-Cell area with scan flops              609,210 um2
-SRAM area (eight macros)               1,481,903 um2
-SRAM area with 20 um halos             1,785,551 um2
-Free area at 52%                       1,171,558 um2
-Area of the L                          2,957,109 um2
-=====================================  ==============
-
-The bounding box is the L plus the notch, and the notch is a quarter of the
-box, so the box is 2,957,109 / 0.75 = 3,942,812 um2. At an aspect ratio of
-1.6 that gives a core box of 2,511.84 by 1,572.48 um, rounded up to whole
-sites (0.48 um) and rows (3.78 um).
-
-The east arm must hold lane 1's two 1024x32 banks side by side with their
-halos. Each bank is 685.49 um wide, so the arm needs 20 + 685.49 + 40 +
-685.49 + 20 um, which is 1,451.52 um, or 1,452.00 um on the site grid. The
-notch takes the rest of the width, 1,059.84 um, and its height follows from
-its quarter of the box: 0.25 x 2,511.84 x 1,572.48 / 1,059.84 = 931.7 um, or
-929.88 um in whole rows. A smaller synthesis gives a narrower box and so a
-narrower and taller notch, since the arm cannot shrink below the two banks.
+At the freeze the cell area with scan flops was 609,210 um2, so the free
+area at 52% was 1,171,558 um2 and the L, with the SRAMs' 1,785,551 um2 of
+halo boxes, 2,957,109 um2. The bounding box was the L plus a notch of a
+quarter of the box, 3,942,812 um2, which at an aspect ratio of 1.6 gave a
+core box of 2,511.84 by 1,572.48 um in whole sites (0.48 um) and rows
+(3.78 um). The east arm must hold lane 1's two 1024x32 banks side by side
+with their halos: 20 + 685.49 + 40 + 685.49 + 20 um, or 1,452.00 um on the
+site grid. The notch took the rest of the width, 1,059.84 um, and its height
+followed from its quarter of the box, 929.88 um in whole rows.
 
 ==========================  ======================  =========================
 Item                        Core                    Die
@@ -55,10 +48,11 @@ East arm width              1,452.00 um             1,471.20 um
 South band height           642.60 um               665.28 um
 Area of the L               2,964,294 um2           3,051,890 um2
 Free area after halos       1,178,743 um2
-Starting utilization        51.7%
 ==========================  ======================  =========================
 
-The die's box comes out at 1.59 to 1, and the notch takes 24.4% of it.
+The die's box is 4,037,414 um2, which the specification's limits now hold
+as a ceiling. The rebalanced netlist has 539,982 um2 of cells, 589,987 um2
+with scan flops, so its starting utilization is 50.1% (51.7% at the freeze).
 
 The die and the core are both drawn as the L polygon. The core lies 20 sites
 (9.60 um) inside the die on the vertical edges and three rows (11.34 um) on
@@ -212,12 +206,14 @@ its left half and down its right half, so that every chain starts and ends
 near the scan pins on the south edge. Chain ``i`` runs from ``scan_in[i]``
 to ``scan_out[i]``, and the tie that the RTL puts on ``scan_out[i]`` is
 removed. The chain list goes to ``build/layout/scan_chains.txt`` for the
-scan shift simulation.
+scan shift simulation and to the hand-off views. Which index the AXI4-Lite
+chain takes follows from where its flops lie, so integration reads it from
+that list (chain 5 in R08).
 
 ==========  =====  ======  ==========
 Domain      Flops  Chains  Length
 ==========  =====  ======  ==========
-core        3,729  7       532 to 533
+core        3,222  7       460 to 461
 AXI4-Lite   223    1       223
 ==========  =====  ======  ==========
 
@@ -230,8 +226,11 @@ shift time is set by the longest chain in any case.
 not judge its net, and may leave it unbuffered or buffer it with no regard
 to the layout. We give it a tree of our own after placement: its loads are
 cut by location into groups of at most eight (the library's fanout limit),
-level by level, with a buffer at the centre of each group. On this netlist
-that is 565 buffers in three levels.
+level by level, with a buffer at the centre of each group, and an
+``sg13g2_buf_16`` at the pin drives the top level. On the R08 netlist that is
+494 buffers. Without the root buffer the port drove the six top-level
+buffers across the die, and their inputs saw 2.92 ns of slew at the slow
+corner in run R07, against a limit of 2.507 ns.
 
 Placement
 ---------
@@ -306,22 +305,24 @@ The port keeps its own net through these edits.
 and skew of each clock's registers, of the SRAM clock pins and of both
 together, each pin's delay taken midway between its early and late arrival.
 The flow stops when the two clocks' mean insertion delays differ by more
-than 0.10 ns at any corner. Its report after routing in run R06, on
+than 0.10 ns at any corner. Its report after the ECO stage in run R08, on
 extracted wires:
 
 ============  ======  =========  ======  =====  =====  =====  =====
 Clock         Corner  Sinks      Count   Min    Max    Mean   Skew
 ============  ======  =========  ======  =====  =====  =====  =====
-clk           slow    registers  3,600   1.554  1.691  1.633  0.137
-clk           slow    SRAMs      12      1.481  1.550  1.529  0.069
-s_axil_aclk   slow    registers  223     1.630  1.651  1.639  0.021
-clk           fast    registers  3,600   0.669  0.751  0.712  0.082
-clk           fast    SRAMs      12      0.661  0.685  0.673  0.024
-s_axil_aclk   fast    registers  223     0.682  0.692  0.686  0.010
+clk           slow    registers  3,222   1.756  1.895  1.849  0.139
+clk           slow    SRAMs      12      1.742  1.851  1.789  0.109
+s_axil_aclk   slow    registers  223     1.850  1.881  1.874  0.031
+clk           fast    registers  3,222   0.721  0.803  0.766  0.082
+clk           fast    SRAMs      12      0.716  0.763  0.735  0.047
+s_axil_aclk   fast    registers  223     0.776  0.792  0.786  0.016
 ============  ======  =========  ======  =====  =====  =====  =====
 
-All times are in ns. The means differ by 0.006 ns at the slow corner and
-0.026 ns at the fast one.
+All times are in ns. The means differ by 0.025 ns at the slow corner and
+0.019 ns at the fast one. The balance chain in front of the AXI4-Lite tree
+has 12 buffers in R08 (10 in R06), since the core tree grew by about
+0.2 ns.
 
 Timing repair
 -------------
@@ -336,6 +337,16 @@ corner. Hold repair may use the kit's delay cells, which cut the hold cells
 from about 2,500 buffers to about 600. Repair keeps the logic and its pin
 order (no rebuilt cones, swapped pins or cloned gates), which the
 equivalence checks pair by name.
+
+Every bank pin has long paths and a short one that meet in the last gate
+before the pin (the upper result through the swap and write select, the
+FIFO read register to the write data, the write address beside the data,
+the re-indexer's address copy to the read address). A hold buffer on the net
+from that gate to the pin would delay the long paths as well, so before each
+hold repair the flow marks every net from logic into an SRAM input as not to
+be touched (``sram_input_nets`` in ``flow/setup.tcl``), and the repair pads
+the short branch further back. A net that a register drives straight into a
+pin carries one path only and stays free.
 
 The ``scan_en`` tree is held by case analysis in both modes, so repair
 would take its buffers for idle ones. On the first run it removed 103 of
@@ -358,41 +369,66 @@ database, DEF and netlist are written before any extraction.
 
 The routed block is extracted once with the kit's nominal rules, and the
 SPEF is written for each corner with its capacitance scaled as above. These
-are the figures of the flow's own timing in run R06.
+are the figures of the flow's own timing in run R08.
 
 =======================================  ===================  ===================
 Result                                   Slow corner          Fast corner
 =======================================  ===================  ===================
-Worst setup slack, after the tree        +1.19 ns             +4.07 ns
-Worst hold slack, after the tree         +0.28 ns             +0.10 ns
-Worst setup slack, global routes         +0.66 ns             +4.37 ns
-Worst hold slack, global routes          +0.31 ns             +0.10 ns
-Worst setup slack, extracted             +1.27 ns             +4.30 ns
-Worst hold slack, extracted              +0.26 ns             +0.07 ns
+Worst setup slack, after the tree        +1.08 ns             +4.10 ns
+Worst hold slack, after the tree         +0.25 ns             +0.10 ns
+Worst setup slack, global routes         +0.97 ns             +4.36 ns
+Worst hold slack, global routes          +0.27 ns             +0.10 ns
+Worst setup slack, extracted             +1.23 ns             +4.31 ns
+Worst hold slack, extracted              +0.18 ns             +0.03 ns
+Worst setup slack, after the ECO         +1.23 ns             +4.31 ns
+Worst hold slack, after the ECO          +0.27 ns             +0.09 ns
 Total negative slack                     0                    0
 =======================================  ===================  ===================
 
 =======================================  ==================================
 Result                                   Value
 =======================================  ==================================
-Standard cells, fill aside               48,737
-Clock tree buffers                       729, and 10 in the AXI4-Lite
+Standard cells, fill aside               49,025
+Clock tree buffers                       678, and 12 in the AXI4-Lite
                                          balance chain
-Hold cells                               827
-Utilization of the free area, cells      57.5%
+Hold cells                               794
+Utilization of the free area, cells      55.4%
 without fill
-Global route                             23 gcell edges over the reduced
-                                         capacity by one or two tracks
 Router DRC violations                    0
 Antenna violations                       0
-Wire length                              2.64 m
-Run time, clock tree to GDS              about 70 s on 8 threads
+Wire length                              2.61 m
+Run time, floorplan to ECO               under two minutes on 8 threads
 =======================================  ==================================
+
+ECO
+---
+
+``flow/eco.tcl`` takes the routed database with its extracted wires at both
+corners and repairs what misses its margins there, 0.05 ns for setup and for
+hold. That is twice the largest gap seen between the flow's timing and the
+sign-off's, and it also covers the few picoseconds that flat timing at the
+chip level loses against the block alone. A round removes the fill, starts
+an incremental global route, repairs setup and then hold (the SRAM input
+nets again left alone, existing cells never sized down), legalizes only the
+new and resized cells, destroys the wires of every net on them, ends the
+global route, routes those nets in detail, fills, and extracts the block
+again. The repair's estimate of the rerouted wires can be tens of
+picoseconds off, so the stage runs up to three rounds and stops as soon as
+both margins hold on the new extraction. It writes ``8_eco.odb``, its DEF,
+netlists and SPEF, which the GDS, the views and the sign-off read, and
+``reports/8_eco.rpt`` with the slack before and after and every cell that
+it added, resized or removed, or the line that there was nothing to fix.
+
+In R08 the routed block met setup by 1.23 ns but hold at the fast corner by
+only 0.031 ns. The first round ended at 0.019 ns once extracted and the
+second at 0.093 ns. In all, 109 hold cells were added and 20 buffers
+resized, and 37 nets were routed again with no router or antenna violation.
+Run R07 shows why a single round is not enough (runs/r07_rebalanced_layout.rst).
 
 GDS and hand-off views
 ----------------------
 
-KLayout merges the routed DEF with the standard cells' GDS and the four
+KLayout merges the ECO stage's DEF with the standard cells' GDS and the four
 SRAMs' GDS (``flow/gds.py``). It reads run-time copies of the platform's
 technology file and layer map, and the LEF files by absolute path, since a
 DEF read with LEF paths that the reader cannot find loses its vias with
@@ -412,21 +448,33 @@ View                                    Content
 ``blowhole_dem_slow.lib``,              timing models, one corner to a session, from the
 ``blowhole_dem_fast.lib``               function-mode constraints without the driving cell
 ``blowhole_dem.v``                      routed netlist with scan, fill cells left out
+``blowhole_dem_power.v``                the same with supply pins, for LVS at the chip level
 ``blowhole_dem_slow.spef``,             extracted parasitics of each corner
 ``blowhole_dem_fast.spef``
 ``blowhole_dem_func.sdc``,              constraints of each mode as the layout meets them,
 ``blowhole_dem_shift.sdc``              with the port budgets counted from the built trees
 ``blowhole_dem_clones.csv``             clone record of the routed netlist
+``blowhole_dem_scan_chains.txt``        scan chains: ports, clock, length and flops
 ======================================  ====================================================
+
+Each view opens with a line that names ``make handoff``, the script and the
+corner. ``make update-views`` copies the LEF, the Liberty files, the SDC
+files, the clone record and the chain list into ``views/``, where they are
+committed, and the sign-off compares each committed view with the one that
+its build has just made. The GDS, the netlists and the SPEF stay build
+products.
 
 The driving cell is left out of the timing models' constraints because a
 model would count its delay into every arc, and the top level adds its own
 driver. The router's abstract blocks every layer over the notch, as it does
 for any part of the bounding box outside the die. ``flow/clip_abstract.py``
 cuts those obstructions back to the L and describes the L on the OVERLAP
-layer, and ``flow/check_abstract.py`` then confirms that no pin or
-obstruction of the abstract reaches into the notch, which stays free for
-the front end.
+layer. It also blocks Metal1 to Metal5, their vias and TopVia1 over the whole
+L, so that the chip level routes nothing through the block on them, and
+removes the obstruction on TopMetal1, where the block has nothing but its
+supply straps, which are pins that the chip level can reach from TopMetal2.
+``flow/check_abstract.py`` then confirms that no pin or obstruction of the
+abstract reaches into the notch, which stays free for the front end.
 
 Checks
 ------
@@ -439,8 +487,9 @@ other than R0 or MX, when a supply pin has no net, or when the grid or the
 placement check fails.
 
 ``scripts/check_floorplan.py`` then holds the placed DEF, the chain list and
-the settings to the floorplan and scan targets: the starting utilization
-within 2% of 52% (the placed value is printed too), no cell in the notch,
+the settings to the floorplan and scan targets: the die equal to the fixed L
+of the settings, the starting utilization within 2% of 52% (the placed value
+is printed too), no cell in the notch,
 the margin or an SRAM halo, every pin group on its edge, every SRAM in R0 or
 MX, eight chains that run as listed from ``scan_in`` to ``scan_out`` through
 at most buffers, each within one clock domain and balanced within 10% in its
@@ -450,5 +499,6 @@ After the tree the flow also stops when a clock net drives more than eight
 pins, when the two clocks' mean insertion delays differ by more than
 0.10 ns, or when the ``scan_en`` tree has lost a buffer. After routing it
 stops on a global route overflow or on a port that lies on a net of
-another name. The router's DRC count and the antenna count go to
-``build/layout/reports/7_route_checks.rpt``.
+another name, and after routing and after the ECO stage on any router DRC
+violation or antenna violation, whose counts go to
+``build/layout/reports/7_route_checks.rpt`` and ``8_eco_checks.rpt``.

@@ -319,6 +319,26 @@ For carrier k with bins Y0, Y1 and estimates H0, H1:
 estimate comes out as 2,048. When CSI is 0, Z is 0. Saturation of Z sets the
 sticky ``SAT_OUT`` status bit.
 
+Size
+----
+
+The specification estimated about 34,000 placed cells and left
+``INTERP_TAPS`` (2 to 4) to bring the count near that figure. At 2, the
+lowest setting, the first synthesis gave 43,920 cells (48,945 placed with scan
+and repair), the netlist of the RTL freeze 42,019 (48,737 placed), and the
+rebalanced netlist 42,385 (49,025 placed, run R08). About 18,000 of them are
+the combiner's exact products (eight 16 x 16 for conj(H) Y, four squares for
+the CSI and two 34 x 13 for the normalization) and its divider. The cell area
+with scan flops, 0.59 mm2 in R08, is what the outline was drawn for
+(0.62 mm2), so the count is high because the cells are small, not because
+the block is large.
+
+The planned size is therefore corrected to about 49,000 placed cells, with
+no function cut and none added. A cheaper normalization (a reciprocal table
+with one Newton step and products truncated to the output's precision) might
+hold the same output error with fewer cells. That is area recovery for a
+later release, not part of this one.
+
 Clocks, resets and modes
 ------------------------
 

@@ -229,11 +229,14 @@ Not covered
 Results
 -------
 
+These come from the sign-off command's run R08, on the RTL of commit 932de6e.
+
 =====================================  ==================================================
 Check                                  Result
 =====================================  ==================================================
 bench on the RTL                       all nine runs pass
-``symbol_cycles`` (bound 13,000)       12,701 (12,701 to 12,701 over the four symbols)
+``symbol_cycles`` (bound 13,000)       12,699 (12,699 to 12,699 over the four symbols),
+                                       12,701 before the lane lost two cycles
 ``FIFO_PEAK`` in the workload (266)    195 words
 line and branch coverage (90%)         99.6% of lines, 98.6% of branches
 mutants (26 of 30, 14 of 20)           30 of 30 and 18 of 20 caught, two of the control
