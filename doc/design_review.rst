@@ -229,10 +229,14 @@ estimators and against the stage and latency checks.
        repair on the net after the last select would also delay the long
        path, so stage W could pass at placement and fail after repair.
      - moderate
-     - Hold buffers go on the short branches only, and the stage table is
-       taken after hold repair and extraction.
-     - Stage-balance check on the routed, extracted layout, and the sign-off
-       hold check at both corners.
+     - Hold buffers go on the short branches only: every hold repair, the
+       ECO's included, leaves the nets from logic into the SRAM inputs alone
+       (``sram_input_nets`` in flow/setup.tcl). The stage table is taken
+       after hold repair, the ECO stage and extraction.
+     - Stage-balance check on the routed, extracted layout (run R08: stage W
+       at 89.2% and 87.5%, every stage with at least 1.24 ns of slack), and
+       the sign-off hold check at both corners (+0.264 ns slow, +0.089 ns
+       fast).
    * - 20
      - Stage I was estimated at 42 to 44% plus 37% less one clock-to-output.
        If the 37% was mostly wire and hold delay, stage I lands near or
@@ -241,7 +245,10 @@ estimators and against the stage and latency checks.
      - The sequencer's own address computation moves into stage I from the
        cycle before (the butterfly count is formed from the previous count
        in the issue cycle). No delay is added.
-     - Stage-balance check on the routed layout.
+     - Stage-balance check on the routed layout. In run R08 lane 1's stage I
+       is at 73.8%, but lane 0's is at 57.1%, below the floor, and stays
+       open in signoff/pending: nothing of the cycle before is left to move
+       but the pass restart select.
 
 Held up under review
 --------------------
