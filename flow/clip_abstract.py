@@ -4,7 +4,9 @@
 Layers named in --cover get the whole L as one obstruction instead of the
 router's detailed boxes, so the chip level routes nothing through the block
 on them. Layers named in --open lose their obstructions, where the block
-has nothing but its supply pins.
+has nothing but its supply pins. A layer named in --between is blocked over
+the whole L except around the pins on it, which keep the layer's spacing
+clear, so the chip level can reach the pins but route nothing between them.
 """
 
 import argparse
@@ -47,6 +49,7 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--cover", nargs="*", default=[], help="layers blocked over the whole L")
     parser.add_argument("--open", nargs="*", default=[], help="layers left without obstructions")
+    parser.add_argument("--between", nargs="*", default=[], help="LAYER:SPACING, blocked between the pins on it")
     args = parser.parse_args()
 
     points = check_abstract.die_polygon(args.def_path)
@@ -56,6 +59,35 @@ def main():
     outline = subtract((min(xs), min(ys), max(xs), max(ys)), notch)
 
     lines = open(args.lef).read().splitlines()
+
+    # Pin shapes on the layers blocked between pins
+    between = {}
+    for entry in args.between:
+        layer, spacing = entry.split(":")
+        between[layer] = float(spacing)
+    pin_boxes = {layer: [] for layer in between}
+    in_pin = False
+    pin_layer = None
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            in_pin = True
+        elif in_pin and words[:1] == ["OBS"]:
+            in_pin = False
+        elif in_pin and words[:1] == ["LAYER"]:
+            pin_layer = words[1]
+        elif in_pin and words[:1] == ["RECT"] and pin_layer in between:
+            pin_boxes[pin_layer].append(tuple(float(word) for word in words[1:5]))
+    blocked = {}
+    for layer, spacing in between.items():
+        if not pin_boxes[layer]:
+            check_abstract.fail(f"no pin on {layer} to keep clear")
+        boxes = list(outline)
+        for x1, y1, x2, y2 in pin_boxes[layer]:
+            cut = (x1 - spacing, y1 - spacing, x2 + spacing, y2 + spacing)
+            boxes = [part for box in boxes for part in subtract(box, cut)]
+        blocked[layer] = sorted(boxes)
+
     result = []
     in_macro = in_obstruction = False
     clipped = removed = 0
@@ -74,13 +106,16 @@ def main():
             for layer in args.cover:
                 result.append(f"    LAYER {layer} ;")
                 result.extend(f"     RECT  {' '.join(number(value) for value in box)} ;" for box in outline)
+            for layer, boxes in blocked.items():
+                result.append(f"    LAYER {layer} ;")
+                result.extend(f"     RECT  {' '.join(number(value) for value in box)} ;" for box in boxes)
             layer = None
             continue
         elif in_obstruction and words == ["END"]:
             in_obstruction = False
         if in_obstruction and words[:1] == ["LAYER"]:
             layer = words[1]
-        if in_obstruction and layer in args.cover + args.open:
+        if in_obstruction and layer in args.cover + args.open + list(between):
             if words[:1] == ["LAYER"] and layer in args.open:
                 opened.add(layer)
             continue
@@ -109,7 +144,8 @@ def main():
     with open(args.output, "w") as handle:
         handle.write("\n".join(kept) + "\n")
     print(f"clip_abstract: {clipped} obstruction boxes clipped to the L, {removed} of them wholly in the notch; "
-          f"the whole L blocked on {', '.join(args.cover) or 'no layer'}; obstructions removed on {', '.join(sorted(opened)) or 'no layer'}")
+          f"the whole L blocked on {', '.join(args.cover) or 'no layer'}; obstructions removed on {', '.join(sorted(opened)) or 'no layer'}; "
+          + "; ".join(f"{layer} blocked between {len(pin_boxes[layer])} pins in {len(boxes)} boxes" for layer, boxes in blocked.items()))
 
 
 if __name__ == "__main__":

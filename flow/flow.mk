@@ -169,7 +169,8 @@ gds: $(FINAL_GDS) $(LAYOUT_DIR)/final.png
 VIEWS_DIR  := $(BUILD)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 HANDOFF_VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
-	$(foreach corner,slow fast,$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+	$(foreach corner,slow fast,$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_shift_$(corner).lib \
+		$(VIEWS_DIR)/$(TOP)_$(corner).spef) \
 	$(foreach mode,func shift,$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEWS_DIR)/$(TOP)_clones.csv \
 	$(VIEWS_DIR)/$(TOP)_power.v $(VIEWS_DIR)/$(TOP)_scan_chains.txt \
 	$(VIEWS_DIR)/abstract_check.txt
@@ -183,10 +184,11 @@ view_libs_fast = $(LAYOUT_FAST_LIB) $(MACRO_FAST_LIBS)
 define run_view
 	@mkdir -p $(VIEWS_WORK)
 	DESIGN_TOP=$(TOP) THREADS=$(LAYOUT_THREADS) VIEW_KIND=$(1) VIEW_OUTPUT=$(2).next VIEW_CORNER=$(3) \
+	VIEW_LIBRARY=$(basename $(notdir $(2))) \
 	VIEW_LIBS="$(view_libs_$(3))" VIEW_INPUT=$(ECO_DB) VIEW_SDC=$(4) VIEW_SPEF=$(LAYOUT_DIR)/8_eco_$(3).spef \
 	$(LAYOUT_PINNED) $(ROUTER) -exit flow/views.tcl > $(VIEWS_WORK)/$(notdir $(2)).log 2>&1 \
 		|| { tail -n 20 $(VIEWS_WORK)/$(notdir $(2)).log; exit 1; }
-	$(if $(5),python3 flow/view_header.py --kind $(5) --source "the routed block at the $(3) corner" $(2).next)
+	$(if $(5),python3 flow/view_header.py --kind $(5) --source "the routed block at the $(3) corner with $(notdir $(4))" $(2).next)
 	mv $(2).next $(2)
 endef
 
@@ -197,8 +199,17 @@ $(VIEWS_WORK)/func_no_driver.sdc: $(FUNC_SDC)
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q set_driving_cell $@
 
+$(VIEWS_WORK)/shift_no_driver.sdc: $(SHIFT_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_DEPS) $(VIEWS_WORK)/func_no_driver.sdc
 	$(call run_view,liberty,$@,$*,$(VIEWS_WORK)/func_no_driver.sdc,liberty)
+
+# Shift mode has models of its own, with scan_en held high
+$(VIEWS_DIR)/$(TOP)_shift_%.lib: $(VIEW_DEPS) $(VIEWS_WORK)/shift_no_driver.sdc
+	$(call run_view,liberty,$@,$*,$(VIEWS_WORK)/shift_no_driver.sdc,liberty)
 
 $(VIEWS_DIR)/$(TOP)_func.sdc: $(VIEW_DEPS) $(FUNC_SDC)
 	$(call run_view,sdc,$@,slow,$(FUNC_SDC),sdc)
@@ -208,17 +219,18 @@ $(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEW_DEPS) $(SHIFT_SDC)
 
 # The router's abstract blocks all of its bounding box outside the die, so
 # its obstructions are clipped to the L, which goes on OVERLAP. The signal
-# layers and their vias are blocked over the whole L, and TopMetal1 keeps
-# only the supply straps, which are pins, so that the chip level can drop
-# its vias onto them from TopMetal2.
-ABSTRACT_COVER := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1
-ABSTRACT_OPEN  := TopMetal1
+# layers and their vias are blocked over the whole L. TopMetal1 belongs to
+# the block's grid: it is blocked everywhere but around the supply straps,
+# which are pins and keep TopMetal1's minimum spacing (1.64 um) clear, so
+# that the chip level can drop its vias onto them from TopMetal2.
+ABSTRACT_COVER   := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1
+ABSTRACT_BETWEEN := TopMetal1:1.64
 $(VIEWS_WORK)/$(TOP)_unclipped.lef: $(VIEW_DEPS)
 	$(call run_view,lef,$@,slow,)
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_WORK)/$(TOP)_unclipped.lef $(FINAL_DEF) flow/clip_abstract.py flow/check_abstract.py flow/view_header.py
 	python3 flow/clip_abstract.py --lef $< --def $(FINAL_DEF) --top $(TOP) --output $@.next \
-		--cover $(ABSTRACT_COVER) --open $(ABSTRACT_OPEN)
+		--cover $(ABSTRACT_COVER) --between $(ABSTRACT_BETWEEN)
 	python3 flow/view_header.py --kind lef --source "the routed block" $@.next
 	mv $@.next $@
 
@@ -253,7 +265,8 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/8_eco_%.spef
 # in the repository are copied to views/ from a signed-off build, and the
 # sign-off compares each with the one that the run just built. The GDS,
 # the netlist and the SPEF stay build products.
-COMMITTED_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_clones.csv \
+COMMITTED_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_shift_slow.lib $(TOP)_shift_fast.lib \
+	$(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_clones.csv \
 	$(TOP)_scan_chains.txt
 
 .PHONY: update-views

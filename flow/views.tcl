@@ -30,7 +30,7 @@ read_spef $::env(VIEW_SPEF)
 
 switch $kind {
     liberty {
-        write_timing_model -library_name $::env(DESIGN_TOP)_$corner -cell_name $::env(DESIGN_TOP) $output
+        write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name $::env(DESIGN_TOP) $output
     }
     sdc {
         write_sdc -digits 4 $output
