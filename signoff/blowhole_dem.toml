@@ -123,3 +123,11 @@ built = "build/views/blowhole_dem_clones.csv"
 [[rebuilt]]
 committed = "views/blowhole_dem_scan_chains.txt"
 built = "build/views/blowhole_dem_scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/blowhole_dem_shift_slow.lib"
+built = "build/views/blowhole_dem_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/blowhole_dem_shift_fast.lib"
+built = "build/views/blowhole_dem_shift_fast.lib"
