@@ -1,103 +1,288 @@
 Integration notes
 =================
 
-Blowhole-DEM is delivered as one flat hard macro, ``blowhole_dem``, with the
-views that ``make handoff`` writes into build/views/. This page gives what the
-chip level needs to place, connect, time and power it. The figures come from
-the routed block of run R06 (runs/r06_signoff_pass.rst), the last whole
-sign-off run.
+Blowhole-DEM is delivered as one flat hard macro, ``blowhole_dem``. This page
+gives what the chip level needs to place, connect, time, power and test it.
+Every figure comes from the routed block of run R08 (runs/r08_signoff_pass.rst),
+laid out by the scripts of commit 46c6dd7 and signed off, unless a paragraph names another run.
+Release 1.0 is that block, rebuilt from a clean clone in the release run R10
+(runs/r10_release.rst).
 
 Views
 -----
 
-=====================================  ==============================================
-View                                   Contents
-=====================================  ==============================================
-``blowhole_dem.gds``                   the merged layout, cells and SRAMs included
-``blowhole_dem.lef``                   the abstract: L outline, pins, obstructions
-``blowhole_dem_slow.lib``              timing model at 1.08 V, 125 C, max RC
-``blowhole_dem_fast.lib``              timing model at 1.32 V, -40 C, min RC
-``blowhole_dem.v``                     the routed netlist, with scan
-``blowhole_dem_slow.spef``,            parasitics of the routed block
+The views that integration reads and that are small enough for the
+repository are committed in ``views/``. The sign-off compares each of them
+with the view that its own build has just made, so a committed view never
+differs from the layout that was signed off. The GDS, the netlists and the
+parasitics are build products that ``make handoff`` writes to
+``build/views/``.
+
+=================================  ==========  ====================================================
+View                               Where       Contents
+=================================  ==========  ====================================================
+``blowhole_dem.lef``               views/      abstract: the L on OVERLAP, pins, obstructions
+``blowhole_dem_slow.lib``          views/      timing model at 1.08 V, 125 C, function mode
+``blowhole_dem_fast.lib``          views/      timing model at 1.32 V, -40 C, function mode
+``blowhole_dem_shift_slow.lib``,   views/      timing models of shift mode (``scan_en`` high)
+``blowhole_dem_shift_fast.lib``                at the same corners
+``blowhole_dem_func.sdc``,         views/      the block's constraints of each mode, as the
+``blowhole_dem_shift.sdc``                     routed block meets them
+``blowhole_dem_clones.csv``        views/      the clone record
+``blowhole_dem_scan_chains.txt``   views/      scan chains: ports, clock, length, flops in order
+``blowhole_dem.gds``               build only  the merged layout, cells and SRAMs included
+``blowhole_dem.v``                 build only  the routed netlist with scan, fill left out
+``blowhole_dem_power.v``           build only  the same with supply pins, for LVS at the top
+``blowhole_dem_slow.spef``,        build only  parasitics of the routed block
 ``blowhole_dem_fast.spef``
-``blowhole_dem_func.sdc``,             the block's constraints by mode
-``blowhole_dem_shift.sdc``
-``blowhole_dem_clones.csv``            the clone record: registers that copy another
-=====================================  ==============================================
+=================================  ==========  ====================================================
 
-Each Liberty view is written in a session of its own, from an SDC without
-the driving cells, so the fast view carries the fast clock-to-output times
-and the port's own driver is not counted twice.
+``make handoff`` rebuilds every view from the committed sources, and
+``make update-views`` copies the committed ones from a build into
+``views/``. ``make signoff`` then checks them (the sign-off's ``rebuilt``
+check). The release run's build products had these checksums:
 
-Outline and notch
------------------
+=================================  ================================================================
+File in build/views/               SHA-256
+=================================  ================================================================
+``blowhole_dem.gds``               ``2781576a67c6548404cae6383c051f3c082c44d3c830f4ca0937d1ff931c1535``
+``blowhole_dem.v``                 ``53fea4ae9aca993907c79c62db9011b7c89eb22cad6c3209b30e42c8d6efde24``
+``blowhole_dem_power.v``           ``8523739cf960a7d8734f6f535035588fc4ccddbb1ee47c16c56f27683a04b673``
+``blowhole_dem_slow.spef``         ``b66fc3f1da92d29ec7976f463c2bb6767a36278355c1139ec9d6d516cf1ae80a``
+``blowhole_dem_fast.spef``         ``5b4650cf249a48d45c9f728809e6eb817b5e96a5a613a1e00cd9cdfae4b67454``
+=================================  ================================================================
+
+The release run's routed DEF and every committed view were byte for byte
+those of R08, so these files are R08's too.
+
+Each Liberty view was written in a session of its own, from its mode's SDC
+without the driving cells, so the fast view carries the fast clock-to-output
+times and the port's own driver is not counted twice. The fast views use the
+SRAMs' models at -55 C, the coldest that the kit gives for them, with the
+cells at -40 C. Every output has two ``rising_edge`` groups, the early one
+marked ``sdf_cond "1'b1"``, which a reader that ignores the condition takes
+as the minimum delay. The models carry no on-chip variation of their own,
+and their ``area`` attribute is the writer's own figure, neither the cell
+area nor the outline, which the LEF gives. The two SPEF files
+come from one extraction with the kit's nominal rules; they differ only in
+``*C_UNIT`` (1.12 and 0.88 pF), the spread that the sign-off puts on those
+rules, and their resistances are the same.
+
+The SDC views are the block's own constraints. Their port budgets name the
+clock pin of one of the block's registers in ``-reference_pin``, and the
+sign-off picks its own reference register at each corner, so the views
+serve to time the block alone with its netlist and SPEF and may differ from
+the sign-off's choice by a few tens of picoseconds. The chip level times the
+block through the Liberty views.
+
+Outline and layers
+------------------
 
 The LEF's bounding box is 2,531.04 by 1,595.16 um. The front end owns the
 notch at the northwest corner, from (0, 665.28) to (1,059.84, 1,595.16) um.
 The abstract has no pin and no obstruction in the notch, which the flow
-checks on every build (flow/check_abstract.py), so the front end can be
-placed and routed there. The block uses Metal1 to Metal5 for signals and
-TopMetal1 for its supply straps. TopMetal2 is free for the chip level over
-the whole outline.
+checks on every build (``flow/check_abstract.py``). The block must be placed
+in R0 only, since a mirrored L would put the notch and the pin sides
+elsewhere, with its origin on a multiple of 0.48 um in x and 3.78 um in y.
+The block's tracks on Metal1 to Metal5 run every 0.48 um across and 0.42 um
+along the rows from its origin, and its pins sit on them, so the chip's
+tracks must follow the same grid at the pins. A flow that cuts the rows
+under the block's bounding box must make rows again in the notch, which
+the OVERLAP layer leaves outside the block.
+
+Inside the L the abstract blocks Metal1 to Metal5, Via1 to Via4 and TopVia1
+completely, so the chip level routes nothing through the block below
+TopMetal1. TopMetal1 carries the block's supply straps, which are pins. It
+is blocked over the L except for a space of 1.64 um (the layer's minimum
+spacing) around each strap, so the chip level can reach the straps from
+TopMetal2 but routes no signal between them. TopMetal2 is free over the
+whole outline.
 
 Pins
 ----
 
-=================================  ========================  =========================
-Ports                              Edge                      Layers
-=================================  ========================  =========================
-``s_axis_*``                       the notch's inner edges   Metal3 and Metal4
-``m_axis_*``                       east                      Metal3
+=================================  ========================  =================
+Ports                              Edge                      Layer
+=================================  ========================  =================
+``s_axis_*`` (66)                  the notch's inner edges,  Metal4 on the
+                                   half on each, packed      north-facing edge,
+                                   toward the inner corner   Metal3 on the
+                                                             west-facing edge
+``m_axis_*`` (67)                  east                      Metal3
 ``s_axil_*``, ``clk``, ``rst_n``,  south                     Metal4
-``scan_*``
-``VDD``, ``VSS``                   TopMetal1 straps, north   TopMetal1
-                                   to south every 25.2 um
-=================================  ========================  =========================
+``scan_*`` (135)
+``VDD``, ``VSS``                   TopMetal1 straps          TopMetal1
+=================================  ========================  =================
 
-The deinterleaver sits east of the block, one partition away, so the
-carrier output faces it. The sample input faces the front end in the notch.
+The sample pins are split by bit index: ``s_axis_tdata[0]`` to ``[32]`` lie
+on the north-facing edge and ``[33]`` to ``[63]``, ``s_axis_tuser`` and
+``s_axis_tvalid`` on the west-facing edge. Sixteen inputs are read by no
+logic, as the interface specification allows: ``s_axis_tdata`` bits 14,
+15, 30, 31, 46, 47, 62 and 63, ``s_axil_wdata[31:28]`` and
+``s_axil_wstrb[3:0]``.
 
-Clocks and timing
------------------
+The supply straps run north to south, 2.2 um wide. VDD and VSS alternate
+12.6 um apart, so each net has a strap every 25.2 um: 100 for VDD from
+x = 23.2 um to 2,518.0 um and 99 for VSS from x = 35.8 um to 2,505.4 um
+(centres). In the west part of the L they end at the notch's edge.
 
-``clk`` (100 MHz) and ``s_axil_aclk`` (50 MHz) must come from the same
-divider with rising edges aligned. Paths between them are timed as one core
-period, with no synchronizer in the block. The two trees are balanced inside
-the block to the same insertion delay, so the chip level must deliver both
-clocks to the block's pins with the same latency and skew.
+Clocks
+------
 
-=======================  ============  ============
-Insertion delay (mean)   slow corner   fast corner
-=======================  ============  ============
-``clk``                  1.62 ns       0.71 ns
-``s_axil_aclk``          1.63 ns       0.68 ns
-=======================  ============  ============
+``clk`` (100 MHz) and ``s_axil_aclk`` (50 MHz) must come from one divider
+with rising edges aligned. Every path between them is timed as one core
+period, and the block has no synchronizer. Inside the block the two trees
+end at the same mean insertion delay, within 0.025 ns at every corner.
 
-These are the sign-off command's mean arrivals at the registers of run R06.
+=====================  ======  =================  ======  ======
+Clock, sinks           Corner  Insertion delay    Mean    Skew
+=====================  ======  =================  ======  ======
+``clk``, registers     slow    1.756 to 1.895 ns  1.849   0.139
+``clk``, SRAMs         slow    1.742 to 1.851 ns  1.789   0.109
+``s_axil_aclk``        slow    1.850 to 1.881 ns  1.874   0.031
+``clk``, registers     fast    0.721 to 0.803 ns  0.766   0.082
+``clk``, SRAMs         fast    0.716 to 0.763 ns  0.735   0.047
+``s_axil_aclk``        fast    0.776 to 0.792 ns  0.786   0.016
+=====================  ======  =================  ======  ======
 
-Port budgets are given against the mean clock arrival at the block's
-registers, as the block's SDC states them: sample input 3.5 ns, carrier
-output 4.5 ns, AXI4-Lite input 10 ns and output 9 ns on ``s_axil_aclk``,
-``rst_n`` and scan 35% of the period in and 45% out. Every port is timed with
-an ``sg13g2_buf_4`` driver and a 20 fF load.
+These are the project's clock report after the ECO stage
+(``build/layout/reports/8_eco_clocks.rpt``), each sink's arrival taken
+midway between its early and late value, with the clock pins driven as by
+``sg13g2_buf_4``, as the SDC states. The Liberty views give the trees as
+``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, over
+a range of input slews.
 
-Resets and scan
----------------
+The chip level must deliver the two clock pins with their rising edges
+aligned. Any skew between the pins adds to the paths between the domains,
+whose worst hold slack at the fast corner is 0.182 ns from the core to the
+AXI4-Lite registers and 0.193 ns the other way, and whose worst setup slack
+at the slow corner is 2.19 ns (the flow's timing of R08 on extracted wires).
+The skew between the two pins must therefore stay within 0.1 ns either way
+at every corner. The top's own
+flops that talk to the block should be balanced to the block's registers,
+that is to the pin plus the insertion delay above, not to the clock pins. In
+shift mode both pins take the same 25 MHz clock, again with edges aligned.
 
-Both resets are synchronous and active low. ``rst_n`` goes with ``clk`` and
-``s_axil_aresetn`` with ``s_axil_aclk``. Either can be asserted alone, and the
-interface specification gives what each does at the ports. The block has
-eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifted with
-``scan_en`` high at 25 MHz on both clocks. Seven chains are on ``clk`` and one
-is on ``s_axil_aclk`` (doc/dft.rst).
+Port budgets
+------------
+
+The block was closed against these budgets, each counted from the mean
+arrival of its clock at the block's registers, with every port driven by
+``sg13g2_buf_4`` and loaded with 20 fF:
+
+==================================  =================  =============  ============
+Ports                               Clock              Input delay    Output delay
+==================================  =================  =============  ============
+``s_axis_*``                        ``clk``            3.5 ns
+``m_axis_*``                        ``clk``                           4.5 ns
+``rst_n``, ``scan_en``,             ``clk``            3.5 ns         4.5 ns
+``scan_in``, ``scan_out``
+``s_axil_*``                        ``s_axil_aclk``    10 ns          9 ns
+every port, shift mode              its clock          14 ns (35%)    18 ns (45%)
+==================================  =================  =============  ============
+
+The minimum delay is 0 on every port. So the top level must get each input
+to its pin no later than the input delay after the clock edge reaches the
+block's registers, must hold it there until that edge has reached them, and
+may use an output no earlier than the block's clock-to-output at the pin.
+Seen from the clock pins, that hold time is the insertion delay plus a
+little: the Liberty hold arcs reach up to about 1.9 ns at the slow corner
+and 0.85 ns at the fast corner over their range of input slews, on the
+AXI4-Lite and sample inputs. The Liberty views hold these setup, hold and
+clock-to-output arcs at the pins, with the block's trees included, and the
+chip level should time against them. With zero input and output delay the
+block keeps 0.108 ns of hold at its inputs (``s_axil_araddr[12]``) and
+0.166 ns at its outputs (``m_axis_tdata[27]``) at the fast corner
+(sign-off, R08).
+
+Hold margin for flat timing
+---------------------------
+
+Inside the block the worst hold slack at the fast corner is +0.089 ns
+(sign-off, R08; +0.264 ns at the slow corner), and the ECO stage keeps at
+least 0.05 ns in the flow's own timing. That is the margin that a flat
+analysis at the chip level has before a path inside the block misses hold,
+for example through a different extraction or clock arrival at the block's
+pins.
+
+Resets
+------
+
+Both resets are synchronous and active low, and both clocks must run while
+either is asserted. ``rst_n`` is sampled by ``clk`` and ``s_axil_aresetn``
+by ``s_axil_aclk``. The block has no reset synchronizer, so the chip level
+must assert and release each reset synchronously to its clock, meeting the
+setup and hold arcs of the Liberty views. ``rst_n`` also reaches registers
+on ``s_axil_aclk``, because a core reset clears the AXI4-Lite end of every
+request, so its release must meet the arcs against both clocks. One core
+cycle of ``rst_n`` is enough: the block stretches it to two. What each reset
+does at the ports, and what it keeps, is in doc/interface.rst (Resets).
+After a one-cycle pulse the core stays in reset for a second cycle, so the
+first sample or request that it takes is in the second cycle after the
+pulse. After a longer pulse it is the first cycle after the release.
+
+Scan
+----
+
+The block has eight mux-D scan chains, from ``scan_in[i]`` to
+``scan_out[i]``, shifted with ``scan_en`` high at 25 MHz on both clocks.
+``scan_en`` must be low in function mode. No chain crosses a clock domain:
+
+=====  ===============  =====
+Chain  Clock            Flops
+=====  ===============  =====
+0      ``clk``          460
+1      ``clk``          460
+2      ``clk``          460
+3      ``clk``          461
+4      ``clk``          460
+5      ``s_axil_aclk``  223
+6      ``clk``          460
+7      ``clk``          461
+=====  ===============  =====
+
+The index of the AXI4-Lite chain follows from placement, so a test program
+takes each chain's clock and order from ``views/blowhole_dem_scan_chains.txt``,
+which matches the layout that the sign-off checked. Its ports are timed
+against ``clk``, which is the same in shift mode. ``scan_en`` has no timing
+arc in either mode's Liberty view, because each mode holds it constant. It
+drives 3,445 flops and five clock gates through a tree of 494 buffers, so
+the chip level must treat it as static and let it settle for a whole 40 ns
+shift period before the first shift edge and before the edge after the
+last one. The block defines no capture timing of its own. A shift can write
+the SRAMs through their enables and leaves every flop at random, so after a
+scan test both resets must be asserted, the configuration written again and
+the twiddle table and the carrier map loaded again (doc/dft.rst). The RTL ties ``scan_out`` low,
+because the chains go in during layout, so an equivalence check between the
+RTL and the netlist must hold ``scan_en`` at 0 and leave ``scan_out`` out.
 
 Power
 -----
 
-The sustained workload (four continuous 2,048-point symbols) draws 13.8 mW
-at the typical corner in run R06, of which 4.1 mW is the clock network and
-1.5 mW the SRAMs. The block's own static drop, fed over every one of its
-TopMetal1 straps, is 0.025% of the supply. The specification's 3% is shared
-between the levels, since their drops add, so the chip's grid down to the
-block's TopMetal1 straps may take the rest of it, about 2.9%. The figure
-assumes that the chip feeds every strap; fewer feed points raise it.
+The sustained workload (four continuous 2,048-point symbols at three
+segments) draws 12.10 mW at the typical corner (sign-off, R08), of which
+3.36 mW is the clock network and 1.46 mW the SRAMs. The block's own static
+drop is 0.022% of the supply (0.26 mV), with about 10 mA on each rail at the
+typical corner, computed by the sign-off with every TopMetal1
+strap as an ideal source along its whole length. The specification allows
+3% on each rail, and the drops of the levels add, so the chip's grid down to
+the straps may use the rest, about 2.97%. The block's figure assumes
+that every strap is fed; feeding them only at a coarse TopMetal2 pitch would
+raise it, and that case was not computed.
+
+Clone record
+------------
+
+``views/blowhole_dem_clones.csv`` lists every set of registers that always
+hold the same value, found from their input logic, with each register's
+cell, origin, load count and position: 63 registers in 29 groups in R08.
+Most are copies that the RTL writes on purpose, such as each arm's copy of
+the re-indexer's bank read address and bank select, the lanes' sweep bank
+delay and each bank's pass flag. The others coincide by construction, such
+as the two sign bits at the top of a combiner sum and AXI4-Lite response
+bits that are only ever 0 together. Every entry has origin ``RTL``, since
+placement added no copy in this release. A chip-level flow must keep these
+registers apart if it ever resynthesizes or edits the block's netlist,
+because merging them would undo the fanout and placement that the block
+was closed with. As long as the block stays a hard macro, the record only
+documents the netlist.

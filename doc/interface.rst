@@ -213,8 +213,10 @@ SRAMs                                contents kept                              
 Both resets are synchronous, so "while asserted" counts from the first clock
 edge at which the reset is sampled low. An access or a sample in the first
 cycle after either reset ends is handled normally: a beat with a tag is accepted if ``ENABLE`` is 1, and an AXI4-Lite
-request is taken. The core stretches ``rst_n`` to two core cycles, so a one
-cycle core reset still reaches the AXI4-Lite side and clears its end of a
-request. A request that was in flight when the AXI4-Lite reset arrived is
+request is taken. The core stretches a one-cycle pulse on ``rst_n`` to two
+core cycles, so that it still reaches the AXI4-Lite side and clears its end
+of a request. After such a pulse the core reset ends with the second cycle,
+and the first beat or request that the core takes is in the cycle after
+it. Longer pulses are not stretched. A request that was in flight when the AXI4-Lite reset arrived is
 dropped by the core, and a table write that the core had already made stays
 made.
