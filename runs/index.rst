@@ -115,3 +115,25 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0
      - 653,023 cells, die 2,531.04 x 1,595.16 L (fixed)
      - r08_signoff_pass.rst
+   * - R09
+     - 94b032f
+     - release run from a clean clone, SIGNOFF PASS
+     - 49,025
+     - +1.243 (sign-off)
+     - 0
+     - +0.264 (slow), +0.089 (fast, sign-off)
+     - none
+     - 0
+     - R08's layout, byte for byte
+     - r09_first_release.rst
+   * - R10
+     - 3d452e5
+     - release 1.0 from a clean clone, SIGNOFF PASS
+     - 49,025
+     - +1.243 (sign-off)
+     - 0
+     - +0.264 (slow), +0.089 (fast, sign-off)
+     - none
+     - 0
+     - R08's layout, byte for byte
+     - r10_release.rst
