@@ -40,12 +40,12 @@ View                               Where       Contents
 ``make handoff`` rebuilds every view from the committed sources, and
 ``make update-views`` copies the committed ones from a build into
 ``views/``. ``make signoff`` then checks them (the sign-off's ``rebuilt``
-check). The release run's build products had these checksums:
+check). The build products of release run R10 had these checksums:
 
 =================================  ================================================================
 File in build/views/               SHA-256
 =================================  ================================================================
-``blowhole_dem.gds``               ``2781576a67c6548404cae6383c051f3c082c44d3c830f4ca0937d1ff931c1535``
+``blowhole_dem.gds``               ``c3a4310e7f8f139c1b671d765e5fcacfe185dc346fc2344234dc54c81bdc8252``
 ``blowhole_dem.v``                 ``53fea4ae9aca993907c79c62db9011b7c89eb22cad6c3209b30e42c8d6efde24``
 ``blowhole_dem_power.v``           ``8523739cf960a7d8734f6f535035588fc4ccddbb1ee47c16c56f27683a04b673``
 ``blowhole_dem_slow.spef``         ``b66fc3f1da92d29ec7976f463c2bb6767a36278355c1139ec9d6d516cf1ae80a``
@@ -53,7 +53,10 @@ File in build/views/               SHA-256
 =================================  ================================================================
 
 The release run's routed DEF and every committed view were byte for byte
-those of R08, so these files are R08's too.
+those of R08, and so were the netlists and the SPEF of R09, an earlier
+release run of the same layout. The GDS differs from build to build only
+in the dates that the KLayout writer puts into its library and cell
+headers, so its checksum names this build alone.
 
 Each Liberty view was written in a session of its own, from its mode's SDC
 without the driving cells, so the fast view carries the fast clock-to-output
