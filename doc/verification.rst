@@ -238,7 +238,7 @@ bench on the RTL                       all nine runs pass
 ``symbol_cycles`` (bound 13,000)       12,699 (12,699 to 12,699 over the four symbols),
                                        12,701 before the lane lost two cycles
 ``FIFO_PEAK`` in the workload (266)    195 words
-line and branch coverage (90%)         99.6% of lines, 98.6% of branches
+line and branch coverage (90%)         99.6% of lines, 98.7% of branches
 mutants (26 of 30, 14 of 20)           30 of 30 and 18 of 20 caught, two of the control
                                        draw proved equivalent, two survivors (see Mutants)
 gate simulation, synthesized netlist   all nine runs pass from three random starts and
