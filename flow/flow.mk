@@ -135,7 +135,8 @@ $(ECO_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT_DIR)/8_eco_power.v $(LAYOUT_DIR
 
 # GDS
 # KLayout merges the routed DEF with the cells' and the SRAMs' GDS. It reads
-# the platform's technology and layer map from run-time copies.
+# the platform's technology and layer map from run-time copies, and writes
+# no dates, so that the checksum of the GDS names the layout.
 FINAL_GDS       := $(LAYOUT_DIR)/final.gds
 LAYOUT_KIT_DIR  := $(LAYOUT_DIR)/kit
 LAYOUT_LYT      := $(LAYOUT_KIT_DIR)/sg13g2.lyt
@@ -146,11 +147,12 @@ $(LAYOUT_LYT): $(LAYOUT_PLATFORM)/sg13g2.lyt $(LAYOUT_PLATFORM)/sg13g2.map $(LAY
 	mkdir -p $(@D)
 	cp $^ $(@D)/
 
-$(FINAL_GDS): $(FINAL_DEF) $(LAYOUT_LYT) flow/gds.py $(LAYOUT_CELL_GDS) $(MACRO_GDS)
+$(FINAL_GDS): $(FINAL_DEF) $(LAYOUT_LYT) flow/gds.py flow/check_gds_dates.py $(LAYOUT_CELL_GDS) $(MACRO_GDS)
 	$(LAYOUT_PINNED) $(KLAYOUT) -zz -r flow/gds.py -rd top=$(TOP) -rd def_file=$(FINAL_DEF) -rd lyt_file=$(LAYOUT_LYT) \
 		-rd lef_files="$(LAYOUT_TECH_LEF) $(LAYOUT_STDCELL_LEF) $(MACRO_LEFS)" \
 		-rd gds_files="$(LAYOUT_CELL_GDS) $(MACRO_GDS)" -rd out_file=$@.next > $(LAYOUT_DIR)/logs/8_gds.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/logs/8_gds.log; exit 1; }
+	python3 flow/check_gds_dates.py $@.next
 	mv $@.next $@
 	tail -n 1 $(LAYOUT_DIR)/logs/8_gds.log
 

@@ -66,5 +66,8 @@ merged.dbu = layout.dbu
 merged.create_cell(top).copy_tree(top_cell)
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+# No dates in the library and structure headers, so that two builds of the
+# same layout give the same file, byte for byte
+save.gds2_write_timestamps = False
 merged.write(out_file, save)
 print(f"gds: {out_file} with {merged.cells()} cells, {len(used)} cell masters and {len(vias)} via types")
