@@ -30,6 +30,7 @@ include tools/tools.mk
 #   FLOW_CI_TARGETS  the stages from floorplan through global placement
 #   PLACED_DEF       the placed DEF, for the early sign-off check
 #   PLACED_NETLIST   the placed netlist with scan, for the equivalence check
+#   HANDOFF_NETLIST  the routed netlist after the ECO stage, which is handed off
 #   HANDOFF_VIEWS    GDS, LEF, Liberty, netlist, SPEF and SDC for integration
 #   FLOW_CLEAN       its own output folders
 -include flow/flow.mk
@@ -38,7 +39,7 @@ include tools/tools.mk
 include scripts/checks.mk
 -include scripts/sim.mk
 
-.PHONY: synth equiv equiv-flow check-early ci ci-model ci-signoff ci-flow flow-defined handoff clean FORCE
+.PHONY: synth equiv equiv-flow equiv-handoff check-early ci ci-model ci-signoff ci-flow flow-defined handoff clean FORCE
 
 # Content stamps
 # A stage's outputs depend on its stamp, never on its inputs directly. The
@@ -84,6 +85,18 @@ equiv-flow_SETTINGS = $(EQUIV_VERSION)
 $(EQUIV_DIR)/flow/passed: $(STAMPS)/equiv-flow.sha256
 	$(if $(PLACED_NETLIST),,$(error PLACED_NETLIST is not set: flow/flow.mk is missing or gives no placed netlist))
 	$(call equiv_recipe,$(PLACED_NETLIST),$(EQUIV_DIR)/flow,scan)
+	touch $@
+
+# Equivalence of the hand-off netlist: the routed block after the ECO stage,
+# with its clock trees, repair and hold buffers, scan enable held low
+equiv-handoff: $(EQUIV_DIR)/handoff/passed
+
+$(STAMPS)/equiv-handoff.sha256: $(HANDOFF_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_TOOL_FILES) $(SLOW_LIBS)
+equiv-handoff_SETTINGS = $(EQUIV_VERSION)
+
+$(EQUIV_DIR)/handoff/passed: $(STAMPS)/equiv-handoff.sha256
+	$(if $(HANDOFF_NETLIST),,$(error HANDOFF_NETLIST is not set: flow/flow.mk is missing or gives no hand-off netlist))
+	$(call equiv_recipe,$(HANDOFF_NETLIST),$(EQUIV_DIR)/handoff,scan)
 	touch $@
 
 # Early sign-off on the placed DEF, or on the synthesized netlist before placement exists

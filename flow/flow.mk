@@ -39,6 +39,7 @@ FLOORPLAN_CHECK := $(LAYOUT_DIR)/reports/check_floorplan.txt
 FLOW_CI_TARGETS := $(DETAIL_DB) $(FLOORPLAN_CHECK)
 PLACED_DEF      := $(LAYOUT_DIR)/5_detail.def
 PLACED_NETLIST  := $(LAYOUT_DIR)/5_detail.v
+HANDOFF_NETLIST := $(FINAL_NETLIST)
 FLOW_CLEAN      := $(LAYOUT_DIR) $(STAMPS)/layout-*.sha256
 
 .PHONY: floorplan scan pdn place cts route eco gds check-floorplan layout-picture
@@ -305,7 +306,7 @@ $(LAYOUT_DIR)/place.png $(LAYOUT_DIR)/place_congestion.png &: $(PLACED_DEF) flow
 SIGNOFF_OUT  ?= $(BUILD)/signoff-full
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_OWN_CHECKS := check-floorplan check-stages check-fanout check-latency clone-record \
+SIGNOFF_OWN_CHECKS := check-floorplan check-stages check-fanout check-latency clone-record equiv-handoff \
 	$(if $(wildcard scripts/sim.mk),reset-sim reset-sim-netlist scan-sim)
 
 .PHONY: signoff
