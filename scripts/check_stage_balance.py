@@ -171,7 +171,7 @@ def main():
                         if len(owners) != 1:
                             problems.append(f"macro pin {relative} in {len(owners)} stages {owners}")
                             continue
-                        members[owners[0]].append(worst[(instance, pin)])
+                        members[owners[0]].append(dict(worst[(instance, pin)], macro=True))
                     continue
                 cell = library.cells.get(master)
                 if cell is None:
@@ -229,6 +229,15 @@ def main():
                      + f", {longest['start']} -> {longest['instance']}/{longest['pin']}")
                 rows.append((label, len(endpoints), longest["delay"], 100.0 * longest["delay"] / period, slack,
                              "PASS" if ok else "FAIL", reason))
+                # A stage that ends at macro pins is also given macro by macro
+                by_macro = {}
+                for entry in endpoints:
+                    if entry.get("macro") and entry["delay"] > by_macro.get(entry["instance"], {"delay": -1.0})["delay"]:
+                        by_macro[entry["instance"]] = entry
+                for instance in sorted(by_macro):
+                    entry = by_macro[instance]
+                    print(f"      {label} at {instance}: worst path {entry['delay']:.2f} ns "
+                          f"({100.0 * entry['delay'] / period:.1f}%), {entry['start']} -> {entry['pin']}")
 
     print()
     print(f"{'Stage':<28} {'Endpoints':>9} {'Worst path':>11} {'Period':>7} {'Slack':>8}  Result")
