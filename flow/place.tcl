@@ -3,12 +3,212 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_dont_use $dont_use_cells
 
+# Issue logic
+# The issue registers feed the A pins of all four banks in the same cycle,
+# and the lanes run in lockstep on opposite arms, so the registers and the
+# logic that only they feed on its way to those pins (the count's
+# increment, the index, the parity and the word select) go where their
+# wire to lane 0's far bank equals their wire to lane 1's far bank. That
+# is a line of equal Manhattan distance between the two banks' A pins; the
+# point on it is taken in the middle of lane 0's band, between lane 0's
+# pins and the notch's floor. The logic is held there by a region that
+# only its own cells must keep to; nothing else is added to its paths.
+proc combinational {inst} {
+    set master [$inst getMaster]
+    expr {[$master getType] eq "CORE" && ![$master isSequential] && ![$master isBlock]}
+}
+
+proc pin_centre {inst pattern} {
+    set xs {}
+    set ys {}
+    foreach term [$inst getITerms] {
+        if {[string match $pattern [[$term getMTerm] getName]] && [$term isInputSignal]} {
+            lassign [$term getAvgXY] found x y
+            if {!$found} { error "[$inst getName]/[[$term getMTerm] getName] has no shape" }
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} { error "[$inst getName] has no input pins $pattern" }
+    list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $::dbu}] \
+         [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $::dbu}]
+}
+
+# The cells that the issue registers alone feed, on the way to the banks'
+# A pins: in the registers' forward cone, in the pins' backward cone, and
+# with no other register or port behind them.
+proc issue_logic_cells {registers} {
+    set issue {}
+    foreach inst $registers { dict set issue $inst 1 }
+
+    set forward {}
+    set queue $registers
+    while {[llength $queue]} {
+        set queue [lassign $queue inst]
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal] || [set net [$term getNet]] eq "NULL"} { continue }
+            foreach sink [$net getITerms] {
+                set other [$sink getInst]
+                if {[$sink isInputSignal] && [combinational $other] && ![dict exists $forward $other]} {
+                    dict set forward $other 1
+                    lappend queue $other
+                }
+            }
+        }
+    }
+
+    set backward {}
+    set queue {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        set bank 0
+        foreach pattern $::issue_banks {
+            if {[string match $pattern [$inst getName]]} { set bank 1 }
+        }
+        if {!$bank} { continue }
+        foreach term [$inst getITerms] {
+            if {[string match $::issue_pins [[$term getMTerm] getName]] && [$term isInputSignal]
+                && [set net [$term getNet]] ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                lappend queue $net
+            }
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach term [$net getITerms] {
+            set other [$term getInst]
+            if {[$term isOutputSignal] && [combinational $other] && ![dict exists $backward $other]} {
+                dict set backward $other 1
+                foreach input [$other getITerms] {
+                    if {[$input isInputSignal] && [set in [$input getNet]] ne "NULL"} {
+                        lappend queue $in
+                    }
+                }
+            }
+        }
+    }
+
+    set ::issue_pure {}
+    set cells {}
+    foreach inst [dict keys $forward] {
+        if {[dict exists $backward $inst] && [issue_fed_only $inst $issue]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+proc issue_fed_only {inst issue} {
+    if {[dict exists $::issue_pure $inst]} { return [dict get $::issue_pure $inst] }
+    dict set ::issue_pure $inst 0
+    set pure 1
+    foreach term [$inst getITerms] {
+        if {!$pure} { break }
+        if {![$term isInputSignal]} { continue }
+        set net [$term getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} { set pure 0; break }
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} { continue }
+            set other [$driver getInst]
+            if {[dict exists $issue $other]} { continue }
+            if {![combinational $other] || ![issue_fed_only $other $issue]} { set pure 0; break }
+        }
+    }
+    dict set ::issue_pure $inst $pure
+    return $pure
+}
+
+proc hold_issue_logic {} {
+    set registers {}
+    foreach pattern $::issue_registers {
+        set found [lsort [lmap inst [$::block getInsts] {
+            if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} { set inst } else { continue }
+        }]]
+        if {![llength $found]} { error "issue logic: no register matches $pattern" }
+        lappend registers {*}$found
+    }
+    set logic [issue_logic_cells $registers]
+    if {[llength $logic] < 10} { error "issue logic: only [llength $logic] cells found behind [llength $registers] registers" }
+
+    # The point: equal Manhattan distance to the two far banks' A pins,
+    # in the middle of lane 0's band
+    lassign $::issue_far_banks lane0_far lane1_far
+    foreach {name var} [list $lane0_far lane0 $lane1_far lane1] {
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} { error "issue logic: no bank $name" }
+        set $var [pin_centre $inst $::issue_pins]
+    }
+    lassign $lane0 x0 y0
+    lassign $lane1 x1 y1
+    set notch_floor {}
+    set die [$::block getDieArea]
+    foreach point [die_points] {
+        lassign $point px py
+        if {$px > [$die xMin] && $px < [$die xMax] && $py > [$die yMin] && $py < [$die yMax]} {
+            set notch_floor [expr {$py / double($::dbu)}]
+        }
+    }
+    if {$notch_floor eq {}} { error "issue logic: the die has no inner corner" }
+    set y [expr {($y0 + $notch_floor) / 2.0}]
+    set x [expr {($x0 + $y0 + $x1 + $y1) / 2.0 - $y}]
+    if {!($x0 < $x && $x < $x1 && $y0 < $y && $y < $y1)} {
+        error "issue logic: the point ($x, $y) lies outside the box between the far banks' pins"
+    }
+
+    # The region: a box around the point, on the site and row grid, large
+    # enough for the cells at the set density
+    set area 0.0
+    foreach inst [concat $registers $logic] {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / 1.0 / $::dbu / $::dbu}]
+    }
+    set side [expr {sqrt($area / $::issue_region_density)}]
+    set row [lindex [$::block getRows] 0]
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+    set origin [$row getOrigin]
+    set xl [expr {[lindex $origin 0] + int(round(($x - $side / 2) * $::dbu - [lindex $origin 0]) / $site_width) * $site_width}]
+    set yl [expr {[lindex $origin 1] + int(round(($y - $side / 2) * $::dbu - [lindex $origin 1]) / $row_height) * $row_height}]
+    set xh [expr {$xl + int(ceil($side * $::dbu / $site_width)) * $site_width}]
+    set yh [expr {$yl + int(ceil($side * $::dbu / $row_height)) * $row_height}]
+    set halo [expr {round($::macro_halo * $::dbu)}]
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        set box [$inst getBBox]
+        if {$xl < [$box xMax] + $halo && [$box xMin] - $halo < $xh && $yl < [$box yMax] + $halo && [$box yMin] - $halo < $yh} {
+            error "issue logic: the region meets [$inst getName] or its halo"
+        }
+    }
+
+    set region [odb::dbRegion_create $::block issue_logic]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $xl $yl $xh $yh
+    set group [odb::dbGroup_create $region issue_logic]
+    foreach inst [concat $registers $logic] {
+        $group addInst $inst
+    }
+
+    set fh [open $::report_dir/4_global_issue_region.rpt w]
+    puts $fh "Issue logic region"
+    puts $fh [format "lane 0 far bank %s A pins at (%.1f, %.1f) um" $lane0_far $x0 $y0]
+    puts $fh [format "lane 1 far bank %s A pins at (%.1f, %.1f) um" $lane1_far $x1 $y1]
+    puts $fh [format "lane 0 band from %.1f to %.1f um (notch floor)" $y0 $notch_floor]
+    puts $fh [format "point (%.1f, %.1f) um, %.1f um of Manhattan distance to each far bank" $x $y [expr {abs($x - $x0) + abs($y - $y0)}]]
+    puts $fh [format "region (%.2f, %.2f) to (%.2f, %.2f) um, %d registers and %d logic cells, %.0f um2 of cells, density %.2f" \
+        [expr {$xl / double($::dbu)}] [expr {$yl / double($::dbu)}] [expr {$xh / double($::dbu)}] [expr {$yh / double($::dbu)}] \
+        [llength $registers] [llength $logic] $area [expr {$area * $::dbu * $::dbu / double(($xh - $xl) * ($yh - $yl))}]]
+    close $fh
+    puts [exec cat $::report_dir/4_global_issue_region.rpt]
+}
+
 # The global stage ends with the chains stitched and exits there. The detail
 # stage starts from its database.
 if {$::env(LAYOUT_STAGE) eq "4_global"} {
     set scan_procs_only 1
     source [file join [file dirname [info script]] scan.tcl]
     check_constraints 4_global
+    hold_issue_logic
 
     # Global placement
     set start [clock seconds]

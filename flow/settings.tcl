@@ -79,6 +79,19 @@ set place_timing_driven 1
 set place_routability_driven 1
 set route_layer_adjustment 0.3
 
+# Issue logic
+# The sequencer's issue registers, and the logic that only they feed on its
+# way to the banks' A pins, address all four banks in the same cycle. They
+# are held in a region where their wire to lane 0's far bank equals their
+# wire to lane 1's far bank (place.tcl computes the point from the pins).
+set issue_registers {
+    u_sequencer.butterfly_previous* u_sequencer.low_mask* u_sequencer.span* u_sequencer.pass_valid*
+}
+set issue_banks {u_lane0.u_bank* u_lane1.u_bank*}
+set issue_far_banks {u_lane0.u_bank0.u_macro u_lane1.u_bank1.u_macro}
+set issue_pins A_*
+set issue_region_density 0.5
+
 # Clock tree
 # The leaves drive at most eight pins, the library's fanout limit. No
 # distance between buffers is set, since a bound of 160 um made every path

@@ -83,14 +83,13 @@ build = "make synth THREADS=4"
 command = "make check-latency CHECK_DESIGN=build/synth/blowhole_dem.v"
 says = "stages on the paths [3, 4]"
 
-# Lane 0's issue stage misses the floor on the clean layout too (listed as
-# pending), so this fault is judged on lane 1 and the combiner, whose stages
-# all pass on the clean layout after the clock tree.
+# Judged on every staged unit of the routed block after the ECO stage, on
+# its extracted wires, where every stage of the clean layout passes.
 [[fault]]
 name = "stage_pin_register"
 patch = "tests/faults/stage_pin_register.patch"
-build = "make cts THREADS=4"
-command = "make check-stages CHECK_DESIGN=build/layout/6_cts.def STAGE_SCOPES='u_lane1 u_combiner'"
+build = "make eco THREADS=4"
+command = "make check-stages CHECK_DESIGN=build/layout/8_eco.def"
 says = "u_lane1 write"
 release = true
 
