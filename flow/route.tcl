@@ -47,6 +47,57 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
         [expr {$corner_x - $keepout}] $corner_y $corner_x [expr {$corner_y + $keepout}]
 }
 
+# Notch edges
+# Along the notch's floor and its east edge a track can lie on the die's
+# edge itself, and the router then runs wires there that reach half their
+# width into the notch (Outside Die markers on Metal2 to Metal5, seen in run
+# R12). A strip of blockage just outside the die along both edges keeps it
+# off those tracks.
+# On a sample pin's own layer the strip leaves a window around the pin,
+# since a blockage that touches a pin counts as a short.
+set strip [expr {round($notch_edge_keepout * [$block getDbUnitsPerMicron])}]
+proc notch_edge_windows {layer axis line} {
+    set windows {}
+    foreach bterm [$::block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne $layer} { continue }
+                if {$axis eq "x" && [$box yMax] == $line} {
+                    lappend windows [list [expr {[$box xMin] - $::strip}] [expr {[$box xMax] + $::strip}]]
+                } elseif {$axis eq "y" && [$box xMin] == $line} {
+                    lappend windows [list [expr {[$box yMin] - $::strip}] [expr {[$box yMax] + $::strip}]]
+                }
+            }
+        }
+    }
+    lsort -integer -index 0 $windows
+}
+proc notch_edge_spans {low high windows} {
+    set spans {}
+    foreach window $windows {
+        lassign $window from to
+        if {$from > $low} { lappend spans [list $low [expr {min($from, $high)}]] }
+        set low [expr {max($low, $to)}]
+    }
+    if {$low < $high} { lappend spans [list $low $high] }
+    return $spans
+}
+set strips 0
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set tech_layer [$tech findLayer $layer]
+    foreach span [notch_edge_spans [$die_box xMin] $corner_x [notch_edge_windows $layer x $corner_y]] {
+        lassign $span from to
+        odb::dbObstruction_create $block $tech_layer $from $corner_y $to [expr {$corner_y + $strip}]
+        incr strips
+    }
+    foreach span [notch_edge_spans $corner_y [$die_box yMax] [notch_edge_windows $layer y $corner_x]] {
+        lassign $span from to
+        odb::dbObstruction_create $block $tech_layer [expr {$corner_x - $strip}] $from $corner_x $to
+        incr strips
+    }
+}
+puts "Notch edges: $strips strips of blockage"
+
 # Global route
 # The global stage ends with repaired timing and the antenna diodes in
 # place, and saves its database for the detailed route.

@@ -109,6 +109,8 @@ set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
 # Routing
 # The sample pins nearest the notch's inner corner sit 20 um from it.
 set notch_corner_keepout 10.0
+# Width of the blockage strips outside the die along the notch's edges
+set notch_edge_keepout 1.0
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
