@@ -1,6 +1,6 @@
 # Own checks of the targets that sign-off does not measure
 
-.PHONY: check-stages check-fanout check-latency clone-record
+.PHONY: check-stages check-fanout check-latency clone-record issue-report
 
 TOP           ?= blowhole_dem
 BUILD         ?= build
@@ -75,3 +75,11 @@ clone-record:
 	set -o pipefail; $(CHECK_PYTHON) scripts/write_clone_record.py --netlist $(CHECK_DESIGN) --top $(TOP) \
 		$(CHECK_VIEWS) $(if $(filter %.def,$(CHECK_DESIGN)),--synthesized $(SYNTH_NETLIST)) \
 		--expect $(CLONE_EXPECT) --output $(CLONE_RECORD) | tee $(CHECKS_DIR)/clones.txt
+
+# Where the sequencer's issue logic sits and how long its nets are, with a
+# picture: a measurement for the run records, not a check
+issue-report:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(CHECK_PYTHON) scripts/report_issue_logic.py --def $(CHECK_DESIGN) \
+		--liberty $(CHECK_STDCELL_LIB) --lef $(CHECK_STDCELL_LEF) $(CHECK_MACRO_LEFS) \
+		--picture $(CHECKS_DIR)/issue_logic.png | tee $(CHECKS_DIR)/issue_logic.txt

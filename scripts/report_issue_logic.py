@@ -12,7 +12,9 @@ report reads a placed or routed DEF and gives
 - the issue nets: the output nets of the registers and of the cone, their
   count and total routed wire length (for a DEF without routes, the sum of
   their half perimeters, and it says so).
-It is a measurement for the run records, not a pass/fail check, and it
+With --picture it also draws the block, the issue registers in red and the
+cone in orange. It is a measurement for the run records, not a pass/fail
+check, and it
 stops with exit 1 when the DEF, a register pattern or the cone is empty or
 a routing statement cannot be read.
 """
@@ -99,6 +101,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--picture", help="also draw the block with the issue logic marked into this PNG")
     arguments = parser.parse_args()
 
     try:
@@ -185,6 +188,34 @@ def main():
     print(f"cone to the A pins: {len(cone)} cells, from ({xl:.1f}, {yl:.1f}) to ({xh:.1f}, {yh:.1f}) um, centre ({cx:.1f}, {cy:.1f}) um")
     if len(routed) == len(nets):
         print(f"nets: {len(nets)}, routed wire {sum(lengths.values()):.0f} um")
+        # Each net's wire is put to the banks that it leads to through the cone
+        cone_set = set(cone)
+        reached = {}
+
+        def banks_of(name):
+            if name in reached:
+                return reached[name]
+            reached[name] = frozenset()
+            found = set()
+            for net in output_nets(instances[name]):
+                for load, pin in netlist.loads.get(net, []):
+                    if load is None:
+                        continue
+                    if instances[load].cell.kind == "macro" and netlist_graph.glob(PINS).match(pin):
+                        found.add(load.rsplit(".", 1)[0])
+                    elif load in cone_set:
+                        found |= banks_of(load)
+            reached[name] = frozenset(found)
+            return reached[name]
+
+        split = {}
+        for net in nets:
+            drivers = [n for n, _p in netlist.drivers.get(net, []) if n is not None]
+            banks = banks_of(drivers[0]) if drivers else frozenset()
+            key = "all four banks" if len(banks) == 4 else (" and ".join(sorted(banks)) or "no bank")
+            split[key] = split.get(key, 0.0) + lengths[net]
+        for key in sorted(split):
+            print(f"  wire to {key}: {split[key]:.0f} um")
     elif not routed:
         total = 0.0
         for net in nets:
@@ -196,6 +227,84 @@ def main():
         print(f"nets: {len(nets)}, not routed in this DEF: half perimeters of the cells' origins {total:.0f} um")
     else:
         fail(f"{len(nets) - len(routed)} of {len(nets)} issue nets have no route in a routed DEF")
+    if arguments.picture:
+        draw(arguments, netlist, register_names, set(cone))
+
+
+def draw(arguments, netlist, registers, cone, width=1200):
+    """The die, the SRAMs and every cell, with the issue registers in red and
+    the cone to the A pins in orange."""
+    import struct
+    import zlib
+
+    try:
+        import numpy
+    except ImportError:
+        fail("the picture needs NumPy")
+    die = None
+    with open(arguments.def_file) as stream:
+        for line in stream:
+            if line.startswith("DIEAREA"):
+                numbers = [int(w) for w in line.replace("(", " ").replace(")", " ").split()[1:-1]]
+                die = list(zip(numbers[0::2], numbers[1::2]))
+                break
+    if not die:
+        fail("the DEF has no DIEAREA")
+    sizes = {}
+    for path in arguments.lef:
+        with open(path) as stream:
+            macro = None
+            for line in stream:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif words[:1] == ["SIZE"] and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    units = 1000.0
+    die_w = max(x for x, _ in die) / units
+    die_h = max(y for _, y in die) / units
+    scale = (width - 1) / die_w
+    height = int(die_h * scale) + 1
+    image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
+
+    def rows(y0, y1):
+        return slice(max(0, height - 1 - int(y1 * scale)), height - int(y0 * scale))
+
+    def cols(x0, x1):
+        return slice(max(0, int(x0 * scale)), int(x1 * scale) + 1)
+
+    # The L: the die box less the part that no edge of the polygon bounds
+    image[:, :] = (235, 235, 235)
+    corner = [(x / units, y / units) for x, y in die
+              if 0 < x < max(p[0] for p in die) and 0 < y < max(p[1] for p in die)]
+    if corner:
+        cx, cy = corner[0]
+        image[rows(cy, die_h), cols(0, cx)] = (255, 255, 255)
+    for instance in netlist.instances.values():
+        if instance.location is None:
+            continue
+        x, y = instance.location
+        if instance.cell.kind == "macro":
+            w, h = sizes.get(instance.master, (0.0, 0.0))
+            image[rows(y, y + h), cols(x, x + w)] = (90, 110, 160)
+        else:
+            image[rows(y, y + 3.78), cols(x, x + 1.0)] = (175, 175, 175)
+    for names, colour, size in ((cone, (240, 140, 0), 6.0), (registers, (210, 0, 0), 9.0)):
+        for name in names:
+            x, y = netlist.instances[name].location
+            image[rows(y - size, y + size), cols(x - size, x + size)] = colour
+
+    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    with open(arguments.picture, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n")
+        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        handle.write(chunk(b"IEND", b""))
+    print(f"picture: {arguments.picture}")
 
 
 if __name__ == "__main__":
