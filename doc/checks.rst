@@ -14,7 +14,8 @@ input is missing or cannot be read.
 Running the checks
 ------------------
 
-The top Makefile includes ``scripts/checks.mk``, which gives four targets.
+The top Makefile includes ``scripts/checks.mk``, which gives four checks
+and one report.
 
 =================  ============================  ====================================
 Target             Script                        Output in ``build/checks/``
@@ -25,7 +26,24 @@ Target             Script                        Output in ``build/checks/``
 ``check-latency``  ``check_lane_latency.py``     ``latency.txt``
 ``clone-record``   ``write_clone_record.py``     ``blowhole_dem_clones.csv``,
                                                  ``clones.txt``
+``issue-report``   ``report_issue_logic.py``     ``issue_logic.txt``,
+                                                 ``issue_logic.png``
 =================  ============================  ====================================
+
+``issue-report`` is a measurement for the run records, not a check: where
+the sequencer's issue registers sit, the cells between them and the banks'
+A pins, and the routed length of the issue nets, split by the banks that
+each net leads to, with a picture of the block that marks them. It stops
+with an error on a design that it cannot read, a register pattern that
+matches nothing or a routed DEF with an unrouted issue net.
+
+Two more checks of the project's own run in the flow. The GDS step runs
+``flow/check_gds_dates.py`` on the GDS it has just written and keeps it only
+when no library or structure header carries a date, so that the checksum
+of the GDS names the layout. ``make equiv-handoff`` proves the routed
+netlist after the ECO stage, the one that is handed off, equal to the RTL
+with the equivalence tool (tools/README.rst), scan enable held low, and
+``make signoff`` runs it with the other checks.
 
 They read the placed DEF once the layout has written one (``PLACED_DEF``),
 and the synthesized netlist before that. The first line of each report says
@@ -58,6 +76,10 @@ registers and SRAMs it takes the worst path that starts at a register or an
 SRAM. Paths from ports start no stage (the core reset reaches most registers
 this way) and are left to sign-off. The path delay is the data arrival less
 the launching edge and the clock latency at the launching register.
+
+Below each stage that ends at SRAM pins the report also gives the worst
+path to each SRAM, as a line without a verdict, so that the issue stage of a
+lane can be read bank by bank.
 
 A stage is the set of registers that load on the same clock edge, with the
 data, valid and control flops together. ``scripts/stage_groups.json`` lists
@@ -170,15 +192,17 @@ fanout_raised         ``tests/faults/raise_fanout.py`` moves the loads of   ever
                       ``make check-fanout`` fails with over 24 loads
 lane_extra_register   the patch, synthesis; ``make check-latency`` on the   every whole run
                       synthesized netlist finds the depths 3 and 4
-stage_pin_register    the patch, the layout to the clock tree;              release runs only, since it
-                      ``make check-stages`` on lane 1 and the combiner      takes a few minutes
-                      fails lane 1's new ``write`` stage at 17.8%
+stage_pin_register    the patch, the layout to the ECO stage;               release runs only, since it
+                      ``make check-stages`` on every staged unit of the     takes a few minutes
+                      routed block fails the lanes' new ``write`` stages
 ====================  ====================================================  ===============================
 
-The stage fault is judged on lane 1 and the combiner, because lane 0's issue
-stage misses the floor on the clean layout too (signoff/pending). The
-results below are from the first runs by hand, each on a scratch copy of
-the repository.
+The stage fault is judged on the routed block after the ECO stage, on its
+extracted wires, where every stage of the clean layout passes; before the
+issue logic was held by a region (R08 and earlier) lane 0's issue stage
+failed on the clean layout too, and the fault was judged on lane 1 and the
+combiner after the clock tree. The results below are from the first runs by
+hand, each on a scratch copy of the repository.
 
 =============  ======================================  ==========================================
 Check          Bad input                               Result
@@ -204,6 +228,16 @@ All four       a netlist with an ``always`` block      ``cannot read the design`
                                                        script; every target fails
 All four       a netlist that does not exist           every target fails before any item is
                                                        judged
+GDS dates      R08's GDS, written with dates           ``gds dates: FAIL, 415 of 415 library
+                                                       and structure headers carry dates``
+GDS dates      a GDS cut off after 1,000 bytes         ``gds dates: FAIL, unreadable record at
+                                                       byte 970``
+Equivalence    R08's hand-off netlist with one         exit 2, ``Verdict: INCONCLUSIVE (exit 2):
+               ``sg13g2_nand2_1`` in the combiner      no-proof no relation between the
+               turned into ``sg13g2_nor2_1``, run in   registers was found``; only exit 0
+               a copy of the proof's folder            passes, so the target fails
+Issue report   a DEF cut off in its COMPONENTS         ``issue logic: cannot read the design:
+               section                                 ... section COMPONENTS has no END``
 =============  ======================================  ==========================================
 
 What is not checked

@@ -246,9 +246,73 @@ estimators and against the stage and latency checks.
        cycle before (the butterfly count is formed from the previous count
        in the issue cycle). No delay is added.
      - Stage-balance check on the routed layout. In run R08 lane 1's stage I
-       is at 73.8%, but lane 0's is at 57.1%, below the floor, and stays
-       open in signoff/pending: nothing of the cycle before is left to move
-       but the pass restart select.
+       was at 73.8%, but lane 0's at 57.1%, below the floor: nothing of the
+       cycle before was left to move but the pass restart select. Row 21
+       closes it by placement; in R13 the two lanes read 68.7% and 67.1%.
+
+Review of release 1.0
+---------------------
+
+Release 1.0 passed the sign-off command with lane 0's issue stage open. The
+review read the release's records, the placed issue paths of its routed
+block, the floorplan page, the equivalence logs and the integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The issue registers (``butterfly_previous``, ``low_mask``,
+       ``pass_valid``) feed the A pins of all four banks, but the placer put
+       them at about x = 790 um in lane 0's band. Lane 0's issue stage read
+       57.1% of the period and lane 1's 73.8%, the same logic with 1.7 ns
+       more wire, so lane 0 missed the 65% floor and lane 1 carried the
+       worst issue path.
+     - serious
+     - The issue registers and the logic that only they feed on the way to
+       the A pins go into a placement region at the point of equal Manhattan
+       distance to lane 0's bank 0 and lane 1's bank 1, computed from the
+       pins before global placement (doc/floorplan.rst, Sequencer's issue
+       logic). No delay, no smaller drive, no detour.
+     - Stage-balance check per bank on the placed, clock-tree and routed
+       layouts, before (R08) and after (R11, R12, R13): on R13's extracted
+       layout lane 0's issue stage reads 68.7% and lane 1's 67.1%, every
+       stage passes, and the worst issue path fell from 7.39 to 6.87 ns
+       (runs/r13_signoff_pass.rst). The issue nets grew by 10%, not held
+       level, because the wires north go round the FIFO.
+   * - 22
+     - The equivalence tool proved the synthesized and the placed netlists,
+       but not the netlist that is handed off, after the clock tree, routing
+       and the ECO stage; the sign-off's RTL check left 344 of 12,523
+       compare points to random cycles.
+     - moderate
+     - ``make equiv-handoff`` proves the routed netlist after the ECO stage
+       equal to the RTL, scan enable held low and the scan outputs taken
+       off, and ``make signoff`` runs it among its own checks.
+     - The proof's verdict in runs R13 and R14, with an excerpt in
+       tools/logs/equiv.txt.
+   * - 23
+     - The GDS writer put dates into the headers, so two builds of one
+       commit gave two checksums and the integration notes could name the
+       GDS of one build only.
+     - minor
+     - The GDS is written without dates, and ``flow/check_gds_dates.py``
+       fails the GDS step on any dated header.
+     - Two builds of the release commit compared by checksum in the release
+       run (runs/r14_release.rst), and the check failing on R08's dated GDS.
+   * - 24
+     - The floorplan page said that the sequencer takes the southeast
+       quarter, while R08's issue registers sat between lane 0's banks.
+     - minor
+     - The page gives the issue logic's place, why it is there, and what it
+       measured, from the run.
+     - doc/floorplan.rst, Sequencer's issue logic, with run R13's figures
+       and runs/r11_issue_region.rst.
 
 Held up under review
 --------------------

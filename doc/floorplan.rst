@@ -8,8 +8,8 @@ and the shared units sit where the two arms meet. The outline was derived
 from the netlist of the RTL freeze (42,019 cells after synthesis) and is fixed
 since then, because chip integration plans around it. Later netlists are laid
 out in the same L. The figures below come from the rebalanced netlist
-(42,385 cells after synthesis) laid out in run R08
-(runs/r08_signoff_pass.rst), unless a paragraph names another run.
+(42,385 cells after synthesis) laid out in run R13
+(runs/r13_signoff_pass.rst), unless a paragraph names another run.
 
 All sizes are set in ``flow/settings.tcl`` and everything else is computed by
 the scripts from the netlist they read. The SRAMs are found by their master
@@ -99,19 +99,89 @@ tall, 1,700 um long). Lane 1's logic and estimator 1 fill the band under lane
 1's banks, which is 184 um tall above the FIFO and 498 um tall east of it.
 The sequencer, the twiddle distribution, the re-indexer, the combiner and the
 AXI4-Lite port take the southeast quarter, between the twiddle table, the
-pilot store and the east edge.
+pilot store and the east edge, all but the sequencer's issue logic, which
+the next section places.
 
 The pilot store and the FIFO overlap in x, because together they are wider
-than the east arm. We keep an 80 um channel (82.4 um on the row grid)
+than the east arm. An 80 um channel (82.4 um on the row grid) is left
 between the pilot store's halo and the FIFO's, so that the wires that cross
 the corner (the twiddle to lane 1, the bank addresses for lane 1 and the
-loader's data) need not go around both macros. The FIFO faces this channel and the inner corner of the notch,
-where the samples arrive.
+loader's data) need not go around both macros. The FIFO faces this channel
+and the inner corner of the notch, where the samples arrive.
 
 Each SRAM has a 20 um halo. The rows under each macro and its halo are cut,
 and a hard placement blockage covers the same box, so no cell is placed
 closer than 20 um to a macro. Macros are placed on the site and row grid and
 marked firm.
+
+Sequencer's issue logic
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer's issue registers (the butterfly count ``butterfly_previous``,
+the pass masks ``low_mask`` and ``span``, and the four pass flags
+``pass_valid``, 35 flops) and the logic that only they feed on its way to
+the banks' A pins (the count's increment, the index, the parity and the
+word select, 102 cells) drive the A pins of all four banks in the same
+cycle, and the two lanes run in lockstep on opposite arms. Left to the
+placer, as in R08, these registers sat between lane 0's banks at about
+x = 765 um. Lane 0's issue stage then read 57.2% of the period and lane 1's
+73.9%, the same logic with about 1.7 ns more wire, so lane 0 missed the 65%
+floor.
+
+The logic therefore goes where its wire to lane 0's far bank (bank 0, at the
+west end of the south edge) equals its wire to lane 1's far bank (bank 1, at
+the east end of the north edge). ``hold_issue_logic`` in
+``flow/place.tcl`` computes that point before global placement from the
+centres of the two banks' A pins. Points of equal Manhattan distance lie on
+one line, and the point is taken on it in the middle of lane 0's band,
+halfway between lane 0's pins and the notch's floor. The registers and
+their logic go into a placement region around that point, sized for the
+cells at a density of 0.5; other cells may still use it, and nothing is
+added to the issue paths, so they grow only by the wire that the new place
+gives them. The settings (``issue_*``) are in the Placement section of
+``flow/settings.tcl``, and the stage writes
+``reports/4_global_issue_region.rpt``:
+
+.. code-block:: text
+
+   lane 0 far bank u_lane0.u_bank0.u_macro A pins at (376.4, 419.3) um
+   lane 1 far bank u_lane1.u_bank1.u_macro A pins at (2162.4, 1175.7) um
+   lane 0 band from 419.3 to 665.3 um (notch floor)
+   point (1524.6, 542.3) um, 1271.3 um of Manhattan distance to each far bank
+   region (1484.64, 498.96) to (1564.32, 582.12) um, 35 registers and 102 logic cells, 3155 um2 of cells, density 0.48
+
+The region lies at the east end of lane 0's band, above the twiddle table
+and below the FIFO. In run R13 the issue registers sit between
+(1,484.6, 510.3) and (1,547.5, 578.3) um, 1,271 um of Manhattan distance
+from each far bank; in R08 their far banks lay 531 and 2,011 um away.
+``make issue-report`` gives the registers' positions, the issue nets and
+a picture of them (runs/images/r13_issue.png).
+
+==============================  ==========  ==========
+Issue stage, share of 10 ns     R08         R13
+==============================  ==========  ==========
+lane 0, placed                  54.2%       59.7%
+lane 1, placed                  67.3%       60.1%
+lane 0, after the clock tree    54.0%       59.8%
+lane 1, after the clock tree    71.7%       63.2%
+lane 0, routed and extracted    57.2%       68.7%
+lane 1, routed and extracted    73.9%       67.1%
+worst issue path, extracted     7.39 ns     6.87 ns
+issue nets, routed              53.4 mm     58.8 mm
+==============================  ==========  ==========
+
+Both lanes pass the floor on the routed block, and the worst issue path is
+0.52 ns shorter. Before routing both read below 65%: the estimate from
+placement takes the wires as straight as the pins allow, while the wires
+north from the region go round the FIFO, which stands between the region and
+lane 1's banks. That detour is also why the issue nets grew by 10% instead
+of staying level: in R13 lane 0's bank 0 takes 8.0 mm more wire and lane
+1's bank 1 7.4 mm less, as the move predicts, but lane 1's bank 0, whose pins
+are 570 um nearer than before, takes 2.5 mm more (runs/r11_issue_region.rst
+and runs/r13_signoff_pass.rst).
+Run R12 tried the point of the same line in the column of lane 1's near
+bank; it was less balanced, with a longer worst path and more wire, and was
+discarded (runs/r12_issue_column.rst).
 
 Pins
 ----
@@ -174,10 +244,12 @@ TopMetal1 every 25.2 um                    2.7%    1.0%
 
 The worst nodes were rail ends beside the FIFO's east halo and, while the
 margin along the notch was blocked, the top rail of lane 0's band, which
-then had no stack along its whole length. We use 25.2 um. The stacks under
-every TopMetal1 strap cost Metal2 and Metal4 some vertical tracks, but the
-trial global route still shows no full edge. The average drop is 0.14 mV.
-The sign-off IR check, with the workload's activity, is still to be run.
+then had no stack along its whole length. The grid uses 25.2 um. The stacks
+under every TopMetal1 strap cost Metal2 and Metal4 some vertical tracks, but
+the trial global route still shows no full edge. The average drop is
+0.14 mV. The sign-off's static check, with the workload's activity and
+every TopMetal1 strap fed as an ideal source, gave a worst drop of 0.037%
+(0.44 mV) in run R13 (0.022% in R08).
 
 The SRAMs' supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) run north to
 south on Metal4 over the macro. The Metal5 straps pass over every SRAM and
@@ -208,7 +280,7 @@ to ``scan_out[i]``, and the tie that the RTL puts on ``scan_out[i]`` is
 removed. The chain list goes to ``build/layout/scan_chains.txt`` for the
 scan shift simulation and to the hand-off views. Which index the AXI4-Lite
 chain takes follows from where its flops lie, so integration reads it from
-that list (chain 5 in R08).
+that list (chain 5 in R13, as in R08).
 
 ==========  =====  ======  ==========
 Domain      Flops  Chains  Length
@@ -219,16 +291,16 @@ AXI4-Lite   223    1       223
 
 The chains of each domain are balanced to one flop. The AXI4-Lite chain is
 shorter, because that domain holds only 223 flops and no chain may cross a
-domain. We therefore hold the 10% balance to the chains of each domain. The
+domain. The 10% balance is therefore held to the chains of each domain. The
 shift time is set by the longest chain in any case.
 
 ``scan_en`` is held by case analysis in both modes, so timing repair does
 not judge its net, and may leave it unbuffered or buffer it with no regard
-to the layout. We give it a tree of our own after placement: its loads are
+to the layout. It gets a tree of the flow's own after placement: its loads are
 cut by location into groups of at most eight (the library's fanout limit),
 level by level, with a buffer at the centre of each group, and an
-``sg13g2_buf_16`` at the pin drives the top level. On the R08 netlist that is
-494 buffers. Without the root buffer the port drove the six top-level
+``sg13g2_buf_16`` at the pin drives the top level. On the R08 and R13
+netlists that is 494 buffers. Without the root buffer the port drove the six top-level
 buffers across the die, and their inputs saw 2.92 ns of slew at the slow
 corner in run R07, against a limit of 2.507 ns.
 
@@ -305,24 +377,24 @@ The port keeps its own net through these edits.
 and skew of each clock's registers, of the SRAM clock pins and of both
 together, each pin's delay taken midway between its early and late arrival.
 The flow stops when the two clocks' mean insertion delays differ by more
-than 0.10 ns at any corner. Its report after the ECO stage in run R08, on
+than 0.10 ns at any corner. Its report after the ECO stage in run R13, on
 extracted wires:
 
 ============  ======  =========  ======  =====  =====  =====  =====
 Clock         Corner  Sinks      Count   Min    Max    Mean   Skew
 ============  ======  =========  ======  =====  =====  =====  =====
-clk           slow    registers  3,222   1.756  1.895  1.849  0.139
-clk           slow    SRAMs      12      1.742  1.851  1.789  0.109
-s_axil_aclk   slow    registers  223     1.850  1.881  1.874  0.031
-clk           fast    registers  3,222   0.721  0.803  0.766  0.082
-clk           fast    SRAMs      12      0.716  0.763  0.735  0.047
-s_axil_aclk   fast    registers  223     0.776  0.792  0.786  0.016
+clk           slow    registers  3,222   1.476  1.652  1.577  0.176
+clk           slow    SRAMs      12      1.466  1.564  1.519  0.098
+s_axil_aclk   slow    registers  223     1.554  1.568  1.562  0.014
+clk           fast    registers  3,222   0.629  0.721  0.669  0.092
+clk           fast    SRAMs      12      0.622  0.671  0.644  0.049
+s_axil_aclk   fast    registers  223     0.642  0.654  0.649  0.011
 ============  ======  =========  ======  =====  =====  =====  =====
 
-All times are in ns. The means differ by 0.025 ns at the slow corner and
-0.019 ns at the fast one. The balance chain in front of the AXI4-Lite tree
-has 12 buffers in R08 (10 in R06), since the core tree grew by about
-0.2 ns.
+All times are in ns. The means differ by 0.015 ns at the slow corner and
+0.020 ns at the fast one. The balance chain in front of the AXI4-Lite tree
+has 9 buffers in R13 (12 in R08, 10 in R06): the core tree of R13 is about
+0.27 ns faster at the slow corner than R08's.
 
 Timing repair
 -------------
@@ -358,9 +430,17 @@ Routing
 
 Global routing uses Metal2 to Metal5 with 30% of each layer's capacity held
 back, and stops on any overflow. The blockages that fill the notch served
-the power grid only. The router keeps its wires out of the die's notch by
-itself, and the blockages' edges touched the sample pins, which its check
-counted as 132 shorts. They are removed before routing. Setup and hold are
+the power grid only, and their edges touched the sample pins, which the
+router's check counted as 132 shorts, so they are removed before routing.
+The router then keeps its wires out of the notch by itself, except on
+tracks that lie on the notch's edges: the Metal3 track at 665.28 um lies
+on the notch's floor, and in run R12 the router ran wires along it and
+along the east edge, half their width outside the die (six Outside Die
+markers). Strips of blockage 1 um wide just outside the die along both
+edges, on Metal1 to Metal5, keep it off those tracks; on a sample pin's own
+layer each strip leaves a window around the pin. A small blockage also
+covers the notch's inner corner, where a clock wire once reached 0.1 um
+into the notch. Setup and hold are
 repaired once more on the global routes, and antenna diodes go in with a
 30% margin on the ratios. The detailed route then runs with its own antenna
 repair, which adds metal jumpers. Only plain fill cells go into the rows,
@@ -369,34 +449,34 @@ database, DEF and netlist are written before any extraction.
 
 The routed block is extracted once with the kit's nominal rules, and the
 SPEF is written for each corner with its capacitance scaled as above. These
-are the figures of the flow's own timing in run R08.
+are the figures of the flow's own timing in run R13.
 
 =======================================  ===================  ===================
 Result                                   Slow corner          Fast corner
 =======================================  ===================  ===================
-Worst setup slack, after the tree        +1.08 ns             +4.10 ns
-Worst hold slack, after the tree         +0.25 ns             +0.10 ns
-Worst setup slack, global routes         +0.97 ns             +4.36 ns
-Worst hold slack, global routes          +0.27 ns             +0.10 ns
-Worst setup slack, extracted             +1.23 ns             +4.31 ns
-Worst hold slack, extracted              +0.18 ns             +0.03 ns
-Worst setup slack, after the ECO         +1.23 ns             +4.31 ns
-Worst hold slack, after the ECO          +0.27 ns             +0.09 ns
+Worst setup slack, after the tree        +0.98 ns             +4.16 ns
+Worst hold slack, after the tree         +0.24 ns             +0.10 ns
+Worst setup slack, global routes         +0.71 ns             +4.32 ns
+Worst hold slack, global routes          +0.28 ns             +0.10 ns
+Worst setup slack, extracted             +1.02 ns             +4.46 ns
+Worst hold slack, extracted              +0.22 ns             +0.08 ns
+Worst setup slack, after the ECO         +1.02 ns             +4.46 ns
+Worst hold slack, after the ECO          +0.22 ns             +0.08 ns
 Total negative slack                     0                    0
 =======================================  ===================  ===================
 
 =======================================  ==================================
 Result                                   Value
 =======================================  ==================================
-Standard cells, fill aside               49,025
-Clock tree buffers                       678, and 12 in the AXI4-Lite
+Standard cells, fill aside               48,545
+Clock tree buffers                       633, and 9 in the AXI4-Lite
                                          balance chain
-Hold cells                               794
-Utilization of the free area, cells      55.4%
+Hold cells                               695
+Utilization of the free area, cells      55.2%
 without fill
 Router DRC violations                    0
 Antenna violations                       0
-Wire length                              2.61 m
+Wire length                              2.62 m
 Run time, floorplan to ECO               under two minutes on 8 threads
 =======================================  ==================================
 
@@ -424,6 +504,8 @@ only 0.031 ns. The first round ended at 0.019 ns once extracted and the
 second at 0.093 ns. In all, 109 hold cells were added and 20 buffers
 resized, and 37 nets were routed again with no router or antenna violation.
 Run R07 shows why a single round is not enough (runs/r07_rebalanced_layout.rst).
+In R13 the extracted block met both margins (setup +1.02 ns, hold +0.075 ns
+at the fast corner), and the stage kept it as it was.
 
 GDS and hand-off views
 ----------------------

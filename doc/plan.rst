@@ -326,7 +326,7 @@ The specification estimated about 34,000 placed cells and left
 ``INTERP_TAPS`` (2 to 4) to bring the count near that figure. At 2, the
 lowest setting, the first synthesis gave 43,920 cells (48,945 placed with scan
 and repair), the netlist of the RTL freeze 42,019 (48,737 placed), and the
-rebalanced netlist 42,385 (49,025 placed, run R08). About 18,000 of them are
+rebalanced netlist 42,385 (49,025 placed in run R08, 48,545 in run R13). About 18,000 of them are
 the combiner's exact products (eight 16 x 16 for conj(H) Y, four squares for
 the CSI and two 34 x 13 for the normalization) and its divider. The cell area
 with scan flops, 0.59 mm2 in R08, is what the outline was drawn for

@@ -230,6 +230,9 @@ Results
 -------
 
 These come from the sign-off command's run R08, on the RTL of commit 932de6e.
+Run R13, on the same RTL laid out anew, gave the same bench, coverage and
+mutant figures, and its gate-level simulation of the routed netlist passed
+18 of 18 items as R08's did.
 
 =====================================  ==================================================
 Check                                  Result

@@ -7,6 +7,8 @@ review or a failing test, written in its commit. The one change since, the
 lane rebalance of commit 932de6e, answers R06's stage report: the stages
 that only carried a register to the bank pins (22% to 37% of the period)
 were removed. The outline has been fixed at R06's dimensions since then.
+From R11 on, the layout holds the sequencer's issue logic by a placement
+region, with the RTL unchanged.
 
 Each row is a run that decided something. Slack is at the slow corner
 (1.08 V, 125 C) with 5% derates and the specification's uncertainty; before
@@ -137,3 +139,39 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0
      - R08's layout, byte for byte
      - r10_release.rst
+   * - R11
+     - 19c98b3
+     - ECO stage, issue logic held in the middle of lane 0's band; stage
+       check on placed, tree and extracted layouts, no sign-off run
+     - 49,063
+     - +1.144 (flow, extracted)
+     - 0
+     - +0.093 (fast, flow)
+     - none
+     - 0 router violations
+     - 651,214 cells
+     - r11_issue_region.rst
+   * - R12
+     - 19c98b3 with another point (not committed)
+     - ECO stage, issue logic in the column of lane 1's near bank; first
+       route 6 Outside Die markers, clean with the notch-edge strips;
+       discarded
+     - 49,264
+     - +1.201 (flow, extracted)
+     - 0
+     - +0.095 (fast, flow)
+     - none
+     - 0 router violations after the strips
+     - 654,460 cells
+     - r12_issue_column.rst
+   * - R13
+     - 912195f
+     - sign-off, recorded, SIGNOFF PASS; every own check passes
+     - 48,545
+     - +1.104 (sign-off)
+     - 0
+     - +0.210 (slow), +0.070 (fast, sign-off)
+     - none
+     - 0
+     - 650,655 cells, die 2,531.04 x 1,595.16 L (fixed)
+     - r13_signoff_pass.rst
