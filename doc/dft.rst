@@ -33,25 +33,25 @@ The stitching writes the chain list (build/layout/scan_chains.txt). It has one
 header line per chain, ``chain INDEX SCAN_IN SCAN_OUT CLOCK LENGTH``, followed
 by the chain's flops from ``scan_in`` on, as named in the netlist. The same
 list is handed off as ``views/blowhole_dem_scan_chains.txt``. The routed
-netlist of run R08 has 3,445 scan flops, and every chain ends on a flop
+netlist of run R13 has 3,445 scan flops, and every chain ends on a flop
 with a synchronous reset:
 
 =====  ===============  =====  ================================================
 Chain  Clock            Flops  Last flop
 =====  ===============  =====  ================================================
-0      ``clk``            460    ``u_sequencer.load_index[10]``
-1      ``clk``            460    ``u_reindex.sweep_bank1``
-2      ``clk``            460    ``u_sequencer.pilot_request_offset[0]``
-3      ``clk``            461    ``u_sequencer.core_acknowledge``
-4      ``clk``            460    ``u_reindex.map_sram_address[5]``
-5      ``s_axil_aclk``    223    ``u_axil.s_axil_rresp[0]``
-6      ``clk``            460    ``u_reindex.read_carrier[6]``
+0      ``clk``            460    ``u_lane0.saturated``
+1      ``clk``            460    ``u_lane0.valid_capture_q``
+2      ``clk``            460    ``u_fifo.count[5]``
+3      ``clk``            461    ``u_sequencer.request_state[0]``
+4      ``clk``            460    ``u_reindex.map_sram_address[2]``
+5      ``s_axil_aclk``    223    ``u_axil.s_axil_rdata[31]``
+6      ``clk``            460    ``u_estimator1.phase[0]``
 7      ``clk``            461    ``u_combiner.m_axis_tdata[29]``
 =====  ===============  =====  ================================================
 
 Which index the AXI4-Lite chain takes follows from where its flops lie (it
 was chain 4 in run R06), so a test program reads the clock of each chain from
-the list. Its ports, ``scan_in[5]`` and ``scan_out[5]`` in R08, are timed
+the list. Its ports, ``scan_in[5]`` and ``scan_out[5]`` in R13, are timed
 against ``clk`` in both modes like the other scan ports. In shift mode both
 clocks have the same 40 ns period with rising edges aligned, so that timing
 is the same as against ``s_axil_aclk``, and in function mode ``scan_en`` is
@@ -107,7 +107,7 @@ Each chain is one item, and the run ends with ``N passed, M failed``. The
 target fails on any failed chain, on a missing input, on an exit status other
 than 0, and after ``SIM_TIMEOUT_S`` (900 s).
 
-The run on the routed netlist of run R08 (after the ECO stage) gave:
+The run on the routed netlist of run R13 (after the ECO stage) gave:
 
 =====  ===============  =====  ==========================  ==============  ======
 Chain  Clock            Flops  First bit out after shifts  Bits compared   Result
@@ -122,8 +122,9 @@ Chain  Clock            Flops  First bit out after shifts  Bits compared   Resul
 7      ``clk``          461    461                         1,575           pass
 =====  ===============  =====  ==========================  ==============  ======
 
-The summary line was ``8 passed, 0 failed``. The whole target took 8 s, of
-which the chain check took 3 s and the simulation 3 s.
+The summary line was ``8 passed, 0 failed``. On the netlist of run R08 the
+whole target took 8 s, of which the chain check took 3 s and the simulation
+3 s. The run on R13 was not timed.
 
 Faulty inputs
 ~~~~~~~~~~~~~
@@ -156,9 +157,9 @@ with a netlist path that does not exist.
 
 The netlist runs with zero delay. In some simulators a flop behind a deeper
 clock branch then takes the new value of the flop before it in the same
-edge, and a chain loses bits. To see whether this simulator does that, we ran
-a copy of the netlist in which every other flop on ``clk`` was clocked
-through three extra buffers. All eight chains still passed.
+edge, and a chain loses bits. To see whether this simulator does that, a
+copy of the netlist in which every other flop on ``clk`` was clocked through
+three extra buffers was run as well. All eight chains still passed.
 
 Four-state reset simulation
 ---------------------------
@@ -224,16 +225,17 @@ placed netlist with scan, first stitching     14 passed,   14 passed,   1.3 s
                                               1 failed     1 failed
 routed netlist with scan, run R06             15 passed    15 passed    1.3 s
 routed netlist with scan, run R08             15 passed    15 passed    1.3 s
+routed netlist with scan, run R13             15 passed    15 passed
 ============================================  ===========  ===========  ======
 
-Times are per run. In both runs of the first placed netlist, ``scan_out`` was
-``xx0000xx`` from the release on. Chains 0, 1, 6 and 7 ended on flops without
-a reset (two lane capture registers, an entry of the context queue and an
-estimator window register), so their ``scan_out`` showed an unknown value in
-function mode. The stitching now moves the nearest flop with a synchronous
-reset to the end of every chain (flow/scan.tcl), and the routed netlist of
-run R06 passes every item. The synthesized netlist has no chains yet, and its
-``scan_out`` is tied low.
+Times are per run, and the runs on R13 were not timed. In both runs of the
+first placed netlist, ``scan_out`` was ``xx0000xx`` from the release on.
+Chains 0, 1, 6 and 7 ended on flops without a reset (two lane capture
+registers, an entry of the context queue and an estimator window register), so
+their ``scan_out`` showed an unknown value in function mode. The stitching now
+moves the nearest flop with a synchronous reset to the end of every chain
+(flow/scan.tcl), and the routed netlist of run R06 passes every item. The
+synthesized netlist has no chains yet, and its ``scan_out`` is tied low.
 
 Faulty resets
 ~~~~~~~~~~~~~

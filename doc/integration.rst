@@ -3,10 +3,12 @@ Integration notes
 
 Blowhole-DEM is delivered as one flat hard macro, ``blowhole_dem``. This page
 gives what the chip level needs to place, connect, time, power and test it.
-Every figure comes from the routed block of run R08 (runs/r08_signoff_pass.rst),
-laid out by the scripts of commit 46c6dd7 and signed off, unless a paragraph names another run.
-Release 1.0 is that block, rebuilt from a clean clone in the release run R10
-(runs/r10_release.rst).
+Every figure comes from the routed block of run R13 (runs/r13_signoff_pass.rst),
+laid out by the scripts of commit 912195f and signed off, unless a paragraph
+names another run. Release 1.1 is that block, rebuilt from a clean clone in
+the release run R14 (runs/r14_release.rst). Release 1.0 was the block of
+run R08, rebuilt in run R10; its views differ from these in the place of
+the sequencer's issue logic and in the routes (runs/r13_signoff_pass.rst).
 
 Views
 -----
@@ -135,17 +137,17 @@ Clocks
 ``clk`` (100 MHz) and ``s_axil_aclk`` (50 MHz) must come from one divider
 with rising edges aligned. Every path between them is timed as one core
 period, and the block has no synchronizer. Inside the block the two trees
-end at the same mean insertion delay, within 0.025 ns at every corner.
+end at the same mean insertion delay, within 0.020 ns at every corner.
 
 =====================  ======  =================  ======  ======
 Clock, sinks           Corner  Insertion delay    Mean    Skew
 =====================  ======  =================  ======  ======
-``clk``, registers     slow    1.756 to 1.895 ns  1.849   0.139
-``clk``, SRAMs         slow    1.742 to 1.851 ns  1.789   0.109
-``s_axil_aclk``        slow    1.850 to 1.881 ns  1.874   0.031
-``clk``, registers     fast    0.721 to 0.803 ns  0.766   0.082
-``clk``, SRAMs         fast    0.716 to 0.763 ns  0.735   0.047
-``s_axil_aclk``        fast    0.776 to 0.792 ns  0.786   0.016
+``clk``, registers     slow    1.476 to 1.652 ns  1.577   0.176
+``clk``, SRAMs         slow    1.466 to 1.564 ns  1.519   0.098
+``s_axil_aclk``        slow    1.554 to 1.568 ns  1.562   0.014
+``clk``, registers     fast    0.629 to 0.721 ns  0.669   0.092
+``clk``, SRAMs         fast    0.622 to 0.671 ns  0.644   0.049
+``s_axil_aclk``        fast    0.642 to 0.654 ns  0.649   0.011
 =====================  ======  =================  ======  ======
 
 These are the project's clock report after the ECO stage
@@ -157,9 +159,9 @@ a range of input slews.
 
 The chip level must deliver the two clock pins with their rising edges
 aligned. Any skew between the pins adds to the paths between the domains,
-whose worst hold slack at the fast corner is 0.182 ns from the core to the
-AXI4-Lite registers and 0.193 ns the other way, and whose worst setup slack
-at the slow corner is 2.19 ns (the flow's timing of R08 on extracted wires).
+whose worst hold slack at the fast corner is 0.187 ns from the core to the
+AXI4-Lite registers and 0.143 ns the other way, and whose worst setup slack
+at the slow corner is 2.37 ns (the flow's timing of R13 on extracted wires).
 The skew between the two pins must therefore stay within 0.1 ns either way
 at every corner. The top's own
 flops that talk to the block should be balanced to the block's registers,
@@ -189,20 +191,20 @@ to its pin no later than the input delay after the clock edge reaches the
 block's registers, must hold it there until that edge has reached them, and
 may use an output no earlier than the block's clock-to-output at the pin.
 Seen from the clock pins, that hold time is the insertion delay plus a
-little: the Liberty hold arcs reach up to about 1.9 ns at the slow corner
-and 0.85 ns at the fast corner over their range of input slews, on the
-AXI4-Lite and sample inputs. The Liberty views hold these setup, hold and
+little: the Liberty hold arcs reach up to about 1.6 ns at the slow corner
+and 0.76 ns at the fast corner over their range of input slews, on the
+sample and AXI4-Lite inputs. The Liberty views hold these setup, hold and
 clock-to-output arcs at the pins, with the block's trees included, and the
 chip level should time against them. With zero input and output delay the
-block keeps 0.108 ns of hold at its inputs (``s_axil_araddr[12]``) and
-0.166 ns at its outputs (``m_axis_tdata[27]``) at the fast corner
-(sign-off, R08).
+block keeps 0.080 ns of hold at its inputs (``s_axis_tdata[33]``) and
+0.157 ns at its outputs (``m_axis_tdata[56]``) at the fast corner
+(sign-off, R13).
 
 Hold margin for flat timing
 ---------------------------
 
-Inside the block the worst hold slack at the fast corner is +0.089 ns
-(sign-off, R08; +0.264 ns at the slow corner), and the ECO stage keeps at
+Inside the block the worst hold slack at the fast corner is +0.070 ns
+(sign-off, R13; +0.210 ns at the slow corner), and the ECO stage keeps at
 least 0.05 ns in the flow's own timing. That is the margin that a flat
 analysis at the chip level has before a path inside the block misses hold,
 for example through a different extraction or clock arrival at the block's
@@ -263,13 +265,13 @@ Power
 -----
 
 The sustained workload (four continuous 2,048-point symbols at three
-segments) draws 12.10 mW at the typical corner (sign-off, R08), of which
-3.36 mW is the clock network and 1.46 mW the SRAMs. The block's own static
-drop is 0.022% of the supply (0.26 mV), with about 10 mA on each rail at the
+segments) draws 12.26 mW at the typical corner (sign-off, R13), of which
+3.53 mW is the clock network and 1.46 mW the SRAMs. The block's own static
+drop is 0.037% of the supply (0.44 mV), with about 10 mA on each rail at the
 typical corner, computed by the sign-off with every TopMetal1
 strap as an ideal source along its whole length. The specification allows
 3% on each rail, and the drops of the levels add, so the chip's grid down to
-the straps may use the rest, about 2.97%. The block's figure assumes
+the straps may use the rest, about 2.96%. The block's figure assumes
 that every strap is fed; feeding them only at a coarse TopMetal2 pitch would
 raise it, and that case was not computed.
 
@@ -278,7 +280,7 @@ Clone record
 
 ``views/blowhole_dem_clones.csv`` lists every set of registers that always
 hold the same value, found from their input logic, with each register's
-cell, origin, load count and position: 63 registers in 29 groups in R08.
+cell, origin, load count and position: 63 registers in 29 groups in R13.
 Most are copies that the RTL writes on purpose, such as each arm's copy of
 the re-indexer's bank read address and bank select, the lanes' sweep bank
 delay and each bank's pass flag. The others coincide by construction, such
