@@ -87,6 +87,53 @@ proc end_on_reset_flop {order} {
     error "no flop with a reset in a chain of [llength $order] flops, so its scan output would be unknown after reset"
 }
 
+# A stripe of datapath flops may hold no flop with a reset. It then trades
+# its flop nearest to the nearest reset flop of another stripe (one that
+# keeps a reset flop of its own) for that flop, so that every chain can end
+# on one and both stripes keep their length.
+proc reset_flop {flop} {
+    string match {*$_SDFF*} [[lindex $flop 0] getName]
+}
+
+proc lend_reset_flops {parts} {
+    for {set i 0} {$i < [llength $parts]} {incr i} {
+        set part [lindex $parts $i]
+        set has_reset 0
+        foreach flop $part {
+            if {[reset_flop $flop]} { set has_reset 1; break }
+        }
+        if {$has_reset || ![llength $part]} { continue }
+        set best {}
+        for {set j 0} {$j < [llength $parts]} {incr j} {
+            if {$j == $i} { continue }
+            set other [lindex $parts $j]
+            set resets [lmap flop $other { if {[reset_flop $flop]} { set flop } else { continue } }]
+            if {[llength $resets] < 2} { continue }
+            foreach lender $resets {
+                lassign $lender - lx ly
+                foreach taker $part {
+                    lassign $taker - tx ty
+                    set distance [expr {abs($lx - $tx) + abs($ly - $ty)}]
+                    if {$best eq {} || $distance < [lindex $best 0]} {
+                        set best [list $distance $j $lender $taker]
+                    }
+                }
+            }
+        }
+        if {$best eq {}} {
+            error "no flop with a reset in a chain of [llength $part] flops, and no other chain can spare one"
+        }
+        lassign $best distance j lender taker
+        set other [lindex $parts $j]
+        set other [lreplace $other [lsearch -exact $other $lender] [lsearch -exact $other $lender] $taker]
+        set part [lreplace $part [lsearch -exact $part $taker] [lsearch -exact $part $taker] $lender]
+        lset parts $j $other
+        lset parts $i $part
+        puts "Scan: a stripe without a reset flop takes [[lindex $lender 0] getName] for [[lindex $taker 0] getName], [format %.1f [expr {$distance / double($::dbu)}]] um apart"
+    }
+    return $parts
+}
+
 # Stitching
 # A domain's flops are cut into stripes of equal count along x, one stripe a
 # chain, and each stripe is walked up its left half and down its right half,
@@ -130,8 +177,12 @@ proc stitch_scan_chains {chain_file} {
         set chains [dict get $shares $root]
         set flops [lsort -integer -index 1 $flops]
         set count [llength $flops]
+        set parts {}
         for {set i 0} {$i < $chains} {incr i} {
-            set part [lrange $flops [expr {$i * $count / $chains}] [expr {($i + 1) * $count / $chains - 1}]]
+            lappend parts [lrange $flops [expr {$i * $count / $chains}] [expr {($i + 1) * $count / $chains - 1}]]
+        }
+        set parts [lend_reset_flops $parts]
+        foreach part $parts {
             set middle [lindex $part [expr {[llength $part] / 2}] 1]
             set up {}
             set down {}
