@@ -84,7 +84,9 @@ command = "make check-latency CHECK_DESIGN=build/synth/blowhole_dem.v"
 says = "stages on the paths [3, 4]"
 
 # Judged on every staged unit of the routed block after the ECO stage, on
-# its extracted wires, where every stage of the clean layout passes.
+# its extracted wires, where every stage of the clean layout passes. The
+# fault's 86 registers leave the routed clock trees 0.115 ns apart, past
+# the flow's 0.10 ns bound, so the patch widens that bound in its copy.
 [[fault]]
 name = "stage_pin_register"
 patch = "tests/faults/stage_pin_register.patch"
