@@ -294,7 +294,7 @@ block, the floorplan page, the equivalence logs and the integration notes.
      - ``make equiv-handoff`` proves the routed netlist after the ECO stage
        equal to the RTL, scan enable held low and the scan outputs taken
        off, and ``make signoff`` runs it among its own checks.
-     - The proof's verdict in runs R13 and R14, with an excerpt in
+     - The proof's verdict in runs R13, R14 and R15, with an excerpt in
        tools/logs/equiv.txt.
    * - 23
      - The GDS writer put dates into the headers, so two builds of one
@@ -303,8 +303,10 @@ block, the floorplan page, the equivalence logs and the integration notes.
      - minor
      - The GDS is written without dates, and ``flow/check_gds_dates.py``
        fails the GDS step on any dated header.
-     - Two builds of the release commit compared by checksum in the release
-       run (runs/r14_release.rst), and the check failing on R08's dated GDS.
+     - Two clean builds of one commit and the working build compared by
+       checksum (runs/r14_release_attempt.rst), the release build against
+       them (runs/r15_release.rst), and the check failing on R08's dated
+       GDS.
    * - 24
      - The floorplan page said that the sequencer takes the southeast
        quarter, while R08's issue registers sat between lane 0's banks.

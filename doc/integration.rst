@@ -6,7 +6,7 @@ gives what the chip level needs to place, connect, time, power and test it.
 Every figure comes from the routed block of run R13 (runs/r13_signoff_pass.rst),
 laid out by the scripts of commit 912195f and signed off, unless a paragraph
 names another run. Release 1.1 is that block, rebuilt from a clean clone in
-the release run R14 (runs/r14_release.rst). Release 1.0 was the block of
+the release run R15 (runs/r15_release.rst). Release 1.0 was the block of
 run R08, rebuilt in run R10; its views differ from these in the place of
 the sequencer's issue logic and in the routes (runs/r13_signoff_pass.rst).
 

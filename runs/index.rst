@@ -175,3 +175,16 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0
      - 650,655 cells, die 2,531.04 x 1,595.16 L (fixed)
      - r13_signoff_pass.rst
+   * - R14
+     - 60c6eb8
+     - release run from a clean clone, SIGNOFF FAIL: the planted stage
+       fault's build stopped (scan stripe without a reset flop, then the
+       clock balance bound); a second clean build gave the same GDS
+     - 48,545
+     - +1.104 (sign-off)
+     - 0
+     - +0.210 (slow), +0.070 (fast, sign-off)
+     - none
+     - 0
+     - R13's layout, byte for byte
+     - r14_release_attempt.rst
