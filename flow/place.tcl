@@ -118,6 +118,17 @@ proc issue_fed_only {inst issue} {
     return $pure
 }
 
+proc corners_in_die {xl yl xh yh} {
+    foreach {x y} [list $xl $yl $xh $yl $xh $yh $xl $yh] {
+        if {![die_contains $x $y]} { return 0 }
+    }
+    foreach point [die_points] {
+        lassign $point x y
+        if {$x > $xl && $x < $xh && $y > $yl && $y < $yh} { return 0 }
+    }
+    return 1
+}
+
 proc hold_issue_logic {} {
     set registers {}
     foreach pattern $::issue_registers {
@@ -128,7 +139,7 @@ proc hold_issue_logic {} {
         lappend registers {*}$found
     }
     set logic [issue_logic_cells $registers]
-    if {[llength $logic] < 10} { error "issue logic: only [llength $logic] cells found behind [llength $registers] registers" }
+    if {![llength $logic]} { error "issue logic: no cell found between [llength $registers] registers and the banks' pins" }
 
     # The point: equal Manhattan distance to the two far banks' A pins,
     # in the middle of lane 0's band
@@ -140,15 +151,16 @@ proc hold_issue_logic {} {
     }
     lassign $lane0 x0 y0
     lassign $lane1 x1 y1
-    set notch_floor {}
+    set corners {}
     set die [$::block getDieArea]
     foreach point [die_points] {
         lassign $point px py
         if {$px > [$die xMin] && $px < [$die xMax] && $py > [$die yMin] && $py < [$die yMax]} {
-            set notch_floor [expr {$py / double($::dbu)}]
+            lappend corners $point
         }
     }
-    if {$notch_floor eq {}} { error "issue logic: the die has no inner corner" }
+    if {[llength $corners] != 1} { error "issue logic: the die has [llength $corners] inner corners, not the one of the L" }
+    set notch_floor [expr {[lindex $corners 0 1] / double($::dbu)}]
     set y [expr {($y0 + $notch_floor) / 2.0}]
     set x [expr {($x0 + $y0 + $x1 + $y1) / 2.0 - $y}]
     if {!($x0 < $x && $x < $x1 && $y0 < $y && $y < $y1)} {
@@ -172,6 +184,11 @@ proc hold_issue_logic {} {
     set yl [expr {[lindex $origin 1] + int(round(($y - $side / 2) * $::dbu - [lindex $origin 1]) / $row_height) * $row_height}]
     set xh [expr {$xl + int(ceil($side * $::dbu / $site_width)) * $site_width}]
     set yh [expr {$yl + int(ceil($side * $::dbu / $row_height)) * $row_height}]
+    set core [$::block getCoreArea]
+    if {$xl < [$core xMin] || $yl < [$core yMin] || $xh > [$core xMax] || $yh > [$core yMax]
+        || ![corners_in_die $xl $yl $xh $yh]} {
+        error "issue logic: the region ($xl, $yl) to ($xh, $yh) leaves the core or reaches into the notch"
+    }
     set halo [expr {round($::macro_halo * $::dbu)}]
     foreach inst [$::block getInsts] {
         if {![[$inst getMaster] isBlock]} { continue }

@@ -127,8 +127,9 @@ proc lend_reset_flops {parts} {
         set other [lindex $parts $j]
         set other [lreplace $other [lsearch -exact $other $lender] [lsearch -exact $other $lender] $taker]
         set part [lreplace $part [lsearch -exact $part $taker] [lsearch -exact $part $taker] $lender]
-        lset parts $j $other
-        lset parts $i $part
+        # Both stripes stay sorted along x, which sets their walk and their order
+        lset parts $j [lsort -integer -index 1 $other]
+        lset parts $i [lsort -integer -index 1 $part]
         puts "Scan: a stripe without a reset flop takes [[lindex $lender 0] getName] for [[lindex $taker 0] getName], [format %.1f [expr {$distance / double($::dbu)}]] um apart"
     }
     return $parts

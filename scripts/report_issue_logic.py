@@ -38,8 +38,10 @@ def fail(message):
 
 
 def routed_lengths(path, wanted, units):
-    """Routed length in um of each wanted net, from the NETS section."""
+    """Routed length in um of each wanted net, from the NETS section, and
+    whether any net of the DEF has a route."""
     lengths = {}
+    any_route = False
     in_nets = False
     statement = []
     with open(path) as stream:
@@ -58,18 +60,35 @@ def routed_lengths(path, wanted, units):
                     statement.append(word)
                     continue
                 if statement and statement[0] == "-":
+                    any_route = any_route or "ROUTED" in statement
                     name = netlist_graph._def_name(statement[1])
                     if name in wanted:
                         lengths[name] = statement_length(statement, name) / units
                 statement = []
-    return lengths
+    return lengths, any_route
 
 
 def statement_length(words, name):
+    """Sum of the segments of a net's routing statement, in database units.
+    A path starts at each ROUTED or NEW; RECT patches add no length, and a
+    VIRTUAL point moves the path without wire."""
     total = 0
     position = 0
     routed = False
     previous = None
+
+    def point_at(start):
+        try:
+            end = words.index(")", start)
+        except ValueError:
+            raise ValueError(f"net {name}: unterminated point")
+        point = words[start + 1:end]
+        if len(point) < 2 or (previous is None and "*" in point[:2]):
+            raise ValueError(f"net {name}: unreadable point {point}")
+        x = previous[0] if point[0] == "*" else int(point[0])
+        y = previous[1] if point[1] == "*" else int(point[1])
+        return (x, y), end + 1
+
     while position < len(words):
         word = words[position]
         if word in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"):
@@ -77,20 +96,17 @@ def statement_length(words, name):
             previous = None
             position += 2  # the layer
             continue
-        if word == "RECT" or word == "VIRTUAL":
-            position += 6 if word == "RECT" else 5
+        if routed and word == "RECT":
+            position = words.index(")", position) + 1
             continue
-        if routed and word == "(" and position + 3 < len(words):
-            end = words.index(")", position)
-            point = words[position + 1:end]
-            if len(point) < 2:
-                raise ValueError(f"net {name}: unreadable point {point}")
-            x = previous[0] if point[0] == "*" else int(point[0])
-            y = previous[1] if point[1] == "*" else int(point[1])
+        if routed and word == "VIRTUAL":
+            previous, position = point_at(position + 1)
+            continue
+        if routed and word == "(":
+            point, position = point_at(position)
             if previous is not None:
-                total += abs(x - previous[0]) + abs(y - previous[1])
-            previous = (x, y)
-            position = end + 1
+                total += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+            previous = point
             continue
         position += 1
     return total
@@ -176,10 +192,12 @@ def main():
                 units = int(words[3])
                 break
     try:
-        lengths = routed_lengths(arguments.def_file, nets, units)
+        lengths, any_route = routed_lengths(arguments.def_file, nets, units)
     except ValueError as error:
         fail(f"cannot read a route: {error}")
     routed = [n for n in nets if lengths.get(n, 0.0) > 0.0]
+    if any_route and len(routed) != len(nets):
+        fail(f"{len(nets) - len(routed)} of {len(nets)} issue nets have no route in a routed DEF")
 
     print(f"issue logic in {arguments.def_file}")
     xl, yl, xh, yh, cx, cy = box(sorted(register_names))
@@ -190,6 +208,7 @@ def main():
         print(f"nets: {len(nets)}, routed wire {sum(lengths.values()):.0f} um")
         # Each net's wire is put to the banks that it leads to through the cone
         cone_set = set(cone)
+        bank_names = {bank.name for bank in banks}
         reached = {}
 
         def banks_of(name):
@@ -201,7 +220,7 @@ def main():
                 for load, pin in netlist.loads.get(net, []):
                     if load is None:
                         continue
-                    if instances[load].cell.kind == "macro" and netlist_graph.glob(PINS).match(pin):
+                    if load in bank_names and netlist_graph.glob(PINS).match(pin):
                         found.add(load.rsplit(".", 1)[0])
                     elif load in cone_set:
                         found |= banks_of(load)
@@ -228,10 +247,10 @@ def main():
     else:
         fail(f"{len(nets) - len(routed)} of {len(nets)} issue nets have no route in a routed DEF")
     if arguments.picture:
-        draw(arguments, netlist, register_names, set(cone))
+        draw(arguments, netlist, register_names, set(cone), units)
 
 
-def draw(arguments, netlist, registers, cone, width=1200):
+def draw(arguments, netlist, registers, cone, units, width=1200):
     """The die, the SRAMs and every cell, with the issue registers in red and
     the cone to the A pins in orange."""
     import struct
@@ -260,7 +279,7 @@ def draw(arguments, netlist, registers, cone, width=1200):
                     macro = words[1]
                 elif words[:1] == ["SIZE"] and macro:
                     sizes[macro] = (float(words[1]), float(words[3]))
-    units = 1000.0
+    units = float(units)
     die_w = max(x for x, _ in die) / units
     die_h = max(y for _, y in die) / units
     scale = (width - 1) / die_w
