@@ -193,7 +193,7 @@ fanout_raised         ``tests/faults/raise_fanout.py`` moves the loads of   ever
 lane_extra_register   the patch, synthesis; ``make check-latency`` on the   every whole run
                       synthesized netlist finds the depths 3 and 4
 stage_pin_register    the patch, the layout to the ECO stage;               release runs only, since it
-                      ``make check-stages`` on every staged unit of the     takes a few minutes
+                      ``make check-stages`` on every staged unit of the     builds the whole layout
                       routed block fails the lanes' new ``write`` stages
                       at 19.8% and 20.6%
 ====================  ====================================================  ===============================
@@ -201,8 +201,9 @@ stage_pin_register    the patch, the layout to the ECO stage;               rele
 The stage fault is judged on the routed block after the ECO stage, on its
 extracted wires, where every stage of the clean layout passes. Its 86
 registers leave the routed clock trees 0.115 ns apart, past the flow's
-0.10 ns bound, which stopped its first layout at the detailed route, so
-the patch also widens that bound in its copy. Before the
+0.10 ns bound, which stopped the faulted layout at the detailed route once
+its scan stitching had been mended (runs/r14_release_attempt.rst), so the
+patch also widens that bound in its copy. Before the
 issue logic was held by a region (R08 and earlier) lane 0's issue stage
 failed on the clean layout too, and the fault was judged on lane 1 and the
 combiner after the clock tree. The results below are from the first runs by

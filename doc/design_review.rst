@@ -269,7 +269,7 @@ block, the floorplan page, the equivalence logs and the integration notes.
    * - 21
      - The issue registers (``butterfly_previous``, ``low_mask``,
        ``pass_valid``) feed the A pins of all four banks, but the placer put
-       them at about x = 790 um in lane 0's band. Lane 0's issue stage read
+       them in lane 0's band, centred at x = 765 um. Lane 0's issue stage read
        57.1% of the period and lane 1's 73.8%, the same logic with 1.7 ns
        more wire, so lane 0 missed the 65% floor and lane 1 carried the
        worst issue path.
@@ -282,7 +282,7 @@ block, the floorplan page, the equivalence logs and the integration notes.
      - Stage-balance check per bank on the placed, clock-tree and routed
        layouts, before (R08) and after (R11, R12, R13): on R13's extracted
        layout lane 0's issue stage reads 68.7% and lane 1's 67.1%, every
-       stage passes, and the worst issue path fell from 7.39 to 6.87 ns
+       stage passes, and the worst issue path fell from 7.38 to 6.87 ns
        (runs/r13_signoff_pass.rst). The issue nets grew by 10%, not held
        level, because the wires north go round the FIFO.
    * - 22

@@ -124,8 +124,8 @@ the banks' A pins (the count's increment, the index, the parity and the
 word select, 102 cells) drive the A pins of all four banks in the same
 cycle, and the two lanes run in lockstep on opposite arms. Left to the
 placer, as in R08, these registers sat between lane 0's banks at about
-x = 765 um. Lane 0's issue stage then read 57.2% of the period and lane 1's
-73.9%, the same logic with about 1.7 ns more wire, so lane 0 missed the 65%
+x = 765 um. Lane 0's issue stage then read 57.1% of the period and lane 1's
+73.8%, the same logic with about 1.7 ns more wire, so lane 0 missed the 65%
 floor.
 
 The logic therefore goes where its wire to lane 0's far bank (bank 0, at the
@@ -152,8 +152,14 @@ gives them. The settings (``issue_*``) are in the Placement section of
 
 The region lies at the east end of lane 0's band, above the twiddle table
 and below the FIFO. In run R13 the issue registers sit between
-(1,484.6, 510.3) and (1,547.5, 578.3) um, 1,271 um of Manhattan distance
-from each far bank; in R08 their far banks lay 531 and 2,011 um away.
+(1,484.6, 510.3) and (1,547.5, 578.3) um; their centre lies 1,266 and
+1,276 um of Manhattan distance from lane 0's and lane 1's far banks' A
+pins, where R08's centre, at (765.0, 553.7) um, lay 523 and 2,019 um from
+them. The stage stops if the point falls outside the box between the two
+far banks' pins or above lane 0's band, or if the region leaves the core,
+reaches into the notch or meets an SRAM's halo (seen with a density of
+0.02, which drew the region into the FIFO's halo, and with both far banks
+named in lane 0).
 ``make issue-report`` gives the registers' positions, the issue nets and
 a picture of them (runs/images/r13_issue.png).
 
@@ -164,14 +170,14 @@ lane 0, placed                  54.2%       59.7%
 lane 1, placed                  67.3%       60.1%
 lane 0, after the clock tree    54.0%       59.8%
 lane 1, after the clock tree    71.7%       63.2%
-lane 0, routed and extracted    57.2%       68.7%
-lane 1, routed and extracted    73.9%       67.1%
-worst issue path, extracted     7.39 ns     6.87 ns
+lane 0, routed and extracted    57.1%       68.7%
+lane 1, routed and extracted    73.8%       67.1%
+worst issue path, extracted     7.38 ns     6.87 ns
 issue nets, routed              53.4 mm     58.8 mm
 ==============================  ==========  ==========
 
 Both lanes pass the floor on the routed block, and the worst issue path is
-0.52 ns shorter. Before routing both read below 65%: the estimate from
+0.51 ns shorter. Before routing both read below 65%: the estimate from
 placement takes the wires as straight as the pins allow, while the wires
 north from the region go round the FIFO, which stands between the region and
 lane 1's banks. That detour is also why the issue nets grew by 10% instead
@@ -232,15 +238,14 @@ through the few stacks within reach. A first static estimate on the placed
 layout (typical corner, an input activity of 0.1 and every flop clocked at
 100 MHz) gave these worst drops:
 
-=========================================  ======  ======
-Grid                                       VDD     VSS
-=========================================  ======  ======
-TopMetal1 every 75.6 um, notch margin       15.1%   8.9%
-blocked on Metal5 and TopMetal1
-TopMetal1 every 37.8 um, same blockage     2.0%    10.7%
-TopMetal1 every 37.8 um                    5.7%    3.2%
-TopMetal1 every 25.2 um                    2.7%    1.0%
-=========================================  ======  ======
+=====================================================================  =====  =====
+Grid                                                                   VDD    VSS
+=====================================================================  =====  =====
+TopMetal1 every 75.6 um, notch margin blocked on Metal5 and TopMetal1  15.1%  8.9%
+TopMetal1 every 37.8 um, same blockage                                 2.0%   10.7%
+TopMetal1 every 37.8 um                                                5.7%   3.2%
+TopMetal1 every 25.2 um                                                2.7%   1.0%
+=====================================================================  =====  =====
 
 The worst nodes were rail ends beside the FIFO's east halo and, while the
 margin along the notch was blocked, the top rail of lane 0's band, which
@@ -465,20 +470,18 @@ Worst hold slack, after the ECO          +0.22 ns             +0.08 ns
 Total negative slack                     0                    0
 =======================================  ===================  ===================
 
-=======================================  ==================================
-Result                                   Value
-=======================================  ==================================
-Standard cells, fill aside               48,545
-Clock tree buffers                       633, and 9 in the AXI4-Lite
-                                         balance chain
-Hold cells                               695
-Utilization of the free area, cells      55.2%
-without fill
-Router DRC violations                    0
-Antenna violations                       0
-Wire length                              2.62 m
-Run time, floorplan to ECO               under two minutes on 8 threads
-=======================================  ==================================
+================================================  =========================================
+Result                                            Value
+================================================  =========================================
+Standard cells, fill aside                        48,545
+Clock tree buffers                                633, and 9 in the AXI4-Lite balance chain
+Hold cells                                        695
+Utilization of the free area, cells without fill  55.2%
+Router DRC violations                             0
+Antenna violations                                0
+Wire length                                       2.62 m
+Run time, floorplan to ECO                        under two minutes on 8 threads
+================================================  =========================================
 
 ECO
 ---

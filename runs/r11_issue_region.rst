@@ -23,8 +23,9 @@ The point is computed from the pins (``reports/4_global_issue_region.rpt``):
    region (1484.64, 498.96) to (1564.32, 582.12) um, 35 registers and 102 logic cells, 3155 um2 of cells, density 0.48
 
 In R08 the same registers sat between (704.6, 506.5) and (865.9, 608.6) um,
-531 um from lane 0's far bank and 2,011 um from lane 1's; here they sit
-between (1484.6, 510.3) and (1547.5, 578.3) um.
+their centre 523 um from lane 0's far bank's A pins and 2,019 um from lane
+1's; here they sit between (1484.6, 510.3) and (1547.5, 578.3) um, their
+centre 1,266 and 1,276 um from them (``make issue-report``).
 
 Issue stage per bank, worst path from the launching clock edge as a share
 of the 10 ns period (``make check-stages``, slow corner):
@@ -36,13 +37,13 @@ R08, placed        54.2%           48.2%           57.9%           67.3%
 R11, placed        59.7%           53.5%           55.8%           60.1%
 R08, clock tree    54.0%           48.3%           61.4%           71.7%
 R11, clock tree    59.8%           53.7%           63.2%           61.1%
-R08, extracted     56.5%           57.2%           61.2%           73.9%
+R08, extracted     57.1%           53.2%           65.5%           73.8%
 R11, extracted     66.1%           62.0%           67.5%           66.5%
 =================  ==============  ==============  ==============  ==============
 
 A lane's issue stage is the worse of its two banks: 66.1% and 67.5% on the
-extracted wires, against 57.2% and 73.9% in R08. The worst issue path fell
-from 7.39 ns to 6.75 ns (lane 1's bank 0). Before routing, both lanes read 59.7% to 63.2%:
+extracted wires, against 57.1% and 73.8% in R08. The worst issue path fell
+from 7.38 ns to 6.75 ns (lane 1's bank 0). Before routing, both lanes read 59.7% to 63.2%:
 the estimate from placement takes the wires as straight as the pins allow,
 and the routed wires north from the region go round the FIFO, which stands
 between it and lane 1's near bank (its pins at x = 1,436 um, the FIFO from
@@ -51,9 +52,9 @@ between it and lane 1's near bank (its pins at x = 1,436 um, the FIFO from
 =======================  ====================  ====================
 Stage                    R08                   R11
 =======================  ====================  ====================
-lane 0 R, B, W           78.5%, 79.6%, 88.7%   80.4%, 77.0%, 84.6%
-lane 1 R, B, W           81.7%, 79.1%, 86.9%   82.0%, 76.1%, 87.0%
-combiner, seven stages   73.1% to 79.4%        73.8% to 77.4%
+lane 0 R, B, W           78.5%, 75.1%, 89.2%   80.4%, 77.0%, 84.6%
+lane 1 R, B, W           81.6%, 76.9%, 87.5%   82.0%, 76.1%, 87.0%
+combiner, seven stages   72.4% to 77.6%        73.8% to 77.4%
 =======================  ====================  ====================
 
 Timing of the flow, at the corner named: setup +0.98 ns after the tree,
@@ -80,7 +81,7 @@ Lane 0's bank 0 took 7.9 mm more and lane 1's bank 1 7.4 mm less, as a move
 of about 740 um for each of its ten or so address nets predicts. Lane 1's
 bank 0 took 2.6 mm more although its pins are 570 um nearer than in R08:
 its wires leave the region northward and go round the FIFO. So the issue
-nets did not stay level, as the plan expected; they grew by 10%.
+nets did not stay level; they grew by 10%.
 
 Decided: the region holds the issue logic where it was put, both lanes'
 issue stages pass the 65% floor on the extracted layout, and the block

@@ -26,7 +26,8 @@ region report:
    point (1436.2, 630.7) um, 1271.3 um of Manhattan distance to each far bank
    region (1396.32, 589.68) to (1476.00, 672.84) um, 35 registers and 102 logic cells, 3155 um2 of cells, density 0.48
 
-The detailed route failed its own check with six Outside Die markers:
+The detailed route failed its own check with six Outside Die markers, two
+on Metal3, two on Metal4 and one each on Metal2 and Metal5, three of them:
 
 .. code-block:: text
 
@@ -76,9 +77,8 @@ nets                                   292           294           300
 routed wire                            53,417 um     58,706 um     59,730 um
 to lane 0's bank 1                     5,352 um      6,695 um      3,820 um
 to lane 1's bank 0                     14,194 um     16,792 um     14,443 um
-to lane 0's bank 1 and lane 1's        645 um        663 um        7,117 um
-bank 1
-worst issue path                       7.39 ns       6.75 ns       7.24 ns
+to bank 1 of both lanes                645 um        663 um        7,117 um
+worst issue path                       7.38 ns       6.75 ns       7.24 ns
 spread between the lanes               16.7 points   1.4 points    2.3 points
 =====================================  ============  ============  ============
 
@@ -90,7 +90,8 @@ region, as in R08. The wires north to lane 1's bank 0 still go round the
 FIFO.
 
 Decided: discarded. R12 meets the floor with more room than R11, but it is
-further from what the plan asks of the balanced point (the lanes within
+further from what the balanced point is for (doc/floorplan.rst,
+Sequencer's issue logic): the lanes within
 2.3 points instead of 1.4, the worst issue path 0.49 ns longer, 1.0 mm more
-wire). The point stays in the middle of lane 0's band, and the notch-edge
+wire. The point stays in the middle of lane 0's band, and the notch-edge
 strips that R12 showed to be needed are kept.

@@ -96,18 +96,18 @@ with R08's for comparison:
 ====  =====  =====================================  =========================  =====  =====
 Lane  Stage  Start                                  End                        R13    R08
 ====  =====  =====================================  =========================  =====  =====
-0     I      ``u_sequencer.butterfly_previous[0]``  ``u_bank0`` ``A_ADDR[6]``  68.7%  57.2%
+0     I      ``u_sequencer.butterfly_previous[0]``  ``u_bank0`` ``A_ADDR[6]``  68.7%  57.1%
 0     R      ``u_bank1`` ``A_DOUT[13]``             ``bank1_capture_q[13]``    80.4%  78.5%
-0     B      ``bank1_capture_q[22]``                ``real_partial0_q[11]``    78.5%  79.6%
-0     W      ``imag_partial0_q[3]``                 ``u_bank1`` ``B_DIN[20]``  87.1%  88.7%
-1     I      ``u_sequencer.butterfly_previous[0]``  ``u_bank0`` ``A_ADDR[5]``  67.1%  73.9%
-1     R      ``u_bank1`` ``A_DOUT[22]``             ``bank1_capture_q[22]``    82.1%  81.7%
-1     B      ``bank1_capture_q[16]``                ``imag_partial0_q[11]``    80.4%  79.1%
-1     W      ``imag_partial1_q[4]``                 ``u_bank1`` ``B_DIN[26]``  87.3%  86.9%
+0     B      ``bank1_capture_q[22]``                ``real_partial0_q[11]``    78.5%  75.1%
+0     W      ``imag_partial0_q[3]``                 ``u_bank1`` ``B_DIN[20]``  87.1%  89.2%
+1     I      ``u_sequencer.butterfly_previous[0]``  ``u_bank0`` ``A_ADDR[5]``  67.1%  73.8%
+1     R      ``u_bank1`` ``A_DOUT[22]``             ``bank1_capture_q[22]``    82.1%  81.6%
+1     B      ``bank1_capture_q[16]``                ``imag_partial0_q[11]``    80.4%  76.9%
+1     W      ``imag_partial1_q[4]``                 ``u_bank1`` ``B_DIN[26]``  87.3%  87.5%
 ====  =====  =====================================  =========================  =====  =====
 
-The combiner's seven stages lie between 74.4% and 81.5% (R08: 73.1% to
-79.4%), and every stage has at least 1.02 ns of setup slack. The issue
+The combiner's seven stages lie between 74.4% and 81.5% (R08: 72.4% to
+77.6%), and every stage has at least 1.02 ns of setup slack. The issue
 stage by bank, with the same figures after placement and after the clock
 tree (R13's placement and tree are R11's):
 
@@ -118,7 +118,7 @@ R08, placed        54.2%           48.2%           57.9%           67.3%
 R13, placed        59.7%           53.5%           55.8%           60.1%
 R08, clock tree    54.0%           48.3%           61.4%           71.7%
 R13, clock tree    59.8%           53.7%           63.2%           61.1%
-R08, extracted     56.5%           57.2%           61.2%           73.9%
+R08, extracted     57.1%           53.2%           65.5%           73.8%
 R13, extracted     68.7%           63.4%           67.1%           63.9%
 =================  ==============  ==============  ==============  ==============
 
@@ -138,7 +138,7 @@ to no bank (side branches)             43 um         39 um
 total, in 292 and 296 nets             53,417 um     58,779 um
 =====================================  ============  ============
 
-The worst issue path fell from 7.39 ns (lane 1, bank 1) to 6.87 ns (lane 0,
+The worst issue path fell from 7.38 ns (lane 1, bank 1) to 6.87 ns (lane 0,
 bank 0), and the lanes' issue stages are 1.6 points apart instead of 16.7.
 The issue nets grew by 10% instead of staying level: lane 1's bank 0 is
 nearer to the region than it was to the old place, but its wires leave the
