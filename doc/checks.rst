@@ -203,8 +203,9 @@ extracted wires, where every stage of the clean layout passes. Its 86
 registers leave the routed clock trees 0.115 ns apart, past the flow's
 0.10 ns bound, which stopped the faulted layout at the detailed route once
 its scan stitching had been mended (runs/r14_release_attempt.rst), so the
-patch also widens that bound in its copy. Before the
-issue logic was held by a region (R08 and earlier) lane 0's issue stage
+patch also widens that bound in its copy. In the release run R15 the
+sign-off command's ``faults`` check built it and saw it caught (``u_lane1
+write``, runs/r15_release.rst). Before the issue logic was held by a region (R08 and earlier) lane 0's issue stage
 failed on the clean layout too, and the fault was judged on lane 1 and the
 combiner after the clock tree. The results below are from the first runs by
 hand, each on a scratch copy of the repository.

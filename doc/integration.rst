@@ -42,23 +42,24 @@ View                               Where       Contents
 ``make handoff`` rebuilds every view from the committed sources, and
 ``make update-views`` copies the committed ones from a build into
 ``views/``. ``make signoff`` then checks them (the sign-off's ``rebuilt``
-check). The build products of release run R10 had these checksums:
+check). The build products of release run R15 had these checksums:
 
 =================================  ================================================================
 File in build/views/               SHA-256
 =================================  ================================================================
-``blowhole_dem.gds``               ``c3a4310e7f8f139c1b671d765e5fcacfe185dc346fc2344234dc54c81bdc8252``
-``blowhole_dem.v``                 ``53fea4ae9aca993907c79c62db9011b7c89eb22cad6c3209b30e42c8d6efde24``
-``blowhole_dem_power.v``           ``8523739cf960a7d8734f6f535035588fc4ccddbb1ee47c16c56f27683a04b673``
-``blowhole_dem_slow.spef``         ``b66fc3f1da92d29ec7976f463c2bb6767a36278355c1139ec9d6d516cf1ae80a``
-``blowhole_dem_fast.spef``         ``5b4650cf249a48d45c9f728809e6eb817b5e96a5a613a1e00cd9cdfae4b67454``
+``blowhole_dem.gds``               ``660bb7d817e30cbcf9a11259cbfccb93681fef8e97c14342dc632468fa3bb8cc``
+``blowhole_dem.v``                 ``a70eaaa481fe09ae75cb2fe5489aa5b09d4532a32b9fa2fbc6cd67e19d1832fc``
+``blowhole_dem_power.v``           ``519f4d6c57fd0422bb40f5fdb3b2b10d5a85b32bb23a15bb7dda3b9005942bce``
+``blowhole_dem_slow.spef``         ``b05623ad2f4f43afe203ff7f1ac5e825850c24507e572eec8de464f1ff68bbde``
+``blowhole_dem_fast.spef``         ``4291817278ea3472b651f31aca3b89c6aeec9dc1923b41b8476dc006dbbf5d47``
 =================================  ================================================================
 
-The release run's routed DEF and every committed view were byte for byte
-those of R08, and so were the netlists and the SPEF of R09, an earlier
-release run of the same layout. The GDS differs from build to build only
-in the dates that the KLayout writer puts into its library and cell
-headers, so its checksum names this build alone.
+The GDS is written without dates in its headers, so its checksum names the
+layout, not one build: R13's working build, the two clean builds of run
+R14, the release build of R15 and a second clean build of the release
+commit gave the same GDS, netlists, SPEF, routed DEF and committed views,
+byte for byte. The flow checks every GDS it writes for dated headers
+(``flow/check_gds_dates.py``).
 
 Each Liberty view was written in a session of its own, from its mode's SDC
 without the driving cells, so the fast view carries the fast clock-to-output

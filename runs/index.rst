@@ -188,3 +188,16 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0
      - R13's layout, byte for byte
      - r14_release_attempt.rst
+   * - R15
+     - 64cf15e
+     - release 1.1 from a clean clone, SIGNOFF PASS with the release bars
+       (32 checks, lock compared, faults 3 of 3); every own check passes; a
+       second clean build gave the same GDS
+     - 48,545
+     - +1.104 (sign-off)
+     - 0
+     - +0.210 (slow), +0.070 (fast, sign-off)
+     - none
+     - 0
+     - R13's layout, byte for byte
+     - r15_release.rst

@@ -51,4 +51,4 @@ scratch copy of the project:
    20 passed, 2 failed
 
 Decided: the layout and its figures stand; the release is run again on a
-commit with both mends (R15).
+commit with both mends (R15, runs/r15_release.rst).
