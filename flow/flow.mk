@@ -321,3 +321,13 @@ signoff: $(HANDOFF_VIEWS) $(FINAL_GDS) $(LAYOUT_DIR)/final.png
 	done; \
 	grep -qx passed $(BUILD)/signoff-status || failed="$$failed sign-off"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# The kit's extra DRC rules on the routed block, in a folder of their own.
+# A release run of over 10,000 cells leaves them out; this target runs them
+# once on a release layout. It takes over an hour.
+DRC_EXTRA_OUT ?= $(BUILD)/drc-extra-rules
+
+.PHONY: drc-extra-rules
+drc-extra-rules: $(FINAL_GDS)
+	@mkdir -p $(DRC_EXTRA_OUT)
+	signoff run signoff/$(TOP)_extra_rules.toml -j $(SIGNOFF_JOBS) --only drc --out $(DRC_EXTRA_OUT)
