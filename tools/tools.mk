@@ -136,6 +136,18 @@ define sim_run
 	fi
 endef
 
+# bench_run: run the tops $(1) together from file list $(2) with plusargs $(3),
+# log $(4). It passes only on exit 0 with a BENCH PASS line and no BENCH FAIL.
+define bench_run
+	@echo "$(SIMULATOR): $(1) $(3) > $(4)"
+	@status=0; \
+	timeout $(SIM_TIMEOUT_S) $(PINNED) $(SIMULATOR) sim -f $(2) $(foreach top,$(1),--top $(top)) --threads $(THREADS) $(3) \
+		> $(4) 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(4) || grep -q 'BENCH FAIL' $(4); then \
+		tail -n 5 $(4); echo "$(4): failed (exit $$status)"; exit 1; \
+	fi
+endef
+
 # reset_sim_recipe: four-state reset bench on design sources $(1) in folder $(2),
 # one run for each reset in $(3); $(4) = netlist for a netlist
 define reset_sim_recipe
