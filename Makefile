@@ -37,6 +37,7 @@ include tools/tools.mk
 
 # The project's own checks and simulations
 include scripts/checks.mk
+include scripts/power.mk
 -include scripts/sim.mk
 
 .PHONY: synth equiv equiv-flow equiv-handoff check-early ci ci-model ci-signoff ci-flow flow-defined handoff clean FORCE
