@@ -201,3 +201,16 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0
      - R13's layout, byte for byte
      - r15_release.rst
+   * - R16
+     - c022b37
+     - workload power of release 1.1 by group, unit and phase (``make
+       power-report``): 12.265 mW, 10.162 mW while loading, 62.017 mW busy;
+       the bank SRAMs' access power is counted low (about 0.64 mW for 4.7)
+     - 48,545
+     - +1.104 (sign-off)
+     - 0
+     - +0.070 (fast, sign-off)
+     - none
+     - 0
+     - R13's layout, byte for byte
+     - r16_power_baseline.rst
