@@ -365,12 +365,132 @@ around ``sg13g2_slgcp_1``, test enable on ``scan_en``) stop each butterfly
 lane, each estimator and the combiner while they are idle. A lane's gate
 covers stages B to W (the butterfly's control registers and the B/W cut) and
 its twiddle register, and is open only during passes, from the first issue
-to the last write. The read capture registers and the sweep output register
-stay on the ungated clock, because the sweeps read the banks through them,
-and so do the registers that drive the loader's writes (the FIFO's read
-register and the sequencer's load counter). The banks' pins have no
-registers of their own. Every gate is forced open while the core reset is
-asserted, so the synchronous reset reaches every flop.
+to the last write. The banks' pins have no registers of their own. Every
+gate is forced open while the core reset is asserted, so the synchronous
+reset reaches every flop. Since release 1.2 the other units' registers are
+gated by their load conditions as well (see Power between symbols).
+
+Power between symbols
+---------------------
+
+At three segments and 2,048 points a window of 2,112 beats arrives over
+about 103,500 cycles, and the passes and sweeps take about 12,700 of them.
+For the rest of the time the block only loads one beat in 49 cycles, so
+most of its registers are clocked while they hold their value. We gate the
+registers in banks by the condition under which they load. Each bank has
+its own ``dem_clock_gate`` with the test enable on ``scan_en``, and its
+enable comes from a flop or a short decode of flops in the cycle before the
+edge that it passes, because the gate sits early in the tree and its enable
+must settle before the gate's clock edge. The registers keep their own load
+conditions behind the gate, so a gate that opens more often than needed
+changes nothing but power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gate
+     - Registers
+     - Open in the cycle before an edge when
+   * - ``u_input``
+     - ``u_gate_entry0``, ``u_gate_entry1``
+     - context queue entries
+     - a tag is accepted into the entry, or the head is popped (entry 0)
+   * - ``u_fifo``
+     - ``u_gate_access``
+     - pointers, count, SRAM address and write data
+     - a beat is written or a word is taken
+   * - ``u_fifo``
+     - ``u_gate_read``
+     - read register
+     - the SRAM latched a read one edge before
+   * - ``u_sequencer``
+     - ``u_gate_passes``
+     - butterfly counters, pass masks, twiddle step and position, scale queue
+     - the last sample is loaded, and through the passes
+   * - ``u_sequencer``
+     - ``u_gate_context``
+     - symbol context and symbol count
+     - a tagged word starts a symbol
+   * - ``u_sequencer``
+     - ``u_gate_response``
+     - read data of AXI4-Lite requests
+     - a request is taken, or a table access ends
+   * - ``u_twiddle``
+     - ``u_gate_output``
+     - output register, quadrant
+     - the table latched a read one edge before (a pass's or an AXI4-Lite table read)
+   * - ``u_lane0``, ``u_lane1``
+     - ``u_gate_capture``
+     - bank read capture registers
+     - a bank read was issued in the cycle before
+   * - ``u_lane0``, ``u_lane1``
+     - ``u_gate_output``
+     - sweep output register
+     - the capture registers loaded one edge before
+   * - ``u_lane0``, ``u_lane1``
+     - ``u_clock_gate``
+     - stages B to W, twiddle register
+     - from the end of the load to the end of the drain
+   * - ``u_reindex``
+     - ``u_gate_sweep``
+     - sweep state, counters, pilot store port, delay line, carrier fields
+     - from ``sweep_start`` until the last carrier has left the combiner
+   * - ``u_reindex``
+     - ``u_gate_map_write``
+     - carrier map write data
+     - an AXI4-Lite map request
+   * - ``u_reindex``
+     - ``u_gate_map_read``
+     - carrier map read register
+     - the map latched a read one edge before (a sweep's or an AXI4-Lite table read)
+   * - ``u_pilot_store``
+     - ``u_gate_read``
+     - read register
+     - the store latched a read one edge before
+   * - ``u_estimator0``, ``u_estimator1``, ``u_combiner``
+     - ``u_clock_gate``
+     - all registers
+     - from ``sweep_start`` until the last carrier has left the combiner
+   * - ``u_axil``
+     - ``u_gate_config``
+     - ``CTRL`` to ``CSI_SHIFT`` (0x04 to 0x24)
+     - a write to 0x000 to 0x03f executes
+   * - ``u_axil``
+     - ``u_gate_coefficients``
+     - interpolator coefficients (0x40 to 0x7f)
+     - a write to 0x040 to 0x07f executes
+   * - ``u_axil``
+     - ``u_gate_response``
+     - ``BRESP``, ``RRESP`` and ``RDATA``
+     - a transfer executes or waits for the core
+
+Every core gate is also open while the core reset is asserted, and the
+AXI4-Lite configuration gates while the AXI4-Lite reset is asserted. The
+AXI4-Lite response registers hold an end of a response, which either reset
+clears, so their gate is open during either reset. On the core side the
+request's handshake (the request state, acknowledge, error and the table
+requests) stays on the free clock with its enable muxes, so an AXI4-Lite
+reset reaches it through ``core_request`` in any cycle. A register that
+loads one edge after another bank, such as the sweep output register after
+the capture registers, has that bank's condition delayed by one flop.
+
+Some registers stay on the free clock. Banks of fewer than about 16 flops
+keep their enable muxes: the window counter and capture state of the input
+unit, the queue count, the FIFO's SRAM pins and read flags, the loader's
+state and counters, the request handshake, the sticky status bits, the
+refresh flags and the map port's control. The input unit's port registers
+(58 flops) and the AXI4-Lite port's address and data registers (44 flops)
+load when a beat or a transfer is offered, which only the ports know in the
+same cycle, so a gate for them would take its enable from a port. They stay
+on the free clock.
+
+Every SRAM is enabled only in cycles that access it, and every read is taken
+by a unit: the FIFO on a write or a word taken by the loader, the banks on a
+butterfly or a sweep's bin, the twiddle table for the next butterfly, the
+carrier map once per pilot and once per four carriers, and the pilot store
+once per pilot and once per three carriers. The SRAMs' clock pins stay on
+the ungated tree, so their timing does not move.
 
 Butterfly lane
 --------------

@@ -102,6 +102,7 @@ module blowhole_dem #(
         .s_axil_rvalid         (s_axil_rvalid),
         .s_axil_rready         (s_axil_rready),
         .core_reset            (rst),
+        .scan_en               (scan_en),
         .config_enable         (config_enable),
         .config_log2n          (config_log2n),
         .config_scale          (config_scale),
@@ -155,6 +156,7 @@ module blowhole_dem #(
     ) u_input (
         .clk                    (clk),
         .rst                    (rst),
+        .scan_en                (scan_en),
         .s_axis_tvalid          (s_axis_tvalid),
         .s_axis_tdata           (s_axis_tdata),
         .s_axis_tuser           (s_axis_tuser),
@@ -194,6 +196,7 @@ module blowhole_dem #(
     dem_fifo u_fifo (
         .clk        (clk),
         .rst        (rst),
+        .scan_en    (scan_en),
         .push       (push),
         .push_data  (push_data),
         .read       (fifo_read),
@@ -248,6 +251,7 @@ module blowhole_dem #(
     ) u_sequencer (
         .clk                    (clk),
         .rst                    (rst),
+        .scan_en                (scan_en),
         .config_enable          (config_enable),
         .context_valid          (context_valid),
         .context_log2n          (context_log2n),
@@ -327,6 +331,7 @@ module blowhole_dem #(
     dem_twiddle u_twiddle (
         .clk              (clk),
         .rst              (rst),
+        .scan_en          (scan_en),
         .twiddle_read     (twiddle_read),
         .twiddle_index    (twiddle_index),
         .twiddle_quadrant (twiddle_quadrant),
@@ -427,6 +432,7 @@ module blowhole_dem #(
     ) u_reindex (
         .clk                (clk),
         .rst                (rst),
+        .scan_en            (scan_en),
         .sweep_start        (sweep_start),
         .ctx_log2n          (ctx_log2n),
         .ctx_segments       (ctx_segments),
@@ -465,6 +471,7 @@ module blowhole_dem #(
     ) u_pilot_store (
         .clk              (clk),
         .rst              (rst),
+        .scan_en          (scan_en),
         .store_enable     (store_enable),
         .store_write      (store_write),
         .store_address    (store_address),

@@ -28,6 +28,7 @@ module dem_axil #(
     input  logic                        s_axil_rready,
 
     input  logic                        core_reset,
+    input  logic                        scan_en,
 
     output logic                        config_enable,
     output logic [3:0]                  config_log2n,
@@ -241,10 +242,7 @@ module dem_axil #(
             s_axil_wready <= 1'b0;
             s_axil_arready <= 1'b0;
             s_axil_bvalid <= 1'b0;
-            s_axil_bresp <= OKAY;
             s_axil_rvalid <= 1'b0;
-            s_axil_rresp <= OKAY;
-            s_axil_rdata <= 32'd0;
             core_request <= 1'b0;
             core_request_write <= 1'b0;
             core_request_target <= TARGET_STATUS;
@@ -262,15 +260,35 @@ module dem_axil #(
             if (accepted) begin
                 cut <= core_reset;
             end
-            if (answer) begin
-                s_axil_rresp <= answer_ok ? OKAY : SLVERR;
-                s_axil_bresp <= answer_ok ? OKAY : SLVERR;
-                s_axil_rdata <= (is_read && answer_ok) ? (answer_local ? local_read_data : core_response_data) : 32'd0;
-            end
             if (forward) begin
                 core_request_write <= ~is_read;
                 core_request_target <= decode_target;
             end
+        end
+    end
+
+    // Response registers
+    // They load only while a transfer executes or waits for the core. They
+    // hold an end of a response, so their gate is also open during either
+    // reset.
+    logic response_clk;
+
+    dem_clock_gate u_gate_response (
+        .clk         (s_axil_aclk),
+        .enable      ((state == EXECUTE) | (state == CORE) | ~s_axil_aresetn | core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    always_ff @(posedge response_clk) begin
+        if (!s_axil_aresetn) begin
+            s_axil_bresp <= OKAY;
+            s_axil_rresp <= OKAY;
+            s_axil_rdata <= 32'd0;
+        end else if (answer) begin
+            s_axil_rresp <= answer_ok ? OKAY : SLVERR;
+            s_axil_bresp <= answer_ok ? OKAY : SLVERR;
+            s_axil_rdata <= (is_read && answer_ok) ? (answer_local ? local_read_data : core_response_data) : 32'd0;
         end
     end
 
@@ -292,11 +310,33 @@ module dem_axil #(
     assign core_request_data = data_q;
 
     // Configuration registers
+    // The registers below the coefficients and the coefficients have a gate
+    // each, open in the cycle that executes a write to their address range.
     logic local_write;
+    logic config_write;
+    logic coefficient_write;
+    logic config_clk;
+    logic coefficient_clk;
 
     assign local_write = (state == EXECUTE) && !is_read && !cut && !decode_error && !value_illegal && !decode_core;
+    assign config_write = (state == EXECUTE) & ~is_read & (address_q[15:6] == 10'h000);
+    assign coefficient_write = (state == EXECUTE) & ~is_read & (address_q[15:6] == 10'h001);
 
-    always_ff @(posedge s_axil_aclk) begin
+    dem_clock_gate u_gate_config (
+        .clk         (s_axil_aclk),
+        .enable      (config_write | ~s_axil_aresetn),
+        .test_enable (scan_en),
+        .gated_clk   (config_clk)
+    );
+
+    dem_clock_gate u_gate_coefficients (
+        .clk         (s_axil_aclk),
+        .enable      (coefficient_write | ~s_axil_aresetn),
+        .test_enable (scan_en),
+        .gated_clk   (coefficient_clk)
+    );
+
+    always_ff @(posedge config_clk) begin
         if (!s_axil_aresetn) begin
             config_enable <= 1'b0;
             config_log2n <= 4'd11;
@@ -305,36 +345,42 @@ module dem_axil #(
             config_seg_carriers <= 9'd432;
             config_carrier_offset <= 11'd0;
             config_csi_shift <= 5'd20;
+        end else if (local_write) begin
+            case (address_q)
+                16'h0004: config_enable <= data_q[0];
+                16'h0010: config_log2n <= data_q[3:0];
+                16'h0014: config_scale <= data_q[21:0];
+                16'h0018: begin
+                    config_segments <= data_q[1:0];
+                    config_seg_carriers <= data_q[24:16];
+                end
+                16'h001c: config_carrier_offset <= data_q[10:0];
+                16'h0024: config_csi_shift <= data_q[4:0];
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge coefficient_clk) begin
+        if (!s_axil_aresetn) begin
             config_coef <= coefficient_reset();
-            pilot_offset_value <= 2'd0;
-        end else begin
-            if (local_write) begin
-                case (address_q)
-                    16'h0004: config_enable <= data_q[0];
-                    16'h0010: config_log2n <= data_q[3:0];
-                    16'h0014: config_scale <= data_q[21:0];
-                    16'h0018: begin
-                        config_segments <= data_q[1:0];
-                        config_seg_carriers <= data_q[24:16];
-                    end
-                    16'h001c: config_carrier_offset <= data_q[10:0];
-                    16'h0024: config_csi_shift <= data_q[4:0];
-                    default: begin
-                    end
-                endcase
-                if (coefficient_hit) begin
-                    for (int r = 0; r < 3; r++) begin
-                        for (int j = 0; j < INTERP_TAPS; j++) begin
-                            if (coefficient_slot == 4'(4 * r + j)) begin
-                                config_coef[(r*INTERP_TAPS + j)*12 +: 12] <= data_q[11:0];
-                            end
-                        end
+        end else if (local_write && coefficient_hit) begin
+            for (int r = 0; r < 3; r++) begin
+                for (int j = 0; j < INTERP_TAPS; j++) begin
+                    if (coefficient_slot == 4'(4 * r + j)) begin
+                        config_coef[(r*INTERP_TAPS + j)*12 +: 12] <= data_q[11:0];
                     end
                 end
             end
-            if ((state == CORE) && core_acknowledge && !core_response_error && (core_request_target == TARGET_PILOT_OFFSET)) begin
-                pilot_offset_value <= data_q[1:0];
-            end
+        end
+    end
+
+    always_ff @(posedge s_axil_aclk) begin
+        if (!s_axil_aresetn) begin
+            pilot_offset_value <= 2'd0;
+        end else if ((state == CORE) && core_acknowledge && !core_response_error && (core_request_target == TARGET_PILOT_OFFSET)) begin
+            pilot_offset_value <= data_q[1:0];
         end
     end
 

@@ -2,6 +2,7 @@
 module dem_fifo (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
 
     input  logic        push,
     input  logic [56:0] push_data,
@@ -23,7 +24,21 @@ module dem_fifo (
     assign full = count[9];
     assign read_taken = read & ~push & ~empty;
 
-    always_ff @(posedge clk) begin
+    // Pointers, count and the SRAM's address and write data change only in
+    // a cycle that writes a beat or takes a word
+    logic access;
+    logic access_clk;
+
+    assign access = push | read_taken;
+
+    dem_clock_gate u_gate_access (
+        .clk         (clk),
+        .enable      (access | rst),
+        .test_enable (scan_en),
+        .gated_clk   (access_clk)
+    );
+
+    always_ff @(posedge access_clk) begin
         if (rst) begin
             write_pointer <= 9'd0;
             read_pointer <= 9'd0;
@@ -52,13 +67,13 @@ module dem_fifo (
             write_q <= 1'b0;
             read_pending_q <= 3'd0;
         end else begin
-            enable_q <= push | read_taken;
+            enable_q <= access;
             write_q <= push;
             read_pending_q <= {read_pending_q[1:0], read_taken};
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge access_clk) begin
         address_q <= push ? write_pointer : read_pointer;
         write_data_q <= push_data;
     end
@@ -77,7 +92,18 @@ module dem_fifo (
     /* verilator lint_on UNUSEDSIGNAL */
     assign spare_read_bits = macro_read_data[63:57];
 
-    always_ff @(posedge clk) begin
+    // The read register loads only when a word leaves the SRAM, in the
+    // cycle after the SRAM latched the read
+    logic read_clk;
+
+    dem_clock_gate u_gate_read (
+        .clk         (clk),
+        .enable      (read_pending_q[1] | rst),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         read_data_q <= macro_read_data[56:0];
     end
 

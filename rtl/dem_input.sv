@@ -8,6 +8,7 @@ module dem_input #(
 ) (
     input  logic                        clk,
     input  logic                        rst,
+    input  logic                        scan_en,
 
     input  logic                        s_axis_tvalid,
     input  logic [63:0]                 s_axis_tdata,
@@ -132,12 +133,39 @@ module dem_input #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Each entry is clocked only when it loads: a tag is accepted into it,
+    // or the head is popped and takes the second entry
+    logic entry0_load;
+    logic entry1_load;
+    logic entry0_clk;
+    logic entry1_clk;
+
+    assign entry0_load = (accept & ((queue_count == 2'd0) | ((queue_count == 2'd1) & context_pop))) | context_pop;
+    assign entry1_load = accept & (queue_count != 2'd0);
+
+    dem_clock_gate u_gate_entry0 (
+        .clk         (clk),
+        .enable      (entry0_load | rst),
+        .test_enable (scan_en),
+        .gated_clk   (entry0_clk)
+    );
+
+    dem_clock_gate u_gate_entry1 (
+        .clk         (clk),
+        .enable      (entry1_load | rst),
+        .test_enable (scan_en),
+        .gated_clk   (entry1_clk)
+    );
+
+    always_ff @(posedge entry0_clk) begin
         if (accept && (queue_count == 2'd0 || (queue_count == 2'd1 && context_pop))) begin
             entry0_q <= entry_new;
         end else if (context_pop) begin
             entry0_q <= entry1_q;
         end
+    end
+
+    always_ff @(posedge entry1_clk) begin
         if (accept && queue_count != 2'd0) begin
             entry1_q <= entry_new;
         end

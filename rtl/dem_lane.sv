@@ -124,8 +124,40 @@ module dem_lane (
     assign bank0_read_address = pass_valid[0] ? pass_word0 : sweep_word;
     assign bank1_read_address = pass_valid[1] ? pass_word1 : sweep_word;
 
-    // Read data is taken straight from the macro pins
+    // Capture gates
+    // The capture registers load in the cycle after a read of either bank,
+    // and the sweep output register one cycle after them.
+    logic read_issued_q;
+    logic captured_q;
+    logic capture_clk;
+    logic output_clk;
+
     always_ff @(posedge clk) begin
+        if (rst) begin
+            read_issued_q <= 1'b0;
+            captured_q <= 1'b0;
+        end else begin
+            read_issued_q <= bank0_read | bank1_read;
+            captured_q <= read_issued_q;
+        end
+    end
+
+    dem_clock_gate u_gate_capture (
+        .clk         (clk),
+        .enable      (read_issued_q | rst),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    dem_clock_gate u_gate_output (
+        .clk         (clk),
+        .enable      (captured_q | rst),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    // Read data is taken straight from the macro pins
+    always_ff @(posedge capture_clk) begin
         bank0_capture_q <= bank0_read_data;
         bank1_capture_q <= bank1_read_data;
     end
@@ -137,6 +169,9 @@ module dem_lane (
     // registered once more.
     always_ff @(posedge clk) begin
         sweep_bank_q <= {sweep_bank_q[0], sweep_bank};
+    end
+
+    always_ff @(posedge output_clk) begin
         sweep_data <= sweep_bank_q[1] ? bank1_capture_q : bank0_capture_q;
     end
 

@@ -8,6 +8,7 @@ module dem_pilot_store #(
 ) (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
 
     input  logic        store_enable,
     input  logic        store_write,
@@ -39,7 +40,17 @@ module dem_pilot_store #(
         .read_data  (sram_read_data)
     );
 
-    always_ff @(posedge clk) begin
+    // The read register loads only in the cycle after a read
+    logic read_clk;
+
+    dem_clock_gate u_gate_read (
+        .clk         (clk),
+        .enable      (read_delay | rst),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         read_data <= sram_read_data;
     end
 

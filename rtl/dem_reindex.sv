@@ -10,6 +10,7 @@ module dem_reindex #(
 ) (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
 
     input  logic        sweep_start,
     input  logic [3:0]  ctx_log2n,
@@ -187,8 +188,20 @@ module dem_reindex #(
         end
     end
 
+    // Sweep gate
+    // Everything but the map port runs from sweep_start until the last
+    // carrier has left the combiner.
+    logic sweep_clk;
+
+    dem_clock_gate u_gate_sweep (
+        .clk         (clk),
+        .enable      (sweep_start | backend_busy | rst),
+        .test_enable (scan_en),
+        .gated_clk   (sweep_clk)
+    );
+
     // Sweep control
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sweep_clk) begin
         if (rst) begin
             state <= STATE_IDLE;
             backend_busy <= 1'b0;
@@ -238,7 +251,7 @@ module dem_reindex #(
     end
 
     // Symbol geometry
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sweep_clk) begin
         if (rst) begin
             last_carrier <= 11'd0;
             pilot_bin <= 11'd0;
@@ -279,7 +292,7 @@ module dem_reindex #(
     assign read_index = sweep_begin ? start_reversed : reversed_next;
     assign read_parity = sweep_begin ? ^start_bin : ^reversed_next;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sweep_clk) begin
         if (rst) begin
             sweep_read <= 1'b0;
             read_pilot <= 1'b0;
@@ -361,7 +374,36 @@ module dem_reindex #(
         end
     end
 
+    // Map write data and read register
+    // The write data loads with the request, and the read register in the
+    // cycle after the map's port latched a read.
+    logic map_read_q;
+    logic map_write_clk;
+    logic map_read_clk;
+
     always_ff @(posedge clk) begin
+        if (rst) begin
+            map_read_q <= 1'b0;
+        end else begin
+            map_read_q <= map_enable & ~map_sram_write;
+        end
+    end
+
+    dem_clock_gate u_gate_map_write (
+        .clk         (clk),
+        .enable      (map_request | rst),
+        .test_enable (scan_en),
+        .gated_clk   (map_write_clk)
+    );
+
+    dem_clock_gate u_gate_map_read (
+        .clk         (clk),
+        .enable      (map_read_q | rst),
+        .test_enable (scan_en),
+        .gated_clk   (map_read_clk)
+    );
+
+    always_ff @(posedge map_write_clk) begin
         map_sram_write_data <= map_write_data;
     end
 
@@ -374,7 +416,7 @@ module dem_reindex #(
         .read_data  (map_sram_read_data)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge map_read_clk) begin
         map_capture <= map_sram_read_data;
     end
 
@@ -389,7 +431,7 @@ module dem_reindex #(
     assign fill_read_next = (state == STATE_GAP) && (gap_count > GAP_FILL) && (gap_count < GAP_LAST);
     assign store_read_next = (state == STATE_CARRIER) && (read_phase3 == 2'd1) && !read_last;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sweep_clk) begin
         if (rst) begin
             store_enable <= 1'b0;
             store_write <= 1'b0;
@@ -426,7 +468,7 @@ module dem_reindex #(
     end
 
     // Delay line to the bank data
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sweep_clk) begin
         if (rst) begin
             delay1_valid <= 1'b0;
             delay2_valid <= 1'b0;
@@ -442,7 +484,7 @@ module dem_reindex #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sweep_clk) begin
         delay1_pilot <= read_pilot;
         delay1_carrier <= read_carrier;
         delay1_fresh <= map_enable;
@@ -467,7 +509,7 @@ module dem_reindex #(
     assign map_fresh = delay2_pilot | (delay2_carrier[1:0] == 2'd0);
     assign map_nibble = map_fresh ? 4'(map_capture >> {delay2_carrier[1:0], 2'b00}) : 4'(map_hold >> {delay2_carrier[1:0] - 2'd1, 2'b00});
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sweep_clk) begin
         if (delay2_fresh_low) begin
             map_hold[5:0] <= map_capture[9:4];
         end

@@ -9,6 +9,7 @@ module dem_sequencer #(
 ) (
     input  logic                        clk,
     input  logic                        rst,
+    input  logic                        scan_en,
 
     input  logic                        config_enable,
 
@@ -255,7 +256,18 @@ module dem_sequencer #(
     // at all ones.
     assign butterfly = butterfly_previous + 10'd1;
 
-    always_ff @(posedge clk) begin
+    // The pass registers are clocked from the end of the load to the last
+    // issue
+    logic pass_clk;
+
+    dem_clock_gate u_gate_passes (
+        .clk         (clk),
+        .enable      (load_done | pass_step | rst),
+        .test_enable (scan_en),
+        .gated_clk   (pass_clk)
+    );
+
+    always_ff @(posedge pass_clk) begin
         if (load_done) begin
             butterfly_last <= load_last_index[10:1];
         end
@@ -278,7 +290,7 @@ module dem_sequencer #(
     assign twiddle_read = load_done | (pass_step & ~(butterfly_end & pass_last));
     assign twiddle_index = twiddle_next;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pass_clk) begin
         if (load_done || pass_step) begin
             twiddle_position <= twiddle_next;
         end
@@ -321,8 +333,17 @@ module dem_sequencer #(
         end
     end
 
-    // Symbol context
-    always_ff @(posedge clk) begin
+    // Symbol context, clocked only when a tagged word starts a symbol
+    logic context_clk;
+
+    dem_clock_gate u_gate_context (
+        .clk         (clk),
+        .enable      (symbol_start | rst),
+        .test_enable (scan_en),
+        .gated_clk   (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
         if (rst) begin
             ctx_log2n <= 4'd11;
             ctx_segments <= 2'd3;
@@ -344,7 +365,7 @@ module dem_sequencer #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge context_clk) begin
         if (symbol_start) begin
             ctx_scale <= context_scale;
             ctx_csi_shift <= context_csi_shift;
@@ -467,7 +488,19 @@ module dem_sequencer #(
     assign table_value = twiddle_done ? {twiddle_read_data[23:12], 4'd0, twiddle_read_data[11:0]} : {12'd0, map_read_data};
     assign response_load = request_take | ((request_state == REQUEST_TABLE) & (twiddle_done | map_done) & core_request);
 
-    always_ff @(posedge clk) begin
+    // The response data load only when a request is taken or a table
+    // access ends. The handshake registers above stay on the free clock, so
+    // an AXI4-Lite reset reaches them through core_request in any cycle.
+    logic response_clk;
+
+    dem_clock_gate u_gate_response (
+        .clk         (clk),
+        .enable      (response_load | rst),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    always_ff @(posedge response_clk) begin
         if (rst) begin
             response_data <= 28'd0;
         end else if (response_load) begin

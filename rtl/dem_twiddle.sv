@@ -2,6 +2,7 @@
 module dem_twiddle (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
 
     input  logic        twiddle_read,
     input  logic [9:0]  twiddle_index,
@@ -47,8 +48,34 @@ module dem_twiddle (
     /* verilator lint_on UNUSEDSIGNAL */
     assign spare_read_bits = {read_data[31:28], read_data[15:12]};
 
+    // Output register
+    // It loads only in the cycle after a read, a pass's or a table read's,
+    // so it holds a table word for the AXI4-Lite port between symbols.
+    logic       read_q;
+    logic       output_clk;
+    logic [1:0] quadrant_q;
+    logic [2:0] request_q;
+
     always_ff @(posedge clk) begin
+        if (rst) begin
+            read_q <= 1'b0;
+            request_q <= 3'd0;
+        end else begin
+            read_q <= enable & ~write;
+            request_q <= {request_q[1:0], table_request};
+        end
+    end
+
+    dem_clock_gate u_gate_output (
+        .clk         (clk),
+        .enable      (read_q | rst),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
         table_data_q <= {read_data[27:16], read_data[11:0]};
+        quadrant_q[1] <= quadrant_q[0];
     end
 
     assign table_read_data = table_data_q;
@@ -56,19 +83,8 @@ module dem_twiddle (
     // Quadrant of each read and completion of table accesses
     // A table access answers in the same cycle as a carrier map access,
     // one cycle after its data is in the output register.
-    logic [1:0] quadrant_q;
-    logic [2:0] request_q;
-
     always_ff @(posedge clk) begin
-        quadrant_q <= {quadrant_q[0], twiddle_index[9]};
-    end
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            request_q <= 3'd0;
-        end else begin
-            request_q <= {request_q[1:0], table_request};
-        end
+        quadrant_q[0] <= twiddle_index[9];
     end
 
     assign table_done = request_q[2];
