@@ -39,6 +39,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/power.mk
 -include scripts/sim.mk
+include scripts/gates.mk
 
 .PHONY: synth equiv equiv-flow equiv-handoff check-early ci ci-model ci-signoff ci-flow flow-defined handoff clean FORCE
 
@@ -107,13 +108,13 @@ check-early: $(EARLY_INPUT)
 	$(PINNED) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
 
 # Continuous integration
-# The model's own checks, the sign-off groups that need only the sources
-# (mutants since the bench first passed, coverage since the RTL freeze),
-# then the flow through global placement with its early sign-off and its
-# equivalence.
+# The model's own checks, the clock gate activity bench, the sign-off
+# groups that need only the sources (mutants since the bench first passed,
+# coverage since the RTL freeze), then the flow through global placement
+# with its early sign-off and its equivalence.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
-ci: ci-model ci-signoff ci-flow
+ci: ci-model gate-activity ci-signoff ci-flow
 
 ci-model:
 	python3 model/check_model.py
