@@ -80,6 +80,12 @@ build = "make synth THREADS=4"
 command = "make check-latency CHECK_DESIGN=build/synth/blowhole_dem.v"
 says = "stages on the paths [3, 4]"
 
+[[fault]]
+name = "gate_enable_high"
+patch = "tests/faults/gate_enable_high.patch"
+command = "make gate-activity"
+says = "FAIL u_reindex.u_gate_sweep"
+
 # Judged on every staged unit of the routed block after the ECO stage, on
 # its extracted wires, where every stage of the clean layout passes. The
 # fault's 86 registers leave the routed clock trees 0.115 ns apart, past
