@@ -256,7 +256,7 @@ if {$::env(LAYOUT_STAGE) eq "4_global"} {
 check_constraints 5_detail
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -cap_margin $design_cap_margin
 global_connect
 check_supplies 5_detail
 detailed_placement

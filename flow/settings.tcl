@@ -78,6 +78,10 @@ set place_density 0.60
 set place_timing_driven 1
 set place_routability_driven 1
 set route_layer_adjustment 0.3
+# Routed wires gave some flop outputs up to 4% more load than the placement
+# estimate (R17: 312.5 fF against the library's 300 fF), so the design
+# repairs after placement, the tree and global routing keep 10% in hand.
+set design_cap_margin 10
 
 # Issue logic
 # The sequencer's issue registers, and the logic that only they feed on its

@@ -294,7 +294,7 @@ proc sram_input_nets {} {
 # Repair after the tree and on the global routes
 # Setup first, then hold, with the delay cells allowed for the hold step only.
 proc repair_setup_and_hold {} {
-    repair_design
+    repair_design -cap_margin $::design_cap_margin
     repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning
     set pin_nets [sram_input_nets]
     foreach net $pin_nets { $net setDoNotTouch 1 }
