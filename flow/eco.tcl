@@ -165,4 +165,5 @@ puts [exec head -n 5 $report_dir/8_eco.rpt]
 
 report_stage_timing 8_eco
 report_clock_balance 8_eco {clk s_axil_aclk} $clock_balance_bound
+report_clock_gates 8_eco $clock_gate_cell
 puts "ECO: [expr {[clock seconds] - $start}] s"

@@ -80,3 +80,80 @@ proc report_clock_balance {stage clocks bound} {
         error "clock trees out of balance after $stage ([join $faults {, }]), see $report"
     }
 }
+
+# Clock gates: where each sits against the registers it clocks
+# A gate's registers are found from its output through the tree's buffers.
+# The report gives the gate's place, the centre and extent of its
+# registers, and the slow corner's arrival at the gate and at its leaves.
+proc gate_registers {net} {
+    set registers {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { continue }
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master isBlock]} {
+                lappend registers $inst
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend nets [$out getNet]
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+proc report_clock_gates {stage gate_cell} {
+    set report $::report_dir/${stage}_gates.rpt
+    set fh [open $report w]
+    set corner [lindex [lmap scene [sta::scenes] { $scene name }] 0]
+    set units [$::block getDefUnits]
+    puts $fh "clock gates after $stage, positions in um, arrivals in ns at corner $corner"
+    puts $fh [format "%-34s %8s %8s %6s %8s %8s %8s %8s %7s %7s" gate x y flops centre_x centre_y width height gate_at leaf_at]
+    set pin_of {}
+    foreach clock {clk s_axil_aclk} {
+        foreach sink [clock_sinks $clock] {
+            set pin [lindex $sink 0]
+            dict set pin_of [string map {\\ {}} [get_full_name [$pin instance]]] $pin
+        }
+    }
+    set count 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$::block getInsts]] {
+        if {[[$inst getMaster] getName] ne $gate_cell} { continue }
+        incr count
+        set output [$inst findITerm GCLK]
+        set registers [gate_registers [$output getNet]]
+        if {![llength $registers]} {
+            error "clock gate [$inst getName] clocks no register"
+        }
+        lassign [$inst getLocation] x y
+        set xs [lmap reg $registers { expr {[lindex [$reg getLocation] 0] / double($units)} }]
+        set ys [lmap reg $registers { expr {[lindex [$reg getLocation] 1] / double($units)} }]
+        set clock [expr {[string match u_axil.* [$inst getName]] ? "s_axil_aclk" : "clk"}]
+        set gate_at [sink_arrival [get_pins [$inst getName]/CLK] $clock $corner]
+        set leaf_arrivals {}
+        foreach reg $registers {
+            set name [string map {\\ {}} [$reg getName]]
+            if {![dict exists $pin_of $name]} {
+                error "no clock sink found for [$reg getName] behind [$inst getName]"
+            }
+            lappend leaf_arrivals [sink_arrival [dict get $pin_of $name] $clock $corner]
+        }
+        puts $fh [format "%-34s %8.1f %8.1f %6d %8.1f %8.1f %8.1f %8.1f %7.3f %7.3f" [$inst getName] \
+            [expr {$x / double($units)}] [expr {$y / double($units)}] [llength $registers] \
+            [lindex [summary $xs] 3] [lindex [summary $ys] 3] \
+            [expr {[lindex [summary $xs] 2] - [lindex [summary $xs] 1]}] \
+            [expr {[lindex [summary $ys] 2] - [lindex [summary $ys] 1]}] \
+            $gate_at [lindex [summary $leaf_arrivals] 3]]
+    }
+    close $fh
+    if {!$count} {
+        error "no clock gate ($gate_cell) in the block"
+    }
+    puts [exec cat $report]
+}

@@ -104,6 +104,7 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_max_skew 0.15
+set clock_gate_cell sg13g2_slgcp_1
 set clock_balance_buffer sg13g2_buf_2
 set clock_balance_bound 0.10
 set setup_margin 0.05
