@@ -26,6 +26,7 @@ module gate_activity_tb;
     localparam logic [15:0] REG_FFT_SIZE = 16'h0010;
     localparam logic [15:0] REG_SEGMENTS = 16'h0018;
     localparam logic [15:0] REG_CSI_SHIFT = 16'h0024;
+    localparam logic [15:0] REG_COEFFICIENT = 16'h0040;
 
     // Gates
     localparam int INPUT_ENTRY0 = 0;
@@ -195,7 +196,8 @@ module gate_activity_tb;
     typedef enum int {
         PROBE_NONE,
         PROBE_READ,
-        PROBE_WRITE
+        PROBE_WRITE,
+        PROBE_COEFFICIENT
     } probe_t;
 
     probe_t probe = PROBE_NONE;
@@ -217,6 +219,7 @@ module gate_activity_tb;
     int sweep_edges [GATES];
     int read_probe_edges [GATES];
     int write_probe_edges [GATES];
+    int coefficient_probe_edges [GATES];
 
     // Each load cycle waits here for LOAD_TAIL cycles and is counted only if
     // the load is still running, which drops the last cycles of every load.
@@ -240,6 +243,7 @@ module gate_activity_tb;
             sweep_edges[gate] = 0;
             read_probe_edges[gate] = 0;
             write_probe_edges[gate] = 0;
+            coefficient_probe_edges[gate] = 0;
         end
     end
 
@@ -269,6 +273,10 @@ module gate_activity_tb;
         if (probe_before == PROBE_WRITE) begin
             for (int gate = 0; gate < GATES; gate++)
                 write_probe_edges[gate] += cycle_edges[gate];
+        end
+        if (probe_before == PROBE_COEFFICIENT) begin
+            for (int gate = 0; gate < GATES; gate++)
+                coefficient_probe_edges[gate] += cycle_edges[gate];
         end
 
         // Loads
@@ -464,6 +472,12 @@ module gate_activity_tb;
         check(write_probe_edges[AXIL_COEFFICIENTS] == 0,
               $sformatf("%s: %0d edges during a register write below 0x40, expected 0",
                         gate_name(AXIL_COEFFICIENTS), write_probe_edges[AXIL_COEFFICIENTS]));
+        check(coefficient_probe_edges[AXIL_COEFFICIENTS] > 0,
+              $sformatf("%s: %0d edges during a coefficient write, expected more than 0",
+                        gate_name(AXIL_COEFFICIENTS), coefficient_probe_edges[AXIL_COEFFICIENTS]));
+        check(coefficient_probe_edges[AXIL_CONFIG] == 0,
+              $sformatf("%s: %0d edges during a coefficient write, expected 0",
+                        gate_name(AXIL_CONFIG), coefficient_probe_edges[AXIL_CONFIG]));
 
         check(symbols_out == WINDOWS,
               $sformatf("symbols: %0d left the carrier output, expected %0d", symbols_out, WINDOWS));
@@ -536,6 +550,16 @@ module gate_activity_tb;
 
         probe = PROBE_WRITE;
         axil_write(REG_CSI_SHIFT, value);
+        repeat (3) @(posedge s_axil_aclk);
+        probe = PROBE_NONE;
+
+        // Coefficient gate on a coefficient write, which the configuration
+        // gate must not see
+        repeat (4) @(posedge s_axil_aclk);
+        axil_read(REG_COEFFICIENT, value);
+        repeat (4) @(posedge s_axil_aclk);
+        probe = PROBE_COEFFICIENT;
+        axil_write(REG_COEFFICIENT, value);
         repeat (3) @(posedge s_axil_aclk);
         probe = PROBE_NONE;
 
