@@ -1,4 +1,4 @@
-# ECO on the routed block: last setup and hold repair on the extracted wires
+# ECO on the routed block: last setup, hold, slew and capacitance repair on the extracted wires
 
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
@@ -50,9 +50,10 @@ set rounds 0
 set rerouted 0
 while {$rounds < $eco_rounds} {
     lassign [worst_slacks] setup hold
-    puts [format "ECO round %d: setup %.3f ns (margin %.3f), hold %.3f ns (margin %.3f)" \
-        [expr {$rounds + 1}] $setup $eco_setup_margin $hold $eco_hold_margin]
-    if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} {
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts [format "ECO round %d: setup %.3f ns (margin %.3f), hold %.3f ns (margin %.3f), %d slew or capacitance misses" \
+        [expr {$rounds + 1}] $setup $eco_setup_margin $hold $eco_hold_margin $electrical]
+    if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $electrical == 0} {
         break
     }
     incr rounds
@@ -60,6 +61,11 @@ while {$rounds < $eco_rounds} {
     remove_fillers
     global_route -start_incremental
 
+    # A routed detour can take a net past its capacitance limit, which
+    # repair_design mends on the extracted wires.
+    if {$electrical > 0} {
+        repair_design
+    }
     if {$setup < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_size_down
     }
@@ -121,6 +127,7 @@ write_verilog -include_pwr_gnd -remove_cells $fill_cells $layout_dir/8_eco_power
 check_routed_block 8_eco
 extract_corners 8_eco
 lassign [worst_slacks] setup_after hold_after
+set electrical_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
 # Change report
 set cells_after [cell_list]
@@ -143,16 +150,17 @@ set fh [open $report_dir/8_eco.rpt w]
 puts $fh [format "before: setup WNS %.3f ns, hold WNS %.3f ns over both corners" $setup_before $hold_before]
 puts $fh [format "after:  setup WNS %.3f ns, hold WNS %.3f ns over both corners" $setup_after $hold_after]
 puts $fh [format "margins: setup %.3f ns, hold %.3f ns" $eco_setup_margin $eco_hold_margin]
+puts $fh "slew or capacitance misses after: $electrical_after"
 if {$rounds == 0} {
-    puts $fh "nothing to fix: both checks meet their margins at both corners, and the routed block is kept as it is"
+    puts $fh "nothing to fix: both checks meet their margins at both corners, no net misses its slew or capacitance limit, and the routed block is kept as it is"
 } else {
     puts $fh "repair rounds: $rounds of at most $eco_rounds"
 }
 if {$setup_after < $eco_setup_margin || $hold_after < $eco_hold_margin} {
     puts $fh "margins still missed after the last round"
 }
-if {$setup_after < 0 || $hold_after < 0} {
-    puts $fh "still missing after the ECO: the sign-off timing will fail"
+if {$setup_after < 0 || $hold_after < 0 || $electrical_after > 0} {
+    puts $fh "still missing after the ECO: the sign-off timing or electrical check will fail"
 }
 puts $fh "cells added [llength $added], resized [llength $resized], removed [llength $removed]"
 foreach {title lines} [list added $added resized $resized removed $removed] {

@@ -219,6 +219,37 @@ proc hold_issue_logic {} {
     puts [exec cat $::report_dir/4_global_issue_region.rpt]
 }
 
+# Clock gates at their registers
+# The tree builder moves every clock gate to the centre of the registers
+# that it clocks. The gates are moved there before the scan enable tree is
+# built, so that its groups join each gate's test enable where the gate will
+# stay.
+proc place_clock_gates {gate_cell} {
+    set fh [open $::report_dir/4_global_gates.rpt w]
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] ne $gate_cell} { continue }
+        set xs {}
+        set ys {}
+        foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$term isOutputSignal]} { continue }
+            set box [[$term getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {![llength $xs]} {
+            error "clock gate [$inst getName] clocks no register"
+        }
+        lassign [$inst getLocation] x_before y_before
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs])) - [$master getWidth] / 2}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys])) - [$master getHeight] / 2}]
+        $inst setLocation $x $y
+        puts $fh [format "%-36s %4d registers, moved from (%.1f, %.1f) to (%.1f, %.1f) um" [$inst getName] [llength $xs] \
+            [expr {$x_before / double($::dbu)}] [expr {$y_before / double($::dbu)}] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+    }
+    close $fh
+}
+
 # The global stage ends with the chains stitched and exits there. The detail
 # stage starts from its database.
 if {$::env(LAYOUT_STAGE) eq "4_global"} {
@@ -240,6 +271,7 @@ if {$::env(LAYOUT_STAGE) eq "4_global"} {
     puts "Global placement: [expr {[clock seconds] - $start}] s"
 
     # Scan chains and scan enable tree
+    place_clock_gates $clock_gate_cell
     stitch_scan_chains $layout_dir/scan_chains.txt
     buffer_scan_enable
     global_connect

@@ -10,6 +10,9 @@ set dont_use_cells {
     sg13g2_decap_* sg13g2_fill_*
 }
 
+# Clock gate cell of dem_clock_gate
+set clock_gate_cell sg13g2_slgcp_1
+
 # Wire capacitance by corner, as sign-off extracts it
 set corner_capacitance_scale {slow 1.12 fast 0.88}
 
@@ -104,7 +107,6 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_max_skew 0.15
-set clock_gate_cell sg13g2_slgcp_1
 set clock_balance_buffer sg13g2_buf_2
 set clock_balance_bound 0.10
 set setup_margin 0.05
