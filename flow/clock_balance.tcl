@@ -4,11 +4,15 @@
 # nanosecond before the core's tree. Buffers between the port and its root
 # delay it until the mean insertion delays of the two clocks meet. The chain
 # is adjusted one buffer at a time, for as long as the worse corner gains,
-# once on the placement and again on the global routes.
+# once on the placement and again on the global routes, and a last time on
+# the extracted wires of the routed block.
 
-# Mean insertion delay of clk less that of s_axil_aclk, by corner
+# Mean insertion delay of clk less that of s_axil_aclk, by corner. With
+# "extracted" the parasitics already read are used.
 proc insertion_gaps {estimate} {
-    estimate_parasitics -$estimate
+    if {$estimate ne "extracted"} {
+        estimate_parasitics -$estimate
+    }
     set gaps {}
     foreach corner [lmap scene [sta::scenes] { $scene name }] {
         set means {}
@@ -88,3 +92,40 @@ proc balance_clock_trees {estimate} {
     }
     puts "AXI4-Lite tree delayed by [llength [balance_chain]] buffers, gaps now $gaps"
 }
+
+# Delay of one chain buffer by corner, from the arrivals at both ends of the
+# chain
+proc chain_buffer_delays {} {
+    set chain [balance_chain]
+    if {![llength $chain]} {
+        error "the AXI4-Lite clock has no balance chain to measure"
+    }
+    set delays {}
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        set in [sink_arrival [get_pins [[lindex $chain 0] getName]/A] s_axil_aclk $corner]
+        set out [sink_arrival [get_pins [[lindex $chain end] getName]/X] s_axil_aclk $corner]
+        dict set delays $corner [expr {($out - $in) / [llength $chain]}]
+    }
+    return $delays
+}
+
+# Buffers to add (or, below zero, to take off) so that the worse corner's
+# gap is smallest, judged from each corner's gap and buffer delay
+proc chain_correction {gaps delays} {
+    set guess [expr {round([dict get $gaps slow] / [dict get $delays slow])}]
+    set best 0
+    set best_gap [worst_gap $gaps]
+    foreach count [list [expr {$guess - 1}] $guess [expr {$guess + 1}]] {
+        if {$count == 0 || [llength [balance_chain]] + $count < 0} { continue }
+        set worst 0.0
+        dict for {corner gap} $gaps {
+            set worst [expr {max($worst, abs($gap - $count * [dict get $delays $corner]))}]
+        }
+        if {$worst < $best_gap} {
+            set best $count
+            set best_gap $worst
+        }
+    }
+    return $best
+}
+

@@ -38,8 +38,72 @@ proc cell_list {} {
     return $cells
 }
 
+# Legalize the new and resized cells only, route every net on them again
+# and extract the block anew
+proc reroute_changes {cells_round} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_round $name] && [dict get $cells_round $name] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_round $name] && [dict get $cells_round $name] eq [[$inst getMaster] getName]} { continue }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} { continue }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr ::rerouted
+            }
+        }
+    }
+    global_route -end_incremental
+    route_details
+    filler_placement $::fill_cells
+    global_connect
+    check_placement -verbose
+    check_supplies 8_eco
+    extract_corners 8_eco
+}
+
 set cells_before [cell_list]
 lassign [worst_slacks] setup_before hold_before
+set rerouted 0
+
+# Clock balance on the extracted wires
+# The global routes can read the core tree 0.3 ns slower than the routed
+# wires do, so the chain set there left the AXI4-Lite tree 0.200 ns late in
+# R19. The chain is set again from the extracted wires, by the gap over one
+# buffer's delay, and its nets are routed again.
+set gaps [insertion_gaps extracted]
+set chain_before [llength [balance_chain]]
+set correction [chain_correction $gaps [chain_buffer_delays]]
+puts "Insertion delay of clk over s_axil_aclk on the extracted wires: $gaps, chain of $chain_before buffers, correction $correction"
+if {$correction != 0} {
+    set cells_round [cell_list]
+    remove_fillers
+    global_route -start_incremental
+    for {set step 0} {$step < abs($correction)} {incr step} {
+        if {$correction > 0} {
+            add_balance_buffer
+        } else {
+            remove_balance_buffer
+        }
+    }
+    reroute_changes $cells_round
+    puts "AXI4-Lite tree delayed by [llength [balance_chain]] buffers, gaps now [insertion_gaps extracted]"
+}
 
 # Repair rounds
 # Each round repairs what misses a margin, routes the changed nets again
@@ -47,7 +111,6 @@ lassign [worst_slacks] setup_before hold_before
 # wires can be tens of picoseconds off. Existing cells keep their sizes, so
 # that a round cannot speed up a short path that it does not see.
 set rounds 0
-set rerouted 0
 while {$rounds < $eco_rounds} {
     lassign [worst_slacks] setup hold
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -78,42 +141,7 @@ while {$rounds < $eco_rounds} {
         foreach net $pin_nets { $net setDoNotTouch 0 }
     }
 
-    # Legalize the new and resized cells only
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $cells_round $name] && [dict get $cells_round $name] eq [[$inst getMaster] getName]
-                && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    # Wires of every net on a new or changed cell are routed again
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $cells_round $name] && [dict get $cells_round $name] eq [[$inst getMaster] getName]} { continue }
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} { continue }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr rerouted
-            }
-        }
-    }
-    global_route -end_incremental
-    route_details
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-    check_supplies 8_eco
-    extract_corners 8_eco
+    reroute_changes $cells_round
 }
 puts "ECO: $rounds rounds, $rerouted nets routed again, [expr {[clock seconds] - $start}] s"
 

@@ -39,7 +39,7 @@ proc summary {values} {
 
 # report_clock_balance: write reports/STAGE_clocks.rpt and stop the flow when
 # the mean insertion delays of the two clocks differ by more than the bound
-# at any corner.
+# at any corner. An empty bound only reports.
 proc report_clock_balance {stage clocks bound} {
     set report $::report_dir/${stage}_clocks.rpt
     set fh [open $report w]
@@ -69,6 +69,10 @@ proc report_clock_balance {stage clocks bound} {
         }
         set values [dict values $means]
         set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        if {$bound eq ""} {
+            puts $fh [format "%-12s %-6s mean insertion delays differ by %.3f ns (not bounded at this stage)" {} $corner $spread]
+            continue
+        }
         puts $fh [format "%-12s %-6s mean insertion delays differ by %.3f ns (bound %.3f ns)" {} $corner $spread $bound]
         if {$spread > $bound} {
             lappend faults [format "%s: %.3f ns" $corner $spread]
