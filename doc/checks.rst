@@ -45,6 +45,22 @@ netlist after the ECO stage, the one that is handed off, equal to the RTL
 with the equivalence tool (tools/README.rst), scan enable held low, and
 ``make signoff`` runs it with the other checks.
 
+Two more targets serve the clock gates of release 1.2. ``make
+gate-activity`` runs tests/gates/gate_activity_tb.sv on the RTL in the
+simulator (tools/README.rst). The bench drives the block at its ports with
+three 128-point windows at one beat in 49 cycles and counts the rising
+edges of all 24 gated clocks by hierarchical reference. It fails when a
+gate that the plan shuts during a load passes an edge from the fifth cycle
+of a load to the cycle before its end, when the FIFO's two gates open more
+often than once or twice per beat, when the pass, lane and back-end gates
+stay shut through the passes and sweeps, and when the AXI4-Lite
+configuration gate opens on a read or a coefficient write, or the
+coefficient gate on a write below 0x40. It runs in CI. ``make
+power-report`` measures the workload's power on the routed block by group,
+unit and phase (scripts/power_report.py, with the sign-off command's power
+check on the whole run and on windows of it), and fails on a missing or
+unreadable report or groups that do not add up to the run's figure.
+
 They read the placed DEF once the layout has written one (``PLACED_DEF``),
 and the synthesized netlist before that. The first line of each report says
 which design it read. None of them builds anything, so run synthesis or the
@@ -178,9 +194,9 @@ pins take the pass flags and not the sequencer's state.
 Seen to fail
 ------------
 
-Each check was run on a bad input to see that it fails. The two patches and
-the script in tests/faults are kept for this, and the sign-off command plants
-them as faults of the project (``[[fault]]`` in signoff/blowhole_dem.toml),
+Each check was run on a bad input to see that it fails. The three patches
+and the script in tests/faults are kept for this, and the sign-off command plants
+them as faults of the project (``[[fault]]`` in signoff/blowhole_dem_common.toml),
 each in a copy of the project and its build, where the check must pass
 before the fault and fail after it:
 
@@ -192,6 +208,9 @@ fanout_raised         ``tests/faults/raise_fanout.py`` moves the loads of   ever
                       ``make check-fanout`` fails with over 24 loads
 lane_extra_register   the patch, synthesis; ``make check-latency`` on the   every whole run
                       synthesized netlist finds the depths 3 and 4
+gate_enable_high      the patch ties the re-indexer's sweep gate open;      every whole run
+                      ``make gate-activity`` fails on
+                      ``u_reindex.u_gate_sweep``
 stage_pin_register    the patch, the layout to the ECO stage;               release runs only, since it
                       ``make check-stages`` on every staged unit of the     builds the whole layout
                       routed block fails the lanes' new ``write`` stages
@@ -244,6 +263,14 @@ Equivalence    R08's hand-off netlist with one         exit 2, ``Verdict: INCONC
                a copy of the proof's folder            passes, so the target fails
 Issue report   a DEF cut off in its COMPONENTS         ``issue logic: cannot read the design:
                section                                 ... section COMPONENTS has no END``
+Gate activity  the AXI4-Lite configuration gate's      ``FAIL u_axil.u_gate_config: 1 edges
+               address decode stuck at 1 (the sign-    during a coefficient write, expected
+               off's mutant 20, proved equivalent at   0`` (49 passed, 1 failed)
+               the ports)
+Gate activity  the FIFO's access gate held open        ``FAIL u_fifo.u_gate_access: 17561 edges
+                                                       during the loads, expected at most 768``
+Power report   instances.tsv cut off inside a line     ``line 60926: 4 fields where the header
+                                                       has 6`` (exit 1)
 =============  ======================================  ==========================================
 
 What is not checked

@@ -316,6 +316,85 @@ block, the floorplan page, the equivalence logs and the integration notes.
      - doc/floorplan.rst, Sequencer's issue logic, with run R13's figures
        and runs/r11_issue_region.rst.
 
+Review of release 1.1 and of the power plan
+-------------------------------------------
+
+Release 1.1 was reviewed from its records, and the plan for release 1.2,
+which gates the registers of every unit by their load conditions, was
+reviewed before its RTL by working cases through the table of gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - The kit's extra DRC rules had never been run on the block. The
+       sign-off command leaves them out of a release of over 10,000 cells,
+       and the configuration left them out of every run.
+     - moderate
+     - They run once on the release layout with an output folder of their
+       own (``make drc-extra-rules``, configuration
+       signoff/blowhole_dem_extra_rules.toml), and every marker is fixed at
+       its cause or listed with its rule and reason.
+     - The run record of that run on release 1.2's layout.
+   * - 26
+     - The verification page still said that the routed netlist had never
+       been simulated, while R13 and R15 ran it and passed 18 of 18 items.
+     - minor
+     - The page gives the routed netlist's gate simulation with its run.
+     - doc/verification.rst, Results, against the release run's report.
+   * - 27
+     - A draft gave the whole capture branch one condition, "a bank read
+       was issued in the cycle before". The last carrier of a sweep is
+       captured one edge before the sweep output register loads, when no
+       read was issued, so the last output word would carry the previous
+       carrier's bins, the last pilot's estimate would be wrong for four
+       symbols, and the loader's registers would never load.
+     - serious
+     - Three conditions: the capture registers on the read flag, the sweep
+       output register on that flag one flop later, and the loader's words,
+       which reach the banks from the FIFO's read register and the
+       sequencer's load counter, on the FIFO's read in flight and the
+       sequencer's free clock. A register that loads one edge after another
+       bank takes that bank's condition delayed by one flop.
+     - The locked testbench's workload and sweep runs (every carrier and
+       the last pilot of every symbol against the model) on the RTL and
+       both netlists, and the gate activity bench.
+   * - 28
+     - Between symbols software reads twiddle word 100, but the table's
+       output register, gated to the passes, keeps the last word of the
+       last pass, so the read returns word 0. A carrier map read returns the
+       last word of the previous sweep the same way.
+     - serious
+     - The twiddle table's output register and the re-indexer's map read
+       register load in the cycle after every read of their SRAM, a pass's,
+       a sweep's or a table read's, so each gate covers every use of its
+       registers.
+     - The locked testbench's runs ``reset_core`` and ``reset_axil``, which
+       read back every twiddle and map word after symbols have run, and
+       ``axil``, which reads them back between table loads, on the RTL and
+       both netlists.
+   * - 29
+     - Either reset clears both ends of every request and response. A gate
+       forced open only by its own domain's reset leaves a request end
+       alive when the other reset comes while the gate is shut, and the
+       first access after the reset can complete from it.
+     - moderate
+     - The AXI4-Lite response registers' gate is open during either reset.
+       On the core side the request's handshake registers stay on the free
+       clock, so an AXI4-Lite reset reaches them through ``core_request``
+       in any cycle, and the response data load only when a request is
+       taken. Every other gate is open during the reset its flops take.
+     - The locked testbench's reset runs (each reset alone in mid-traffic,
+       an access in the first cycle after it) on the RTL and both netlists,
+       and the four-state reset simulation on the RTL and the routed
+       netlist.
+
 Held up under review
 --------------------
 
@@ -332,3 +411,11 @@ stages at about 78 to 85% of the period, where three would each fall below
 N = 128 (29 cycles at a lane latency of 3), the loader's last write against
 the first pass read, the closing of the lane gate after the last product,
 and the bank enables during reset and scan shift held up.
+
+In the power plan, the load, the passes and the twiddle gate's lead, the
+re-indexer's and pilot store's gates draining after the sweeps, back-to-back
+symbols and the FIFO backlog, early tags and aborted windows, a core reset
+alone in mid-traffic, scan shift and the return to functional mode, unknown
+start values, the enable timing against the gates' early clock, the stage
+balance, hold at the fast corner, the balance of the two trees, the SRAMs'
+timing with ungated clock pins, and the 15% aim held up.
