@@ -359,14 +359,66 @@ Each clock gets its own tree (``flow/cts.tcl``). Every leaf buffer drives at
 most eight pins, the library's fanout limit, and the core tree's skew is
 bounded at 0.15 ns. The twelve SRAM clock pins are sinks of the core tree
 like the flops, so the tree balances them with the registers that capture
-their reads and drive their inputs. The five clock gates sit inside the
-core tree, each driven by a tree buffer and driving a tree of its own.
+their reads and drive their inputs. The 24 clock gates (21 on ``clk`` and
+three on ``s_axil_aclk``) sit inside their trees, each driven by a tree
+buffer and driving a tree of its own, so the gates are the branch points of
+the trees.
 
 No distance between tree buffers is set. A first tree with a limit of 160 um
 had 29 to 31 levels and an insertion delay of 3.7 ns at the slow corner,
 because every path became as deep as the hops from the south edge to the far
 end of the L. Without the limit the core tree has 10 to 11 levels and about
 1.9 ns.
+
+Clock gates
+~~~~~~~~~~~
+
+A gate is placed at the centre of the registers that it clocks. Its own
+branch then runs only over its bank, so a shut gate stops the widest part of
+the tree below it, and its enable, which comes from a flop or a short decode
+one cycle ahead, has the rest of the cycle to cross to it. Global placement
+puts every gate next to its enable logic, near the sequencer and the
+re-indexer at the east end of lane 0's band, and the tree builder then moves
+each gate to its registers' centre, lane 0's capture gate by 1.5 mm. The
+placement stage makes that move itself, before it groups the scan enable's
+sinks (``place_clock_gates`` in ``flow/place.tcl``, report
+``4_global_gates.rpt``), because a gate that moves after the scan enable tree
+is built leaves its test enable on a buffer at the far end of the block (run
+R18: 2.528 ns of slew against 2.507 ns).
+
+The ECO stage reports each gate's place against its registers
+(``8_eco_gates.rpt``). In run R19, at the slow corner:
+
+===========================  =====  =============  ============  ============  =======  =======
+Gate                         Flops  Gate (um)      Centre (um)   Extent (um)   Gate     Leaves
+===========================  =====  =============  ============  ============  =======  =======
+lane 0 stages B to W          240   1156, 605      750, 582      1897 x 329    1.013    1.991
+lane 0 capture                 64    705, 457      691, 448      1348 x 11     1.323    1.990
+lane 0 sweep output            32    623, 507      609, 510        56 x 113    1.464    1.980
+lane 1 stages B to W          240   1947, 896      2099, 952     1102 x 582    1.083    1.990
+lane 1 capture                 64   1875, 1142     1852, 1143    1309 x 27     1.251    1.975
+combiner                      933   1721, 968      1644, 894     1751 x 673    0.848    1.977
+estimator 0                   227   1380, 442      1376, 407     1650 x 325    1.122    1.975
+estimator 1                   227   2008, 412      2021, 475      924 x 820    0.993    2.003
+sequencer passes               83   1817, 662      1929, 551     1020 x 397    1.076    2.134
+sequencer context             156   2338, 408      2326, 402      502 x 730    1.051    1.944
+re-indexer sweep              190   2241, 654      2266, 769      438 x 646    1.079    2.005
+input entry 0                 128   2406, 408      2380, 347      292 x 726    1.192    1.935
+FIFO access                    94   1652, 635      1570, 730     1253 x 597    1.075    2.057
+AXI4-Lite coefficients         72   2407, 140      2405, 131      152 x 144    1.369    1.979
+===========================  =====  =============  ============  ============  =======  =======
+
+Gate and Leaves are the clock's arrival at the gate and the mean arrival at
+its registers, in ns. The rows left out are the smaller banks, whose gates
+sit within 100 um of their centres (the FIFO's read gate 220 um, entry 1's
+425 um). The banks that span the block, lane 0's capture registers along
+its two SRAMs and the combiner over both arms, keep their gates at the
+centre, and their branches are balanced like the rest of the tree. Every
+gate sees the clock 0.5 to 1.1 ns before its registers, which its enable
+path pays for. The worst enable path in R19 is the core reset, from the
+``rst_n`` pin at the south edge to lane 0's sweep output gate in the west,
+with 0.98 ns of slack at the slow corner. The next gate, the FIFO's access
+gate, has 1.37 ns, and the AXI4-Lite gates have 3.9 ns or more.
 
 The two trees must end at the same mean insertion delay, because every
 path between the core and the AXI4-Lite port is timed as one core period.
@@ -382,24 +434,33 @@ The port keeps its own net through these edits.
 and skew of each clock's registers, of the SRAM clock pins and of both
 together, each pin's delay taken midway between its early and late arrival.
 The flow stops when the two clocks' mean insertion delays differ by more
-than 0.10 ns at any corner. Its report after the ECO stage in run R13, on
-extracted wires:
+than 0.10 ns at any corner. The route stage only reports it, and the ECO
+stage sets the chain once more on the extracted wires: the global routes
+read the core tree up to 0.3 ns slower than the routed wires, so a chain set
+there left the AXI4-Lite tree 0.200 ns late in R19 before this step. The
+number of buffers to add or take off is the gap over one chain buffer's
+delay, which is measured on the chain itself. The report after the ECO
+stage in run R19, on extracted wires:
 
 ============  ======  =========  ======  =====  =====  =====  =====
 Clock         Corner  Sinks      Count   Min    Max    Mean   Skew
 ============  ======  =========  ======  =====  =====  =====  =====
-clk           slow    registers  3,222   1.476  1.652  1.577  0.176
-clk           slow    SRAMs      12      1.466  1.564  1.519  0.098
-s_axil_aclk   slow    registers  223     1.554  1.568  1.562  0.014
-clk           fast    registers  3,222   0.629  0.721  0.669  0.092
-clk           fast    SRAMs      12      0.622  0.671  0.644  0.049
-s_axil_aclk   fast    registers  223     0.642  0.654  0.649  0.011
+clk           slow    registers  3,228   1.864  2.302  1.982  0.439
+clk           slow    SRAMs      12      1.835  1.952  1.920  0.117
+s_axil_aclk   slow    registers  223     1.973  1.990  1.980  0.017
+clk           fast    registers  3,228   0.786  1.005  0.847  0.220
+clk           fast    SRAMs      12      0.767  0.853  0.808  0.086
+s_axil_aclk   fast    registers  223     0.820  0.840  0.833  0.020
 ============  ======  =========  ======  =====  =====  =====  =====
 
-All times are in ns. The means differ by 0.015 ns at the slow corner and
-0.020 ns at the fast one. The balance chain in front of the AXI4-Lite tree
-has 9 buffers in R13 (12 in R08, 10 in R06): the core tree of R13 is about
-0.27 ns faster at the slow corner than R08's.
+All times are in ns. The means differ by 0.002 ns at the slow corner and
+0.014 ns at the fast one, with 11 buffers in the balance chain (13 were set
+on the global routes and two were taken off). The core registers spread
+over 0.439 ns at the slow corner, against 0.176 ns in R13, because the
+gates' branches differ in length: the combiner's gate sees the clock at
+0.85 ns and the sequencer's response gate at 1.49 ns. Setup and hold at
+sign-off absorb it (R19, the flow's timing after the ECO stage: +0.47 ns and
++0.10 ns).
 
 Timing repair
 -------------

@@ -143,15 +143,29 @@ end at the same mean insertion delay, within 0.020 ns at every corner.
 =====================  ======  =================  ======  ======
 Clock, sinks           Corner  Insertion delay    Mean    Skew
 =====================  ======  =================  ======  ======
-``clk``, registers     slow    1.476 to 1.652 ns  1.577   0.176
-``clk``, SRAMs         slow    1.466 to 1.564 ns  1.519   0.098
-``s_axil_aclk``        slow    1.554 to 1.568 ns  1.562   0.014
-``clk``, registers     fast    0.629 to 0.721 ns  0.669   0.092
-``clk``, SRAMs         fast    0.622 to 0.671 ns  0.644   0.049
-``s_axil_aclk``        fast    0.642 to 0.654 ns  0.649   0.011
+``clk``, registers     slow    1.864 to 2.302 ns  1.982   0.439
+``clk``, SRAMs         slow    1.835 to 1.952 ns  1.920   0.117
+``s_axil_aclk``        slow    1.973 to 1.990 ns  1.980   0.017
+``clk``, registers     fast    0.786 to 1.005 ns  0.847   0.220
+``clk``, SRAMs         fast    0.767 to 0.853 ns  0.808   0.086
+``s_axil_aclk``        fast    0.820 to 0.840 ns  0.833   0.020
 =====================  ======  =================  ======  ======
 
-These are the project's clock report after the ECO stage
+The block gates its own clocks. 24 clock gates (``sg13g2_slgcp_1``, 21 on
+``clk`` and three on ``s_axil_aclk``) stop 3,206 of its 3,451 registers
+whenever their banks do not load, which is most of the time between
+symbols. The gates sit inside the block's trees, and the figures above are
+at the registers behind them, so the chip level sees the clock pins as
+ordinary loads and balances to the insertion delays above. The gated
+registers' share of the pins' load is constant; only the switching behind
+the gates changes. A chip-level clock or power analysis must therefore not
+take every register of the block as clocked in every cycle: the activity
+that the block's own power figures come from is the sustained workload
+below. In scan shift every gate is held open by ``scan_en`` (its test
+enable), and every gate is open while a reset that its registers take is
+asserted, so reset and scan need nothing from the chip.
+
+These are the project's clock report after the ECO stage of run R19
 (``build/layout/reports/8_eco_clocks.rpt``), each sink's arrival taken
 midway between its early and late value, with the clock pins driven as by
 ``sg13g2_buf_4``, as the SDC states. The Liberty views give the trees as
@@ -160,9 +174,9 @@ a range of input slews.
 
 The chip level must deliver the two clock pins with their rising edges
 aligned. Any skew between the pins adds to the paths between the domains,
-whose worst hold slack at the fast corner is 0.187 ns from the core to the
-AXI4-Lite registers and 0.143 ns the other way, and whose worst setup slack
-at the slow corner is 2.37 ns (the flow's timing of R13 on extracted wires).
+whose worst hold slack at the fast corner is 0.16 ns from the core to the
+AXI4-Lite registers and 0.21 ns the other way, and whose worst setup slack
+at the slow corner is 2.21 ns (the flow's timing of R19 on extracted wires).
 The skew between the two pins must therefore stay within 0.1 ns either way
 at every corner. The top's own
 flops that talk to the block should be balanced to the block's registers,
@@ -192,20 +206,20 @@ to its pin no later than the input delay after the clock edge reaches the
 block's registers, must hold it there until that edge has reached them, and
 may use an output no earlier than the block's clock-to-output at the pin.
 Seen from the clock pins, that hold time is the insertion delay plus a
-little: the Liberty hold arcs reach up to about 1.6 ns at the slow corner
-and 0.76 ns at the fast corner over their range of input slews, on the
-sample and AXI4-Lite inputs. The Liberty views hold these setup, hold and
+little: the Liberty hold arcs reach up to about 2.0 ns at the slow corner
+and 0.90 ns at the fast corner over their range of input slews, on the
+AXI4-Lite inputs (R19's views). The Liberty views hold these setup, hold and
 clock-to-output arcs at the pins, with the block's trees included, and the
 chip level should time against them. With zero input and output delay the
-block keeps 0.080 ns of hold at its inputs (``s_axis_tdata[33]``) and
-0.157 ns at its outputs (``m_axis_tdata[56]``) at the fast corner
-(sign-off, R13).
+block keeps 0.100 ns of hold at its inputs (``s_axil_awaddr[13]``) and
+0.165 ns at its outputs (``s_axil_rvalid``) at the fast corner (sign-off,
+R19).
 
 Hold margin for flat timing
 ---------------------------
 
-Inside the block the worst hold slack at the fast corner is +0.070 ns
-(sign-off, R13; +0.210 ns at the slow corner), and the ECO stage keeps at
+Inside the block the worst hold slack at the fast corner is +0.100 ns
+(sign-off, R19; +0.255 ns at the slow corner), and the ECO stage keeps at
 least 0.05 ns in the flow's own timing. That is the margin that a flat
 analysis at the chip level has before a path inside the block misses hold,
 for example through a different extraction or clock arrival at the block's
@@ -266,13 +280,31 @@ Power
 -----
 
 The sustained workload (four continuous 2,048-point symbols at three
-segments) draws 12.26 mW at the typical corner (sign-off, R13), of which
-3.53 mW is the clock network and 1.46 mW the SRAMs. The block's own static
-drop is 0.037% of the supply (0.44 mV), with about 10 mA on each rail at the
-typical corner, computed by the sign-off with every TopMetal1
+segments, one beat in 49 cycles) draws 5.589 mW at the typical corner
+(sign-off power check, R19), of which 1.66 mW is the clock network, 1.65 mW
+the registers and 1.46 mW the SRAMs. Release 1.1 drew 12.265 mW on the same
+workload (R16). The draw depends on the phase, because the gates shut most
+of the registers while the block only loads:
+
+==========================  ==========  ============
+Phase                       Time share  Power (mW)
+==========================  ==========  ============
+load, between symbols         84.5 %         2.894
+busy, passes and sweeps       11.5 %        57.273
+setup, table writes            4.0 %         2.734
+==========================  ==========  ============
+
+A chip-level budget should take the busy phase's 57 mW as the block's peak,
+held for about 12,700 core cycles of every 103,500 at this rate. Note that
+the power analysis undercounts the SRAMs: it charges a two-port bank's port
+for the square of its access probability, so the whole run's SRAM figure is
+1.46 mW where the access counts give about 5.0 mW (runs/r16_power_baseline.rst).
+With that correction the workload draws about 9.1 mW. The block's own static
+drop is 0.024% of the supply (0.29 mV, R19), with about 5 mA on each rail
+at the typical corner, computed by the sign-off with every TopMetal1
 strap as an ideal source along its whole length. The specification allows
 3% on each rail, and the drops of the levels add, so the chip's grid down to
-the straps may use the rest, about 2.96%. The block's figure assumes
+the straps may use the rest, about 2.97%. The block's figure assumes
 that every strap is fed; feeding them only at a coarse TopMetal2 pitch would
 raise it, and that case was not computed.
 

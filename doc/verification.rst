@@ -229,25 +229,49 @@ Not covered
 Results
 -------
 
-These come from the sign-off command's run R08, on the RTL of commit 932de6e.
-Run R13, on the same RTL laid out anew, gave the same bench, coverage and
-mutant figures, and its gate-level simulation of the routed netlist passed
-18 of 18 items as R08's did.
+These come from the sign-off command's run R19 (runs/r19_gated_signoff.rst),
+on the gated RTL of release 1.2 (commit 668e436) and its routed block. The
+testbench, its cases and its bounds are the ones that signed off release 1.1
+and were frozen for this release, so every figure below is the same bench
+on the new RTL and netlists.
 
 =====================================  ==================================================
 Check                                  Result
 =====================================  ==================================================
 bench on the RTL                       all nine runs pass
-``symbol_cycles`` (bound 13,000)       12,699 (12,699 to 12,699 over the four symbols),
-                                       12,701 before the lane lost two cycles
+``symbol_cycles`` (bound 13,000)       12,699, as in release 1.1
 ``FIFO_PEAK`` in the workload (266)    195 words
-line and branch coverage (90%)         99.6% of lines, 98.7% of branches
-mutants (26 of 30, 14 of 20)           30 of 30 and 18 of 20 caught, two of the control
-                                       draw proved equivalent, two survivors (see Mutants)
+line and branch coverage (90%)         99.5% of lines, 97.6% of branches
+mutants (26 of 30, 14 of 20)           30 of 30 and 18 of 20 caught, two of each draw
+                                       proved equivalent, two survivors (see Mutants)
 gate simulation, synthesized netlist   all nine runs pass from three random starts and
-                                       from all ones (the workload takes about 10 s)
-gate simulation, routed netlist        not run yet: there is no routed database
+                                       from all ones
+gate simulation, routed netlist        all nine runs pass from three random starts and
+                                       from all ones, on the netlist after the ECO stage
+                                       (18 of 18 items with the synthesized netlist)
 =====================================  ==================================================
+
+Release 1.1's runs R13 and R15 had passed the same 18 items on their own
+routed netlist. Both equivalent mutants of the draw of all modules touch the
+clock gates: a gate's test enable stuck at 1, which only scan shift would
+show, and the AXI4-Lite configuration gate's address decode stuck at 1,
+which opens the gate on a coefficient write but changes no register, since
+the registers keep their own load conditions. The gate activity bench
+catches the second on the gated clock (doc/checks.rst, Seen to fail).
+
+Clock gate activity
+-------------------
+
+The bench tests/gates/gate_activity_tb.sv (``make gate-activity``, in CI)
+checks what the frozen testbench cannot see at the ports: that each gate
+shuts when the plan shuts it. It drives three 128-point windows at one beat
+in 49 cycles and counts the edges of all 24 gated clocks. Over the three
+loads (17,561 cycles counted) every gate that the plan shuts passed no
+edge, the FIFO's access and read gates passed 726 and 371 edges against
+bounds of 768 and 384, the pass, lane and back-end gates opened in the
+passes and sweeps, and the AXI4-Lite configuration and coefficient gates
+opened only on writes to their own ranges (50 of 50 items). It reads the
+gates by hierarchical name, so it runs on the RTL only.
 
 Mutants
 -------
@@ -274,7 +298,7 @@ Survivor                                     Why no port can see it
                                              empty its tagged word is therefore in the FIFO
                                              or in the read pipeline, and the FIFO-empty or
                                              the read-in-flight term is already 0.
-107: "not capturing and queue empty",        This also drops the capture term. A capture
+105: "not capturing and queue empty",        This also drops the capture term. A capture
 stuck at 1                                   with a non-empty queue is the case above. With
                                              the queue empty, the tagged word of the window
                                              being captured has reached the loader, which

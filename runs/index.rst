@@ -214,3 +214,42 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0
      - R13's layout, byte for byte
      - r16_power_baseline.rst
+   * - R17
+     - 668e436
+     - first layout of the gated RTL: 5.549 mW (R13: 12.265 mW); SIGNOFF
+       FAIL on four routed capacitance misses (and views and record not yet
+       renewed)
+     - not kept
+     - +0.649 (sign-off)
+     - 0
+     - +0.096 (fast, sign-off)
+     - none
+     - 0
+     - 661,500 cells
+     - r17_gated_layout.rst
+   * - R18
+     - da81674
+     - capacitance margin in the design repairs; electrical failed again on
+       the scan enable of two moved clock gates (2.528 ns slew) and one
+       routed detour (313 fF)
+     - not counted
+     - +0.506 (flow)
+     - 0
+     - +0.062 (fast, flow)
+     - none
+     - 0
+     - not counted
+     - r17_gated_layout.rst
+   * - R19
+     - 6751ceb
+     - gates placed at their registers, balance chain set on the extracted
+       wires; SIGNOFF PASS with ``--record``; 5.589 mW, 54.4% below R13;
+       every own check passes
+     - 50,034
+     - +0.560 (sign-off)
+     - 0
+     - +0.255 (slow), +0.100 (fast, sign-off)
+     - none
+     - 0
+     - 663,250 cells
+     - r19_gated_signoff.rst
