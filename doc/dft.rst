@@ -33,25 +33,30 @@ The stitching writes the chain list (build/layout/scan_chains.txt). It has one
 header line per chain, ``chain INDEX SCAN_IN SCAN_OUT CLOCK LENGTH``, followed
 by the chain's flops from ``scan_in`` on, as named in the netlist. The same
 list is handed off as ``views/blowhole_dem_scan_chains.txt``. The routed
-netlist of run R13 has 3,445 scan flops, and every chain ends on a flop
-with a synchronous reset:
+netlist of run R19 (release 1.2) has 3,451 scan flops, and every chain ends
+on a flop with a synchronous reset:
 
 =====  ===============  =====  ================================================
 Chain  Clock            Flops  Last flop
 =====  ===============  =====  ================================================
-0      ``clk``            460    ``u_lane0.saturated``
-1      ``clk``            460    ``u_lane0.valid_capture_q``
-2      ``clk``            460    ``u_fifo.count[5]``
-3      ``clk``            461    ``u_sequencer.request_state[0]``
-4      ``clk``            460    ``u_reindex.map_sram_address[2]``
-5      ``s_axil_aclk``    223    ``u_axil.s_axil_rdata[31]``
-6      ``clk``            460    ``u_estimator1.phase[0]``
-7      ``clk``            461    ``u_combiner.m_axis_tdata[29]``
+0      ``clk``            461    ``u_fifo.write_q``
+1      ``clk``            461    ``u_sequencer.pass_valid[0]``
+2      ``clk``            461    ``u_lane0.saturated``
+3      ``clk``            461    ``u_estimator1.negate``
+4      ``clk``            461    ``u_reindex.map_sram_address[7]``
+5      ``s_axil_aclk``    223    ``u_axil.config_coef[70]``
+6      ``clk``            461    ``u_sequencer.core_response_error``
+7      ``clk``            462    ``u_combiner.m_axis_tdata[41]``
 =====  ===============  =====  ================================================
+
+The 24 clock gates of release 1.2 take ``scan_en`` on their test enables
+through the same buffer tree as the scan flops. Their test enables are
+grouped by where the gates stay, at the centres of their registers, since
+the placement stage moves them there before it builds the tree.
 
 Which index the AXI4-Lite chain takes follows from where its flops lie (it
 was chain 4 in run R06), so a test program reads the clock of each chain from
-the list. Its ports, ``scan_in[5]`` and ``scan_out[5]`` in R13, are timed
+the list. Its ports, ``scan_in[5]`` and ``scan_out[5]`` in R19, are timed
 against ``clk`` in both modes like the other scan ports. In shift mode both
 clocks have the same 40 ns period with rising edges aligned, so that timing
 is the same as against ``s_axil_aclk``, and in function mode ``scan_en`` is
@@ -60,8 +65,8 @@ held low and no scan path is timed.
 The AXI4-Lite domain's 223 flops are fewer than a core chain holds, so that
 domain keeps a single chain. The seven core chains are balanced within one
 flop, but the eight chains together cannot be balanced within 10% without a
-chain crossing a clock domain. Shifting all chains takes 461 cycles, or
-18.4 us at 25 MHz.
+chain crossing a clock domain. Shifting all chains takes 462 cycles, or
+18.5 us at 25 MHz.
 
 Scan shift simulation
 ---------------------
@@ -107,24 +112,24 @@ Each chain is one item, and the run ends with ``N passed, M failed``. The
 target fails on any failed chain, on a missing input, on an exit status other
 than 0, and after ``SIM_TIMEOUT_S`` (900 s).
 
-The run on the routed netlist of run R13 (after the ECO stage) gave:
+The run on the routed netlist of run R19 (after the ECO stage) gave:
 
 =====  ===============  =====  ==========================  ==============  ======
 Chain  Clock            Flops  First bit out after shifts  Bits compared   Result
 =====  ===============  =====  ==========================  ==============  ======
-0      ``clk``          460    460                         1,576           pass
-1      ``clk``          460    460                         1,576           pass
-2      ``clk``          460    460                         1,576           pass
-3      ``clk``          461    461                         1,575           pass
-4      ``clk``          460    460                         1,576           pass
-5      ``s_axil_aclk``  223    223                         1,813           pass
-6      ``clk``          460    460                         1,576           pass
-7      ``clk``          461    461                         1,575           pass
+0      ``clk``          461    461                         1,579           pass
+1      ``clk``          461    461                         1,579           pass
+2      ``clk``          461    461                         1,579           pass
+3      ``clk``          461    461                         1,579           pass
+4      ``clk``          461    461                         1,579           pass
+5      ``s_axil_aclk``  223    223                         1,817           pass
+6      ``clk``          461    461                         1,579           pass
+7      ``clk``          462    462                         1,578           pass
 =====  ===============  =====  ==========================  ==============  ======
 
 The summary line was ``8 passed, 0 failed``. On the netlist of run R08 the
 whole target took 8 s, of which the chain check took 3 s and the simulation
-3 s. The run on R13 was not timed.
+3 s. The runs on R13 and R19 were not timed.
 
 Faulty inputs
 ~~~~~~~~~~~~~
@@ -226,9 +231,14 @@ placed netlist with scan, first stitching     14 passed,   14 passed,   1.3 s
 routed netlist with scan, run R06             15 passed    15 passed    1.3 s
 routed netlist with scan, run R08             15 passed    15 passed    1.3 s
 routed netlist with scan, run R13             15 passed    15 passed
+RTL with clock gates (release 1.2, R19)       15 passed    15 passed
+routed netlist with clock gates, run R19      15 passed    15 passed
 ============================================  ===========  ===========  ======
 
-Times are per run, and the runs on R13 were not timed. In both runs of the
+Times are per run, and the runs on R13 and R19 were not timed. With the
+gates of release 1.2, every gate is open while a reset that its registers
+take is asserted, so the reset still reaches every flop from unknown start
+values. In both runs of the
 first placed netlist, ``scan_out`` was ``xx0000xx`` from the release on.
 Chains 0, 1, 6 and 7 ended on flops without a reset (two lane capture
 registers, an entry of the context queue and an estimator window register), so
