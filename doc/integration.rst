@@ -3,12 +3,14 @@ Integration notes
 
 Blowhole-DEM is delivered as one flat hard macro, ``blowhole_dem``. This page
 gives what the chip level needs to place, connect, time, power and test it.
-Every figure comes from the routed block of run R13 (runs/r13_signoff_pass.rst),
-laid out by the scripts of commit 912195f and signed off, unless a paragraph
-names another run. Release 1.1 is that block, rebuilt from a clean clone in
-the release run R15 (runs/r15_release.rst). Release 1.0 was the block of
-run R08, rebuilt in run R10; its views differ from these in the place of
-the sequencer's issue logic and in the routes (runs/r13_signoff_pass.rst).
+Every figure comes from the routed block of run R19 (runs/r19_gated_signoff.rst),
+laid out by the scripts of commit 6751ceb from the gated RTL of commit
+668e436 and signed off, unless a paragraph names another run. Release 1.2
+is that block, rebuilt from a clean clone in the release run R21
+(runs/r21_release.rst). Release 1.1 was the block of run R13, rebuilt in
+run R15; its views differ from these in the 19 clock gates that release
+1.2 adds, the clock trees that branch at them, and the routes. Release 1.0
+was the block of run R08, rebuilt in run R10.
 
 Views
 -----
@@ -42,24 +44,24 @@ View                               Where       Contents
 ``make handoff`` rebuilds every view from the committed sources, and
 ``make update-views`` copies the committed ones from a build into
 ``views/``. ``make signoff`` then checks them (the sign-off's ``rebuilt``
-check). The build products of release run R15 had these checksums:
+check). The build products of release run R21 had these checksums:
 
 =================================  ================================================================
 File in build/views/               SHA-256
 =================================  ================================================================
-``blowhole_dem.gds``               ``660bb7d817e30cbcf9a11259cbfccb93681fef8e97c14342dc632468fa3bb8cc``
-``blowhole_dem.v``                 ``a70eaaa481fe09ae75cb2fe5489aa5b09d4532a32b9fa2fbc6cd67e19d1832fc``
-``blowhole_dem_power.v``           ``519f4d6c57fd0422bb40f5fdb3b2b10d5a85b32bb23a15bb7dda3b9005942bce``
-``blowhole_dem_slow.spef``         ``b05623ad2f4f43afe203ff7f1ac5e825850c24507e572eec8de464f1ff68bbde``
-``blowhole_dem_fast.spef``         ``4291817278ea3472b651f31aca3b89c6aeec9dc1923b41b8476dc006dbbf5d47``
+``blowhole_dem.gds``               ``87fb0b27bdfad51e85406b9822afe4d7a52989b84c93d2a799d546189966cd3b``
+``blowhole_dem.v``                 ``95761012b6367d470a6e5cd0b1811eee21cc996d4e6ae58e7a7e70fc8d0f6eff``
+``blowhole_dem_power.v``           ``d5b4375923efd93d3acd06814346a209d1d37477275a536d3ecfc404f2e417de``
+``blowhole_dem_slow.spef``         ``b8bec7c5b04d5d7734b317b7faef341441fdf277f6541c52b4834e9260e76238``
+``blowhole_dem_fast.spef``         ``eb038a05a87bfbe9df69b894ef37b71b9eb3b023436eea7a9aefcb5165591976``
 =================================  ================================================================
 
 The GDS is written without dates in its headers, so its checksum names the
-layout, not one build: R13's working build, the two clean builds of run
-R14, the release build of R15 and a second clean build of the release
-commit gave the same GDS, netlists, SPEF, routed DEF and committed views,
-byte for byte. The flow checks every GDS it writes for dated headers
-(``flow/check_gds_dates.py``).
+layout, not one build: R19's two builds of commit 6751ceb (on six and on
+eight threads) and the release build of R21 gave the same GDS, netlists and
+SPEF, byte for byte. The flow checks every GDS it writes for dated headers
+(``flow/check_gds_dates.py``). Release 1.1's commit, 64cf15e, still builds
+its own GDS (``660bb7d8...``) and views byte for byte from a clean clone.
 
 Each Liberty view was written in a session of its own, from its mode's SDC
 without the driving cells, so the fast view carries the fast clock-to-output
@@ -251,14 +253,14 @@ The block has eight mux-D scan chains, from ``scan_in[i]`` to
 =====  ===============  =====
 Chain  Clock            Flops
 =====  ===============  =====
-0      ``clk``          460
-1      ``clk``          460
-2      ``clk``          460
+0      ``clk``          461
+1      ``clk``          461
+2      ``clk``          461
 3      ``clk``          461
-4      ``clk``          460
+4      ``clk``          461
 5      ``s_axil_aclk``  223
-6      ``clk``          460
-7      ``clk``          461
+6      ``clk``          461
+7      ``clk``          462
 =====  ===============  =====
 
 The index of the AXI4-Lite chain follows from placement, so a test program
@@ -266,7 +268,7 @@ takes each chain's clock and order from ``views/blowhole_dem_scan_chains.txt``,
 which matches the layout that the sign-off checked. Its ports are timed
 against ``clk``, which is the same in shift mode. ``scan_en`` has no timing
 arc in either mode's Liberty view, because each mode holds it constant. It
-drives 3,445 flops and five clock gates through a tree of 494 buffers, so
+drives 3,451 flops and 24 clock gates through a tree of 498 buffers, so
 the chip level must treat it as static and let it settle for a whole 40 ns
 shift period before the first shift edge and before the edge after the
 last one. The block defines no capture timing of its own. A shift can write
@@ -313,7 +315,7 @@ Clone record
 
 ``views/blowhole_dem_clones.csv`` lists every set of registers that always
 hold the same value, found from their input logic, with each register's
-cell, origin, load count and position: 63 registers in 29 groups in R13.
+cell, origin, load count and position: 67 registers in 31 groups in R19.
 Most are copies that the RTL writes on purpose, such as each arm's copy of
 the re-indexer's bank read address and bank select, the lanes' sweep bank
 delay and each bank's pass flag. The others coincide by construction, such

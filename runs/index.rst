@@ -253,3 +253,28 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0
      - 663,250 cells
      - r19_gated_signoff.rst
+   * - R20
+     - 6751ceb
+     - the kit's extra DRC rules, once, on the release layout's GDS
+       (``make drc-extra-rules``, configuration with ``extra_rules = true``)
+     - 50,034
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0 (862 rules, extra rules included)
+     - R19's layout
+     - r20_extra_drc.rst
+   * - R21
+     - e99026e
+     - release 1.2 from a clean clone, SIGNOFF PASS with the release bars
+       (32 checks, lock compared with the frozen testbench, faults 4 of 4);
+       every own check passes; GDS equal to R19's
+     - 50,034
+     - +0.560 (sign-off)
+     - 0
+     - +0.255 (slow), +0.100 (fast, sign-off)
+     - none
+     - 0
+     - R19's layout, byte for byte
+     - r21_release.rst
