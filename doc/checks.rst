@@ -114,9 +114,10 @@ at which the banks latch a butterfly's read:
 =========  =====  ==================================================================
 Stage      Edge   Endpoints
 =========  =====  ==================================================================
-I          0      bank A-port pins, issue control, ``sweep_bank_q[0]``
+I          0      bank A-port pins, issue control, ``sweep_bank_q[0]``, the capture
+                  gate's read flag (``read_issued_q``)
 R          1      read capture, capture control, ``sweep_bank_q[1]``, lane twiddle
-                  register
+                  register, the sweep output gate's flag (``captured_q``)
 B          2      sum and carry vectors of the B/W cut, upper result, product control,
                   sweep output register (``sweep_data``)
 W          3      bank B-port pins, saturation flag
