@@ -16,6 +16,8 @@
     "rtl/dem_pilot_store.sv",
     "rtl/dem_estimator.sv",
     "rtl/dem_combiner.sv",
+    "rtl/dem_mbist.sv",
+    "rtl/dem_mbist_collar.sv",
     "rtl/blowhole_dem.sv"
   ],
   "inc": [],

@@ -69,6 +69,16 @@ module blowhole_dem #(
     logic [4:0]           config_csi_shift;
     logic [COEF_BITS-1:0] config_coef;
 
+    // Memory test status
+    logic        mbist_start;
+    logic        mbist_busy;
+    logic        mbist_done;
+    logic        mbist_failed;
+    logic [7:0]  mbist_fail_flags;
+    logic [2:0]  mbist_first_sram;
+    logic [9:0]  mbist_first_word;
+    logic        axil_reset;
+
     // AXI4-Lite requests into the core
     logic        core_request;
     logic        core_request_write;
@@ -118,7 +128,358 @@ module blowhole_dem #(
         .core_request_data     (core_request_data),
         .core_acknowledge      (core_acknowledge),
         .core_response_data    (core_response_data),
-        .core_response_error   (core_response_error)
+        .core_response_error   (core_response_error),
+        .mbist_busy            (mbist_busy),
+        .axil_reset            (axil_reset)
+    );
+
+    // Memory test
+    // March C- through the SRAMs' own BIST ports, started and read over
+    // AXI4-Lite. The sequencer and the collars share one clock gate, open
+    // only while a test runs, at its start and through either reset.
+    logic        fifo_bist_select;
+    logic        fifo_bist_read;
+    logic        fifo_bist_write;
+    logic [63:0] fifo_bist_write_data;
+    logic [63:0] fifo_bist_read_data;
+    logic        fifo_bist_enable;
+    logic [8:0]  fifo_bist_address;
+    logic        twiddle_bist_select;
+    logic        twiddle_bist_read;
+    logic        twiddle_bist_write;
+    logic [31:0] twiddle_bist_write_data;
+    logic [31:0] twiddle_bist_read_data;
+    logic        twiddle_bist_enable;
+    logic [8:0]  twiddle_bist_address;
+    logic        map_bist_select;
+    logic        map_bist_read;
+    logic        map_bist_write;
+    logic [15:0] map_bist_write_data;
+    logic [15:0] map_bist_read_data;
+    logic        map_bist_enable;
+    logic [8:0]  map_bist_address;
+    logic        pilot_bist_select;
+    logic        pilot_bist_read;
+    logic        pilot_bist_write;
+    logic [63:0] pilot_bist_write_data;
+    logic [63:0] pilot_bist_read_data;
+    logic        pilot_bist_enable;
+    logic [8:0]  pilot_bist_address;
+    logic        l0b0_bist_select;
+    logic        l0b0_bist_read;
+    logic        l0b0_bist_write;
+    logic [31:0] l0b0_bist_write_data;
+    logic [31:0] l0b0_bist_read_data;
+    logic [9:0]  l0b0_bist_read_address;
+    logic [9:0]  l0b0_bist_write_address;
+    logic        l0b1_bist_select;
+    logic        l0b1_bist_read;
+    logic        l0b1_bist_write;
+    logic [31:0] l0b1_bist_write_data;
+    logic [31:0] l0b1_bist_read_data;
+    logic [9:0]  l0b1_bist_read_address;
+    logic [9:0]  l0b1_bist_write_address;
+    logic        l1b0_bist_select;
+    logic        l1b0_bist_read;
+    logic        l1b0_bist_write;
+    logic [31:0] l1b0_bist_write_data;
+    logic [31:0] l1b0_bist_read_data;
+    logic [9:0]  l1b0_bist_read_address;
+    logic [9:0]  l1b0_bist_write_address;
+    logic        l1b1_bist_select;
+    logic        l1b1_bist_read;
+    logic        l1b1_bist_write;
+    logic [31:0] l1b1_bist_write_data;
+    logic [31:0] l1b1_bist_read_data;
+    logic [9:0]  l1b1_bist_read_address;
+    logic [9:0]  l1b1_bist_write_address;
+    logic        mbist_clk;
+    logic        mbist_clock_enable;
+    logic        mbist_reset;
+    logic        command_select;
+    logic        command_clear;
+    logic        command_valid;
+    logic        command_write;
+    logic        command_value;
+    logic        command_checkerboard;
+    logic        command_down;
+    logic        command_last;
+    logic        command_read_ahead;
+    logic [9:0]  command_address;
+    logic [7:0]  mbist_mismatch;
+    logic [9:0]  first_address [8];
+
+    assign mbist_reset = rst | axil_reset;
+
+    dem_clock_gate u_gate_mbist (
+        .clk         (clk),
+        .enable      (mbist_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (mbist_clk)
+    );
+
+    dem_mbist u_mbist (
+        .clk                  (mbist_clk),
+        .reset                (mbist_reset),
+        .start                (mbist_start),
+        .clock_enable         (mbist_clock_enable),
+        .busy                 (mbist_busy),
+        .done                 (mbist_done),
+        .failed               (mbist_failed),
+        .first_sram           (mbist_first_sram),
+        .command_select       (command_select),
+        .command_clear        (command_clear),
+        .command_valid        (command_valid),
+        .command_write        (command_write),
+        .command_value        (command_value),
+        .command_checkerboard (command_checkerboard),
+        .command_down         (command_down),
+        .command_last         (command_last),
+        .command_read_ahead   (command_read_ahead),
+        .command_address      (command_address),
+        .mismatch             (mbist_mismatch)
+    );
+
+    assign mbist_first_word = first_address[mbist_first_sram];
+
+    dem_mbist_collar #(
+        .DATA_BITS    (64),
+        .ADDRESS_BITS (9),
+        .TWO_PORT     (1'b0)
+    ) u_collar_fifo (
+        .clk                  (mbist_clk),
+        .reset                (mbist_reset),
+        .command_select       (command_select),
+        .command_clear        (command_clear),
+        .command_valid        (command_valid),
+        .command_write        (command_write),
+        .command_value        (command_value),
+        .command_checkerboard (command_checkerboard),
+        .command_down         (command_down),
+        .command_last         (command_last),
+        .command_read_ahead   (command_read_ahead),
+        .command_address      (command_address),
+        .bist_select          (fifo_bist_select),
+        .bist_enable          (fifo_bist_enable),
+        .bist_read            (fifo_bist_read),
+        .bist_write           (fifo_bist_write),
+        .bist_read_address    (fifo_bist_address),
+        .bist_write_address   (),
+        .bist_write_data      (fifo_bist_write_data),
+        .read_data            (fifo_bist_read_data),
+        .mismatch             (mbist_mismatch[0]),
+        .failed               (mbist_fail_flags[0]),
+        .first_address        (first_address[0])
+    );
+
+    dem_mbist_collar #(
+        .DATA_BITS    (32),
+        .ADDRESS_BITS (9),
+        .TWO_PORT     (1'b0)
+    ) u_collar_twiddle (
+        .clk                  (mbist_clk),
+        .reset                (mbist_reset),
+        .command_select       (command_select),
+        .command_clear        (command_clear),
+        .command_valid        (command_valid),
+        .command_write        (command_write),
+        .command_value        (command_value),
+        .command_checkerboard (command_checkerboard),
+        .command_down         (command_down),
+        .command_last         (command_last),
+        .command_read_ahead   (command_read_ahead),
+        .command_address      (command_address),
+        .bist_select          (twiddle_bist_select),
+        .bist_enable          (twiddle_bist_enable),
+        .bist_read            (twiddle_bist_read),
+        .bist_write           (twiddle_bist_write),
+        .bist_read_address    (twiddle_bist_address),
+        .bist_write_address   (),
+        .bist_write_data      (twiddle_bist_write_data),
+        .read_data            (twiddle_bist_read_data),
+        .mismatch             (mbist_mismatch[1]),
+        .failed               (mbist_fail_flags[1]),
+        .first_address        (first_address[1])
+    );
+
+    dem_mbist_collar #(
+        .DATA_BITS    (16),
+        .ADDRESS_BITS (9),
+        .TWO_PORT     (1'b0)
+    ) u_collar_map (
+        .clk                  (mbist_clk),
+        .reset                (mbist_reset),
+        .command_select       (command_select),
+        .command_clear        (command_clear),
+        .command_valid        (command_valid),
+        .command_write        (command_write),
+        .command_value        (command_value),
+        .command_checkerboard (command_checkerboard),
+        .command_down         (command_down),
+        .command_last         (command_last),
+        .command_read_ahead   (command_read_ahead),
+        .command_address      (command_address),
+        .bist_select          (map_bist_select),
+        .bist_enable          (map_bist_enable),
+        .bist_read            (map_bist_read),
+        .bist_write           (map_bist_write),
+        .bist_read_address    (map_bist_address),
+        .bist_write_address   (),
+        .bist_write_data      (map_bist_write_data),
+        .read_data            (map_bist_read_data),
+        .mismatch             (mbist_mismatch[2]),
+        .failed               (mbist_fail_flags[2]),
+        .first_address        (first_address[2])
+    );
+
+    dem_mbist_collar #(
+        .DATA_BITS    (64),
+        .ADDRESS_BITS (9),
+        .TWO_PORT     (1'b0)
+    ) u_collar_pilot (
+        .clk                  (mbist_clk),
+        .reset                (mbist_reset),
+        .command_select       (command_select),
+        .command_clear        (command_clear),
+        .command_valid        (command_valid),
+        .command_write        (command_write),
+        .command_value        (command_value),
+        .command_checkerboard (command_checkerboard),
+        .command_down         (command_down),
+        .command_last         (command_last),
+        .command_read_ahead   (command_read_ahead),
+        .command_address      (command_address),
+        .bist_select          (pilot_bist_select),
+        .bist_enable          (pilot_bist_enable),
+        .bist_read            (pilot_bist_read),
+        .bist_write           (pilot_bist_write),
+        .bist_read_address    (pilot_bist_address),
+        .bist_write_address   (),
+        .bist_write_data      (pilot_bist_write_data),
+        .read_data            (pilot_bist_read_data),
+        .mismatch             (mbist_mismatch[3]),
+        .failed               (mbist_fail_flags[3]),
+        .first_address        (first_address[3])
+    );
+
+    dem_mbist_collar #(
+        .DATA_BITS    (32),
+        .ADDRESS_BITS (10),
+        .TWO_PORT     (1'b1)
+    ) u_collar_l0b0 (
+        .clk                  (mbist_clk),
+        .reset                (mbist_reset),
+        .command_select       (command_select),
+        .command_clear        (command_clear),
+        .command_valid        (command_valid),
+        .command_write        (command_write),
+        .command_value        (command_value),
+        .command_checkerboard (command_checkerboard),
+        .command_down         (command_down),
+        .command_last         (command_last),
+        .command_read_ahead   (command_read_ahead),
+        .command_address      (command_address),
+        .bist_select          (l0b0_bist_select),
+        .bist_enable          (),
+        .bist_read            (l0b0_bist_read),
+        .bist_write           (l0b0_bist_write),
+        .bist_read_address    (l0b0_bist_read_address),
+        .bist_write_address   (l0b0_bist_write_address),
+        .bist_write_data      (l0b0_bist_write_data),
+        .read_data            (l0b0_bist_read_data),
+        .mismatch             (mbist_mismatch[4]),
+        .failed               (mbist_fail_flags[4]),
+        .first_address        (first_address[4])
+    );
+
+    dem_mbist_collar #(
+        .DATA_BITS    (32),
+        .ADDRESS_BITS (10),
+        .TWO_PORT     (1'b1)
+    ) u_collar_l0b1 (
+        .clk                  (mbist_clk),
+        .reset                (mbist_reset),
+        .command_select       (command_select),
+        .command_clear        (command_clear),
+        .command_valid        (command_valid),
+        .command_write        (command_write),
+        .command_value        (command_value),
+        .command_checkerboard (command_checkerboard),
+        .command_down         (command_down),
+        .command_last         (command_last),
+        .command_read_ahead   (command_read_ahead),
+        .command_address      (command_address),
+        .bist_select          (l0b1_bist_select),
+        .bist_enable          (),
+        .bist_read            (l0b1_bist_read),
+        .bist_write           (l0b1_bist_write),
+        .bist_read_address    (l0b1_bist_read_address),
+        .bist_write_address   (l0b1_bist_write_address),
+        .bist_write_data      (l0b1_bist_write_data),
+        .read_data            (l0b1_bist_read_data),
+        .mismatch             (mbist_mismatch[5]),
+        .failed               (mbist_fail_flags[5]),
+        .first_address        (first_address[5])
+    );
+
+    dem_mbist_collar #(
+        .DATA_BITS    (32),
+        .ADDRESS_BITS (10),
+        .TWO_PORT     (1'b1)
+    ) u_collar_l1b0 (
+        .clk                  (mbist_clk),
+        .reset                (mbist_reset),
+        .command_select       (command_select),
+        .command_clear        (command_clear),
+        .command_valid        (command_valid),
+        .command_write        (command_write),
+        .command_value        (command_value),
+        .command_checkerboard (command_checkerboard),
+        .command_down         (command_down),
+        .command_last         (command_last),
+        .command_read_ahead   (command_read_ahead),
+        .command_address      (command_address),
+        .bist_select          (l1b0_bist_select),
+        .bist_enable          (),
+        .bist_read            (l1b0_bist_read),
+        .bist_write           (l1b0_bist_write),
+        .bist_read_address    (l1b0_bist_read_address),
+        .bist_write_address   (l1b0_bist_write_address),
+        .bist_write_data      (l1b0_bist_write_data),
+        .read_data            (l1b0_bist_read_data),
+        .mismatch             (mbist_mismatch[6]),
+        .failed               (mbist_fail_flags[6]),
+        .first_address        (first_address[6])
+    );
+
+    dem_mbist_collar #(
+        .DATA_BITS    (32),
+        .ADDRESS_BITS (10),
+        .TWO_PORT     (1'b1)
+    ) u_collar_l1b1 (
+        .clk                  (mbist_clk),
+        .reset                (mbist_reset),
+        .command_select       (command_select),
+        .command_clear        (command_clear),
+        .command_valid        (command_valid),
+        .command_write        (command_write),
+        .command_value        (command_value),
+        .command_checkerboard (command_checkerboard),
+        .command_down         (command_down),
+        .command_last         (command_last),
+        .command_read_ahead   (command_read_ahead),
+        .command_address      (command_address),
+        .bist_select          (l1b1_bist_select),
+        .bist_enable          (),
+        .bist_read            (l1b1_bist_read),
+        .bist_write           (l1b1_bist_write),
+        .bist_read_address    (l1b1_bist_read_address),
+        .bist_write_address   (l1b1_bist_write_address),
+        .bist_write_data      (l1b1_bist_write_data),
+        .read_data            (l1b1_bist_read_data),
+        .mismatch             (mbist_mismatch[7]),
+        .failed               (mbist_fail_flags[7]),
+        .first_address        (first_address[7])
     );
 
     // Sample input and FIFO
@@ -205,7 +566,14 @@ module blowhole_dem #(
         .read_data  (fifo_read_data),
         .empty      (fifo_empty),
         .full       (fifo_full),
-        .count      (fifo_count)
+        .count      (fifo_count),
+        .bist_select      (fifo_bist_select),
+        .bist_enable      (fifo_bist_enable),
+        .bist_read        (fifo_bist_read),
+        .bist_write       (fifo_bist_write),
+        .bist_address     (fifo_bist_address),
+        .bist_write_data  (fifo_bist_write_data),
+        .bist_read_data   (fifo_bist_read_data)
     );
 
     // Sequencer
@@ -320,7 +688,14 @@ module blowhole_dem #(
         .core_request_data      (core_request_data),
         .core_acknowledge       (core_acknowledge),
         .core_response_data     (core_response_data),
-        .core_response_error    (core_response_error)
+        .core_response_error    (core_response_error),
+        .mbist_start            (mbist_start),
+        .mbist_busy             (mbist_busy),
+        .mbist_done             (mbist_done),
+        .mbist_failed           (mbist_failed),
+        .mbist_fail_flags       (mbist_fail_flags),
+        .mbist_first_sram       (mbist_first_sram),
+        .mbist_first_word       (mbist_first_word)
     );
 
     // Twiddle table
@@ -342,7 +717,14 @@ module blowhole_dem #(
         .table_address    (table_address),
         .table_write_data (table_write_data),
         .table_done       (twiddle_done),
-        .table_read_data  (twiddle_read_data)
+        .table_read_data  (twiddle_read_data),
+        .bist_select      (twiddle_bist_select),
+        .bist_enable      (twiddle_bist_enable),
+        .bist_read        (twiddle_bist_read),
+        .bist_write       (twiddle_bist_write),
+        .bist_address     (twiddle_bist_address),
+        .bist_write_data  (twiddle_bist_write_data),
+        .bist_read_data   (twiddle_bist_read_data)
     );
 
     // Butterfly lanes, lane 0 on branch 0 and lane 1 on branch 1
@@ -376,7 +758,21 @@ module blowhole_dem #(
         .sweep_word       (sweep_word0),
         .sweep_bank       (sweep_bank0),
         .sweep_data       (lane0_sweep_data),
-        .saturated        (lane0_saturated)
+        .saturated        (lane0_saturated),
+        .bank0_bist_select        (l0b0_bist_select),
+        .bank0_bist_read          (l0b0_bist_read),
+        .bank0_bist_read_address  (l0b0_bist_read_address),
+        .bank0_bist_write         (l0b0_bist_write),
+        .bank0_bist_write_address (l0b0_bist_write_address),
+        .bank0_bist_write_data    (l0b0_bist_write_data),
+        .bank0_bist_read_data     (l0b0_bist_read_data),
+        .bank1_bist_select        (l0b1_bist_select),
+        .bank1_bist_read          (l0b1_bist_read),
+        .bank1_bist_read_address  (l0b1_bist_read_address),
+        .bank1_bist_write         (l0b1_bist_write),
+        .bank1_bist_write_address (l0b1_bist_write_address),
+        .bank1_bist_write_data    (l0b1_bist_write_data),
+        .bank1_bist_read_data     (l0b1_bist_read_data)
     );
 
     dem_lane u_lane1 (
@@ -401,7 +797,21 @@ module blowhole_dem #(
         .sweep_word       (sweep_word1),
         .sweep_bank       (sweep_bank1),
         .sweep_data       (lane1_sweep_data),
-        .saturated        (lane1_saturated)
+        .saturated        (lane1_saturated),
+        .bank0_bist_select        (l1b0_bist_select),
+        .bank0_bist_read          (l1b0_bist_read),
+        .bank0_bist_read_address  (l1b0_bist_read_address),
+        .bank0_bist_write         (l1b0_bist_write),
+        .bank0_bist_write_address (l1b0_bist_write_address),
+        .bank0_bist_write_data    (l1b0_bist_write_data),
+        .bank0_bist_read_data     (l1b0_bist_read_data),
+        .bank1_bist_select        (l1b1_bist_select),
+        .bank1_bist_read          (l1b1_bist_read),
+        .bank1_bist_read_address  (l1b1_bist_read_address),
+        .bank1_bist_write         (l1b1_bist_write),
+        .bank1_bist_write_address (l1b1_bist_write_address),
+        .bank1_bist_write_data    (l1b1_bist_write_data),
+        .bank1_bist_read_data     (l1b1_bist_read_data)
     );
 
     // Back end: re-indexer, pilot store, estimators and combiner
@@ -463,7 +873,14 @@ module blowhole_dem #(
         .carrier_class      (carrier_class),
         .carrier_pilot      (carrier_pilot),
         .carrier_first      (carrier_first),
-        .carrier_last       (carrier_last)
+        .carrier_last       (carrier_last),
+        .map_bist_select      (map_bist_select),
+        .map_bist_enable      (map_bist_enable),
+        .map_bist_read        (map_bist_read),
+        .map_bist_write       (map_bist_write),
+        .map_bist_address     (map_bist_address),
+        .map_bist_write_data  (map_bist_write_data),
+        .map_bist_read_data   (map_bist_read_data)
     );
 
     dem_pilot_store #(
@@ -482,7 +899,14 @@ module blowhole_dem #(
         .marks_clear      (marks_clear),
         .refresh_set      (refresh_set),
         .ctx_pilot_offset (ctx_pilot_offset),
-        .carrier_mark     (carrier_mark)
+        .carrier_mark     (carrier_mark),
+        .bist_select      (pilot_bist_select),
+        .bist_enable      (pilot_bist_enable),
+        .bist_read        (pilot_bist_read),
+        .bist_write       (pilot_bist_write),
+        .bist_address     (pilot_bist_address),
+        .bist_write_data  (pilot_bist_write_data),
+        .bist_read_data   (pilot_bist_read_data)
     );
 
     dem_estimator #(

@@ -29,6 +29,8 @@ module dem_axil #(
 
     input  logic                        core_reset,
     input  logic                        scan_en,
+    input  logic                        mbist_busy,
+    output logic                        axil_reset,
 
     output logic                        config_enable,
     output logic [3:0]                  config_log2n,
@@ -59,6 +61,8 @@ module dem_axil #(
     localparam logic [2:0] TARGET_PILOT_OFFSET = 3'd3;
     localparam logic [2:0] TARGET_TWIDDLE = 3'd4;
     localparam logic [2:0] TARGET_MAP = 3'd5;
+    localparam logic [2:0] TARGET_MBIST_CONTROL = 3'd6;
+    localparam logic [2:0] TARGET_MBIST_RESULT = 3'd7;
 
     // Linear interpolation between the two taps around the carrier
     function automatic logic [3*INTERP_TAPS*12-1:0] coefficient_reset();
@@ -154,16 +158,27 @@ module dem_axil #(
                     decode_core = is_read;
                     decode_target = TARGET_SYMBOLS;
                 end
+                16'h0100: begin
+                    decode_core = 1'b1;
+                    decode_target = TARGET_MBIST_CONTROL;
+                end
+                16'h0104: begin
+                    decode_core = is_read;
+                    decode_target = TARGET_MBIST_RESULT;
+                end
                 default: decode_error = 1'b1;
             endcase
         end
     end
 
-    // Illegal values of FFT_SIZE and SEGMENTS are refused
+    // Illegal values of FFT_SIZE and SEGMENTS are refused, and so is
+    // setting ENABLE while a memory test owns the SRAMs
     always_comb begin
         value_illegal = 1'b0;
         if (is_read) begin
             value_illegal = 1'b0;
+        end else if (address_q == 16'h0004) begin
+            value_illegal = data_q[0] & mbist_busy;
         end else if (address_q == 16'h0010) begin
             value_illegal = (data_q[3:0] < 4'd7) || (data_q[3:0] > 4'd11);
         end else if (address_q == 16'h0018) begin
@@ -374,6 +389,13 @@ module dem_axil #(
                 end
             end
         end
+    end
+
+    // The memory test runs on the core clock and sees this port's reset
+    // through a register, since the reset port's budget leaves no time for
+    // a core path
+    always_ff @(posedge s_axil_aclk) begin
+        axil_reset <= ~s_axil_aresetn;
     end
 
     always_ff @(posedge s_axil_aclk) begin

@@ -14,7 +14,16 @@ module dem_fifo (
 
     output logic        empty,
     output logic        full,
-    output logic [9:0]  count
+    output logic [9:0]  count,
+
+    // memory test
+    input  logic        bist_select,
+    input  logic        bist_enable,
+    input  logic        bist_read,
+    input  logic        bist_write,
+    input  logic [8:0]  bist_address,
+    input  logic [63:0] bist_write_data,
+    output logic [63:0] bist_read_data
 );
 
     logic [8:0] write_pointer;
@@ -84,7 +93,14 @@ module dem_fifo (
         .write      (write_q),
         .address    (address_q),
         .write_data ({7'd0, write_data_q}),
-        .read_data  (macro_read_data)
+        .read_data  (macro_read_data),
+
+        .bist_select     (bist_select),
+        .bist_enable     (bist_enable),
+        .bist_read       (bist_read),
+        .bist_write      (bist_write),
+        .bist_address    (bist_address),
+        .bist_write_data (bist_write_data)
     );
 
     /* verilator lint_off UNUSEDSIGNAL */
@@ -112,5 +128,7 @@ module dem_fifo (
 
     assert property (@(posedge clk) disable iff (rst) push |-> !full)
         else $error("FIFO written while full");
+
+    assign bist_read_data = macro_read_data;
 
 endmodule

@@ -30,7 +30,23 @@ module dem_lane (
     input  logic        sweep_bank,
     output logic [31:0] sweep_data,
 
-    output logic        saturated
+    output logic        saturated,
+
+    // memory test
+    input  logic        bank0_bist_select,
+    input  logic        bank0_bist_read,
+    input  logic [9:0]  bank0_bist_read_address,
+    input  logic        bank0_bist_write,
+    input  logic [9:0]  bank0_bist_write_address,
+    input  logic [31:0] bank0_bist_write_data,
+    output logic [31:0] bank0_bist_read_data,
+    input  logic        bank1_bist_select,
+    input  logic        bank1_bist_read,
+    input  logic [9:0]  bank1_bist_read_address,
+    input  logic        bank1_bist_write,
+    input  logic [9:0]  bank1_bist_write_address,
+    input  logic [31:0] bank1_bist_write_data,
+    output logic [31:0] bank1_bist_read_data
 );
 
     localparam int ROWS = 15;
@@ -451,7 +467,14 @@ module dem_lane (
         .read_data     (bank0_read_data),
         .write         (bank0_write),
         .write_address (bank0_write_address),
-        .write_data    (bank0_write_data)
+        .write_data    (bank0_write_data),
+
+        .bist_select        (bank0_bist_select),
+        .bist_read          (bank0_bist_read),
+        .bist_read_address  (bank0_bist_read_address),
+        .bist_write         (bank0_bist_write),
+        .bist_write_address (bank0_bist_write_address),
+        .bist_write_data    (bank0_bist_write_data)
     );
 
     dem_sram_2p_1024x32 u_bank1 (
@@ -461,7 +484,17 @@ module dem_lane (
         .read_data     (bank1_read_data),
         .write         (bank1_write),
         .write_address (bank1_write_address),
-        .write_data    (bank1_write_data)
+        .write_data    (bank1_write_data),
+
+        .bist_select        (bank1_bist_select),
+        .bist_read          (bank1_bist_read),
+        .bist_read_address  (bank1_bist_read_address),
+        .bist_write         (bank1_bist_write),
+        .bist_write_address (bank1_bist_write_address),
+        .bist_write_data    (bank1_bist_write_data)
     );
+
+    assign bank0_bist_read_data = bank0_read_data;
+    assign bank1_bist_read_data = bank1_read_data;
 
 endmodule

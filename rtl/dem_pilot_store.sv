@@ -21,7 +21,16 @@ module dem_pilot_store #(
     input  logic        marks_clear,
     input  logic        refresh_set,
     input  logic [1:0]  ctx_pilot_offset,
-    output logic        carrier_mark
+    output logic        carrier_mark,
+
+    // memory test
+    input  logic        bist_select,
+    input  logic        bist_enable,
+    input  logic        bist_read,
+    input  logic        bist_write,
+    input  logic [8:0]  bist_address,
+    input  logic [63:0] bist_write_data,
+    output logic [63:0] bist_read_data
 );
 
     logic [63:0]            sram_read_data;
@@ -37,7 +46,14 @@ module dem_pilot_store #(
         .write      (store_write),
         .address    (store_address),
         .write_data ({write_data1, write_data0}),
-        .read_data  (sram_read_data)
+        .read_data  (sram_read_data),
+
+        .bist_select     (bist_select),
+        .bist_enable     (bist_enable),
+        .bist_read       (bist_read),
+        .bist_write      (bist_write),
+        .bist_address    (bist_address),
+        .bist_write_data (bist_write_data)
     );
 
     // The read register loads only in the cycle after a read
@@ -90,5 +106,7 @@ module dem_pilot_store #(
             carrier_mark <= ~&window_refreshed;
         end
     end
+
+    assign bist_read_data = sram_read_data;
 
 endmodule

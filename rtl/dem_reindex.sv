@@ -46,7 +46,16 @@ module dem_reindex #(
     output logic [2:0]  carrier_class,
     output logic        carrier_pilot,
     output logic        carrier_first,
-    output logic        carrier_last
+    output logic        carrier_last,
+
+    // memory test
+    input  logic        map_bist_select,
+    input  logic        map_bist_enable,
+    input  logic        map_bist_read,
+    input  logic        map_bist_write,
+    input  logic [8:0]  map_bist_address,
+    input  logic [15:0] map_bist_write_data,
+    output logic [15:0] map_bist_read_data
 );
 
     localparam logic [2:0] STATE_IDLE = 3'd0;
@@ -413,7 +422,14 @@ module dem_reindex #(
         .write      (map_sram_write),
         .address    (map_sram_address),
         .write_data (map_sram_write_data),
-        .read_data  (map_sram_read_data)
+        .read_data  (map_sram_read_data),
+
+        .bist_select     (map_bist_select),
+        .bist_enable     (map_bist_enable),
+        .bist_read       (map_bist_read),
+        .bist_write      (map_bist_write),
+        .bist_address    (map_bist_address),
+        .bist_write_data (map_bist_write_data)
     );
 
     always_ff @(posedge map_read_clk) begin
@@ -523,5 +539,7 @@ module dem_reindex #(
         carrier_first <= delay2_first;
         carrier_last <= delay2_last;
     end
+
+    assign map_bist_read_data = map_sram_read_data;
 
 endmodule

@@ -95,7 +95,16 @@ module dem_sequencer #(
     input  logic [27:0]                 core_request_data,
     output logic                        core_acknowledge,
     output logic [31:0]                 core_response_data,
-    output logic                        core_response_error
+    output logic                        core_response_error,
+
+    // memory test
+    output logic                        mbist_start,
+    input  logic                        mbist_busy,
+    input  logic                        mbist_done,
+    input  logic                        mbist_failed,
+    input  logic [7:0]                  mbist_fail_flags,
+    input  logic [2:0]                  mbist_first_sram,
+    input  logic [9:0]                  mbist_first_word
 );
 
     // A butterfly issued in cycle c is read from the banks at the end of c,
@@ -108,6 +117,8 @@ module dem_sequencer #(
     localparam logic [2:0] TARGET_PILOT_OFFSET = 3'd3;
     localparam logic [2:0] TARGET_TWIDDLE = 3'd4;
     localparam logic [2:0] TARGET_MAP = 3'd5;
+    localparam logic [2:0] TARGET_MBIST_CONTROL = 3'd6;
+    localparam logic [2:0] TARGET_MBIST_RESULT = 3'd7;
 
     typedef enum logic [2:0] {
         IDLE,
@@ -390,6 +401,9 @@ module dem_sequencer #(
     end
 
     // Status
+    // A running memory test counts as busy, so the table and start rules
+    // refuse accesses while it owns the SRAMs.
+    logic function_idle;
     logic idle;
     logic sat_fft_sticky;
     logic sat_out_sticky;
@@ -398,7 +412,8 @@ module dem_sequencer #(
     logic tag_dropped_sticky;
     logic [27:0] status_word;
 
-    assign idle = input_idle & fifo_empty & (state == IDLE) & (in_flight == 2'd0);
+    assign function_idle = input_idle & fifo_empty & (state == IDLE) & (in_flight == 2'd0);
+    assign idle = function_idle & ~mbist_busy;
     assign status_word = {15'd0, tag_dropped_sticky, aborted_sticky, overflow_sticky, sat_out_sticky, sat_fft_sticky, 7'd0, idle};
 
     // AXI4-Lite requests, each acted on once
@@ -416,6 +431,8 @@ module dem_sequencer #(
     logic           status_clear;
     logic [4:0]     status_clear_bits;
     logic           pilot_write;
+    logic           start_request;
+    logic           start_allowed;
 
     assign request_take = core_request & (request_state == REQUEST_IDLE);
     assign request_table = (core_request_target == TARGET_TWIDDLE) | (core_request_target == TARGET_MAP);
@@ -423,6 +440,8 @@ module dem_sequencer #(
     assign status_clear = request_take & core_request_write & (core_request_target == TARGET_STATUS);
     assign status_clear_bits = status_clear ? core_request_data[12:8] : 5'd0;
     assign pilot_write = request_take & core_request_write & (core_request_target == TARGET_PILOT_OFFSET);
+    assign start_request = core_request_write & (core_request_target == TARGET_MBIST_CONTROL) & core_request_data[0];
+    assign start_allowed = ~config_enable & idle;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -432,10 +451,12 @@ module dem_sequencer #(
             twiddle_request <= 1'b0;
             map_request <= 1'b0;
             fifo_peak_clear <= 1'b0;
+            mbist_start <= 1'b0;
         end else begin
             twiddle_request <= 1'b0;
             map_request <= 1'b0;
             fifo_peak_clear <= 1'b0;
+            mbist_start <= 1'b0;
             case (request_state)
                 REQUEST_IDLE: begin
                     if (core_request) begin
@@ -447,8 +468,9 @@ module dem_sequencer #(
                         end else begin
                             request_state <= REQUEST_DONE;
                             core_acknowledge <= 1'b1;
-                            core_response_error <= request_table;
+                            core_response_error <= request_table | (start_request & ~start_allowed);
                             fifo_peak_clear <= core_request_write & (core_request_target == TARGET_FIFO_PEAK);
+                            mbist_start <= start_request & start_allowed;
                         end
                     end
                 end
@@ -481,6 +503,8 @@ module dem_sequencer #(
             TARGET_STATUS: register_value = status_word;
             TARGET_FIFO_PEAK: register_value = {18'd0, fifo_peak};
             TARGET_SYMBOLS: register_value = {10'd0, ctx_pilot_offset, symbol_count};
+            TARGET_MBIST_CONTROL: register_value = {25'd0, mbist_failed, mbist_done, mbist_busy};
+            TARGET_MBIST_RESULT: register_value = {2'd0, mbist_first_word, 5'd0, mbist_first_sram, mbist_fail_flags};
             default: register_value = 28'd0;
         endcase
     end

@@ -6,12 +6,21 @@ module dem_sram_2p_1024x32 (
     output logic [31:0] read_data,
     input  logic        write,
     input  logic [9:0]  write_address,
-    input  logic [31:0] write_data
+    input  logic [31:0] write_data,
+
+    input  logic        bist_select,
+    input  logic        bist_read,
+    input  logic [9:0]  bist_read_address,
+    input  logic        bist_write,
+    input  logic [9:0]  bist_write_address,
+    input  logic [31:0] bist_write_data
 );
 
     logic [31:0] unused_write_port_data;
 
-    // A_DLY and B_DLY = 1 as the datasheet asks; BIST ports held inactive
+    // A_DLY and B_DLY = 1 as the datasheet asks. As in the function, the
+    // test reads through port A and writes through port B, and each BIST
+    // clock shares its port's clock net.
     RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
         .A_MEN       (read),
@@ -22,12 +31,12 @@ module dem_sram_2p_1024x32 (
         .A_DLY       (1'b1),
         .A_DOUT      (read_data),
         .A_BM        (32'd0),
-        .A_BIST_CLK  (1'b0),
-        .A_BIST_EN   (1'b0),
-        .A_BIST_MEN  (1'b0),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_select),
+        .A_BIST_MEN  (bist_read),
         .A_BIST_WEN  (1'b0),
-        .A_BIST_REN  (1'b0),
-        .A_BIST_ADDR (10'd0),
+        .A_BIST_REN  (bist_read),
+        .A_BIST_ADDR (bist_read_address),
         .A_BIST_DIN  (32'd0),
         .A_BIST_BM   (32'd0),
         .B_CLK       (clk),
@@ -39,14 +48,14 @@ module dem_sram_2p_1024x32 (
         .B_DLY       (1'b1),
         .B_DOUT      (unused_write_port_data),
         .B_BM        (32'hffff_ffff),
-        .B_BIST_CLK  (1'b0),
-        .B_BIST_EN   (1'b0),
-        .B_BIST_MEN  (1'b0),
-        .B_BIST_WEN  (1'b0),
+        .B_BIST_CLK  (clk),
+        .B_BIST_EN   (bist_select),
+        .B_BIST_MEN  (bist_write),
+        .B_BIST_WEN  (bist_write),
         .B_BIST_REN  (1'b0),
-        .B_BIST_ADDR (10'd0),
-        .B_BIST_DIN  (32'd0),
-        .B_BIST_BM   (32'd0)
+        .B_BIST_ADDR (bist_write_address),
+        .B_BIST_DIN  (bist_write_data),
+        .B_BIST_BM   (32'hffff_ffff)
     );
 
 endmodule

@@ -15,7 +15,16 @@ module dem_twiddle (
     input  logic [8:0]  table_address,
     input  logic [23:0] table_write_data,
     output logic        table_done,
-    output logic [23:0] table_read_data
+    output logic [23:0] table_read_data,
+
+    // memory test
+    input  logic        bist_select,
+    input  logic        bist_enable,
+    input  logic        bist_read,
+    input  logic        bist_write,
+    input  logic [8:0]  bist_address,
+    input  logic [31:0] bist_write_data,
+    output logic [31:0] bist_read_data
 );
 
     // Table pins
@@ -39,7 +48,14 @@ module dem_twiddle (
         .write      (write),
         .address    (address),
         .write_data ({4'd0, table_write_data[23:12], 4'd0, table_write_data[11:0]}),
-        .read_data  (read_data)
+        .read_data  (read_data),
+
+        .bist_select     (bist_select),
+        .bist_enable     (bist_enable),
+        .bist_read       (bist_read),
+        .bist_write      (bist_write),
+        .bist_address    (bist_address),
+        .bist_write_data (bist_write_data)
     );
 
     // Bits 31:28 and 15:12 of the word are not captured
@@ -94,5 +110,7 @@ module dem_twiddle (
     assign twiddle_quadrant = quadrant_q[1];
     assign twiddle_cosine = table_data_q[11:0];
     assign twiddle_sine = table_data_q[23:12];
+
+    assign bist_read_data = read_data;
 
 endmodule
