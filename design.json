@@ -33,10 +33,11 @@
     "top": "blowhole_dem_tb",
     "files": ["tb/blowhole_dem_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases", "tests/memtest"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=sizes", "+test=scaling", "+test=band", "+test=context",
-                 "+test=tags", "+test=axil", "+test=reset_core", "+test=reset_axil"]
+                 "+test=tags", "+test=axil", "+test=reset_core", "+test=reset_axil",
+                 "+test=mbist"]
   },
   "spec": "doc/plan.rst",
   "model": "model/dem_model.py",

@@ -395,6 +395,84 @@ def check_flat_channel():
     return f"largest error {worst:.1f} of 2048"
 
 
+# Memory test
+
+# The specification's length of a test, from the start edge to BUSY falling
+MEMORY_TEST_CYCLES = 20485
+
+
+def memory_test_operation(element, address, step, checkerboard=False):
+    """Operation number of `step` (0 or 1) at `address` in march element `element` (E0 to E5)."""
+    before = sum(len(steps) * dem_model.MEMORY_TEST_ADDRESSES for _, steps in dem_model.MARCH_ELEMENTS[:element])
+    if checkerboard:
+        before += sum(len(steps) * dem_model.MEMORY_TEST_ADDRESSES for _, steps in dem_model.MARCH_ELEMENTS)
+    direction, steps = dem_model.MARCH_ELEMENTS[element]
+    position = address if direction > 0 else dem_model.MEMORY_TEST_ADDRESSES - 1 - address
+    return before + len(steps) * position + step
+
+
+def memory_result(failed, sram, word):
+    return failed | (sram << 8) | (word << 16)
+
+
+@check("memory test backgrounds")
+def check_backgrounds():
+    expect(dem_model.background_word(False, 1, 7, 16), 0xFFFF, "solid 1")
+    expect(dem_model.background_word(True, 0, 0, 16), 0xAAAA, "checkerboard 0, word 0")
+    expect(dem_model.background_word(True, 0, 1, 16), 0x5555, "checkerboard 0, word 1")
+    expect(dem_model.background_word(True, 1, 0, 64), 0x5555555555555555, "checkerboard 1, word 0")
+    expect(dem_model.background_word(True, 1, 3, 32), 0xAAAAAAAA, "checkerboard 1, word 3")
+    return "solid and checkerboard, 16 to 64 bits"
+
+
+@check("memory test without a fault")
+def check_memory_clean():
+    result = dem_model.memory_test()
+    expect(result.cycles, MEMORY_TEST_CYCLES, "cycles")
+    expect(result.ctrl, dem_model.MBIST_DONE, "MBIST_CTRL")
+    expect(result.result, 0, "MBIST_RESULT")
+    return f"{result.cycles} cycles, MBIST_CTRL {result.ctrl:#x}, MBIST_RESULT 0"
+
+
+@check("memory test, carrier map bit 6 of word 0x0A5 stuck at 1")
+def check_memory_map_fault():
+    result = dem_model.memory_test([dem_model.StuckBit(2, 0x0A5, 6, 1)])
+    expect(result.cycles, MEMORY_TEST_CYCLES, "cycles")
+    expect(result.ctrl, dem_model.MBIST_DONE | dem_model.MBIST_FAIL, "MBIST_CTRL")
+    expect(result.result, memory_result(1 << 2, 2, 0x0A5), "MBIST_RESULT")
+    expect(result.first_operation, memory_test_operation(1, 0x0A5, 0), "found by r0 of E1, solid")
+    return f"MBIST_RESULT {result.result:#010x} from operation {result.first_operation}"
+
+
+@check("memory test, bank fault found by the read-ahead")
+def check_memory_read_ahead():
+    result = dem_model.memory_test([dem_model.StuckBit(5, 0x200, 17, 1)])
+    expect(result.result, memory_result(1 << 5, 5, 0x200), "MBIST_RESULT")
+    expect(result.first_operation, memory_test_operation(1, 0x1FF, 1), "found while port B writes 0x1FF")
+
+    # the bank's read-ahead comes before the carrier map's own read of the same word
+    faults = [dem_model.StuckBit(2, 0x0A6, 0, 1), dem_model.StuckBit(7, 0x0A6, 31, 1)]
+    result = dem_model.memory_test(faults)
+    expect(result.result, memory_result((1 << 2) | (1 << 7), 7, 0x0A6), "MBIST_RESULT, map and bank 1 of lane 1")
+    return "lane 0 bank 1 word 0x200, and lane 1 bank 1 ahead of the carrier map"
+
+
+@check("memory test, stuck at 0 and same-cycle failures")
+def check_memory_stuck_low():
+    result = dem_model.memory_test([dem_model.StuckBit(1, 0x1FF, 31, 0)])
+    expect(result.result, memory_result(1 << 1, 1, 0x1FF), "MBIST_RESULT, twiddle table")
+    expect(result.first_operation, memory_test_operation(2, 0x1FF, 0), "found by r1 of E2, solid")
+
+    faults = [dem_model.StuckBit(3, 0x010, 0, 1), dem_model.StuckBit(0, 0x010, 63, 1)]
+    result = dem_model.memory_test(faults)
+    expect(result.result, memory_result(0b1001, 0, 0x010), "MBIST_RESULT, FIFO and pilot store together")
+
+    faults = [dem_model.StuckBit(4, 0x3FF, 3, 1), dem_model.StuckBit(6, 0x3FF, 4, 0)]
+    result = dem_model.memory_test(faults)
+    expect(result.result, memory_result(0b1010000, 4, 0x3FF), "MBIST_RESULT, two banks")
+    return "twiddle word 0x1FF, FIFO and pilot store word 0x010, banks at word 0x3FF"
+
+
 # Negative test
 
 def corrupt_truncation():
@@ -414,10 +492,15 @@ def corrupt_derotation():
     dem_model.derotate = lambda y, sign: tuple((-1 if sign else 1) * ((3 * part) >> 2) for part in y)
 
 
+def corrupt_read_ahead():
+    dem_model.read_ahead_address = lambda direction, address, words: None
+
+
 CORRUPTIONS = [
     ("truncation instead of convergent rounding", corrupt_truncation),
     ("twiddle sign flipped", corrupt_twiddle_sign),
     ("pilot de-rotation without rounding", corrupt_derotation),
+    ("memory test without the banks' read-ahead", corrupt_read_ahead),
 ]
 
 

@@ -2,6 +2,7 @@
 
 from collections import namedtuple
 from dataclasses import dataclass, field
+import itertools
 import math
 
 TABLE_WORDS = 512
@@ -533,3 +534,140 @@ class Demodulator:
             bins=[bins0, bins1],
             refreshed=list(self.refresh_flags),
         )
+
+
+# Memory test
+
+MemorySram = namedtuple("MemorySram", "name words bits two_port")
+StuckBit = namedtuple("StuckBit", "sram word bit value")
+MemoryTestResult = namedtuple("MemoryTestResult",
+                              "cycles ctrl result failed first_sram first_word first_operation")
+
+# Numbered as in MBIST_RESULT
+MEMORY_TEST_SRAMS = (
+    MemorySram("sample FIFO", 512, 64, False),
+    MemorySram("twiddle table", 512, 32, False),
+    MemorySram("carrier map", 512, 16, False),
+    MemorySram("pilot store", 512, 64, False),
+    MemorySram("lane 0 bank 0", 1024, 32, True),
+    MemorySram("lane 0 bank 1", 1024, 32, True),
+    MemorySram("lane 1 bank 0", 1024, 32, True),
+    MemorySram("lane 1 bank 1", 1024, 32, True),
+)
+MEMORY_TEST_ADDRESSES = 1024
+
+# March C-: (direction, operations), each operation a read or write of background value 0 or 1
+MARCH_ELEMENTS = (
+    (1, (("w", 0),)),
+    (1, (("r", 0), ("w", 1))),
+    (1, (("r", 1), ("w", 0))),
+    (-1, (("r", 0), ("w", 1))),
+    (-1, (("r", 1), ("w", 0))),
+    (1, (("r", 0),)),
+)
+
+# Core edges from the start to the first operation, and from the last operation to BUSY falling
+MEMORY_TEST_LEAD = 2
+MEMORY_TEST_TAIL = 4
+
+MBIST_BUSY = 1 << 0
+MBIST_DONE = 1 << 1
+MBIST_FAIL = 1 << 2
+
+
+def background_word(checkerboard, value, address, bits):
+    """Word that a march write of `value` leaves at `address`."""
+    ones = (1 << bits) - 1
+    word = ones if value else 0
+    if checkerboard:
+        even_bits = ones // 3
+        word ^= even_bits if address & 1 else even_bits << 1
+    return word
+
+
+def read_ahead_address(direction, address, words):
+    """Word that a bank's port A reads while port B writes `address`, or None after the last."""
+    following = address + direction
+    if 0 <= following < words:
+        return following
+    return None
+
+
+def march_operations():
+    """Every operation of a test in order: (checkerboard, direction, address, kind, value, read value).
+
+    The read value is the one that the element reads, or None in an element without a read.
+    """
+    for checkerboard in (False, True):
+        for direction, steps in MARCH_ELEMENTS:
+            read_value = next((value for kind, value in steps if kind == "r"), None)
+            order = range(MEMORY_TEST_ADDRESSES)
+            if direction < 0:
+                order = reversed(order)
+            for address in order:
+                for kind, value in steps:
+                    yield checkerboard, direction, address, kind, value, read_value
+
+
+def memory_test(stuck=()):
+    """Run March C- with the solid and checkerboard backgrounds over the eight SRAMs.
+
+    `stuck` lists StuckBit faults: every read of that word returns that bit at
+    that value. Returns the cycles from the start edge to BUSY falling, the
+    final MBIST_CTRL and MBIST_RESULT, the fail flags, the first failing SRAM
+    and word, and the operation (from 0) in which that failure was read.
+    """
+    memories = [[None] * sram.words for sram in MEMORY_TEST_SRAMS]
+    failed = 0
+    first = None
+    operation = 0
+
+    def read(number, word):
+        data = memories[number][word]
+        for fault in stuck:
+            if fault.sram == number and fault.word == word:
+                data = (data & ~(1 << fault.bit)) | (fault.value << fault.bit)
+        return data
+
+    for checkerboard, direction, address, kind, value, read_value in march_operations():
+        reads = []
+        for number, sram in enumerate(MEMORY_TEST_SRAMS):
+            if address >= sram.words:
+                continue
+            if kind == "r":
+                reads.append((number, address, value))
+                continue
+            memories[number][address] = background_word(checkerboard, value, address, sram.bits)
+            if sram.two_port and read_value is not None:
+                ahead = read_ahead_address(direction, address, sram.words)
+                if ahead is not None:
+                    reads.append((number, ahead, read_value))
+        for number, word, expected in reads:
+            bits = MEMORY_TEST_SRAMS[number].bits
+            if read(number, word) != background_word(checkerboard, expected, word, bits):
+                failed |= 1 << number
+                if first is None:
+                    first = (number, word, operation)
+        operation += 1
+
+    cycles = MEMORY_TEST_LEAD + (operation - 1) + MEMORY_TEST_TAIL
+    ctrl = MBIST_DONE | (MBIST_FAIL if failed else 0)
+    if first is None:
+        return MemoryTestResult(cycles, ctrl, 0, 0, None, None, None)
+    number, word, at = first
+    result = failed | (number << 8) | (word << 16)
+    return MemoryTestResult(cycles, ctrl, result, failed, number, word, at)
+
+
+def memory_test_contents(number, operations=None):
+    """Words that SRAM `number` holds after the first `operations` operations of a test (all by
+    default), None where the test has not written."""
+    sram = MEMORY_TEST_SRAMS[number]
+    words = [None] * sram.words
+    schedule = march_operations()
+    if operations is not None:
+        schedule = itertools.islice(schedule, operations)
+    for checkerboard, _, address, kind, value, _ in schedule:
+        if kind == "w" and address < sram.words:
+            words[address] = background_word(checkerboard, value, address, sram.bits)
+    return words

@@ -36,6 +36,8 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+# For the testbench only, because the bench cannot plant a fault inside the design (one bit of one word sticks on reads through the BIST port)
+model = "tb/map_sram_model.v"
 
 # Scan
 [[inserted]]
@@ -80,6 +82,11 @@ patch = "tests/faults/lane_extra_register.patch"
 build = "make synth THREADS=4"
 command = "make check-latency CHECK_DESIGN=build/synth/blowhole_dem.v"
 says = "stages on the paths [3, 4]"
+
+[[fault]]
+name = "mbist_compare_masked"
+patch = "tests/faults/mbist_compare_masked.patch"
+fails = "bench"
 
 [[fault]]
 name = "gate_enable_high"

@@ -34,6 +34,8 @@ module blowhole_dem_tb;
     localparam logic [7:0] OP_RESET_AXIL = 8'd14;
     localparam logic [7:0] OP_FIGURE = 8'd15;
     localparam logic [7:0] OP_POLL = 8'd16;
+    localparam logic [7:0] OP_MEMORY_TEST_START = 8'd17;
+    localparam logic [7:0] OP_MEMORY_TEST_WAIT = 8'd18;
 
     localparam int FLAG_BACKGROUND = 4;
     localparam int FLAG_ALIGN = 5;
@@ -149,6 +151,8 @@ module blowhole_dem_tb;
     bit           axil_reset_acted;
     bit           gap_reported;
     logic [1:0]   core_reset_history;
+    int           memory_test_called;
+    int           memory_test_answered;
 
     task automatic finish_run();
         $display("run %s: %0d of %0d symbols, %0d carriers checked, %0d cycles, %0d errors",
@@ -537,6 +541,55 @@ module blowhole_dem_tb;
         return expected_symbol > symbol || (expected_symbol == symbol && word_in_symbol >= carrier);
     endfunction
 
+    // The test starts at a core edge inside its START write, and BUSY falls after the call of the last
+    // poll that reads it set and before the answer of the first that reads it clear. The length is
+    // therefore bounded to within the write and one poll.
+    task automatic finish_memory_test(input logic [15:0] address, input int cycles, input int margin,
+                                      input logic [31:0] flags);
+        logic [31:0] data;
+        logic [1:0] resp;
+        bit dropped;
+        int busy_polls;
+        int busy_called;
+        int shortest;
+        int longest;
+
+        while (cycle < memory_test_called + cycles - margin)
+            @(negedge clk);
+        busy_polls = 0;
+        busy_called = 0;
+        forever begin
+            int called;
+
+            called = cycle;
+            axi_read(address, flags, data, resp, dropped);
+            if (dropped || resp !== OKAY) begin
+                fail("a poll of MBIST_CTRL failed");
+                return;
+            end
+            if (!data[0])
+                break;
+            busy_polls++;
+            busy_called = called;
+            if (cycle > memory_test_answered + cycles + margin) begin
+                fail($sformatf("MBIST_CTRL.BUSY still 1 %0d cycles after the start", cycle - memory_test_called));
+                return;
+            end
+        end
+
+        if (busy_polls == 0) begin
+            fail($sformatf("the memory test ended within %0d cycles of its start, the model takes %0d",
+                           cycle - memory_test_called, cycles));
+            return;
+        end
+        shortest = busy_called + 1 - memory_test_answered;
+        longest = cycle - memory_test_called - 1;
+        $display("memory test: BUSY fell %0d to %0d cycles after the start, %0d polls while busy, model %0d",
+                 shortest, longest, busy_polls, cycles);
+        if (cycles < shortest || cycles > longest)
+            fail($sformatf("the memory test took %0d to %0d cycles, the model %0d", shortest, longest, cycles));
+    endtask
+
     task automatic run_command(input logic [127:0] command);
         logic [7:0] opcode;
         int a;
@@ -677,6 +730,16 @@ module blowhole_dem_tb;
                     fail($sformatf("FIFO_PEAK is %0d, over the bound of %0d", data, b));
             end
 
+            OP_MEMORY_TEST_START: begin
+                memory_test_called = cycle;
+                axi_write(command[111:96], b, flags);
+                memory_test_answered = cycle;
+            end
+
+            OP_MEMORY_TEST_WAIT: begin
+                finish_memory_test(command[111:96], int'(b), int'(c), flags);
+            end
+
             default: begin
                 fail($sformatf("unknown command %h", command));
             end
@@ -723,6 +786,8 @@ module blowhole_dem_tb;
         axil_reset_acted = 0;
         gap_reported = 0;
         core_reset_history = 2'b00;
+        memory_test_called = 0;
+        memory_test_answered = 0;
         watchdog_cycles = 0;
         symbol_count = 0;
         program_base = 0;
@@ -735,6 +800,8 @@ module blowhole_dem_tb;
             finish_run();
         end
         path = $sformatf("tests/cases/%s.hex", test_name);
+        if (test_name == "mbist")
+            path = "tests/memtest/mbist.hex";
         $readmemh(path, image);
         $readmemh("tests/cases/tables.hex", tables);
         header = image[0];

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write the testbench's case files in tests/cases from the reference model."""
+"""Write the testbench's case files in tests/cases, and the memory test's in tests/memtest, from the
+reference model."""
 
 import argparse
 import cmath
@@ -26,6 +27,8 @@ PILOT_OFFSET = 0x0020
 CSI_SHIFT = 0x0024
 SYMBOLS = 0x0028
 INTERP_COEF = 0x0040
+MBIST_CTRL = 0x0100
+MBIST_RESULT = 0x0104
 TWIDDLE_BASE = 0x1000
 MAP_BASE = 0x2000
 
@@ -65,6 +68,8 @@ OP_RESET_CORE = 13
 OP_RESET_AXIL = 14
 OP_FIGURE = 15
 OP_POLL = 16
+OP_MEMORY_TEST_START = 17
+OP_MEMORY_TEST_WAIT = 18
 
 FLAG_BACKGROUND = 1 << 4
 FLAG_ALIGN = 1 << 5
@@ -286,6 +291,10 @@ class Case:
         self.registers = self.reset_registers()
         self.sticky = 0
         self.sat_out_unknown = False
+        self.memory_test_running = False
+        self.memory_ctrl = 0
+        self.memory_result = 0
+        self.datapath_active = False
 
     # register mirror
 
@@ -321,6 +330,10 @@ class Case:
             return ID_VALUE
         if address in self.registers:
             return self.registers[address]
+        if address == MBIST_CTRL:
+            return self.memory_ctrl
+        if address == MBIST_RESULT:
+            return self.memory_result
         for r in range(3):
             for j in range(self.taps):
                 if address == self.coef_address(r, j):
@@ -329,6 +342,8 @@ class Case:
 
     def latency(self, address):
         if address in (STATUS, FIFO_PEAK, PILOT_OFFSET, SYMBOLS) or address >= TWIDDLE_BASE:
+            return CORE
+        if address in (MBIST_CTRL, MBIST_RESULT):
             return CORE
         if address in self.registers or address == ID:
             return REGISTER
@@ -341,6 +356,8 @@ class Case:
         registers = self.registers
         if address == CTRL:
             enable = value & 1
+            if enable and self.memory_test_running:
+                return SLVERR
             if enable and not registers[CTRL]:
                 self.model.enable()
             registers[CTRL] = enable
@@ -377,6 +394,17 @@ class Case:
                 self.sat_out_unknown = False
             return OKAY
         if address == FIFO_PEAK:
+            return OKAY
+        if address == MBIST_CTRL:
+            if not value & 1:
+                return OKAY
+            if self.memory_test_running or registers[CTRL] or self.datapath_active:
+                return SLVERR
+            self.memory_test_running = True
+            self.memory_ctrl = model.MBIST_BUSY
+            self.memory_result = 0
+            return OKAY
+        if address == MBIST_RESULT:
             return OKAY
         for r in range(3):
             for j in range(self.taps):
@@ -568,10 +596,12 @@ class Case:
         self.model.core_reset()
         self.sticky = 0
         self.sat_out_unknown = False
+        self.abort_memory_test()
 
     def reset_axil(self, cycles):
         self.command(OP_RESET_AXIL, cycles, cycles=2 * cycles + 4)
         self.registers = self.reset_registers()
+        self.abort_memory_test()
 
     def poll(self, accesses, symbol=None, carrier=0):
         """Repeat the accesses in turn until the background send ends, or until carrier `carrier`
@@ -587,6 +617,39 @@ class Case:
             raise ValueError("only AXI4-Lite accesses can be polled")
         if any(self.commands[n] & FLAG_BACKGROUND for n in range(start, len(self.commands))):
             raise ValueError("a polled access runs in the foreground")
+
+    # memory test
+
+    def start_memory_test(self):
+        """START, timed by the bench: the start edge lies between the call and the response."""
+        outcome = self.apply_write(MBIST_CTRL, 1)
+        if outcome != OKAY:
+            raise ValueError("the memory test would not start here")
+        flags = self.axi_flags(OKAY, CORE)
+        self.command(OP_MEMORY_TEST_START, MBIST_CTRL, 1, 0, flags, cycles=40)
+
+    def finish_memory_test(self, outcome, margin=64):
+        """Poll MBIST_CTRL from `margin` cycles before the model's end until BUSY falls, and
+        bound the test's length by the polls on either side of the fall."""
+        if not self.memory_test_running:
+            raise ValueError("no memory test is running")
+        flags = self.axi_flags(OKAY, CORE)
+        self.command(OP_MEMORY_TEST_WAIT, MBIST_CTRL, outcome.cycles, margin, flags, cycles=outcome.cycles)
+        self.memory_test_running = False
+        self.memory_ctrl = outcome.ctrl
+        self.memory_result = outcome.result
+
+    def memory_test_found(self, outcome):
+        """The first failure has been seen; no SRAM may fail after it, so the result is final."""
+        if bin(outcome.failed).count("1") != 1:
+            raise ValueError("a read during the test expects the final MBIST_RESULT")
+        self.memory_ctrl |= model.MBIST_FAIL
+        self.memory_result = outcome.result
+
+    def abort_memory_test(self):
+        self.memory_test_running = False
+        self.memory_ctrl = 0
+        self.memory_result = 0
 
     def figure_fifo_peak(self, limit):
         self.command(OP_FIGURE, FIFO_PEAK, limit, 0x3FF, 0, cycles=40)
@@ -1281,6 +1344,126 @@ def run_reset_axil(case):
     case.finish()
 
 
+def run_mbist(case):
+    """Memory test: refusals, aborts by either reset, two full tests with the carrier map's planted
+    fault timed against the model, then a symbol on reloaded tables."""
+    rng = random.Random(97)
+    tables = (case.twiddle, case.carrier_map)
+    planted = model.memory_test([model.StuckBit(2, 0x0A5, 6, 1)])
+
+    # cycles after a start by which the planted fault has been read and flagged
+    found = model.MEMORY_TEST_LEAD + planted.first_operation + 100
+
+    case.read(ID)
+    case.probe_taps()
+    case.read(MBIST_CTRL)
+    case.read(MBIST_RESULT)
+
+    # a start while enabled is refused
+    case.enable()
+    case.write(MBIST_CTRL, 1)
+    case.read(MBIST_CTRL)
+    case.disable()
+
+    def found_so_far():
+        case.wait_cycles(found)
+        case.memory_test_found(planted)
+        case.read(MBIST_CTRL)
+        case.read(MBIST_RESULT)
+
+    # An abort stops the march in element 1, at a word that the bench knows only roughly, so
+    # the tables are read at the words that it reached first and never reached.
+    def tables_after_abort():
+        for number, base, mask in ((1, TWIDDLE_BASE, 0x0FFF0FFF), (2, MAP_BASE, 0xFFFF)):
+            earliest = model.memory_test_contents(number, found - model.MEMORY_TEST_LEAD)
+            latest = model.memory_test_contents(number, found + 400)
+            for word in (0, 511):
+                if earliest[word] is None or earliest[word] != latest[word]:
+                    raise ValueError(f"SRAM {number} word {word} depends on the abort's cycle")
+                case.read(base + 4 * word, earliest[word] & mask)
+
+    # refusals during a test, then an abort by rst_n
+    case.write(MBIST_CTRL, 1)
+    case.read(MBIST_CTRL)
+    case.read_status(idle=False)
+    case.write(MBIST_CTRL, 1)
+    case.write(CTRL, 1)
+    case.read(CTRL)
+    case.write(CTRL, 0)
+    case.read(TWIDDLE_BASE + 4 * 5, 0, resp=SLVERR)
+    case.write(MAP_BASE + 4 * 0x0A5, 0x1234, resp=SLVERR)
+    case.write(MBIST_RESULT, 0xFFFFFFFF)
+    case.read(MBIST_RESULT)
+    found_so_far()
+    case.reset_core(3)
+    case.read(MBIST_CTRL)
+    case.read(MBIST_RESULT)
+    case.read_status()
+    tables_after_abort()
+
+    # an abort by s_axil_aresetn
+    case.write(MBIST_CTRL, 1)
+    found_so_far()
+    case.reset_axil(2)
+    case.read(MBIST_CTRL)
+    case.read(MBIST_RESULT)
+    case.read_status()
+    tables_after_abort()
+
+    # two full tests: the second start clears the first one's flags
+    for _ in range(2):
+        case.start_memory_test()
+        case.read(MBIST_CTRL)
+        case.read(MBIST_RESULT)
+        found_so_far()
+        case.finish_memory_test(planted)
+        case.read(MBIST_CTRL)
+        case.read(MBIST_RESULT)
+    case.write(MBIST_RESULT, 0)
+    case.write(MBIST_CTRL, 0)
+    case.read(MBIST_CTRL)
+    case.read(MBIST_RESULT)
+    case.read_status()
+
+    # The test leaves its last background in every SRAM, so the tables read it back and the first
+    # symbol's estimates are all known.
+    twiddle_left = model.memory_test_contents(1)
+    map_left = model.memory_test_contents(2)
+    for word in (0, 1):
+        case.read(TWIDDLE_BASE + 4 * word, twiddle_left[word] & 0x0FFF0FFF)
+    for word in (0x0A4, 0x0A5):
+        case.read(MAP_BASE + 4 * word, map_left[word])
+    case.model.pilot_store = model.memory_test_contents(3)
+    case.load_tables()
+    case.read(MAP_BASE + 4 * 0x0A5, case.carrier_map[0x0A5])
+    case.read(TWIDDLE_BASE + 4 * 511, case.twiddle[511])
+
+    # a start while a disabled block finishes its window is refused and keeps the flags
+    case.configure(ofdm_settings(8, 3, 72, 5, 3))
+    case.enable()
+    window = ofdm_window(case.settings(), case.next_pilot_offset(), tables, rng)
+    settings = case.settings()
+    beats = case.beats_for(window, 2)
+    case.send(beats[:30])
+    case.disable()
+    case.send(beats[30:], background=True)
+    case.datapath_active = True
+    case.write(MBIST_CTRL, 1)
+    case.read(MBIST_CTRL)
+    case.wait_sent()
+    result = case.expect(window, settings)
+    if any(mask != MASK_ALL for mask in result.masks):
+        raise ValueError("the symbol after the memory test has unknown estimates")
+    case.wait_symbols()
+    case.wait_idle()
+    case.datapath_active = False
+    case.read_status()
+    case.reset_core(2)
+    case.read(MBIST_CTRL)
+    case.read(MBIST_RESULT)
+    case.finish()
+
+
 RUNS = (
     ("workload", run_workload),
     ("sizes", run_sizes),
@@ -1291,6 +1474,11 @@ RUNS = (
     ("axil", run_axil),
     ("reset_core", run_reset_core),
     ("reset_axil", run_reset_axil),
+)
+
+# Written outside tests/cases, which holds the frozen runs
+MEMORY_TEST_RUNS = (
+    ("mbist", run_mbist),
 )
 
 
@@ -1308,6 +1496,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--taps", type=int, default=2, help="INTERP_TAPS of the design (2 to 4)")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--memory-test-out", default=os.path.join(ROOT, "tests", "memtest"))
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     arguments = parser.parse_args()
 
@@ -1320,6 +1509,14 @@ def main():
         case = Case(name, arguments.taps, tables)
         build(case)
         watchdog = case.write_file(arguments.out)
+        print(f"{name}: {len(case.symbols)} symbols, {len(case.beats)} beats, watchdog {watchdog} cycles")
+    for name, build in MEMORY_TEST_RUNS:
+        if arguments.runs and name not in arguments.runs:
+            continue
+        os.makedirs(arguments.memory_test_out, exist_ok=True)
+        case = Case(name, arguments.taps, tables)
+        build(case)
+        watchdog = case.write_file(arguments.memory_test_out)
         print(f"{name}: {len(case.symbols)} symbols, {len(case.beats)} beats, watchdog {watchdog} cycles")
 
 
