@@ -1,14 +1,18 @@
-// Clock gate activity of blowhole_dem while it loads, runs passes and sweeps
+// Clock gate activity of blowhole_dem while it loads, runs passes and sweeps, and tests its SRAMs
 `timescale 1ns/1ps
 
 module gate_activity_tb;
 
-    localparam int GATES = 24;
+    localparam int GATES = 25;
     localparam int WINDOWS = 3;
     localparam int WINDOW_BEATS = 128;
     localparam int BEAT_SPACING = 49;
     localparam int AXIL_TIMEOUT = 64;
-    localparam int WATCHDOG_CYCLES = 40000;
+    localparam int WATCHDOG_CYCLES = 80000;
+    localparam int POLL_LIMIT = 4000;
+
+    // Operation cycles of one memory test
+    localparam int MEMORY_TEST_OPERATIONS = 20480;
 
     // A load is counted from its fifth cycle, after the tag, the context pop
     // and the end of the previous symbol have settled, up to the cycle before
@@ -27,6 +31,7 @@ module gate_activity_tb;
     localparam logic [15:0] REG_SEGMENTS = 16'h0018;
     localparam logic [15:0] REG_CSI_SHIFT = 16'h0024;
     localparam logic [15:0] REG_COEFFICIENT = 16'h0040;
+    localparam logic [15:0] REG_MBIST_CTRL = 16'h0100;
 
     // Gates
     localparam int INPUT_ENTRY0 = 0;
@@ -53,6 +58,7 @@ module gate_activity_tb;
     localparam int AXIL_CONFIG = 21;
     localparam int AXIL_COEFFICIENTS = 22;
     localparam int AXIL_RESPONSE = 23;
+    localparam int MEMORY_TEST = 24;
 
     function automatic string gate_name(input int gate);
         case (gate)
@@ -80,6 +86,7 @@ module gate_activity_tb;
             AXIL_CONFIG: return "u_axil.u_gate_config";
             AXIL_COEFFICIENTS: return "u_axil.u_gate_coefficients";
             AXIL_RESPONSE: return "u_axil.u_gate_response";
+            MEMORY_TEST: return "u_gate_mbist";
             default: return "unknown gate";
         endcase
     endfunction
@@ -146,6 +153,7 @@ module gate_activity_tb;
     assign gated_clocks[AXIL_CONFIG] = dut.u_axil.u_gate_config.gated_clk;
     assign gated_clocks[AXIL_COEFFICIENTS] = dut.u_axil.u_gate_coefficients.gated_clk;
     assign gated_clocks[AXIL_RESPONSE] = dut.u_axil.u_gate_response.gated_clk;
+    assign gated_clocks[MEMORY_TEST] = dut.u_gate_mbist.gated_clk;
 
     // Rising edges of each gated clock since time 0
     wire [31:0] edge_totals [GATES];
@@ -197,11 +205,14 @@ module gate_activity_tb;
         PROBE_NONE,
         PROBE_READ,
         PROBE_WRITE,
-        PROBE_COEFFICIENT
+        PROBE_COEFFICIENT,
+        PROBE_MEMORY_TEST,
+        PROBE_AFTER_TEST
     } probe_t;
 
     probe_t probe = PROBE_NONE;
     bit axil_busy = 1'b0;
+    bit workload = 1'b0;
 
     int cycle = 0;
     int beats_taken = 0;
@@ -210,6 +221,7 @@ module gate_activity_tb;
     logic [2:0] state_before = 3'd0;
     bit beat_before = 1'b0;
     bit axil_before = 1'b0;
+    bit workload_before = 1'b0;
     probe_t probe_before = PROBE_NONE;
 
     int edges_seen [GATES];
@@ -220,6 +232,9 @@ module gate_activity_tb;
     int read_probe_edges [GATES];
     int write_probe_edges [GATES];
     int coefficient_probe_edges [GATES];
+    int workload_edges [GATES];
+    int memory_test_edges [GATES];
+    int after_test_edges [GATES];
 
     // Each load cycle waits here for LOAD_TAIL cycles and is counted only if
     // the load is still running, which drops the last cycles of every load.
@@ -234,6 +249,8 @@ module gate_activity_tb;
     int counted_beats = -1;
     int fifo_bound = 0;
     int axil_in_loads = 0;
+    logic [31:0] memory_test_status = 32'd0;
+    int memory_test_polls = 0;
 
     initial begin
         for (int gate = 0; gate < GATES; gate++) begin
@@ -244,6 +261,9 @@ module gate_activity_tb;
             read_probe_edges[gate] = 0;
             write_probe_edges[gate] = 0;
             coefficient_probe_edges[gate] = 0;
+            workload_edges[gate] = 0;
+            memory_test_edges[gate] = 0;
+            after_test_edges[gate] = 0;
         end
     end
 
@@ -277,6 +297,18 @@ module gate_activity_tb;
         if (probe_before == PROBE_COEFFICIENT) begin
             for (int gate = 0; gate < GATES; gate++)
                 coefficient_probe_edges[gate] += cycle_edges[gate];
+        end
+        if (probe_before == PROBE_MEMORY_TEST) begin
+            for (int gate = 0; gate < GATES; gate++)
+                memory_test_edges[gate] += cycle_edges[gate];
+        end
+        if (probe_before == PROBE_AFTER_TEST) begin
+            for (int gate = 0; gate < GATES; gate++)
+                after_test_edges[gate] += cycle_edges[gate];
+        end
+        if (workload_before) begin
+            for (int gate = 0; gate < GATES; gate++)
+                workload_edges[gate] += cycle_edges[gate];
         end
 
         // Loads
@@ -312,6 +344,7 @@ module gate_activity_tb;
         state_before = dut.u_sequencer.state;
         beat_before = (s_axis_tvalid === 1'b1);
         axil_before = axil_busy;
+        workload_before = workload;
         probe_before = probe;
 
         if (cycle == WATCHDOG_CYCLES) begin
@@ -479,6 +512,19 @@ module gate_activity_tb;
               $sformatf("%s: %0d edges during a coefficient write, expected 0",
                         gate_name(AXIL_CONFIG), coefficient_probe_edges[AXIL_CONFIG]));
 
+        check(workload_edges[MEMORY_TEST] == 0,
+              $sformatf("%s: %0d edges through the workload, expected 0",
+                        gate_name(MEMORY_TEST), workload_edges[MEMORY_TEST]));
+        check(memory_test_edges[MEMORY_TEST] >= MEMORY_TEST_OPERATIONS,
+              $sformatf("%s: %0d edges during a memory test, expected at least %0d",
+                        gate_name(MEMORY_TEST), memory_test_edges[MEMORY_TEST], MEMORY_TEST_OPERATIONS));
+        check(after_test_edges[MEMORY_TEST] == 0,
+              $sformatf("%s: %0d edges after the memory test, expected 0",
+                        gate_name(MEMORY_TEST), after_test_edges[MEMORY_TEST]));
+        check(memory_test_status === 32'h2,
+              $sformatf("memory test: MBIST_CTRL 0x%08h after %0d polls, expected 0x00000002",
+                        memory_test_status, memory_test_polls));
+
         check(symbols_out == WINDOWS,
               $sformatf("symbols: %0d left the carrier output, expected %0d", symbols_out, WINDOWS));
         check(axil_errors == 0,
@@ -519,6 +565,7 @@ module gate_activity_tb;
         rst_n <= 1'b1;
         s_axil_aresetn <= 1'b1;
         repeat (4) @(posedge s_axil_aclk);
+        workload = 1'b1;
 
         // 128 points, one segment of 108 carriers
         axil_write(REG_FFT_SIZE, 32'd7);
@@ -561,6 +608,25 @@ module gate_activity_tb;
         probe = PROBE_COEFFICIENT;
         axil_write(REG_COEFFICIENT, value);
         repeat (3) @(posedge s_axil_aclk);
+        probe = PROBE_NONE;
+
+        // A memory test starts only while disabled
+        repeat (4) @(posedge s_axil_aclk);
+        axil_write(REG_CTRL, 32'd0);
+        repeat (4) @(posedge s_axil_aclk);
+        workload = 1'b0;
+
+        // Memory test gate, open through a test and shut after it
+        probe = PROBE_MEMORY_TEST;
+        axil_write(REG_MBIST_CTRL, 32'd1);
+        do begin
+            axil_read(REG_MBIST_CTRL, memory_test_status);
+            memory_test_polls++;
+        end while (memory_test_status[0] !== 1'b0 && memory_test_polls < POLL_LIMIT);
+        probe = PROBE_NONE;
+        repeat (8) @(posedge s_axil_aclk);
+        probe = PROBE_AFTER_TEST;
+        repeat (32) @(posedge s_axil_aclk);
         probe = PROBE_NONE;
 
         repeat (4) @(posedge s_axil_aclk);
