@@ -49,6 +49,8 @@ proc check_clock_fanout {stage} {
 # SRAM clock pins into the registers' window, then the AXI4-Lite tree
 # delayed to the core's
 estimate_parasitics -placement
+join_sram_bist_clocks
+estimate_parasitics -placement
 balance_sram_clocks
 balance_clock_trees placement
 detailed_placement

@@ -104,19 +104,25 @@ if {$correction != 0} {
     puts "AXI4-Lite tree delayed by [llength [balance_chain]] buffers, gaps now [insertion_gaps extracted]"
 }
 
-# The SRAM clock buffers and the chain's buffers are sized again on the
-# extracted wires, and their nets routed again. Sizing keeps each net's
-# wire, so the arrivals judged here hold until the nets are rerouted.
-# Two rounds, since the new wires move the arrivals a little.
-for {set round 1} {$round <= 2} {incr round} {
+# The core tree's end leaves, the SRAM clock buffers and the chain's
+# buffers are sized again on the extracted wires, and their nets routed
+# again. Sizing keeps each net's
+# wire, so the arrivals judged here hold until the nets are rerouted, and
+# the new wires move them again (by 0.018 ns at the slow corner in one
+# run). Rounds go on, at least two and at most four, until the routed gaps
+# stay within the final bound.
+for {set round 1} {$round <= 4} {incr round} {
     set cells_round [cell_list]
     remove_fillers
     global_route -start_incremental
-    balance_sram_clocks
+    tune_clock_leaves $clock_spread_aim
+    balance_sram_clocks 1
     set gaps [trim_balance_chain [insertion_gaps extracted]]
     puts "Clock balance sized on the extracted wires, round $round: gaps $gaps"
     reroute_changes $cells_round
-    puts "Gaps after routing the sized clock buffers again: [insertion_gaps extracted]"
+    set gaps [insertion_gaps extracted]
+    puts "Gaps after routing the sized clock buffers again: $gaps"
+    if {$round >= 2 && [worst_gap $gaps] <= $clock_balance_final_bound} { break }
 }
 
 # Room for the fill

@@ -238,6 +238,204 @@ proc hold_issue_logic {} {
     puts [exec cat $::report_dir/4_global_issue_region.rpt]
 }
 
+# Memory test logic
+# Each collar's registers are held in a region in front of its SRAM's BIST
+# pins, just outside the halo, so that the pin registers and the read data
+# registers sit at the pins. The march sequencer is held beside the
+# AXI4-Lite port's pins, where the port's registers are.
+proc register_area {registers} {
+    set area 0.0
+    foreach inst $registers {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / 1.0 / $::dbu / $::dbu}]
+    }
+    return $area
+}
+
+proc grid_box {xl yl xh yh} {
+    set row [lindex [$::block getRows] 0]
+    set site_width [[$row getSite] getWidth]
+    set row_height [[$row getSite] getHeight]
+    lassign [$row getOrigin] x0 y0
+    list [expr {$x0 + int(ceil(($xl * $::dbu - $x0) / double($site_width))) * $site_width}] \
+         [expr {$y0 + int(ceil(($yl * $::dbu - $y0) / double($row_height))) * $row_height}] \
+         [expr {$x0 + int(floor(($xh * $::dbu - $x0) / double($site_width))) * $site_width}] \
+         [expr {$y0 + int(floor(($yh * $::dbu - $y0) / double($row_height))) * $row_height}]
+}
+
+proc check_region_box {what xl yl xh yh} {
+    set core [$::block getCoreArea]
+    if {$xl < [$core xMin] || $yl < [$core yMin] || $xh > [$core xMax] || $yh > [$core yMax]
+        || ![corners_in_die $xl $yl $xh $yh]} {
+        error "$what: the region ($xl, $yl) to ($xh, $yh) leaves the core or reaches into the notch"
+    }
+    set halo [expr {round($::macro_halo * $::dbu)}]
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        set box [$inst getBBox]
+        if {$xl < [$box xMax] + $halo && [$box xMin] - $halo < $xh && $yl < [$box yMax] + $halo && [$box yMin] - $halo < $yh} {
+            error "$what: the region meets [$inst getName] or its halo"
+        }
+    }
+}
+
+proc make_region {name registers xl yl xh yh fh} {
+    check_region_box $name $xl $yl $xh $yh
+    set region [odb::dbRegion_create $::block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $xl $yl $xh $yh
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $registers {
+        $group addInst $inst
+    }
+    set area [register_area $registers]
+    puts $fh [format "%-16s (%7.2f, %7.2f) to (%7.2f, %7.2f) um, %4d registers, %6.0f um2, density %.2f" $name \
+        [expr {$xl / double($::dbu)}] [expr {$yl / double($::dbu)}] [expr {$xh / double($::dbu)}] [expr {$yh / double($::dbu)}] \
+        [llength $registers] $area [expr {$area * $::dbu * $::dbu / double(($xh - $xl) * ($yh - $yl))}]]
+}
+
+# The read data registers of a collar take no logic in front, so each is
+# set at its own read data pin, in the region's rows nearest the SRAM, and
+# fixed there. Left to the placer inside the region, they gathered towards
+# the compare logic, up to 380 um from their pins, and the read data nets
+# into them and the lanes' capture registers took a capacitance buffer.
+# The FIFO's own read registers are set beside them: the lanes' loader
+# registers pulled them over 1,000 um across both arms, which left their
+# gated clock branch 0.23 ns late.
+proc place_at_pins {registers region_box toward_top} {
+    lassign $region_box xl yl xh yh
+    set rows {}
+    foreach row [$::block getRows] {
+        set origin [$row getOrigin]
+        set y [lindex $origin 1]
+        set height [[$row getSite] getHeight]
+        if {$y < $yl || $y + $height > $yh} { continue }
+        set box [$row getBBox]
+        if {[$box xMax] <= $xl || [$box xMin] >= $xh} { continue }
+        lappend rows [list $y [$row getOrient] [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+    }
+    if {![llength $rows]} { error "memory test: no row inside the region ($xl, $yl) to ($xh, $yh)" }
+    set rows [lsort -integer -index 0 -[expr {$toward_top ? "decreasing" : "increasing"}] $rows]
+    set taken [dict create]
+    set placed 0
+    foreach inst $registers {
+        set net [[$inst findITerm D] getNet]
+        set pin ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal] && [[[$term getInst] getMaster] isBlock]} { set pin $term }
+        }
+        if {$pin eq ""} { error "memory test: [$inst getName] is not fed by an SRAM pin" }
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set width [[$inst getMaster] getWidth]
+        set done 0
+        foreach shift {0 1 -1 2 -2 3 -3 4 -4} {
+            foreach row $rows {
+                lassign $row y orient row_xl row_xh site
+                set x [expr {$row_xl + int(round(($pin_x - $width / 2.0 - $row_xl) / $site + $shift * 2)) * $site}]
+                set x [expr {max($x, max($row_xl, $xl))}]
+                set x [expr {min($x, min($row_xh, $xh) - $width)}]
+                set free 1
+                foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+                    lassign $span a b
+                    if {$x < $b && $a < $x + $width} { set free 0; break }
+                }
+                if {!$free} { continue }
+                dict lappend taken $y [list $x [expr {$x + $width}]]
+                $inst setOrient $orient
+                $inst setLocation $x $y
+                $inst setPlacementStatus FIRM
+                set done 1
+                incr placed
+                break
+            }
+            if {$done} { break }
+        }
+        if {!$done} { error "memory test: no free site for [$inst getName] near its pin" }
+    }
+    return $placed
+}
+
+proc hold_test_logic {} {
+    set fh [open $::report_dir/4_global_test_regions.rpt w]
+    puts $fh "Memory test regions"
+    set halo $::macro_halo
+
+    # Collars
+    # The region spans the BIST pins' columns and reaches out from the halo
+    # as far as the registers need at the set density.
+    foreach {collar macro} $::test_collars {
+        set registers [lmap inst [$::block getInsts] {
+            if {[string match $collar.* [$inst getName]] && [[$inst getMaster] isSequential]} { set inst } else { continue }
+        }]
+        if {![llength $registers]} { error "memory test: no register matches $collar.*" }
+        set inst [$::block findInst $macro]
+        if {$inst eq "NULL"} { error "memory test: no SRAM $macro" }
+        set xs {}
+        foreach term [$inst getITerms] {
+            if {[string match $::test_pins [[$term getMTerm] getName]] && [$term isInputSignal]} {
+                lassign [$term getAvgXY] found x y
+                lappend xs [expr {$x / double($::dbu)}]
+            }
+        }
+        if {![llength $xs]} { error "memory test: $macro has no input pins $::test_pins" }
+        lassign [pin_centre $inst $::test_pins] x y
+        set box [$inst getBBox]
+        set bottom [expr {[$box yMin] / double($::dbu)}]
+        set top [expr {[$box yMax] / double($::dbu)}]
+        set left [tcl::mathfunc::min {*}$xs]
+        set right [tcl::mathfunc::max {*}$xs]
+        set read_registers [lmap inst $registers {
+            if {[string match $collar.read_word* [$inst getName]]} { set inst } else { continue }
+        }]
+        set shared {}
+        if {[dict exists $::test_shared_read_registers $collar]} {
+            set pattern [dict get $::test_shared_read_registers $collar]
+            set shared [lmap inst [$::block getInsts] {
+                if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} { set inst } else { continue }
+            }]
+            if {![llength $shared]} { error "memory test: no register matches $pattern" }
+        }
+        set height [expr {[register_area [concat $registers $shared]] / $::test_region_density / ($right - $left)}]
+        if {abs($y - $bottom) < abs($y - $top)} {
+            lassign [grid_box $left [expr {$bottom - $halo - $height}] $right [expr {$bottom - $halo}]] xl yl xh yh
+            set yl [expr {$yl - [[[lindex [$::block getRows] 0] getSite] getHeight]}]
+        } else {
+            lassign [grid_box $left [expr {$top + $halo}] $right [expr {$top + $halo + $height}]] xl yl xh yh
+            set yh [expr {$yh + [[[lindex [$::block getRows] 0] getSite] getHeight]}]
+        }
+        puts $fh [format "%s BIST pins from x = %.1f to %.1f um at y = %.1f um" $macro $left $right $y]
+        make_region $collar $registers $xl $yl $xh $yh $fh
+        set placed [place_at_pins [concat $read_registers $shared] [list $xl $yl $xh $yh] \
+            [expr {abs($y - $bottom) < abs($y - $top)}]]
+        puts $fh [format "%-16s %d read data registers fixed at their pins, %d of them the function's" $collar $placed [llength $shared]]
+    }
+
+    # Sequencer
+    # A square at the set density, centred over the AXI4-Lite pins and
+    # resting on the core's bottom edge.
+    set registers [lmap inst [$::block getInsts] {
+        if {[string match $::test_sequencer.* [$inst getName]] && [[$inst getMaster] isSequential]} { set inst } else { continue }
+    }]
+    if {![llength $registers]} { error "memory test: no register matches $::test_sequencer.*" }
+    set xs {}
+    foreach bterm [$::block getBTerms] {
+        if {![string match $::test_sequencer_ports [$bterm getName]]} { continue }
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} { lappend xs [expr {$x / double($::dbu)}] }
+    }
+    if {![llength $xs]} { error "memory test: no placed port matches $::test_sequencer_ports" }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set side [expr {sqrt([register_area $registers] / $::test_region_density)}]
+    set bottom [expr {[[$::block getCoreArea] yMin] / double($::dbu)}]
+    lassign [grid_box [expr {$x - $side / 2}] $bottom [expr {$x + $side / 2}] [expr {$bottom + $side}]] xl yl xh yh
+    set yh [expr {$yh + [[[lindex [$::block getRows] 0] getSite] getHeight]}]
+    set xh [expr {$xh + [[[lindex [$::block getRows] 0] getSite] getWidth]}]
+    puts $fh [format "AXI4-Lite pins centred at x = %.1f um" $x]
+    make_region $::test_sequencer $registers $xl $yl $xh $yh $fh
+    close $fh
+    puts [exec cat $::report_dir/4_global_test_regions.rpt]
+}
+
 # Clock gates at their registers
 # The tree builder moves every clock gate to the centre of the registers
 # that it clocks. The gates are moved there before the scan enable tree is
@@ -276,6 +474,7 @@ if {$::env(LAYOUT_STAGE) eq "4_global"} {
     source [file join [file dirname [info script]] scan.tcl]
     check_constraints 4_global
     hold_issue_logic
+    hold_test_logic
 
     # Global placement
     set start [clock seconds]

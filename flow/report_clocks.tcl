@@ -1,6 +1,7 @@
 # Insertion delay and skew of both clock trees at every corner
 
-# Sinks are the clock pins of the registers and of the SRAMs. A pin's
+# Sinks are the clock pins of the registers and of the SRAMs, the SRAMs'
+# BIST clock pins included. A pin's
 # insertion delay is the rising edge's arrival, midway between its early and
 # late value, so the derates count half each way.
 proc clock_sinks {clock} {
@@ -10,6 +11,11 @@ proc clock_sinks {clock} {
         set kind register
         if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
             set kind sram
+            # The port's BIST clock pin, on the same net, counts as a sink too
+            set twin [regsub {_CLK$} [get_full_name $pin] _BIST_CLK]
+            if {$twin ne [get_full_name $pin] && [llength [get_pins -quiet $twin]]} {
+                lappend sinks [list [get_pins $twin] $kind]
+            }
         } elseif {[llength [get_pins -quiet -of_objects $inst -filter "direction == output"]] \
                 && [sta::is_clock [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]]} {
             continue
@@ -140,7 +146,7 @@ proc branch_leaves {net} {
 
 proc report_clock_branches {stage spread_bound} {
     set report $::report_dir/${stage}_clock_branches.rpt
-    # Sinks by instance; a two-port bank has two clock pins
+    # Sinks by instance; an SRAM port has a clock pin and a BIST clock pin
     set sinks {}
     foreach clock {clk s_axil_aclk} {
         foreach sink [clock_sinks $clock] {

@@ -105,6 +105,28 @@ set issue_near_banks {u_lane0.u_bank1.u_macro u_lane1.u_bank0.u_macro}
 set issue_pins A_*
 set issue_region_density 0.5
 
+# Memory test
+# Each collar's registers are held in front of its SRAM's BIST pins, and
+# the march sequencer's beside the AXI4-Lite pins (place.tcl).
+set test_collars {
+    u_collar_fifo    u_fifo.u_sram.u_macro
+    u_collar_twiddle u_twiddle.u_table.u_macro
+    u_collar_map     u_reindex.u_map.u_macro
+    u_collar_pilot   u_pilot_store.u_sram.u_macro
+    u_collar_l0b0    u_lane0.u_bank0.u_macro
+    u_collar_l0b1    u_lane0.u_bank1.u_macro
+    u_collar_l1b0    u_lane1.u_bank0.u_macro
+    u_collar_l1b1    u_lane1.u_bank1.u_macro
+}
+set test_pins *BIST*
+# Function registers fixed at the same pins as a collar's read registers
+set test_shared_read_registers {
+    u_collar_fifo u_fifo.read_data_q*
+}
+set test_region_density 0.5
+set test_sequencer u_mbist
+set test_sequencer_ports s_axil_*
+
 # Clock tree
 # The leaves drive at most eight pins, the library's fanout limit. No
 # distance between buffers is set, since a bound of 160 um made every path
@@ -112,7 +134,7 @@ set issue_region_density 0.5
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
-set cts_max_skew 0.15
+set cts_max_skew 0.10
 set clock_balance_buffer sg13g2_buf_2
 set clock_balance_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # The two clocks' mean insertion delays: within 0.10 ns while the tree is
@@ -120,8 +142,15 @@ set clock_balance_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg1
 # the hold between the domains that the integration notes count on.
 set clock_balance_bound 0.10
 set clock_balance_final_bound 0.02
-# The core registers' clock spread at the slow corner on the routed block
+# The core registers' clock spread at the slow corner on the routed block,
+# and the aim to which the ECO stage sizes the tree's end leaves
 set clock_spread_bound 0.20
+set clock_spread_aim 0.17
+set clock_leaf_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_delay_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set clock_window_margin 0.01
+# How far from an SRAM clock pin the ECO stage looks for another tree net
+set sram_clock_reach 300.0
 set setup_margin 0.05
 set hold_margin 0.10
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
