@@ -73,6 +73,9 @@ def main():
                 if not stage["name"] or not (stage.get("registers") or stage.get("macro_pins")):
                     raise KeyError(stage.get("name", "stage"))
         float(groups["floor_percent"])
+        for group in groups.get("test_groups", []):
+            if not group["name"] or not group["macros"] or not group["macro_pins"]:
+                raise KeyError(group.get("name", "test group"))
     except (KeyError, TypeError, ValueError) as error:
         fail(f"incomplete group file {arguments.groups}: {error}")
 
@@ -110,6 +113,15 @@ def main():
     tally = netlist_graph.Tally()
     item = tally.item
     rows = []
+
+    # Macro pins of the test groups belong to no unit's stage
+    test_pins = {}
+    for group in groups.get("test_groups", []):
+        for macro in group["macros"]:
+            test_pins.setdefault(macro, []).extend(group["macro_pins"])
+
+    def test_pin(instance, pin):
+        return any(netlist_graph.glob(p).match(pin) for p in test_pins.get(instance, []))
 
     for unit in groups["units"]:
         stages = unit["stages"]
@@ -158,7 +170,7 @@ def main():
             for name, master, is_macro in in_scope:
                 local_name = name.replace("/", ".")
                 if is_macro == "1":
-                    pins = [(i, p) for (i, p) in worst if i == local_name]
+                    pins = [(i, p) for (i, p) in worst if i == local_name and not test_pin(i, p)]
                     for instance, pin in pins:
                         relative = f"{instance[len(scope) + 1:]}/{pin}"
                         owners = []
@@ -238,6 +250,35 @@ def main():
                     entry = by_macro[instance]
                     print(f"      {label} at {instance}: worst path {entry['delay']:.2f} ns "
                           f"({100.0 * entry['delay'] / period:.1f}%), {entry['start']} -> {entry['pin']}")
+
+    # Test groups: figures and slack, no floor
+    # Their paths end at test pins and start at test registers, which are not
+    # stages of the function, so only a negative slack fails them.
+    for group in groups.get("test_groups", []):
+        endpoints = []
+        for macro in group["macros"]:
+            found = [dict(worst[(i, p)], macro=True) for (i, p) in worst if i == macro and test_pin(i, p)]
+            if not found:
+                item(False, f"{group['name']}: no timed test pin on {macro}")
+                continue
+            endpoints.extend(found)
+            longest = max(found, key=lambda e: e["delay"])
+            print(f"      {group['name']} at {macro}: {len(found)} pins, worst path {longest['delay']:.2f} ns "
+                  f"({100.0 * longest['delay'] / period:.1f}%), slack {min(e['slack'] for e in found):.2f} ns, "
+                  f"{longest['start']} -> {longest['pin']}")
+        label = f"{group['name']} (no floor)"
+        if not endpoints:
+            rows.append((label, 0, None, None, None, "FAIL", ""))
+            continue
+        longest = max(endpoints, key=lambda e: e["delay"])
+        shortest = min(endpoints, key=lambda e: e["delay"])
+        slack = min(e["slack"] for e in endpoints)
+        ok = slack >= 0.0
+        item(ok, f"{label}: {len(endpoints)} endpoints, paths {shortest['delay']:.2f} to {longest['delay']:.2f} ns "
+             f"({100.0 * shortest['delay'] / period:.1f}% to {100.0 * longest['delay'] / period:.1f}%), slack {slack:.2f} ns"
+             + ("" if ok else ", negative slack"))
+        rows.append((label, len(endpoints), longest["delay"], 100.0 * longest["delay"] / period, slack,
+                     "PASS" if ok else "FAIL", "" if ok else "negative slack"))
 
     print()
     print(f"{'Stage':<28} {'Endpoints':>9} {'Worst path':>11} {'Period':>7} {'Slack':>8}  Result")

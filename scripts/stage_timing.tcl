@@ -41,12 +41,14 @@ if {$spef ne ""} {
 }
 
 # Registers and macros of the staged units
+# The test group's macros are timed as well, for their BIST pins.
 set pattern "^([join $::env(STAGE_SCOPES) |])\[./\]"
+set test_macros [expr {[info exists ::env(STAGE_TEST_MACROS)] ? $::env(STAGE_TEST_MACROS) : {}}]
 set staged {}
 set listing [open $output/registers.tsv w]
 foreach cell [all_registers -cells] {
     set name [get_full_name $cell]
-    if {![regexp $pattern $name]} {
+    if {![regexp $pattern $name] && [lsearch -exact $test_macros [string map {/ . \\ {}} $name]] < 0} {
         continue
     }
     lappend staged $cell
