@@ -31,6 +31,21 @@ module power_phases;
         busy_before = backend_busy;
     end
 
+    // A memory test runs from its start to the fall of the test's busy flag
+    wire test_busy = blowhole_dem_tb.dut.u_mbist.busy;
+    int test = -1;
+    logic test_before = 1'b0;
+
+    always @(test_busy) begin
+        if (test_busy === 1'b1 && test_before !== 1'b1) begin
+            test++;
+            $display("PHASE test_start %0d %0d", test, $time);
+        end
+        if (test_busy === 1'b0 && test_before === 1'b1)
+            $display("PHASE test_end %0d %0d", test, $time);
+        test_before = test_busy;
+    end
+
     final
         $display("PHASE run_end %0d %0d", symbol, $time);
 

@@ -10,14 +10,19 @@ import textwrap
 from pathlib import Path
 
 UNITS = ["u_input", "u_fifo", "u_sequencer", "u_twiddle", "u_lane0", "u_lane1", "u_reindex",
-         "u_pilot_store", "u_estimator0", "u_estimator1", "u_combiner", "u_axil"]
+         "u_pilot_store", "u_estimator0", "u_estimator1", "u_combiner", "u_axil",
+         "u_mbist", "u_collar_fifo", "u_collar_twiddle", "u_collar_map", "u_collar_pilot",
+         "u_collar_l0b0", "u_collar_l0b1", "u_collar_l1b0", "u_collar_l1b1"]
 
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
 # The clock tree builder names its buffers clkbuf_*, and the flow's own
-# balancing buffers on the AXI4-Lite tree are axil_clock_delay_*. Every
-# driver of a clock net in the routed DEF is one of these or a clock gate.
-CLOCK_TREE_PREFIXES = ("clkbuf_", "clkinv_", "clkload", "axil_clock_delay_")
+# buffers are axil_clock_delay_* on the AXI4-Lite tree, sram_clock_delay_*
+# at the SRAMs' clock pins and clock_leaf_delay_* in front of early leaves.
+# Every driver of a clock net in the routed DEF is one of these or a clock
+# gate.
+CLOCK_TREE_PREFIXES = ("clkbuf_", "clkinv_", "clkload", "axil_clock_delay_", "sram_clock_delay_",
+                       "clock_leaf_delay_")
 CLOCK_GATE_CELL = re.compile(r"^sg13g2_slgcp_")
 REGISTER_CELL = re.compile(r"dfr|sdf|dll")
 SRAM_CELL = re.compile(r"^RM_IHPSG13_")
@@ -34,7 +39,11 @@ TOP_ROW = "top level"
 CLOCK_TREE_ROW = "clock tree"
 UNATTRIBUTED_ROW = "logic not attributed to a unit"
 
-RUN_TITLES = {"whole": "Whole run", "setup": "Setup", "load": "Load window", "busy": "Busy window"}
+RUN_TITLES = {"whole": "Whole run", "setup": "Setup", "load": "Load window", "busy": "Busy window",
+              "test": "Memory test"}
+
+# The memory test's run in the testbench
+TEST_RUN = "test=mbist"
 
 SUM_TOLERANCE = 0.001
 
@@ -164,7 +173,7 @@ def read_phases(path):
     for line_number, line in enumerate(path.read_text().splitlines(), start=1):
         if not line.startswith("PHASE "):
             continue
-        match = re.fullmatch(r"PHASE (load_start|busy_start|busy_end|run_end) (\d+) (\d+)", line.strip())
+        match = re.fullmatch(r"PHASE (load_start|busy_start|busy_end|test_start|test_end|run_end) (\d+) (\d+)", line.strip())
         if match is None:
             raise ReportError(f"{path} line {line_number}: cannot read '{line.strip()}'")
         events.setdefault(match[1], {})[int(match[2])] = int(match[3])
@@ -191,6 +200,35 @@ def read_phases(path):
         "run_end": run_end,
         "durations": {"setup": setup, "load": run_end - setup - busy, "busy": busy},
     }
+
+
+def test_window(phases):
+    """The first full memory test's start and end: the run also abandons
+    tests by a reset, so the first of the longest windows."""
+    events = phases["events"]
+    starts = events.get("test_start", {})
+    ends = events.get("test_end", {})
+    if not starts or sorted(starts) != sorted(ends):
+        raise ReportError("the phase log has no complete memory test")
+    if any(ends[n] <= starts[n] for n in starts):
+        raise ReportError("a memory test ends before it starts")
+    longest = max(ends[n] - starts[n] for n in starts)
+    first = min(n for n in starts if ends[n] - starts[n] == longest)
+    return starts[first], ends[first]
+
+
+def write_test_window(arguments):
+    start, end = test_window(read_phases(arguments.phases))
+    path = Path(arguments.output)
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(f"# Power of the memory test, from its start to the fall of its busy flag\n"
+                    f"include = \"{arguments.include}\"\n"
+                    f"\n"
+                    f"[power]\n"
+                    f"workload = \"{TEST_RUN}\"\n"
+                    f"from_ns = {start}\n"
+                    f"to_ns = {end}\n")
+    print(f"{path}: {start} ns to {end} ns")
 
 
 def windows(phases, symbol):
@@ -444,14 +482,23 @@ def write_report(arguments):
         runs.append(PowerRun(label, folder))
     phases = Phases(runs, arguments.phases, arguments.symbol) if arguments.phases else None
 
-    title = "Workload power"
-    sections = [
-        f"{title}\n{'=' * len(title)}",
-        paragraph(
+    if runs[0].label == "test":
+        title = "Memory test power"
+        opening = paragraph(
+            f"Power of the memory test in the testbench's run ``+{TEST_RUN}``, from the sign-off power",
+            "check on the routed block over the test's window, from its start to the fall of its busy",
+            "flag, with the activity of the final netlist at the typical corner.",
+            "Glitches are not counted.")
+    else:
+        title = "Workload power"
+        opening = paragraph(
             "Power of the sustained workload run (``+test=workload``) from the sign-off power check on",
             "the routed block, with the activity of the final netlist at the typical corner.",
             "Glitches are not counted.",
-            "The first column is the whole run and the others are runs on windows of it."),
+            "The first column is the whole run and the others are runs on windows of it.")
+    sections = [
+        f"{title}\n{'=' * len(title)}",
+        opening,
         group_section(runs, phases),
         unit_section(runs, phases),
     ]
@@ -474,6 +521,12 @@ def main():
     window_parser.add_argument("--include", required=True, help="sign-off configuration that the windows include")
     window_parser.add_argument("--output-dir", required=True)
     window_parser.set_defaults(action=write_windows)
+
+    test_parser = commands.add_parser("test-window", help="write a sign-off configuration for the memory test's window")
+    test_parser.add_argument("--phases", required=True, help="simulation log of the memory test run with the monitor")
+    test_parser.add_argument("--include", required=True, help="sign-off configuration that the window includes")
+    test_parser.add_argument("--output", required=True)
+    test_parser.set_defaults(action=write_test_window)
 
     report_parser = commands.add_parser("report", help="write the tables as reStructuredText")
     report_parser.add_argument("--run", action="append", required=True,

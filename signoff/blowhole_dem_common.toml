@@ -63,10 +63,11 @@ what = "unread_input"
 names = ["s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "no writable register field reaches above bit 27, and unlisted bits ignore writes"
 
-# Power from the sustained workload in function mode
+# Power in function mode. The sign-off's workload is the testbench's
+# sustained run (signoff/blowhole_dem.toml), and the memory test's power is
+# measured in a configuration of its own.
 [power]
 mode = "func"
-workload = "test=workload"
 
 # Faults of the project's own checks
 [[fault]]
