@@ -1,5 +1,9 @@
 # Layout settings of blowhole_dem, by stage
 
+# Target that the floorplan check reports as unmet instead of failing, with
+# its reason. No layout stage reads this.
+set utilization_waiver {the L was fixed at the RTL freeze for a starting utilization of 52%, and the specification's limits hold its die box as a ceiling, so the memory test's 823 scan flops and their logic (8.7% more cell area) raise the starting utilization to 55% in the same L}
+
 # Kit
 set site CoreSite
 set signal_layers {Metal2 Metal5}
