@@ -343,12 +343,13 @@ proc window_miss {pin windows} {
 }
 
 # The next free number for a new SRAM clock buffer, since a buffer taken
-# out leaves a gap in the names
+# out leaves a gap in the names. The buffer insertion appends digits to a
+# name, which can then begin with a zero, so the number is read as decimal.
 proc next_sram_buffer_index {} {
     set index 0
     foreach inst [sram_clock_buffers] {
         regexp {_(\d+)$} [$inst getName] -> number
-        set index [expr {max($index, $number + 1)}]
+        set index [expr {max($index, [scan $number %d] + 1)}]
     }
     return $index
 }
