@@ -152,6 +152,16 @@ at a bank's pins would need a stage of its own in the group file, and that
 stage would carry little more than a wire and the hold buffers, far below
 the floor.
 
+The memory test's collars drive the SRAMs' BIST pins from registers, over a
+wire and hold buffers, so those paths are such stages. They are test paths,
+not stages of the lanes or the combiner, and the group file lists them as a
+test group (``test_groups``): the eight macros and their ``A_BIST_*`` and
+``B_BIST_*`` pins. ``stage_timing.tcl`` times those macros as well
+(``STAGE_TEST_MACROS``), the lanes' SRAM pin patterns leave those pins
+out, and the check prints the group's paths with their share of the period
+and no floor, macro by macro. The group fails only on negative slack, or
+when a listed macro has no timed test pin.
+
 Fanout and the clone record
 ---------------------------
 

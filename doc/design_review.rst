@@ -516,6 +516,132 @@ cases through it.
        needed it once the placement fix removed the detours.
      - The plan only.
 
+Review of release 1.3 and of the plan for release 1.4
+-----------------------------------------------------
+
+Release 1.3 was reviewed from its records. A first plan for release 1.4,
+spare cells for a metal-only change, was withdrawn on review, and the plan
+that replaced it, a memory test (doc/plan.rst, Memory test), was reviewed
+against the requirements, the register map, the kit's SRAM models and
+timing views, and the sign-off's bench and mutant rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - Nothing tests the SRAMs. Their 221 kbit have their BIST ports tied
+       off, scan reaches them only through their enables, and no run
+       reads an array back, so a die with a stuck bit in a bank passes
+       every test that the block offers.
+     - serious
+     - A March C- test through the macros' own BIST ports, started and read
+       over AXI4-Lite (``MBIST_CTRL``, ``MBIST_RESULT``).
+     - The memory test's own benches with planted faults (``make
+       mbist-test``) and the testbench's ``mbist`` run in the sign-off's
+       bench.
+   * - 41
+     - The issue stages rest on one placement: a move of the issue region
+       by 100 to 170 um changed them by 4 to 7 points (R24), and any change
+       that places the block again can move them as much.
+     - minor
+     - No change to the method. The stage check judges every layout, and a
+       layout under the floor moves the region by its computation, never by
+       delay.
+     - The stage check on the release 1.4 layout (runs/r32_signoff.rst).
+   * - 42
+     - Spare cells serve no function: about 720 cells and the revision
+       byte's ties would do nothing on any die.
+     - serious
+     - The spare-cell plan is withdrawn. The block carries no spare cells,
+       so a fix after the masks are made needs new base layers.
+     - The README's list of open items.
+   * - 43
+     - The spare plan's dry run would get only part of the sign-off, and
+       its base-layer comparison duplicates the sign-off's own ``frozen``
+       check.
+     - serious, withdrawn with the plan
+     - Kept for a later metal-only change: a configuration with the locked
+       limits and a ``[frozen]`` table, SIGNOFF PASS with every own check.
+     - Not run: no metal-only change is planned.
+   * - 44
+     - A new load term cannot be added in a gated bank: one more load cycle
+       opens the gate for the whole bank.
+     - serious, withdrawn with the plan
+     - Kept for a later metal-only change: spare groups with several MUX2
+       or AND-OR cells.
+     - Not run.
+   * - 45
+     - A metal-only change into an SRAM input has no delay cells for the
+       SRAMs' input hold.
+     - serious, withdrawn with the plan
+     - Kept for a later metal-only change: delay cells in every spare
+       group.
+     - Not run.
+   * - 46
+     - One spare gate for all spare flops, on ``clk`` only.
+     - serious, withdrawn with the plan
+     - Kept for a later metal-only change: a spare gate per cluster and
+       spare flops on each clock.
+     - Not run.
+   * - 47
+     - A compare one cycle after the read would put an XOR, an OR tree and
+       the flag logic after ``A_DOUT``, about 1.5 ns on the block's worst
+       path, so every bank's test read would miss setup by about 0.5 ns.
+     - serious
+     - Read data goes into a collar register at the pins with no logic in
+       front, and the compare runs a cycle later against the expected word
+       delayed to meet it. The layout fixes each of those registers at its
+       own read data pin.
+     - Setup at sign-off on the release 1.4 layout (runs/r32_signoff.rst),
+       where the collars' read registers and the lanes' capture registers
+       share the worst read paths.
+   * - 48
+     - A running test would not count as busy: software could load the
+       tables or set ``ENABLE`` during a test and get OKAY while the
+       macros ignore their functional ports.
+     - serious
+     - ``STATUS.IDLE`` reads 0 during a test, so table accesses and a
+       second start return SLVERR, and a write that sets ``ENABLE``
+       returns SLVERR.
+     - The ``clean`` run of ``make mbist-test`` and the testbench's
+       ``mbist`` run.
+   * - 49
+     - A march with one operation a cycle never has both ports of a bank
+       active, as every pass has.
+     - serious
+     - In the banks' read-and-write elements port A reads the next word in
+       the cycle in which port B writes the current one.
+     - ``make mbist-test``: 8,184 cycles with both ports active in each
+       bank in a test, and the ``two_port`` run, whose fault only the read
+       ahead finds.
+   * - 50
+     - The collars' paths into the BIST pins, a register, a wire and hold
+       buffers, would be stages of about 20% under the lanes' 65% floor.
+     - serious
+     - The collars are units of their own, outside the lanes and the
+       combiner, and the stage check lists their paths into the BIST pins
+       as a test group with figures and no floor.
+     - The stage check's table on the release 1.4 layout.
+   * - 51
+     - The sign-off's bench cannot reach into the design, and every run
+       already uses every word of every macro type, so a stuck bit in a
+       shared model fails an existing run, and without a fault the
+       compare's mutants survive.
+     - serious
+     - The carrier map runs in the sign-off's bench on the project's own
+       model of its macro, equal to the kit's except for one bit of one
+       word stuck on BIST reads. The ``mbist`` run expects exactly that
+       failure, and a project fault that masks the compare must fail the
+       bench.
+     - The sign-off's bench, mutant and fault checks, and the ``map_model``
+       run of ``make mbist-test``, which runs the two models side by side.
+
 Held up under review
 --------------------
 
@@ -547,3 +673,13 @@ TopMetal1 strap, an earlier gate clock costing its enable path one for one,
 enable hold at the latch's closing edge, the 10% cap on the clock
 network's power, the stage floors under balancing, and the notch and SRAM
 keep-outs against the abstract and the sign-off's routing check held up.
+
+In the plan for release 1.4, the absence of any multiplexer on the
+functional pins, the BIST clock pins on the nets of the functional clock
+pins so that the functional clock's read arc times a test read, the
+select's missing arc handled by an assertion, the collars' local expected
+data, the test's power window and drop, and the test's place in function
+mode at the core clock held up. A minor case was fixed in the plan: a
+synchronous reset would have dropped the selects at the same edge as the
+BIST enables, next to an access, so the enables fall at the first reset
+edge and the selects at the next.

@@ -9,6 +9,10 @@ and every clock gate is held open through its test enable, which is
 ``scan_en`` as well. The RTL has no scan logic of its own: it declares the
 scan ports and ties ``scan_out`` low, and the layout flow builds the chains.
 
+Since release 1.4 the SRAMs have a built-in memory test beside scan. Scan
+reaches the logic up to the SRAMs' pins, and the memory test reaches the
+arrays through the macros' BIST ports, as described below.
+
 This page describes how the chains are built and the two simulations that
 the sign-off command does not make: the scan shift simulation through every
 chain, and the four-state simulation in which no control output may be
@@ -38,39 +42,40 @@ reset, and never on one of the sequencer's issue registers: in R19 chain 1's
 only reset flops were the pass flags, so a pass flag drove ``scan_out[1]``
 1.35 mm away and lengthened the issue nets (runs/r23_drift_trace.rst). A
 stripe without such a flop trades one with its neighbour. The routed
-netlist of the release 1.3 layout (runs R26 and R29) has 3,451 scan flops:
+netlist of the release 1.4 layout (run R32) has 4,274 scan flops, 823 of
+them the memory test's:
 
 =====  ===============  =====  ================================================
 Chain  Clock            Flops  Last flop
 =====  ===============  =====  ================================================
-0      ``clk``            461    ``u_input.remaining[9]``
-1      ``clk``            461    ``u_reindex.map_sram_address[1]``
-2      ``clk``            461    ``u_sequencer.twiddle_request``
-3      ``clk``            461    ``u_reindex.map_sram_address[4]``
-4      ``clk``            461    ``u_sequencer.sat_out_sticky``
-5      ``s_axil_aclk``    223    ``u_axil.s_axil_arready``
-6      ``clk``            461    ``u_estimator0.phase[0]``
-7      ``clk``            462    ``u_combiner.m_axis_tdata[43]``
+0      ``clk``            578    ``u_collar_l0b1.read_check``
+1      ``clk``            579    ``u_collar_l0b1.first_address[9]``
+2      ``clk``            578    ``u_collar_twiddle.bist_enable``
+3      ``clk``            579    ``u_collar_twiddle.first_address[8]``
+4      ``s_axil_aclk``    224    ``u_axil.s_axil_rdata[28]``
+5      ``clk``            578    ``u_collar_map.bist_enable``
+6      ``clk``            579    ``u_mbist.element[0]``
+7      ``clk``            579    ``u_combiner.m_axis_tdata[52]``
 =====  ===============  =====  ================================================
 
-The 24 clock gates of release 1.2 take ``scan_en`` on their test enables
+The 25 clock gates (24 since release 1.2 and the memory test's) take ``scan_en`` on their test enables
 through the same buffer tree as the scan flops. Their test enables are
 grouped by where the gates stay, at the centres of their registers, since
 the placement stage moves them there before it builds the tree.
 
 Which index the AXI4-Lite chain takes follows from where its flops lie (it
-was chain 4 in run R06), so a test program reads the clock of each chain from
-the list. Its ports, ``scan_in[5]`` and ``scan_out[5]`` in R19 and R29, are timed
+was chain 4 in runs R06 and R32 and chain 5 in R19 and R29), so a test
+program reads the clock of each chain from the list. Its ports are timed
 against ``clk`` in both modes like the other scan ports. In shift mode both
 clocks have the same 40 ns period with rising edges aligned, so that timing
 is the same as against ``s_axil_aclk``, and in function mode ``scan_en`` is
 held low and no scan path is timed.
 
-The AXI4-Lite domain's 223 flops are fewer than a core chain holds, so that
+The AXI4-Lite domain's 224 flops are fewer than a core chain holds, so that
 domain keeps a single chain. The seven core chains are balanced within one
 flop, but the eight chains together cannot be balanced within 10% without a
-chain crossing a clock domain. Shifting all chains takes 462 cycles, or
-18.5 us at 25 MHz.
+chain crossing a clock domain. Shifting all chains takes 579 cycles, or
+23.2 us at 25 MHz.
 
 Scan shift simulation
 ---------------------
@@ -285,3 +290,35 @@ banks and the twiddle table have no registers at their inputs, and every
 SRAM's enables come from flops on the chains, directly or through logic, so
 a shift can read and write every SRAM. The twiddle table and the carrier map
 must be loaded again after a scan test.
+
+Memory test
+-----------
+
+Scan cannot test the SRAMs: it reaches them only through their functional
+enables, and no pattern reads an array back. The memory test does that on
+every die (doc/plan.rst, Memory test; the register sequence is in
+doc/integration.rst). It runs in function mode at the core clock, started
+and read over AXI4-Lite, so a tester needs no scan access for it, and a
+chip can run it in the field.
+
+==================  ===========================================  ===========================================
+                    Scan                                         Memory test
+==================  ===========================================  ===========================================
+reaches             every flop and the logic between them, up    every bit of the eight arrays, their
+                    to the SRAMs' pins                           decoders and the read and write paths
+                                                                 behind the BIST port, both bank ports
+                                                                 together
+mode and clock      shift and capture, 25 MHz on both clocks     function mode, ``clk`` at 100 MHz
+access              ``scan_en``, ``scan_in[7:0]``,               ``MBIST_CTRL`` and ``MBIST_RESULT`` over
+                    ``scan_out[7:0]``                            AXI4-Lite
+time                579 shift cycles a pattern (23.2 us)         20,485 core cycles (204.85 us)
+result              the tester compares ``scan_out``             pass, fail per SRAM, first failing SRAM
+                                                                 and word
+afterwards          both resets, configuration and tables        tables loaded again
+                    written again
+==================  ===========================================  ===========================================
+
+Neither covers the macros' internal multiplexers between the functional
+pins and the array. The memory test's own 823 flops are scan flops on the
+core chains, behind a clock gate whose test enable is ``scan_en`` like
+every other gate's, so scan tests the test logic as it tests the function.

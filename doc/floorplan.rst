@@ -185,6 +185,47 @@ points. The stage check judges them again on every layout. Runs R11 and
 R12 (runs/r11_issue_region.rst and runs/r12_issue_column.rst) tried the
 earlier points.
 
+Memory test
+~~~~~~~~~~~
+
+The memory test's collars sit at their SRAMs' BIST pins and the march
+sequencer beside the AXI4-Lite port (doc/plan.rst, Memory test).
+``hold_test_logic`` in ``flow/place.tcl`` finds each macro's BIST input pins
+by query before global placement and holds the collar's registers in a
+region in front of them, just outside the halo: a strip as wide as the BIST
+pins' columns and as deep as the registers need at a density of 0.5. The
+BIST and read data pins are spread along the whole bottom edge of a macro,
+so the strips are long and shallow (19 to 42 um). The sequencer's 45
+registers go into a square above the AXI4-Lite pins, resting on the core's
+bottom edge. The settings (``test_*``) are in the Placement section of
+``flow/settings.tcl``, and the stage writes
+``reports/4_global_test_regions.rpt``:
+
+.. code-block:: text
+
+   u_collar_fifo    (1093.92,  706.86) to (1869.60,  733.32) um,  118 registers,   7493 um2, density 0.37
+   u_collar_fifo    121 read data registers fixed at their pins, 57 of them the function's
+   u_collar_twiddle (1485.60,  245.70) to (1893.60,  272.16) um,   86 registers,   5461 um2, density 0.51
+   u_collar_map     (1942.56,  245.70) to (2170.56,  287.28) um,   70 registers,   4445 um2, density 0.47
+   u_collar_pilot   (1721.28,  400.68) to (2496.96,  419.58) um,  118 registers,   7493 um2, density 0.51
+   u_collar_l0b0    (  34.56,  442.26) to ( 710.40,  461.16) um,   96 registers,   6096 um2, density 0.48
+   u_collar_l0b1    ( 760.32,  442.26) to (1436.16,  461.16) um,   96 registers,   6096 um2, density 0.48
+   u_collar_l1b0    (1094.40, 1134.00) to (1770.24, 1152.90) um,   96 registers,   6096 um2, density 0.48
+   u_collar_l1b1    (1820.64, 1134.00) to (2496.48, 1152.90) um,   96 registers,   6096 um2, density 0.48
+   u_mbist          (2302.56,   11.34) to (2377.92,   86.94) um,   45 registers,   2858 um2, density 0.50
+
+Inside its strip, each collar register that takes read data is set at its
+own read data pin, in the rows nearest the macro, and fixed there before
+global placement. Left to the placer within the strip, those registers
+gathered towards the compare logic, up to 380 um from their pins, and the
+read data nets, which also feed the lanes' capture registers, took a
+capacitance buffer and a repair buffer: lane 0 bank 1's read into the
+collar came to +0.63 ns of setup (runs/r31_memory_test_layouts.rst). The
+FIFO's own 57 read registers are set at the same pins beside the collar's,
+as the plan's capture rule has it. The lanes' loader registers had pulled
+them apart over 1,000 um of both arms, and their gated clock branch came
+0.23 ns late, past the 0.20 ns bound on the core tree's spread.
+
 Pins
 ----
 
@@ -369,12 +410,19 @@ Clock trees
 
 Each clock gets its own tree (``flow/cts.tcl``). Every leaf buffer drives at
 most eight pins, the library's fanout limit, and the core tree's skew is
-bounded at 0.15 ns. The twelve SRAM clock pins are sinks of the core tree
-like the flops, so the tree balances them with the registers that capture
-their reads and drive their inputs. The 24 clock gates (21 on ``clk`` and
-three on ``s_axil_aclk``) sit inside their trees, each driven by a tree
-buffer and driving a tree of its own, so the gates are the branch points of
-the trees.
+bounded at 0.10 ns (0.15 ns until release 1.3; the first layouts with the
+memory test spread over 0.23 ns with it). The twelve SRAM clock pins and
+their twelve BIST clock pins are sinks of the core tree like the flops, so
+the tree balances them with the registers that capture their reads and
+drive their inputs. Each BIST clock pin must stay on the net of its port's
+clock pin, so that the functional clock's arcs time a test. The tree
+builder may end the two on different leaves, and
+``join_sram_bist_clocks`` then moves the BIST pin to the clock pin's leaf,
+or gives the port a buffer of its own where that leaf is full. The 25 clock
+gates (22 on ``clk``, the memory test's among them, and three on
+``s_axil_aclk``) sit inside their trees, each driven by a tree buffer and
+driving a tree of its own, so the gates are the branch points of the
+trees.
 
 No distance between tree buffers is set. A first tree with a limit of 160 um
 had 29 to 31 levels and an insertion delay of 3.7 ns at the slow corner,
@@ -403,28 +451,28 @@ The ECO stage reports every branch of the trees at both corners
 the tree cells above and below it, the clock at its input and output, its
 registers' earliest, latest and mean arrival and its enable's setup slack,
 then the registers on no gate and the SRAM clock pins. In the layout of
-run R26, at the slow corner:
+run R32, the release 1.4 layout, at the slow corner:
 
 ===========================  =====  =====  =====  =======  =======  =======  ======  ======
 Gate                         Flops  Above  Below  Gate     Leaves   Leaves   Spread  Enable
                                                   in       from     to               slack
 ===========================  =====  =====  =====  =======  =======  =======  ======  ======
-combiner                      933   5      4      0.995    1.945    2.013    0.069   1.736
-lane 0 stages B to W          240   6      3      1.269    2.019    2.074    0.055   2.219
-lane 1 stages B to W          240   7      4      1.147    1.975    2.014    0.038   2.059
-estimator 0                   227   6      3      1.184    1.947    2.020    0.073   2.607
-estimator 1                   227   5      4      0.999    1.950    2.026    0.076   2.388
-re-indexer sweep              190   6      3      1.257    2.034    2.065    0.032   1.940
-sequencer context             156   6      4      1.149    2.006    2.074    0.068   1.839
-input entry 0                 128   6      3      1.189    1.949    2.027    0.078   1.941
-FIFO access                    94   7      3      1.401    2.028    2.062    0.034   1.809
-sequencer passes               83   7      3      1.395    2.026    2.058    0.032   3.087
-pilot store read               64   7      3      1.313    1.976    2.008    0.033   3.200
-lane 0 sweep output            32   8      2      1.566    2.045    2.048    0.002   2.197
-re-indexer map read            16   9      1      1.566    1.997    2.007    0.010   3.276
-AXI4-Lite coefficients         72   13     3      1.406    2.002    2.014    0.013   7.448
-registers on no gate (clk)    184   11-13  .      .        2.003    2.082    0.079   .
-SRAM clock pins                12   11-14  .      .        1.999    2.044    0.046   .
+combiner                      933   4      5      0.880    1.954    2.079    0.125   2.146
+memory test                   821   3      6      0.668    1.955    2.095    0.140   1.594
+lane 0 stages B to W          240   6      4      1.145    1.991    2.055    0.064   2.003
+lane 1 stages B to W          240   5      4      1.076    1.958    2.021    0.063   1.933
+estimator 0                   227   6      4      1.121    1.998    2.086    0.087   2.372
+estimator 1                   227   5      5      1.035    1.960    2.041    0.081   2.272
+re-indexer sweep              190   5      4      1.048    1.992    2.098    0.106   1.942
+sequencer context             156   6      4      1.162    2.017    2.101    0.083   1.140
+input entry 0                 128   7      3      1.310    1.998    2.083    0.085   1.195
+FIFO access                    94   7      3      1.268    2.003    2.055    0.051   1.891
+sequencer passes               83   7      3      1.327    2.030    2.072    0.042   3.205
+pilot store read               64   7      3      1.328    2.028    2.079    0.051   2.269
+FIFO read                      57   7      3      1.330    2.032    2.082    0.049   2.851
+lane 0 sweep output            32   8      2      1.458    1.980    1.984    0.004   2.598
+re-indexer map read            16   8      2      1.459    1.981    1.987    0.007   3.335
+AXI4-Lite coefficients         72   12     3      1.410    2.034    2.037    0.003   7.837
 ===========================  =====  =====  =====  =======  =======  =======  ======  ======
 
 Times are in ns; Above and Below count tree cells from the port to the gate
@@ -443,11 +491,28 @@ over more than 0.08 ns.
 The SRAMs' branches come out 0.10 to 0.17 ns early at every stage, outside
 the registers' window. ``balance_sram_clocks`` in ``flow/clock_balance.tcl``
 puts a buffer of its own in front of each SRAM clock pin that lies outside
-the window, at the pin, and sizes it (``sg13g2_buf_1`` to ``buf_16``) for
-the registers' mean at the slow corner while inside the window at both;
-the clock tree stage inserts them on the placement estimate and the ECO
-stage sizes them again on the extracted wires. The SRAMs' read paths lose
-that much setup, and their input hold gains it.
+the window, at the pin, driving the port's BIST clock pin too, and sizes it
+(``sg13g2_buf_1`` to ``buf_16``) for the registers' mean at the slow corner
+while inside the window, narrowed by 0.01 ns, at every corner; the clock
+tree stage inserts them on the placement estimate and the ECO stage sizes
+them again on the extracted wires. The SRAMs' read paths lose that much
+setup, and their input hold gains it. A buffer that leaves its pin late at
+every size is taken out again if the pin comes nearer the window without
+it. On the routed block a pin that is still outside is fed from another
+net of the free core tree within 300 um: in R31 the tree builder had put
+the FIFO's clock pins on a leaf whose parent served registers north of the
+FIFO, and that leaf's wire ran round the macro, 0.06 ns late at the fast
+corner whatever the buffer. At the tree stage such moves changed other
+branches' loads, so only the ECO stage makes them.
+
+With the memory test the core registers came out over 0.21 to 0.24 ns at
+the slow corner on the routed wires, each time with a few leaves at either
+end. ``tune_clock_leaves`` sizes the leaf buffers at the two ends on the
+extracted wires, one at a time, until the spread is within 0.17 ns: a late
+leaf gets a larger buffer, and an early one, which a smaller buffer does not
+delay (it loads its driver less), gets a buffer in front of it
+(``clock_leaf_delay_*``). The ECO stage does this in each of its balance
+rounds.
 
 The two trees must end at the same mean insertion delay, because every
 path between the core and the AXI4-Lite port is timed as one core period.
@@ -466,10 +531,10 @@ chain's buffers one at a time, judged by the AXI4-Lite registers' mean, for
 as long as the worst corner's gap falls, and routes them again, twice
 (runs/r25_clock_balance.rst). It loads the typical corner for this as well,
 at which the sign-off measured 0.021 ns on a layout balanced at the other
-two. The port keeps its own net through these edits. In R26 the chain has
-11 buffers (one ``buf_1``, seven ``buf_2``, one ``buf_4``, two ``buf_8``),
-and the twelve SRAM clock buffers are two ``buf_1``, two ``buf_2``, seven
-``buf_8`` and one ``buf_16``.
+two. The port keeps its own net through these edits. Rerouting the sized
+buffers moved the slow corner's gap by 0.018 ns in one run, so the rounds
+go on, at least two and at most four, until the routed gaps stay within
+0.02 ns.
 
 ``flow/report_clocks.tcl`` reports, for every corner, the insertion delay
 and skew of each clock's registers, of the SRAM clock pins and of both
@@ -479,30 +544,32 @@ than 0.10 ns at the slow or fast corner while the tree is built and on the
 global routes, and by more than 0.02 ns at any of the three corners after
 the ECO stage; it also stops there
 when the core registers spread over more than 0.20 ns at the slow corner,
-when an SRAM clock pin lies outside the registers' window at either corner,
-or when a gate's enable misses setup. The report after the ECO stage in run
-R26, on extracted wires:
+when an SRAM or BIST clock pin lies outside the registers' window at any
+corner, or when a gate's enable misses setup. The report after the ECO
+stage in run R32, on extracted wires (the SRAM rows count the clock and
+BIST clock pins):
 
 ============  ======  =========  ======  =====  =====  =====  =====
 Clock         Corner  Sinks      Count   Min    Max    Mean   Skew
 ============  ======  =========  ======  =====  =====  =====  =====
-clk           slow    registers  3,228   1.945  2.105  2.005  0.161
-clk           slow    SRAMs      12      1.999  2.044  2.016  0.046
-s_axil_aclk   slow    registers  223     1.983  2.061  2.015  0.077
-clk           typ     registers  3,228   1.225  1.348  1.271  0.123
-clk           typ     SRAMs      12      1.254  1.282  1.268  0.028
-s_axil_aclk   typ     registers  223     1.234  1.287  1.262  0.053
-clk           fast    registers  3,228   0.811  0.904  0.847  0.092
-clk           fast    SRAMs      12      0.835  0.867  0.848  0.032
-s_axil_aclk   fast    registers  223     0.827  0.864  0.850  0.037
+clk           slow    registers  4,050   1.931  2.101  2.021  0.170
+clk           slow    SRAMs      24      1.972  2.070  2.010  0.098
+s_axil_aclk   slow    registers  224     2.008  2.049  2.032  0.040
+clk           typ     registers  4,050   1.212  1.323  1.275  0.110
+clk           typ     SRAMs      24      1.234  1.289  1.257  0.055
+s_axil_aclk   typ     registers  224     1.251  1.286  1.273  0.035
+clk           fast    registers  4,050   0.801  0.896  0.846  0.096
+clk           fast    SRAMs      24      0.817  0.856  0.834  0.038
+s_axil_aclk   fast    registers  224     0.839  0.863  0.854  0.024
 ============  ======  =========  ======  =====  =====  =====  =====
 
 All times are in ns. The means differ by 0.011 ns at the slow corner,
-0.009 ns at the typical and 0.003 ns at the fast one. The core registers
-spread over 0.161 ns at the slow corner, against 0.439 ns in R19 and
-0.176 ns in R13, and the SRAM pins lie inside their window at every corner.
-The core tree's insertion delay is 2.01 ns at the slow corner, against
-1.98 ns in R19.
+0.002 ns at the typical and 0.008 ns at the fast one (the sign-off's own
+figures are in runs/r32_signoff.rst). The core registers spread over
+0.170 ns at the slow corner, against 0.161 ns in R26 and 0.439 ns in R19,
+and the SRAM and BIST clock pins lie inside their window at every corner.
+The core tree's insertion delay is 2.02 ns at the slow corner, against
+2.01 ns in R26.
 
 Timing repair
 -------------

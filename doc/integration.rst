@@ -178,21 +178,22 @@ end at the same mean insertion delay, within 0.02 ns at every corner.
 =====================  ======  =================  ======  ======
 Clock, sinks           Corner  Insertion delay    Mean    Skew
 =====================  ======  =================  ======  ======
-``clk``, registers     slow    1.945 to 2.105 ns  2.005   0.161
-``clk``, SRAMs         slow    1.999 to 2.044 ns  2.016   0.046
-``s_axil_aclk``        slow    1.983 to 2.061 ns  2.015   0.077
-``clk``, registers     typ     1.225 to 1.348 ns  1.271   0.123
-``clk``, SRAMs         typ     1.254 to 1.282 ns  1.268   0.028
-``s_axil_aclk``        typ     1.234 to 1.287 ns  1.262   0.053
-``clk``, registers     fast    0.811 to 0.904 ns  0.847   0.092
-``clk``, SRAMs         fast    0.835 to 0.867 ns  0.848   0.032
-``s_axil_aclk``        fast    0.827 to 0.864 ns  0.850   0.037
+``clk``, registers     slow    1.931 to 2.101 ns  2.021   0.170
+``clk``, SRAMs         slow    1.972 to 2.070 ns  2.010   0.098
+``s_axil_aclk``        slow    2.008 to 2.049 ns  2.032   0.040
+``clk``, registers     typ     1.212 to 1.323 ns  1.275   0.110
+``clk``, SRAMs         typ     1.234 to 1.289 ns  1.257   0.055
+``s_axil_aclk``        typ     1.251 to 1.286 ns  1.273   0.035
+``clk``, registers     fast    0.801 to 0.896 ns  0.846   0.096
+``clk``, SRAMs         fast    0.817 to 0.856 ns  0.834   0.038
+``s_axil_aclk``        fast    0.839 to 0.863 ns  0.854   0.024
 =====================  ======  =================  ======  ======
 
-The block gates its own clocks. 24 clock gates (``sg13g2_slgcp_1``, 21 on
-``clk`` and three on ``s_axil_aclk``) stop 3,206 of its 3,451 registers
+The block gates its own clocks. 25 clock gates (``sg13g2_slgcp_1``, 22 on
+``clk`` and three on ``s_axil_aclk``) stop 4,029 of its 4,274 registers
 whenever their banks do not load, which is most of the time between
-symbols. The gates sit inside the block's trees, and the figures above are
+symbols; the memory test's gate alone stops its 821 core registers except
+during a test. The gates sit inside the block's trees, and the figures above are
 at the registers behind them, so the chip level sees the clock pins as
 ordinary loads and balances to the insertion delays above. The gated
 registers' share of the pins' load is constant; only the switching behind
@@ -203,36 +204,37 @@ below. In scan shift every gate is held open by ``scan_en`` (its test
 enable), and every gate is open while a reset that its registers take is
 asserted, so reset and scan need nothing from the chip.
 
-These are the project's clock report after the ECO stage of run R26
+These are the project's clock report after the ECO stage of run R32
 (``build/layout/reports/8_eco_clocks.rpt``), each sink's arrival taken
 midway between its early and late value, with the clock pins driven as by
-``sg13g2_buf_4``, as the SDC states. The Liberty views give the trees as
+``sg13g2_buf_4``, as the SDC states. The SRAM rows count the SRAMs' clock
+and BIST clock pins, which share a net at each port. The Liberty views give the trees as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, over
 a range of input slews.
 
 The chip level must deliver the two clock pins with their rising edges
 aligned, and any skew between them adds to the paths between the domains.
 The ECO stage reports their worst slack (``8_eco_domains.rpt``, the flow's
-timing of R26 on extracted wires):
+timing of R32 on extracted wires):
 
 ==========================  ======  ==========  =========
 Paths                       Corner  Setup (ns)  Hold (ns)
 ==========================  ======  ==========  =========
-``clk`` to ``s_axil_aclk``  slow    2.435       0.558
-``clk`` to ``s_axil_aclk``  typ     3.720       0.307
-``clk`` to ``s_axil_aclk``  fast    4.466       0.161
-``s_axil_aclk`` to ``clk``  slow    2.399       0.619
-``s_axil_aclk`` to ``clk``  typ     4.474       0.339
-``s_axil_aclk`` to ``clk``  fast    4.736       0.194
+``clk`` to ``s_axil_aclk``  slow    3.000       0.628
+``clk`` to ``s_axil_aclk``  typ     4.128       0.373
+``clk`` to ``s_axil_aclk``  fast    4.760       0.211
+``s_axil_aclk`` to ``clk``  slow    2.161       0.488
+``s_axil_aclk`` to ``clk``  typ     4.545       0.270
+``s_axil_aclk`` to ``clk``  fast    4.768       0.157
 ==========================  ======  ==========  =========
 
 A ``s_axil_aclk`` pin that is late against ``clk`` takes its lateness from
 the hold of the paths from the core to the AXI4-Lite registers, and a late
 ``clk`` pin from the paths the other way. Keeping the 0.05 ns that the
 block's own ECO keeps for the difference between its timing and the
-sign-off's, the chip may deliver ``s_axil_aclk`` at most 0.11 ns after
-``clk`` and ``clk`` at most 0.14 ns after ``s_axil_aclk``, at every
-corner; the setup slack between the domains allows far more. The top's own
+sign-off's, the chip may deliver ``s_axil_aclk`` at most 0.16 ns after
+``clk`` and ``clk`` at most 0.10 ns after ``s_axil_aclk``, at every
+corner (release 1.3 allowed 0.11 and 0.14 ns); the setup slack between the domains allows far more. The top's own
 flops that talk to the block should be balanced to the block's registers,
 that is to the pin plus the insertion delay above, not to the clock pins.
 In shift mode both pins take the same 25 MHz clock, again with edges
@@ -330,6 +332,42 @@ scan test both resets must be asserted, the configuration written again and
 the twiddle table and the carrier map loaded again (doc/dft.rst). The RTL ties ``scan_out`` low,
 because the chains go in during layout, so an equivalence check between the
 RTL and the netlist must hold ``scan_en`` at 0 and leave ``scan_out`` out.
+
+Memory test
+-----------
+
+The block tests its eight SRAMs itself, through the macros' own BIST
+ports, with March C- on a solid and a checkerboard background (doc/plan.rst,
+Memory test). A test program runs it over AXI4-Lite in function mode, with
+both clocks at their function periods:
+
+1. Wait until ``CTRL.ENABLE`` is 0 and ``STATUS.IDLE`` is 1 (no window in
+   capture and the datapath empty).
+2. Write 1 to ``MBIST_CTRL`` (0x0100). SLVERR means that the block was not
+   idle or was enabled, and no test started.
+3. Poll ``MBIST_CTRL`` until ``BUSY`` (bit 0) reads 0. The test takes
+   20,485 core cycles, 204.85 us at 100 MHz, from the start.
+4. Read ``MBIST_CTRL`` and ``MBIST_RESULT`` (0x0104). ``DONE`` 1 with
+   ``FAIL`` 0 passes. Otherwise bits 7:0 of ``MBIST_RESULT`` flag each
+   failing SRAM, bits 10:8 name the SRAM that failed first and bits 25:16
+   its first failing word (SRAM numbers in doc/interface.rst).
+5. Write the twiddle table and the carrier map again, and the
+   configuration if it must change, before setting ``ENABLE``: the test
+   leaves march data in every SRAM.
+
+While a test runs, table accesses, a second start and setting ``ENABLE``
+return SLVERR, and either reset abandons the test and clears its result.
+The test covers every bit of the arrays, their decoders and the read and
+write paths behind the BIST port, with both ports of each bank active
+together; scan covers the logic up to the SRAMs' pins. Neither covers the
+macros' internal multiplexers between the functional pins and the array.
+
+{TEST_POWER_PARAGRAPH}
+
+The testbench's memory test runs the carrier map on a model of the
+project's own with one stuck bit (doc/verification.rst). That model serves
+the testbench only. The layout, the netlists and every view use the kit's
+macro, and the chip should expect a passing test on a good die.
 
 Power
 -----

@@ -64,8 +64,8 @@ Every register is 32 bits at a word address; unlisted bits read 0 and ignore
 writes. ``wstrb`` is ignored: every write writes the whole word. An access to
 an address that is not listed, or that is not word aligned, returns SLVERR,
 reads 0 and changes nothing. A write of an illegal value returns SLVERR and
-changes nothing. A write to a read-only register (``ID``, ``SYMBOLS``) returns
-OKAY and changes nothing.
+changes nothing. A write to a read-only register (``ID``, ``SYMBOLS``,
+``MBIST_RESULT``) returns OKAY and changes nothing.
 
 ======  ==================  ======  ==========  ===================================================
 Offset  Name                Access  Reset       Fields
@@ -88,6 +88,10 @@ Offset  Name                Access  Reset       Fields
                                                 17:16 pilot offset of the last symbol started
 0x0040  ``INTERP_COEF``     RW      see plan    11:0 c[r][j] at 0x0040 + 16 r + 4 j, r = 0 to 2,
                                                 j = 0 to T-1; taps j >= T are unlisted
+0x0100  ``MBIST_CTRL``      W/RO    0           write: 0 ``START``; read: 0 ``BUSY``, 1 ``DONE``,
+                                                2 ``FAIL``
+0x0104  ``MBIST_RESULT``    RO      0           7:0 ``FAIL`` of each SRAM (numbered below),
+                                                10:8 ``FIRST_SRAM``, 25:16 ``FIRST_WORD``
 0x1000  twiddle table       RW      kept        word t at 0x1000 + 4 t (t = 0 to 511):
                                                 C 11:0, S 27:16
 0x2000  carrier map         RW      kept        word w at 0x2000 + 4 w (w = 0 to 511): 15:0, four
@@ -95,8 +99,9 @@ Offset  Name                Access  Reset       Fields
 ======  ==================  ======  ==========  ===================================================
 
 The configuration registers (``CTRL`` to ``CSI_SHIFT`` and ``INTERP_COEF``)
-sit in the AXI4-Lite domain. ``STATUS``, ``FIFO_PEAK``, ``SYMBOLS`` and the
-pilot offset request sit in the core and are read and written through it.
+sit in the AXI4-Lite domain. ``STATUS``, ``FIFO_PEAK``, ``SYMBOLS``, the
+pilot offset request and the memory test's registers sit in the core and are
+read and written through it.
 SRAM contents are kept through both resets and are unknown at power-up.
 
 ``ENABLE`` lets the input unit accept start tags. Clearing it stops new
@@ -111,6 +116,41 @@ it count on from it. Every tagged word that the loader takes counts in
 ``SYMBOLS`` and advances the pilot offset, including a window that is later
 abandoned. Setting ``ENABLE`` clears the refresh marks at the start of the
 next symbol's sweeps.
+
+Memory test
+~~~~~~~~~~~
+
+A write of 1 to ``START`` runs a March C- test of all eight SRAMs through
+their BIST ports (see the plan, Memory test). ``BUSY`` reads 1 from the
+write's response until the test ends, 20,485 core cycles (204.85 us) after
+the core takes the start. ``DONE`` then reads 1 until the next start or
+either reset. ``FAIL`` is the OR of the eight ``MBIST_RESULT.FAIL`` bits.
+A write of 0 to ``START`` returns OKAY and does nothing.
+
+Each SRAM has a sticky fail bit. ``FIRST_SRAM`` is the SRAM whose compare
+failed first, the lowest number where several failed in the same cycle, and
+``FIRST_WORD`` is that SRAM's first failing word address. Both read 0 while
+no bit of ``FAIL`` is set. A start clears ``DONE``, ``FAIL`` and
+``MBIST_RESULT``.
+
+===  ===================  ==========================
+No.  SRAM                 Words x bits
+===  ===================  ==========================
+0    sample FIFO          512 x 64
+1    twiddle table        512 x 32
+2    carrier map          512 x 16
+3    pilot store          512 x 64
+4    lane 0 bank 0        1,024 x 32, two ports
+5    lane 0 bank 1        1,024 x 32, two ports
+6    lane 1 bank 0        1,024 x 32, two ports
+7    lane 1 bank 1        1,024 x 32, two ports
+===  ===================  ==========================
+
+A test overwrites every SRAM, so the twiddle table and the carrier map must
+be loaded again before ``ENABLE`` is set. The sequence is: check that
+``ENABLE`` is 0 and ``IDLE`` is 1, write 1 to ``MBIST_CTRL``, poll
+``MBIST_CTRL`` until ``BUSY`` is 0, read ``MBIST_RESULT``, load both tables,
+then set ``ENABLE``.
 
 Conflicts and their outcomes
 ----------------------------
@@ -183,6 +223,34 @@ incomplete. The loader waits for the rest of that window until the next
 tagged word arrives, then restarts on it. ``FIFO_PEAK`` records the highest
 occupancy.
 
+Memory test against the datapath
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.IDLE`` reads 0 while a test runs, and the existing rules then refuse
+what would touch the SRAMs.
+
+==========================================  =====================================================
+Case                                        Outcome
+==========================================  =====================================================
+start while ``ENABLE`` is 1                 SLVERR; nothing starts and the flags are kept
+start while ``IDLE`` is 0                   SLVERR; nothing starts and the flags are kept
+second start during a test                  SLVERR; the running test goes on
+table read or write during a test           SLVERR, reads 0, changes nothing
+write of 1 to ``ENABLE`` during a test      SLVERR; ``ENABLE`` stays 0
+write of 0 to ``CTRL`` during a test        OKAY
+other registers during a test               as at any other time
+``rst_n`` or ``s_axil_aresetn`` in a test   the test is abandoned; ``BUSY``, ``DONE``, ``FAIL`` and
+                                            ``MBIST_RESULT`` read 0; the SRAMs hold what the test
+                                            had written
+==========================================  =====================================================
+
+While a test runs, start tags are not accepted because ``ENABLE`` is 0, and
+sample beats without a window are dropped as at any other time. Either reset
+stops the test's SRAM accesses at the first core edge at which the test sees
+it and hands the SRAM pins back to the function one core edge later. The
+core reset is seen at once, the AXI4-Lite reset through a register of the
+AXI4-Lite port, so one AXI4-Lite edge later.
+
 Saturation
 ~~~~~~~~~~
 
@@ -207,6 +275,8 @@ AXI4-Lite                            no request taken while asserted (``awready`
                                      configuration registers kept
 Core status                          ``STATUS`` stickies, ``FIFO_PEAK``, ``SYMBOLS``,   kept
                                      pilot offset request and refresh marks cleared
+Memory test                          abandoned; ``BUSY``, ``DONE``, ``FAIL`` and        abandoned; ``BUSY``, ``DONE``, ``FAIL`` and
+                                     ``MBIST_RESULT`` cleared                           ``MBIST_RESULT`` cleared
 SRAMs                                contents kept                                      contents kept
 ===================================  =================================================  ===================================================
 

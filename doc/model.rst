@@ -33,6 +33,9 @@ Function or class                  Job
 ``Demodulator``                    the state kept between symbols: pilot offset, refresh
                                    flags, pilot store, twiddle table and carrier map
 ``pack_*``, ``unpack_*``           sample, carrier, pilot store and map words
+``memory_test``,                   the memory test's March C- over the eight SRAMs with an
+``memory_test_contents``           optional stuck bit: its length, ``MBIST_CTRL`` and
+                                   ``MBIST_RESULT``, and what each SRAM holds afterwards
 =================================  ==========================================================
 
 ``Demodulator.run_symbol`` takes the N sample words of a window with the
@@ -58,6 +61,16 @@ every carrier whose interpolation reads such an entry, even through a zero
 coefficient, because a four-state simulation of the multiplier gives an
 unknown there too. ``sat_out`` then covers only the carriers with defined
 bits, and ``sat_out_defined`` says whether that was all of them.
+
+``memory_test`` steps the test's operations in order, the banks' reads
+ahead included, keeps each SRAM's words, and reports the first read that
+differs from the expected word, the lowest SRAM number first within a
+cycle. With no fault it gives a length of 20,485 cycles and
+``MBIST_RESULT`` 0; with the carrier map's stuck bit of the testbench's
+model (word 0x0A5, bit 6 read as 1) it gives 0x00A50204. The testbench's
+``mbist`` run takes both figures from it, and ``memory_test_contents``
+gives the tables' and the pilot store's contents that the run reads back and
+computes with after a test.
 
 Readings of the specification
 -----------------------------

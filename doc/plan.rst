@@ -41,6 +41,10 @@ Channel estimator (two)    ``dem_estimator``       pilot de-rotation, estimate w
 Pilot store                ``dem_pilot_store``     512x64 single-port SRAM shared by both estimators
 Combiner                   ``dem_combiner``        maximal-ratio combining, CSI, normalization, output
                                                    stream
+Memory test sequencer      ``dem_mbist``           March C- over all eight SRAMs, started and read over
+                                                   AXI4-Lite
+Memory test collars        ``dem_mbist_collar``    one per SRAM: its BIST pins, read capture and compare
+(eight)
 Wrappers                   ``dem_sram_*``,         kit SRAMs and the clock gate cell
                            ``dem_clock_gate``
 =========================  ======================  ==========================================================
@@ -617,5 +621,95 @@ Every read is captured right at the macro's pins with no logic in front of
 the register, because read access at the slow corner is 6.3 ns for the
 single-port macros and 7.4 ns for the two-port ones. The FFT banks and the
 twiddle table have no registers at their inputs: the last logic of a stage
-drives their pins. A_DLY and B_DLY are tied to 1 and the BIST pins are tied
-inactive inside the wrappers.
+drives their pins. A_DLY and B_DLY are tied to 1. From release 1.4 the
+wrappers bring out each macro's BIST port for the memory test, with the
+BIST clock pin on the net of the port's clock pin.
+
+Memory test
+-----------
+
+The eight SRAMs hold 221 kbit, and from release 1.4 a built-in self-test
+checks them on every die. A start over AXI4-Lite runs March C- through each
+macro's own BIST port at the core clock, on all eight SRAMs at once, and the
+result is read back over AXI4-Lite (registers in doc/interface.rst). The
+functional pins keep their drivers and their timing, since the macro selects
+between its two ports itself.
+
+The test is two passes of March C-, the first with a solid background and
+the second with a checkerboard:
+
+========  ==========  ==============================
+Element   Addresses   Operations on each word
+========  ==========  ==============================
+0         up          write 0
+1         up          read 0, write 1
+2         up          read 1, write 0
+3         down        read 0, write 1
+4         down        read 1, write 0
+5         up          read 0
+========  ==========  ==============================
+
+"0" is the background and "1" its complement. The solid background is all
+zeros. The checkerboard word at address ``a`` is 0xAAAA... when ``a`` is even
+and 0x5555... when it is odd, so neighbouring bits and neighbouring words
+hold opposite values. The sequencer steps one operation a cycle over 1,024
+addresses, and each SRAM runs over its own depth: the 512-word SRAMs do
+nothing in the upper half. A pass is 1,024 + 4 x 2,048 + 1,024 = 10,240
+cycles, and the whole test, with the select changes and the last compare,
+takes 20,485 core cycles (204.85 us) from the start to the fall of ``BUSY``.
+
+A bank is tested as the function uses it, written through port B and read
+through port A. In the write cycle of elements 1 to 4, port A reads the
+element's next word while port B writes the current one, so both ports are
+active in the same cycle as in a pass, and that read is checked too. Each
+bank thus has both ports active in 4,092 cycles of each pass, 8,184 in a
+test.
+
+``dem_mbist`` sits beside the AXI4-Lite port's registers. It holds the
+element, the address and the background, and sends each operation to the
+collars as a registered command a cycle ahead of the collars' own
+registers, so the long command nets across the block get a whole cycle.
+Each ``dem_mbist_collar`` is placed at its SRAM's BIST pins. Its registers
+drive the pins (the data as two registers, for the even and the odd bits),
+and the read data goes into a register at the pins with no logic in front,
+as every functional read does. The compare runs in the next cycle against an
+expected word made in the collar from the command's value, the background
+and the address parity, delayed to meet the read. So no data bus crosses
+the block, and the compare stays off the SRAMs' read paths, which are the
+block's worst paths. A collar keeps a sticky fail flag and its first
+failing word address, and ``dem_mbist`` records which SRAM failed first.
+
+The BIST select pin has no timing arc in the kit's views, so it changes
+only while the port's functional and BIST enables are both low in the
+cycles before and after. The selects rise a cycle before the first command
+reaches the pins and fall two cycles after the last. A start is accepted
+only while ``ENABLE`` is 0 and the block is idle, and ``STATUS.IDLE`` reads 0
+during a test, so the table rules refuse every other access to the SRAMs.
+Either reset abandons a test. The BIST enables fall at the first edge at
+which the test sees the reset and the selects at the next, so no select
+changes next to an access. The test sees the AXI4-Lite reset through a
+register on ``s_axil_aclk``, since that reset's input budget leaves a core
+path no time.
+
+The sequencer and the collars sit behind one clock gate of their own, open
+from the start until the test ends and through either reset, so the
+workload's power may rise by no more than 1% (leakage and the gate's own
+clock pin). A test accesses every SRAM in every cycle, so its power is
+measured over its own window, and the static drop at that power, fed at the
+chip's crossings as for the busy window, is held to the specification's 3%
+with an aim of 1%. Every new flop is a scan flop on the core chains.
+
+The collars' paths into the BIST pins are test paths, not stages of the
+lanes or the combiner, whose stages start at their own registers. They run
+from a register to a pin through hold buffers, about a fifth of the period,
+and no placement would take them to 65% without added delay, so the stage
+check lists them as a test group with their figures and no floor.
+
+Scan covers the logic up to the SRAMs' pins, and the memory test covers the
+arrays and their periphery through the BIST port. The macros' internal
+multiplexers on the functional side, between the functional pins and the
+array, are covered by neither. A test leaves march data in every SRAM, so
+the twiddle table and the carrier map must be loaded again afterwards, as
+after a scan test. The block carries no spare cells, because every cell
+serves the function, so a fix after the masks are made needs new base
+layers.

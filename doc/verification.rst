@@ -93,7 +93,7 @@ Runs
 ----
 
 The times are Verilator wall-clock times of the RTL on one core, about 3 s
-for all nine runs. The cycle counts are core cycles at 10 ns.
+for all ten runs. The cycle counts are core cycles at 10 ns.
 
 ==============  =========  ======  ==========================================================
 Run             Cycles     Time    What it checks
@@ -152,7 +152,91 @@ Run             Cycles     Time    What it checks
                                    read back, a table read and a status read dropped by
                                    the AXI4-Lite reset, and a clean symbol after enabling
                                    again
+``mbist``       61,000     0.1 s   the memory test's reset values; a start refused while
+                                   enabled, during a test and while a window is finishing;
+                                   during a test ``IDLE`` 0, table accesses and setting
+                                   ``ENABLE`` refused, a write of 0 to ``CTRL`` and a second
+                                   start's SLVERR; a test abandoned by each reset, flags
+                                   cleared and the tables' contents read back; two full tests
+                                   against the model's length and result (the carrier map's
+                                   stuck bit, below); the tables loaded again and one
+                                   symbol checked against the model
 ==============  =========  ======  ==========================================================
+
+The ``mbist`` run is read from tests/memtest/mbist.hex, which the generator
+writes with the other cases, and it is the only run added since the cases
+were frozen at release 1.1. The other runs and their files are unchanged.
+
+Memory test in the testbench
+----------------------------
+
+The testbench reaches the design only at its ports, so a fault for the
+memory test to find must be in an SRAM model. The sign-off runs the carrier
+map on the project's own model of its macro (tb/map_sram_model.v), named as
+that macro's model in signoff/blowhole_dem_common.toml. It was written from
+the SRAM's datasheet and equals the kit's model in every access except one:
+a read through the BIST port of word 0x0A5 returns bit 6 as 1. The function
+never reads through that port, so the other runs see no change. The model
+serves the testbench only; the layout and the hand-off views use the kit's
+macro.
+
+The ``mbist`` run therefore expects ``MBIST_RESULT`` = 0x00A50204 (only the
+carrier map fails, first at word 0x0A5) and ``MBIST_CTRL`` = 0x6 (done and
+failed) after each full test. The model (``memory_test`` in
+model/dem_model.py) computes both from the March C- order and gives the
+length, 20,485 cycles. The bench sees the length only through polls of
+``MBIST_CTRL``, so it bounds the test between the last poll that reads
+``BUSY`` and the first that does not: 20,473 to 20,501 cycles must contain
+the model's figure, which leaves about 14 cycles unseen on either side.
+After the tests every SRAM holds march data. The model knows what, so the
+run reads the tables back, loads them again and checks a symbol whose pilot
+store words it has not yet written, with no bit masked.
+
+Memory test benches
+-------------------
+
+``make mbist-test`` (in CI, about 10 s) runs the block with the kit's SRAM
+models under tests/mbist/mbist_tb.sv, which drives the ports and reaches
+into the SRAM models only to plant faults and to watch their pins. The
+simulator plants each fault by writing the kit model's array after the
+clock edges that matter, never by editing a kit file.
+
+=================  ===========================================================================
+Run                What it checks
+=================  ===========================================================================
+``clean``          no fault: ``DONE``, no ``FAIL``, ``MBIST_RESULT`` 0; a refused start while
+                   enabled; during a test a table access, setting ``ENABLE`` and a second start
+                   refused with SLVERR, a write of 0 to ``CTRL`` answered OKAY; every bank's
+                   10,240 writes, 18,424 reads and 8,184 cycles with both ports active, each
+                   512-word SRAM's 5,120 writes and reads; the function after a test (tables
+                   loaded and read back, one 128-point symbol with its framing and count)
+``reset``          ``rst_n`` alone and ``s_axil_aresetn`` alone in the middle of a test: flags
+                   cleared, a new test passes
+``stuck0``,        a cell stuck at 0 and at 1, a cell that cannot rise, two addresses decoded
+``stuck1``,        to one word, a write that disturbs the neighbouring word, a stuck read data
+``transition``,    bit, two bits of one word bridged (found only by the checkerboard), and a
+``decoder``,       bank read disturbed by a write in the same cycle (found only by the read
+``coupling``,      ahead), spread over the FIFO, the twiddle table, the carrier map, the pilot
+``read_bit``,      store and the banks; each must give the expected ``FAIL`` bits,
+``bridge``,        ``FIRST_SRAM`` and ``FIRST_WORD``, the first failing word derived from the
+``two_port``       March C- order in the bench
+``first``          two SRAMs failing in the same cycle (the lower number is first) and a bank
+                   failing one cycle before a 512-word SRAM at the same word
+``map_model``      the kit's carrier map model and the project's side by side under 40,000
+                   random accesses through both ports, with select changes that keep the
+                   rule, then every word through both ports: they agree on every read
+                   except a BIST read of the stuck word, which differs only in bit 6
+=================  ===========================================================================
+
+A monitor on every macro (tests/mbist/sram_pin_monitor.sv) asserts in every
+run that no BIST select changes unless that port's functional and BIST
+enables are low at the edges before and after the change. It failed with 16
+violations on a copy of the RTL whose selects fell with the enables.
+
+These benches run in the simulator only, not in Verilator. The bench does
+not hold the checkerboard's polarity, since its bridge fault fails first at
+the same word under either polarity, and it does not check the carriers'
+values after a test, only their framing, count and index fields.
 
 The workload run is also the run whose activity gives the power figure.
 
@@ -225,35 +309,43 @@ Not covered
   ``python3 tests/gen_cases.py --taps T``.
 * Scan shift and the four-state reset simulation, which have scripts of their
   own.
+* A memory test fault in any SRAM but the carrier map, in the testbench. The
+  testbench can plant a fault only through the carrier map's model, so the
+  first-failure fields of the other seven collars and the banks' read ahead
+  are checked by the memory test's own benches (``make mbist-test``), which
+  the sign-off's mutant check does not run.
+* Same-address read-during-write collisions in a planted fault, since faults
+  are planted half a cycle after each edge, and what the SRAMs hold after a
+  test abandoned by a reset.
 
 Results
 -------
 
-These come from the sign-off command's release run R29 (runs/r29_release.rst),
-on the gated RTL of commit 668e436 and the routed block of release 1.3. The
-testbench, its cases and its bounds are the ones that signed off release 1.1
-and stayed frozen for releases 1.2 and 1.3, so every figure below is the
-same bench on the same RTL and the new netlists; R19 gave the same figures
-on release 1.2's netlists.
+These come from the sign-off command's run R32 (runs/r32_signoff.rst), on the
+RTL with the memory test and the routed block of release 1.4. The nine runs
+of release 1.1 to 1.3 are unchanged, with their cases and bounds; the
+``mbist`` run is the only one added.
 
 =====================================  ==================================================
 Check                                  Result
 =====================================  ==================================================
-bench on the RTL                       all nine runs pass
+bench on the RTL                       all ten runs pass, 2.6 s of simulation together
 ``symbol_cycles`` (bound 13,000)       12,699, as in release 1.1
 ``FIFO_PEAK`` in the workload (266)    195 words
-line and branch coverage (90%)         99.5% of lines, 97.6% of branches
-mutants (26 of 30, 14 of 20)           30 of 30 and 18 of 20 caught, two of each draw
-                                       proved equivalent, two survivors (see Mutants)
-gate simulation, synthesized netlist   all nine runs pass from three random starts and
+line and branch coverage (90%)         99.5% of lines, 97.9% of branches
+mutants (26 of 30, 14 of 20)           28 of 30 and 18 of 20 caught, two of each draw
+                                       proved equivalent, four survivors (see Mutants)
+gate simulation, synthesized netlist   all ten runs pass from three random starts and
                                        from all ones
-gate simulation, routed netlist        all nine runs pass from three random starts and
+gate simulation, routed netlist        all ten runs pass from three random starts and
                                        from all ones, on the netlist after the ECO stage
-                                       (18 of 18 items with the synthesized netlist)
+                                       (20 of 20 items with the synthesized netlist)
+project fault ``mbist_compare_masked``  caught by the ``mbist`` run (``MBIST_CTRL`` read
+                                       0x1 where 0x5 was expected)
 =====================================  ==================================================
 
-Release 1.1's runs R13 and R15 and release 1.2's runs R19 and R21 had
-passed the same 18 items on their own routed netlists. Both equivalent mutants of the draw of all modules touch the
+Releases 1.1 to 1.3 passed the same nine runs on their own routed
+netlists (R13, R15, R19, R21, R26, R29). Both equivalent mutants of the draw of all modules touch the
 clock gates: a gate's test enable stuck at 1, which only scan shift would
 show, and the AXI4-Lite configuration gate's address decode stuck at 1,
 which opens the gate on a coefficient write but changes no register, since
@@ -266,19 +358,49 @@ Clock gate activity
 The bench tests/gates/gate_activity_tb.sv (``make gate-activity``, in CI)
 checks what the frozen testbench cannot see at the ports: that each gate
 shuts when the plan shuts it. It drives three 128-point windows at one beat
-in 49 cycles and counts the edges of all 24 gated clocks. Over the three
-loads (17,561 cycles counted) every gate that the plan shuts passed no
-edge, the FIFO's access and read gates passed 726 and 371 edges against
-bounds of 768 and 384, the pass, lane and back-end gates opened in the
-passes and sweeps, and the AXI4-Lite configuration and coefficient gates
-opened only on writes to their own ranges (50 of 50 items). It reads the
-gates by hierarchical name, so it runs on the RTL only.
+in 49 cycles and counts the edges of all 25 gated clocks. Over the three
+loads every gate that the plan shuts passed no edge, the FIFO's access and
+read gates stayed under their bounds of 768 and 384 edges, the pass, lane
+and back-end gates opened in the passes and sweeps, the AXI4-Lite
+configuration and coefficient gates opened only on writes to their own
+ranges, and the memory test's gate passed no edge through the workload and
+20,485 edges during a test (55 of 55 items). It reads the gates by
+hierarchical name, so it runs on the RTL only.
 
 Mutants
 -------
 
-Both survivors are inputs of the input unit's idle term (rtl/dem_input.sv,
-``input_idle``) stuck at 1, and neither can change a port. ``STATUS.IDLE``,
+Two survivors are in the memory test's collars and two are inputs of the
+input unit's idle term.
+
+===============================================  =============================================
+Survivor                                         Why the testbench cannot see it
+===============================================  =============================================
+7: lane 1 bank 1's collar, bit 1 of the          The register holds the address of a read
+delayed read address stuck at 1                  until its compare, and it reaches a port only
+                                                 as ``FIRST_WORD`` when that SRAM fails. In the
+                                                 sign-off's bench only the carrier map can
+                                                 fail.
+15: the twiddle table collar's address bit 2     Every access of the test then goes to the
+inverted at the macro's BIST pin                 other word of a pair, consistently, and a
+                                                 fault-free SRAM answers the same; the
+                                                 expected word depends only on bit 0. The
+                                                 sign-off sets such a mutant aside only when
+                                                 its analysis finishes, which it did not here.
+===============================================  =============================================
+
+The memory test's own benches see both, as a copy of the RTL with each
+change made by hand showed: with bit 1 of the banks' delayed read address
+stuck at 1 the ``two_port`` run read ``MBIST_RESULT`` 0x00030780 where
+0x00010780 was expected, and with bit 2 of the twiddle table's BIST address
+inverted the ``transition`` run read 0x00F40102 where 0x00F00102 was
+expected, since a planted fault stays at its word whatever address reaches
+it. Those benches do not count in the sign-off's mutant check, so the two
+stay survivors there.
+
+The other two survivors are inputs of the input unit's idle term
+(rtl/dem_input.sv, ``input_idle``) stuck at 1, and neither can change a
+port. ``STATUS.IDLE``,
 which also decides whether a table access is made, is the AND of that term
 with three terms of the sequencer: the FIFO is empty, the loader is idle and
 no FIFO read is in flight. The input unit's term is the AND of "not
@@ -287,7 +409,7 @@ capturing", "context queue empty" and "no enabled tag in this cycle".
 ===========================================  ===============================================
 Survivor                                     Why no port can see it
 ===========================================  ===============================================
-99: context queue empty, stuck at 1          The queue holds one entry for each accepted tag
+101: context queue empty, stuck at 1         The queue holds one entry for each accepted tag
                                              whose tagged word has not reached the loader.
                                              The entry is added in the cycle the word is
                                              written to the FIFO and removed in the cycle
@@ -299,7 +421,7 @@ Survivor                                     Why no port can see it
                                              empty its tagged word is therefore in the FIFO
                                              or in the read pipeline, and the FIFO-empty or
                                              the read-in-flight term is already 0.
-105: "not capturing and queue empty",        This also drops the capture term. A capture
+107: "not capturing and queue empty",        This also drops the capture term. A capture
 stuck at 1                                   with a non-empty queue is the case above. With
                                              the queue empty, the tagged word of the window
                                              being captured has reached the loader, which
