@@ -216,6 +216,13 @@ proc delay_clock_leaf {leaf pins mean off arrivals_name} {
     insert_buffer -load_pins [list $leaf/A] -buffer_cell [lindex $::clock_leaf_delay_sizes 0] \
         -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
         -buffer_name $name -net_name $name
+
+    # The insertion appends digits to the names, so the buffer is found as
+    # the new driver of the leaf's input
+    foreach term [[$input getNet] getITerms] {
+        if {[$term isOutputSignal]} { set buffer [$term getInst] }
+    }
+    set name [$buffer getName]
     set best {}
     foreach cell $::clock_leaf_delay_sizes {
         replace_cell $name $cell
@@ -235,14 +242,14 @@ proc delay_clock_leaf {leaf pins mean off arrivals_name} {
     }
 
     # No gain: the buffer comes out again
-    set buffer [$::block findInst $name]
     set upstream [[$buffer findITerm A] getNet]
+    set net [$input getNet]
     [$buffer findITerm A] disconnect
+    [$buffer findITerm X] disconnect
     $input disconnect
     $input connect $upstream
-    set net [$::block findNet $name]
     odb::dbInst_destroy $buffer
-    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    odb::dbNet_destroy $net
 }
 
 proc tune_clock_leaves {aim} {
@@ -410,6 +417,45 @@ proc join_sram_bist_clocks {} {
             $term connect $net
         }
     }
+}
+
+# Tree buffers left with no load, where an SRAM's clock pins moved to
+# another net, are taken out, and so is a buffer that only they loaded. R32
+# carried four such leaves on the free tree, each toggling in every cycle.
+proc remove_empty_clock_buffers {} {
+    set removed 0
+    while {1} {
+        set empty {}
+        foreach inst [$::block getInsts] {
+            if {![string match clkbuf_* [$inst getName]] && ![string match sram_clock_delay_* [$inst getName]]} { continue }
+            set output [$inst findITerm X]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
+            set loads 0
+            foreach term [[$output getNet] getITerms] {
+                if {![$term isOutputSignal]} { incr loads }
+            }
+            if {$loads == 0 && ![llength [[$output getNet] getBTerms]]} { lappend empty $inst }
+        }
+        if {![llength $empty]} { break }
+        foreach inst $empty {
+            set output [[$inst findITerm X] getNet]
+            set input [[$inst findITerm A] getNet]
+            puts "Clock tree: [$inst getName] drives nothing and is taken out"
+            [$inst findITerm A] disconnect
+            [$inst findITerm X] disconnect
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            if {$input ne "NULL"} {
+                set wire [$input getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                    if {[info exists ::rerouted]} { incr ::rerouted }
+                }
+            }
+            incr removed
+        }
+    }
+    return $removed
 }
 
 proc balance_sram_clocks {{reparent 0}} {

@@ -52,6 +52,7 @@ estimate_parasitics -placement
 join_sram_bist_clocks
 estimate_parasitics -placement
 balance_sram_clocks
+remove_empty_clock_buffers
 balance_clock_trees placement
 detailed_placement
 check_clock_fanout 6_cts

@@ -117,6 +117,7 @@ for {set round 1} {$round <= 4} {incr round} {
     global_route -start_incremental
     tune_clock_leaves $clock_spread_aim
     balance_sram_clocks 1
+    remove_empty_clock_buffers
     set gaps [trim_balance_chain [insertion_gaps extracted]]
     puts "Clock balance sized on the extracted wires, round $round: gaps $gaps"
     reroute_changes $cells_round
