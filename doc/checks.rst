@@ -222,7 +222,7 @@ pins take the pass flags and not the sequencer's state.
 Seen to fail
 ------------
 
-Each check was run on a bad input to see that it fails. The three patches
+Each check was run on a bad input to see that it fails. The patches
 and the script in tests/faults are kept for this, and the sign-off command plants
 them as faults of the project (``[[fault]]`` in signoff/blowhole_dem_common.toml),
 each in a copy of the project and its build, where the check must pass
@@ -239,6 +239,11 @@ lane_extra_register   the patch, synthesis; ``make check-latency`` on the   ever
 gate_enable_high      the patch ties the re-indexer's sweep gate open;      every whole run
                       ``make gate-activity`` fails on
                       ``u_reindex.u_gate_sweep``
+mbist_compare_masked  the patch masks every collar's compare; the           every whole run
+                      testbench's ``mbist`` run fails (``MBIST_CTRL``
+                      0x1 where 0x5 is expected)
+supply_window_stale   the patch moves the committed busy window;            every whole run
+                      ``make check-supply-config`` fails on it
 stage_pin_register    the patch, the layout to the ECO stage;               release runs only, since it
                       ``make check-stages`` on every staged unit of the     builds the whole layout
                       routed block fails the lanes' new ``write`` stages
@@ -299,6 +304,12 @@ Gate activity  the FIFO's access gate held open        ``FAIL u_fifo.u_gate_acce
                                                        during the loads, expected at most 768``
 Power report   instances.tsv cut off inside a line     ``line 60926: 4 fields where the header
                                                        has 6`` (exit 1)
+Stage balance  the memory test group naming a macro    ``FAIL memory test: no timed test pin on
+               that does not exist                     u_lane9.u_bank0.u_macro`` (21 passed,
+                                                       1 failed)
+Floorplan      the release 1.4 layout before the       ``FAIL utilization: scan netlist 0.551 of
+               utilization waiver was set              1178743 um2 (target 0.52 +- 0.02)`` (R32's
+                                                       first pass)
 =============  ======================================  ==========================================
 
 What is not checked

@@ -553,7 +553,7 @@ timing views, and the sign-off's bench and mutant rules.
      - No change to the method. The stage check judges every layout, and a
        layout under the floor moves the region by its computation, never by
        delay.
-     - The stage check on the release 1.4 layout (runs/r32_signoff.rst).
+     - The stage check on the release 1.4 layout (runs/r36_signoff.rst).
    * - 42
      - Spare cells serve no function: about 720 cells and the revision
        byte's ties would do nothing on any die.
@@ -598,7 +598,7 @@ timing views, and the sign-off's bench and mutant rules.
        front, and the compare runs a cycle later against the expected word
        delayed to meet it. The layout fixes each of those registers at its
        own read data pin.
-     - Setup at sign-off on the release 1.4 layout (runs/r32_signoff.rst),
+     - Setup at sign-off on the release 1.4 layout (runs/r36_signoff.rst),
        where the collars' read registers and the lanes' capture registers
        share the worst read paths.
    * - 48

@@ -42,7 +42,8 @@ reset, and never on one of the sequencer's issue registers: in R19 chain 1's
 only reset flops were the pass flags, so a pass flag drove ``scan_out[1]``
 1.35 mm away and lengthened the issue nets (runs/r23_drift_trace.rst). A
 stripe without such a flop trades one with its neighbour. The routed
-netlist of the release 1.4 layout (run R32) has 4,274 scan flops, 823 of
+netlist of the release 1.4 layout (runs R32 and R36, whose chains are the
+same) has 4,274 scan flops, 823 of
 them the memory test's:
 
 =====  ===============  =====  ================================================
@@ -64,7 +65,7 @@ grouped by where the gates stay, at the centres of their registers, since
 the placement stage moves them there before it builds the tree.
 
 Which index the AXI4-Lite chain takes follows from where its flops lie (it
-was chain 4 in runs R06 and R32 and chain 5 in R19 and R29), so a test
+was chain 4 in runs R06 and R36 and chain 5 in R19 and R29), so a test
 program reads the clock of each chain from the list. Its ports are timed
 against ``clk`` in both modes like the other scan ports. In shift mode both
 clocks have the same 40 ns period with rising edges aligned, so that timing

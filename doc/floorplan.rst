@@ -451,28 +451,28 @@ The ECO stage reports every branch of the trees at both corners
 the tree cells above and below it, the clock at its input and output, its
 registers' earliest, latest and mean arrival and its enable's setup slack,
 then the registers on no gate and the SRAM clock pins. In the layout of
-run R32, the release 1.4 layout, at the slow corner:
+run R36, the release 1.4 layout, at the slow corner:
 
 ===========================  =====  =====  =====  =======  =======  =======  ======  ======
 Gate                         Flops  Above  Below  Gate     Leaves   Leaves   Spread  Enable
                                                   in       from     to               slack
 ===========================  =====  =====  =====  =======  =======  =======  ======  ======
-combiner                      933   4      5      0.880    1.954    2.079    0.125   2.146
-memory test                   821   3      6      0.668    1.955    2.095    0.140   1.594
-lane 0 stages B to W          240   6      4      1.145    1.991    2.055    0.064   2.003
-lane 1 stages B to W          240   5      4      1.076    1.958    2.021    0.063   1.933
-estimator 0                   227   6      4      1.121    1.998    2.086    0.087   2.372
-estimator 1                   227   5      5      1.035    1.960    2.041    0.081   2.272
-re-indexer sweep              190   5      4      1.048    1.992    2.098    0.106   1.942
-sequencer context             156   6      4      1.162    2.017    2.101    0.083   1.140
-input entry 0                 128   7      3      1.310    1.998    2.083    0.085   1.195
-FIFO access                    94   7      3      1.268    2.003    2.055    0.051   1.891
-sequencer passes               83   7      3      1.327    2.030    2.072    0.042   3.205
-pilot store read               64   7      3      1.328    2.028    2.079    0.051   2.269
-FIFO read                      57   7      3      1.330    2.032    2.082    0.049   2.851
-lane 0 sweep output            32   8      2      1.458    1.980    1.984    0.004   2.598
-re-indexer map read            16   8      2      1.459    1.981    1.987    0.007   3.335
-AXI4-Lite coefficients         72   12     3      1.410    2.034    2.037    0.003   7.837
+combiner                      933   4      5      0.886    1.972    2.102    0.130   2.313
+memory test                   821   3      6      0.670    1.954    2.102    0.148   1.572
+lane 0 stages B to W          240   6      4      1.155    2.004    2.071    0.067   2.149
+lane 1 stages B to W          240   5      4      1.081    1.962    2.020    0.058   2.071
+estimator 0                   227   6      4      1.123    2.001    2.084    0.083   2.530
+estimator 1                   227   5      5      1.046    1.971    2.041    0.070   2.436
+re-indexer sweep              190   5      4      1.054    1.994    2.110    0.117   2.091
+sequencer context             156   6      4      1.174    2.026    2.108    0.082   1.569
+input entry 0                 128   7      3      1.321    2.009    2.094    0.085   1.491
+FIFO access                    94   7      3      1.269    2.003    2.062    0.058   1.881
+sequencer passes               83   7      3      1.320    2.016    2.064    0.048   3.317
+pilot store read               64   7      3      1.334    2.024    2.074    0.050   2.238
+FIFO read                      57   7      3      1.327    2.016    2.062    0.046   2.827
+lane 0 sweep output            32   8      2      1.469    1.991    1.995    0.004   2.645
+re-indexer map read            16   8      2      1.469    1.992    1.998    0.006   3.282
+AXI4-Lite coefficients         72   12     3      1.422    2.046    2.049    0.003   7.852
 ===========================  =====  =====  =====  =======  =======  =======  ======  ======
 
 Times are in ns; Above and Below count tree cells from the port to the gate
@@ -503,7 +503,10 @@ net of the free core tree within 300 um: in R31 the tree builder had put
 the FIFO's clock pins on a leaf whose parent served registers north of the
 FIFO, and that leaf's wire ran round the macro, 0.06 ns late at the fast
 corner whatever the buffer. At the tree stage such moves changed other
-branches' loads, so only the ECO stage makes them.
+branches' loads, so only the ECO stage makes them. A tree buffer that such a
+move leaves driving nothing is then taken out (``remove_empty_clock_buffers``),
+at the tree stage and in each ECO round: the first release run's layout
+(R33) had carried four, each toggling in every cycle.
 
 With the memory test the core registers came out over 0.21 to 0.24 ns at
 the slow corner on the routed wires, each time with a few leaves at either
@@ -546,30 +549,30 @@ the ECO stage; it also stops there
 when the core registers spread over more than 0.20 ns at the slow corner,
 when an SRAM or BIST clock pin lies outside the registers' window at any
 corner, or when a gate's enable misses setup. The report after the ECO
-stage in run R32, on extracted wires (the SRAM rows count the clock and
+stage in run R36, on extracted wires (the SRAM rows count the clock and
 BIST clock pins):
 
 ============  ======  =========  ======  =====  =====  =====  =====
 Clock         Corner  Sinks      Count   Min    Max    Mean   Skew
 ============  ======  =========  ======  =====  =====  =====  =====
-clk           slow    registers  4,050   1.931  2.101  2.021  0.170
-clk           slow    SRAMs      24      1.972  2.070  2.010  0.098
-s_axil_aclk   slow    registers  224     2.008  2.049  2.032  0.040
-clk           typ     registers  4,050   1.212  1.323  1.275  0.110
-clk           typ     SRAMs      24      1.234  1.289  1.257  0.055
-s_axil_aclk   typ     registers  224     1.251  1.286  1.273  0.035
-clk           fast    registers  4,050   0.801  0.896  0.846  0.096
-clk           fast    SRAMs      24      0.817  0.856  0.834  0.038
-s_axil_aclk   fast    registers  224     0.839  0.863  0.854  0.024
+clk           slow    registers  4,050   1.945  2.110  2.030  0.165
+clk           slow    SRAMs      24      1.961  2.063  2.010  0.101
+s_axil_aclk   slow    registers  224     2.020  2.057  2.043  0.036
+clk           typ     registers  4,050   1.209  1.328  1.281  0.120
+clk           typ     SRAMs      24      1.227  1.286  1.259  0.059
+s_axil_aclk   typ     registers  224     1.255  1.287  1.276  0.033
+clk           fast    registers  4,050   0.799  0.897  0.851  0.097
+clk           fast    SRAMs      24      0.813  0.866  0.836  0.053
+s_axil_aclk   fast    registers  224     0.837  0.861  0.851  0.024
 ============  ======  =========  ======  =====  =====  =====  =====
 
-All times are in ns. The means differ by 0.011 ns at the slow corner,
-0.002 ns at the typical and 0.008 ns at the fast one (the sign-off's own
-figures are in runs/r32_signoff.rst). The core registers spread over
-0.170 ns at the slow corner, against 0.161 ns in R26 and 0.439 ns in R19,
-and the SRAM and BIST clock pins lie inside their window at every corner.
-The core tree's insertion delay is 2.02 ns at the slow corner, against
-2.01 ns in R26.
+All times are in ns. The means differ by 0.013 ns at the slow corner,
+0.005 ns at the typical and 0.001 ns at the fast one in the flow's timing,
+and by 0.008, 0.008 and 0.001 ns in the sign-off's (runs/r36_signoff.rst).
+The core registers spread over 0.165 ns at the slow corner, against
+0.161 ns in R26 and 0.439 ns in R19, and the SRAM and BIST clock pins lie
+inside their window at every corner. The core tree's insertion delay is
+2.03 ns at the slow corner, against 2.01 ns in R26.
 
 Timing repair
 -------------

@@ -3,16 +3,16 @@ Integration notes
 
 Blowhole-DEM is delivered as one flat hard macro, ``blowhole_dem``. This page
 gives what the chip level needs to place, connect, time, power and test it.
-Every figure comes from the routed block of run R26 (runs/r26_signoff.rst),
-laid out by the scripts of commit 7e931c1 from the gated RTL of commit
-668e436 and signed off, unless a paragraph names another run. Release 1.3
-is that block with the denser Metal2 fill of run R27, rebuilt from a clean
-clone in the release run R29 (runs/r29_release.rst). Release 1.2 was the
-block of run R19, rebuilt in run R21; the views of release 1.3 differ from
-its views in the placement of the issue logic and the sequencer's control,
-the clock trees' balance buffers, the routes and the metal fill, not in
-function. Release 1.1 was the block of run R13 and release 1.0 that of
-run R08.
+Figures come from the routed block of run R36 (runs/r36_signoff.rst), the
+RTL with the memory test laid out and signed off, where a paragraph names
+R36, and from run R26 (runs/r26_signoff.rst), the block of release 1.3,
+where it names R26. Release 1.4 is the block of R36, rebuilt from a clean
+clone in the release run R37 (runs/r37_release.rst). Its views differ from
+release 1.3's by the memory test (doc/plan.rst, Memory test): its 823
+flops, two AXI4-Lite registers and the SRAMs' BIST ports in use, and the
+layout around them. Release 1.3 was the block of R26 with R27's fill,
+rebuilt in R29; release 1.2 the block of R19, rebuilt in R21; release 1.1
+that of R13 and release 1.0 that of R08.
 
 Views
 -----
@@ -46,23 +46,23 @@ View                               Where       Contents
 ``make handoff`` rebuilds every view from the committed sources, and
 ``make update-views`` copies the committed ones from a build into
 ``views/``. ``make signoff`` then checks them (the sign-off's ``rebuilt``
-check). The build products of release run R29 had these checksums:
+check). The build products of release run R37 had these checksums:
 
 =================================  ================================================================
 File in build/views/               SHA-256
 =================================  ================================================================
-``blowhole_dem.gds``               ``8144c7f8203fac83fc2558a1cd5c375c161d6b99252fd4dac26aa2bf6fb05fec``
-``blowhole_dem.v``                 ``1818d447899adc9b3a295545678ac8ad7cc7833ee7b1f7309e70216fa3ad0d5c``
-``blowhole_dem_power.v``           ``6b0917e8767c32bfd5196962a6ff6450691270d14ca7a935fa1df9c5d544cdd2``
-``blowhole_dem_slow.spef``         ``ed1375d37859828fcc270f380e45a6281829d09507aa6c7d3dfbaa9e8cefb3ba``
-``blowhole_dem_fast.spef``         ``8d469595ed6b54f39386b921bfd87b348ba0aafe0f9bb6d669aa307713a4d9ab``
+``blowhole_dem.gds``               ``31c2e9debf1ecf598bf3a9526b247a1dc80207ab545e03b4e096819d4a28f062``
+``blowhole_dem.v``                 ``644b01fae80e3fedcbc6e25c9b932321834d8da415057177d9c0abf943ecae54``
+``blowhole_dem_power.v``           ``71192f3a35450d1ca1e993df339d75eabd7dad6b7bbc66ba47775061121f9840``
+``blowhole_dem_slow.spef``         ``bc09367829792ea9b9747cc1a5d0ad2a75998d8041641902a1b4056d35601332``
+``blowhole_dem_fast.spef``         ``ca7d10d478e92e320e1703dbfa0983078b94e4ad038fd05d7641caeb337b1919``
 =================================  ================================================================
 
 The GDS is written without dates in its headers, so its checksum names the
-layout, not one build: the working build of R26 with R27's fill and the
-release builds of R28 and R29 gave the same GDS, netlists and SPEF, byte
-for byte. The flow checks every GDS it writes for dated headers
-(``flow/check_gds_dates.py``). Release 1.2's GDS was ``87fb0b27...``.
+layout, not one build: the working build of R36 and the release build of
+R37 gave the same GDS, netlists and SPEF, byte for byte. The flow checks
+every GDS it writes for dated headers (``flow/check_gds_dates.py``).
+Release 1.3's GDS was ``8144c7f8...`` and release 1.2's ``87fb0b27...``.
 
 Each Liberty view was written in a session of its own, from its mode's SDC
 without the driving cells, so the fast view carries the fast clock-to-output
@@ -124,8 +124,8 @@ chip's to fill.
 The block's timing assumed exactly its own fill. The flow's extraction
 counts it (1.2% more net capacitance), and ``make fill-timing`` times the
 block with it, and with it taken as grounded metal as an upper bound, at
-both corners in both modes, with no limit missed (setup +0.932 ns and hold
-+0.103 ns with fill in R26). The sign-off's own extraction leaves DEF fill
+both corners in both modes, with no limit missed (setup +1.019 ns and hold
++0.101 ns with fill in R36). The sign-off's own extraction leaves DEF fill
 out, so the sign-off's timing is that of the block without fill, which
 differs from it by a few picoseconds. TopMetal2 fill over the block lies
 above the supply straps only and changes no signal's timing.
@@ -178,15 +178,15 @@ end at the same mean insertion delay, within 0.02 ns at every corner.
 =====================  ======  =================  ======  ======
 Clock, sinks           Corner  Insertion delay    Mean    Skew
 =====================  ======  =================  ======  ======
-``clk``, registers     slow    1.931 to 2.101 ns  2.021   0.170
-``clk``, SRAMs         slow    1.972 to 2.070 ns  2.010   0.098
-``s_axil_aclk``        slow    2.008 to 2.049 ns  2.032   0.040
-``clk``, registers     typ     1.212 to 1.323 ns  1.275   0.110
-``clk``, SRAMs         typ     1.234 to 1.289 ns  1.257   0.055
-``s_axil_aclk``        typ     1.251 to 1.286 ns  1.273   0.035
-``clk``, registers     fast    0.801 to 0.896 ns  0.846   0.096
-``clk``, SRAMs         fast    0.817 to 0.856 ns  0.834   0.038
-``s_axil_aclk``        fast    0.839 to 0.863 ns  0.854   0.024
+``clk``, registers     slow    1.945 to 2.110 ns  2.030   0.165
+``clk``, SRAMs         slow    1.961 to 2.063 ns  2.010   0.101
+``s_axil_aclk``        slow    2.020 to 2.057 ns  2.043   0.036
+``clk``, registers     typ     1.209 to 1.328 ns  1.281   0.120
+``clk``, SRAMs         typ     1.227 to 1.286 ns  1.259   0.059
+``s_axil_aclk``        typ     1.255 to 1.287 ns  1.276   0.033
+``clk``, registers     fast    0.799 to 0.897 ns  0.851   0.097
+``clk``, SRAMs         fast    0.813 to 0.866 ns  0.836   0.053
+``s_axil_aclk``        fast    0.837 to 0.861 ns  0.851   0.024
 =====================  ======  =================  ======  ======
 
 The block gates its own clocks. 25 clock gates (``sg13g2_slgcp_1``, 22 on
@@ -204,7 +204,7 @@ below. In scan shift every gate is held open by ``scan_en`` (its test
 enable), and every gate is open while a reset that its registers take is
 asserted, so reset and scan need nothing from the chip.
 
-These are the project's clock report after the ECO stage of run R32
+These are the project's clock report after the ECO stage of run R36
 (``build/layout/reports/8_eco_clocks.rpt``), each sink's arrival taken
 midway between its early and late value, with the clock pins driven as by
 ``sg13g2_buf_4``, as the SDC states. The SRAM rows count the SRAMs' clock
@@ -215,25 +215,25 @@ a range of input slews.
 The chip level must deliver the two clock pins with their rising edges
 aligned, and any skew between them adds to the paths between the domains.
 The ECO stage reports their worst slack (``8_eco_domains.rpt``, the flow's
-timing of R32 on extracted wires):
+timing of R36 on extracted wires):
 
 ==========================  ======  ==========  =========
 Paths                       Corner  Setup (ns)  Hold (ns)
 ==========================  ======  ==========  =========
-``clk`` to ``s_axil_aclk``  slow    3.000       0.628
-``clk`` to ``s_axil_aclk``  typ     4.128       0.373
-``clk`` to ``s_axil_aclk``  fast    4.760       0.211
-``s_axil_aclk`` to ``clk``  slow    2.161       0.488
-``s_axil_aclk`` to ``clk``  typ     4.545       0.270
-``s_axil_aclk`` to ``clk``  fast    4.768       0.157
+``clk`` to ``s_axil_aclk``  slow    2.933       0.632
+``clk`` to ``s_axil_aclk``  typ     4.079       0.373
+``clk`` to ``s_axil_aclk``  fast    4.726       0.224
+``s_axil_aclk`` to ``clk``  slow    2.284       0.505
+``s_axil_aclk`` to ``clk``  typ     4.536       0.277
+``s_axil_aclk`` to ``clk``  fast    4.766       0.167
 ==========================  ======  ==========  =========
 
 A ``s_axil_aclk`` pin that is late against ``clk`` takes its lateness from
 the hold of the paths from the core to the AXI4-Lite registers, and a late
 ``clk`` pin from the paths the other way. Keeping the 0.05 ns that the
 block's own ECO keeps for the difference between its timing and the
-sign-off's, the chip may deliver ``s_axil_aclk`` at most 0.16 ns after
-``clk`` and ``clk`` at most 0.10 ns after ``s_axil_aclk``, at every
+sign-off's, the chip may deliver ``s_axil_aclk`` at most 0.17 ns after
+``clk`` and ``clk`` at most 0.11 ns after ``s_axil_aclk``, at every
 corner (release 1.3 allowed 0.11 and 0.14 ns); the setup slack between the domains allows far more. The top's own
 flops that talk to the block should be balanced to the block's registers,
 that is to the pin plus the insertion delay above, not to the clock pins.
@@ -275,8 +275,8 @@ at the fast corner (sign-off, R26).
 Hold margin for flat timing
 ---------------------------
 
-Inside the block the worst hold slack at the fast corner is +0.092 ns
-(sign-off, R26; +0.289 ns at the slow corner), and the ECO stage keeps at
+Inside the block the worst hold slack at the fast corner is +0.102 ns
+(sign-off, R36; +0.292 ns at the slow corner), and the ECO stage keeps at
 least 0.05 ns in the flow's own timing. That is the margin that a flat
 analysis at the chip level has before a path inside the block misses hold,
 for example through a different extraction or clock arrival at the block's
@@ -308,14 +308,14 @@ The block has eight mux-D scan chains, from ``scan_in[i]`` to
 =====  ===============  =====
 Chain  Clock            Flops
 =====  ===============  =====
-0      ``clk``          461
-1      ``clk``          461
-2      ``clk``          461
-3      ``clk``          461
-4      ``clk``          461
-5      ``s_axil_aclk``  223
-6      ``clk``          461
-7      ``clk``          462
+0      ``clk``          578
+1      ``clk``          579
+2      ``clk``          578
+3      ``clk``          579
+4      ``s_axil_aclk``  224
+5      ``clk``          578
+6      ``clk``          579
+7      ``clk``          579
 =====  ===============  =====
 
 The index of the AXI4-Lite chain follows from placement, so a test program
@@ -323,7 +323,7 @@ takes each chain's clock and order from ``views/blowhole_dem_scan_chains.txt``,
 which matches the layout that the sign-off checked. Its ports are timed
 against ``clk``, which is the same in shift mode. ``scan_en`` has no timing
 arc in either mode's Liberty view, because each mode holds it constant. It
-drives 3,451 flops and 24 clock gates through a tree of 498 buffers, so
+drives 4,274 flops and 25 clock gates through a tree of 618 buffers (R36), so
 the chip level must treat it as static and let it settle for a whole 40 ns
 shift period before the first shift edge and before the edge after the
 last one. The block defines no capture timing of its own. A shift can write
@@ -362,7 +362,17 @@ write paths behind the BIST port, with both ports of each bank active
 together; scan covers the logic up to the SRAMs' pins. Neither covers the
 macros' internal multiplexers between the functional pins and the array.
 
-{TEST_POWER_PARAGRAPH}
+A test accesses every SRAM in every cycle. Over its own window it draws
+38.40 mW at the typical corner (``make test-power``, R36), of which the
+SRAMs take 29.03 mW, the memory test's own registers 3.85 mW and the clock
+network 3.37 mW; the power analysis undercounts the two-port banks as
+noted under Power, most of all here, since a test uses both ports of every
+bank. The static drop at that power, fed only at the chip's TopMetal2
+crossings as for the busy window, is 0.034% on VDD (0.41 mV, at the pilot
+store's pins) and 0.035% on VSS (``make test-supply``, R36), against the
+specification's 3% and the block's 1% aim. A test is shorter and draws less
+than a symbol's busy phase (57.5 mW), so it sets no new peak for the
+chip's supply.
 
 The testbench's memory test runs the carrier map on a model of the
 project's own with one stuck bit (doc/verification.rst). That model serves
@@ -373,21 +383,32 @@ Power
 -----
 
 The sustained workload (four continuous 2,048-point symbols at three
-segments, one beat in 49 cycles) draws 5.594 mW at the typical corner over
-the whole run (``make power-report``, R26), of which 1.59 mW is the clock
-network, 1.66 mW the registers and 1.46 mW the SRAMs. Release 1.1 drew
-12.265 mW on the same workload (R16). The draw depends on the phase,
-because the gates shut most of the registers while the block only loads:
+segments, one beat in 49 cycles) draws 5.726 mW at the typical corner over
+the whole run (``make power-report``, R36), of which 1.75 mW is the clock
+network, 1.69 mW the registers and 1.46 mW the SRAMs. Release 1.3 drew
+5.594 mW (R26) and release 1.1 12.265 mW (R16) on the same workload. The
+draw depends on the phase, because the gates shut most of the registers
+while the block only loads:
 
-==========================  ==========  ============
-Phase                       Time share  Power (mW)
-==========================  ==========  ============
-load, between symbols         84.5 %         2.924
-busy, passes and sweeps       11.5 %        57.083
-setup, table writes            4.0 %         2.775
-==========================  ==========  ============
+==========================  ==========  ============  ============
+Phase                       Time share  R36 (mW)      R26 (mW)
+==========================  ==========  ============  ============
+load, between symbols         84.5 %         3.024         2.924
+busy, passes and sweeps       11.5 %        57.469        57.083
+setup, table writes            4.0 %         2.868         2.775
+==========================  ==========  ============  ============
 
-A chip-level budget should take the busy phase's 57 mW as the block's peak,
+The memory test adds 0.132 mW (2.4%) to the workload, over the 1% that the
+plan allowed for it. Instance by instance against R26 on the same
+workload, 0.121 mW of it is the ungated part of the core clock tree, most
+at its leaves (0.64 mW in R26, 0.86 mW in R36), and 0.035 mW the memory
+test's registers, whose read data inputs follow every functional read
+while their clock is stopped; the memory test's own gated branch passes no
+edge. The free tree has 125 buffers against 116, while the test's own
+branch spreads over the whole block from a gate three cells below the
+root; why the free tree draws 10% more was not traced (runs/r36_signoff.rst).
+
+A chip-level budget should take the busy phase's 58 mW as the block's peak,
 held for about 12,700 core cycles (127 us) of every 103,500 at this rate,
 long against any decoupling. Note that the power analysis undercounts the
 SRAMs: it charges a two-port bank's port for the square of its access
@@ -406,8 +427,9 @@ net that it crosses, as the flow platform's chip grid has them. The
 sign-off judged the block's static drop on that feed alone: ideal sources
 at the 1,596 VDD and 1,587 VSS crossings, with the stripes' phase taken
 from the block's lower edge as the platform's grid puts them from its core,
-and the busy window's power (57.1 mW). The worst drop is 0.044% on VDD
-(0.53 mV, at the twiddle table's pins) and 0.023% on VSS (R26). The
+and the busy window's power (57.5 mW). The worst drop is 0.044% on VDD
+(0.53 mV, at the twiddle table's pins) and 0.024% on VSS (R36; 0.044% and
+0.023% in R26). The
 specification allows 3% per rail, and the drops of the levels add: the
 chip's own drop from its supply down to the crossings comes on top of the
 block's 0.044%, and the block keeps its own share under 1%. With every
@@ -420,7 +442,9 @@ Clone record
 
 ``views/blowhole_dem_clones.csv`` lists every set of registers that always
 hold the same value, found from their input logic, with each register's
-cell, origin, load count and position: 67 registers in 31 groups in R26.
+cell, origin, load count and position: 447 registers in 114 groups in R36
+(67 in 31 groups in R26; the memory test's collars hold many registers
+that always agree, such as every single-port collar's enables).
 Most are copies that the RTL writes on purpose, such as each arm's copy of
 the re-indexer's bank read address and bank select, the lanes' sweep bank
 delay and each bank's pass flag. The others coincide by construction, such

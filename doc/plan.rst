@@ -692,10 +692,12 @@ register on ``s_axil_aclk``, since that reset's input budget leaves a core
 path no time.
 
 The sequencer and the collars sit behind one clock gate of their own, open
-from the start until the test ends and through either reset, so the
-workload's power may rise by no more than 1% (leakage and the gate's own
-clock pin). A test accesses every SRAM in every cycle, so its power is
-measured over its own window, and the static drop at that power, fed at the
+from the start until the test ends and through either reset, so that the
+workload's power rises by no more than 1%, the aim of this release. The
+release measured 2.4% (5.726 against 5.594 mW), most of it in the ungated
+part of the clock tree, whose growth was not traced (runs/r36_signoff.rst).
+A test accesses every SRAM in every cycle, so its power is measured over
+its own window, and the static drop at that power, fed at the
 chip's crossings as for the busy window, is held to the specification's 3%
 with an aim of 1%. Every new flop is a scan flop on the core chains.
 

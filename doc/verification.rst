@@ -321,7 +321,7 @@ Not covered
 Results
 -------
 
-These come from the sign-off command's run R32 (runs/r32_signoff.rst), on the
+These come from the sign-off command's run R36 (runs/r36_signoff.rst), on the
 RTL with the memory test and the routed block of release 1.4. The nine runs
 of release 1.1 to 1.3 are unchanged, with their cases and bounds; the
 ``mbist`` run is the only one added.
@@ -340,7 +340,7 @@ gate simulation, synthesized netlist   all ten runs pass from three random start
 gate simulation, routed netlist        all ten runs pass from three random starts and
                                        from all ones, on the netlist after the ECO stage
                                        (20 of 20 items with the synthesized netlist)
-project fault ``mbist_compare_masked``  caught by the ``mbist`` run (``MBIST_CTRL`` read
+fault ``mbist_compare_masked``         caught by the ``mbist`` run (``MBIST_CTRL`` read
                                        0x1 where 0x5 was expected)
 =====================================  ==================================================
 

@@ -394,3 +394,109 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0 (862 rules, extra rules included)
      - R29's layout
      - r30_extra_drc.rst
+   * - R31
+     - 4e43167 to 3ccb776
+     - twelve trial layouts of the memory test's netlist, to the ECO stage:
+       collars at their BIST pins, read registers fixed at their pins, the
+       tree's skew bound, BIST clock pins joined, end leaves sized, late
+       SRAM clock pins fed from another tree net (a to k stopped on the
+       clock rules; l passed)
+     - 51,801 (l)
+     - +0.955 at route (a) to +0.924 after the ECO (l); +0.245 at route
+       in i
+     - 0
+     - n/a
+     - none
+     - 0
+     - same L
+     - r31_memory_test_layouts.rst
+   * - R32
+     - 0d0dd76, 2894855
+     - release 1.4's layout from the floorplan on; ``make signoff
+       SIGNOFF_FLAGS=--record``: SIGNOFF PASS (31 checks), every own check
+       passes, starting utilization waived (55.1%); a first pass failed
+       faults, record and the floorplan check
+     - 51,801
+     - +0.933 (sign-off)
+     - 0
+     - +0.265 (slow), +0.104 (fast, sign-off)
+     - none
+     - 0
+     - 731,250 (cells)
+     - r32_signoff.rst
+   * - R33
+     - e5c079a
+     - first release run of release 1.4 from a clean clone: SIGNOFF PASS
+       with the release bars (32 checks, faults 6 of 6) and every own
+       check; not kept, since its layout carried four clock buffers that
+       drove nothing
+     - 51,801
+     - +0.933 (sign-off)
+     - 0
+     - +0.265 (slow), +0.104 (fast, sign-off)
+     - none
+     - 0
+     - R32's layout, byte for byte
+     - r33_release_candidate.rst
+   * - R34
+     - e5c079a
+     - the kit's density deck on R33's GDS: every block window passes
+       every window rule; failures only in windows that overlap the notch
+       and in the chip-wide minima
+     - 51,801
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - window rules as in R27
+     - R32's layout
+     - r33_release_candidate.rst
+   * - R36
+     - 1055974
+     - the layout built again from the tree stage with no clock buffer
+       left driving nothing; ``make signoff SIGNOFF_FLAGS=--record``:
+       SIGNOFF PASS (31 checks), every own check passes
+     - 52,098
+     - +1.029 (sign-off)
+     - 0
+     - +0.292 (slow), +0.102 (fast, sign-off)
+     - none
+     - 0
+     - 734,358 (cells)
+     - r36_signoff.rst
+   * - R37
+     - 3b1c899
+     - release 1.4 from a clean clone, ``make signoff
+       SIGNOFF_FLAGS=--release``: SIGNOFF PASS with the release
+       bars (32 checks, lock, faults 6 of 6); every own check passes; GDS
+       equal to R36's
+     - 52,098
+     - +1.029 (sign-off)
+     - 0
+     - +0.292 (slow), +0.102 (fast, sign-off)
+     - none
+     - 0
+     - R36's layout, byte for byte
+     - r37_release.rst
+   * - R38
+     - 3b1c899
+     - the kit's density deck on release 1.4's GDS
+     - 52,098
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - window rules as in R27
+     - R36's layout
+     - r37_release.rst
+   * - R39
+     - 3b1c899
+     - the kit's extra DRC rules, once, on release 1.4's filled GDS
+     - 52,098
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0 (862 rules, extra rules included)
+     - R36's layout
+     - r37_release.rst
