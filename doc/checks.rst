@@ -82,11 +82,21 @@ modes at both corners and fails on any setup, hold, slew or capacitance
 miss with the fill as extracted or taken as grounded metal, since the
 sign-off's own extraction leaves the fill out. ``make signoff`` runs both
 of the last two with the other checks. Release 1.5 adds ``make
-check-density-windows``, which reads the markers of ``make density`` and
-fails on any window wholly inside the L and on any marker of the deck's
-other rules, leaving the chip-wide minima and the windows that overlap the
-notch to the chip (doc/integration.rst, Fill); until then those marker
-files were read by hand.
+check-density-windows``, which stands in for the kit's density deck (``make
+density``) because the deck cannot judge a block with a notch. The deck
+steps 800 um windows by 400 um over the block's bounding box and counts the
+notch, which holds none of the block's shapes, as empty window area, and it
+takes its chip-wide minima over the bounding box too. On the release GDS
+the deck fails with 41 markers (R45, runs/r44_release.rst). Of these, 32
+lie in six of the nine windows that overlap the notch (AFil.g2, M1Fil.h,
+M4Fil.h and M5Fil.h in five each, M2Fil.h and M3Fil.h in six), and nine are
+the chip-wide minima AFil.g, GFil.g, M1.j to M5.j, TM1.c and TM2.c. Both
+kinds are the chip's to meet (doc/integration.rst, Metal fill and density).
+The check reads the deck's markers, counts the minima and the windows over
+the notch, and fails on any marker in a window wholly inside the L and on
+any marker of the deck's other rules. On the release GDS it found no marker
+in the nine block windows and none from the other rules (4 passed, 0
+failed, R45). Until then the marker files were read by hand.
 
 They read the placed DEF once the layout has written one (``PLACED_DEF``),
 and the synthesized netlist before that. The first line of each report says
@@ -359,3 +369,8 @@ path per endpoint, the one with the least slack, so a longer path with more
 slack into the same pin is not seen. The clone record does not merge
 registers whose clocks come from different clock-gate cells, even when the
 gates share an enable.
+
+The density check sees only the windows that the deck reports as failing,
+so it gives no margin for the block's windows. R27 measured those on
+release 1.3's layout (runs/r27_density.rst), and they were not measured
+again for release 1.5.
