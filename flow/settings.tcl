@@ -66,6 +66,9 @@ set strap_tm1_offset 13.6
 # Scan
 set scan_chains 8
 set scan_balance 0.10
+# The AXI4-Lite port's chain keeps index 6, on which the constraints time
+# its scan ports with that port's clock.
+set scan_fixed_chains {s_axil_aclk 6}
 set scan_twins {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
