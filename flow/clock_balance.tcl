@@ -14,7 +14,7 @@ proc insertion_gaps {estimate} {
         estimate_parasitics -$estimate
     }
     set gaps {}
-    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    foreach corner [function_corners] {
         set means {}
         foreach clock {clk s_axil_aclk} {
             set arrivals [lmap sink [clock_sinks $clock] { sink_arrival [lindex $sink 0] $clock $corner }]
@@ -101,7 +101,7 @@ proc chain_buffer_delays {} {
         error "the AXI4-Lite clock has no balance chain to measure"
     }
     set delays {}
-    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    foreach corner [function_corners] {
         set in [sink_arrival [get_pins [[lindex $chain 0] getName]/A] s_axil_aclk $corner]
         set out [sink_arrival [get_pins [[lindex $chain end] getName]/X] s_axil_aclk $corner]
         dict set delays $corner [expr {($out - $in) / [llength $chain]}]
@@ -133,7 +133,7 @@ proc chain_correction {gaps delays} {
 # Mean insertion delay of the AXI4-Lite registers by corner
 proc axil_means {} {
     set means {}
-    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    foreach corner [function_corners] {
         set arrivals [lmap sink [clock_sinks s_axil_aclk] { sink_arrival [lindex $sink 0] s_axil_aclk $corner }]
         dict set means $corner [lindex [summary $arrivals] 3]
     }
@@ -322,7 +322,7 @@ proc tune_clock_leaves {aim} {
 # mean at the slow corner while inside the window at both.
 proc register_windows {} {
     set windows {}
-    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    foreach corner [function_corners] {
         set arrivals {}
         foreach sink [clock_sinks clk] {
             lassign $sink pin kind

@@ -63,8 +63,9 @@ puts "Clock trees: [expr {[clock seconds] - $start}] s"
 # The constraints count port delays from the registers' mean clock arrival,
 # which exists only now, so they are read again.
 set ::clock_tree_built 1
-read_checked_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_checked_sdc $::env(SDC_FILE) func
+load_shift_mode
+propagate_clocks
 check_constraints 6_cts
 
 # Timing repair at both corners

@@ -51,7 +51,7 @@ proc report_clock_balance {stage clocks bound} {
     set fh [open $report w]
     puts $fh [format "%-12s %-6s %-9s %6s %8s %8s %8s %8s" clock corner sinks count min max mean skew]
     set faults {}
-    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    foreach corner [function_corners] {
         set means {}
         foreach clock $clocks {
             set by_kind {all {} register {} sram {}}
@@ -185,7 +185,7 @@ proc report_clock_branches {stage spread_bound} {
     set fh [open $report w]
     puts $fh "clock branches after $stage, arrivals in ns; above: tree cells from the port to the gate, below: from the gate to the leaves"
     set faults {}
-    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    foreach corner [function_corners] {
         puts $fh ""
         puts $fh [format "%-34s %-6s %5s %5s %5s %8s %8s %8s %8s %8s %7s %9s" \
             branch corner sinks above below gate_in gate_out leaf_min leaf_max leaf_mean spread en_slack]
@@ -246,24 +246,26 @@ proc report_clock_branches {stage spread_bound} {
 
 # Paths between the two clocks
 # Worst setup and hold slack of the paths from each clock's registers to the
-# other's, at each corner. The integration notes derive from the hold slack
-# how far apart the chip may deliver the two clock pins.
+# other's, in each mode and at each corner, against the constraints' skew
+# budget between the clocks.
 proc report_domain_slack {stage} {
     set report $::report_dir/${stage}_domains.rpt
     set fh [open $report w]
-    puts $fh "paths between the clocks after $stage, worst slack in ns"
-    puts $fh [format "%-26s %-6s %8s %8s" direction corner setup hold]
+    puts $fh "paths between the clocks after $stage, worst slack in ns, with the skew budget between the clocks"
+    puts $fh [format "%-26s %-10s %8s %8s" direction scene setup hold]
     foreach {from to} {clk s_axil_aclk s_axil_aclk clk} {
-        foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        foreach scene [sta::scenes] {
+            set_mode [sta::scene_mode_name $scene]
             set slacks {}
             foreach delay {max min} {
-                set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -scene $corner -group_path_count 1]
-                if {![llength $paths]} { error "no $delay path from $from to $to at $corner" }
+                set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -scene [$scene name] -group_path_count 1]
+                if {![llength $paths]} { error "no $delay path from $from to $to in [$scene name]" }
                 lappend slacks [get_property [lindex $paths 0] slack]
             }
-            puts $fh [format "%-26s %-6s %8.3f %8.3f" "$from to $to" $corner {*}$slacks]
+            puts $fh [format "%-26s %-10s %8.3f %8.3f" "$from to $to" [$scene name] {*}$slacks]
         }
     }
+    set_mode func
     close $fh
     puts [exec cat $report]
 }

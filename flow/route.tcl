@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report_clocks.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 set_dont_use $dont_use_cells
-set_propagated_clock [all_clocks]
+load_shift_mode
+propagate_clocks
 check_constraints $::env(LAYOUT_STAGE)
 set start [clock seconds]
 

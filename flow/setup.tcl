@@ -49,7 +49,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Constraints
 # The selection commands are wrapped while the SDC is read, so that a
 # pattern that matches nothing stops the flow instead of leaving a warning.
-proc read_checked_sdc {path} {
+proc read_checked_sdc {path {mode ""}} {
     set ::sdc_unmatched {}
     set origins {}
     foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
@@ -84,7 +84,11 @@ proc read_checked_sdc {path} {
             interp alias {} ::$command {} $origin
         }
     }
-    read_sdc $path
+    if {$mode eq ""} {
+        read_sdc $path
+    } else {
+        read_sdc -mode $mode $path
+    }
     dict for {command origin} $origins {
         if {[namespace which ::$command] ne $origin} {
             interp alias {} ::$command {}
@@ -104,7 +108,12 @@ proc read_checked_sdc {path} {
 # (unconstrained endpoints, unclocked registers, loops) stops the flow.
 proc check_constraints {stage} {
     set report $::report_dir/${stage}_check_setup.rpt
-    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $report
+    close [open $report w]
+    foreach mode $::layout_modes {
+        set_mode $mode
+        check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks >> $report
+    }
+    set_mode func
     set fh [open $report]
     set text [string trim [read $fh]]
     close $fh
@@ -113,7 +122,42 @@ proc check_constraints {stage} {
     }
 }
 
-read_checked_sdc $::env(SDC_FILE)
+read_checked_sdc $::env(SDC_FILE) func
+set layout_modes func
+
+# Shift mode
+# From the clock tree on, the shift mode's constraints are timed as well,
+# in scenes of their own at the slow and fast corners, so that hold repair
+# and the reports see the scan chains and their ports as the sign-off does.
+proc load_shift_mode {} {
+    if {"shift" ni $::layout_modes} {
+        read_checked_sdc $::env(SHIFT_SDC_FILE) shift
+        define_scene shift_slow -mode shift -liberty [concat $::env(STDCELL_SLOW_LIB) $::env(MACRO_SLOW_LIBS)]
+        define_scene shift_fast -mode shift -liberty [concat $::env(STDCELL_FAST_LIB) $::env(MACRO_FAST_LIBS)]
+        lappend ::layout_modes shift
+    } else {
+        read_checked_sdc $::env(SHIFT_SDC_FILE) shift
+    }
+    set_mode func
+}
+
+proc function_corners {} {
+    set corners {}
+    foreach scene [sta::scenes] {
+        if {[sta::scene_mode_name $scene] eq "func"} {
+            lappend corners [$scene name]
+        }
+    }
+    return $corners
+}
+
+proc propagate_clocks {} {
+    foreach mode $::layout_modes {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+}
 
 # Parasitics and layers
 # The platform's wire values are nominal. Each corner gets them with its
@@ -281,14 +325,15 @@ proc report_stage_timing {stage} {
 
 # Nets from logic into the SRAMs' inputs
 # Each bank pin has long paths and a short one that meet in the last gate
-# before it. Hold buffers on that gate's output net would delay the long
-# paths too, so these nets are kept out of hold repair, which then pads the
-# short branch further back. A net that a register drives straight into a
-# pin carries one path only and stays free, and so does a net that a buffer
-# or an inverter drives: every path through it comes from its one input.
-# Kept out, the slew buffers that repair puts before the pins left the
-# twiddle table's BIST data pins 0.44 ns short of hold on a first build of
-# release 1.5, with no net where a delay cell could go.
+# before it. Hold buffers behind that gate would delay the long paths too,
+# so every net from the gate's output to the pin, through any buffers and
+# inverters, is kept out of hold repair, which then pads the short branch
+# ahead of the gate. The twiddle table's address pins share such nets with
+# the table loads from the AXI4-Lite port and are at their slew limit. A
+# pin that a register drives, straight or through buffers and inverters,
+# carries one path only and its nets stay free: kept out, the slew buffers
+# in front of the twiddle table's BIST data pins left them 0.44 ns short of
+# hold on a first build of release 1.5.
 proc single_input_cell {inst} {
     set inputs 0
     foreach mterm [[$inst getMaster] getMTerms] {
@@ -297,19 +342,33 @@ proc single_input_cell {inst} {
     return [expr {$inputs == 1}]
 }
 
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return [$term getInst] }
+    }
+    return ""
+}
+
 proc sram_input_nets {} {
     set nets {}
     foreach inst [$::block getInsts] {
         if {![[$inst getMaster] isBlock]} { continue }
         foreach term [$inst getITerms] {
             set net [$term getNet]
-            if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
-            foreach other [$net getITerms] {
-                if {![$other isOutputSignal] || [$net isDoNotTouch]} { continue }
-                set driver [$other getInst]
-                if {![[$driver getMaster] isSequential] && ![single_input_cell $driver]} {
-                    lappend nets $net
+            if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} { continue }
+            set chain [list $net]
+            while {1} {
+                set driver [net_driver $net]
+                if {$driver eq "" || [[$driver getMaster] isSequential]} { break }
+                if {![single_input_cell $driver]} {
+                    lappend nets {*}$chain
+                    break
                 }
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal]} { set net [$input getNet] }
+                }
+                if {$net eq "NULL"} { break }
+                lappend chain $net
             }
         }
     }
@@ -390,6 +449,9 @@ proc extract_corners {stage} {
         puts -nonewline $fh [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
         close $fh
         read_spef -corner $corner $spef
+        if {"shift" in $::layout_modes && $corner in {slow fast}} {
+            read_spef -corner shift_$corner $spef
+        }
     }
     file delete $nominal_spef
 }
