@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report_clocks.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 set_dont_use $dont_use_cells
-set_propagated_clock [all_clocks]
+load_shift_mode
+propagate_clocks
 check_constraints 8_eco
 set start [clock seconds]
 
@@ -16,7 +17,9 @@ set_dont_touch [get_nets {scan_en scan_enable_*}]
 # included
 extract_corners 8_eco
 
-# Worst slack of each check over both corners, in ns
+# Worst slack of each check over every scene of both modes, in ns, and the
+# slew and capacitance limits missed or kept with less than the fill's share
+# in hand
 proc worst_slacks {} {
     set setup 1e9
     set hold 1e9
@@ -25,6 +28,13 @@ proc worst_slacks {} {
         set hold [expr {min($hold, [sta::worst_slack_scene $scene min] * 1e9)}]
     }
     list $setup $hold
+}
+
+proc electrical_misses {} {
+    set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {[sta::max_slew_check_slack_limit] < $::eco_slew_margin / 100.0} { incr misses }
+    if {[sta::max_capacitance_check_slack_limit] < $::eco_cap_margin / 100.0} { incr misses }
+    return $misses
 }
 
 proc cell_list {} {
@@ -126,42 +136,30 @@ for {set round 1} {$round <= 4} {incr round} {
     if {$round >= 2 && [worst_gap $gaps] <= $clock_balance_final_bound} { break }
 }
 
-# Room for the fill
+# Repair rounds
+# Each round keeps the fill's share of every net's capacitance and slew
+# limits in hand, repairs what misses a margin, routes the changed nets
+# again and extracts the block anew, since the repair's own estimate of the
+# new wires can be tens of picoseconds off. Every round is checked on its
+# new extraction, the last one too. Existing cells keep their sizes, so that
+# a round cannot speed up a short path that it does not see.
 # The fill stage adds up to 1.2% to a net's capacitance, 2.1% with the fill
 # taken as grounded, which took a net that the ECO had left at 99.1% of its
-# limit 1 fF past it on R19's layout. Every net keeps a share of its
-# capacitance and slew limits in hand for it.
-set cells_round [cell_list]
-remove_fillers
-global_route -start_incremental
-repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
-reroute_changes $cells_round
-puts "Capacitance margin for the fill: [expr {[llength [cell_list]] - [llength $cells_round]}] cells added"
-
-# Repair rounds
-# Each round repairs what misses a margin, routes the changed nets again
-# and extracts the block anew, since the repair's own estimate of the new
-# wires can be tens of picoseconds off. Existing cells keep their sizes, so
-# that a round cannot speed up a short path that it does not see.
+# limit 1 fF past it on R19's layout.
 set rounds 0
-while {$rounds < $eco_rounds} {
+while {1} {
     lassign [worst_slacks] setup hold
-    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    puts [format "ECO round %d: setup %.3f ns (margin %.3f), hold %.3f ns (margin %.3f), %d slew or capacitance misses" \
-        [expr {$rounds + 1}] $setup $eco_setup_margin $hold $eco_hold_margin $electrical]
-    if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $electrical == 0} {
+    set electrical [electrical_misses]
+    puts [format "ECO check %d: setup %.3f ns (margin %.3f), hold %.3f ns (margin %.3f), %d slew or capacitance misses with the fill's share" \
+        $rounds $setup $eco_setup_margin $hold $eco_hold_margin $electrical]
+    if {($setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $electrical == 0) || $rounds >= $eco_rounds} {
         break
     }
     incr rounds
     set cells_round [cell_list]
     remove_fillers
     global_route -start_incremental
-
-    # A routed detour can take a net past its capacitance limit, which
-    # repair_design mends on the extracted wires.
-    if {$electrical > 0} {
-        repair_design
-    }
+    repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
     if {$setup < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_size_down
     }
@@ -173,7 +171,6 @@ while {$rounds < $eco_rounds} {
         set_dont_use $hold_cells
         foreach net $pin_nets { $net setDoNotTouch 0 }
     }
-
     reroute_changes $cells_round
 }
 puts "ECO: $rounds rounds, $rerouted nets routed again, [expr {[clock seconds] - $start}] s"
@@ -188,7 +185,7 @@ write_verilog -include_pwr_gnd -remove_cells $fill_cells $layout_dir/8_eco_power
 check_routed_block 8_eco
 extract_corners 8_eco
 lassign [worst_slacks] setup_after hold_after
-set electrical_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set electrical_after [electrical_misses]
 
 # Change report
 set cells_after [cell_list]
@@ -211,17 +208,27 @@ set fh [open $report_dir/8_eco.rpt w]
 puts $fh [format "before: setup WNS %.3f ns, hold WNS %.3f ns over both corners" $setup_before $hold_before]
 puts $fh [format "after:  setup WNS %.3f ns, hold WNS %.3f ns over both corners" $setup_after $hold_after]
 puts $fh [format "margins: setup %.3f ns, hold %.3f ns" $eco_setup_margin $eco_hold_margin]
-puts $fh "slew or capacitance misses after: $electrical_after"
+puts $fh "slew or capacitance misses after, with the fill's share in hand: $electrical_after"
 if {$rounds == 0} {
     puts $fh "nothing to fix: both checks meet their margins at both corners, no net misses its slew or capacitance limit, and the routed block is kept as it is"
 } else {
     puts $fh "repair rounds: $rounds of at most $eco_rounds"
 }
-if {$setup_after < $eco_setup_margin || $hold_after < $eco_hold_margin} {
-    puts $fh "margins still missed after the last round"
+if {$setup_after < $eco_setup_margin} {
+    puts $fh "setup margin still missed after the last round"
 }
-if {$setup_after < 0 || $hold_after < 0 || $electrical_after > 0} {
-    puts $fh "still missing after the ECO: the sign-off timing or electrical check will fail"
+set faults {}
+if {$hold_after < $eco_hold_margin} {
+    lappend faults [format "hold %.3f ns under the margin of %.3f ns" $hold_after $eco_hold_margin]
+}
+if {$setup_after < 0} {
+    lappend faults [format "setup %.3f ns" $setup_after]
+}
+if {$electrical_after > 0} {
+    lappend faults "$electrical_after slew or capacitance misses with the fill's share in hand"
+}
+foreach fault $faults {
+    puts $fh "missed after the last round: $fault"
 }
 puts $fh "cells added [llength $added], resized [llength $resized], removed [llength $removed]"
 foreach {title lines} [list added $added resized $resized removed $removed] {
@@ -237,3 +244,7 @@ report_clock_balance 8_eco {clk s_axil_aclk} $clock_balance_final_bound
 report_clock_branches 8_eco $clock_spread_bound
 report_domain_slack 8_eco
 puts "ECO: [expr {[clock seconds] - $start}] s"
+
+if {[llength $faults]} {
+    error "the ECO stage ends with [join $faults {, }] (see $report_dir/8_eco.rpt)"
+}

@@ -160,8 +160,10 @@ set clock_leaf_delay_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 set clock_window_margin 0.01
 # How far from an SRAM clock pin the ECO stage looks for another tree net
 set sram_clock_reach 300.0
+# Repair before routing aims at the ECO stage's hold margin, so that the
+# pads of the paths between the clocks are placed before detailed routing.
 set setup_margin 0.05
-set hold_margin 0.10
+set hold_margin 0.125
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
 
 # Routing
@@ -174,17 +176,16 @@ set antenna_ratio_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-# The routed block is repaired once more when a check at either corner,
-# timed on the extracted wires, misses these margins. The setup margin is
-# the plan's aim at sign-off. Earlier repairs stop at 0.05 ns, and on the
-# first layout of release 1.5 they left lane 0 bank 1's read of bit 23 at
-# +0.54 ns behind two small inverters. The flow's timing has read up to
-# 25 ps away from the sign-off's, so the hold margin is twice that, which
-# also leaves the few picoseconds that flat timing at the chip level loses
-# against the block alone.
+# The routed block is repaired once more when a check at either corner, in
+# either mode, timed on the extracted wires, misses these margins. The setup
+# margin is the plan's aim at sign-off. Earlier repairs stop at 0.05 ns, and
+# on the first layout of release 1.5 they left lane 0 bank 1's read of bit
+# 23 at +0.54 ns behind two small inverters. The hold margin is the aim of
+# 0.10 ns at sign-off plus the most by which the flow's hold at an endpoint
+# read above the sign-off's on R43 (0.022 ns at the fast corner, R47).
 set eco_setup_margin 0.9
-set eco_hold_margin 0.05
-set eco_rounds 3
+set eco_hold_margin 0.125
+set eco_rounds 4
 # Share of each net's capacitance and slew limits kept in hand for the
 # fill, in percent. The sign-off's extraction read the twiddle table's
 # address pin A_ADDR[7] at 0.605 ns against its 0.595 ns limit on R42's
