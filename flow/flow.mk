@@ -142,6 +142,22 @@ $(ECO_OUTPUTS): STAGE_MACRO_TYP_LIBS := $(MACRO_TYP_LIBS)
 $(ECO_OUTPUTS) &: $(STAMPS)/layout-eco.sha256
 	$(call run_stage,8_eco,$(ROUTE_DB),eco.tcl)
 
+# Paths between the clocks, near misses of hold and the room at the BIST
+# pins on the ECO stage's database, and the flow's hold at each endpoint
+# against the sign-off's once the sign-off has run
+CROSSING_DIR := $(LAYOUT_DIR)/reports/crossings
+SIGNOFF_OUT  ?= $(BUILD)/signoff-full
+.PHONY: crossing-report hold-difference
+crossing-report: $(CROSSING_DIR)/crossings.rpt
+hold-difference: $(CROSSING_DIR)/hold_difference.rpt
+
+$(CROSSING_DIR)/crossings.rpt: $(ECO_OUTPUTS) $(LAYOUT_COMMON) flow/report_crossings.tcl
+	$(call run_stage,crossings,$(ECO_DB),report_crossings.tcl)
+
+$(CROSSING_DIR)/hold_difference.rpt: $(CROSSING_DIR)/crossings.rpt scripts/compare_hold.py $(SIGNOFF_OUT)/report.json
+	python3 scripts/compare_hold.py --flow $(CROSSING_DIR)/endpoint_hold.csv --crossings $(CROSSING_DIR)/crossings.csv \
+		--signoff $(SIGNOFF_OUT)/timing --output $@
+
 # GDS
 # KLayout merges the routed DEF with the cells' and the SRAMs' GDS. It reads
 # the platform's technology and layer map from run-time copies, and writes
@@ -311,7 +327,6 @@ $(LAYOUT_DIR)/place.png $(LAYOUT_DIR)/place_congestion.png &: $(PLACED_DEF) flow
 # same layout. Every step runs, and the target fails at the end if any of
 # them failed. The sign-off command has a line of its own, so that make -n
 # prints it instead of running it.
-SIGNOFF_OUT  ?= $(BUILD)/signoff-full
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS := check-floorplan check-stages check-fanout check-latency clone-record check-supply-config fill-timing equiv-handoff \
