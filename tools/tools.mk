@@ -97,6 +97,17 @@ define equiv_recipe
 endef
 
 # ---------------------------------------------------------------------------
+# Elaborated design for the memory test's register list (scripts/mbist.mk)
+
+# elaborated_recipe: the RTL as one flat module in $(1).json and $(1).v, with
+# the kit's cells and the SRAMs as boxes. This is the equivalence check's
+# reference, which leaves out registers that nothing reads, as synthesis does.
+define elaborated_recipe
+	$(PINNED) $(SYNTH) ref --top $(TOP) $(EQUIV_LIB_FLAGS) --json $(1).json -o $(1).v $(RTL_FILES) \
+		> $(1).log 2>&1 || { cat $(1).log; exit 1; }
+endef
+
+# ---------------------------------------------------------------------------
 # Simulation of the project's own benches (scripts/sim.mk)
 
 # The simulator starts every net and variable at X and exits 1 on $error or
