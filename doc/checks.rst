@@ -345,9 +345,12 @@ Stage balance  the memory test group's register       ``FAIL memory test: no tim
 Compare gates  a bound of 15 um, centre to centre,     the detailed stage stopped: ``62 compare
                on release 1.5's first placement        gates lie more than 15.0 um from their
                                                        read registers`` (R41)
-Register       RTL whose lane output gate also opens   ``FAIL registers: 2 of 253 function
-watch          on a test read                          registers (2940 bits) changed during the
-                                                       test, expected none``
+Register       RTL whose lane output gate also opens   at 306210.0 ns ``u_lane0.sweep_data``
+watch          on a test read of bank 0, with the      and ``u_lane1.sweep_data`` changed, then
+               register list from synthesis            ``FAIL registers: 2 of 253 function
+                                                       registers (2940 bits) changed during the
+                                                       test, expected none`` (19 passed, 1
+                                                       failed)
 Gate activity  the same RTL                            ``FAIL u_lane0.u_gate_output: 18424 edges
                                                        during a memory test, expected 0``
 Density        R45's density markers with six window   ``FAIL windows wholly inside the L: 6

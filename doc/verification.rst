@@ -251,22 +251,29 @@ test may change only these:
   ``u_reindex.map_capture``.
 
 The list of registers is made from the RTL in each run of ``make
-mbist-test``. Yosys elaborates the design (``read_slang``, then ``proc``
-and ``flatten``, with the kit's cells and SRAMs as black boxes from their
-Liberty files), and tests/mbist/register_watch.py lists every flip-flop and
-every register array by its hierarchical name. It writes a monitor
+mbist-test``. Synthesis writes the design as the flat elaborated reference
+that it also writes for the equivalence check, in JSON and in Verilog, with
+the kit's cells and SRAMs as boxes (tools/README.rst).
+tests/mbist/register_watch.py lists every flip-flop by its hierarchical
+name, with each word of a register array as a register of its own, and
+takes the ranges of the names from the Verilog. It writes a monitor
 (build/mbist/register_watch.sv) that compares each register with its value
 one cycle earlier, in the middle of every core cycle, and names each one
 that changes. The script fails, and the target with it, on a cell that it
-does not know, on a kit cell other than the compare's AND gates, the clock
-gates and the SRAMs, on a register output without a name, on a listed
+does not know (a memory among them), on a kit cell other than the
+compare's AND gates, the clock gates and the SRAMs, on a register output
+without a name, on a name that the Verilog does not declare, on a listed
 register that the design does not have, and on an empty list. The clock
 gates' enable latches are not counted, because the gate activity bench
 checks the gates themselves.
 
-The design has 3,759 register bits in 405 registers. The monitor watches
+The design has 3,755 register bits in 401 registers. The monitor watches
 2,940 bits in 253 registers, the read registers hold 289 bits in 8, and the
-memory test and the AXI4-Lite port hold the other 530 bits in 144. The run
+memory test and the AXI4-Lite port hold the other 526 bits in 140. The
+reference leaves out registers that nothing reads, as synthesis does, which
+are the four bank collars' enable registers (``u_collar_l0b0.bist_enable``
+and the like, whose outputs are open). A register whose range does not end
+at bit 0 is named with it (``u_lane0.real_partial1_q[28:2]``). The run
 loads the tables and processes one symbol with the monitor armed, which
 shows that it sees the function: 224 of the 253 registers changed. It then
 disables the block, starts a test and arms the monitor after the start's

@@ -14,16 +14,13 @@ MBIST_MONITOR   := tests/mbist/sram_pin_monitor.sv
 MBIST_BENCH_TOP := mbist_tb
 MBIST_TESTS     ?= clean reset stuck0 stuck1 transition decoder coupling read_bit bridge two_port first registers
 
-# Every register of the design, from the flattened RTL, watched through a
+# Every register of the design, from the elaborated RTL, watched through a
 # test by a generated monitor. A test may change only its own registers,
 # the AXI4-Lite port's, and the function's read registers, which its reads
 # load. The kit cells hold no register but the clock gates' enable latches.
-YOSYS                ?= yosys
-MBIST_NETLIST        := $(MBIST_DIR)/registers.json
+MBIST_REFERENCE      := $(MBIST_DIR)/reference
 MBIST_WATCH_SCRIPT   := tests/mbist/register_watch.py
 MBIST_WATCH          := $(MBIST_DIR)/register_watch.sv
-MBIST_FLATTEN         = $(foreach lib,$(STDCELL_TYP_LIB) $(MACRO_TYP_LIBS),read_liberty -lib $(lib);) \
-	read_slang --ignore-assertions --top $(TOP) $(RTL_FILES); proc; flatten; write_json $(MBIST_NETLIST)
 MBIST_KIT_CELLS      := sg13g2_and2_1 sg13g2_slgcp_1 RM_IHPSG13_*
 MBIST_OWN_REGISTERS  := u_mbist.* u_collar_*.* u_axil.*
 MBIST_READ_REGISTERS := u_lane0.bank0_capture_q u_lane0.bank1_capture_q u_lane1.bank0_capture_q \
@@ -45,8 +42,9 @@ mbist-test: $(RTL_FILES) $(MBIST_BENCH) $(MBIST_MONITOR) $(MBIST_WATCH_SCRIPT) $
 	$(if $(RTL_FILES),,$(error RTL_FILES is empty: include scripts/mbist.mk from the top Makefile))
 	rm -rf $(MBIST_DIR)
 	mkdir -p $(MBIST_DIR)
-	$(YOSYS) -q -l $(MBIST_DIR)/registers.log -p '$(MBIST_FLATTEN)'
-	python3 $(MBIST_WATCH_SCRIPT) --netlist $(MBIST_NETLIST) --top $(TOP) --scope $(MBIST_BENCH_TOP).dut \
+	$(call elaborated_recipe,$(MBIST_REFERENCE))
+	python3 $(MBIST_WATCH_SCRIPT) --json $(MBIST_REFERENCE).json --verilog $(MBIST_REFERENCE).v \
+		--top $(TOP) --scope $(MBIST_BENCH_TOP).dut \
 		--cells $(MBIST_KIT_CELLS) --exempt $(MBIST_OWN_REGISTERS) --read-registers $(MBIST_READ_REGISTERS) \
 		--output $(MBIST_WATCH)
 	$(call sim_file_list,$(MBIST_DIR)/files.f,$(RTL_FILES),$(MBIST_MONITOR) $(MBIST_WATCH) $(MBIST_BENCH))

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Write a monitor of every register of the design from its flattened netlist."""
+"""Write a monitor of every register of the design from its elaborated reference."""
 
 import argparse
 import fnmatch
 import json
+import re
 import sys
 
 FLOPS = {"$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$aldff", "$aldffe",
@@ -15,53 +16,61 @@ COMBINATIONAL = {"$buf", "$not", "$pos", "$neg", "$and", "$or", "$xor", "$xnor",
                  "$lt", "$le", "$eq", "$ne", "$eqx", "$nex", "$ge", "$gt", "$add", "$sub", "$mul",
                  "$div", "$mod", "$divfloor", "$modfloor", "$pow", "$mux", "$pmux", "$bmux", "$demux",
                  "$bwmux", "$tribuf", "$concat", "$slice", "$lut", "$sop", "$alu", "$lcu", "$macc",
-                 "$memrd_v2", "$memwr_v2", "$meminit_v2", "$check", "$print", "$scopeinfo"}
+                 "$check", "$print", "$scopeinfo"}
+
+INTERNAL_NAME = re.compile(r"_[0-9]+_")
+DECLARATION = re.compile(r"\s*wire\s+(?:\[(-?[0-9]+):(-?[0-9]+)\]\s+)?(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*;")
 
 
 class NetlistError(Exception):
     pass
 
 
-def sv_index(net, position):
-    offset = net.get("offset", 0)
-    if net.get("upto", 0):
-        return offset + len(net["bits"]) - 1 - position
-    return offset + position
+def read_ranges(path):
+    """Declared range of each net of the Verilog reference: (high, low)."""
+    ranges = {}
+    with open(path) as verilog:
+        for line in verilog:
+            match = DECLARATION.match(line)
+            if match is None:
+                continue
+            high, low, name = match.groups()
+            name = name[1:] if name.startswith("\\") else name
+            ranges[name] = (int(high), int(low)) if high is not None else None
+    return ranges
 
 
-def sv_path(name, net):
-    hdlname = net.get("attributes", {}).get("hdlname")
-    return ".".join(hdlname.split(" ")) if hdlname else name
+def sv_index(span, position):
+    high, low = span
+    return low + position if high >= low else low - position
 
 
 def bit_names(module):
-    """Public wire bits, by bit number: (path, net, position)."""
+    """Named wire bits, by bit number: (name, position), in the order of the reference."""
     names = {}
     for name, net in module["netnames"].items():
-        if net.get("hide_name"):
+        if INTERNAL_NAME.fullmatch(name):
             continue
         for position, bit in enumerate(net["bits"]):
             if isinstance(bit, int):
-                names.setdefault(bit, []).append((sv_path(name, net), net, position))
+                names.setdefault(bit, []).append((name, position))
     return names
 
 
-def choose(candidates, cell_name):
-    # The cell's own variable first, then the deepest name, which is the
-    # register's own module rather than a port it drives
-    if cell_name.startswith("$driver$"):
-        wanted = cell_name[len("$driver$"):].split("[")[0]
-        for candidate in candidates:
-            if candidate[0] == wanted:
-                return candidate
-    return max(candidates, key=lambda candidate: (candidate[0].count("."), candidate[0]))
+def choose(candidates, ports):
+    # The reference lists a port of the top first, then the register's own
+    # variable ahead of the submodule ports that it drives
+    for candidate in candidates:
+        if candidate[0] not in ports:
+            return candidate
+    return candidates[0]
 
 
-def registers(module, allowed_cells):
+def registers(module, ranges, allowed_cells):
     """Every register: a whole variable, a part of one, or a word of an array."""
     names = bit_names(module)
+    ports = set(module.get("ports", {}))
     found = {}
-    memories = {}
 
     for cell_name, cell in module["cells"].items():
         kind = cell["type"]
@@ -69,19 +78,11 @@ def registers(module, allowed_cells):
             for bit in cell["connections"]["Q"]:
                 if not isinstance(bit, int) or bit not in names:
                     raise NetlistError(f"{cell_name}: register output bit {bit} has no name")
-                path, net, position = choose(names[bit], cell_name)
-                entry = found.setdefault(path, {"width": len(net["bits"]), "indices": set(), "net": net})
+                path, position = choose(names[bit], ports)
+                entry = found.setdefault(path, {"width": len(module["netnames"][path]["bits"]), "indices": set()})
                 entry["indices"].add(position)
-        elif kind == "$memwr_v2":
-            memory = cell["parameters"]["MEMID"].lstrip("\\")
-            clocked = int(str(cell["parameters"]["CLK_ENABLE"]), 2) != 0
-            if memories.setdefault(memory, clocked) != clocked:
-                raise NetlistError(f"{memory}: written both with and without a clock")
-        elif kind == "$memrd_v2" and int(str(cell["parameters"]["CLK_ENABLE"]), 2) != 0:
-            raise NetlistError(f"{cell_name}: clocked memory read port is not handled")
         elif kind.startswith("$mem"):
-            if kind not in COMBINATIONAL:
-                raise NetlistError(f"{cell_name}: memory cell {kind} is not handled")
+            raise NetlistError(f"{cell_name}: memory cell {kind} is not handled")
         elif kind.startswith("$"):
             if kind not in COMBINATIONAL:
                 raise NetlistError(f"{cell_name}: cell type {kind} is not known to be combinational")
@@ -90,12 +91,20 @@ def registers(module, allowed_cells):
 
     result = []
     for path, entry in sorted(found.items()):
-        net = entry["net"]
-        if len(entry["indices"]) == entry["width"]:
+        if path not in ranges:
+            raise NetlistError(f"{path}: not declared in the Verilog reference")
+        span = ranges[path]
+        declared = 1 if span is None else abs(span[0] - span[1]) + 1
+        if declared != entry["width"]:
+            raise NetlistError(f"{path}: {entry['width']} bits in the JSON, {declared} in the Verilog reference")
+        # The reference keeps only the bits of a variable that copy no other
+        # signal, under their own indices (a collar's read_word[63:57]), so a
+        # net that does not end at bit 0 is named with its range
+        if span is None or (len(entry["indices"]) == entry["width"] and min(span) == 0 and span[0] >= span[1]):
             result.append({"path": path, "select": "", "width": entry["width"]})
             continue
         # Part of a variable: one entry for each run of register bits
-        indices = sorted(sv_index(net, position) for position in entry["indices"])
+        indices = sorted(sv_index(span, position) for position in entry["indices"])
         start = indices[0]
         previous = start
         for index in indices[1:] + [None]:
@@ -104,7 +113,7 @@ def registers(module, allowed_cells):
                 continue
             if start == previous:
                 select = f"[{start}]"
-            elif net.get("upto", 0):
+            elif span[0] < span[1]:
                 select = f"[{start}:{previous}]"
             else:
                 select = f"[{previous}:{start}]"
@@ -112,16 +121,6 @@ def registers(module, allowed_cells):
             if index is not None:
                 start = index
                 previous = index
-
-    for memory, clocked in sorted(memories.items()):
-        if not clocked:
-            continue
-        info = module.get("memories", {}).get(memory)
-        if info is None:
-            raise NetlistError(f"{memory}: written by a clock but not listed as a memory")
-        path = sv_path(memory, info)
-        for word in range(info["start_offset"], info["start_offset"] + info["size"]):
-            result.append({"path": path, "select": f"[{word}]", "width": info["width"]})
 
     return result
 
@@ -134,7 +133,7 @@ def matches(register, patterns):
 
 def write_monitor(path, module_name, scope, watched, loaded):
     lines = [
-        "// Generated by tests/mbist/register_watch.py from the flattened RTL: do not edit",
+        "// Generated by tests/mbist/register_watch.py from the elaborated RTL: do not edit",
         "`timescale 1ns/1ps",
         "",
         f"module {module_name} (",
@@ -244,7 +243,8 @@ def write_monitor(path, module_name, scope, watched, loaded):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True, help="flattened design in Yosys JSON")
+    parser.add_argument("--json", required=True, help="elaborated reference of the design, flat, in JSON")
+    parser.add_argument("--verilog", required=True, help="the same reference in Verilog, for the ranges of its nets")
     parser.add_argument("--top", required=True)
     parser.add_argument("--scope", required=True, help="hierarchical name of the design in the bench")
     parser.add_argument("--cells", nargs="*", default=[], help="kit cells that hold no register")
@@ -256,12 +256,12 @@ def main():
     args = parser.parse_args()
 
     try:
-        with open(args.netlist) as netlist:
-            design = json.load(netlist)
+        with open(args.json) as reference:
+            design = json.load(reference)
         module = design["modules"].get(args.top)
         if module is None:
-            raise NetlistError(f"{args.netlist}: no module {args.top}")
-        every = registers(module, args.cells)
+            raise NetlistError(f"{args.json}: no module {args.top}")
+        every = registers(module, read_ranges(args.verilog), args.cells)
         if not every:
             raise NetlistError("the design has no register")
 
