@@ -595,3 +595,17 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0 (862 rules, extra rules included)
      - R43's layout
      - r44_release.rst
+   * - R47
+     - 8e7feef
+     - R43's routed block timed with release 1.6's constraints (``make
+       crossing-report``): 267 of 690 endpoints between the clocks under
+       +0.10 ns at the fast corner against the 0.25 ns budget (worst
+       -0.050 ns); the flow reads hold at most 0.022 ns above the sign-off
+     - 51,023
+     - +1.067 (flow)
+     - 0
+     - -0.050 (fast, budget)
+     - none
+     - n/a
+     - R43's layout
+     - r47_crossing_measurement.rst
