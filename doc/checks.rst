@@ -291,76 +291,112 @@ failed on the clean layout too, and the fault was judged on lane 1 and the
 combiner after the clock tree. The results below are from the first runs by
 hand, each on a scratch copy of the repository.
 
-=============  ======================================  ==========================================
-Check          Bad input                               Result
-=============  ======================================  ==========================================
-Stage balance  group file with a pattern               ``FAIL dem_lane stage B: pattern
-               ``product_spare_q`` added to lane       product_spare_q matches no register of
-               stage B                                 rtl/dem_lane.sv``, and the coverage item
-                                                       of each lane fails (13 passed, 13 failed)
-Fanout         limit of 2 instead of 24                every unit fails (0 passed, 3 failed)
-Lane latency   tests/faults/lane_extra_register.patch  ``stages on the paths [3, 4], not fixed:
-               (a register in front of bank 0's write  u_lane0.u_bank0.u_macro/B_DIN[0] [4]``
-               data in each lane), placed              for both lanes (0 passed, 2 failed)
-Lane latency   RTL with a register at bank 0's read    ``10 registers of the lane drive its read
-               address in each lane, synthesized       pins`` for both lanes (0 passed, 2 failed)
-Stage balance  tests/faults/stage_pin_register.patch   ``FAIL u_lane0 write: 44 endpoints, worst
-               (registers in front of all of bank 0's  path 0.30 ns (3.0%) ... below 65%``, and
-               write pins, with a stage ``write`` for  the same for lane 1. The lane-latency
-               them in the group file), synthesized    check fails on it too (``[3, 4]``)
-Clone record   an expected copy ``u_sequencer.state``  ``FAIL expected copy u_sequencer.state[*:
-               that is no copy                         not in the record``
-All four       a netlist with an ``always`` block      ``cannot read the design`` from the Python
-               in place of one line                    scripts, a read error from the timing
-                                                       script; every target fails
-All four       a netlist that does not exist           every target fails before any item is
-                                                       judged
-GDS dates      R08's GDS, written with dates           ``gds dates: FAIL, 415 of 415 library
-                                                       and structure headers carry dates``
-GDS dates      a GDS cut off after 1,000 bytes         ``gds dates: FAIL, unreadable record at
-                                                       byte 970``
-Equivalence    R08's hand-off netlist with one         exit 2, ``Verdict: INCONCLUSIVE (exit 2):
-               ``sg13g2_nand2_1`` in the combiner      no-proof no relation between the
-               turned into ``sg13g2_nor2_1``, run in   registers was found``; only exit 0
-               a copy of the proof's folder            passes, so the target fails
-Issue report   a DEF cut off in its COMPONENTS         ``issue logic: cannot read the design:
-               section                                 ... section COMPONENTS has no END``
-Gate activity  the AXI4-Lite configuration gate's      ``FAIL u_axil.u_gate_config: 1 edges
-               address decode stuck at 1 (the sign-    during a coefficient write, expected
-               off's mutant 20, proved equivalent at   0`` (49 passed, 1 failed)
-               the ports)
-Gate activity  the FIFO's access gate held open        ``FAIL u_fifo.u_gate_access: 17561 edges
-                                                       during the loads, expected at most 768``
-Power report   instances.tsv cut off inside a line     ``line 60926: 4 fields where the header
-                                                       has 6`` (exit 1)
-Stage balance  the memory test group naming a macro    ``FAIL memory test: no timed test pin on
-               that does not exist                     u_lane9.u_bank0.u_macro`` (21 passed,
-                                                       1 failed)
-Floorplan      the release 1.4 layout before the       ``FAIL utilization: scan netlist 0.551 of
-               utilization waiver was set              1178743 um2 (target 0.52 +- 0.02)`` (R32's
-                                                       first pass)
-Stage balance  the memory test group's register       ``FAIL memory test: no timed register
-               pattern misspelled                      matches u_collar_*.faild*`` (21 passed,
-               (``u_collar_*.faild*``)                 1 failed)
-Compare gates  a bound of 15 um, centre to centre,     the detailed stage stopped: ``62 compare
-               on release 1.5's first placement        gates lie more than 15.0 um from their
-                                                       read registers`` (R41)
-Register       RTL whose lane output gate also opens   at 306210.0 ns ``u_lane0.sweep_data``
-watch          on a test read of bank 0, with the      and ``u_lane1.sweep_data`` changed, then
-               register list from synthesis            ``FAIL registers: 2 of 253 function
-                                                       registers (2940 bits) changed during the
-                                                       test, expected none`` (19 passed, 1
-                                                       failed)
-Gate activity  the same RTL                            ``FAIL u_lane0.u_gate_output: 18424 edges
-                                                       during a memory test, expected 0``
-Density        R45's density markers with six window   ``FAIL windows wholly inside the L: 6
-windows        markers moved to the window (1600, 0)   markers: AFil.g2 at (1600.00, 0.00) to
-               to (2400, 800)                          (2400.00, 800.00); ...`` (0 passed, 1
-                                                       failed)
-Lane           RTL that raises lane 0's sweep read     ``ERROR: rtl/dem_lane.sv:154: a sweep read
-assertion      during a pass                           during a pass``, exit 1 (``make mbist-test
-                                                       MBIST_TESTS=registers``)
-=============  ======================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 48
+
+   * - Check
+     - Bad input
+     - Result
+   * - Stage balance
+     - group file with a pattern ``product_spare_q`` added to lane stage B
+     - ``FAIL dem_lane stage B: pattern product_spare_q matches no register of
+       rtl/dem_lane.sv``, and the coverage item of each lane fails (13 passed,
+       13 failed)
+   * - Fanout
+     - limit of 2 instead of 24
+     - every unit fails (0 passed, 3 failed)
+   * - Lane latency
+     - tests/faults/lane_extra_register.patch (a register in front of bank 0's
+       write data in each lane), placed
+     - ``stages on the paths [3, 4], not fixed:
+       u_lane0.u_bank0.u_macro/B_DIN[0] [4]`` for both lanes (0 passed, 2
+       failed)
+   * - Lane latency
+     - RTL with a register at bank 0's read address in each lane, synthesized
+     - ``10 registers of the lane drive its read pins`` for both lanes (0
+       passed, 2 failed)
+   * - Stage balance
+     - tests/faults/stage_pin_register.patch (registers in front of all of bank
+       0's write pins, with a stage ``write`` for them in the group file),
+       synthesized
+     - ``FAIL u_lane0 write: 44 endpoints, worst path 0.30 ns (3.0%) ... below
+       65%``, and the same for lane 1. The lane-latency check fails on it too
+       (``[3, 4]``)
+   * - Clone record
+     - an expected copy ``u_sequencer.state`` that is no copy
+     - ``FAIL expected copy u_sequencer.state[*: not in the record``
+   * - All four
+     - a netlist with an ``always`` block in place of one line
+     - ``cannot read the design`` from the Python scripts, a read error from
+       the timing script; every target fails
+   * - All four
+     - a netlist that does not exist
+     - every target fails before any item is judged
+   * - GDS dates
+     - R08's GDS, written with dates
+     - ``gds dates: FAIL, 415 of 415 library and structure headers carry
+       dates``
+   * - GDS dates
+     - a GDS cut off after 1,000 bytes
+     - ``gds dates: FAIL, unreadable record at byte 970``
+   * - Equivalence
+     - R08's hand-off netlist with one ``sg13g2_nand2_1`` in the combiner
+       turned into ``sg13g2_nor2_1``, run in a copy of the proof's folder
+     - exit 2, ``Verdict: INCONCLUSIVE (exit 2): no-proof no relation between
+       the registers was found``; only exit 0 passes, so the target fails
+   * - Issue report
+     - a DEF cut off in its COMPONENTS section
+     - ``issue logic: cannot read the design: ... section COMPONENTS has no
+       END``
+   * - Gate activity
+     - the AXI4-Lite configuration gate's address decode stuck at 1 (the
+       sign-off's mutant 20, proved equivalent at the ports)
+     - ``FAIL u_axil.u_gate_config: 1 edges during a coefficient write,
+       expected 0`` (49 passed, 1 failed)
+   * - Gate activity
+     - the FIFO's access gate held open
+     - ``FAIL u_fifo.u_gate_access: 17561 edges during the loads, expected at
+       most 768``
+   * - Power report
+     - instances.tsv cut off inside a line
+     - ``line 60926: 4 fields where the header has 6`` (exit 1)
+   * - Stage balance
+     - the memory test group naming a macro that does not exist
+     - ``FAIL memory test: no timed test pin on u_lane9.u_bank0.u_macro`` (21
+       passed, 1 failed)
+   * - Floorplan
+     - the release 1.4 layout before the utilization waiver was set
+     - ``FAIL utilization: scan netlist 0.551 of 1178743 um2 (target 0.52 +-
+       0.02)`` (R32's first pass)
+   * - Stage balance
+     - the memory test group's register pattern misspelled
+       (``u_collar_*.faild*``)
+     - ``FAIL memory test: no timed register matches u_collar_*.faild*`` (21
+       passed, 1 failed)
+   * - Compare gates
+     - a bound of 15 um, centre to centre, on release 1.5's first placement
+     - the detailed stage stopped: ``62 compare gates lie more than 15.0 um
+       from their read registers`` (R41)
+   * - Register watch
+     - RTL whose lane output gate also opens on a test read of bank 0, with the
+       register list from synthesis
+     - at 306210.0 ns ``u_lane0.sweep_data`` and ``u_lane1.sweep_data``
+       changed, then ``FAIL registers: 2 of 253 function registers (2940 bits)
+       changed during the test, expected none`` (19 passed, 1 failed)
+   * - Gate activity
+     - the same RTL
+     - ``FAIL u_lane0.u_gate_output: 18424 edges during a memory test, expected
+       0``
+   * - Density windows
+     - R45's density markers with six window markers moved to the window (1600,
+       0) to (2400, 800)
+     - ``FAIL windows wholly inside the L: 6 markers: AFil.g2 at (1600.00,
+       0.00) to (2400.00, 800.00); ...`` (0 passed, 1 failed)
+   * - Lane assertion
+     - RTL that raises lane 0's sweep read during a pass
+     - ``ERROR: rtl/dem_lane.sv:154: a sweep read during a pass``, exit 1
+       (``make mbist-test MBIST_TESTS=registers``)
 
 What is not checked
 -------------------

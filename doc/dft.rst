@@ -30,8 +30,12 @@ and every further chain goes to the domain whose chains are longest at that
 point, so no chain crosses a domain. A domain's flops are then cut into
 stripes of equal count along x, one stripe a chain, and each stripe is walked
 up its left half and down its right half. A chain therefore starts and ends
-near the south edge, where the scan pins are. Finally ``scan_en`` gets a
-buffer tree built by location.
+near the south edge, where the scan pins are. The chains are numbered from
+west to east, except the AXI4-Lite chain, which takes the fixed index 6
+(``scan_fixed_chains`` in flow/settings.tcl). The stage stops with an error
+when ``s_axil_aclk`` has more or fewer than one chain, or when its chain
+ends up at another index. Finally ``scan_en`` gets a buffer tree built by
+location.
 
 The stitching writes the chain list (build/layout/scan_chains.txt). It has one
 header line per chain, ``chain INDEX SCAN_IN SCAN_OUT CLOCK LENGTH``, followed
@@ -43,7 +47,9 @@ only reset flops were the pass flags, so a pass flag drove ``scan_out[1]``
 1.35 mm away and lengthened the issue nets (runs/r23_drift_trace.rst). A
 stripe without such a flop trades one with its neighbour. The routed
 netlist of the release 1.5 layout (run R43) has 3,755 scan flops, 304 of
-them the memory test's (release 1.4 had 4,274 and 823):
+them the memory test's (release 1.4 had 4,274 and 823). The figures below
+are R43's. Release 1.6 keeps the AXI4-Lite chain at index 6 with its 224
+flops, and the lengths of the core chains will come from its own layout:
 
 =====  ===============  =====  ================================================
 Chain  Clock            Flops  Last flop
@@ -63,14 +69,18 @@ through the same buffer tree as the scan flops. Their test enables are
 grouped by where the gates stay, at the centres of their registers, since
 the placement stage moves them there before it builds the tree.
 
-Which index the AXI4-Lite chain takes follows from where its flops lie (it
-was chain 4 in runs R06 and R36, chain 5 in R19 and R29 and chain 6 in
-R43), so a test
-program reads the clock of each chain from the list. Its ports are timed
-against ``clk`` in both modes like the other scan ports. In shift mode both
-clocks have the same 40 ns period with rising edges aligned, so that timing
-is the same as against ``s_axil_aclk``, and in function mode ``scan_en`` is
-held low and no scan path is timed.
+Up to release 1.5 the AXI4-Lite chain's index followed from where its
+flops lie (chain 4 in runs R06 and R36, chain 5 in R19 and R29 and chain 6
+in R43), and its ports were timed against ``clk`` like the other scan
+ports. Release 1.6 gives the chip a skew budget of 0.20 ns between the
+clock pins, carried as 0.25 ns of hold between the clocks. Timed on
+``clk``, ``scan_in[6]`` into the chain's first flop would then be a
+crossing and fail hold by about 0.09 ns (an estimate from R47). The scan
+stage therefore fixes the chain at index 6, and ``scan_in[6]`` and
+``scan_out[6]`` are timed on ``s_axil_aclk`` in both modes, so no scan port
+crosses the clocks (Blowhole-DEM timing constraints, section Port budgets).
+The chain list still names each chain's clock, and a test program should
+read it from there.
 
 The AXI4-Lite domain's 224 flops are fewer than a core chain holds, so that
 domain keeps a single chain. The seven core chains are balanced within one
@@ -297,10 +307,10 @@ Memory test
 
 Scan cannot test the SRAMs: it reaches them only through their functional
 enables, and no pattern reads an array back. The memory test does that on
-every die (doc/plan.rst, Memory test; the register sequence is in
-doc/integration.rst). It runs in function mode at the core clock, started
-and read over AXI4-Lite, so a tester needs no scan access for it, and a
-chip can run it in the field.
+every die (the plan, section Memory test; the register sequence is in the
+integration notes, section Memory test). It runs in function mode at the
+core clock, started and read over AXI4-Lite, so a tester needs no scan
+access for it, and a chip can run it in the field.
 
 ==================  ===========================================  ===========================================
                     Scan                                         Memory test

@@ -4,7 +4,8 @@ Blowhole-DEM interface
 Blowhole-DEM takes samples on one valid-only AXI4-Stream, sends demodulated
 carriers on another, and is configured over AXI4-Lite. This page gives every
 port and register, and the outcome wherever two requests can meet on one
-address or resource. The datapath arithmetic is in the plan (doc/plan.rst).
+address or resource. The datapath arithmetic is in the plan (section
+Datapath arithmetic).
 
 Ports
 -----
@@ -27,8 +28,10 @@ Port                                Dir    Clock             Function
 ``s_axil_b*``, ``s_axil_ar*``,
 ``s_axil_r*``
 ``scan_en``                         in     ``clk``           scan shift enable, also the clock gates' test enable
-``scan_in[7:0]``                    in     ``clk``           scan chain inputs
-``scan_out[7:0]``                   out    ``clk``           scan chain outputs
+``scan_in[5:0]``, ``scan_in[7]``    in     ``clk``           scan chain inputs
+``scan_out[5:0]``, ``scan_out[7]``  out    ``clk``           scan chain outputs
+``scan_in[6]``                      in     ``s_axil_aclk``   scan input of the AXI4-Lite port's chain
+``scan_out[6]``                     out    ``s_axil_aclk``   scan output of the AXI4-Lite port's chain
 ==================================  =====  ================  ==================================================
 
 Both streams are valid-only: there is no ``tready``, and a beat is taken in

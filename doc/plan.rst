@@ -750,3 +750,104 @@ the twiddle table and the carrier map must be loaded again afterwards, as
 after a scan test. The block carries no spare cells, because every cell
 serves the function, so a fix after the masks are made needs new base
 layers.
+
+Clock pin skew budget and hold margin
+-------------------------------------
+
+Release 1.6 changes no function. It gives the chip a fixed skew budget
+between the block's two clock pins and takes the fast hold margin back to
+release 1.4's.
+
+The chip brings ``clk`` and ``s_axil_aclk`` from one divider and balances
+its own tree to the block's two clock pins. Up to release 1.5 the block
+stated only the skew that it could take, the fast-corner hold of the paths
+between the domains less the ECO stage's margin, and that figure moved with
+every layout. From release 1.6 either clock may reach the block's registers
+up to 0.20 ns after the other, late against early, at every corner and in
+both modes. The budget counts at the registers, that is each pin's arrival
+plus its tree's delay at the slew that the chip delivers, because the two
+pins feed different trees. For pins driven as the block is timed
+(``sg13g2_buf_4``) it is the difference at the pins.
+
+Both modes carry the budget as uncertainty between the two clocks in both
+directions. Hold between them is the specification's 0.05 ns plus the
+budget. An uncertainty set between two clocks replaces each clock's own on
+those paths, so setup between them is the capturing clock's own uncertainty
+plus the budget, and no path loses the uncertainty that it had:
+
+=========  ==========================  =========  =========
+Mode       Direction                   Setup      Hold
+=========  ==========================  =========  =========
+``func``   ``clk`` to ``s_axil_aclk``  0.8 ns     0.25 ns
+``func``   ``s_axil_aclk`` to ``clk``  0.5 ns     0.25 ns
+``shift``  either                      0.5 ns     0.25 ns
+=========  ==========================  =========  =========
+
+The sign-off times the two clocks as synchronous, so it judges every
+crossing against the budget and no exception is needed. The AXI4-Lite
+chain gets the fixed index 6 from the scan stage, and its ``scan_in[6]``
+and ``scan_out[6]`` are timed on ``s_axil_aclk`` in both modes, with 35% and
+45% of that clock's period, so that no chain's scan port crosses the
+domains.
+
+The crossings are short paths between two trees of one mean insertion
+delay:
+
+- the AXI4-Lite registers into the core's configuration and request
+  registers,
+- the core's status and table read data into the AXI4-Lite read data
+  register,
+- the table loads into the twiddle table's pins (the carrier map's accesses
+  are registered in the core first),
+- the core reset into the AXI4-Lite port's registers and response gate, and
+  the AXI4-Lite reset into the memory test,
+- the request, enable and busy flags into clock gate enables and the port's
+  refusal logic.
+
+Every one of them is judged against the new hold, clock gate enables
+included. The ECO stage's hold repair pads those that fall short with its
+usual hold cells, chosen from the routed timing at the fast corner, and the
+repair before routing aims at the same margin so that the pads are placed
+ahead of detailed routing. A crossing that reaches an SRAM pin through the
+last select or gate in front of the pin is padded on its own branch ahead of
+that select or gate, never on the pin's net. The function shares that net,
+and on the twiddle table's address it is at its slew limit (``A_ADDR[7]``
+at 0.605 ns against 0.595 ns in R42). Setup between the domains is about
+2.6 ns at the slow corner with the budget counted, so the padding costs no
+setup. R47 counted the crossings on release 1.5's layout before the change.
+
+Up to release 1.5 the flow timed only the function mode. From release 1.6
+every stage from the clock tree on also reads the shift mode's constraints,
+at the slow and fast corners, so hold repair and the stage reports cover the
+scan chains and their ports as the sign-off does. The clock balance keeps to
+the function mode's corners.
+
+R43's worst hold, 0.062 ns at the fast corner, is the FIFO collar's write
+enable into ``A_BIST_WEN``, which the ECO stage's 0.05 ns margin let stand.
+The aim at sign-off is +0.10 ns at the fast corner on every path in both
+modes, the crossings included. The flow's hold read up to 0.022 ns above the
+sign-off's on R43 (R47), so the ECO stage's hold margin is 0.125 ns. The
+stage keeps the fill's share of the slew and capacitance limits in hand in
+every round, checks each round's result on its own extraction, and fails
+when hold below its margin, negative setup or an electrical miss is left.
+
+Nothing else changes: the RTL, the floorplan, the clock trees and the
+testbench. The aims are:
+
+=================================================  ===============================
+Item                                               Aim
+=================================================  ===============================
+Skew between the clock pins, at the registers      0.20 ns either way, for the chip
+Hold at the fast corner, both modes                +0.10 ns
+ECO stage's hold margin                            0.125 ns
+Setup at sign-off                                  +0.9 ns
+Mean insertion delays of the two clocks            within 0.02 ns at every corner
+Starting utilization                               52.5%
+Workload power                                     5.650 mW or less (release 1.3's
+                                                   5.594 mW plus 1%)
+=================================================  ===============================
+
+The balance of the two trees leaves the whole budget to the chip. Pads on
+the AXI4-Lite port's address and data nets switch whenever the bus moves,
+which the quiet workload does not show, so their power is also given per
+AXI4-Lite transfer.
