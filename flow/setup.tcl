@@ -325,15 +325,18 @@ proc report_stage_timing {stage} {
 
 # Nets from logic into the SRAMs' inputs
 # Each bank pin has long paths and a short one that meet in the last gate
-# before it. Hold buffers behind that gate would delay the long paths too,
-# so every net from the gate's output to the pin, through any buffers and
-# inverters, is kept out of hold repair, which then pads the short branch
-# ahead of the gate. The twiddle table's address pins share such nets with
-# the table loads from the AXI4-Lite port and are at their slew limit. A
-# pin that a register drives, straight or through buffers and inverters,
-# carries one path only and its nets stay free: kept out, the slew buffers
-# in front of the twiddle table's BIST data pins left them 0.44 ns short of
-# hold on a first build of release 1.5.
+# before it. Hold buffers on that gate's output net would delay the long
+# paths too, so these nets are kept out of hold repair, which then pads the
+# short branch further back. A net that a register drives straight into a
+# pin carries one path only and stays free, and so does a net that a buffer
+# or an inverter drives: kept out, the slew buffers that repair puts before
+# the pins left the twiddle table's BIST data pins 0.44 ns short of hold on
+# a first build of release 1.5, with no net where a delay cell could go.
+# A pin that a path from the other clock reaches is the exception. Its
+# chain from the last gate through buffers and inverters is kept out as a
+# whole, so that the crossing is padded on its own branch ahead of the
+# gate, and the function's nets at the twiddle table's address pins, which
+# are at their slew limit, take no pad for it.
 proc single_input_cell {inst} {
     set inputs 0
     foreach mterm [[$inst getMaster] getMTerms] {
@@ -349,7 +352,22 @@ proc net_driver {net} {
     return ""
 }
 
+proc crossing_macro_pins {} {
+    set pins {}
+    foreach {from to} {clk s_axil_aclk s_axil_aclk clk} {
+        foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
+                -group_path_count 1000000 -endpoint_path_count 1] {
+            set term [$::block findITerm [string map {\\ {}} [get_full_name [get_property $path endpoint]]]]
+            if {$term ne "NULL" && [[$term getInst] getMaster] ne "NULL" && [[[$term getInst] getMaster] isBlock]} {
+                dict set pins $term 1
+            }
+        }
+    }
+    return [dict keys $pins]
+}
+
 proc sram_input_nets {} {
+    set crossing_pins [crossing_macro_pins]
     set nets {}
     foreach inst [$::block getInsts] {
         if {![[$inst getMaster] isBlock]} { continue }
@@ -364,6 +382,7 @@ proc sram_input_nets {} {
                     lappend nets {*}$chain
                     break
                 }
+                if {$term ni $crossing_pins} { break }
                 foreach input [$driver getITerms] {
                     if {[$input isInputSignal]} { set net [$input getNet] }
                 }
