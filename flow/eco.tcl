@@ -86,6 +86,38 @@ proc reroute_changes {cells_round} {
     extract_corners 8_eco
 }
 
+# Delay cells by hand
+# Hold repair finds no room for more cells in the crowded rows at some SRAM
+# pins (R48), and leaves those ends under the margin round after round.
+# Such an end gets a delay cell in front of its pin, which legalization then
+# places at the nearest free site, where its longer wire only adds delay. An
+# end whose net is kept out of hold repair, or whose setup slack could not
+# take the cell's delay at the slow corner, is left to the next round's
+# repair.
+proc pad_hold_ends {margin held_nets} {
+    set padded {}
+    foreach scene [sta::scenes] {
+        set_mode [sta::scene_mode_name $scene]
+        foreach path [find_timing_paths -path_delay min -scene [$scene name] -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max $margin] {
+            set pin [get_property $path endpoint]
+            set name [string map {\\ {}} [get_full_name $pin]]
+            set term [$::block findITerm $name]
+            if {$term eq "NULL" || $name in $padded} { continue }
+            set net [$term getNet]
+            if {$net eq "NULL" || $net in $held_nets || [$net isDoNotTouch]} { continue }
+            set setup [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+            if {$setup eq "" || [get_property $setup slack] < $::eco_setup_margin + $::eco_pad_setup_room} { continue }
+            set index [llength $padded]
+            insert_buffer -buffer_cell $::eco_pad_cell -load_pins [list $pin] \
+                -buffer_name eco_hold_${::rounds}_$index -net_name eco_hold_net_${::rounds}_$index
+            lappend padded $name
+        }
+    }
+    set_mode func
+    return $padded
+}
+
 set cells_before [cell_list]
 lassign [worst_slacks] setup_before hold_before
 set rerouted 0
@@ -168,8 +200,10 @@ while {1} {
         foreach net $pin_nets { $net setDoNotTouch 1 }
         unset_dont_use $hold_cells
         repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_size_down
+        set padded [pad_hold_ends $eco_hold_margin $pin_nets]
         set_dont_use $hold_cells
         foreach net $pin_nets { $net setDoNotTouch 0 }
+        puts "Delay cells set by hand in round $rounds: [llength $padded] ([join [lrange $padded 0 9] {, }])"
     }
     reroute_changes $cells_round
 }
@@ -241,10 +275,15 @@ puts [exec head -n 5 $report_dir/8_eco.rpt]
 
 report_stage_timing 8_eco
 report_clock_balance 8_eco {clk s_axil_aclk} $clock_balance_final_bound
-report_clock_branches 8_eco $clock_spread_bound
+if {[catch {report_clock_branches 8_eco $clock_spread_bound} message]} {
+    lappend faults $message
+}
 report_domain_slack 8_eco
 puts "ECO: [expr {[clock seconds] - $start}] s"
 
+# The database of a failed stage is kept under another name for study,
+# since make removes the stage's own outputs.
 if {[llength $faults]} {
+    file copy -force $layout_dir/8_eco.odb $layout_dir/8_eco_failed.odb
     error "the ECO stage ends with [join $faults {, }] (see $report_dir/8_eco.rpt)"
 }

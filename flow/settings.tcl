@@ -160,10 +160,8 @@ set clock_leaf_delay_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 set clock_window_margin 0.01
 # How far from an SRAM clock pin the ECO stage looks for another tree net
 set sram_clock_reach 300.0
-# Repair before routing aims at the ECO stage's hold margin, so that the
-# pads of the paths between the clocks are placed before detailed routing.
 set setup_margin 0.05
-set hold_margin 0.125
+set hold_margin 0.10
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
 
 # Routing
@@ -186,6 +184,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_setup_margin 0.9
 set eco_hold_margin 0.125
 set eco_rounds 4
+# Delay cell that the ECO stage sets by hand where hold repair finds no
+# room, and the setup slack beyond the margin that an end must have for it
+set eco_pad_cell sg13g2_dlygate4sd1_1
+set eco_pad_setup_room 1.0
 # Share of each net's capacitance and slew limits kept in hand for the
 # fill, in percent. The sign-off's extraction read the twiddle table's
 # address pin A_ADDR[7] at 0.605 ns against its 0.595 ns limit on R42's
