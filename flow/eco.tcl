@@ -89,29 +89,44 @@ proc reroute_changes {cells_round} {
 # Delay cells by hand
 # Hold repair finds no room for more cells in the crowded rows at some SRAM
 # pins (R48), and leaves those ends under the margin round after round.
-# Such an end gets a delay cell in front of its pin, which legalization then
-# places at the nearest free site, where its longer wire only adds delay. An
-# end whose net is kept out of hold repair, or whose setup slack could not
-# take the cell's delay at the slow corner, is left to the next round's
-# repair.
+# Such an end gets a delay cell in front of the last input on its path whose
+# net hold repair may change, which is the end's own pin unless the pin's
+# net is kept out of repair. Legalization places the cell at the nearest
+# free site, where its longer wire only adds delay. An end whose setup slack
+# could not take the cell's delay at the slow corner is left as it is.
+proc pad_point {path held_nets} {
+    set points [lreverse [get_property $path points]]
+    foreach point $points {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input"} { continue }
+        set term [$::block findITerm [string map {\\ {}} [get_full_name $pin]]]
+        if {$term eq "NULL"} { return "" }
+        set net [$term getNet]
+        if {$net ne "NULL" && $net ni $held_nets && ![$net isDoNotTouch]} {
+            return $pin
+        }
+    }
+    return ""
+}
+
 proc pad_hold_ends {margin held_nets} {
     set padded {}
+    set ends {}
     foreach scene [sta::scenes] {
         set_mode [sta::scene_mode_name $scene]
         foreach path [find_timing_paths -path_delay min -scene [$scene name] -group_path_count 100000 \
                 -endpoint_path_count 1 -slack_max $margin] {
-            set pin [get_property $path endpoint]
-            set name [string map {\\ {}} [get_full_name $pin]]
-            set term [$::block findITerm $name]
-            if {$term eq "NULL" || $name in $padded} { continue }
-            set net [$term getNet]
-            if {$net eq "NULL" || $net in $held_nets || [$net isDoNotTouch]} { continue }
-            set setup [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+            set end [get_full_name [get_property $path endpoint]]
+            if {$end in $ends} { continue }
+            lappend ends $end
+            set setup [lindex [find_timing_paths -path_delay max -to [get_property $path endpoint] -group_path_count 1] 0]
             if {$setup eq "" || [get_property $setup slack] < $::eco_setup_margin + $::eco_pad_setup_room} { continue }
+            set pin [pad_point $path $held_nets]
+            if {$pin eq ""} { continue }
             set index [llength $padded]
             insert_buffer -buffer_cell $::eco_pad_cell -load_pins [list $pin] \
                 -buffer_name eco_hold_${::rounds}_$index -net_name eco_hold_net_${::rounds}_$index
-            lappend padded $name
+            lappend padded [get_full_name $pin]
         }
     }
     set_mode func

@@ -160,8 +160,11 @@ set clock_leaf_delay_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 set clock_window_margin 0.01
 # How far from an SRAM clock pin the ECO stage looks for another tree net
 set sram_clock_reach 300.0
+# Repair after the tree and on the global routes aims at the ECO stage's
+# hold margin. Stopping at 0.10 ns left 201 ends for the ECO to pad and the
+# core tree's spread at 0.236 ns on R48's third layout.
 set setup_margin 0.05
-set hold_margin 0.10
+set hold_margin 0.125
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
 
 # Routing
