@@ -72,6 +72,54 @@ dict for {mode scenes} $modes {
 }
 set_mode func
 
+# Delay cells on the paths between the clocks
+# Each delay cell on the worst hold path to a crossing's endpoint, at the
+# fast corner in the function mode, is counted once, under the kind of the
+# first such path that passes it.
+set_mode func
+set pad_kinds {}
+foreach {from to} {clk s_axil_aclk s_axil_aclk clk} {
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
+            -scene fast -group_path_count 1000000 -endpoint_path_count 1] {
+        set kind [crossing_kind [pin_name $path startpoint] [pin_name $path endpoint]]
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} { continue }
+            set inst [$block findInst [string map {\\ {}} [get_full_name [get_property $pin instance]]]]
+            if {$inst eq "NULL" || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} { continue }
+            if {![dict exists $pad_kinds [$inst getName]]} {
+                dict set pad_kinds [$inst getName] $kind
+            }
+        }
+    }
+}
+set fh [open $out_dir/pads.rpt w]
+puts $fh "Delay cells on $stage"
+puts $fh [format "%-40s %6s %10s" where cells "area um2"]
+set counts {}
+set areas {}
+set total_count 0
+set total_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_dlygate* [$master getName]]} { continue }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set where "inside one clock"
+    if {[dict exists $pad_kinds [$inst getName]]} {
+        set where [dict get $pad_kinds [$inst getName]]
+    }
+    dict incr counts $where
+    dict set areas $where [expr {[dict exists $areas $where] ? [dict get $areas $where] + $area : $area}]
+    incr total_count
+    set total_area [expr {$total_area + $area}]
+}
+foreach where [lsort [dict keys $counts]] {
+    puts $fh [format "%-40s %6d %10.1f" $where [dict get $counts $where] [dict get $areas $where]]
+}
+puts $fh [format "%-40s %6d %10.1f" total $total_count $total_area]
+close $fh
+puts [exec cat $out_dir/pads.rpt]
+
 set fh [open $out_dir/crossings.csv w]
 puts $fh "mode,direction,kind,start,end,hold_fast_ns,hold_slow_ns,setup_slow_ns,setup_fast_ns"
 set summary {}
