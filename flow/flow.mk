@@ -151,6 +151,8 @@ SIGNOFF_OUT  ?= $(BUILD)/signoff-full
 crossing-report: $(CROSSING_DIR)/crossings.rpt
 hold-difference: $(CROSSING_DIR)/hold_difference.rpt
 
+$(CROSSING_DIR)/crossings.rpt: STAGE_TYP_LIB := $(LAYOUT_TYP_LIB)
+$(CROSSING_DIR)/crossings.rpt: STAGE_MACRO_TYP_LIBS := $(MACRO_TYP_LIBS)
 $(CROSSING_DIR)/crossings.rpt: $(ECO_OUTPUTS) $(LAYOUT_COMMON) flow/report_crossings.tcl
 	$(call run_stage,crossings,$(ECO_DB),report_crossings.tcl)
 

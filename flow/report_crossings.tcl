@@ -78,6 +78,7 @@ set_mode func
 # first such path that passes it.
 set_mode func
 set pad_kinds {}
+set pad_starts {}
 foreach {from to} {clk s_axil_aclk s_axil_aclk clk} {
     foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
             -scene fast -group_path_count 1000000 -endpoint_path_count 1] {
@@ -89,6 +90,8 @@ foreach {from to} {clk s_axil_aclk s_axil_aclk clk} {
             if {$inst eq "NULL" || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} { continue }
             if {![dict exists $pad_kinds [$inst getName]]} {
                 dict set pad_kinds [$inst getName] $kind
+                set register [regsub {(\[[0-9]+\])*(\$[^/]*)?/.*$} [pin_name $path startpoint] {}]
+                dict set pad_starts [$inst getName] $register
             }
         }
     }
@@ -281,3 +284,48 @@ dict for {mode scenes} $modes {
 }
 set_mode func
 close $fh
+
+# Power of the delay cells between the clocks
+# The workload leaves the AXI4-Lite port's registers still, so the delay
+# cells behind them are priced per transition here, at the typical corner:
+# every such cell's input and output switch once a microsecond, and its
+# internal and switching power then give the energy of one transition, in
+# pJ. Leakage is left out, since the workload's power counts it.
+if {"typ" in [function_corners]} {
+    read_spef -corner typ $layout_dir/${stage}_typ.spef
+    set fh [open $out_dir/pad_energy.rpt w]
+    puts $fh "Energy of one transition of every delay cell behind each launching register on $stage, typical corner"
+    puts $fh [format "%-36s %-36s %6s %10s" register kind cells "energy pJ"]
+    set registers {}
+    dict for {name register} $pad_starts {
+        dict lappend registers $register $name
+    }
+    set total 0.0
+    foreach register [lsort [dict keys $registers]] {
+        set cells [dict get $registers $register]
+        set pins {}
+        foreach name $cells {
+            lappend pins {*}[get_pins $name/A] {*}[get_pins $name/X]
+        }
+        set_power_activity -pins $pins -density 0.001 -duty 0.5
+        with_output_to_variable result [list report_power -instances [get_cells $cells] -scene typ -digits 6]
+        set watts 0.0
+        set rows 0
+        foreach line [split $result \n] {
+            if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> internal switching leakage all name]
+                    && [string is double -strict $internal] && [string is double -strict $switching]} {
+                set watts [expr {$watts + $internal + $switching}]
+                incr rows
+            }
+        }
+        if {$rows != [llength $cells]} {
+            error "power report of the cells behind $register gives $rows rows for [llength $cells] cells"
+        }
+        set energy [expr {$watts * 1e6}]
+        set total [expr {$total + $energy}]
+        puts $fh [format "%-36s %-36s %6d %10.4f" $register [dict get $pad_kinds [lindex $cells 0]] [llength $cells] $energy]
+    }
+    puts $fh [format "%-36s %-36s %6d %10.4f" total "" [dict size $pad_starts] $total]
+    close $fh
+    puts [exec cat $out_dir/pad_energy.rpt]
+}
