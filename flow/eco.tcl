@@ -254,12 +254,12 @@ dict for {name master} $cells_before {
     }
 }
 set fh [open $report_dir/8_eco.rpt w]
-puts $fh [format "before: setup WNS %.3f ns, hold WNS %.3f ns over both corners" $setup_before $hold_before]
-puts $fh [format "after:  setup WNS %.3f ns, hold WNS %.3f ns over both corners" $setup_after $hold_after]
+puts $fh [format "before: setup WNS %.3f ns, hold WNS %.3f ns in every scene" $setup_before $hold_before]
+puts $fh [format "after:  setup WNS %.3f ns, hold WNS %.3f ns in every scene" $setup_after $hold_after]
 puts $fh [format "margins: setup %.3f ns, hold %.3f ns" $eco_setup_margin $eco_hold_margin]
 puts $fh "slew or capacitance misses after, with the fill's share in hand: $electrical_after"
-if {$rounds == 0} {
-    puts $fh "nothing to fix: both checks meet their margins at both corners, no net misses its slew or capacitance limit, and the routed block is kept as it is"
+if {$rounds == 0 && $setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
+    puts $fh "nothing to fix: both checks meet their margins in every scene, and the routed block is kept as it is"
 } else {
     puts $fh "repair rounds: $rounds of at most $eco_rounds"
 }
