@@ -729,6 +729,115 @@ fault patches, and the kit's SRAM timing views.
      - The patch masks the new compare.
      - The sign-off's fault check.
 
+Review of release 1.5 and of the plan for release 1.6
+-----------------------------------------------------
+
+Release 1.5 was reviewed from its records (R43 to R46), its integration
+notes, constraints, flow settings and ECO stage, and the plan for release
+1.6 (doc/plan.rst, Clock pin skew budget and hold margin) against the
+requirements, the locked limits, the sign-off's reading of the SDC and the
+RTL where the two clocks meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 60
+     - The chip may skew the two clock pins by only 0.09 and 0.10 ns, the
+       fast-corner hold of the crossings less the ECO's 0.05 ns, a figure
+       that moves with every layout.
+     - moderate
+     - A fixed budget of 0.20 ns either way, carried in both modes'
+       constraints as uncertainty between the clocks (0.25 ns of hold,
+       setup the capturing clock's own plus 0.20 ns) and closed by the
+       ECO stage.
+     - The sign-off's timing of every crossing with the budget (R49), and
+       ``make crossing-report``: every crossing +0.179 ns or more at the
+       fast corner in both modes (R48, layout e).
+   * - 61
+     - The worst hold at the fast corner fell to +0.062 ns (the FIFO
+       collar's write enable into ``A_BIST_WEN``), since the ECO repaired
+       hold only below 0.05 ns.
+     - moderate
+     - The aim at sign-off is +0.10 ns at the fast corner on every path in
+       both modes, and the ECO's margin is set from it (row 67).
+     - Sign-off hold +0.117 ns at the fast corner in both modes (R49).
+   * - 62
+     - The memory test's register check listed the RTL's registers with an
+       open synthesis tool, although the project's own synthesis tool
+       writes an elaborated reference with every register by name.
+     - minor
+     - The list comes from the synthesis tool's reference (its commands in
+       tools/).
+     - ``make mbist-test``: the same 253 function registers, and the check
+       still fails on the RTL copy that opens a lane's output gate on a test
+       read (doc/checks.rst, Seen to fail).
+   * - 63
+     - The README called the density rules met on the project's own sort
+       of the deck's markers, while the deck itself fails on windows over
+       the notch and on its chip-wide minima.
+     - minor
+     - The README and the checks page give the deck's own result, why it
+       cannot judge a block with a notch, and that ``make
+       check-density-windows`` stands in for it.
+     - R45's markers as the checks page gives them, and the density deck
+       on release 1.6's GDS (R51).
+   * - 64
+     - With the budget, chain 6's ``scan_in``, timed on ``clk`` but
+       captured on ``s_axil_aclk``, would miss hold by about 0.09 ns in
+       shift mode, which no layout stage timed.
+     - serious
+     - The scan stage gives the AXI4-Lite chain the fixed index 6, its scan
+       ports are timed on ``s_axil_aclk`` in both modes, and the flow reads
+       the shift mode's constraints from the clock tree on.
+     - R47 (+0.114 ns inside ``s_axil_aclk`` with the new constraints), the
+       floorplan check's chain domains, the scan shift simulation of chain 6
+       and the sign-off's shift-mode slack (R49).
+   * - 65
+     - Padding a table load at its capture end would put delay cells on the
+       twiddle table's ``A_ADDR`` nets, which the function shares and which
+       were at their slew limit, or leave the crossing failing.
+     - serious
+     - At the 35 twiddle table pins that a crossing reaches, the whole chain
+       from the last gate to the pin is kept out of hold repair, so the
+       crossing is padded on its own branch.
+     - R48: the table loads at +0.230 ns with 47 delay cells on their own
+       branches, and no slew or capacitance miss at sign-off (R49).
+   * - 66
+     - A budget counted at the pins ignores the two trees' delay at the
+       chip's slew: a chip that drives the pins with different slews adds
+       the difference of the trees' delays.
+     - serious
+     - The budget counts at the registers. The integration notes give the
+       rule and how to count another slew from the views' clock tree
+       delays, with the change of each tree's delay by slew.
+     - doc/integration.rst, Skew between the clock pins, from release 1.6's
+       Liberty views.
+   * - 67
+     - An ECO hold margin equal to the aim can leave the aim short at
+       sign-off, since the flow's timing reads up to 25 ps away from the
+       sign-off's.
+     - serious
+     - The margin is the aim plus the most by which the flow read above the
+       sign-off on this block, 0.022 ns (R47), taken as 0.125 ns.
+     - R47's comparison, ``make hold-difference`` on R49, and the sign-off's
+       +0.117 ns (R49).
+   * - 68
+     - The ECO applied the fill's margins once, never checked its last
+       round and went on after a miss, so it could not be relied on to
+       finish the extra padding.
+     - serious
+     - The margins apply in every round, every round is checked on its own
+       extraction, and the stage ends with a check that fails on any hold
+       or electrical miss.
+     - R48: the check failed on R43's routed block with no repair round,
+       and stopped layouts a to d.
+
 Held up under review
 --------------------
 
@@ -779,3 +888,11 @@ both resets, scan shift, a refused start, the function after a test, the
 512-word range, simultaneous failures and the 15 unregistered bits; the
 starting utilization of about 52.5%; and the stage floors and enable
 timing held up.
+
+
+In the plan for release 1.6, the uncertainty values against the locked
+limits, the two clocks timed as synchronous with no exception, the
+request handshake and the stretched core reset under 0.20 ns of skew,
+setup between the clocks with the budget counted, the fanout check counting
+through delay cells, the starting utilization judged on the scan netlist,
+and ``A_BIST_WEN`` driven straight from a flop held up.

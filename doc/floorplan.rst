@@ -617,11 +617,16 @@ Timing repair
 
 Once the trees exist, the constraints are read again with
 ``::clock_tree_built`` set, so that the port budgets count from the
-registers' mean clock arrival. Setup and hold are then repaired at both
-corners in one session, the slow corner with its heavier wires and the fast
-one with its lighter wires. The hold margin is 0.1 ns at both corners,
-because the SRAMs' inputs need about a nanosecond of hold at the slow
-corner. Hold repair may use the kit's delay cells, which cut the hold cells
+registers' mean clock arrival. The shift mode's constraints are read as
+well, into a mode of their own with slow and fast scenes, so from here on
+every repair and report covers both modes, the scan chains and their ports
+included. Setup and hold are then repaired at both corners in one session,
+the slow corner with its heavier wires and the fast one with its lighter
+wires. The hold margin is 0.125 ns at both corners, the ECO stage's margin
+below, so that the pads of the paths between the clocks go in before
+detailed routing. The SRAMs' inputs need about a nanosecond of hold at the
+slow corner and 0.14 to 0.36 ns at the fast one, so every bank pin carries
+pads. Hold repair may use the kit's delay cells, which cut the hold cells
 from about 2,500 buffers to about 600. Repair keeps the logic and its pin
 order (no rebuilt cones, swapped pins or cloned gates), which the
 equivalence checks pair by name.
@@ -634,7 +639,15 @@ from that gate to the pin would delay the long paths as well, so before each
 hold repair the flow marks every net from logic into an SRAM input as not to
 be touched (``sram_input_nets`` in ``flow/setup.tcl``), and the repair pads
 the short branch further back. A net that a register drives straight into a
-pin carries one path only and stays free.
+pin carries one path only and stays free, and so does a net that a buffer
+or an inverter drives. The 35 pins of the twiddle table that a path from
+``s_axil_aclk`` reaches (the table loads) are the exception: their whole
+chain from the last gate through buffers and inverters is held, so the
+crossing is padded on its own branch ahead of the select and the
+function's address nets, which are near their slew limit, take no pad for
+it. Holding such chains at every SRAM pin (R48, layout a) pushed the pads
+of all the banks' pins ahead of their gates into rows that were already
+full.
 
 The ``scan_en`` tree is held by case analysis in both modes, so repair
 would take its buffers for idle ones. On the first run it removed 103 of
@@ -697,32 +710,52 @@ Run time, floorplan to ECO                        under two minutes on 8 threads
 ECO
 ---
 
-``flow/eco.tcl`` takes the routed database with its extracted wires at both
-corners and repairs what misses its margins there, 0.05 ns for setup and for
-hold. That is twice the largest gap seen between the flow's timing and the
-sign-off's, and it also covers the few picoseconds that flat timing at the
-chip level loses against the block alone. A round removes the fill, starts
-an incremental global route, repairs setup and then hold (the SRAM input
-nets again left alone, existing cells never sized down), legalizes only the
-new and resized cells, destroys the wires of every net on them, ends the
-global route, routes those nets in detail, fills, and extracts the block
-again. The repair's estimate of the rerouted wires can be tens of
-picoseconds off, so the stage runs up to three rounds and stops as soon as
-both margins hold on the new extraction. Before the rounds it extracts the
-routed block at the slow, typical and fast corners, sets and sizes the
-clock balance (Clock trees), and repairs every net to keep 5% of its
-capacitance limit in hand for the metal fill. It writes ``8_eco.odb``, its
-DEF, netlists and SPEF, and ``reports/8_eco.rpt`` with the slack before and
-after and every cell that it added, resized or removed, or the line that
-there was nothing to fix.
+``flow/eco.tcl`` takes the routed database with its extracted wires at the
+slow, typical and fast corners, in both modes, and repairs what misses its
+margins there: 0.9 ns of setup, the plan's aim at sign-off, and 0.125 ns of
+hold. The hold margin is the aim of +0.10 ns at sign-off plus the most by
+which the flow's hold at an endpoint read above the sign-off's on R43
+(0.022 ns at the fast corner, R47). Before the rounds it sets and sizes the
+clock balance (Clock trees).
+
+A round removes the fill, starts an incremental global route, repairs
+every net to keep 5% of its capacitance and slew limits in hand for the
+metal fill, repairs setup and then hold (the SRAM input nets again left
+alone, existing cells never sized down), legalizes only the new and
+resized cells, destroys the wires of every net on them, ends the global
+route, routes those nets in detail, fills, and extracts the block again.
+Every round is checked on its own extraction, the last one included, and
+the stage runs up to four rounds. It ends with a check that only measures:
+hold under the margin, negative setup, a slew or capacitance limit missed
+or kept with less than the fill's share, or a core clock spread over its
+bound fails the stage, which then keeps its database as
+``8_eco_failed.odb`` for study. Run with no repair round on R43's routed
+block, the check failed on -0.050 ns of hold (R48).
+
+Hold repair finds no room for more cells in the crowded rows at some SRAM
+pins, where the rows within 30 um of the lane banks' pins are 89 to 95%
+full (R48). It then leaves those ends under the margin round after round,
+so the stage sets a delay cell (``sg13g2_dlygate4sd1_1``) by hand in front
+of each end that repair leaves short, for ends with 1.0 ns of setup to
+spare beyond the aim. The cell goes ahead of the last input on the end's
+path whose net repair may change, which is the end's own pin unless its
+net is held, and legalization places it at the nearest free site, where
+its longer wire only adds delay. On release 1.6's layout the stage ran
+three rounds and set 296 cells by hand (268, 27 and 1), and the block met
+both margins (setup +1.017 ns, hold +0.125 ns at the fast corner in both
+modes).
+
+The stage writes ``8_eco.odb``, its DEF, netlists and SPEF, and
+``reports/8_eco.rpt`` with the slack before and after and every cell that
+it added, resized or removed, or the line that there was nothing to fix.
+``make crossing-report`` then lists every endpoint between the clocks with
+its hold and setup, counts the delay cells by kind, and prices those
+behind the AXI4-Lite port's registers per transition.
 
 In R08 the routed block met setup by 1.23 ns but hold at the fast corner by
 only 0.031 ns. The first round ended at 0.019 ns once extracted and the
-second at 0.093 ns. In all, 109 hold cells were added and 20 buffers
-resized, and 37 nets were routed again with no router or antenna violation.
-Run R07 shows why a single round is not enough (runs/r07_rebalanced_layout.rst).
-In R13 the extracted block met both margins (setup +1.02 ns, hold +0.075 ns
-at the fast corner), and the stage kept it as it was.
+second at 0.093 ns. Run R07 shows why a single round is not enough
+(runs/r07_rebalanced_layout.rst).
 
 Metal fill
 ----------
