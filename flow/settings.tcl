@@ -140,7 +140,15 @@ set test_sequencer_ports s_axil_*
 # The leaves drive at most eight pins, the library's fanout limit. No
 # distance between buffers is set, since a bound of 160 um made every path
 # as deep as the hops from the south edge to the far corner of the L.
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The tree is built from buf_2 to buf_8, with buf_16 at the root only. No
+# net of the tree drives more than eight pins, which buf_8 drives within the
+# slew aim, and the free part of the core tree, which switches in every
+# cycle of the quiet workload, took 15 buf_16 where they were allowed: at
+# the tree stage of release 1.6's placement its cells drew 1.089 mW against
+# 0.921 mW without them (slow corner), for a tree 0.22 ns later, and the
+# routed block's workload came to 5.472 mW against 5.741 mW (R48, layouts e
+# and f).
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_max_skew 0.10
