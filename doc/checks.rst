@@ -397,6 +397,16 @@ hand, each on a scratch copy of the repository.
      - RTL that raises lane 0's sweep read during a pass
      - ``ERROR: rtl/dem_lane.sv:154: a sweep read during a pass``, exit 1
        (``make mbist-test MBIST_TESTS=registers``)
+   * - ECO last check
+     - R43's routed block with release 1.6's constraints and no repair round
+       (``eco_rounds`` 0 in a scratch copy of the settings), R48
+     - ``Error: eco.tcl, 250 the ECO stage ends with hold -0.050 ns under the
+       margin of 0.125 ns``; the stage fails and writes no database
+   * - Scan fixed index
+     - the AXI4-Lite chain's fixed index given to ``clk`` in a scratch copy of
+       the settings (``scan_fixed_chains {clk 6}``)
+     - ``Error: place.tcl, 573 the clock clk must have exactly one scan chain,
+       for its fixed index 6``; the global placement stage fails
 
 What is not checked
 -------------------
