@@ -610,17 +610,18 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - R43's layout
      - r47_crossing_measurement.rst
    * - R48
-     - 8e7feef to bebcbdf
-     - release 1.6's layouts a to e with the 0.20 ns budget: hold repair
+     - 8e7feef to 4669749
+     - release 1.6's layouts a to f with the 0.20 ns budget: hold repair
        finds no room at the lane banks' pins (a to d); the ECO sets delay
        cells by hand ahead of the last gate, repair before routing at
-       0.125 ns (e); the ECO's last check seen to fail on R43's routed
-       block
-     - 52,397 (e)
-     - +1.017 (e, flow), +1.066 (e, sign-off)
+       0.125 ns (e, workload 5.741 mW); the clock tree without ``buf_16``
+       below its root (f, workload 5.472 mW); the ECO's last check seen to
+       fail on R43's routed block
+     - 51,290 (f)
+     - +0.959 (f, flow); +1.066 (e, sign-off)
      - 0
-     - +0.125 (e, fast, flow), +0.117 (e, fast, sign-off)
+     - +0.126 (f, fast, flow); +0.117 (e, fast, sign-off)
      - none
      - 0 (e)
-     - 707,471 (e, cells)
+     - 698,192 (f, cells)
      - r48_release_1_6_layouts.rst

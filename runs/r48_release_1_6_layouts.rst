@@ -1,7 +1,7 @@
-R48: release 1.6's first layouts, from the budget to a closed ECO
-=================================================================
+R48: release 1.6's layouts, from the budget to a closed ECO
+===========================================================
 
-R48 is five layouts of the release 1.5 RTL with the constraints of commit
+R48 is six layouts of the release 1.5 RTL with the constraints of commit
 acbfb53 (the 0.20 ns skew budget between the clocks, chain 6 on
 ``s_axil_aclk``), each from synthesis to the GDS with ``make gds
 crossing-report THREADS=8`` in a clone with the build folder emptied of
@@ -47,8 +47,10 @@ c           daaad9a and  repair before routing at 0.10 ns               +0.075 n
             0.10 ns                                                                         core spread 0.236 ns
 d           cb1a878      delay cells set by hand where repair finds     +0.110 ns (fast)    failed: twiddle ``A_ADDR[2]``
                          no room, repair before routing at 0.10 ns                          held, spread 0.236 ns
-e           bebcbdf      hand-set cells ahead of the last gate, repair  +0.125 ns (fast)    passed
-                         before routing at 0.125 ns
+e           bebcbdf      hand-set cells ahead of the last gate, repair  +0.125 ns (fast)    passed; workload 5.741 mW
+                         before routing at 0.125 ns                                         against the 5.650 mW aim
+f           4669749      the clock tree built without ``buf_16``        +0.126 ns (fast)    passed; workload 5.472 mW
+                         below its root
 ==========  ===========  =============================================  ==================  =============================
 
 Layout a kept every net from an SRAM pin's last multi-input gate to the
@@ -140,16 +142,124 @@ R47's because the netlist is a new synthesis.
 The first sign-off of layout e (``make signoff SIGNOFF_FLAGS=--record``)
 passed every check but ``rebuilt``, whose nine views still were R43's: 30
 checks passed, every own check passed. Fast hold at sign-off was +0.117 ns
-in both modes, slow setup +1.066 ns. The views were committed (63a1207)
-and the sign-off was run again as R49.
+in both modes, slow setup +1.066 ns. The views were committed (63a1207).
 
 .. image:: images/r48_final.png
    :width: 600
 
+The picture is layout e.
+
+Workload power: layout e misses, layout f
+-----------------------------------------
+
+``make power-report`` on layout e gave 5.741 mW for the whole workload
+(setup 2.917 mW, load 3.067 mW), against release 1.6's aim of 5.650 mW and
+R43's 5.613 mW. ``make clock-tree-report`` put all of the rise in the free
+part of the core tree, the part that no gate shuts and that switches in
+every cycle: 1.369 mW against R43's 1.240 mW, with 115 repeaters against
+106, 69 leaves against 56, and a trunk of three buffers and 2.6 mm of wire
+against one buffer and 868 um. The tree stage's latency was 1.92 to
+2.04 ns against R43's 1.74 to 1.87 ns.
+
+Trials in scratch clones traced the cause to the placement. With R43's
+netlist and release 1.6's constraints the tree was as deep as layout e's.
+Each of the two constraint changes by itself (the setup uncertainty
+between the clocks, chain 6's ports on ``s_axil_aclk``) moved the
+timing-driven global placement, and only the hold uncertainty alone gave
+R43's placement back; the setup uncertainty alone gave a deep tree, the
+chain's ports alone a shallow one. The tree builder's topology follows the
+sinks' places, so the deeper tree came with the new constraints, not with a
+setting.
+
+The tree stage was then tried on layout e's placement with the tree
+builder's options one at a time (a copy of the stage up to the clock
+balance, one thread each, about a minute a trial). The figure is the power
+of the free tree's own cells, internal power and the switching of the nets
+that they drive, at the slow corner with the clock's own activity:
+
+===========================================  ==================  ==========  ===========  ===============
+Tree builder's options                       Latency, clk (ns)   Skew (ns)   Repeaters    Free tree (mW)
+===========================================  ==================  ==========  ===========  ===============
+release 1.6 as built (``-max_skew 0.10``)    1.922 to 2.036      0.114       115          1.089
+``-max_skew 0.141`` (the builder's hint)     1.731 to 1.925      0.194       122          1.161
+``-max_skew 0.16``                           1.868 to 2.064      0.196       ..           1.269
+``-sink_clustering_max_diameter 150``        2.154 to 2.257      0.103       ..           1.146
+``-distance_between_buffers 400``            2.325 to 2.459      0.134       ..           1.169
+``-no_timing``                               2.078 to 2.209      0.130       ..           1.094
+no ``buf_16`` below the root                 2.146 to 2.266      0.120       111          0.921
+no ``buf_16`` at all (root ``buf_8``)        2.376 to 2.483      0.106       ..           1.072
+===========================================  ==================  ==========  ===========  ===============
+
+(.. : not counted.) The free tree as built had 15 ``buf_16`` on nets of at
+most eight pins, each with about twice the internal power of a ``buf_8``
+in these trials and 4.6 times a ``buf_4``'s input capacitance (0.0170
+against 0.0037 pF, typical corner). Without them below the
+root the free tree's cells drew 15% less, although the whole tree came out
+0.22 ns later. Commit 4669749 builds the tree from ``buf_2`` to ``buf_8``
+with ``buf_16`` at the root only: layout f, from the same placement as
+layout e.
+
+===================================  ======================  ======================
+Figure                               R48 e                   R48 f
+===================================  ======================  ======================
+standard cells after the ECO         52,397                  51,290
+cell area after the ECO              707,471 um2             698,192 um2
+ECO hold after routing, fast         ..                      -0.669 ns
+ECO rounds, cells set by hand        3 of 4, 296             4 of 4, 672
+ECO setup, slow (flow)               +1.017 ns               +0.959 ns
+ECO hold, fast / slow (flow)         +0.125 / +0.352 ns      +0.126 / +0.274 ns
+clock latency, clk, slow (ECO)       1.900 to 2.058 ns       2.195 to 2.375 ns
+core clock spread, slow              0.158 ns                0.181 ns
+clock means apart (slow, fast, typ)  0.009, 0.001, 0.007 ns  0.002, 0.020, 0.005 ns
+free core tree (workload, typ)       1.369 mW, 115 cells     1.127 mW, 114 cells
+workload, whole run                  5.741 mW                5.472 mW
+busy window                          ..                      56.878 mW
+===================================  ======================  ======================
+
+(.. : not read.) Layout f's later tree costs elsewhere: after routing the
+fast hold stood at -0.669 ns on the SRAMs' BIST pins, and the ECO needed
+all four of its rounds and set 652, 12, 8 and 0 delay cells by hand in
+them. The clock means came out 0.020 ns apart at the fast corner, at the
+bound (the balance chain's cells slow down by another share from the fast
+to the slow corner than the core tree does, so the chain cannot bring both
+corners nearer). ``make crossing-report`` counts 1,242 delay cells
+(19,225 um2), 197 of them on the crossings:
+
+======================================  =====  ==========
+Kind                                    Cells  Area (um2)
+======================================  =====  ==========
+AXI4-Lite registers into the core       133    1,999.5
+table loads into the twiddle table      46     723.9
+read data into the port                 16     246.8
+resets                                  2      30.8
+inside one clock                        1,045  16,224.4
+total                                   1,242  19,225.4
+======================================  =====  ==========
+
+and every crossing keeps +0.171 ns or more at the fast corner against the
+budget, in both modes:
+
+======================================  ======================  =====  =========  ==========
+Kind                                    Direction               Ends   Hold fast  Setup slow
+======================================  ======================  =====  =========  ==========
+AXI4-Lite registers into the core       ``s_axil_aclk`` to clk  287    +0.171     +2.182
+table loads into the twiddle table      ``s_axil_aclk`` to clk  33     +0.174     +7.012
+request, enable and busy flags          ``s_axil_aclk`` to clk  115    +0.196     +2.186
+resets                                  ``s_axil_aclk`` to clk  75     +0.214     +5.079
+read data into the port                 clk to ``s_axil_aclk``  28     +0.173     +2.290
+request, enable and busy flags          clk to ``s_axil_aclk``  126    +0.309     +4.000
+resets                                  clk to ``s_axil_aclk``  26     +0.202     +2.934
+======================================  ======================  =====  =========  ==========
+
+Layout f is release 1.6's layout; its views were committed (d6d834e) and it
+was signed off as R49 (runs/r49_signoff.rst).
+
 What was not done
 -----------------
 
-The layouts a to d were not signed off. Layout c used a settings change
+The layouts a to d were not signed off, and layout e only once, before
+its views were committed. The tree trials judged the tree stage alone,
+before the balance and repair that follow it, and on one placement. Layout c used a settings change
 that was never committed by itself (it went into cb1a878 with layout d's
 change). No layout tried to move the SRAMs' clock pins earlier in the
 registers' window, which would give the SRAM inputs hold without pads.
