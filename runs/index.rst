@@ -625,3 +625,18 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0 (e)
      - 698,192 (f, cells)
      - r48_release_1_6_layouts.rst
+   * - R49
+     - d6d834e
+     - sign-off of release 1.6's layout (R48 f), ``make signoff
+       SIGNOFF_FLAGS=--record``: SIGNOFF PASS (31 checks), every own check
+       passes; every crossing +0.162 ns or more at the fast corner against
+       the 0.20 ns budget, the flow at most 0.016 ns above the sign-off's
+       hold; workload 5.472 mW, busy window 56.878 mW
+     - 51,290
+     - +1.070 (sign-off)
+     - 0
+     - +0.259 (slow), +0.121 (fast, sign-off, both modes)
+     - none
+     - 0
+     - 698,192 (cells)
+     - r49_signoff.rst
