@@ -756,9 +756,10 @@ RTL where the two clocks meet.
        constraints as uncertainty between the clocks (0.25 ns of hold,
        setup the capturing clock's own plus 0.20 ns) and closed by the
        ECO stage.
-     - The sign-off's timing of every crossing with the budget (R49), and
-       ``make crossing-report``: every crossing +0.179 ns or more at the
-       fast corner in both modes (R48, layout e).
+     - The sign-off's timing of every crossing with the budget: +0.162 ns
+       or more at the fast corner in both modes (R49), and ``make
+       crossing-report``: every crossing +0.171 ns or more at the fast
+       corner in both modes (R48, layout f).
    * - 61
      - The worst hold at the fast corner fell to +0.062 ns (the FIFO
        collar's write enable into ``A_BIST_WEN``), since the ECO repaired
@@ -766,7 +767,7 @@ RTL where the two clocks meet.
      - moderate
      - The aim at sign-off is +0.10 ns at the fast corner on every path in
        both modes, and the ECO's margin is set from it (row 67).
-     - Sign-off hold +0.117 ns at the fast corner in both modes (R49).
+     - Sign-off hold +0.121 ns at the fast corner in both modes (R49).
    * - 62
      - The memory test's register check listed the RTL's registers with an
        open synthesis tool, although the project's own synthesis tool
@@ -806,8 +807,10 @@ RTL where the two clocks meet.
      - At the 35 twiddle table pins that a crossing reaches, the whole chain
        from the last gate to the pin is kept out of hold repair, so the
        crossing is padded on its own branch.
-     - R48: the table loads at +0.230 ns with 47 delay cells on their own
-       branches, and no slew or capacitance miss at sign-off (R49).
+     - R48: the table loads at +0.174 ns with 46 delay cells on their own
+       branches (layout f), and no slew or capacitance miss at sign-off,
+       the twiddle table's ``A_ADDR[7]`` at 0.328 ns against 0.595 ns
+       (R49).
    * - 66
      - A budget counted at the pins ignores the two trees' delay at the
        chip's slew: a chip that drives the pins with different slews adds
@@ -825,8 +828,8 @@ RTL where the two clocks meet.
      - serious
      - The margin is the aim plus the most by which the flow read above the
        sign-off on this block, 0.022 ns (R47), taken as 0.125 ns.
-     - R47's comparison, ``make hold-difference`` on R49, and the sign-off's
-       +0.117 ns (R49).
+     - R47's comparison, ``make hold-difference`` on R49 (the flow at most
+       0.016 ns above the sign-off), and the sign-off's +0.121 ns (R49).
    * - 68
      - The ECO applied the fill's margins once, never checked its last
        round and went on after a miss, so it could not be relied on to

@@ -461,6 +461,15 @@ because every path became as deep as the hops from the south edge to the far
 end of the L. Without the limit the core tree has 10 to 11 levels and about
 1.9 ns.
 
+The trees are built from ``sg13g2_buf_2`` to ``buf_8``, with ``buf_16`` only
+at the root (release 1.6). No tree net drives more than eight pins, which
+``buf_8`` drives within the slew aim, and the free part of the core tree,
+which no gate shuts, switches in every cycle of the quiet workload. With
+``buf_16`` allowed, release 1.6's first tree put 15 of them there and the
+workload drew 5.741 mW; without them it draws 5.472 mW, for a core tree
+that reaches its registers about 0.3 ns later (2.20 to 2.38 ns at the slow
+corner after the ECO, R48, layouts e and f).
+
 Clock gates
 ~~~~~~~~~~~
 
@@ -740,10 +749,12 @@ of each end that repair leaves short, for ends with 1.0 ns of setup to
 spare beyond the aim. The cell goes ahead of the last input on the end's
 path whose net repair may change, which is the end's own pin unless its
 net is held, and legalization places it at the nearest free site, where
-its longer wire only adds delay. On release 1.6's layout the stage ran
-three rounds and set 296 cells by hand (268, 27 and 1), and the block met
-both margins (setup +1.017 ns, hold +0.125 ns at the fast corner in both
-modes).
+its longer wire only adds delay. On release 1.6's layout (R48, layout f)
+the routed block came in at -0.669 ns of hold at the fast corner, mostly at
+the SRAMs' BIST pins; the stage ran all four rounds, set 672 cells by hand
+(652, 12, 8 and 0), and met both margins (setup +0.959 ns, hold +0.126 ns
+at the fast corner in both modes). A layout that needs more than four
+rounds fails the stage.
 
 The stage writes ``8_eco.odb``, its DEF, netlists and SPEF, and
 ``reports/8_eco.rpt`` with the slack before and after and every cell that

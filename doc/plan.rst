@@ -831,8 +831,9 @@ stage keeps the fill's share of the slew and capacitance limits in hand in
 every round, checks each round's result on its own extraction, and fails
 when hold below its margin, negative setup or an electrical miss is left.
 
-Nothing else changes: the RTL, the floorplan, the clock trees and the
-testbench. The aims are:
+Nothing else was planned to change: the RTL, the floorplan, the clock
+trees and the testbench. The clock trees did change once the first closed
+layout missed the workload aim (below). The aims are:
 
 =================================================  ===============================
 Item                                               Aim
