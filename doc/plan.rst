@@ -852,3 +852,17 @@ The balance of the two trees leaves the whole budget to the chip. Pads on
 the AXI4-Lite port's address and data nets switch whenever the bus moves,
 which the quiet workload does not show, so their power is also given per
 AXI4-Lite transfer.
+
+The first layout that closed the margins (R48, layout e) drew 5.741 mW on
+the workload: the new constraints moved the timing-driven placement, and
+the clock tree built on it was deeper, with 15 ``buf_16`` in the free part
+of the core tree. Release 1.6 therefore builds the trees from ``buf_2`` to
+``buf_8`` with ``buf_16`` at the root only (doc/floorplan.rst, Clock
+trees). Its layout (R48, layout f, signed off in R49) met every aim above:
+the crossings +0.162 ns or more at the fast corner with the budget, hold
++0.121 ns at the fast corner in both modes, setup +1.070 ns, workload
+5.472 mW, the clock means 0.002 to 0.020 ns apart (the fast corner at the
+bound). The starting utilization came out at 52.7%, not 52.5%: with the
+RTL unchanged, the new constraints changed synthesis (43,529 cells against
+43,409), still inside the floorplan check's band of 52% +- 2 points and
+with no waiver.
