@@ -3,16 +3,18 @@ Integration notes
 
 Blowhole-DEM is delivered as one flat hard macro, ``blowhole_dem``. This page
 gives what the chip level needs to place, connect, time, power and test it.
-Figures come from the routed block of run R43 (runs/r43_signoff.rst),
-release 1.5's layout, where a paragraph names R43, from run R36
-(runs/r36_signoff.rst), release 1.4's, and from run R26
-(runs/r26_signoff.rst), release 1.3's, where they name those. Release 1.5
-is the block of R43, rebuilt from a clean clone in the release run R44
-(runs/r44_release.rst). Its views differ from release 1.4's by the memory
-test's smaller logic (304 flops instead of 823, the compare on the
-function's read registers) and the layout around it; its ports, registers
-and timing arcs are the same kind. Release 1.4 was the block of R36,
-rebuilt in R37. Release 1.3 was the block of R26 with R27's fill,
+Figures come from the routed block of run R49 (runs/r49_signoff.rst),
+release 1.6's layout, where a paragraph names R49, and from the runs of
+earlier releases where they name those: R43 (runs/r43_signoff.rst,
+release 1.5), R36 (runs/r36_signoff.rst, release 1.4) and R26
+(runs/r26_signoff.rst, release 1.3). Release 1.6 is the block of R49,
+rebuilt from a clean clone in the release run R50
+(runs/r50_release.rst). It has release 1.5's RTL, ports, registers and
+timing arcs. Its layout was closed against a fixed skew budget between the
+two clock pins (Clocks) with +0.10 ns of hold at the fast corner, and its
+AXI4-Lite scan chain is chain 6, timed on ``s_axil_aclk`` (Scan). Release
+1.5 was the block of R43, rebuilt in R44, and release 1.4 the block of
+R36, rebuilt in R37. Release 1.3 was the block of R26 with R27's fill,
 rebuilt in R29; release 1.2 the block of R19, rebuilt in R21; release 1.1
 that of R13 and release 1.0 that of R08.
 
@@ -127,8 +129,8 @@ chip's to fill.
 The block's timing assumed exactly its own fill. The flow's extraction
 counts it (1.2% more net capacitance), and ``make fill-timing`` times the
 block with it, and with it taken as grounded metal as an upper bound, at
-both corners in both modes, with no limit missed (setup +1.066 ns and hold
-+0.067 ns with fill in R43). The sign-off's own extraction leaves DEF fill
+both corners in both modes, with no limit missed (setup +0.938 ns and hold
++0.125 ns at the fast corner with the fill grounded in R49). The sign-off's own extraction leaves DEF fill
 out, so the sign-off's timing is that of the block without fill, which
 differs from it by a few picoseconds. TopMetal2 fill over the block lies
 above the supply straps only and changes no signal's timing.
@@ -136,7 +138,8 @@ above the supply straps only and changes no signal's timing.
 The kit's density rules judge 800 um windows as well as the whole chip.
 Inside the block's nine windows that lie wholly inside the L, the block
 meets the window rules for Activ and Metal1 to Metal5 with its fill
-(runs/r27_density.rst). The chip must meet the rules that the block cannot:
+(runs/r27_density.rst; ``make check-density-windows`` on release 1.6's
+GDS in R51). The chip must meet the rules that the block cannot:
 the chip-wide minima (Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
 TopMetal2; the block's straps give TopMetal1 17.1% over the L), TopMetal2
 in every window, and every window that overlaps the notch or the block's
@@ -181,15 +184,15 @@ end at the same mean insertion delay, within 0.02 ns at every corner.
 =====================  ======  =================  ======  ======
 Clock, sinks           Corner  Insertion delay    Mean    Skew
 =====================  ======  =================  ======  ======
-``clk``, registers     slow    1.729 to 1.878 ns  1.809   0.149
-``clk``, SRAMs         slow    1.758 to 1.821 ns  1.783   0.064
-``s_axil_aclk``        slow    1.812 to 1.834 ns  1.824   0.023
-``clk``, registers     typ     1.089 to 1.208 ns  1.155   0.119
-``clk``, SRAMs         typ     1.113 to 1.160 ns  1.127   0.047
-``s_axil_aclk``        typ     1.137 to 1.160 ns  1.147   0.022
-``clk``, registers     fast    0.736 to 0.832 ns  0.782   0.096
-``clk``, SRAMs         fast    0.753 to 0.794 ns  0.762   0.041
-``s_axil_aclk``        fast    0.759 to 0.780 ns  0.767   0.021
+``clk``, registers     slow    2.195 to 2.375 ns  2.253   0.181
+``clk``, SRAMs         slow    2.217 to 2.323 ns  2.261   0.106
+``s_axil_aclk``        slow    2.235 to 2.283 ns  2.255   0.048
+``clk``, registers     typ     1.334 to 1.478 ns  1.396   0.144
+``clk``, SRAMs         typ     1.348 to 1.417 ns  1.382   0.069
+``s_axil_aclk``        typ     1.378 to 1.419 ns  1.401   0.041
+``clk``, registers     fast    0.844 to 0.990 ns  0.906   0.146
+``clk``, SRAMs         fast    0.855 to 0.933 ns  0.885   0.078
+``s_axil_aclk``        fast    0.907 to 0.939 ns  0.926   0.032
 =====================  ======  =================  ======  ======
 
 The block gates its own clocks. 25 clock gates (``sg13g2_slgcp_1``, 22 on
@@ -207,42 +210,83 @@ below. In scan shift every gate is held open by ``scan_en`` (its test
 enable), and every gate is open while a reset that its registers take is
 asserted, so reset and scan need nothing from the chip.
 
-These are the project's clock report after the ECO stage of run R43
-(``build/layout/reports/8_eco_clocks.rpt``), each sink's arrival taken
-midway between its early and late value, with the clock pins driven as by
-``sg13g2_buf_4``, as the SDC states. The SRAM rows count the SRAMs' clock
-and BIST clock pins, which share a net at each port. The Liberty views give the trees as
+These are the project's clock report after the ECO stage of release 1.6's
+layout (``build/layout/reports/8_eco_clocks.rpt``, layout f of run R48,
+signed off in R49), each sink's arrival taken midway between its early and late
+value, with the clock pins driven as by ``sg13g2_buf_4``, as the SDC
+states. The SRAM rows count the SRAMs' clock and BIST clock pins, which
+share a net at each port. The Liberty views give the trees as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, over
 a range of input slews.
 
-The chip level must deliver the two clock pins with their rising edges
-aligned, and any skew between them adds to the paths between the domains.
-The ECO stage reports their worst slack (``8_eco_domains.rpt``, the flow's
-timing of R43 on extracted wires):
+Skew between the clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is closed against a fixed budget, and the chip must keep to it:
+either clock may reach the block's registers up to 0.20 ns after the other,
+late against early, at every corner and in both modes. The constraints
+carry the budget as uncertainty between the two clocks (0.25 ns of hold,
+the specification's 0.05 ns plus 0.20 ns, and each capturing clock's own
+setup uncertainty plus 0.20 ns), and the sign-off timed every path between
+the clocks with it.
+
+The budget counts at the registers, that is each pin's arrival plus its
+tree's delay at the slew that the chip delivers. With both pins driven as
+the block was timed (``sg13g2_buf_4``, about 0.033 ns of slew at the pins
+at the fast corner), it is simply the difference of the two pins'
+arrivals. At another slew, add to each pin's arrival the change of its
+tree's delay between the timed slew and the delivered one, taken from the
+views' ``max_clock_tree_path`` (for the later clock) and
+``min_clock_tree_path`` (for the earlier), and keep the difference of the
+sums within 0.20 ns. From the views of release 1.6, the delay that a
+tree adds over its delay at 0.039 ns of slew, for a rising edge, is the
+same on the early and the late path within 1 ps:
+
+=====================  ========  ========  ========
+Slew at the pin        0.097 ns  0.174 ns  0.329 ns
+=====================  ========  ========  ========
+``clk``, fast          0.022 ns  0.042 ns  0.070 ns
+``s_axil_aclk``, fast  0.019 ns  0.035 ns  0.056 ns
+``clk``, slow          0.033 ns  0.069 ns  0.126 ns
+``s_axil_aclk``, slow  0.031 ns  0.062 ns  0.111 ns
+=====================  ========  ========  ========
+
+The two trees take a slower edge differently, so even equal slews cost a
+little: with 0.33 ns at both pins, ``clk``'s tree adds 0.015 ns more than
+``s_axil_aclk``'s at the slow corner, and that counts against the budget
+when ``clk`` is the later clock. Unequal slews cost more: a chip
+that delivers ``s_axil_aclk`` with 0.33 ns of slew and ``clk`` with
+0.04 ns has spent 0.111 ns of the budget at the slow corner before any
+difference in arrival, and may then let ``s_axil_aclk`` reach its pin only
+0.089 ns after ``clk``.
+
+The ECO stage reports the worst slack between the clocks with the budget
+included (``8_eco_domains.rpt``, the flow's timing of release 1.6's layout
+on extracted wires); the sign-off's figures are in R49's record:
 
 ==========================  ======  ==========  =========
 Paths                       Corner  Setup (ns)  Hold (ns)
 ==========================  ======  ==========  =========
-``clk`` to ``s_axil_aclk``  slow    3.174       0.417
-``clk`` to ``s_axil_aclk``  typ     4.194       0.249
-``clk`` to ``s_axil_aclk``  fast    4.779       0.149
-``s_axil_aclk`` to ``clk``  slow    2.794       0.514
-``s_axil_aclk`` to ``clk``  typ     4.324       0.278
-``s_axil_aclk`` to ``clk``  fast    4.637       0.150
+``clk`` to ``s_axil_aclk``  slow    2.290       0.892
+``clk`` to ``s_axil_aclk``  typ     3.675       0.436
+``clk`` to ``s_axil_aclk``  fast    4.415       0.173
+``s_axil_aclk`` to ``clk``  slow    2.182       0.684
+``s_axil_aclk`` to ``clk``  typ     5.108       0.342
+``s_axil_aclk`` to ``clk``  fast    6.704       0.171
 ==========================  ======  ==========  =========
 
-A ``s_axil_aclk`` pin that is late against ``clk`` takes its lateness from
-the hold of the paths from the core to the AXI4-Lite registers, and a late
-``clk`` pin from the paths the other way. Keeping the 0.05 ns that the
-block's own ECO keeps for the difference between its timing and the
-sign-off's, the chip may deliver ``s_axil_aclk`` at most 0.09 ns after
-``clk`` and ``clk`` at most 0.10 ns after ``s_axil_aclk``, at every
-corner (release 1.4 allowed 0.17 and 0.11 ns, release 1.3 0.11 and
-0.14 ns); the setup slack between the domains allows far more. The top's own
+The shift mode gives the same hold. The hold above is what is left after
+the budget, so the chip's 0.20 ns is covered with at least 0.171 ns to
+spare in the flow's timing, and with at least 0.162 ns at sign-off
+(R49). Up to release 1.5 the chip had no budget but
+the fast-corner hold of the crossings less the ECO's margin: 0.09 and
+0.10 ns in release 1.5, 0.17 and 0.11 ns in release 1.4. The top's own
 flops that talk to the block should be balanced to the block's registers,
 that is to the pin plus the insertion delay above, not to the clock pins.
 In shift mode both pins take the same 25 MHz clock, again with edges
-aligned.
+aligned, and the same budget holds; the AXI4-Lite chain's ``scan_in[6]``
+and ``scan_out[6]`` are timed on ``s_axil_aclk``, so no scan port crosses
+the clocks.
 
 Port budgets
 ------------
@@ -251,16 +295,16 @@ The block was closed against these budgets, each counted from the mean
 arrival of its clock at the block's registers, with every port driven by
 ``sg13g2_buf_4`` and loaded with 20 fF:
 
-==================================  =================  =============  ============
-Ports                               Clock              Input delay    Output delay
-==================================  =================  =============  ============
-``s_axis_*``                        ``clk``            3.5 ns
-``m_axis_*``                        ``clk``                           4.5 ns
-``rst_n``, ``scan_en``,             ``clk``            3.5 ns         4.5 ns
-``scan_in``, ``scan_out``
-``s_axil_*``                        ``s_axil_aclk``    10 ns          9 ns
-every port, shift mode              its clock          14 ns (35%)    18 ns (45%)
-==================================  =================  =============  ============
+======================================================  =================  =============  ============
+Ports                                                   Clock              Input delay    Output delay
+======================================================  =================  =============  ============
+``s_axis_*``                                            ``clk``            3.5 ns
+``m_axis_*``                                            ``clk``                           4.5 ns
+``rst_n``, ``scan_en``, chains 0-5 and 7's scan ports   ``clk``            3.5 ns         4.5 ns
+``s_axil_*``                                            ``s_axil_aclk``    10 ns          9 ns
+``scan_in[6]``, ``scan_out[6]``                         ``s_axil_aclk``    7 ns (35%)     9 ns (45%)
+every port, shift mode                                  its clock          14 ns (35%)    18 ns (45%)
+======================================================  =================  =============  ============
 
 The minimum delay is 0 on every port. So the top level must get each input
 to its pin no later than the input delay after the clock edge reaches the
@@ -279,13 +323,16 @@ at the fast corner (sign-off, R26).
 Hold margin for flat timing
 ---------------------------
 
-Inside the block the worst hold slack at the fast corner is +0.062 ns
-(sign-off, R43, on the FIFO collar's write enable into its BIST pin;
-+0.240 ns at the slow corner), and the ECO stage keeps at
-least 0.05 ns in the flow's own timing. That is the margin that a flat
+Inside the block the worst hold slack at the fast corner is +0.121 ns in
+both modes (sign-off, R49, on ``s_axil_araddr[10]`` into its address
+register; +0.125 ns between two registers and +0.259 ns at the slow
+corner), and the ECO stage keeps at least 0.125 ns in the flow's own
+timing, which read at most 0.016 ns above the sign-off on the same layout
+(R49). Release 1.5 kept only 0.062 ns. That is the margin that a flat
 analysis at the chip level has before a path inside the block misses hold,
-for example through a different extraction or clock arrival at the block's
-pins.
+for example through a different extraction or clock arrival at the
+block's pins; the paths between the clocks keep the 0.20 ns budget on
+top of it.
 
 Resets
 ------
@@ -323,12 +370,16 @@ Chain  Clock            Flops
 7      ``clk``          505
 =====  ===============  =====
 
-The index of the AXI4-Lite chain follows from placement, so a test program
-takes each chain's clock and order from ``views/blowhole_dem_scan_chains.txt``,
-which matches the layout that the sign-off checked. Its ports are timed
-against ``clk``, which is the same in shift mode. ``scan_en`` has no timing
+The AXI4-Lite chain is chain 6 in every layout from release 1.6 on: the
+scan stage gives it that index, and the layout fails if ``s_axil_aclk``
+does not have exactly one chain. Its ``scan_in[6]`` and ``scan_out[6]`` are
+timed on ``s_axil_aclk`` in both modes (Port budgets), so no scan port
+crosses the clocks; up to release 1.5 the index followed from placement
+and the chain's ports were timed on ``clk``. A test program takes each
+chain's order from ``views/blowhole_dem_scan_chains.txt``, which matches
+the layout that the sign-off checked. ``scan_en`` has no timing
 arc in either mode's Liberty view, because each mode holds it constant. It
-drives 3,755 flops and 25 clock gates through a tree of 542 buffers (R43), so
+drives 3,755 flops and 25 clock gates through a tree of 542 buffers (R49), so
 the chip level must treat it as static and let it settle for a whole 40 ns
 shift period before the first shift edge and before the edge after the
 last one. The block defines no capture timing of its own. A shift can write
@@ -369,17 +420,17 @@ macros' internal multiplexers between the functional pins and the array.
 
 A test accesses every SRAM in every cycle, and each test read loads the
 function's read register of its SRAM, so the logic behind those registers
-switches too. Over its own window a test draws 37.42 mW at the typical
-corner (``make test-power``, R43; 38.40 mW in release 1.4), of which the
-SRAMs take 29.01 mW, the registers 3.64 mW (1.43 mW of them the memory
-test's own) and the clock network 2.93 mW; the power analysis undercounts
-the two-port banks as noted under Power, most of all here, since a test
-uses both ports of every bank. The static drop at that power, fed only at
-the chip's TopMetal2 crossings as for the busy window, is 0.034% on VDD
-(0.41 mV, at the pilot store's pins) and 0.029% on VSS (``make
-test-supply``, R43), against the specification's 3% and the block's 1%
-aim. A test is shorter and draws less than a symbol's busy phase
-(57.1 mW), so it sets no new peak for the chip's supply.
+switches too. Over its own window a test draws 37.06 mW at the typical
+corner (``make test-power``, R49; 37.42 mW in release 1.5, 38.40 mW in
+release 1.4), of which the SRAMs take 29.01 mW, the registers 3.64 mW
+(1.43 mW of them the memory test's own) and the clock network 2.64 mW; the
+power analysis undercounts the two-port banks as noted under Power, most
+of all here, since a test uses both ports of every bank. The static drop
+at that power, fed only at the chip's TopMetal2 crossings as for the busy
+window, is 0.034% on VDD (0.41 mV, at the pilot store's pins) and 0.031%
+on VSS (``make test-supply``, R49), against the specification's 3% and the
+block's 1% aim. A test is shorter and draws less than a symbol's busy
+phase (56.9 mW), so it sets no new peak for the chip's supply.
 
 The testbench's memory test runs the carrier map on a model of the
 project's own with one stuck bit (doc/verification.rst). That model serves
@@ -390,29 +441,37 @@ Power
 -----
 
 The sustained workload (four continuous 2,048-point symbols at three
-segments, one beat in 49 cycles) draws 5.613 mW at the typical corner over
-the whole run (``make power-report``, R43), of which 1.66 mW is the clock
-network, 1.66 mW the registers and 1.46 mW the SRAMs. Release 1.4 drew
-5.726 mW (R36), release 1.3 5.594 mW (R26) and release 1.1 12.265 mW (R16)
-on the same workload. The draw depends on the phase, because the gates
+segments, one beat in 49 cycles) draws 5.472 mW at the typical corner over
+the whole run (``make power-report``, R49's layout), of which 1.53 mW is
+the clock network, 1.66 mW the registers and 1.46 mW the SRAMs. Release
+1.5 drew 5.613 mW (R43), release 1.4 5.726 mW (R36), release 1.3
+5.594 mW (R26) and release 1.1 12.265 mW (R16) on the same workload. The draw depends on the phase, because the gates
 shut most of the registers while the block only loads:
 
 ==========================  ==========  ============  ============  ============
-Phase                       Time share  R43 (mW)      R36 (mW)      R26 (mW)
+Phase                       Time share  R49 (mW)      R43 (mW)      R26 (mW)
 ==========================  ==========  ============  ============  ============
-load, between symbols         84.5 %         2.951         3.024         2.924
-busy, passes and sweeps       11.5 %        57.054        57.469        57.083
-setup, table writes            4.0 %         2.799         2.868         2.775
+load, between symbols         84.5 %         2.814         2.951         2.924
+busy, passes and sweeps       11.5 %        56.878        57.054        57.083
+setup, table writes            4.0 %         2.662         2.799         2.775
 ==========================  ==========  ============  ============  ============
 
-The memory test adds 0.019 mW (0.3%) to the workload, inside the 1% that
-the plan allows for it; release 1.4's test added 0.132 mW (2.4%). The
-compare's AND gates stay shut through the workload, so only their inputs
-hang on the read registers' outputs, and the free part of the core clock
-tree draws 1.240 mW, against 1.242 mW in R26 and 1.305 mW in R36
-(runs/r40_memory_test_measurement.rst, runs/r43_signoff.rst).
+The memory test added 0.019 mW (0.3%) to the workload in release 1.5,
+inside the 1% that the plan allows for it (release 1.4's test added
+0.132 mW, 2.4%); this was not measured again for release 1.6, whose logic
+is the same. The compare's AND gates stay shut through the workload, so
+only their inputs hang on the read registers' outputs. The free part of
+the core clock tree draws 1.127 mW, against 1.240 mW in R43 and 1.242 mW
+in R26, since release 1.6 builds the trees without ``buf_16`` below the
+root (runs/r48_release_1_6_layouts.rst, runs/r49_signoff.rst).
 
-A chip-level budget should take the busy phase's 58 mW as the block's peak,
+The delay cells that pad the paths between the clocks switch only when
+the AXI4-Lite bus moves, which the workload above does not show. With
+every bit changing, they take 1.31 pJ for a table write, 0.47 pJ for a
+read and at most 3.21 pJ for a coefficient write, so at most 0.054 mW at
+back-to-back transfers and nothing while the bus is idle (R49).
+
+A chip-level budget should take the busy phase's 57 mW as the block's peak,
 held for about 12,700 core cycles (127 us) of every 103,500 at this rate,
 long against any decoupling. Note that the power analysis undercounts the
 SRAMs: it charges a two-port bank's port for the square of its access
@@ -431,23 +490,24 @@ net that it crosses, as the flow platform's chip grid has them. The
 sign-off judged the block's static drop on that feed alone: ideal sources
 at the 1,596 VDD and 1,587 VSS crossings, with the stripes' phase taken
 from the block's lower edge as the platform's grid puts them from its core,
-and the busy window's power (57.1 mW). The worst drop is 0.044% on VDD
-(0.53 mV, at the twiddle table's pins) and 0.035% on VSS (R43; 0.044% and
-0.024% in R36, 0.044% and 0.023% in R26). The
+and the busy window's power (56.9 mW). The worst drop is 0.044% on VDD
+(0.53 mV, at the twiddle table's pins) and 0.032% on VSS (R49; 0.044% and
+0.035% in R43, 0.044% and 0.023% in R26). The
 specification allows 3% per rail, and the drops of the levels add: the
 chip's own drop from its supply down to the crossings comes on top of the
 block's 0.044%, and the block keeps its own share under 1%. With every
-strap fed along its length the drop is 0.0437% on VDD (R43, ``make
-supply-report``), so the stripes' phase against the block changes it
-little, and over the whole run it is 0.026%, on VSS.
+strap fed along its length the drop was 0.0437% on VDD (R43, ``make
+supply-report``, not run again for release 1.6), so the stripes' phase
+against the block changes it little, and over the whole run it was
+0.026%, on VSS.
 
 Clone record
 ------------
 
 ``views/blowhole_dem_clones.csv`` lists every set of registers that always
 hold the same value, found from their input logic, with each register's
-cell, origin, load count and position: 257 registers in 63 groups in R43
-(447 in 114 groups in R36, 67 in 31 groups in R26; the memory test's
+cell, origin, load count and position: 257 registers in 63 groups in R49,
+as in R43 (447 in 114 groups in R36, 67 in 31 groups in R26; the memory test's
 collars hold many registers that always agree, such as every single-port
 collar's enables).
 Most are copies that the RTL writes on purpose, such as each arm's copy of
