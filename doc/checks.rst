@@ -98,6 +98,26 @@ any marker of the deck's other rules. On the release GDS it found no marker
 in the nine block windows and none from the other rules (4 passed, 0
 failed, R45). Until then the marker files were read by hand.
 
+Release 1.6 adds two checks and two reports. The ECO stage ends with a round that only measures,
+on its own extraction with the fill's share of the slew and capacitance
+limits in hand, and fails on hold under its margin (0.125 ns), negative
+setup, or any slew or capacitance miss; it failed on R43's routed block
+with no repair round allowed (R48). The scan stage fails unless the clock
+named in ``scan_fixed_chains`` has exactly one chain, which then takes the
+fixed index. ``make crossing-report`` times every endpoint between the
+clocks on the ECO stage's block in both modes at the slow, typical and fast
+corners with the budget, groups them by kind, counts the delay cells on
+their worst hold paths and prices those behind the AXI4-Lite registers per
+transition (``flow/report_crossings.tcl``); it fails on a crossing with no
+timed path at a corner, and on a power report that does not cover the
+cells it prices. ``make hold-difference`` compares the flow's hold at each
+endpoint with the sign-off's (``scripts/compare_hold.py``, reading the
+sign-off's timing tables) and fails on a line of a table that it cannot
+read, a missing corner, a sign-off endpoint that the flow does not time,
+or a corner with nothing to compare. These two report figures and judge
+no limit; the ECO stage and the sign-off do. The crossing report was not
+run on a bad input.
+
 They read the placed DEF once the layout has written one (``PLACED_DEF``),
 and the synthesized netlist before that. The first line of each report says
 which design it read. None of them builds anything, so run synthesis or the
@@ -407,6 +427,10 @@ hand, each on a scratch copy of the repository.
        the settings (``scan_fixed_chains {clk 6}``)
      - ``Error: place.tcl, 573 the clock clk must have exactly one scan chain,
        for its fixed index 6``; the global placement stage fails
+   * - Hold difference
+     - R49's sign-off timing tables with the fast corner's table of the
+       function mode cut off after 300,000 bytes
+     - ``.../func/fast_1p32V_m40C/sta.tsv: no hold slack``, exit 1
 
 What is not checked
 -------------------
