@@ -46,22 +46,21 @@ reset, and never on one of the sequencer's issue registers: in R19 chain 1's
 only reset flops were the pass flags, so a pass flag drove ``scan_out[1]``
 1.35 mm away and lengthened the issue nets (runs/r23_drift_trace.rst). A
 stripe without such a flop trades one with its neighbour. The routed
-netlist of the release 1.5 layout (run R43) has 3,755 scan flops, 304 of
-them the memory test's (release 1.4 had 4,274 and 823). The figures below
-are R43's. Release 1.6 keeps the AXI4-Lite chain at index 6 with its 224
-flops, and the lengths of the core chains will come from its own layout:
+netlist of the release 1.6 layout (run R49) has 3,755 scan flops, 304 of
+them the memory test's, as release 1.5 (release 1.4 had 4,274 and 823).
+The figures below are R49's:
 
 =====  ===============  =====  ================================================
 Chain  Clock            Flops  Last flop
 =====  ===============  =====  ================================================
 0      ``clk``            504    ``u_collar_l0b1.bist_write``
-1      ``clk``            504    ``u_collar_l0b1.test_read``
-2      ``clk``            505    ``u_collar_twiddle.bist_enable``
-3      ``clk``            504    ``u_sequencer.core_response_error``
-4      ``clk``            505    ``u_collar_map.bist_enable``
-5      ``clk``            504    ``u_mbist.address[7]``
-6      ``s_axil_aclk``    224    ``u_axil.s_axil_rdata[29]``
-7      ``clk``            505    ``u_combiner.m_axis_tuser``
+1      ``clk``            504    ``u_sequencer.load_index[9]``
+2      ``clk``            505    ``u_collar_twiddle.bist_write``
+3      ``clk``            504    ``u_collar_twiddle.bist_read``
+4      ``clk``            505    ``u_collar_map.bist_write``
+5      ``clk``            504    ``u_mbist.first_word[9]``
+6      ``s_axil_aclk``    224    ``u_axil.s_axil_rdata[28]``
+7      ``clk``            505    ``u_combiner.m_axis_tdata[52]``
 =====  ===============  =====  ================================================
 
 The 25 clock gates (24 since release 1.2 and the memory test's) take ``scan_en`` on their test enables
