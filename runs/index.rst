@@ -640,3 +640,42 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0
      - 698,192 (cells)
      - r49_signoff.rst
+   * - R50
+     - 18d1643
+     - release 1.6 from a clean clone, ``make signoff
+       SIGNOFF_FLAGS=--release``: SIGNOFF FAIL on ``faults`` alone, the
+       planted fault ``stage_pin_register`` failing in its build (the ECO
+       stage found no site for a hand-set delay cell on the faulted block);
+       31 checks and every own check passed; GDS equal to R49's
+     - 51,290
+     - +1.070 (sign-off)
+     - 0
+     - +0.121 (fast, sign-off)
+     - none
+     - 0
+     - R49's layout, byte for byte
+     - r50_release_attempt.rst
+   * - R51
+     - 18d1643
+     - ``make density`` on the GDS of R49 and R50: 41 markers, all over
+       the notch or chip-wide minima; ``make check-density-windows`` 4
+       passed
+     - 51,290
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - density deck fails (41, left to the chip)
+     - R49's layout
+     - r50_release_attempt.rst
+   * - R52
+     - 18d1643
+     - ``make drc-extra-rules`` on the same GDS: 862 rules, no marker
+     - 51,290
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0 (862 rules, extra rules included)
+     - R49's layout
+     - r50_release_attempt.rst
