@@ -679,3 +679,17 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0 (862 rules, extra rules included)
      - R49's layout
      - r50_release_attempt.rst
+   * - R53
+     - eb2868e
+     - release 1.6 from a clean clone, ``make signoff
+       SIGNOFF_FLAGS=--release``: SIGNOFF PASS with the release bars (32
+       checks, lock, faults 6 of 6); every own check passes; GDS equal to
+       R49's
+     - 51,290
+     - +1.070 (sign-off)
+     - 0
+     - +0.259 (slow), +0.121 (fast, sign-off)
+     - none
+     - 0
+     - R49's layout, byte for byte
+     - r53_release.rst

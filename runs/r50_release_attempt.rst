@@ -54,7 +54,12 @@ layout. That it cannot legalize its hand-set cells on a block with more
 flops at the bank pins is a weakness of the hold fix at the SRAM pins: the
 rows there have no room for more cells (R48).
 
-The build's products were those of R49's working build, byte for byte:
+The build's products were those of R49's working build, byte for byte,
+so its layout is R49's picture:
+
+.. image:: images/r49_final.png
+   :width: 400
+
 
 =================================  ================================================================
 File in build/views/               SHA-256
