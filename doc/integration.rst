@@ -8,8 +8,8 @@ release 1.6's layout, where a paragraph names R49, and from the runs of
 earlier releases where they name those: R43 (runs/r43_signoff.rst,
 release 1.5), R36 (runs/r36_signoff.rst, release 1.4) and R26
 (runs/r26_signoff.rst, release 1.3). Release 1.6 is the block of R49,
-rebuilt from a clean clone in the release run R50
-(runs/r50_release.rst). It has release 1.5's RTL, ports, registers and
+rebuilt from a clean clone in the release run R53
+(runs/r53_release.rst). It has release 1.5's RTL, ports, registers and
 timing arcs. Its layout was closed against a fixed skew budget between the
 two clock pins (Clocks) with +0.10 ns of hold at the fast corner, and its
 AXI4-Lite scan chain is chain 6, timed on ``s_axil_aclk`` (Scan). Release
@@ -50,24 +50,24 @@ View                               Where       Contents
 ``make handoff`` rebuilds every view from the committed sources, and
 ``make update-views`` copies the committed ones from a build into
 ``views/``. ``make signoff`` then checks them (the sign-off's ``rebuilt``
-check). The build products of release run R44 had these checksums:
+check). The build products of release run R53 had these checksums:
 
 =================================  ================================================================
 File in build/views/               SHA-256
 =================================  ================================================================
-``blowhole_dem.gds``               ``8b30c4ceb66799588eaaf649770afaa06cf25a58942f0381387aa3b884ab4d08``
-``blowhole_dem.v``                 ``05f60d30898a6917927be74ba599bec202b258e9b1eae04a4a5384433af33d3b``
-``blowhole_dem_power.v``           ``44d36295209bd9b23d1e7f379f470f03c982b530fa202bf6ac66e6bf7606ee25``
-``blowhole_dem_slow.spef``         ``7f9e390d126876b29365662b312e73605f72648116adf9ca78b3913980298cad``
-``blowhole_dem_fast.spef``         ``e49a95b5bc580cf8deeb068ea0e10564c28381c11fc09f7a2026390cc3ab568d``
+``blowhole_dem.gds``               ``9336e58ace4dea3f5de972a9a09184d8bcb3d745019e9d0e6d352fff7b01a653``
+``blowhole_dem.v``                 ``c190999c2b1cfd3c2a72b11fa0d9e446bb0817cfc13b02ce3774a7736a652604``
+``blowhole_dem_power.v``           ``2844627d13da77356f9abdf40895be6539f5e7a301e283f97d17ed0ff2586074``
+``blowhole_dem_slow.spef``         ``8066c290bd09028a723f81f400315e497a7f4f7a860476a6a5f16f8b21b2b6ec``
+``blowhole_dem_fast.spef``         ``a0a0ec7fd4da693bc31ed06e108a349b448860a5e71330160fdb55bd772cb7de``
 =================================  ================================================================
 
 The GDS is written without dates in its headers, so its checksum names the
-layout, not one build: the working build of R43 and the release build of
-R44 gave the same GDS, netlists and SPEF, byte for byte. The flow checks
-every GDS it writes for dated headers (``flow/check_gds_dates.py``).
-Release 1.4's GDS was ``31c2e9de...``, release 1.3's ``8144c7f8...`` and
-release 1.2's ``87fb0b27...``.
+layout, not one build: the working build of R49 and the release builds of
+R50 and R53 gave the same GDS, netlists and SPEF, byte for byte. The flow
+checks every GDS it writes for dated headers (``flow/check_gds_dates.py``).
+Release 1.5's GDS was ``8b30c4ce...``, release 1.4's ``31c2e9de...``,
+release 1.3's ``8144c7f8...`` and release 1.2's ``87fb0b27...``.
 
 Each Liberty view was written in a session of its own, from its mode's SDC
 without the driving cells, so the fast view carries the fast clock-to-output
