@@ -432,6 +432,15 @@ faults                                 5 of 5 caught, among them ``mbist_compare
                                        fault is left to the release run
 =====================================  ==================================================
 
+Release 1.6 changes no RTL and no test. Its release run R53
+(runs/r53_release.rst), on the same RTL and release 1.6's routed block,
+gave: the ten bench runs pass with the locked testbench and cases
+unchanged; ``symbol_cycles`` 12,699 and ``FIFO_PEAK`` 195; 99.5% of lines
+(1,096 of 1,101) and 97.9% of branches (411 of 420), as the sign-off
+command counts them now; mutants 27 of 30 and 18 of 20 caught (one and two
+proved equivalent); gate simulation of both netlists, 20 of 20; faults 6
+of 6, the release-only ``stage_pin_register`` among them.
+
 The fault ``mbist_compare_masked`` is written against the compare of
 release 1.5, which checks the function's read registers through the AND
 gates: it masks the mismatch of every collar, so every SRAM passes whatever
