@@ -117,7 +117,7 @@ check-early: $(EARLY_INPUT)
 # block's grid.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
-ci: ci-model gate-activity mbist-test ci-signoff ci-flow check-supply-config
+ci: ci-model gate-activity mbist-test ci-signoff ci-flow check-supply-config sram-offsets
 
 ci-model:
 	python3 model/check_model.py

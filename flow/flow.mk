@@ -160,6 +160,29 @@ $(CROSSING_DIR)/hold_difference.rpt: $(CROSSING_DIR)/crossings.rpt scripts/compa
 	python3 scripts/compare_hold.py --flow $(CROSSING_DIR)/endpoint_hold.csv --crossings $(CROSSING_DIR)/crossings.csv \
 		--signoff $(SIGNOFF_OUT)/timing --output $@
 
+# SRAM ports: timing at each port's input pins, its read paths, its clock
+# and the delay cells on its pins, on the ECO stage's database
+SRAM_PORT_DIR := $(LAYOUT_DIR)/reports/sram_ports
+.PHONY: sram-port-report
+sram-port-report: $(SRAM_PORT_DIR)/pins.csv
+
+$(SRAM_PORT_DIR)/pins.csv: STAGE_TYP_LIB := $(LAYOUT_TYP_LIB)
+$(SRAM_PORT_DIR)/pins.csv: STAGE_MACRO_TYP_LIBS := $(MACRO_TYP_LIBS)
+$(SRAM_PORT_DIR)/pins.csv: $(ECO_OUTPUTS) $(LAYOUT_COMMON) flow/report_sram_ports.tcl flow/report_clocks.tcl
+	$(call run_stage,sram_ports,$(ECO_DB),report_sram_ports.tcl)
+
+# SRAM clock schedule: derived again from the measurement that it was made
+# from (R54), and compared with the committed schedule
+SRAM_OFFSET_DATA := runs/r54
+.PHONY: sram-offsets
+sram-offsets: $(BUILD)/sram_offsets/sram_clock_schedule.tcl
+
+$(BUILD)/sram_offsets/sram_clock_schedule.tcl: scripts/derive_sram_offsets.py $(wildcard $(SRAM_OFFSET_DATA)/*.csv) flow/sram_clock_schedule.tcl
+	@mkdir -p $(@D)
+	python3 scripts/derive_sram_offsets.py $(SRAM_OFFSET_DATA) --tcl $@.next --report $(@D)/derivation.txt > /dev/null
+	diff -u flow/sram_clock_schedule.tcl $@.next || { echo "sram-offsets: flow/sram_clock_schedule.tcl is not what $(SRAM_OFFSET_DATA) gives"; exit 1; }
+	mv $@.next $@
+
 # GDS
 # KLayout merges the routed DEF with the cells' and the SRAMs' GDS. It reads
 # the platform's technology and layer map from run-time copies, and writes
