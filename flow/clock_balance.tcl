@@ -7,8 +7,9 @@
 # once on the placement and again on the global routes, and a last time on
 # the extracted wires of the routed block.
 
-# Mean insertion delay of clk less that of s_axil_aclk, by corner. With
-# "extracted" the parasitics already read are used.
+# Mean insertion delay of clk's registers less that of s_axil_aclk's, by
+# corner; the SRAM clock pins, which run ahead by their schedule, are left
+# out. With "extracted" the parasitics already read are used.
 proc insertion_gaps {estimate} {
     if {$estimate ne "extracted"} {
         estimate_parasitics -$estimate
@@ -17,7 +18,10 @@ proc insertion_gaps {estimate} {
     foreach corner [function_corners] {
         set means {}
         foreach clock {clk s_axil_aclk} {
-            set arrivals [lmap sink [clock_sinks $clock] { sink_arrival [lindex $sink 0] $clock $corner }]
+            set arrivals [lmap sink [clock_sinks $clock] {
+                if {[lindex $sink 1] ne "register"} { continue }
+                sink_arrival [lindex $sink 0] $clock $corner
+            }]
             dict set means $clock [lindex [summary $arrivals] 3]
         }
         dict set gaps $corner [expr {[dict get $means clk] - [dict get $means s_axil_aclk]}]
@@ -311,42 +315,41 @@ proc tune_clock_leaves {aim} {
     }
     set all [concat {*}[dict values $arrivals]]
     lassign [summary $all] count low high mean
-    puts [format "Clock leaves: core registers %.3f to %.3f ns at the slow corner, spread %.3f ns" $low $high [expr {$high - $low}]]
-}
 
-# SRAM clock pins inside the registers' window
-# The tree builder ends the SRAMs' branches 0.10 to 0.17 ns before the core
-# registers' mean at every stage (R22), below the registers' window. Each
-# SRAM clock pin that lies outside the window at either corner gets a
-# buffer of its own, sized so that the pin comes nearest the registers'
-# mean at the slow corner while inside the window at both.
-proc register_windows {} {
-    set windows {}
-    foreach corner [function_corners] {
-        set arrivals {}
-        foreach sink [clock_sinks clk] {
-            lassign $sink pin kind
-            if {$kind eq "register"} {
-                lappend arrivals [sink_arrival $pin clk $corner]
+    # Where the latest leaves are late for a wire that their own size does
+    # not move, the tree buffer that drives them is sized, for as long as
+    # the spread falls. It moves every leaf below it, so the spread is
+    # judged over all the registers again.
+    set sized {}
+    while {$high - $low > $aim} {
+        set late ""
+        dict for {leaf values} $arrivals {
+            if {[lindex [summary $values] 2] >= $high - 1e-6} { set late $leaf }
+        }
+        set parent [net_driver [[[$::block findInst $late] findITerm A] getNet]]
+        if {$parent eq "" || ![string match clkbuf_* [$parent getName]] || [dict exists $sized [$parent getName]]} { break }
+        dict set sized [$parent getName] 1
+        set original [[$parent getMaster] getName]
+        set best [list $original [expr {$high - $low}] $arrivals]
+        foreach cell $::clock_leaf_sizes {
+            if {$cell eq $original} { continue }
+            replace_cell [$parent getName] $cell
+            set trial {}
+            dict for {leaf pins} $leaves {
+                dict set trial $leaf [lmap pin $pins { sink_arrival $pin clk slow }]
+            }
+            lassign [summary [concat {*}[dict values $trial]]] n trial_low trial_high trial_mean
+            if {$trial_high - $trial_low < [lindex $best 1] - 0.002} {
+                set best [list $cell [expr {$trial_high - $trial_low}] $trial]
             }
         }
-        dict set windows $corner [summary $arrivals]
+        lassign $best cell spread arrivals
+        replace_cell [$parent getName] $cell
+        if {$cell eq $original} { break }
+        puts [format "Clock tree: %s above the latest leaf %s to %s, spread %.3f ns" [$parent getName] $original $cell $spread]
+        lassign [summary [concat {*}[dict values $arrivals]]] count low high mean
     }
-    return $windows
-}
-
-# Distance of a pin outside the window (0 inside), and from the mean. The
-# window is narrowed by a margin, since the ECO's later repair and routing
-# move the registers' ends by up to 0.01 ns.
-proc window_miss {pin windows} {
-    set miss 0.0
-    foreach corner [dict keys $windows] {
-        lassign [dict get $windows $corner] count low high mean
-        set at [sink_arrival $pin clk $corner]
-        set miss [expr {max($miss, $low + $::clock_window_margin - $at, $at - $high + $::clock_window_margin)}]
-    }
-    lassign [dict get $windows slow] count low high mean
-    list [expr {max($miss, 0.0)}] [expr {abs([sink_arrival $pin clk slow] - $mean)}]
+    puts [format "Clock leaves: core registers %.3f to %.3f ns at the slow corner, spread %.3f ns" $low $high [expr {$high - $low}]]
 }
 
 # The next free number for a new SRAM clock buffer, since a buffer taken
@@ -366,21 +369,6 @@ proc sram_clock_buffers {} {
         if {![string match sram_clock_delay_* [$inst getName]]} { continue }
         set inst
     }
-}
-
-proc choose_sram_buffer {inst pin windows {sizes {}}} {
-    if {![llength $sizes]} { set sizes $::clock_balance_sizes }
-    set best {}
-    foreach cell $sizes {
-        replace_cell [$inst getName] $cell
-        set score [window_miss $pin $windows]
-        if {$best eq {} || [lindex $score 0] < [lindex $best 1 0] - 1e-6
-            || ([lindex $score 0] <= [lindex $best 1 0] + 1e-6 && [lindex $score 1] < [lindex $best 1 1])} {
-            set best [list $cell $score]
-        }
-    }
-    replace_cell [$inst getName] [lindex $best 0]
-    return [lindex $best 0]
 }
 
 # Each SRAM port's BIST clock pin shares the net of its clock pin, so that
@@ -428,7 +416,8 @@ proc remove_empty_clock_buffers {} {
     while {1} {
         set empty {}
         foreach inst [$::block getInsts] {
-            if {![string match clkbuf_* [$inst getName]] && ![string match sram_clock_delay_* [$inst getName]]} { continue }
+            if {![string match clkbuf_* [$inst getName]] && ![string match sram_clock_delay_* [$inst getName]]
+                    && ![string match sram_clock_tap_* [$inst getName]]} { continue }
             set output [$inst findITerm X]
             if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
             set loads 0
@@ -459,101 +448,22 @@ proc remove_empty_clock_buffers {} {
     return $removed
 }
 
-# A tree leaf that drives nothing but one SRAM port's clock pins serves as
-# that port's buffer and is sized in place. R36 carried seven such leaves,
-# each with an SRAM clock buffer behind it, where the leaf alone toggled up
-# to 0.015 mW.
-proc sram_port_leaf {net} {
-    set driver ""
-    set port ""
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            set driver [$term getInst]
-            continue
-        }
-        if {![[[$term getInst] getMaster] isBlock]} { return "" }
-        set name "[[$term getInst] getName]/[regsub {_BIST_CLK$} [[$term getMTerm] getName] _CLK]"
-        if {$port ne "" && $port ne $name} { return "" }
-        set port $name
-    }
-    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} { return "" }
-    return $driver
-}
 
-proc balance_sram_clocks {{reparent 0}} {
-    set windows [register_windows]
-    set index [next_sram_buffer_index]
-    foreach sink [clock_sinks clk] {
-        lassign $sink pin kind
-        if {$kind ne "sram" || [string match *_BIST_CLK [get_full_name $pin]]} { continue }
-        if {[lindex [window_miss $pin $windows] 0] == 0.0} { continue }
-        set term [sta::sta_to_db_pin $pin]
-        set net [$term getNet]
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver [$other getInst] }
-        }
-        if {$driver ne "" && [string match sram_clock_delay_* [$driver getName]]} { continue }
+# SRAM clock schedule
+# The kit's SRAMs need 0.3 to 0.4 ns of hold at their address, data and
+# BIST inputs at the fast corner (0.7 to 1.0 ns at the slow one), which the
+# registers beside them met only with delay cells while the SRAM clock pins
+# sat inside the registers' window. Each SRAM port's clock pin, with the
+# BIST clock pin on its net, is now driven by a tap buffer of its own from a
+# net of the ungated core tree, so that it arrives a planned offset ahead of
+# the core registers' mean insertion delay at every corner. The offsets,
+# the arrival tolerance and the clock slew caps are in
+# flow/sram_clock_schedule.tcl, which scripts/derive_sram_offsets.py
+# derives from the timing at the ports' pins. The offset is made of the
+# tree's buffers and wire only, never of delay cells.
+source [file join [file dirname [info script]] sram_clock_schedule.tcl]
 
-        # A leaf of the port's own is sized first, never below the tree
-        # builder's size: a buf_1 leaf on a port's pins slowed their clock
-        # edge so much that the SRAM's hold time at its inputs rose by
-        # 0.3 ns, past what hold repair could add.
-        set leaf [sram_port_leaf $net]
-        if {$leaf ne ""} {
-            set sizes [lrange $::clock_balance_sizes [lsearch -exact $::clock_balance_sizes [[$leaf getMaster] getName]] end]
-            set cell [choose_sram_buffer $leaf $pin $windows $sizes]
-            lassign [window_miss $pin $windows] miss distance
-            puts [format "SRAM clock: %s on its own leaf %s, %s, %.3f ns outside the registers' window" \
-                [get_full_name $pin] [$leaf getName] $cell $miss]
-            if {$miss == 0.0} { continue }
-        }
-
-        # The port's BIST clock pin stays on the net of its clock pin
-        set loads [list [get_full_name $pin]]
-        set twin [regsub {_CLK$} [get_full_name $pin] _BIST_CLK]
-        if {[llength [get_pins -quiet $twin]]} {
-            if {[[[sta::sta_to_db_pin [get_pins $twin]] getNet] getId] != [$net getId]} {
-                error "SRAM clock: $twin is not on the net of [get_full_name $pin]"
-            }
-            lappend loads $twin
-        }
-        lassign [$term getAvgXY] found x y
-        set name sram_clock_delay_$index
-        insert_buffer -load_pins $loads -buffer_cell [lindex $::clock_balance_sizes 0] \
-            -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
-            -buffer_name $name -net_name $name
-        incr index
-    }
-    foreach inst [sram_clock_buffers] {
-        set load ""
-        foreach term [[[$inst findITerm X] getNet] getITerms] {
-            if {![$term isOutputSignal] && ![string match *_BIST_CLK [[$term getMTerm] getName]]} { set load $term }
-        }
-        set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-        set cell [choose_sram_buffer $inst $pin $windows]
-        lassign [window_miss $pin $windows] miss distance
-        if {$miss > 0.0 && $reparent && [reparent_sram_buffer $inst $pin $windows $miss]} {
-            set cell "[[$inst getMaster] getName] from another net"
-            lassign [window_miss $pin $windows] miss distance
-        }
-        if {$miss > 0.0 && [bypass_sram_buffer $inst $pin $windows $miss]} {
-            set cell "no buffer"
-            lassign [window_miss $pin $windows] miss distance
-        }
-        puts [format "SRAM clock: %s %s, %.3f ns outside the registers' window, %.3f ns from their mean" \
-            [get_full_name $pin] $cell $miss $distance]
-    }
-}
-
-# On the routed block a pin that stays outside the window at every size is
-# fed from another net of the free core tree near it. The tree builder can
-# put an SRAM's clock pins on a leaf whose parent serves registers on the
-# SRAM's far side, so that the leaf's wire runs round the macro (the FIFO's
-# pins came 0.06 ns late so). Candidates are the nets that a tree buffer
-# drives within a reach of the pin, with room under the fanout limit. At
-# the tree stage moving loads between the tree's nets unbalanced other
-# branches, so only the ECO stage does it.
+# A net of the core tree above every clock gate, fed from the clock port
 proc free_tree_net {net} {
     while {1} {
         set driver ""
@@ -578,80 +488,284 @@ proc free_tree_net {net} {
     }
 }
 
-proc reparent_sram_buffer {inst pin windows miss} {
-    set input [$inst findITerm A]
-    set original_net [$input getNet]
-    set original_cell [[$inst getMaster] getName]
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
-    set reach [expr {round($::sram_clock_reach * $::dbu)}]
-    set best [list $original_net $original_cell $miss [lindex [window_miss $pin $windows] 1]]
+proc register_means {} {
+    set means {}
+    foreach corner [function_corners] {
+        set arrivals [lmap sink [clock_sinks clk] {
+            if {[lindex $sink 1] ne "register"} { continue }
+            sink_arrival [lindex $sink 0] clk $corner
+        }]
+        dict set means $corner [lindex [summary $arrivals] 3]
+    }
+    return $means
+}
+
+# Rising clock slew at a pin at a corner, the later of its early and late
+proc pin_slew {pin corner} {
+    with_output_to_variable result [list report_slews -scenes $corner -digits 4 $pin]
+    if {![regexp {\^ ([0-9.]+):([0-9.]+)} $result -> early late]} {
+        error "no rising slew at [get_full_name $pin] ($corner): $result"
+    }
+    expr {max($early, $late)}
+}
+
+proc sram_schedule_value {port key} {
+    if {![dict exists $::sram_clock_schedule $port $key]} {
+        error "the SRAM clock schedule gives no $key for $port"
+    }
+    dict get $::sram_clock_schedule $port $key
+}
+
+# How far a port's clock pin lies from its planned arrival, by corner, in
+# ns (late above zero), and its worst share of the tolerance, with the
+# slew caps
+proc sram_schedule_miss {port means} {
+    lassign $port inst letter
+    set pin [get_pins $inst/${letter}_CLK]
+    set errors {}
+    set share 0.0
+    foreach corner [dict keys $means] {
+        set target [expr {[dict get $means $corner] - [sram_schedule_value $port $corner]}]
+        set error [expr {[sink_arrival $pin clk $corner] - $target}]
+        dict set errors $corner $error
+        if {$error > 0} {
+            set tolerance [dict get $::sram_clock_tolerance $corner]
+        } else {
+            set tolerance [sram_schedule_value $port early_$corner]
+        }
+        set share [expr {max($share, abs($error) / $tolerance)}]
+        if {$corner in {slow fast}} {
+            set slew [pin_slew $pin $corner]
+            set cap [sram_schedule_value $port slew_$corner]
+            if {$slew > $cap} {
+                set share [expr {max($share, 1.0 + ($slew - $cap) / $cap)}]
+                dict set errors slew_$corner $slew
+            }
+        }
+    }
+    list $share $errors
+}
+
+# The buffer that drives a port's clock pins: its tap, or the tap's second
+# buffer beside the pins
+proc sram_tap {port} {
+    lassign $port inst letter
+    set term [[$::block findInst $inst] findITerm ${letter}_CLK]
+    set driver [net_driver [$term getNet]]
+    if {$driver ne "" && [string match sram_clock_tap_* [$driver getName]]} { return $driver }
+    return ""
+}
+
+# The nets of the ungated tree from which a port's tap may be fed: driven
+# by a tree buffer, with room under the fanout limit, and arriving early
+# enough at the slow corner for a buffer and its wire to reach the target
+proc sram_tap_candidates {target_slow exclude min_delay max_delay} {
+    set candidates {}
     foreach net [$::block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net getId] == [$original_net getId]} { continue }
+        if {[$net getSigType] ne "CLOCK" || [$net getId] in $exclude} { continue }
         set driver ""
         set loads 0
         foreach term [$net getITerms] {
             if {[$term isOutputSignal]} { set driver $term } else { incr loads }
         }
         if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} { continue }
-        if {$loads + 1 > $::cts_cluster_size} { continue }
-        lassign [$driver getAvgXY] found dx dy
-        if {abs($dx - $px) + abs($dy - $py) > $reach || ![free_tree_net $net]} { continue }
-        $input disconnect
-        $input connect $net
-        set cell [choose_sram_buffer $inst $pin $windows]
-        lassign [window_miss $pin $windows] trial distance
-        if {$trial < [lindex $best 2] - 1e-6 || ($trial <= [lindex $best 2] + 1e-6 && $distance < [lindex $best 3])} {
-            set best [list $net $cell $trial $distance]
-        }
+        if {$loads + 1 > $::cts_cluster_size || ![free_tree_net $net]} { continue }
+        set at [sink_arrival [get_pins [[$driver getInst] getName]/X] clk slow]
+        if {$at > $target_slow - $min_delay || $at < $target_slow - $max_delay} { continue }
+        lappend candidates [list $net $at]
     }
-    lassign $best net cell trial distance
-    $input disconnect
-    $input connect $net
-    replace_cell [$inst getName] $cell
-    if {[$net getId] == [$original_net getId]} { return 0 }
-    foreach changed [list $original_net $net] {
-        set wire [$changed getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            if {[info exists ::rerouted]} { incr ::rerouted }
-        }
-    }
-    puts "SRAM clock: [get_full_name $pin] fed from [$net getName]"
-    return 1
+    return $candidates
 }
 
-# A buffer added while the pin was early can leave it late once the wires
-# are routed, at any size. The buffer is then taken out if the pins come
-# nearer the window on the buffer's input net, within the fanout limit.
-proc bypass_sram_buffer {inst pin windows miss} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    set loads [lmap term [$output getITerms] { if {[$term isOutputSignal]} { continue } ; set term }]
-    set count 0
-    foreach term [$input getITerms] {
-        if {![$term isOutputSignal]} { incr count }
+# The tap goes beside the pin of its net nearest the port's clock pin, where
+# the net's wire already runs, so that its own wire is short
+proc move_tap {tap net px py} {
+    set input [$tap findITerm A]
+    $input disconnect
+    $input connect $net
+    set best {}
+    foreach term [$net getITerms] {
+        if {[[$term getInst] getId] == [$tap getId]} { continue }
+        lassign [$term getAvgXY] found x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $x $y] }
     }
-    if {$count - 1 + [llength $loads] > $::cts_cluster_size} { return 0 }
-    foreach term $loads {
-        $term disconnect
-        $term connect $input
-    }
-    set bypassed [lindex [window_miss $pin $windows] 0]
-    if {$bypassed < $miss - 1e-6} {
-        [$inst findITerm A] disconnect
-        odb::dbInst_destroy $inst
-        if {![llength [$output getITerms]]} { odb::dbNet_destroy $output }
-        # The input net has new pins, so a routed one is routed again
-        set wire [$input getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            if {[info exists ::rerouted]} { incr ::rerouted }
+    lassign $best distance x y
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    return [expr {$distance / double($::dbu)}]
+}
+
+# Each port gets its tap: every candidate net at every tap size is timed
+# with the placement's wires, and the one that brings the pin nearest its
+# planned arrival at both corners within the slew caps wins. Among those
+# within the tolerance the latest net, the lowest in the tree, is taken, so
+# that the clock path that the port shares with its registers stays as long
+# as the offset allows.
+proc schedule_sram_clocks {} {
+    set means [register_means]
+    set index 0
+    # The earliest ports first, since the few nets early enough for them
+    # have little room under the fanout limit
+    set ports [lsort -decreasing -command {apply {{a b} {
+        expr {[dict get $::sram_clock_schedule $a slow] < [dict get $::sram_clock_schedule $b slow] ? -1 :
+              [dict get $::sram_clock_schedule $a slow] > [dict get $::sram_clock_schedule $b slow]}
+    }}} [dict keys $::sram_clock_schedule]]
+    foreach port $ports {
+        lassign $port inst letter
+        set clock [[$::block findInst $inst] findITerm ${letter}_CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { error "SRAM clock schedule: no clock pin ${letter}_CLK on $inst" }
+        set loads [list $inst/${letter}_CLK]
+        set twin [$::block findITerm $inst/${letter}_BIST_CLK]
+        if {$twin ne "NULL" && [$twin getNet] ne "NULL"} {
+            if {[[$twin getNet] getId] != [[$clock getNet] getId]} {
+                error "SRAM clock: $inst/${letter}_BIST_CLK is not on the net of $inst/${letter}_CLK"
+            }
+            lappend loads $inst/${letter}_BIST_CLK
         }
-        return 1
+        set old_net [$clock getNet]
+        set target_slow [expr {[dict get $means slow] - [sram_schedule_value $port slow]}]
+        set candidates [sram_tap_candidates $target_slow [list [$old_net getId]] $::sram_tap_min_delay $::sram_tap_max_delay]
+
+        lassign [$clock getAvgXY] found x y
+        set name sram_clock_tap_$index
+        insert_buffer -load_pins $loads -buffer_cell [lindex $::sram_tap_sizes 0] \
+            -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+            -buffer_name $name -net_name $name
+        set tap [net_driver [$clock getNet]]
+        $tap rename $name
+        [[$tap findITerm X] getNet] rename $name
+        [[$tap findITerm X] getNet] setSigType CLOCK
+        incr index
+
+        set best {}
+        foreach candidate $candidates {
+            lassign $candidate net at
+            move_tap $tap $net $x $y
+            estimate_parasitics -placement
+            foreach cell $::sram_tap_sizes {
+                replace_cell [$tap getName] $cell
+                lassign [sram_schedule_miss $port $means] share errors
+                if {[better_tap $best $share $at]} {
+                    set best [list $share $at $net $cell {} $errors]
+                }
+            }
+        }
+
+        # A net far from the port reaches it through a second buffer beside
+        # the pins, which keeps the edge at the pins sharp over the long
+        # wire, from nets earlier by that buffer's delay
+        if {$best eq {} || [lindex $best 0] > 1.0} {
+            set near_name ${name}_near
+            insert_buffer -load_pins $loads -buffer_cell [lindex $::sram_tap_near_sizes 0] \
+                -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+                -buffer_name $near_name -net_name $near_name
+            set near [net_driver [$clock getNet]]
+            $near rename $near_name
+            [[$near findITerm X] getNet] rename $near_name
+            [[$near findITerm X] getNet] setSigType CLOCK
+            set far [sram_tap_candidates $target_slow [list [$old_net getId]] $::sram_tap_near_min_delay $::sram_tap_near_max_delay]
+            set best_near {}
+            foreach candidate $far {
+                lassign $candidate net at
+                move_tap $tap $net $x $y
+                estimate_parasitics -placement
+                foreach cell $::sram_tap_sizes {
+                    replace_cell [$tap getName] $cell
+                    foreach near_cell $::sram_tap_near_sizes {
+                        replace_cell [$near getName] $near_cell
+                        lassign [sram_schedule_miss $port $means] share errors
+                        if {[better_tap $best_near $share $at]} {
+                            set best_near [list $share $at $net $cell $near_cell $errors]
+                        }
+                    }
+                }
+            }
+            if {$best_near ne {} && ($best eq {} || [lindex $best_near 0] < [lindex $best 0] - 1e-6)} {
+                set best $best_near
+            } else {
+                # The second buffer comes out again
+                set near_net [[$near findITerm X] getNet]
+                foreach pin $loads {
+                    set term [$::block findITerm $pin]
+                    $term disconnect
+                    $term connect [[$tap findITerm X] getNet]
+                }
+                [$near findITerm A] disconnect
+                [$near findITerm X] disconnect
+                odb::dbInst_destroy $near
+                odb::dbNet_destroy $near_net
+            }
+        }
+        if {$best eq {}} { error "SRAM clock schedule: no tree net can feed $port" }
+        lassign $best share at net cell near_cell errors
+        set distance [move_tap $tap $net $x $y]
+        replace_cell [$tap getName] $cell
+        if {$near_cell ne ""} {
+            replace_cell ${name}_near $near_cell
+            set cell "$cell and $near_cell beside the pins"
+        }
+        estimate_parasitics -placement
+        puts [format "SRAM clock: %s fed by %s %s from %s (%.3f ns at the slow corner, %.0f um away), %.2f of the tolerance: %s" \
+            $port $name $cell [$net getName] $at $distance $share $errors]
     }
-    foreach term $loads {
-        $term disconnect
-        $term connect $output
+    remove_empty_clock_buffers
+}
+
+# A tap is better when it comes within the tolerance where the best so far
+# did not; among taps within it, when its net is later, lower in the tree;
+# among taps outside it, when it comes nearer
+proc better_tap {best share at} {
+    if {$best eq {}} { return 1 }
+    lassign $best best_share best_at
+    set within [expr {$share <= 1.0}]
+    set best_within [expr {$best_share <= 1.0}]
+    if {$within != $best_within} { return $within }
+    if {$within} { return [expr {$at > $best_at + 1e-6}] }
+    return [expr {$share < $best_share - 1e-6}]
+}
+
+# On the routed block each tap is sized again on the extracted wires, which
+# keeps its wires, so that the pin comes nearest its planned arrival: the
+# buffer that drives the pins and, where there are two, the tap before it.
+# The routed wires read faster than the placement's estimate of them.
+proc tune_sram_taps {} {
+    set means [register_means]
+    foreach port [dict keys $::sram_clock_schedule] {
+        set driver [sram_tap $port]
+        if {$driver eq ""} { error "SRAM clock schedule: $port has no tap" }
+        set stages [list $driver]
+        if {[string match *_near [$driver getName]]} {
+            lappend stages [net_driver [[$driver findITerm A] getNet]]
+        }
+        set best {}
+        set trials {{}}
+        foreach stage $stages {
+            set next {}
+            foreach trial $trials {
+                foreach cell $::sram_tap_tune_sizes {
+                    lappend next [concat $trial [list [list $stage $cell]]]
+                }
+            }
+            set trials $next
+        }
+        foreach trial $trials {
+            foreach choice $trial {
+                lassign $choice stage cell
+                replace_cell [$stage getName] $cell
+            }
+            lassign [sram_schedule_miss $port $means] share errors
+            if {$best eq {} || $share < [lindex $best 1] - 1e-6} {
+                set best [list $trial $share $errors]
+            }
+        }
+        lassign $best trial share errors
+        set cells {}
+        foreach choice $trial {
+            lassign $choice stage cell
+            replace_cell [$stage getName] $cell
+            lappend cells "[$stage getName] $cell"
+        }
+        puts [format "SRAM clock: %s taps %s, %.2f of the tolerance: %s" $port [join $cells {, }] $share $errors]
     }
-    return 0
 }

@@ -10,10 +10,10 @@ set scan_enable_buffers [llength [get_cells -quiet scan_enable_buffer_*]]
 set start [clock seconds]
 
 # Clock trees
-# The SRAMs' clock pins are sinks of the core tree like the flops, so the
-# tree balances them with the registers that they talk to. Each tree is
-# built on its own, with its skew bounded where the router can bound it,
-# and the next step balances the two clocks.
+# The tree builder takes the SRAMs' clock pins as sinks like the flops; the
+# next step moves each SRAM port onto a tap of its own higher in the tree.
+# Each tree is built on its own, with its skew bounded where the router can
+# bound it, and the step after that balances the two clocks.
 estimate_parasitics -placement
 set cts_router_options {}
 if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
@@ -46,13 +46,14 @@ proc check_clock_fanout {stage} {
     }
 }
 
-# SRAM clock pins into the registers' window, then the AXI4-Lite tree
-# delayed to the core's
+# SRAM clock pins at their planned offsets ahead of the registers, then
+# the AXI4-Lite tree delayed to the core's
 estimate_parasitics -placement
 join_sram_bist_clocks
 estimate_parasitics -placement
-balance_sram_clocks
+schedule_sram_clocks
 remove_empty_clock_buffers
+estimate_parasitics -placement
 balance_clock_trees placement
 detailed_placement
 check_clock_fanout 6_cts

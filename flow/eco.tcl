@@ -161,7 +161,7 @@ if {$correction != 0} {
     puts "AXI4-Lite tree delayed by [llength [balance_chain]] buffers, gaps now [insertion_gaps extracted]"
 }
 
-# The core tree's end leaves, the SRAM clock buffers and the chain's
+# The core tree's end leaves, the SRAM ports' taps and the chain's
 # buffers are sized again on the extracted wires, and their nets routed
 # again. Sizing keeps each net's
 # wire, so the arrivals judged here hold until the nets are rerouted, and
@@ -173,7 +173,7 @@ for {set round 1} {$round <= 4} {incr round} {
     remove_fillers
     global_route -start_incremental
     tune_clock_leaves $clock_spread_aim
-    balance_sram_clocks 1
+    tune_sram_taps
     remove_empty_clock_buffers
     set gaps [trim_balance_chain [insertion_gaps extracted]]
     puts "Clock balance sized on the extracted wires, round $round: gaps $gaps"
@@ -193,7 +193,12 @@ for {set round 1} {$round <= 4} {incr round} {
 # The fill stage adds up to 1.2% to a net's capacitance, 2.1% with the fill
 # taken as grounded, which took a net that the ECO had left at 99.1% of its
 # limit 1 fF past it on R19's layout.
+# A round that gains nothing on a missed margin ends the repair, since the
+# next round would repair the same ends in the same way; the stage then
+# reports the margin as missed.
 set rounds 0
+set previous {}
+set stalled 0
 while {1} {
     lassign [worst_slacks] setup hold
     set electrical [electrical_misses]
@@ -202,6 +207,15 @@ while {1} {
     if {($setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $electrical == 0) || $rounds >= $eco_rounds} {
         break
     }
+    if {[llength $previous]} {
+        lassign $previous last_setup last_hold last_electrical
+        if {$setup < $last_setup + 0.001 && $hold < $last_hold + 0.001 && $electrical >= $last_electrical} {
+            puts "ECO: round $rounds gained nothing on the missed margins; the repair ends"
+            set stalled 1
+            break
+        }
+    }
+    set previous [list $setup $hold $electrical]
     incr rounds
     set cells_round [cell_list]
     remove_fillers
@@ -262,6 +276,9 @@ if {$rounds == 0 && $setup_before >= $eco_setup_margin && $hold_before >= $eco_h
     puts $fh "nothing to fix: both checks meet their margins in every scene, and the routed block is kept as it is"
 } else {
     puts $fh "repair rounds: $rounds of at most $eco_rounds"
+}
+if {$stalled} {
+    puts $fh "round $rounds gained nothing on the missed margins, so the repair ended there"
 }
 if {$setup_after < $eco_setup_margin} {
     puts $fh "setup margin still missed after the last round"

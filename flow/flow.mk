@@ -120,22 +120,22 @@ $(DETAIL_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/layout-detail.sha256
 	$(call run_stage,5_detail,$(GLOBAL_DB),place.tcl)
 
 # Clock trees, their balance and timing repair
-$(STAMPS)/layout-cts.sha256: $(DETAIL_DB) $(LAYOUT_COMMON) $(ROUTER_HOOKS) flow/cts.tcl flow/report_clocks.tcl flow/clock_balance.tcl
+$(STAMPS)/layout-cts.sha256: $(DETAIL_DB) $(LAYOUT_COMMON) $(ROUTER_HOOKS) flow/cts.tcl flow/report_clocks.tcl flow/clock_balance.tcl flow/sram_clock_schedule.tcl
 $(CTS_DB) $(LAYOUT_DIR)/6_cts.def &: $(STAMPS)/layout-cts.sha256
 	$(call run_stage,6_cts,$(DETAIL_DB),cts.tcl)
 
 # Global route, repair on its wires, antenna diodes
-$(STAMPS)/layout-groute.sha256: $(CTS_DB) $(LAYOUT_COMMON) $(LAYOUT_EXTRACTION_RULES) flow/route.tcl flow/report_clocks.tcl flow/clock_balance.tcl
+$(STAMPS)/layout-groute.sha256: $(CTS_DB) $(LAYOUT_COMMON) $(LAYOUT_EXTRACTION_RULES) flow/route.tcl flow/report_clocks.tcl flow/clock_balance.tcl flow/sram_clock_schedule.tcl
 $(GROUTE_DB) $(LAYOUT_DIR)/7_groute.def &: $(STAMPS)/layout-groute.sha256
 	$(call run_stage,7_groute,$(CTS_DB),route.tcl)
 
 # Detailed route, fill, final database and netlist, extracted timing
-$(STAMPS)/layout-route.sha256: $(GROUTE_DB) $(LAYOUT_COMMON) $(LAYOUT_EXTRACTION_RULES) flow/route.tcl flow/report_clocks.tcl flow/clock_balance.tcl
+$(STAMPS)/layout-route.sha256: $(GROUTE_DB) $(LAYOUT_COMMON) $(LAYOUT_EXTRACTION_RULES) flow/route.tcl flow/report_clocks.tcl flow/clock_balance.tcl flow/sram_clock_schedule.tcl
 $(ROUTE_DB) $(ROUTED_DEF) $(ROUTED_NETLIST) $(LAYOUT_DIR)/7_route_slow.spef $(LAYOUT_DIR)/7_route_fast.spef &: $(STAMPS)/layout-route.sha256
 	$(call run_stage,7_route,$(GROUTE_DB),route.tcl)
 
 # ECO: last repair on the extracted wires, at the typical corner as well
-$(STAMPS)/layout-eco.sha256: $(ROUTE_DB) $(LAYOUT_COMMON) $(LAYOUT_TYP_LIB) $(MACRO_TYP_LIBS) $(LAYOUT_EXTRACTION_RULES) flow/eco.tcl flow/report_clocks.tcl flow/clock_balance.tcl
+$(STAMPS)/layout-eco.sha256: $(ROUTE_DB) $(LAYOUT_COMMON) $(LAYOUT_TYP_LIB) $(MACRO_TYP_LIBS) $(LAYOUT_EXTRACTION_RULES) flow/eco.tcl flow/report_clocks.tcl flow/clock_balance.tcl flow/sram_clock_schedule.tcl
 ECO_OUTPUTS := $(ECO_DB) $(ECO_DEF) $(FINAL_NETLIST) $(LAYOUT_DIR)/8_eco_power.v $(LAYOUT_DIR)/8_eco_slow.spef $(LAYOUT_DIR)/8_eco_fast.spef
 $(ECO_OUTPUTS): STAGE_TYP_LIB := $(LAYOUT_TYP_LIB)
 $(ECO_OUTPUTS): STAGE_MACRO_TYP_LIBS := $(MACRO_TYP_LIBS)

@@ -68,10 +68,15 @@ proc report_clock_balance {stage clocks bound} {
                 if {![llength [dict get $by_kind $kind]]} { continue }
                 lassign [summary [dict get $by_kind $kind]] count low high mean
                 puts $fh [format "%-12s %-6s %-9s %6d %8.3f %8.3f %8.3f %8.3f" $clock $corner $kind $count $low $high $mean [expr {$high - $low}]]
-                if {$kind eq "all"} {
+                # The two clocks are balanced on their registers: the SRAM
+                # clock pins run ahead by their schedule
+                if {$kind eq "register"} {
                     dict set means $clock $mean
                 }
             }
+        }
+        if {[dict size $means] != [llength $clocks]} {
+            error "a clock reaches no register at $corner"
         }
         set values [dict values $means]
         set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
@@ -98,7 +103,8 @@ proc report_clock_balance {stage clocks bound} {
 # latest and mean arrival, and the gate's enable slack at the slow corner.
 # The flow stops when an enable misses setup, when the core registers
 # spread over more than the bound at the slow corner, or when an SRAM clock
-# pin lies outside the registers' window at any corner.
+# pin lies further from its planned arrival than the schedule's tolerance at
+# any corner (flow/sram_clock_schedule.tcl).
 proc depth_above {term} {
     set depth 0
     while {1} {
@@ -230,10 +236,22 @@ proc report_clock_branches {stage spread_bound} {
         if {$corner eq "slow" && $high - $low > $spread_bound} {
             lappend faults [format "core registers spread over %.3f ns at the slow corner (bound %.3f ns)" [expr {$high - $low}] $spread_bound]
         }
+        # Each SRAM port's clock pins at their planned arrival, ahead of
+        # the core registers' mean by the schedule's offset, within its
+        # tolerance
+        set late [dict get $::sram_clock_tolerance $corner]
         foreach sram $srams {
             lassign $sram pin arrival
-            if {$arrival < $low || $arrival > $high} {
-                lappend faults [format "%s at %.3f ns lies outside the registers' window at %s" $pin $arrival $corner]
+            regexp {^(.*)/([AB])_(BIST_)?CLK$} $pin -> inst letter
+            set offset [dict get $::sram_clock_schedule [list $inst $letter] $corner]
+            set early [dict get $::sram_clock_schedule [list $inst $letter] early_$corner]
+            set target [expr {$mean - $offset}]
+            set error [expr {$arrival - $target}]
+            puts $fh [format "SRAM clock %-40s at %s: %.3f ns, planned %.3f ns (offset %.3f ns), off by %+.3f ns (tolerance +%.3f/-%.3f ns)" \
+                $pin $corner $arrival $target $offset $error $late $early]
+            if {$error > $late || -$error > $early} {
+                lappend faults [format "%s at %.3f ns is %+.3f ns from its planned arrival %.3f ns at %s (tolerance +%.3f/-%.3f ns)" \
+                    $pin $arrival $error $target $corner $late $early]
             }
         }
     }

@@ -165,9 +165,20 @@ set clock_spread_bound 0.20
 set clock_spread_aim 0.17
 set clock_leaf_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_delay_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
-set clock_window_margin 0.01
-# How far from an SRAM clock pin the ECO stage looks for another tree net
-set sram_clock_reach 300.0
+# SRAM clock taps
+# Each SRAM port's tap buffer is fed from a net of the ungated tree that
+# arrives this much (slow corner, ns) before the port's planned arrival at
+# least and at most: a tap buffer with its wire takes about 0.15 ns.
+# A net further off feeds the port through a second buffer beside its pins,
+# from nets earlier by that much more.
+set sram_tap_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_tap_min_delay 0.04
+set sram_tap_max_delay 0.60
+set sram_tap_near_sizes {sg13g2_buf_4 sg13g2_buf_8}
+set sram_tap_near_min_delay 0.20
+set sram_tap_near_max_delay 0.90
+# Sizes that the ECO stage tries for the taps on the routed wires
+set sram_tap_tune_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Repair after the tree and on the global routes aims at the ECO stage's
 # hold margin. Stopping at 0.10 ns left 201 ends for the ECO to pad and the
 # core tree's spread at 0.236 ns on R48's third layout.
