@@ -634,7 +634,7 @@ proc schedule_sram_clocks {} {
             -buffer_name $name -net_name $name
         set tap [net_driver [$clock getNet]]
         $tap rename $name
-        [[$tap findITerm X] getNet] rename $name
+        [[$tap findITerm X] getNet] rename ${name}_net
         [[$tap findITerm X] getNet] setSigType CLOCK
         incr index
 
@@ -662,7 +662,7 @@ proc schedule_sram_clocks {} {
                 -buffer_name $near_name -net_name $near_name
             set near [net_driver [$clock getNet]]
             $near rename $near_name
-            [[$near findITerm X] getNet] rename $near_name
+            [[$near findITerm X] getNet] rename ${near_name}_net
             [[$near findITerm X] getNet] setSigType CLOCK
             set far [sram_tap_candidates $target_slow [list [$old_net getId]] $::sram_tap_near_min_delay $::sram_tap_near_max_delay]
             set best_near {}
