@@ -164,6 +164,25 @@ foreach group [lsort -index 2 [lsort -index 1 [lsort -index 0 [dict keys $summar
     }
     puts $fh [format "%-6s %-26s %-36s %5d %9.3f %9.3f %9.3f %9.3f %8d" $mode $direction $kind [llength $rows] {*}$worst $short]
 }
+# Verdict: every crossing keeps the aim of 0.10 ns of hold at the fast
+# corner and meets setup at both corners, in both modes
+set crossing_hold_aim 0.10
+set misses {}
+foreach group [dict keys $summary] {
+    foreach row [dict get $summary $group] {
+        lassign $row hold_fast hold_slow setup_slow setup_fast
+        if {$hold_fast < $crossing_hold_aim || $hold_slow < $crossing_hold_aim || $setup_slow < 0 || $setup_fast < 0} {
+            lappend misses "[join $group {, }]: hold $hold_fast/$hold_slow ns, setup $setup_slow/$setup_fast ns (fast/slow, slow/fast)"
+        }
+    }
+}
+puts $fh ""
+if {[llength $misses]} {
+    puts $fh "FAIL: [llength $misses] crossings under the hold aim of $crossing_hold_aim ns or missing setup"
+    foreach miss [lrange $misses 0 19] { puts $fh "  $miss" }
+} else {
+    puts $fh "PASS: every crossing keeps $crossing_hold_aim ns of hold or more at both corners and meets setup, in both modes"
+}
 close $fh
 puts [exec cat $out_dir/crossings.rpt]
 
@@ -328,4 +347,8 @@ if {"typ" in [function_corners]} {
     puts $fh [format "%-36s %-36s %6d %10.4f" total "" [dict size $pad_starts] $total]
     close $fh
     puts [exec cat $out_dir/pad_energy.rpt]
+}
+
+if {[llength $misses]} {
+    error "[llength $misses] crossings miss the hold aim of $crossing_hold_aim ns or setup (see $out_dir/crossings.rpt)"
 }
