@@ -184,16 +184,41 @@ end at the same mean insertion delay, within 0.02 ns at every corner.
 =====================  ======  =================  ======  ======
 Clock, sinks           Corner  Insertion delay    Mean    Skew
 =====================  ======  =================  ======  ======
-``clk``, registers     slow    2.195 to 2.375 ns  2.253   0.181
-``clk``, SRAMs         slow    2.217 to 2.323 ns  2.261   0.106
-``s_axil_aclk``        slow    2.235 to 2.283 ns  2.255   0.048
-``clk``, registers     typ     1.334 to 1.478 ns  1.396   0.144
-``clk``, SRAMs         typ     1.348 to 1.417 ns  1.382   0.069
-``s_axil_aclk``        typ     1.378 to 1.419 ns  1.401   0.041
-``clk``, registers     fast    0.844 to 0.990 ns  0.906   0.146
-``clk``, SRAMs         fast    0.855 to 0.933 ns  0.885   0.078
-``s_axil_aclk``        fast    0.907 to 0.939 ns  0.926   0.032
+``clk``, registers     slow    2.254 to 2.417 ns  2.335   0.164
+``clk``, SRAMs         slow    0.748 to 2.014 ns  1.289   1.266
+``s_axil_aclk``        slow    2.329 to 2.364 ns  2.343   0.035
+``clk``, registers     typ     1.386 to 1.543 ns  1.465   0.157
+``clk``, SRAMs         typ     0.452 to 1.259 ns  0.808   0.807
+``s_axil_aclk``        typ     1.443 to 1.478 ns  1.462   0.035
+``clk``, registers     fast    0.894 to 1.043 ns  0.969   0.149
+``clk``, SRAMs         fast    0.284 to 0.834 ns  0.535   0.550
+``s_axil_aclk``        fast    0.958 to 0.987 ns  0.976   0.029
 =====================  ======  =================  ======  ======
+
+From release 1.7 the SRAMs' clock pins run ahead of the registers by a
+schedule (doc/plan.rst, SRAM clock schedule), so that the SRAMs' input hold
+is met by the clock: each port's clock pin, with its BIST clock pin, on a
+tap of its own above every clock gate. The two clocks are balanced on
+their registers, and the skew budget below counts at the registers only.
+Each port's clock arrival, in ns, and how far ahead of ``clk``'s registers'
+mean it is (planned in brackets):
+
+==============================  ======================  ======================  ======================
+SRAM port                       slow                    typ                     fast
+==============================  ======================  ======================  ======================
+FIFO, A                         0.817 (1.518; 1.341)    0.522 (0.943; 0.827)    0.355 (0.614; 0.525)
+lane 0 bank 0, A                1.098 (1.237; 1.098)    0.712 (0.753; 0.701)    0.488 (0.481; 0.465)
+lane 0 bank 0, B                1.896 (0.439; 0.319)    1.188 (0.277; 0.219)    0.791 (0.178; 0.152)
+lane 0 bank 1, A                1.241 (1.094; 1.053)    0.788 (0.677; 0.666)    0.534 (0.435; 0.436)
+lane 0 bank 1, B                2.014 (0.321; 0.184)    1.259 (0.206; 0.127)    0.834 (0.135; 0.085)
+lane 1 bank 0, A                1.131 (1.204; 1.084)    0.733 (0.732; 0.697)    0.510 (0.459; 0.474)
+lane 1 bank 0, B                1.752 (0.583; 0.458)    1.078 (0.387; 0.309)    0.698 (0.271; 0.222)
+lane 1 bank 1, A                1.217 (1.118; 1.016)    0.770 (0.695; 0.654)    0.515 (0.454; 0.443)
+lane 1 bank 1, B                1.835 (0.500; 0.245)    1.145 (0.320; 0.176)    0.759 (0.210; 0.132)
+pilot store, A                  0.748 (1.587; 1.206)    0.452 (1.013; 0.770)    0.284 (0.685; 0.514)
+carrier map, A                  0.955 (1.380; 1.094)    0.582 (0.883; 0.701)    0.366 (0.603; 0.470)
+twiddle table, A                0.770 (1.565; 1.151)    0.465 (1.000; 0.744)    0.292 (0.677; 0.510)
+==============================  ======================  ======================  ======================
 
 The block gates its own clocks. 25 clock gates (``sg13g2_slgcp_1``, 22 on
 ``clk`` and three on ``s_axil_aclk``) stop 3,508 of its 3,755 registers
@@ -210,14 +235,44 @@ below. In scan shift every gate is held open by ``scan_en`` (its test
 enable), and every gate is open while a reset that its registers take is
 asserted, so reset and scan need nothing from the chip.
 
-These are the project's clock report after the ECO stage of release 1.6's
-layout (``build/layout/reports/8_eco_clocks.rpt``, layout f of run R48,
-signed off in R49), each sink's arrival taken midway between its early and late
-value, with the clock pins driven as by ``sg13g2_buf_4``, as the SDC
-states. The SRAM rows count the SRAMs' clock and BIST clock pins, which
-share a net at each port. The Liberty views give the trees as
-``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, over
-a range of input slews.
+These are the project's clock report after the ECO stage of release 1.7's
+layout (``build/layout/reports/8_eco_clocks.rpt`` and
+``8_eco_clock_branches.rpt``, run R56), each sink's arrival taken midway
+between its early and late value, with the clock pins driven as by
+``sg13g2_buf_4``, as the SDC states. The SRAM rows count the SRAMs' clock
+and BIST clock pins, which share a net at each port.
+
+Clock tree paths in the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty views give each clock pin's tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` over a range of input slews. The timing model takes
+them over every clock sink, which would put the early SRAM pins in
+``clk``'s minimum (0.713 ns at the slow corner instead of 2.247 ns), so the
+views step replaces them with the registers' earliest and latest arrival,
+at each slew and for both edges (flow/views.tcl; it first checks that its
+own count over every sink gives the model's figures). These are the
+figures that the chip balances to and counts the budget from. For a rising
+edge at an input slew of 0.0391 ns, in ns (``make check-view-clocks``
+compares the views with this table):
+
+===============  ======  ======  ======  ======
+Clock            Mode    Corner  Min     Max
+===============  ======  ======  ======  ======
+``clk``          func    slow    2.2467  2.4184
+``clk``          func    fast    0.9007  1.0556
+``clk``          shift   slow    2.2467  2.4184
+``clk``          shift   fast    0.9007  1.0556
+``s_axil_aclk``  func    slow    2.3272  2.3595
+``s_axil_aclk``  func    fast    0.9655  0.9933
+``s_axil_aclk``  shift   slow    2.3272  2.3595
+``s_axil_aclk``  shift   fast    0.9655  0.9933
+===============  ======  ======  ======  ======
+
+They are nominal arrivals over the registers, without the constraints'
+derates, and differ from the table above, which is midway between the early
+and late arrivals with the SDC's driving cell, by the slew and the
+extraction (the views read the filled layout's).
 
 Skew between the clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

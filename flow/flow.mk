@@ -238,13 +238,15 @@ define run_view
 	DESIGN_TOP=$(TOP) THREADS=$(LAYOUT_THREADS) VIEW_KIND=$(1) VIEW_OUTPUT=$(2).next VIEW_CORNER=$(3) \
 	VIEW_LIBRARY=$(basename $(notdir $(2))) \
 	VIEW_LIBS="$(view_libs_$(3))" VIEW_INPUT=$(FILL_DB) VIEW_SDC=$(4) VIEW_SPEF=$(LAYOUT_DIR)/9_fill_$(3).spef \
+	VIEW_MODEL_COPY=$(VIEWS_WORK)/$(notdir $(2)).model VIEW_TREE_REPORT=$(VIEWS_WORK)/$(notdir $(2)).tree.txt \
 	$(LAYOUT_PINNED) $(ROUTER) -exit flow/views.tcl > $(VIEWS_WORK)/$(notdir $(2)).log 2>&1 \
 		|| { tail -n 20 $(VIEWS_WORK)/$(notdir $(2)).log; exit 1; }
 	$(if $(5),python3 flow/view_header.py --kind $(5) --source "the routed block at the $(3) corner with $(notdir $(4))" $(2).next)
 	mv $(2).next $(2)
 endef
 
-VIEW_DEPS := $(FILL_DB) $(LAYOUT_DIR)/9_fill_slow.spef $(LAYOUT_DIR)/9_fill_fast.spef flow/views.tcl flow/settings.tcl flow/view_header.py
+VIEW_DEPS := $(FILL_DB) $(LAYOUT_DIR)/9_fill_slow.spef $(LAYOUT_DIR)/9_fill_fast.spef flow/views.tcl flow/settings.tcl flow/view_header.py \
+	flow/report_clocks.tcl
 
 $(VIEWS_WORK)/func_no_driver.sdc: $(FUNC_SDC)
 	mkdir -p $(@D)
@@ -312,6 +314,15 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/9_fill_%.spef
 	mkdir -p $(@D)
 	cp $< $@
 
+# The views' clock tree paths against the integration notes' table
+VIEW_CLOCK_LIBS := $(foreach view,slow fast shift_slow shift_fast,$(VIEWS_DIR)/$(TOP)_$(view).lib)
+.PHONY: check-view-clocks
+check-view-clocks: $(VIEWS_DIR)/view_clocks.txt
+
+$(VIEWS_DIR)/view_clocks.txt: $(VIEW_CLOCK_LIBS) doc/integration.rst scripts/check_view_clocks.py
+	python3 scripts/check_view_clocks.py --notes doc/integration.rst --output $@.next $(VIEW_CLOCK_LIBS)
+	mv $@.next $@
+
 # Committed views
 # The views that chip integration reads and that are small enough to keep
 # in the repository are copied to views/ from a signed-off build, and the
@@ -355,6 +366,7 @@ $(LAYOUT_DIR)/place.png $(LAYOUT_DIR)/place_congestion.png &: $(PLACED_DEF) flow
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS := check-floorplan check-stages check-fanout check-latency clone-record check-supply-config fill-timing equiv-handoff \
+	crossing-report check-view-clocks \
 	$(if $(wildcard scripts/sim.mk),reset-sim reset-sim-netlist scan-sim)
 
 .PHONY: signoff
