@@ -156,9 +156,14 @@ $(CROSSING_DIR)/crossings.rpt: STAGE_MACRO_TYP_LIBS := $(MACRO_TYP_LIBS)
 $(CROSSING_DIR)/crossings.rpt: $(ECO_OUTPUTS) $(LAYOUT_COMMON) flow/report_crossings.tcl
 	$(call run_stage,crossings,$(ECO_DB),report_crossings.tcl)
 
+# The sign-off's endpoints under 0.45 ns are compared: from release 1.7 the
+# slow corner has none under 0.30 ns, and the flow's table holds endpoints
+# under 0.5 ns, so the limit stays below that by more than the flow reads
+# above the sign-off.
+HOLD_COMPARE_LIMIT ?= 0.45
 $(CROSSING_DIR)/hold_difference.rpt: $(CROSSING_DIR)/crossings.rpt scripts/compare_hold.py $(SIGNOFF_OUT)/report.json
 	python3 scripts/compare_hold.py --flow $(CROSSING_DIR)/endpoint_hold.csv --crossings $(CROSSING_DIR)/crossings.csv \
-		--signoff $(SIGNOFF_OUT)/timing --output $@
+		--signoff $(SIGNOFF_OUT)/timing --limit $(HOLD_COMPARE_LIMIT) --output $@
 
 # SRAM ports: timing at each port's input pins, its read paths, its clock
 # and the delay cells on its pins, on the ECO stage's database
