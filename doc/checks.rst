@@ -115,9 +115,31 @@ cells it prices. ``make hold-difference`` compares the flow's hold at each
 endpoint with the sign-off's (``scripts/compare_hold.py``, reading the
 sign-off's timing tables) and fails on a line of a table that it cannot
 read, a missing corner, a sign-off endpoint that the flow does not time,
-or a corner with nothing to compare. These two report figures and judge
-no limit; the ECO stage and the sign-off do. The crossing report was not
-run on a bad input.
+or a corner with nothing to compare. The hold difference reports figures
+and judges no limit.
+
+Release 1.7 adds three checks and changes two. The crossing report gives a
+verdict: it fails unless every crossing keeps the aim of +0.10 ns of hold at
+both corners and positive setup, in both modes, and ``make signoff`` runs it
+as one of its own checks. ``make check-view-clocks``
+(``scripts/check_view_clocks.py``) compares each Liberty view's
+``min_clock_tree_path`` and ``max_clock_tree_path`` of both clock pins, for
+a rising edge at the input slew that the integration notes name, with the
+notes' table "Clock tree paths in the views", within 0.5 ps, and fails on a
+difference, a view with no row, a row with no view or anything it cannot
+read; ``make signoff`` runs it too. The views step itself stops when its own
+count of the clock tree paths over every sink differs from the timing
+model's by more than a picosecond, before it puts the registers' figures in
+place of the model's. ``make sram-offsets`` (in CI) derives the SRAM clock
+schedule again from R54's tables and fails when it differs from
+``flow/sram_clock_schedule.tcl``. The clock balance check after the ECO
+stage (``report_clock_branches``) now holds each SRAM port's clock and BIST
+clock pins to their planned arrival, ahead of the core registers' mean by
+the schedule's offset, within the schedule's tolerance for coming late
+(0.06, 0.09 and 0.15 ns at the fast, typical and slow corners) and the
+port's own tolerance for coming early, and to the slew cap at the slow and
+fast corners, in place of the registers' window; the registers keep their
+spread, the two clocks' means and the enables.
 
 They read the placed DEF once the layout has written one (``PLACED_DEF``),
 and the synthesized netlist before that. The first line of each report says
@@ -432,6 +454,31 @@ hand, each on a scratch copy of the repository.
      - R49's sign-off timing tables with the fast corner's table of the
        function mode cut off after 300,000 bytes
      - ``.../func/fast_1p32V_m40C/sta.tsv: no hold slack``, exit 1
+   * - Crossing report
+     - the routed block of release 1.7 (layout e of R55) timed with the
+       constraints' hold uncertainty between the clocks at 0.45 ns instead
+       of 0.25 ns, in a scratch copy
+     - ``FAIL: 119 crossings under the hold aim of 0.10 ns or missing
+       setup``, then ``Error: report_crossings.tcl, 354 119 crossings miss
+       the hold aim of 0.10 ns or setup``
+   * - View clock paths
+     - R56's views as the timing model wrote them, before the views step put
+       the registers' figures in (``build/views/work/*.lib.model``)
+     - ``clk`` fails in both modes at both corners (``view min`` 0.7134
+       against the notes' 2.2467 ns at the slow corner), ``4 passed, 4
+       failed``, exit 1
+   * - SRAM offsets
+     - R54's tables with the core registers' mean at the fast corner raised
+       from 0.9064 to 0.9264 ns, in a scratch copy
+     - the derived schedule differs on every port, ``sram-offsets:
+       flow/sram_clock_schedule.tcl is not what /tmp/bad54 gives``, exit 2
+   * - SRAM clock schedule
+     - release 1.7's second layout (R55, layout c), whose taps came out
+       early on the routed wires by more than that schedule's tolerance
+     - ``Error: eco.tcl, 304 the ECO stage ends with clock branches after
+       8_eco: u_fifo.u_sram.u_macro/A_BIST_CLK at 0.818 ns is -0.218 ns from
+       its planned arrival 1.036 ns at slow (tolerance +0.100/-0.200 ns);
+       ...``; the stage fails
 
 What is not checked
 -------------------

@@ -841,6 +841,110 @@ RTL where the two clocks meet.
      - R48: the check failed on R43's routed block with no repair round,
        and stopped layouts a to d.
 
+Review of release 1.6 and of the plan for release 1.7
+-----------------------------------------------------
+
+Release 1.6 was reviewed from its records (R47 to R53), its constraints,
+the flow's tree, ECO, crossing and view steps, its integration notes and
+README and the layout picture of R49, and the plan for release 1.7
+(doc/plan.rst, SRAM clock schedule) against the requirements, the kit's
+SRAM Liberty and the sign-off's help.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 69
+     - Hold is bought with 1,242 delay cells, 770 of them at the SRAM
+       inputs, whose hold times the registers meet only with pads while
+       the SRAM clock pins sit inside the registers' window; the ECO
+       needed all four rounds and set 672 cells by hand, and one release
+       run was lost to a block with no site for one (R50).
+     - serious
+     - Each SRAM port's clock is scheduled ahead of the registers by an
+       offset derived from its pins' hold and setup, on a tap of the
+       ungated tree.
+     - R54 (the measurement and the schedule), R55 (layouts), R56: 454 delay cells in all (aim 620), none set by hand, two ECO
+       rounds, +0.147 ns of fast hold at sign-off
+   * - 70
+     - The README and the run records gave two figures for the free core
+       tree's leaves (39 and 71 for R49).
+     - minor
+     - One definition, the clock tree report's: a leaf is a repeater of
+       the free tree that drives a sink (a flop, a clock gate or an SRAM
+       clock pin); the README and the records give its figure.
+     - ``make clock-tree-report`` on R56, quoted in the README and R56.
+   * - 71
+     - The sign-off's worst crossing came from a script that the project
+       does not hold.
+     - minor
+     - The README quotes only the flow's crossing report for the
+       crossings, and the sign-off's hold on every path.
+     - README, R56.
+   * - 72
+     - The crossing report had not been run on a bad input, and the
+       memory test's addition to the workload and the drop with every
+       strap fed were not measured for release 1.6.
+     - minor
+     - The crossing report gives a verdict (every crossing at +0.10 ns of
+       hold or more at both corners and with positive setup, in both
+       modes) and fails the sign-off target otherwise; the two figures
+       are measured on release 1.7's layout.
+     - doc/checks.rst, Seen to fail (the report on layout e of R55 with the
+       hold uncertainty between the clocks raised); R56's power records.
+   * - 73
+     - A tap in the branch of the registers nearest a macro would sit
+       below a clock gate and stop the macro's clock when the gate shuts,
+       and the shorter common clock path costs OCV.
+     - serious
+     - Taps only on nets of the ungated tree above every gate; the
+       offsets count the clock reconvergence pessimism from the tap.
+     - ``free_tree_net`` in the tap choice (flow/clock_balance.tcl), the
+       derivation's OCV term (R54), the sign-off's timing with the real
+       common points (R56).
+   * - 74
+     - The BIST address, data and mask pins need the full hold, and port
+       B's setup cannot give the offset that their hold wants.
+     - serious
+     - Pins taken by kind from the Liberty, each port's offset capped by
+       its worst input setup, a late collar branch judged from the
+       collars' timing, and the expected delay cells per port, against
+       which the layout is judged.
+     - R54: port B capped at 0.15 to 0.42 ns (slow) against a need of
+       1.07 to 1.24 ns, 731 delay cells expected in all; no late collar
+       branch (0.026 to 0.049 ns of room); R56: 72 delay cells, all at port B, whose input pins keep +1.38 ns
+       of setup or more in the flow's timing
+   * - 75
+     - The views' clock tree figures would count the early SRAM pins, and
+       the chip counts its skew budget from them.
+     - serious
+     - The views step puts the registers' arrivals in place of the
+       model's figures, after its count over every sink reproduces the
+       model's; ``make check-view-clocks`` compares the views with the
+       integration notes' table.
+     - R56's views; the check seen to fail on the model's own figures
+       (doc/checks.rst).
+   * - 76
+     - Offsets measured at R49's clock slew would be delivered at the
+       taps' own slew, with a larger hold time at the pins.
+     - serious
+     - Each offset is derived at a slew cap (80 ps fast, 200 ps slow) that
+       the tap choice and the clock balance check hold, and confirmed on
+       placed trials with the tree built.
+     - R55 (trials a to e), the clock balance check on R56.
+   * - 77
+     - The planted fault that puts registers at bank 0's write pins could
+       not close hold with its stop restored.
+     - serious
+     - The fault tests the stage check and keeps its widened hold stop.
+     - tests/faults/stage_pin_register.patch, unchanged; the release run
+       (R57).
+
 Held up under review
 --------------------
 
@@ -899,3 +1003,10 @@ request handshake and the stretched core reset under 0.20 ns of skew,
 setup between the clocks with the budget counted, the fanout check counting
 through delay cells, the starting utilization judged on the scan netlist,
 and ``A_BIST_WEN`` driven straight from a flop held up.
+
+In the plan for release 1.7, the SRAM outputs' hold into the capture
+registers with the earlier clock (access about 2.7 ns at the fast corner),
+the crossings into the twiddle table, whose hold improves and whose setup
+pays, the stage figures, which count from the launching clock, the chip's
+budget counted at the registers, and the sign-off's check of clock
+arrivals on port paths held up.

@@ -46,9 +46,10 @@ reset, and never on one of the sequencer's issue registers: in R19 chain 1's
 only reset flops were the pass flags, so a pass flag drove ``scan_out[1]``
 1.35 mm away and lengthened the issue nets (runs/r23_drift_trace.rst). A
 stripe without such a flop trades one with its neighbour. The routed
-netlist of the release 1.6 layout (run R49) has 3,755 scan flops, 304 of
-them the memory test's, as release 1.5 (release 1.4 had 4,274 and 823).
-The figures below are R49's:
+netlist of the release 1.7 layout (run R56) has 3,755 scan flops, 304 of
+them the memory test's, as releases 1.5 and 1.6 (release 1.4 had 4,274 and
+823). Release 1.7 changes nothing before the clock tree, so its chains are
+R49's, and its chain list is the same file. The figures below are R56's:
 
 =====  ===============  =====  ================================================
 Chain  Clock            Flops  Last flop
@@ -327,6 +328,14 @@ result              the tester compares ``scan_out``             pass, fail per 
 afterwards          both resets, configuration and tables        tables loaded again
                     written again
 ==================  ===========================================  ===========================================
+
+Each SRAM port's BIST clock pin shares the net of its clock pin. From
+release 1.7 that net is the port's tap, which runs ahead of the core
+registers by the SRAM clock schedule (the plan, section SRAM clock
+schedule), so the collars' registers beside the BIST pins meet the pins'
+hold by the clock and not by delay cells, except at the lane banks' port B,
+whose offset the write stage's setup caps; those pins keep 50 delay cells
+(R56). The test's function is unchanged.
 
 Neither covers the macros' internal multiplexers between the functional
 pins and the array. The memory test's own 304 flops are scan flops on the

@@ -529,25 +529,35 @@ three to four times its half perimeter (runs/r23_drift_trace.rst). With the
 issue region's fix those registers stay on one side, and no branch spreads
 over more than 0.08 ns.
 
-The SRAMs' branches come out 0.10 to 0.17 ns early at every stage, outside
-the registers' window. ``balance_sram_clocks`` in ``flow/clock_balance.tcl``
-puts a buffer of its own in front of each SRAM clock pin that lies outside
-the window, at the pin, driving the port's BIST clock pin too, and sizes it
-(``sg13g2_buf_1`` to ``buf_16``) for the registers' mean at the slow corner
-while inside the window, narrowed by 0.01 ns, at every corner; the clock
-tree stage inserts them on the placement estimate and the ECO stage sizes
-them again on the extracted wires. The SRAMs' read paths lose that much
-setup, and their input hold gains it. A buffer that leaves its pin late at
-every size is taken out again if the pin comes nearer the window without
-it. On the routed block a pin that is still outside is fed from another
-net of the free core tree within 300 um: in R31 the tree builder had put
-the FIFO's clock pins on a leaf whose parent served registers north of the
-FIFO, and that leaf's wire ran round the macro, 0.06 ns late at the fast
-corner whatever the buffer. At the tree stage such moves changed other
-branches' loads, so only the ECO stage makes them. A tree buffer that such a
-move leaves driving nothing is then taken out (``remove_empty_clock_buffers``),
-at the tree stage and in each ECO round: the first release run's layout
-(R33) had carried four, each toggling in every cycle.
+Up to release 1.6 the SRAM clock pins were held inside the registers'
+window. From release 1.7 each SRAM port runs ahead of the registers by a
+planned offset (doc/plan.rst, SRAM clock schedule), so that the SRAMs'
+input hold is met by the clock and not by delay cells. After the tree is
+built, ``schedule_sram_clocks`` in ``flow/clock_balance.tcl`` moves each
+port's clock pin and BIST clock pin onto a tap buffer of its own
+(``sram_clock_tap_N``), fed from a net of the ungated core tree, above every
+clock gate, that a tree buffer drives and that has room under the fanout
+limit. The tap sits beside the pin of that net nearest the port, where the
+net's wire already runs. Every such net that arrives 0.04 to 0.60 ns
+before the port's planned arrival at the slow corner is tried with the tap
+at ``sg13g2_buf_4`` to ``buf_16``, each timed on the placement's wires at
+both corners, and the pin's distance from its plan is taken as a share of
+the schedule's tolerance, with a clock slew over the schedule's cap counted
+as a miss. Where no net comes within the tolerance, nets 0.20 to 0.90 ns
+before the plan are tried with a second buffer beside the pins
+(``sram_clock_tap_N_near``, ``buf_4`` or ``buf_8``), which keeps the edge
+at the pins sharp over a long wire. Among the taps within the tolerance
+the one on the latest net wins, the lowest in the tree, so that the clock
+path that the port shares with its launching registers stays as long as
+the offset allows; otherwise the nearest to the plan. The ports are taken
+earliest first, since the few nets early enough for them have little room
+under the fanout limit. A tree leaf that then drives nothing is taken out
+(``remove_empty_clock_buffers``). The ECO stage sizes the taps again on the
+extracted wires in each of its balance rounds, both buffers of a two-stage
+tap together (``sg13g2_buf_1`` to ``buf_16``), since the routed wires come
+out faster than the placement's estimate of them: on release 1.7's first
+routed layouts the taps arrived 0.1 to 0.25 ns earlier at the slow corner
+than the tree stage had them (R55).
 
 With the memory test the core registers came out over 0.21 to 0.24 ns at
 the slow corner on the routed wires, each time with a few leaves at either
@@ -555,8 +565,13 @@ end. ``tune_clock_leaves`` sizes the leaf buffers at the two ends on the
 extracted wires, one at a time, until the spread is within 0.17 ns: a late
 leaf gets a larger buffer, and an early one, which a smaller buffer does not
 delay (it loads its driver less), gets a buffer in front of it
-(``clock_leaf_delay_*``). The ECO stage does this in each of its balance
-rounds.
+(``clock_leaf_delay_*``). Where the latest leaves are late for a wire that
+their own size does not move, the tree buffer that drives them is sized
+next, for as long as the spread over all the registers falls: on release
+1.7's fourth layout two leaves under estimator 0's gate ended 0.17 ns after
+their driver and left the registers over 0.219 ns (R55, layout d), and
+sizing that driver brought them to 0.164 ns. The ECO stage does this in each
+of its balance rounds.
 
 The two trees must end at the same mean insertion delay, because every
 path between the core and the AXI4-Lite port is timed as one core period.
@@ -583,43 +598,42 @@ go on, at least two and at most four, until the routed gaps stay within
 ``flow/report_clocks.tcl`` reports, for every corner, the insertion delay
 and skew of each clock's registers, of the SRAM clock pins and of both
 together, each pin's delay taken midway between its early and late arrival.
-The flow stops when the two clocks' mean insertion delays differ by more
-than 0.10 ns at the slow or fast corner while the tree is built and on the
-global routes, and by more than 0.02 ns at any of the three corners after
-the ECO stage; it also stops there
-when the core registers spread over more than 0.20 ns at the slow corner,
-when an SRAM or BIST clock pin lies outside the registers' window at any
-corner, or when a gate's enable misses setup. The report after the ECO
-stage in run R43, on extracted wires (the SRAM rows count the clock and
-BIST clock pins):
+The two clocks are balanced on their registers. The flow stops when their
+mean insertion delays differ by more than 0.10 ns at the slow or fast
+corner while the tree is built and on the global routes, and by more than
+0.02 ns at any of the three corners after the ECO stage; it also stops
+there when the core registers spread over more than 0.20 ns at the slow
+corner, when a gate's enable misses setup, or when an SRAM port's clock
+pins lie later than their planned arrival by more than the schedule's late
+tolerance, earlier by more than the port's early tolerance, or with a
+slower edge than its slew cap (``report_clock_branches``). The report after
+the ECO stage in run R56, on extracted wires (the SRAM rows count the clock
+and BIST clock pins):
 
 ============  ======  =========  ======  =====  =====  =====  =====
 Clock         Corner  Sinks      Count   Min    Max    Mean   Skew
 ============  ======  =========  ======  =====  =====  =====  =====
-clk           slow    registers  3,531   1.729  1.878  1.809  0.149
-clk           slow    SRAMs      24      1.758  1.821  1.783  0.064
-s_axil_aclk   slow    registers  224     1.812  1.834  1.824  0.023
-clk           typ     registers  3,531   1.089  1.208  1.155  0.119
-clk           typ     SRAMs      24      1.113  1.160  1.127  0.047
-s_axil_aclk   typ     registers  224     1.137  1.160  1.147  0.022
-clk           fast    registers  3,531   0.736  0.832  0.782  0.096
-clk           fast    SRAMs      24      0.753  0.794  0.762  0.041
-s_axil_aclk   fast    registers  224     0.759  0.780  0.767  0.021
+clk           slow    registers  3,531   2.254  2.417  2.335  0.164
+clk           slow    SRAMs      24      0.748  2.014  1.289  1.266
+s_axil_aclk   slow    registers  224     2.329  2.364  2.343  0.035
+clk           typ     registers  3,531   1.386  1.543  1.465  0.157
+clk           typ     SRAMs      24      0.452  1.259  0.808  0.807
+s_axil_aclk   typ     registers  224     1.443  1.478  1.462  0.035
+clk           fast    registers  3,531   0.894  1.043  0.969  0.149
+clk           fast    SRAMs      24      0.284  0.834  0.535  0.550
+s_axil_aclk   fast    registers  224     0.958  0.987  0.976  0.029
 ============  ======  =========  ======  =====  =====  =====  =====
 
-All times are in ns. The means differ by 0.015 ns at the slow and fast
-corners and 0.008 ns at the typical one in the flow's timing. The core
-registers spread over 0.149 ns at the slow corner, against 0.165 ns in
-R36 and 0.161 ns in R26, and the SRAM and BIST clock pins lie inside their
-window at every corner. The core tree's insertion delay is 1.81 ns at the
-slow corner, against 2.03 ns in R36 and 2.01 ns in R26; the tree builder
-made the shorter tree on its own, and why was not traced.
-
-An SRAM port whose clock and BIST clock pins have a tree leaf of their own
-gets that leaf sized to bring the pins into the window, only upward from
-the tree builder's size, before any buffer is added behind it
-(``balance_sram_clocks``). In R36 seven such leaves fed nothing but an
-SRAM clock buffer each; in R43 two do.
+All times are in ns. The means differ by 0.008, 0.003 and 0.007 ns at the
+slow, typical and fast corners in the flow's timing, and the core registers
+spread over 0.164 ns at the slow corner. Every SRAM port lies within its
+tolerance of its plan at every corner; each port's arrival and offset is in
+doc/integration.rst (Clocks). The core tree's insertion delay is 2.34 ns at
+the slow corner, against 2.25 ns in R49: six taps hang on
+``clknet_1_0__f_clk``, the ``buf_4`` under the root that feeds the whole
+core tree (8 loads against 2 in R49), and its slower edge delays
+``clknet_leaf_0_clk`` by 0.057 ns and the level-2 nets by 0.088 ns at the
+slow corner.
 
 Timing repair
 -------------
@@ -633,9 +647,11 @@ included. Setup and hold are then repaired at both corners in one session,
 the slow corner with its heavier wires and the fast one with its lighter
 wires. The hold margin is 0.125 ns at both corners, the ECO stage's margin
 below, so that the pads of the paths between the clocks go in before
-detailed routing. The SRAMs' inputs need about a nanosecond of hold at the
-slow corner and 0.14 to 0.36 ns at the fast one, so every bank pin carries
-pads. Hold repair may use the kit's delay cells, which cut the hold cells
+detailed routing. The SRAMs' inputs need 0.5 to 1.0 ns of hold at the slow
+corner and 0.23 to 0.40 ns at the fast one; up to release 1.6 every bank
+pin carried pads for it, and from release 1.7 the SRAM clock schedule meets
+most of it, so that the pads are left at port B of the lane banks, whose
+setup caps their offset. Hold repair may use the kit's delay cells, which cut the hold cells
 from about 2,500 buffers to about 600. Repair keeps the logic and its pin
 order (no rebuilt cones, swapped pins or cloned gates), which the
 equivalence checks pair by name.
@@ -734,7 +750,10 @@ alone, existing cells never sized down), legalizes only the new and
 resized cells, destroys the wires of every net on them, ends the global
 route, routes those nets in detail, fills, and extracts the block again.
 Every round is checked on its own extraction, the last one included, and
-the stage runs up to four rounds. It ends with a check that only measures:
+the stage runs up to four rounds; a round that gains nothing on a missed
+margin (setup, hold and the electrical misses all no better by 1 ps) ends
+the repair, since the next would repair the same ends in the same way, and
+the stage reports the margin as missed. It ends with a check that only measures:
 hold under the margin, negative setup, a slew or capacitance limit missed
 or kept with less than the fill's share, or a core clock spread over its
 bound fails the stage, which then keeps its database as
@@ -754,7 +773,21 @@ the routed block came in at -0.669 ns of hold at the fast corner, mostly at
 the SRAMs' BIST pins; the stage ran all four rounds, set 672 cells by hand
 (652, 12, 8 and 0), and met both margins (setup +0.959 ns, hold +0.126 ns
 at the fast corner in both modes). A layout that needs more than four
-rounds fails the stage.
+rounds fails the stage. With the SRAM clock schedule (release 1.7, R56) the
+routed block came in at +0.087 ns of hold, round 1 took it to +0.147 ns
+with 895 ``buf_1`` and 2 delay cells and no cell set by hand, and took
+setup from +0.443 to +0.898 ns; round 2 gained nothing on the setup
+margin, so the stage ended there with setup 0.002 ns under the flow's
+margin (+0.965 ns at sign-off on the same path). The hand-set delay cells
+stay as the stage's fallback and were not needed.
+
+The rule that keeps the net from a last gate into an SRAM pin out of hold
+repair was judged again for release 1.7. Port A's pins no longer need
+pads, so it does nothing there; it stays for the pins that still do:
+the twiddle table's pins that the table loads reach from the other clock,
+and the lane banks' port B, whose write stage reaches ``B_DIN`` through
+its last gate with up to 86.5% of the period, so that a pad on the pin's
+net would delay that path as well. Port B keeps 72 delay cells (R56).
 
 The stage writes ``8_eco.odb``, its DEF, netlists and SPEF, and
 ``reports/8_eco.rpt`` with the slack before and after and every cell that

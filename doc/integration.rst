@@ -3,20 +3,20 @@ Integration notes
 
 Blowhole-DEM is delivered as one flat hard macro, ``blowhole_dem``. This page
 gives what the chip level needs to place, connect, time, power and test it.
-Figures come from the routed block of run R49 (runs/r49_signoff.rst),
-release 1.6's layout, where a paragraph names R49, and from the runs of
-earlier releases where they name those: R43 (runs/r43_signoff.rst,
-release 1.5), R36 (runs/r36_signoff.rst, release 1.4) and R26
-(runs/r26_signoff.rst, release 1.3). Release 1.6 is the block of R49,
-rebuilt from a clean clone in the release run R53
-(runs/r53_release.rst). It has release 1.5's RTL, ports, registers and
-timing arcs. Its layout was closed against a fixed skew budget between the
-two clock pins (Clocks) with +0.10 ns of hold at the fast corner, and its
-AXI4-Lite scan chain is chain 6, timed on ``s_axil_aclk`` (Scan). Release
-1.5 was the block of R43, rebuilt in R44, and release 1.4 the block of
-R36, rebuilt in R37. Release 1.3 was the block of R26 with R27's fill,
-rebuilt in R29; release 1.2 the block of R19, rebuilt in R21; release 1.1
-that of R13 and release 1.0 that of R08.
+Figures come from the routed block of run R56 (runs/r56_signoff.rst),
+release 1.7's layout, where a paragraph names R56, and from the runs of
+earlier releases where they name those: R49 (runs/r49_signoff.rst,
+release 1.6), R43 (runs/r43_signoff.rst, release 1.5), R36
+(runs/r36_signoff.rst, release 1.4) and R26 (runs/r26_signoff.rst,
+release 1.3). Release 1.7 is the block of R56, rebuilt from a clean clone
+in the release run R57 (runs/r57_release.rst). It has release 1.5's RTL,
+ports, registers and timing arcs and release 1.6's constraints and skew
+budget between the two clock pins; its SRAM clocks run ahead of the
+registers by a schedule (Clocks). Release 1.6 was the block of R49,
+rebuilt in R53, release 1.5 the block of R43, rebuilt in R44, and release
+1.4 the block of R36, rebuilt in R37. Release 1.3 was the block of R26
+with R27's fill, rebuilt in R29; release 1.2 the block of R19, rebuilt in
+R21; release 1.1 that of R13 and release 1.0 that of R08.
 
 Views
 -----
@@ -129,8 +129,10 @@ chip's to fill.
 The block's timing assumed exactly its own fill. The flow's extraction
 counts it (1.2% more net capacitance), and ``make fill-timing`` times the
 block with it, and with it taken as grounded metal as an upper bound, at
-both corners in both modes, with no limit missed (setup +0.938 ns and hold
-+0.125 ns at the fast corner with the fill grounded in R49). The sign-off's own extraction leaves DEF fill
+both corners in both modes, with no limit missed (setup +0.867 ns at the
+slow corner and hold +0.147 ns at the fast corner with the fill grounded in
+R56, in the flow's timing, which read the setup 0.07 to 0.11 ns below the
+sign-off's on R49 and R56). The sign-off's own extraction leaves DEF fill
 out, so the sign-off's timing is that of the block without fill, which
 differs from it by a few picoseconds. TopMetal2 fill over the block lies
 above the supply straps only and changes no signal's timing.
@@ -138,8 +140,8 @@ above the supply straps only and changes no signal's timing.
 The kit's density rules judge 800 um windows as well as the whole chip.
 Inside the block's nine windows that lie wholly inside the L, the block
 meets the window rules for Activ and Metal1 to Metal5 with its fill
-(runs/r27_density.rst; ``make check-density-windows`` on release 1.6's
-GDS in R51). The chip must meet the rules that the block cannot:
+(runs/r27_density.rst; ``make check-density-windows`` on release 1.7's
+GDS in R58). The chip must meet the rules that the block cannot:
 the chip-wide minima (Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
 TopMetal2; the block's straps give TopMetal1 17.1% over the L), TopMetal2
 in every window, and every window that overlaps the notch or the block's
@@ -293,47 +295,46 @@ arrivals. At another slew, add to each pin's arrival the change of its
 tree's delay between the timed slew and the delivered one, taken from the
 views' ``max_clock_tree_path`` (for the later clock) and
 ``min_clock_tree_path`` (for the earlier), and keep the difference of the
-sums within 0.20 ns. From the views of release 1.6, the delay that a
-tree adds over its delay at 0.039 ns of slew, for a rising edge, is the
-same on the early and the late path within 1 ps:
+sums within 0.20 ns. From the views of release 1.7, whose clock tree
+paths count the registers only (Clock tree paths in the views, above), the delay that a tree adds over
+its delay at 0.039 ns of slew, for a rising edge, is the same on the early
+and the late path within 1 ps:
 
 =====================  ========  ========  ========
 Slew at the pin        0.097 ns  0.174 ns  0.329 ns
 =====================  ========  ========  ========
 ``clk``, fast          0.022 ns  0.042 ns  0.070 ns
-``s_axil_aclk``, fast  0.019 ns  0.035 ns  0.056 ns
+``s_axil_aclk``, fast  0.023 ns  0.043 ns  0.070 ns
 ``clk``, slow          0.033 ns  0.069 ns  0.126 ns
-``s_axil_aclk``, slow  0.031 ns  0.062 ns  0.111 ns
+``s_axil_aclk``, slow  0.034 ns  0.070 ns  0.126 ns
 =====================  ========  ========  ========
 
-The two trees take a slower edge differently, so even equal slews cost a
-little: with 0.33 ns at both pins, ``clk``'s tree adds 0.015 ns more than
-``s_axil_aclk``'s at the slow corner, and that counts against the budget
-when ``clk`` is the later clock. Unequal slews cost more: a chip
-that delivers ``s_axil_aclk`` with 0.33 ns of slew and ``clk`` with
-0.04 ns has spent 0.111 ns of the budget at the slow corner before any
-difference in arrival, and may then let ``s_axil_aclk`` reach its pin only
-0.089 ns after ``clk``.
+The two trees take a slower edge alike within 1 ps, so equal slews cost
+nothing (release 1.6's trees differed by 0.015 ns at 0.33 ns). Unequal
+slews cost their difference: a chip that delivers ``s_axil_aclk`` with
+0.33 ns of slew and ``clk`` with 0.04 ns has spent 0.126 ns of the budget
+at the slow corner before any difference in arrival, and may then let
+``s_axil_aclk`` reach its pin only 0.074 ns after ``clk``.
 
 The ECO stage reports the worst slack between the clocks with the budget
-included (``8_eco_domains.rpt``, the flow's timing of release 1.6's layout
-on extracted wires); the sign-off's figures are in R49's record:
+included (``8_eco_domains.rpt``, the flow's timing of release 1.7's layout
+on extracted wires, R56):
 
 ==========================  ======  ==========  =========
 Paths                       Corner  Setup (ns)  Hold (ns)
 ==========================  ======  ==========  =========
-``clk`` to ``s_axil_aclk``  slow    2.290       0.892
-``clk`` to ``s_axil_aclk``  typ     3.675       0.436
-``clk`` to ``s_axil_aclk``  fast    4.415       0.173
-``s_axil_aclk`` to ``clk``  slow    2.182       0.684
-``s_axil_aclk`` to ``clk``  typ     5.108       0.342
-``s_axil_aclk`` to ``clk``  fast    6.704       0.171
+``clk`` to ``s_axil_aclk``  slow    1.761       1.119
+``clk`` to ``s_axil_aclk``  typ     3.277       0.573
+``clk`` to ``s_axil_aclk``  fast    4.124       0.256
+``s_axil_aclk`` to ``clk``  slow    2.281       0.930
+``s_axil_aclk`` to ``clk``  typ     5.268       0.490
+``s_axil_aclk`` to ``clk``  fast    6.831       0.249
 ==========================  ======  ==========  =========
 
 The shift mode gives the same hold. The hold above is what is left after
-the budget, so the chip's 0.20 ns is covered with at least 0.171 ns to
-spare in the flow's timing, and with at least 0.162 ns at sign-off
-(R49). Up to release 1.5 the chip had no budget but
+the budget, so the chip's 0.20 ns is covered with at least 0.249 ns to
+spare in the flow's timing (R56; 0.171 ns in R49). At sign-off every path
+keeps +0.147 ns of hold at the fast corner, crossings included. Up to release 1.5 the chip had no budget but
 the fast-corner hold of the crossings less the ECO's margin: 0.09 and
 0.10 ns in release 1.5, 0.17 and 0.11 ns in release 1.4. The top's own
 flops that talk to the block should be balanced to the block's registers,
@@ -475,15 +476,15 @@ macros' internal multiplexers between the functional pins and the array.
 
 A test accesses every SRAM in every cycle, and each test read loads the
 function's read register of its SRAM, so the logic behind those registers
-switches too. Over its own window a test draws 37.06 mW at the typical
-corner (``make test-power``, R49; 37.42 mW in release 1.5, 38.40 mW in
-release 1.4), of which the SRAMs take 29.01 mW, the registers 3.64 mW
-(1.43 mW of them the memory test's own) and the clock network 2.64 mW; the
+switches too. Over its own window a test draws 37.005 mW at the typical
+corner (``make test-power``, R56; 37.06 mW in release 1.6, 37.42 mW in
+release 1.5, 38.40 mW in release 1.4), of which the SRAMs take 29.02 mW,
+the registers 3.66 mW and the clock network 2.56 mW; the
 power analysis undercounts the two-port banks as noted under Power, most
 of all here, since a test uses both ports of every bank. The static drop
 at that power, fed only at the chip's TopMetal2 crossings as for the busy
-window, is 0.034% on VDD (0.41 mV, at the pilot store's pins) and 0.031%
-on VSS (``make test-supply``, R49), against the specification's 3% and the
+window, is 0.034% on VDD (0.41 mV, at the pilot store's pins) and 0.032%
+on VSS (``make test-supply``, R56), against the specification's 3% and the
 block's 1% aim. A test is shorter and draws less than a symbol's busy
 phase (56.9 mW), so it sets no new peak for the chip's supply.
 
@@ -496,35 +497,41 @@ Power
 -----
 
 The sustained workload (four continuous 2,048-point symbols at three
-segments, one beat in 49 cycles) draws 5.472 mW at the typical corner over
-the whole run (``make power-report``, R49's layout), of which 1.53 mW is
-the clock network, 1.66 mW the registers and 1.46 mW the SRAMs. Release
-1.5 drew 5.613 mW (R43), release 1.4 5.726 mW (R36), release 1.3
-5.594 mW (R26) and release 1.1 12.265 mW (R16) on the same workload. The draw depends on the phase, because the gates
-shut most of the registers while the block only loads:
+segments, one beat in 49 cycles) draws 5.593 mW at the typical corner over
+the whole run (``make power-report``, R56's layout), of which 1.47 mW is
+the clock network, 1.66 mW the registers, 0.99 mW the logic and 1.46 mW
+the SRAMs. Release 1.6 drew 5.472 mW (R49), release 1.5 5.613 mW (R43),
+release 1.4 5.726 mW (R36), release 1.3 5.594 mW (R26) and release 1.1
+12.265 mW (R16) on the same workload; release 1.7's aim was 5.527 mW
+(README, Open). The draw depends on the phase, because the gates shut
+most of the registers while the block only loads:
 
 ==========================  ==========  ============  ============  ============
-Phase                       Time share  R49 (mW)      R43 (mW)      R26 (mW)
+Phase                       Time share  R56 (mW)      R49 (mW)      R43 (mW)
 ==========================  ==========  ============  ============  ============
-load, between symbols         84.5 %         2.814         2.951         2.924
-busy, passes and sweeps       11.5 %        56.878        57.054        57.083
-setup, table writes            4.0 %         2.662         2.799         2.775
+load, between symbols         84.5 %         2.944         2.814         2.951
+busy, passes and sweeps       11.5 %        56.924        56.878        57.054
+setup, table writes            4.0 %         2.801         2.662         2.799
 ==========================  ==========  ============  ============  ============
 
-The memory test added 0.019 mW (0.3%) to the workload in release 1.5,
-inside the 1% that the plan allows for it (release 1.4's test added
-0.132 mW, 2.4%); this was not measured again for release 1.6, whose logic
-is the same. The compare's AND gates stay shut through the workload, so
-only their inputs hang on the read registers' outputs. The free part of
-the core clock tree draws 1.127 mW, against 1.240 mW in R43 and 1.242 mW
-in R26, since release 1.6 builds the trees without ``buf_16`` below the
-root (runs/r48_release_1_6_layouts.rst, runs/r49_signoff.rst).
+The memory test's own cells draw 0.003 mW over the workload's whole run
+(R56: its 303 registers and clock gate, 0.003 mW with their leakage; its
+289 compare gates and the 92 buffers of its gated clock branch under
+0.001 mW), since its gate stays shut and the compare's AND gates with it;
+release 1.5's figure of 0.019 mW was the workload's rise over release 1.3,
+not the test's own cells. The free part of the core clock tree draws
+1.254 mW (``make clock-tree-report``, R56: 118 repeaters, 71 of them
+leaves, a leaf being a repeater that drives a sink, that is a flop, a
+clock gate or an SRAM clock pin; 185 flops, 22 gates and the 24 SRAM clock
+pins on it), against 1.127 mW in R49 and 1.240 mW in R43: the twelve taps
+that drive the SRAM clock pins take 0.106 mW, with 2,609 um of wire.
 
 The delay cells that pad the paths between the clocks switch only when
 the AXI4-Lite bus moves, which the workload above does not show. With
-every bit changing, they take 1.31 pJ for a table write, 0.47 pJ for a
-read and at most 3.21 pJ for a coefficient write, so at most 0.054 mW at
-back-to-back transfers and nothing while the bus is idle (R49).
+every bit changing, they take 0.19 pJ for a table write, 0.50 pJ for a
+read and at most 2.05 pJ for a coefficient write, so at most 0.034 mW at
+back-to-back transfers and nothing while the bus is idle (R56; R49: 1.31,
+0.47 and 3.21 pJ, 0.054 mW).
 
 A chip-level budget should take the busy phase's 57 mW as the block's peak,
 held for about 12,700 core cycles (127 us) of every 103,500 at this rate,
@@ -546,15 +553,16 @@ sign-off judged the block's static drop on that feed alone: ideal sources
 at the 1,596 VDD and 1,587 VSS crossings, with the stripes' phase taken
 from the block's lower edge as the platform's grid puts them from its core,
 and the busy window's power (56.9 mW). The worst drop is 0.044% on VDD
-(0.53 mV, at the twiddle table's pins) and 0.032% on VSS (R49; 0.044% and
-0.035% in R43, 0.044% and 0.023% in R26). The
+(0.53 mV, at the twiddle table's pins) and 0.032% on VSS (R56, as in R49;
+0.044% and 0.035% in R43, 0.044% and 0.023% in R26). The
 specification allows 3% per rail, and the drops of the levels add: the
 chip's own drop from its supply down to the crossings comes on top of the
 block's 0.044%, and the block keeps its own share under 1%. With every
-strap fed along its length the drop was 0.0437% on VDD (R43, ``make
-supply-report``, not run again for release 1.6), so the stripes' phase
-against the block changes it little, and over the whole run it was
-0.026%, on VSS.
+strap fed along its length the busy window's drop is 0.0437% on VDD and
+0.032% on VSS (``make supply-report``, R56; 0.0437% on VDD in R43), so
+the stripes' phase against the block changes it little. Over the whole
+workload run (5.593 mW) the drop is 0.032% on VSS and 0.024% on VDD fed
+at the crossings, and 0.031% and 0.024% with every strap fed.
 
 Clone record
 ------------

@@ -866,3 +866,89 @@ bound). The starting utilization came out at 52.7%, not 52.5%: with the
 RTL unchanged, the new constraints changed synthesis (43,529 cells against
 43,409), still inside the floorplan check's band of 52% +- 2 points and
 with no waiver.
+
+SRAM clock schedule
+-------------------
+
+Release 1.7 changes no function and no constraint. It moves the SRAMs'
+clock pins ahead of the registers, so that the SRAMs' input hold is met by
+the clock schedule instead of by delay cells.
+
+Release 1.6 closed at +0.121 ns of fast hold with 1,242 delay cells
+(19,225 um2), 1,045 of them on paths inside one clock, an ECO stage that
+needed all four of its rounds and set 672 delay cells by hand, and a first
+release run lost when the planted fault's block found no site for one
+(R50). 770 of those cells sit on paths into SRAM pins (R54). The kit's
+SRAMs delay the clock inside the macro, so their address, data and mask
+inputs, the BIST ones included, have negative setup times and hold times
+of 0.23 to 0.40 ns at the fast corner and 0.52 to 1.00 ns at the slow one;
+only the enables need about half. With the SRAM clock pins inside the
+registers' window every register that drives an SRAM pin starts that much
+short, while the read paths out of the same macros are among the block's
+setup-critical paths.
+
+Each SRAM port's clock pin, with the BIST clock pin on its net, is driven
+from a tap of its own on the ungated part of the core tree, above every
+clock gate, so that it arrives a planned offset ahead of the core
+registers' mean insertion delay. A tap below a gate would stop the macro's
+clock when the gate shuts. The offset is made of the tree's buffers and
+wire, never of delay cells on a clock net, so it grows with the corner
+about as the tree does, and one tap serves every corner. Among the nets
+that give the offset, the latest is taken, so that the clock path that the
+port shares with its launching registers stays as long as it can. The tap
+keeps the fanout limit of 8 on clock nets and the SRAM pins' clock slew
+within the schedule's cap and the sign-off's 150 ps at the typical corner.
+
+The offsets come from measurement of release 1.6's layout (R54, make
+sram-port-report; scripts/derive_sram_offsets.py): for each port and pin
+kind the hold requirement at the pins, the hold without the delay cells at
+both corners in both modes, the setup of the input pins and of the read
+paths, the delay cells on the pins and the registers that launch into the
+BIST pins. A port's offset is the least that leaves every pin's hold
+without pads at the ECO stage's margin at both corners, with the
+clock reconvergence pessimism counted from the tap, the hold requirement
+taken at the slew cap, and a tolerance added for where a tap lands; it is
+capped so that no input pin falls below the setup aim of +0.9 ns at the
+slow corner. Port A of every macro takes its whole offset (1.02 to 1.37 ns
+at the slow corner). Port B of the lane banks, driven by the write stage
+with 1.33 to 1.59 ns of setup, takes 0.15 to 0.42 ns against a need of
+1.07 to 1.24 ns and keeps delay cells; a late clock on the collars'
+registers cannot make up the rest, since their own inputs keep only 0.15
+to 0.17 ns of hold. The schedule (flow/sram_clock_schedule.tcl) gives each
+port's arrival ahead of the registers' mean at each corner, how much
+earlier it may come (its setup's room, at least twice the late
+tolerance) and its slew cap, and the tolerance for coming late (0.06,
+0.09 and 0.15 ns at the fast, typical and slow corners).
+
+The clock balance check holds each port's clock pins to their planned
+arrival within those tolerances at every corner, in place of the
+registers' window. The core registers keep their rules: spread at most
+0.20 ns at the slow corner, the two clocks' means within 0.02 ns at every
+corner, counted on the registers, and every gate enable with positive
+slack.
+
+The views' ``min_clock_tree_path`` and ``max_clock_tree_path`` are what the
+chip balances to and counts the skew budget from, and the timing model
+takes them over every clock sink, the early SRAM pins included. The views
+step replaces them with the registers' arrivals, after checking that its
+own count over every sink gives the model's figures, and a check compares
+the views with the integration notes' table at every corner of the views.
+
+The hold repair's rule that keeps a pin's net out of repair stays, since
+the crossings into the twiddle table still reach SRAM pins, and so do the
+hand-set delay cells as the ECO stage's fallback. The planted fault that
+puts registers at bank 0's write pins tests the stage check, not hold, so
+it keeps its widened hold stop.
+
+=================================================  ===============================
+Item                                               Aim
+=================================================  ===============================
+Delay cells in all                                 620 or fewer (release 1.6: 1,242)
+Delay cells set by hand                            none
+ECO rounds                                         two or fewer
+Setup at sign-off, slow corner                     +0.9 ns
+Hold at sign-off, fast corner, both modes          +0.10 ns
+Workload power                                     5.527 mW or less (release 1.6's
+                                                   5.472 mW plus 1%)
+Everything else                                    as release 1.6
+=================================================  ===============================

@@ -693,3 +693,47 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0
      - R49's layout, byte for byte
      - r53_release.rst
+   * - R54
+     - b896327 (layout), 50fabde (report)
+     - release 1.6's layout rebuilt and its SRAM ports measured (``make
+       sram-port-report``): 881 timed input pins, 770 of the 1,242 delay
+       cells on paths into SRAM pins; each port's clock offset derived per
+       corner (``scripts/derive_sram_offsets.py``), port B capped by the
+       write stage's setup, 731 delay cells expected
+     - 51,290
+     - +0.959 (flow)
+     - 0
+     - +0.126 (fast, flow)
+     - none
+     - n/a
+     - R49's layout
+     - r54_sram_port_measurement.rst
+   * - R55
+     - d5dbe14 to 23ff665
+     - release 1.7's layouts a to f: SRAM ports on taps of the ungated
+       tree; b and c failed the clock balance check (taps early on the
+       routed wires), d the registers' spread (0.219 ns), e the sign-off's
+       netlist reader (a tap and its net of one name); f closed
+     - 51,570 (f)
+     - +0.897 (flow, f)
+     - 0
+     - +0.147 (fast, flow, f)
+     - none
+     - 0 (f)
+     - 696,209 (cells, f)
+     - r55_release_1_7_layouts.rst
+   * - R56
+     - 23ff665
+     - sign-off of release 1.7's layout (R55 f), ``make signoff
+       SIGNOFF_FLAGS=--record``: SIGNOFF PASS (31 checks), every own check
+       passes, the crossing report's and the view clock check's verdicts
+       included; 454 delay cells, none set by hand, two ECO rounds; every
+       crossing +0.249 ns or more at the fast corner (flow)
+     - 51,570
+     - +0.965 (sign-off)
+     - 0
+     - +0.366 (slow), +0.147 (fast, sign-off, both modes)
+     - none
+     - 0
+     - 696,209 (cells)
+     - r56_signoff.rst
