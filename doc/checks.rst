@@ -88,7 +88,8 @@ steps 800 um windows by 400 um over the block's bounding box and counts the
 notch, which holds none of the block's shapes, as empty window area, and it
 takes its chip-wide minima over the bounding box too. On the release GDS
 the deck fails with 41 markers (R45, runs/r44_release.rst, and the same 41
-on release 1.6's GDS, R51, runs/r50_release_attempt.rst). Of these, 32
+on release 1.6's GDS, R51, runs/r50_release_attempt.rst, and on release
+1.7's, R58, runs/r58_density_and_extra_drc.rst). Of these, 32
 lie in six of the nine windows that overlap the notch (AFil.g2, M1Fil.h,
 M4Fil.h and M5Fil.h in five each, M2Fil.h and M3Fil.h in six), and nine are
 the chip-wide minima AFil.g, GFil.g, M1.j to M5.j, TM1.c and TM2.c. Both
@@ -97,7 +98,7 @@ The check reads the deck's markers, counts the minima and the windows over
 the notch, and fails on any marker in a window wholly inside the L and on
 any marker of the deck's other rules. On the release GDS it found no marker
 in the nine block windows and none from the other rules (4 passed, 0
-failed, R45 and R51). Until then the marker files were read by hand.
+failed, R45, R51 and R58). Until then the marker files were read by hand.
 
 Release 1.6 adds two checks and two reports. The ECO stage ends with a round that only measures,
 on its own extraction with the fill's share of the slew and capacitance

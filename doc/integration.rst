@@ -50,23 +50,23 @@ View                               Where       Contents
 ``make handoff`` rebuilds every view from the committed sources, and
 ``make update-views`` copies the committed ones from a build into
 ``views/``. ``make signoff`` then checks them (the sign-off's ``rebuilt``
-check). The build products of release run R53 had these checksums:
+check). The build products of release run R57 had these checksums:
 
 =================================  ================================================================
 File in build/views/               SHA-256
 =================================  ================================================================
-``blowhole_dem.gds``               ``9336e58ace4dea3f5de972a9a09184d8bcb3d745019e9d0e6d352fff7b01a653``
-``blowhole_dem.v``                 ``c190999c2b1cfd3c2a72b11fa0d9e446bb0817cfc13b02ce3774a7736a652604``
-``blowhole_dem_power.v``           ``2844627d13da77356f9abdf40895be6539f5e7a301e283f97d17ed0ff2586074``
-``blowhole_dem_slow.spef``         ``8066c290bd09028a723f81f400315e497a7f4f7a860476a6a5f16f8b21b2b6ec``
-``blowhole_dem_fast.spef``         ``a0a0ec7fd4da693bc31ed06e108a349b448860a5e71330160fdb55bd772cb7de``
+``blowhole_dem.gds``               ``c94e05031bd621ea1398f143e96ce8a4fcfb09255911e566d98b0436e608bf7a``
+``blowhole_dem.v``                 ``beb63afc772bdd6d19c0691087ed60fe58af6461fe7061c4dfcc319aa9334acf``
+``blowhole_dem_power.v``           ``4a137be466aae2aaaa5805f728a9fd3e35d7a68b24e8fcd17270fc4bbe938752``
+``blowhole_dem_slow.spef``         ``f1fcc2b16890671d5a9f6748ca2d98902fa13d5e038977ef565015dfd5ca7daf``
+``blowhole_dem_fast.spef``         ``23505f74abd36d59bdbfeb4142d22aef428fe13b83f33ec0c620ff9dd8cf0ce1``
 =================================  ================================================================
 
 The GDS is written without dates in its headers, so its checksum names the
-layout, not one build: the working build of R49 and the release builds of
-R50 and R53 gave the same GDS, netlists and SPEF, byte for byte. The flow
+layout, not one build: the working build of R56 and the release build of
+R57 gave the same GDS, netlists and SPEF, byte for byte. The flow
 checks every GDS it writes for dated headers (``flow/check_gds_dates.py``).
-Release 1.5's GDS was ``8b30c4ce...``, release 1.4's ``31c2e9de...``,
+Release 1.6's GDS was ``9336e58a...``, release 1.5's ``8b30c4ce...``, release 1.4's ``31c2e9de...``,
 release 1.3's ``8144c7f8...`` and release 1.2's ``87fb0b27...``.
 
 Each Liberty view was written in a session of its own, from its mode's SDC
@@ -202,8 +202,8 @@ schedule (doc/plan.rst, SRAM clock schedule), so that the SRAMs' input hold
 is met by the clock: each port's clock pin, with its BIST clock pin, on a
 tap of its own above every clock gate. The two clocks are balanced on
 their registers, and the skew budget below counts at the registers only.
-Each port's clock arrival, in ns, and how far ahead of ``clk``'s registers'
-mean it is (planned in brackets):
+Each port's clock arrival in ns, and in brackets how far ahead of
+``clk``'s registers' mean it is and how far the schedule plans it:
 
 ==============================  ======================  ======================  ======================
 SRAM port                       slow                    typ                     fast

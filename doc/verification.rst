@@ -441,6 +441,18 @@ command counts them now; mutants 27 of 30 and 18 of 20 caught (one and two
 proved equivalent); gate simulation of both netlists, 20 of 20; faults 6
 of 6, the release-only ``stage_pin_register`` among them.
 
+Release 1.7 changes no RTL and no test either. Its release run R57
+(runs/r57_release.rst), on the same RTL and release 1.7's routed block,
+gave: the ten bench runs pass with the locked testbench and cases
+unchanged (14 of 14 items); ``symbol_cycles`` 12,699 and ``FIFO_PEAK`` 195;
+99.5% of lines (1,096 of 1,101) and 97.9% of branches (411 of 420);
+mutants 27 of 30 and 18 of 20 caught (one and two proved equivalent), the
+survivors being the coefficient gate's test enable stuck at 1, the twiddle
+collar's BIST read address bit 2 inverted, the memory test's write command
+stuck at 0 in the FIFO collar's read operation, and two stuck terms of the
+input's idle flag; gate simulation of both netlists, 20 of 20; faults 6
+of 6, the release-only ``stage_pin_register`` among them.
+
 The fault ``mbist_compare_masked`` is written against the compare of
 release 1.5, which checks the function's read registers through the AND
 gates: it masks the mismatch of every collar, so every SRAM passes whatever

@@ -737,3 +737,31 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0
      - 696,209 (cells)
      - r56_signoff.rst
+   * - R57
+     - 6b872e9
+     - release 1.7 from a clean clone, ``make signoff
+       SIGNOFF_FLAGS=--release``: SIGNOFF PASS with the release bars (32
+       checks, lock, faults 6 of 6); every own check passes; GDS equal to
+       R56's
+     - 51,570
+     - +0.965 (sign-off)
+     - 0
+     - +0.366 (slow), +0.147 (fast, sign-off)
+     - none
+     - 0
+     - R56's layout, byte for byte
+     - r57_release.rst
+   * - R58
+     - 23ff665
+     - ``make density`` and ``make drc-extra-rules`` on release 1.7's GDS:
+       the density deck's 41 markers all over the notch or chip-wide
+       (``make check-density-windows`` 4 passed); 862 extra rules, no
+       marker
+     - 51,570
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0 (862 rules, extra rules included)
+     - R56's layout
+     - r58_density_and_extra_drc.rst
