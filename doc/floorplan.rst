@@ -777,7 +777,7 @@ rounds fails the stage. With the SRAM clock schedule (release 1.7, R56) the
 routed block came in at +0.087 ns of hold, round 1 took it to +0.147 ns
 with 895 ``buf_1`` and 2 delay cells and no cell set by hand, and took
 setup from +0.443 to +0.898 ns; round 2 gained nothing on the setup
-margin, so the stage ended there with setup 0.002 ns under the flow's
+margin, so the stage ended there with setup 0.003 ns under the flow's
 margin (+0.965 ns at sign-off on the same path). The hand-set delay cells
 stay as the stage's fallback and were not needed.
 

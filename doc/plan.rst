@@ -952,3 +952,16 @@ Workload power                                     5.527 mW or less (release 1.6
                                                    5.472 mW plus 1%)
 Everything else                                    as release 1.6
 =================================================  ===============================
+
+Release 1.7's layout (R55, layout f, signed off in R56 and rebuilt in the
+release run R57) met every aim above but the workload's power: 454 delay
+cells (7,349 um2, none set by hand, 72 of them at port B), the ECO stage
+closing hold in one round and ending after two, setup +0.965 ns and hold
++0.147 ns at the fast corner in both modes at sign-off, every crossing
++0.249 ns or more at the fast corner in the flow, every SRAM port within its
+tolerance of the schedule, the registers' spread 0.164 ns and the two
+clocks' means within 0.008 ns. The read paths out of the SRAMs gained 0.8 to
+1.6 ns of setup. The workload drew 5.593 mW against 5.527 mW: the taps'
+buffers and wire on the ungated tree draw 0.216 mW, of which the leaves that
+they emptied gave back 0.104 mW. Hold repair also placed 1,647 plain
+buffers, against 510 in release 1.6 (README, Open).

@@ -87,15 +87,16 @@ and mask pins, 22 on address and data), whose offset the write stage's
 setup caps; R54 expected 259 there because its count took every short pin
 at the mean delay cell of R49's paths, and the taps came out earlier than
 planned on the routed wires. The ECO stage added 2 of the 454; the tree and
-global route stages' repair placed the rest. The pads gave back 11,879 um2
-of the cell area, and the cell area fell by 1,983 um2: the ECO's setup
-repair (904 cells added, most of them buffers on estimator 0's paths into
-the combiner) and the taps took the rest.
+global route stages' repair placed the rest. The delay cells gave back
+11,879 um2 of the cell area, and the cell area fell by 1,983 um2: hold
+repair's plain buffers took most of the rest (1,647 against 510 in R49,
+895 of them ``buf_1`` added by the ECO's one hold round; see Hold repair's
+other cells below), with the taps.
 
 The ECO stage: hold +0.087 ns before it (R49: -0.662 ns), +0.147 ns after
 round 1; setup +0.443 to +0.898 ns in round 1, and round 2 gained nothing on
 the flow's margin of 0.9 ns, so the stage ended after two rounds with the
-setup margin reported as missed by 0.002 ns in the flow's timing; the
+setup margin reported as missed by 0.003 ns in the flow's timing; the
 sign-off reads +0.965 ns on the same path.
 
 SRAM ports
