@@ -119,7 +119,8 @@ read, a missing corner, a sign-off endpoint that the flow does not time,
 or a corner with nothing to compare. The hold difference reports figures
 and judges no limit.
 
-Release 1.7 adds three checks and changes two. The crossing report gives a
+Release 1.7 adds three checks and changes two (runs/r56_signoff.rst has
+the runs on bad inputs). The crossing report gives a
 verdict: it fails unless every crossing keeps the aim of +0.10 ns of hold at
 both corners and positive setup, in both modes, and ``make signoff`` runs it
 as one of its own checks. ``make check-view-clocks``
@@ -474,7 +475,7 @@ hand, each on a scratch copy of the repository.
      - the derived schedule differs on every port, ``sram-offsets:
        flow/sram_clock_schedule.tcl is not what /tmp/bad54 gives``, exit 2
    * - SRAM clock schedule
-     - release 1.7's second layout (R55, layout c), whose taps came out
+     - release 1.7's third layout (R55, layout c), whose taps came out
        early on the routed wires by more than that schedule's tolerance
      - ``Error: eco.tcl, 304 the ECO stage ends with clock branches after
        8_eco: u_fifo.u_sram.u_macro/A_BIST_CLK at 0.818 ns is -0.218 ns from

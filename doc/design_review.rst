@@ -917,8 +917,9 @@ SRAM Liberty and the sign-off's help.
        which the layout is judged.
      - R54: port B capped at 0.15 to 0.42 ns (slow) against a need of
        1.07 to 1.24 ns, 731 delay cells expected in all; no late collar
-       branch (0.026 to 0.049 ns of room); R56: 72 delay cells, all at port B, whose input pins keep +1.38 ns
-       of setup or more in the flow's timing
+       branch (0.026 to 0.049 ns of room); R56: 72 of the 454 delay cells
+       at SRAM pins, all at port B, whose input pins keep +1.38 ns of setup
+       or more in the flow's timing
    * - 75
      - The views' clock tree figures would count the early SRAM pins, and
        the chip counts its skew budget from them.

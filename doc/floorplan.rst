@@ -442,10 +442,10 @@ Clock trees
 Each clock gets its own tree (``flow/cts.tcl``). Every leaf buffer drives at
 most eight pins, the library's fanout limit, and the core tree's skew is
 bounded at 0.10 ns (0.15 ns until release 1.3; the first layouts with the
-memory test spread over 0.23 ns with it). The twelve SRAM clock pins and
-their twelve BIST clock pins are sinks of the core tree like the flops, so
-the tree balances them with the registers that capture their reads and
-drive their inputs. Each BIST clock pin must stay on the net of its port's
+memory test spread over 0.23 ns with it). The tree builder takes the twelve
+SRAM clock pins and their twelve BIST clock pins as sinks like the flops;
+from release 1.7 the next step moves each port onto a tap of its own
+(below). Each BIST clock pin must stay on the net of its port's
 clock pin, so that the functional clock's arcs time a test. The tree
 builder may end the two on different leaves, and
 ``join_sram_bist_clocks`` then moves the BIST pin to the clock pin's leaf,
@@ -556,8 +556,8 @@ under the fanout limit. A tree leaf that then drives nothing is taken out
 extracted wires in each of its balance rounds, both buffers of a two-stage
 tap together (``sg13g2_buf_1`` to ``buf_16``), since the routed wires come
 out faster than the placement's estimate of them: on release 1.7's first
-routed layouts the taps arrived 0.1 to 0.25 ns earlier at the slow corner
-than the tree stage had them (R55).
+routed layouts the taps arrived 0.08 to 0.27 ns earlier at the slow corner
+than planned (R55).
 
 With the memory test the core registers came out over 0.21 to 0.24 ns at
 the slow corner on the routed wires, each time with a few leaves at either
@@ -575,7 +575,7 @@ of its balance rounds.
 
 The two trees must end at the same mean insertion delay, because every
 path between the core and the AXI4-Lite port is timed as one core period.
-The AXI4-Lite tree drives only 223 registers and ends about 1 ns before the
+The AXI4-Lite tree drives only 224 registers and ends about 1 ns before the
 core's tree. ``flow/clock_balance.tcl`` therefore puts a chain of
 ``sg13g2_buf_2`` between the ``s_axil_aclk`` port and the root of its tree,
 one buffer at a time for as long as the worse corner gains. It runs on the
@@ -629,7 +629,7 @@ slow, typical and fast corners in the flow's timing, and the core registers
 spread over 0.164 ns at the slow corner. Every SRAM port lies within its
 tolerance of its plan at every corner; each port's arrival and offset is in
 doc/integration.rst (Clocks). The core tree's insertion delay is 2.34 ns at
-the slow corner, against 2.25 ns in R49: six taps hang on
+the slow corner, against 2.25 ns in R49: seven taps hang on
 ``clknet_1_0__f_clk``, the ``buf_4`` under the root that feeds the whole
 core tree (8 loads against 2 in R49), and its slower edge delays
 ``clknet_leaf_0_clk`` by 0.057 ns and the level-2 nets by 0.088 ns at the
@@ -774,9 +774,9 @@ the SRAMs' BIST pins; the stage ran all four rounds, set 672 cells by hand
 (652, 12, 8 and 0), and met both margins (setup +0.959 ns, hold +0.126 ns
 at the fast corner in both modes). A layout that needs more than four
 rounds fails the stage. With the SRAM clock schedule (release 1.7, R56) the
-routed block came in at +0.087 ns of hold, round 1 took it to +0.147 ns
+routed block came in at +0.087 ns of hold at the first check, round 1 took it to +0.147 ns
 with 895 ``buf_1`` and 2 delay cells and no cell set by hand, and took
-setup from +0.443 to +0.898 ns; round 2 gained nothing on the setup
+setup from +0.443 to +0.898 ns; round 2 (+0.897 ns) gained nothing on the setup
 margin, so the stage ended there with setup 0.003 ns under the flow's
 margin (+0.965 ns at sign-off on the same path). The hand-set delay cells
 stay as the stage's fallback and were not needed.

@@ -515,7 +515,8 @@ setup, table writes            4.0 %         2.801         2.662         2.799
 ==========================  ==========  ============  ============  ============
 
 The memory test's own cells draw 0.003 mW over the workload's whole run
-(R56: its 303 registers and clock gate, 0.003 mW with their leakage; its
+(R56: the 302 flops of its sequencer and collars and its clock gate,
+0.003 mW with their leakage; its
 289 compare gates and the 92 buffers of its gated clock branch under
 0.001 mW), since its gate stays shut and the compare's AND gates with it;
 release 1.5's figure of 0.019 mW was the workload's rise over release 1.3,
@@ -523,8 +524,9 @@ not the test's own cells. The free part of the core clock tree draws
 1.254 mW (``make clock-tree-report``, R56: 118 repeaters, 71 of them
 leaves, a leaf being a repeater that drives a sink, that is a flop, a
 clock gate or an SRAM clock pin; 185 flops, 22 gates and the 24 SRAM clock
-pins on it), against 1.127 mW in R49 and 1.240 mW in R43: the twelve taps
-that drive the SRAM clock pins take 0.106 mW, with 2,609 um of wire.
+pins on it), against 1.127 mW in R49 and 1.240 mW in R43: the twelve tap
+buffers that drive the SRAM clock pins take 0.106 mW, with 2,609 um of
+wire, and all sixteen tap buffers 0.216 mW.
 
 The delay cells that pad the paths between the clocks switch only when
 the AXI4-Lite bus moves, which the workload above does not show. With

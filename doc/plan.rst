@@ -962,6 +962,6 @@ closing hold in one round and ending after two, setup +0.965 ns and hold
 tolerance of the schedule, the registers' spread 0.164 ns and the two
 clocks' means within 0.008 ns. The read paths out of the SRAMs gained 0.8 to
 1.6 ns of setup. The workload drew 5.593 mW against 5.527 mW: the taps'
-buffers and wire on the ungated tree draw 0.216 mW, of which the leaves that
+buffers and wire on the ungated tree draw 0.216 mW, and the leaves that
 they emptied gave back 0.104 mW. Hold repair also placed 1,647 plain
 buffers, against 510 in release 1.6 (README, Open).

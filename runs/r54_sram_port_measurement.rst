@@ -217,7 +217,7 @@ What the measurement shows
   with the registers' and the crossings' 472 unchanged, above the aim of
   620: port B's setup cannot give the offset that the count needs. The
   figure is an estimate from R49's paths, which counts every short pin
-  at the mean delay cell of today's paths and leaves the registers' and
+  at the mean delay cell of R49's paths and leaves the registers' and
   crossings' pads as they are; the layout's own count is in R55.
 * The read paths, which the offset speeds up by as much, start from 1.14
   to 2.45 ns of setup at the slow corner (lane 1's banks the least).

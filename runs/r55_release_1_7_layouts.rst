@@ -15,7 +15,7 @@ a        one tap buffer per port, fed from the net   ten ports within 2.1 times 
          nearest in time, placed at that net's       lane 0 bank 0's port A fed over 1,533 um,   for far nets
          driver (tolerance 0.03/0.05/0.075 ns)       0.99 ns of clock slew at the slow corner
 b        tap beside the nearest pin of its net, a    routed block at +0.101 ns of hold before    closed timing; failed the clock
-         second buffer beside the pins for a far     the ECO (R49: -0.662 ns), one ECO round:    balance check
+         second buffer beside the pins for a far     the ECO (R49: -0.669 ns), one ECO round:    balance check
          net; ECO sizes the taps ``buf_4`` to        hold +0.141, setup +0.948 ns, no delay
          ``buf_16``                                  cell set by hand; the taps came 0.08 to
                                                      0.23 ns early at the slow corner on the
@@ -59,8 +59,8 @@ slow corner than planned, outside that schedule's tolerance of 0.075 ns,
 so the ECO stage failed its clock balance check although the block closed
 timing (+0.141 ns of hold). Sizing both buffers of a tap, ``buf_1`` to
 ``buf_16``, on the extracted wires (layout c) brought most ports within
-the tolerance but not the FIFO and lane 1 bank 0's port A, which a single
-``buf_4`` tap already drove at the slew cap. Coming early costs only
+the tolerance but not the FIFO and lane 1 bank 0's port A, whose taps on
+that layout could not be slowed further within the slew cap. Coming early costs only
 setup, which every port A has in plenty (2.1 ns or more above the aim at
 its input pins), so from layout d each port may come early by as much as
 its setup cap leaves above the planned offset, at least twice the late
@@ -84,9 +84,11 @@ Before the ECO, layout e's worst setup path was estimator 0's ``sample`` into
 ``pilot_estimate`` at +0.443 ns (the late leaves above); one round repaired
 it and closed hold. The worst path is then release 1.6's, estimator 0's
 ``estimate[16]`` into the combiner's ``dot_imag0[31]``, at +0.898 ns in the
-flow, 0.002 ns under the ECO's setup margin of 0.9 ns (R49: +0.959 ns, the
-launch 0.085 ns later and the capture 0.061 ns later on a core tree 0.08 ns
-later, and 0.05 ns more of data path). Further rounds gained nothing on it,
+flow after round 1, 0.002 ns under the ECO's setup margin of 0.9 ns, and
++0.897 ns after round 2 (R49: +0.959 ns; now the launch clock comes
+0.085 ns later and the capture clock 0.061 ns later on a core tree 0.08 ns
+later, with 0.05 ns more of data path and a different credit for the
+common clock path). Further rounds gained nothing on it,
 so the ECO stage now ends when a round gains nothing on a missed margin and
 reports the margin as missed; without that rule the same layout ran all
 four rounds for +0.897 ns.

@@ -77,7 +77,7 @@ crossings between the clocks    197          197          134
 in all                          1,242        731          454
 ``sg13g2_dlygate4sd3_1``        660                       418
 ``sg13g2_dlygate4sd1_1``        582                       36
-area                            19,228 um2                7,349 um2
+area                            19,225 um2                7,349 um2
 set by hand in the ECO          672                       0
 ==============================  ===========  ===========  ===========
 
@@ -88,15 +88,16 @@ setup caps; R54 expected 259 there because its count took every short pin
 at the mean delay cell of R49's paths, and the taps came out earlier than
 planned on the routed wires. The ECO stage added 2 of the 454; the tree and
 global route stages' repair placed the rest. The delay cells gave back
-11,879 um2 of the cell area, and the cell area fell by 1,983 um2: hold
+11,876 um2 of the cell area, and the cell area fell by 1,983 um2: hold
 repair's plain buffers took most of the rest (1,647 against 510 in R49,
 895 of them ``buf_1`` added by the ECO's one hold round; see Hold repair's
 other cells below), with the taps.
 
-The ECO stage: hold +0.087 ns before it (R49: -0.662 ns), +0.147 ns after
-round 1; setup +0.443 to +0.898 ns in round 1, and round 2 gained nothing on
-the flow's margin of 0.9 ns, so the stage ended after two rounds with the
-setup margin reported as missed by 0.003 ns in the flow's timing; the
+The ECO stage: hold +0.087 ns at its first check (R49: -0.669 ns), +0.147 ns
+after round 1; setup +0.443 to +0.898 ns in round 1 and +0.897 ns after
+round 2, which gained nothing on the flow's margin of 0.9 ns, so the stage
+ended after two rounds with the setup margin reported as missed by
+0.003 ns in the flow's timing; the
 sign-off reads +0.965 ns on the same path.
 
 SRAM ports
@@ -184,12 +185,12 @@ report's groups: clock network 1.466 mW (R49 1.534), registers 1.663
 name, so the taps (``sram_clock_tap_*``) stand under logic. Setup phase
 2.801 mW, load 2.944 mW, busy window 56.924 mW.
 
-The cause, from R49's power report rebuilt today (``make gds
-power-report`` on a clean clone of b896327, GDS ``9336e58a...``, R49's) and
+The cause, from R49's power report rebuilt for this record (``make gds
+power-report`` on a clean clone of b896327, release 1.6's layout, GDS ``9336e58a...``, R49's) and
 the two instance tables compared cell by cell: the taps draw 0.216 mW
-(``sram_clock_tap_*``; the two longest, lane 0 bank 0's and lane 1 bank 0's
-port A fed from ``clknet_1_0__f_clk`` over 1,520 and 699 um, 0.036 and
-0.039 mW each), against 0.027 mW for release 1.6's SRAM clock buffers,
+(``sram_clock_tap_*``; the two costliest, lane 0 bank 0's and lane 1 bank
+0's port A fed from ``clknet_1_0__f_clk`` 1,520 and 699 um away, 0.036 and
+0.039 mW), against 0.027 mW for release 1.6's SRAM clock buffers,
 while the tree leaves that then drove nothing came out (-0.104 mW over all
 removed clock cells). In all the clock cells rose by 0.136 mW; the logic
 fell by 0.02 mW (fewer delay cells, more hold buffers) and the registers
@@ -198,14 +199,15 @@ rose by 0.006 mW. ``make clock-tree-report``: the free core tree draws
 repeater that drives a sink (a flop, a clock gate or an SRAM clock pin);
 the twelve buffers that drive the SRAM clock pins take 0.106 mW with
 2,609 um of wire, and the tap nets' routing runs 3,026 um beyond their
-spanning trees on eight nets (``sram_clock_tap_5``, 1,240 um for 680).
+spanning trees on eight nets (``sram_clock_tap_5``, lane 1 bank 0's first
+stage, 1,240 um more than its 680 um spanning tree).
 What would bring the aim back, and was not tried: one shared trunk for
 neighbouring ports (lane 0's and lane 1's port A pairs) instead of a wire
 each from ``clknet_1_0__f_clk``, or trading some of port A's offset for
 taps lower in the tree nearer the macros.
 
 The memory test's own cells draw 0.003 mW over the whole workload run
-(its 303 registers and clock gate; its 289 compare gates and the 92 buffers
+(the 302 flops of its sequencer and collars and its clock gate; its 289 compare gates and the 92 buffers
 of its gated branch under 0.001 mW). ``make test-power``: a memory test
 draws 37.005 mW over its window (R49 37.056 mW), SRAMs 29.015, registers
 3.655, clock network 2.563 mW; ``make test-supply``: 0.034% on VDD and
@@ -240,6 +242,31 @@ against 1,752 in R49, in less area (19,354 against 23,112 um2 by the cell
 library's sizes). Why more
 paths inside one clock fell short of the margin by a little, with the core
 tree 0.08 ns later, was not traced.
+
+Checks seen to fail
+-------------------
+
+The release's new checks were each run once on a bad input
+(doc/checks.rst, Seen to fail):
+
+* The crossing report on layout e's routed block (R55), in a scratch copy
+  whose constraints set 0.45 ns of hold uncertainty between the clocks
+  instead of 0.25 ns: ``FAIL: 119 crossings under the hold aim of 0.10 ns
+  or missing setup``, then ``Error: report_crossings.tcl, 354 119 crossings
+  miss the hold aim of 0.10 ns or setup``. On the same block with the
+  committed constraints it passes.
+* ``scripts/check_view_clocks.py`` on this layout's four Liberty views as
+  the timing model wrote them (``build/views/work/*.lib.model``): ``clk``
+  failed in both modes at both corners (0.7134 against the notes' 2.2467 ns
+  at the slow corner), ``4 passed, 4 failed``, exit 1; on the views as
+  committed, 8 passed.
+* ``make sram-offsets SRAM_OFFSET_DATA=<copy>`` with R54's core registers'
+  mean at the fast corner raised from 0.9064 to 0.9264 ns in the copy: the
+  schedule differed on every port and the target failed.
+* The clock balance check's SRAM rule failed the ECO stage of layout c
+  (R55): ``u_fifo.u_sram.u_macro/A_CLK at 0.818 ns is -0.218 ns from its
+  planned arrival 1.036 ns at slow (tolerance +0.100/-0.200 ns)``, and
+  lane 1 bank 0's and lane 0 bank 0's port A out as well.
 
 What was not done
 -----------------

@@ -58,9 +58,6 @@ so its layout is R56's:
 .. image:: images/r56_final.png
    :width: 400
 
-A second clean-clone run of the same commit was started by mistake while
-this one ran and was stopped in synthesis; it decided nothing.
-
-Release 1.6 stays buildable from its commit: a clean clone of b896327
-rebuilt its GDS today, ``9336e58a...``, R49's, byte for byte (the power
-comparison of R56).
+Release 1.6's layout stays buildable: a clean clone of b896327 (release
+1.6's commit eb2868e with later records and documents) rebuilt its GDS for
+R56's power comparison, ``9336e58a...``, R49's, byte for byte.
