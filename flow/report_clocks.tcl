@@ -35,6 +35,32 @@ proc sink_arrival {pin clock corner} {
     expr {($early + $late) / 2.0}
 }
 
+# The core tree's root net, driven by the root buffer behind the clk port,
+# and the input pin of its first load, where the SRAM clock trunk leaves it
+proc clock_root_net {} {
+    set port_net [[$::block findBTerm clk] getNet]
+    foreach term [$port_net getITerms] {
+        if {[$term isOutputSignal]} { continue }
+        set inst [$term getInst]
+        if {[[$inst getMaster] getName] ne $::cts_root_buffer} { continue }
+        return [[$inst findITerm X] getNet]
+    }
+    error "no root buffer ($::cts_root_buffer) on the clk port's net"
+}
+
+proc clock_root_load {} {
+    set loads {}
+    foreach term [[clock_root_net] getITerms] {
+        if {[$term isOutputSignal]} { continue }
+        if {![string match clkbuf_* [[$term getInst] getName]]} { continue }
+        lappend loads $term
+    }
+    if {[llength $loads] != 1} {
+        error "the clock root net has [llength $loads] tree buffers as loads, not one"
+    }
+    return [lindex $loads 0]
+}
+
 proc summary {values} {
     set count [llength $values]
     set low [tcl::mathfunc::min {*}$values]

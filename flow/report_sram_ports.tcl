@@ -125,6 +125,9 @@ foreach corner [function_corners] {
     puts $fh [join [list "core registers mean" $corner [format %.4f $mean]] ,]
     puts $fh [join [list "core registers earliest" $corner [format %.4f $low]] ,]
     puts $fh [join [list "core registers latest" $corner [format %.4f $high]] ,]
+    set root [clock_root_load]
+    set root_pin [get_pins [[$root getInst] getName]/[[$root getMTerm] getName]]
+    puts $fh [join [list "clock root net" $corner [format %.4f [sink_arrival $root_pin clk $corner]]] ,]
     dict for {port pins} $ports {
         lassign $port inst letter
         set pin [get_pins $inst/${letter}_CLK]

@@ -20,8 +20,10 @@ and its setup slack by
 where 1.05 and 0.95 are the constraints' late and early derates, c is the
 mean arrival of the common point of the launching and the capturing clock
 paths (read from the path's clock reconvergence pessimism, 0.10 c), and c'
-the new common point: the tap's net at most, which sits one tap buffer's
-delay ahead of the pin, so c' = min(c, S - o - d) with S the pin's present
+the new common point. For a port on the SRAM clock trunk that is the clock
+root's net, c' = min(c, R) with R the root net's arrival. For a tap on a
+core net it is the tap's net at most, which sits one tap buffer's delay
+ahead of the pin, so c' = min(c, S - o - d) with S the pin's present
 arrival and d the tap's delay. The tap is on the ungated tree, so c' never
 lies below a clock gate. The clock slew at the pin moves the hold
 requirement; the derivation adds the Liberty's slope for the slew cap over
@@ -141,12 +143,11 @@ def read_csv(path):
         return list(csv.DictReader(fh))
 
 
-def solve_hold_offset(nopad, crpr, arrival, tap_delay, slope_extra):
-    """Least offset o >= 0 with nopad - slope_extra + 1.05 o - 0.10 (c - c') >= MARGIN."""
-    c = crpr / 0.10
+def solve_hold_offset(nopad, crpr, slope_extra, common):
+    """Least offset o >= 0 with nopad - slope_extra + 1.05 o - 0.10 (c - c') >= MARGIN,
+    c' = common(c, o) the new common point's arrival."""
     def gain(o):
-        c_new = min(c, arrival - o - tap_delay)
-        return nopad - slope_extra + LATE * o - 0.10 * (c - c_new)
+        return hold_after(nopad, crpr, slope_extra, o, common)
     if gain(0.0) >= MARGIN:
         return 0.0
     lo, hi = 0.0, 3.0
@@ -161,10 +162,9 @@ def solve_hold_offset(nopad, crpr, arrival, tap_delay, slope_extra):
     return hi
 
 
-def hold_after(nopad, crpr, arrival, tap_delay, slope_extra, o):
+def hold_after(nopad, crpr, slope_extra, o, common):
     c = crpr / 0.10
-    c_new = min(c, arrival - o - tap_delay)
-    return nopad - slope_extra + LATE * o - 0.10 * (c - c_new)
+    return nopad - slope_extra + LATE * o - 0.10 * (c - common(c, o))
 
 
 def main():
@@ -225,6 +225,11 @@ def main():
     ratio = {c: clocks[("core registers mean", c)] / clocks[("core registers mean", "fast")]
              for c in ("fast", "typ", "slow")}
     tap_delay = {c: TAP_DELAY_FAST * ratio[c] for c in ratio}
+    root_arrival = {}
+    for corner in ("fast", "typ", "slow"):
+        if ("clock root net", corner) not in clocks:
+            raise SystemExit(f"clocks.csv gives no arrival of the clock root net at the {corner} corner")
+        root_arrival[corner] = clocks[("clock root net", corner)]
 
     reads = {}
     for row in read_csv(os.path.join(args.report_dir, "read_paths.csv")):
@@ -253,9 +258,16 @@ def main():
     mean_cell = {s: sum(v) / len(v) for s, v in cell_delay.items()}
 
     ports = sorted({rows["port"] for rows in pins.values()})
-    table = []
-    kind_rows = []
-    for port in ports:
+
+    def derive(port, root):
+        """The port's offsets, setup cap and expected delay cells with its
+        common point at the root's net (root given by corner) or at its tap
+        on a core net (root None)."""
+        def common(c, arrival, o, corner):
+            if root is not None:
+                return min(c, root[corner])
+            return min(c, arrival - o - tap_delay[corner])
+
         port_pins = sorted(p for p, rows in pins.items() if rows["port"] == port)
         arrival = {c: clocks[(port, c)] for c in ("fast", "typ", "slow")}
         needs = {"fast": 0.0, "slow": 0.0}
@@ -270,7 +282,8 @@ def main():
                 for scene in names:
                     p = scenes[scene][pin]
                     nopad = p["slack"] - p["pads"]
-                    o = solve_hold_offset(nopad, p["crpr"], arrival[corner], tap_delay[corner], extra)
+                    o = solve_hold_offset(nopad, p["crpr"], extra,
+                                          lambda c, o, corner=corner: common(c, arrival[corner], o, corner))
                     needs[corner] = max(needs[corner], o)
                     if "_BIST_" in pin:
                         bist_needs[corner] = max(bist_needs[corner], o)
@@ -285,8 +298,7 @@ def main():
             c = scenes["slow"][pin]["crpr"] / 0.10
             lo, hi = 0.0, 3.0
             def setup_after(o):
-                c_new = min(c, arrival["slow"] - o - tap_delay["slow"])
-                return setup - EARLY * o - 0.10 * (c - c_new)
+                return setup - EARLY * o - 0.10 * (c - common(c, arrival["slow"], o, "slow"))
             if setup_after(0.0) < SETUP_AIM:
                 cap = 0.0
             else:
@@ -314,15 +326,33 @@ def main():
                 extra = HOLD_SLEW_SLOPE[corner] * max(0.0, SLEW_CAP[corner] - scenes[corner][pin]["clock_slew"])
                 for scene in names:
                     p = scenes[scene][pin]
-                    after = hold_after(p["slack"] - p["pads"], p["crpr"], arrival[corner], tap_delay[corner],
-                                       extra, offsets[corner])
+                    after = hold_after(p["slack"] - p["pads"], p["crpr"], extra, offsets[corner],
+                                       lambda c, o, corner=corner: common(c, arrival[corner], o, corner))
                     if after < MARGIN:
                         count = max(count, math.ceil((MARGIN - after) / mean_cell[corner]))
             expected += count
             short_pins += count > 0
-        table.append(dict(port=port, arrival=arrival, needs=needs, bist_needs=bist_needs, cap=cap, want=want, offsets=offsets, schedule=schedule, early=early,
-                          worst_setup=worst_setup, read=reads.get(port), cells=cells[port],
-                          expected=expected, short_pins=short_pins, pins=len(port_pins)))
+        row = dict(port=port, arrival=arrival, needs=needs, bist_needs=bist_needs, cap=cap, want=want, offsets=offsets,
+                   schedule=schedule, early=early, worst_setup=worst_setup, read=reads.get(port), cells=cells[port],
+                   expected=expected, short_pins=short_pins, pins=len(port_pins),
+                   common="root" if root is not None else "tap")
+        return row, per_kind, port_pins
+
+    # Every port A on the trunk from the root's net. A lane bank's port B
+    # takes the trunk or a tap on a core net, whichever leaves fewer delay
+    # cells at its pins; the core net on a tie, since it keeps the common
+    # clock path with the write stage.
+    table = []
+    kind_rows = []
+    options = []
+    for port in ports:
+        trunk, per_kind, port_pins = derive(port, root_arrival)
+        if port.endswith(":B"):
+            tap, tap_kind, _ = derive(port, None)
+            options.append((port, tap, trunk))
+            if tap["expected"] <= trunk["expected"]:
+                trunk, per_kind = tap, tap_kind
+        table.append(trunk)
         for kind, values in sorted(per_kind.items()):
             kind_rows.append((port, kind, len(values["setup_slow"]), values, cells_by_kind[(port, kind)]))
 
@@ -330,8 +360,9 @@ def main():
     with open(args.tcl, "w") as fh:
         fh.write("# SRAM clock schedule: each port's clock arrival ahead of the core registers'\n")
         fh.write("# mean insertion delay by corner, in ns, how much earlier it may come (its\n")
-        fh.write("# setup's room), and the clock slew cap at its pins; and how much later any\n")
-        fh.write("# port may come, by corner.\n")
+        fh.write("# setup's room), the clock slew cap at its pins and its common clock point\n")
+        fh.write("# with its launching registers (root: the trunk from the clock root's net;\n")
+        fh.write("# tap: a tap on a core net); and how much later any port may come, by corner.\n")
         fh.write("# Generated by scripts/derive_sram_offsets.py from the SRAM port report of\n")
         fh.write(f"# the measured block; do not edit. Tap delay {TAP_DELAY_FAST:.3f} ns fast, margin\n")
         fh.write(f"# {MARGIN} ns, setup aim {SETUP_AIM} ns.\n")
@@ -342,7 +373,7 @@ def main():
             e = row["early"]
             fh.write(f"    {{{row['port'].replace(':', ' ')}}} {{fast {o['fast']:.3f} typ {o['typ']:.3f} slow {o['slow']:.3f} "
                      f"early_fast {e['fast']:.3f} early_typ {e['typ']:.3f} early_slow {e['slow']:.3f} "
-                     f"slew_fast {SLEW_CAP['fast']:.3f} slew_slow {SLEW_CAP['slow']:.3f}}}\n")
+                     f"slew_fast {SLEW_CAP['fast']:.3f} slew_slow {SLEW_CAP['slow']:.3f} common {row['common']}}}\n")
         fh.write("}\n")
 
     def rng(values, fmt="{:.3f}"):
@@ -382,6 +413,16 @@ def main():
                      "/".join(f"{row['schedule'][c]:.3f}" for c in ("fast", "typ", "slow")),
                      f"{row['worst_setup']:.3f}", read_text,
                      str(row["cells"]), str(row["expected"]), f"{row['short_pins']}/{row['pins']}"))
+    out.extend(grid(header, rows))
+    out.append("")
+    out.append("Port B on a tap of a core net or on the trunk (offsets fast/slow, setup cap and expected delay cells; the choice is the one with fewer cells, the core net on a tie):")
+    out.append("")
+    header = ("port", "core net: offset f/s", "cap slow", "expected", "trunk: offset f/s", "cap slow", "expected", "chosen")
+    rows = []
+    for port, tap, trunk in options:
+        chosen = "core net" if tap["expected"] <= trunk["expected"] else "trunk"
+        rows.append((port, f"{tap['offsets']['fast']:.3f}/{tap['offsets']['slow']:.3f}", f"{tap['cap']:.3f}", str(tap["expected"]),
+                     f"{trunk['offsets']['fast']:.3f}/{trunk['offsets']['slow']:.3f}", f"{trunk['cap']:.3f}", str(trunk["expected"]), chosen))
     out.extend(grid(header, rows))
     out.append("")
     # Late collar branch: where a port's offset leaves its BIST pins short,

@@ -2,6 +2,7 @@ sink,corner,arrival_ns
 core registers mean,slow,2.2527
 core registers earliest,slow,2.1947
 core registers latest,slow,2.3753
+clock root net,slow,0.1840
 u_fifo.u_sram.u_macro:A,slow,2.2817
 u_lane0.u_bank0.u_macro:A,slow,2.3015
 u_lane0.u_bank0.u_macro:B,slow,2.3009
@@ -17,6 +18,7 @@ u_twiddle.u_table.u_macro:A,slow,2.2422
 core registers mean,fast,0.9064
 core registers earliest,fast,0.8443
 core registers latest,fast,0.9903
+clock root net,fast,0.0828
 u_fifo.u_sram.u_macro:A,fast,0.9331
 u_lane0.u_bank0.u_macro:A,fast,0.9022
 u_lane0.u_bank0.u_macro:B,fast,0.9022
@@ -32,6 +34,7 @@ u_twiddle.u_table.u_macro:A,fast,0.8557
 core registers mean,typ,1.3960
 core registers earliest,typ,1.3340
 core registers latest,typ,1.4778
+clock root net,typ,0.1189
 u_fifo.u_sram.u_macro:A,typ,1.4175
 u_lane0.u_bank0.u_macro:A,typ,1.4055
 u_lane0.u_bank0.u_macro:B,typ,1.4053
