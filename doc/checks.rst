@@ -64,7 +64,12 @@ It runs in CI. ``make
 power-report`` measures the workload's power on the routed block by group,
 unit and phase (scripts/power_report.py, with the sign-off command's power
 check on the whole run and on windows of it), and fails on a missing or
-unreadable report or groups that do not add up to the run's figure.
+unreadable report or groups that do not add up to the run's figure. Its
+clock network is found by walking each run's netlist from ``clk`` and
+``s_axil_aclk`` through buffers, inverters and clock gates, whatever the
+cells are named. It fails when a clock port is missing, when a clock net
+reaches a pin that is neither a clock pin nor the input of a repeater or
+clock gate, or when the power table lacks a cell of the walk.
 
 Release 1.3 adds three. The ECO stage's clock report
 (``report_clock_branches`` in ``flow/report_clocks.tcl``) stops the flow

@@ -166,7 +166,7 @@ supply-report: $(SUPPLY_BUILT) check-supply-config
 	done; \
 	if [ -n "$$failed" ]; then echo "supply-report: runs failed:$$failed"; exit 1; fi
 
-# The free part of each clock tree, leaf by leaf, from the whole run's
+# Clock power by part, and the free part of each clock tree leaf by leaf, from the whole run's
 # power on the routed block: a measurement for the run records
 CLOCK_TREE_RUN ?= $(POWER_DIR)/whole
 CLOCK_TREE_DIR ?= $(BUILD)/clock-tree

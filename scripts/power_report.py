@@ -7,7 +7,10 @@ import json
 import re
 import sys
 import textwrap
+from collections import defaultdict
 from pathlib import Path
+
+from layout_files import plain, read_verilog
 
 UNITS = ["u_input", "u_fifo", "u_sequencer", "u_twiddle", "u_lane0", "u_lane1", "u_reindex",
          "u_pilot_store", "u_estimator0", "u_estimator1", "u_combiner", "u_axil",
@@ -16,16 +19,26 @@ UNITS = ["u_input", "u_fifo", "u_sequencer", "u_twiddle", "u_lane0", "u_lane1", 
 
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
-# The clock tree builder names its buffers clkbuf_*, and the flow's own
-# buffers are axil_clock_delay_* on the AXI4-Lite tree, sram_clock_delay_*
-# at the SRAMs' clock pins and clock_leaf_delay_* in front of early leaves.
-# Every driver of a clock net in the routed DEF is one of these or a clock
-# gate.
-CLOCK_TREE_PREFIXES = ("clkbuf_", "clkinv_", "clkload", "axil_clock_delay_", "sram_clock_delay_",
-                       "clock_leaf_delay_")
+# Clock paths in the run's own netlist
+CLOCK_PORTS = ("clk", "s_axil_aclk")
 CLOCK_GATE_CELL = re.compile(r"^sg13g2_slgcp_")
+CLOCK_GATE_INPUT = "CLK"
+REPEATER_CELL = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv|dlygate4sd\d)_\d+$")
 REGISTER_CELL = re.compile(r"dfr|sdf|dll")
 SRAM_CELL = re.compile(r"^RM_IHPSG13_")
+
+# The walk alone decides what is on a clock path. These names only label
+# the cells it found, and a cell that none of them fits is still counted.
+CLOCK_KINDS = [
+    ("clock gates", None),
+    ("tree buffers (clkbuf_*)", re.compile(r"^(clkbuf_|clkinv_|clkload)")),
+    ("balance chain (axil_clock_delay_*)", re.compile(r"^axil_clock_delay_")),
+    ("SRAM clock trunk (sram_clock_trunk_*)", re.compile(r"^sram_clock_trunk_")),
+    ("SRAM clock taps (sram_clock_tap_*)", re.compile(r"^sram_clock_tap_")),
+    ("SRAM clock delay (sram_clock_delay_*)", re.compile(r"^sram_clock_delay_")),
+    ("leaf delay (clock_leaf_delay_*)", re.compile(r"^clock_leaf_delay_")),
+    ("other names", re.compile(r"")),
+]
 
 GROUPS = ["clock", "register", "logic", "sram"]
 GROUP_TITLES = {
@@ -55,13 +68,112 @@ class ReportError(Exception):
     pass
 
 
-def classify(instance, cell):
+def read_spef_outputs(path):
+    """(instance, pin) of every cell output that the SPEF's connection lists mark O."""
+    names, outputs = {}, set()
+    section = None
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*NAME_MAP"):
+                section = "names"
+            elif line.startswith("*CONN"):
+                section = "connections"
+            elif line.startswith(("*D_NET", "*CAP", "*RES", "*END", "*PORTS")):
+                section = None
+            elif section == "names" and line.startswith("*"):
+                parts = line.split()
+                if len(parts) == 2:
+                    names[parts[0]] = parts[1]
+            elif section == "connections" and line.startswith("*I "):
+                parts = line.split()
+                if len(parts) < 3:
+                    raise ReportError(f"{path}: cannot read the connection '{line.strip()}'")
+                instance, _, pin = parts[1].rpartition(":")
+                if parts[2] == "O":
+                    outputs.add((plain(names.get(instance, instance)), pin))
+    if not outputs:
+        raise ReportError(f"{path}: no cell output in the connection lists")
+    return outputs
+
+
+def read_input_ports(path):
+    text = re.sub(r"/\*.*?\*/", " ", Path(path).read_text(), flags=re.S)
+    ports = set()
+    for declaration in re.findall(r"^\s*input\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?([^;]+);", text, re.M):
+        ports.update(plain(name.strip()) for name in declaration.split(","))
+    return ports
+
+
+def is_clock_sink(cell, pin):
+    if SRAM_CELL.search(cell):
+        return pin.endswith("CLK")
+    return REGISTER_CELL.search(cell) is not None and pin == "CLK"
+
+
+def clock_path_cells(folder):
+    """Cells on a clock path, by walking the run's netlist from the clock ports through
+    repeaters and clock gates. Every other load of a clock net must be a clock pin."""
+    netlist = folder / "layout" / "final.v"
+    if not netlist.is_file():
+        raise ReportError(f"{netlist}: file is missing")
+    spefs = sorted((folder / "parasitics").glob("*.spef"))
+    if len(spefs) != 1:
+        raise ReportError(f"{folder / 'parasitics'}: {len(spefs)} SPEF files where one is expected")
+    cells, nets = read_verilog(netlist)
+    if not cells:
+        raise ReportError(f"{netlist}: no cell instances")
+    inputs = read_input_ports(netlist)
+    outputs = read_spef_outputs(spefs[0])
+
+    pins_of = defaultdict(list)
+    for net, terms in nets.items():
+        for instance, pin in terms:
+            pins_of[instance].append((pin, net))
+
+    found = {}
+    visited = set()
+    for port in CLOCK_PORTS:
+        if port not in inputs or port not in nets:
+            raise ReportError(f"{netlist}: no clock input port {port}")
+        todo = [port]
+        while todo:
+            net = todo.pop()
+            if net in visited:
+                continue
+            visited.add(net)
+            for instance, pin in nets[net]:
+                if (instance, pin) in outputs:
+                    continue
+                cell = cells[instance]
+                passes = (REPEATER_CELL.match(cell) is not None
+                          or (CLOCK_GATE_CELL.search(cell) is not None and pin == CLOCK_GATE_INPUT))
+                if not passes:
+                    if is_clock_sink(cell, pin):
+                        continue
+                    raise ReportError(f"{netlist}: the clock net {net} from {port} reaches {instance}/{pin} "
+                                      f"({cell}), which is neither a repeater, a clock gate nor a clock pin")
+                driven = [out_net for out_pin, out_net in pins_of[instance] if (instance, out_pin) in outputs]
+                if not driven:
+                    raise ReportError(f"{spefs[0]}: no output of {instance} ({cell}) on the clock path from {port}")
+                found[instance] = cell
+                todo.extend(driven)
+    return found
+
+
+def clock_kind(instance, cell):
+    for title, pattern in CLOCK_KINDS:
+        if pattern is None:
+            if CLOCK_GATE_CELL.search(cell):
+                return title
+        elif pattern.search(instance):
+            return title
+
+
+def classify(instance, cell, clock_cells):
     if SRAM_CELL.search(cell):
         return "sram", "sram"
-    if CLOCK_GATE_CELL.search(cell):
-        return "clock", "gate"
-    if instance.startswith(CLOCK_TREE_PREFIXES):
-        return "clock", "tree"
+    if instance in clock_cells:
+        return "clock", "gate" if CLOCK_GATE_CELL.search(cell) else "tree"
     if REGISTER_CELL.search(cell):
         return "register", "register"
     return "logic", "logic"
@@ -84,7 +196,8 @@ def row_of(instance, kind):
 
 
 class PowerRun:
-    """One sign-off power run: report.json and power/instances.tsv in its folder."""
+    """One sign-off power run: report.json, power/instances.tsv, and the netlist and SPEF
+    that the power was computed on, in its folder."""
 
     def __init__(self, label, folder):
         self.label = label
@@ -93,7 +206,9 @@ class PowerRun:
         self.groups = {group: 0.0 for group in GROUPS}
         self.leakage = 0.0
         self.rows = {}
+        self.clock_kinds = {title: [0, 0.0] for title, _ in CLOCK_KINDS}
         self.read_report(self.folder / "report.json")
+        self.clock_cells = clock_path_cells(self.folder)
         self.read_instances(self.folder / "power" / "instances.tsv")
         self.check_sum()
 
@@ -124,6 +239,7 @@ class PowerRun:
                 raise ReportError(f"{path}: column {', '.join(missing)} is missing from the header")
             index = {column: header.index(column) for column in COLUMNS}
             count = 0
+            seen = set()
             for fields in reader:
                 line = reader.line_num
                 if len(fields) != len(header):
@@ -133,14 +249,22 @@ class PowerRun:
                 except ValueError:
                     raise ReportError(f"{path} line {line}: a power field is not a number")
                 self.add(fields[index["instance"]], fields[index["cell"]], internal, switching, leakage)
+                seen.add(fields[index["instance"]])
                 count += 1
         if count == 0:
             raise ReportError(f"{path}: no instances")
+        missing = sorted(set(self.clock_cells) - seen)
+        if missing:
+            raise ReportError(f"{path}: {len(missing)} cells on a clock path have no row, {missing[0]} first")
 
     def add(self, instance, cell, internal, switching, leakage):
-        group, kind = classify(instance, cell)
+        group, kind = classify(instance, cell, self.clock_cells)
         dynamic = (internal + switching) * 1e3
         self.groups[group] += dynamic
+        if group == "clock":
+            entry = self.clock_kinds[clock_kind(instance, cell)]
+            entry[0] += 1
+            entry[1] += dynamic
         self.leakage += leakage * 1e3
         row = self.rows.setdefault(row_of(instance, kind),
                                    {"flops": 0, "register": 0.0, "sram": 0.0, "clock": 0.0, "logic": 0.0})
@@ -347,13 +471,20 @@ def group_section(runs, phases):
     rows.append(row)
 
     whole = runs[0]
-    gates = sum(whole.rows[unit]["clock"] for unit in UNITS if unit in whole.rows)
+    gates = whole.clock_kinds[CLOCK_KINDS[0][0]][1]
+
+    kind_header = ["Clock path cells", "Cells"] + [f"{run.title} (mW)" for run in runs]
+    kind_rows = [[title, str(whole.clock_kinds[title][0])] +
+                 [milliwatts(run.clock_kinds[title][1]) for run in runs] for title, _ in CLOCK_KINDS]
+    kind_rows.append(["Clock network", str(len(whole.clock_cells))] + [milliwatts(run.groups["clock"]) for run in runs])
     return section(
         "By group",
         paragraph(
             "Every row but leakage is internal plus switching power.",
-            "The clock network holds the clock tree buffers and the clock gate cells (``sg13g2_slgcp_1``),",
-            "registers are the flops (cells with ``dfr``, ``sdf`` or ``dll`` in their names),",
+            "The clock network is every cell on a clock path, found by walking the run's netlist from",
+            f"the ports {' and '.join(f'``{port}``' for port in CLOCK_PORTS)} through buffers, inverters and clock gate",
+            "cells (``sg13g2_slgcp_1``), whatever the cells are named.",
+            "Registers are the flops (cells with ``dfr``, ``sdf`` or ``dll`` in their names),",
             "SRAMs are the ``RM_IHPSG13_*`` macros and combinational logic is every other cell.",
             "The leakage row is the leakage of every cell.",
             f"Each run's column adds up to its ``power_mw`` within {SUM_TOLERANCE * 100:.1f} %.",
@@ -361,7 +492,12 @@ def group_section(runs, phases):
             f"of the clock network in the {whole.title.lower()}.",
             "The extrapolated column weights the setup, load and busy runs by their phases' shares"
             " of the whole run's time (see By phase)." if phases else ""),
-        table(header, rows))
+        table(header, rows),
+        paragraph(
+            "The cells that the walk found, sorted by the names that the flow gives them, in internal",
+            "plus switching power.",
+            "The names only sort the cells, and a cell named otherwise is counted under \"other names\"."),
+        table(kind_header, kind_rows))
 
 
 def unit_rows():
@@ -409,8 +545,8 @@ def unit_section(runs, phases):
             "after their units, so the combinational cells stand in the row",
             f"\"{UNATTRIBUTED_ROW}\", together with the repair, hold, scan enable and port buffers",
             f"({milliwatts(attributed)} mW of logic is attributed to units).",
-            f"The clock tree buffers stand in the row \"{CLOCK_TREE_ROW}\", and the clock column of a unit",
-            "is its clock gate.",
+            "The cells on a clock path outside the units (tree buffers, balance chain, SRAM clock taps and",
+            f"trunk) stand in the row \"{CLOCK_TREE_ROW}\", and the clock column of a unit is its clock gate.",
             f"The top level's own flops stand in the row \"{TOP_ROW}\", and leakage is one row of its own."),
         table(header, rows),
         "The same rows in each run, internal plus switching power:",
@@ -480,6 +616,10 @@ def write_report(arguments):
         if not separator or not label or not folder:
             raise ReportError(f"--run {entry}: give LABEL=FOLDER")
         runs.append(PowerRun(label, folder))
+    for run in runs[1:]:
+        if run.clock_cells != runs[0].clock_cells:
+            raise ReportError(f"{run.folder} and {runs[0].folder} have different clock paths, "
+                              "so they were not measured on one layout")
     phases = Phases(runs, arguments.phases, arguments.symbol) if arguments.phases else None
 
     if runs[0].label == "test":

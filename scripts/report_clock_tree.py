@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Power of the free (ungated) part of a clock tree, level by level and leaf by leaf."""
+"""Clock power by part, and the free (ungated) part of a clock tree level by level and leaf by leaf."""
 
 import argparse
 import json
@@ -13,6 +13,17 @@ UNITS = ["u_lane0", "u_lane1", "u_fifo", "u_twiddle", "u_reindex", "u_pilot_stor
          "u_combiner", "u_sequencer", "u_axil", "u_input", "u_mbist", "u_gate_mbist"]
 REGISTER_CELL = re.compile(r"dfr|sdf|dll|dlh")
 REPEATER_CELL = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv)_")
+
+# Parts of the tree that the flow adds by name
+TAP_NAME = re.compile(r"^sram_clock_tap_")
+TRUNK_NAME = re.compile(r"^sram_clock_trunk_")
+BALANCE_NAME = re.compile(r"^axil_clock_delay_")
+SRAM_MACRO_NAME = re.compile(r"\.u_macro$")
+SRAM_PORT_PINS = {"A": ("A_CLK", "A_BIST_CLK"), "B": ("B_CLK", "B_BIST_CLK")}
+
+
+class TreeError(Exception):
+    pass
 
 
 def read_pin_capacitance(paths):
@@ -76,7 +87,11 @@ def walk(design, macros, clock, gate_pattern):
     def direction(instance, pin):
         return macros[components[instance]["master"]]["pins"].get(pin, ("INPUT", "SIGNAL"))[0]
 
+    if clock not in design["pins"] or design["pins"][clock]["direction"] != "INPUT":
+        raise TreeError(f"the layout has no clock input port {clock}")
     root_net = design["pins"][clock]["net"]
+    if root_net not in nets:
+        raise TreeError(f"the clock port {clock} has no net {root_net}")
     tree = {}
     todo = [(root_net, None, 0)]
     while todo:
@@ -113,6 +128,75 @@ def walk(design, macros, clock, gate_pattern):
     return tree, root_net
 
 
+def output_net_of(instance, design, macros, terms_of):
+    master = design["components"][instance]["master"]
+    outputs = [pin for pin, (way, _) in macros[master]["pins"].items() if way == "OUTPUT"]
+    return terms_of.get((instance, outputs[0])) if outputs else None
+
+
+def gated_branches(design, macros, gates, gate_pattern):
+    """Repeaters and clock gates behind the clock gates of the free tree, down to the sinks."""
+    components, nets = design["components"], design["nets"]
+    terms_of = net_index(nets)
+
+    def output_net(instance):
+        return output_net_of(instance, design, macros, terms_of)
+
+    repeaters, inner_gates = {}, set()
+    todo = [output_net(gate) for gate in gates]
+    seen = set()
+    while todo:
+        net = todo.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in nets[net]:
+            if instance == "PIN":
+                continue
+            master = components[instance]["master"]
+            if macros[master]["pins"].get(pin, ("INPUT",))[0] != "INPUT":
+                continue
+            if REPEATER_CELL.match(master):
+                repeaters[instance] = output_net(instance)
+            elif re.search(gate_pattern, master) and pin == "CLK":
+                inner_gates.add(instance)
+            else:
+                continue
+            todo.append(output_net(instance))
+    return repeaters, inner_gates
+
+
+def sram_ports(name, tree):
+    """Ports (A, B) of the SRAM clock pins that a tap reaches, through taps and trunk cells below it."""
+    ports = set()
+    node = tree[name]
+    for kind in ("SRAM CLK pins", "BIST_CLK pins"):
+        for sink in node["sinks"].get(kind, []):
+            instance, pin = sink.rsplit("/", 1)
+            if not SRAM_MACRO_NAME.search(instance):
+                continue
+            ports.update(port for port, pins in SRAM_PORT_PINS.items() if pin in pins)
+    for child in node["children"]:
+        if TAP_NAME.match(child) or TRUNK_NAME.match(child):
+            ports |= sram_ports(child, tree)
+    return ports
+
+
+def is_part_cell(name):
+    return bool(TAP_NAME.match(name) or TRUNK_NAME.match(name) or BALANCE_NAME.match(name))
+
+
+def core_levels(tree):
+    """Core tree repeaters above each repeater, so that the core tree's root is level 0 behind
+    any balance chain."""
+    levels = {}
+    for name in sorted((n for n in tree if n != "(port)"), key=lambda n: tree[n]["depth"]):
+        parent = tree[name]["parent"]
+        above = levels[parent] if parent is not None else -1
+        levels[name] = above if is_part_cell(name) else above + 1
+    return levels
+
+
 def level_of(name, node, tree):
     if node["sinks"]:
         return "leaf"
@@ -135,13 +219,33 @@ def main():
     parser.add_argument("--label", default="", help="run name for the headings")
     parser.add_argument("--json", help="write the leaf table and totals here as well")
     args = parser.parse_args()
+    try:
+        return report(args)
+    except TreeError as error:
+        sys.exit(f"report_clock_tree.py: error: {error}")
 
+
+def report(args):
     sites, macros = read_lefs(args.lef)
     design = read_def(args.layout, wired_nets=lambda name: True)
     tree, root_net = walk(design, macros, args.clock, args.gate_cell)
     power = read_power(args.power)
+    if not power:
+        raise TreeError(f"{args.power}: no instances")
+    gates = sorted({sink.rsplit("/", 1)[0] for node in tree.values() for sink in node["sinks"].get("gates", [])})
+    gated, inner_gates = gated_branches(design, macros, gates, args.gate_cell)
+    gates = sorted(set(gates) | inner_gates)
+    terms_of = net_index(design["nets"])
+    gate_nets = {gate: output_net_of(gate, design, macros, terms_of) for gate in gates}
     tree_nets = {root_net} | {node["net"] for node in tree.values() if node["net"]}
-    wire = read_spef_capacitance(args.spef, tree_nets) if args.spef else {}
+    wire = read_spef_capacitance(args.spef, tree_nets | set(gated.values()) | set(gate_nets.values())) if args.spef else {}
+    if args.spef:
+        unextracted = sorted(net for net in tree_nets | set(gated.values()) if net and net not in wire)
+        if unextracted:
+            raise TreeError(f"{args.spef}: {len(unextracted)} clock nets have no parasitics, {unextracted[0]} first")
+    for name in list(tree) + list(gated) + gates:
+        if name != "(port)" and name not in power:
+            raise TreeError(f"{args.power}: no row for the clock cell {name}")
     pins = read_pin_capacitance(args.liberty) if args.liberty else {}
     reference = None
     if args.reference:
@@ -161,6 +265,7 @@ def main():
     # Levels, from the root down
     for name in sorted((n for n in tree if n != "(port)"), key=lambda n: tree[n]["depth"]):
         tree[name]["level"] = level_of(name, tree[name], tree)
+    levels = core_levels(tree)
 
     def net_points(net):
         points = []
@@ -179,7 +284,7 @@ def main():
     for name, node in tree.items():
         if name == "(port)":
             continue
-        internal, switching, leakage, total = power.get(name, (0.0, 0.0, 0.0, 0.0))
+        internal, switching, leakage, total = power[name]
         kinds = Counter({kind: len(sinks) for kind, sinks in node["sinks"].items()})
         units = Counter(unit_of(sink.rsplit("/", 1)[0]) for kind in ("flops", "gates") for sink in node["sinks"].get(kind, []))
         rows.append({
@@ -190,8 +295,9 @@ def main():
             "wire_pf": wire.get(node["net"]), "pin_pf": pin_load(node) if pins else None,
             "length_um": design["lengths"].get(node["net"]),
             "spanning_um": spanning_length(net_points(node["net"])) if node["net"] else 0.0,
-            "internal_mw": internal * 1e3, "switching_mw": switching * 1e3, "total_mw": total * 1e3,
-            "origin": origin(name, node["master"], reference),
+            "internal_mw": internal * 1e3, "switching_mw": switching * 1e3, "leakage_mw": leakage * 1e3,
+            "total_mw": total * 1e3, "origin": origin(name, node["master"], reference),
+            "core_level": levels[name],
         })
 
     label = f" ({args.label})" if args.label else ""
@@ -199,8 +305,60 @@ def main():
     def total(selected, key):
         return sum(row[key] or 0.0 for row in selected)
 
+    def cell_row(name, net):
+        internal, switching, leakage, total_w = power[name]
+        return {"name": name, "level": "", "internal_mw": internal * 1e3, "switching_mw": switching * 1e3,
+                "leakage_mw": leakage * 1e3, "total_mw": total_w * 1e3,
+                "length_um": design["lengths"].get(net, 0.0) if net else 0.0, "wire_pf": wire.get(net) if net else None}
+
+    # Parts of the clock network
+    core = [row for row in rows if not is_part_cell(row["name"])]
+    core_leaves = [row for row in core if row["level"] == "leaf"]
+    taps = [row for row in rows if TAP_NAME.match(row["name"])]
+    tap_ports = {row["name"]: "".join(sorted(sram_ports(row["name"], tree))) for row in taps}
+    parts = []
+    for level in sorted({row["core_level"] for row in core}):
+        title = f"core tree, level {level}" + (" (root)" if level == 0 else "")
+        parts.append((title, [row for row in core if row["core_level"] == level]))
+    parts.append(("core tree", core))
+    if core_leaves:
+        low, high = min(r["core_level"] for r in core_leaves), max(r["core_level"] for r in core_leaves)
+        parts.append((f"- leaves of the core tree (levels {low} to {high})", core_leaves))
+    parts.append(("SRAM clock trunk (sram_clock_trunk_*)", [row for row in rows if TRUNK_NAME.match(row["name"])]))
+    parts.append(("SRAM clock taps (sram_clock_tap_*)", taps))
+    for ports, title in (("A", "port A taps"), ("B", "port B taps"), ("AB", "taps of both ports"),
+                         ("", "taps of no SRAM port")):
+        selected = [row for row in taps if tap_ports[row["name"]] == ports]
+        if selected or ports in ("A", "B"):
+            parts.append((f"- {title}", selected))
+    parts.append(("balance chain (axil_clock_delay_*)", [row for row in rows if BALANCE_NAME.match(row["name"])]))
+    parts.append((f"free tree of {args.clock}, every repeater before the gates", rows))
+    gate_rows = [cell_row(gate, gate_nets[gate]) for gate in gates]
+    gated_rows = [cell_row(name, net) for name, net in sorted(gated.items())]
+    parts.append(("clock gates", gate_rows))
+    parts.append(("gated branches, repeaters behind the gates", gated_rows))
+    parts.append((f"clock network of {args.clock}", rows + gate_rows + gated_rows))
+
+    print(f"Clock power of {args.clock}{label} by part, root net {root_net} "
+          f"(wire {wire.get(root_net, 0.0):.3f} pF, {design['lengths'].get(root_net, 0.0):,.0f} um)\n")
+    print("| Part | Cells | Leaves | Internal (mW) | Switching (mW) | Leakage (mW) | Total (mW) | Wire (um) | Wire (pF) |")
+    print("|---|---:|---:|---:|---:|---:|---:|---:|---:|")
+    part_totals = []
+    for title, selected in parts:
+        leaves = sum(1 for row in selected if row["level"] == "leaf")
+        figures = {key: total(selected, key) for key in
+                   ("internal_mw", "switching_mw", "leakage_mw", "total_mw", "length_um", "wire_pf")}
+        part_totals.append({"part": title, "cells": len(selected), "leaves": leaves, **figures})
+        print(f"| {title} | {len(selected)} | {leaves} | {figures['internal_mw']:.4f} | {figures['switching_mw']:.4f} | "
+              f"{figures['leakage_mw']:.5f} | {figures['total_mw']:.4f} | {figures['length_um']:,.0f} | "
+              f"{figures['wire_pf']:.3f} |")
+    print("\nA leaf drives a flop, a clock gate or an SRAM clock pin. The level rows add up to the core tree, "
+          "and rows that begin with a dash are parts of the row above them.")
+    print(f"Taps by port{label}: " + (", ".join(f"{row['name']} {tap_ports[row['name']] or 'none'}"
+                                               for row in sorted(taps, key=lambda r: r["name"])) or "none"))
+
     # Totals by level
-    print(f"Free tree of {args.clock}{label}: {len(rows)} repeaters, root net {root_net} "
+    print(f"\nFree tree of {args.clock}{label}: {len(rows)} repeaters, root net {root_net} "
           f"(wire {wire.get(root_net, 0.0):.3f} pF, {design['lengths'].get(root_net, 0.0):,.0f} um)\n")
     print("| Level | Buffers | Cells | Wire (pF) | Pins (pF) | Wire (um) | Internal (mW) | Switching (mW) | Total (mW) |")
     print("|---|---:|---|---:|---:|---:|---:|---:|---:|")
@@ -287,7 +445,7 @@ def main():
 
     if args.json:
         with open(args.json, "w") as handle:
-            json.dump({"root_net": root_net, "root_wire_pf": wire.get(root_net), "rows": rows,
+            json.dump({"root_net": root_net, "root_wire_pf": wire.get(root_net), "parts": part_totals, "rows": rows,
                        "sinks": {kind: {unit: n for unit, n in units.items()} for kind, units in sink_units.items()},
                        "gates": gate_names}, handle, indent=1)
     return 0
