@@ -1,0 +1,429 @@
+#!/usr/bin/env python3
+"""Hold cells of a layout by the stage that placed them and the ends they pad."""
+
+import argparse
+import csv
+import os
+import re
+import statistics
+import sys
+from collections import Counter, defaultdict
+
+STAGES = ["5_detail", "6_cts", "7_groute", "8_eco"]
+STAGE_NAMES = {"5_detail": "placement", "6_cts": "tree", "7_groute": "global route", "7_route": "routed",
+               "8_eco": "ECO"}
+TRACE_FILES = {
+    "6_cts": "6_cts_prerepair_hold_trace.csv",
+    "7_groute": "7_groute_prerepair_hold_trace.csv",
+    "8_eco": "8_eco_check0_hold_trace.csv",
+}
+TRACE_FIELDS = ["endpoint", "scene", "slack", "startpoint", "launch_clock", "capture_clock",
+                "launch_arrival", "capture_arrival", "crpr", "data_delay", "data_cells"]
+# The routed stage's trace, before the ECO retunes the leaves, is optional
+ROUTED_TRACE = "7_route_hold_trace.csv"
+HOLD_NAME = re.compile(r"^(hold\d+|eco_hold_\d+_\d+)$")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+class InputError(Exception):
+    pass
+
+
+def open_input(path):
+    if not os.path.isfile(path):
+        raise InputError(f"missing input {path}")
+    return open(path, encoding="utf-8", errors="strict")
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# Liberty: pin directions and which cells hold state
+def read_liberty(path, cells):
+    depth = 0
+    cell = None
+    cell_depth = None
+    pin = None
+    pin_depth = None
+    with open_input(path) as handle:
+        for line in handle:
+            text = line.split("/*")[0]
+            match = re.match(r"\s*cell\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{", text)
+            if match:
+                cell = match.group(1)
+                cell_depth = depth
+                cells.setdefault(cell, {"outputs": set(), "state": False})
+            elif cell is not None:
+                match = re.match(r"\s*pin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{", text)
+                if match and pin is None:
+                    pin = match.group(1)
+                    pin_depth = depth
+                elif re.match(r"\s*(ff|latch|statetable|memory)\s*\(", text) or "clock_gating_integrated_cell" in text:
+                    cells[cell]["state"] = True
+                elif pin is not None and re.match(r"\s*direction\s*:\s*\"?output\"?\s*;", text):
+                    cells[cell]["outputs"].add(pin)
+            depth += text.count("{") - text.count("}")
+            if pin is not None and depth <= pin_depth:
+                pin = None
+            if cell is not None and depth <= cell_depth:
+                cell = None
+
+
+# DEF: components, and for the last stage the connections of every net
+def read_def(path, with_nets):
+    components = {}
+    nets = {}
+    section = None
+    net = None
+    net_open = False
+    with open_input(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] == "COMPONENTS":
+                    section = "components"
+                elif words[0] == "NETS" and with_nets:
+                    section = "nets"
+                continue
+            if words[0] == "END":
+                if section == "nets" and net_open:
+                    raise InputError(f"{path}:{number}: net {net} is not closed")
+                section = None
+                continue
+            if section == "components":
+                if words[0] == "-" and len(words) >= 3:
+                    components[unescape(words[1])] = words[2]
+                elif words[0] == "+" or words[0] == ";":
+                    pass
+                else:
+                    raise InputError(f"{path}:{number}: unparsed component line: {line.strip()}")
+                continue
+            if words[0] == "-" and not net_open:
+                net = unescape(words[1])
+                nets[net] = []
+                net_open = True
+                head = line.split("+")[0]
+                nets[net].extend((unescape(a), unescape(b)) for a, b in CONNECTION.findall(head[len(" - ") + len(words[1]):]))
+                routing = "+" in line
+            elif net_open and not routing and words[0].startswith("("):
+                head = line.split("+")[0]
+                nets[net].extend((unescape(a), unescape(b)) for a, b in CONNECTION.findall(head))
+                routing = "+" in line
+            elif net_open and (words[0] in {"+", "NEW"} or routing):
+                routing = True
+            else:
+                raise InputError(f"{path}:{number}: unparsed net line: {line.strip()}")
+            if line.rstrip().endswith(";"):
+                net_open = False
+    if not components:
+        raise InputError(f"{path}: no components")
+    return components, nets
+
+
+def read_trace(path):
+    rows = defaultdict(list)
+    with open_input(path) as handle:
+        first = handle.readline()
+        if not first.startswith("# generated by"):
+            raise InputError(f"{path}:1: no generator line")
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if header != TRACE_FIELDS:
+            raise InputError(f"{path}:2: unexpected header {header}")
+        for number, fields in enumerate(reader, 3):
+            if len(fields) != len(TRACE_FIELDS):
+                raise InputError(f"{path}:{number}: {len(fields)} fields, {len(TRACE_FIELDS)} expected")
+            row = dict(zip(TRACE_FIELDS, fields))
+            try:
+                for key in ("slack", "launch_arrival", "capture_arrival", "crpr", "data_delay"):
+                    row[key] = float(row[key]) if row[key] != "" else None
+                row["data_cells"] = int(row["data_cells"])
+            except ValueError as error:
+                raise InputError(f"{path}:{number}: {error}") from error
+            rows[row["endpoint"]].append(row)
+    return rows
+
+
+def cell_kind(master):
+    if master.startswith("sg13g2_dlygate"):
+        return "delay cell"
+    match = re.match(r"sg13g2_buf_(\d+)$", master)
+    if match:
+        return f"buf_{match.group(1)}"
+    return master
+
+
+def endpoint_group(endpoint, components, cells):
+    if endpoint.startswith("port:") or "/" not in endpoint:
+        return "ports", "output port"
+    instance, _, pin = endpoint.rpartition("/")
+    unit = instance.split(".")[0]
+    unit = re.sub(r"\[\d+\]\$.*$", "", unit) if not unit.startswith("u_") else unit
+    if not unit.startswith("u_") and not unit.startswith("scan_enable"):
+        unit = "top registers"
+    master = components.get(instance, "")
+    if master.startswith("RM_IHPSG13"):
+        if "_BIST_" in pin:
+            kind = "SRAM BIST"
+        elif pin.startswith("A_"):
+            kind = "SRAM port A"
+        elif pin.startswith("B_"):
+            kind = "SRAM port B"
+        else:
+            kind = "SRAM other"
+        return unit, kind
+    if "gcp" in master:
+        return unit, "clock gate"
+    if pin in {"D", "SCD", "SCE"}:
+        return unit, pin
+    return unit, f"register {pin}"
+
+
+class Netlist:
+    def __init__(self, components, nets, cells):
+        self.components = components
+        self.cells = cells
+        self.pin_nets = {}
+        for net, connections in nets.items():
+            for instance, pin in connections:
+                self.pin_nets[(instance, pin)] = net
+        self.nets = nets
+
+    def outputs(self, instance):
+        master = self.components[instance]
+        if master not in self.cells:
+            raise InputError(f"cell {master} of {instance} is in no Liberty file given")
+        return [pin for pin in self.cells[master]["outputs"] if (instance, pin) in self.pin_nets]
+
+    def is_end(self, instance):
+        master = self.components[instance]
+        return master.startswith("RM_IHPSG13") or self.cells.get(master, {}).get("state", False)
+
+    # Loads of a cell through buffers and delay cells, then through logic
+    # to the registers, SRAM pins and ports that it reaches
+    def fanout(self, instance, limit=20000):
+        direct = []
+        ends = set()
+        seen_nets = set()
+        frontier = [(instance, False)]
+        while frontier:
+            current, through_logic = frontier.pop()
+            for pin in self.outputs(current):
+                net = self.pin_nets[(current, pin)]
+                if net in seen_nets:
+                    continue
+                seen_nets.add(net)
+                for load, load_pin in self.nets[net]:
+                    if (load, load_pin) == (current, pin):
+                        continue
+                    if load == "PIN":
+                        ends.add(f"port:{load_pin}")
+                        if not through_logic:
+                            direct.append(f"port:{load_pin}")
+                        continue
+                    if load_pin in self.cells.get(self.components[load], {}).get("outputs", ()):
+                        continue
+                    master = self.components[load]
+                    if self.is_end(load):
+                        ends.add(f"{load}/{load_pin}")
+                        if not through_logic:
+                            direct.append(f"{load}/{load_pin}")
+                        continue
+                    padding = cell_kind(master) != master
+                    if not through_logic and not padding:
+                        direct.append(f"{load}/{load_pin}")
+                    frontier.append((load, through_logic or not padding))
+            if len(ends) > limit:
+                break
+        return direct, ends
+
+
+def worst_row(rows):
+    timed = [row for row in rows if row["slack"] is not None]
+    return min(timed, key=lambda row: row["slack"]) if timed else None
+
+
+def median(values):
+    values = [value for value in values if value is not None]
+    return statistics.median(values) if values else None
+
+
+def number(value, digits=3):
+    return "" if value is None else f"{value:.{digits}f}"
+
+
+def trace_release(name, layout_dir, trace_dir, cells, margin):
+    stage_components = {}
+    for stage in STAGES:
+        components, _ = read_def(os.path.join(layout_dir, f"{stage}.def"), False)
+        stage_components[stage] = components
+    final_components, nets = read_def(os.path.join(layout_dir, "8_eco.def"), True)
+    netlist = Netlist(final_components, nets, cells)
+    traces = {stage: read_trace(os.path.join(trace_dir, file)) for stage, file in TRACE_FILES.items()}
+    if os.path.exists(os.path.join(trace_dir, ROUTED_TRACE)):
+        traces["7_route"] = read_trace(os.path.join(trace_dir, ROUTED_TRACE))
+
+    stage_counts = []
+    for stage in STAGES:
+        present = Counter(cell_kind(master) for instance, master in stage_components[stage].items()
+                          if master.startswith("sg13g2_dlygate") or HOLD_NAME.match(instance))
+        for kind, count in sorted(present.items()):
+            stage_counts.append({"release": name, "stage_def": f"{stage}.def", "kind": kind, "hold_cells": count})
+
+    hold_cells = []
+    for instance, master in sorted(final_components.items()):
+        if not (master.startswith("sg13g2_dlygate") or HOLD_NAME.match(instance)):
+            continue
+        stage = next(stage for stage in STAGES
+                     if stage_components[stage].get(instance) == master or stage == "8_eco")
+        first_seen = next(stage for stage in STAGES if instance in stage_components[stage] or stage == "8_eco")
+        direct, ends = netlist.fanout(instance)
+        trace = traces.get(stage, {})
+        scored = [(worst_row(trace[end]), end) for end in ends if end in trace and worst_row(trace[end])]
+        if scored:
+            row, end = min(scored, key=lambda item: item[0]["slack"])
+            basis = f"worst pre-repair end at {STAGE_NAMES[stage]}"
+        else:
+            row = None
+            groups = Counter(endpoint_group(end, final_components, cells) for end in ends)
+            end = min((e for e in ends if endpoint_group(e, final_components, cells) == groups.most_common(1)[0][0]),
+                      default="") if groups else ""
+            basis = "most ends reached" if end else "no end reached"
+        unit, pin_class = endpoint_group(end, final_components, cells) if end else ("none reached", "none")
+        crossing = bool(row and row["launch_clock"] and row["capture_clock"] and row["launch_clock"] != row["capture_clock"])
+        units = {endpoint_group(e, final_components, cells)[0] for e in ends}
+        hold_cells.append({
+            "release": name, "cell": instance, "master": master, "kind": cell_kind(master),
+            "stage": STAGE_NAMES[stage], "first_seen": STAGE_NAMES[first_seen],
+            "first_master": stage_components[first_seen].get(instance, master), "unit": unit,
+            "pin_class": ("crossing " if crossing else "") + pin_class,
+            "end": end, "end_slack": number(row["slack"]) if row else "",
+            "end_scene": row["scene"] if row else "", "basis": basis,
+            "direct_loads": len(direct), "ends_reached": len(ends), "units_reached": len(units),
+        })
+
+    ends_table = []
+    for stage, trace in sorted(traces.items()):
+        by_group = defaultdict(list)
+        for end, rows in trace.items():
+            row = worst_row(rows)
+            if row is None:
+                continue
+            unit, pin_class = endpoint_group(end, final_components, cells)
+            if row["launch_clock"] and row["capture_clock"] and row["launch_clock"] != row["capture_clock"]:
+                pin_class = "crossing " + pin_class
+            by_group[(unit, pin_class)].append((row, rows))
+        for (unit, pin_class), entries in sorted(by_group.items()):
+            under = [(row, rows) for row, rows in entries if row["slack"] < margin]
+            picked = [row for row, _ in under]
+            func_under = sum(1 for _, rows in under if any(r["slack"] is not None and r["slack"] < margin
+                                                           and not r["scene"].startswith("shift") for r in rows))
+            shift_under = sum(1 for _, rows in under if any(r["slack"] is not None and r["slack"] < margin
+                                                            and r["scene"].startswith("shift") for r in rows))
+            ends_table.append({
+                "release": name, "stage": STAGE_NAMES[stage], "unit": unit, "pin_class": pin_class,
+                "ends_under_0.30": len(entries), "ends_under_margin": len(under),
+                "under_margin_in_func": func_under, "under_margin_in_shift": shift_under,
+                "worst_slack": number(min((row["slack"] for row, _ in entries), default=None)),
+                "median_slack_under_margin": number(median([row["slack"] for row in picked])),
+                "median_launch": number(median([row["launch_arrival"] for row in picked])),
+                "median_capture": number(median([row["capture_arrival"] for row in picked])),
+                "median_skew": number(median([row["capture_arrival"] - row["launch_arrival"] for row in picked
+                                              if row["capture_arrival"] is not None and row["launch_arrival"] is not None])),
+                "median_crpr": number(median([row["crpr"] for row in picked])),
+                "median_data_delay": number(median([row["data_delay"] for row in picked])),
+                "median_data_cells": number(median([row["data_cells"] for row in picked]), 1),
+                "worst_scene": Counter(row["scene"] for row in picked).most_common(1)[0][0] if picked else "",
+            })
+    return hold_cells, ends_table, stage_counts
+
+
+def write_table(path, generator, rows):
+    if not rows:
+        raise InputError(f"no rows for {path}")
+    with open(path, "w", newline="", encoding="utf-8") as handle:
+        handle.write(f"# generated by {generator}\n")
+        writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--release", nargs=3, action="append", required=True,
+                        metavar=("NAME", "LAYOUT_DIR", "TRACE_DIR"),
+                        help="stage DEFs in LAYOUT_DIR, pre-repair traces in TRACE_DIR")
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--margin", type=float, default=0.125)
+    parser.add_argument("--output", required=True)
+    options = parser.parse_args()
+
+    generator = "scripts/hold_trace.py " + " ".join(
+        f"--release {name} {layout} {trace}" for name, layout, trace in options.release)
+    try:
+        cells = {}
+        for path in options.liberty:
+            read_liberty(path, cells)
+        hold_cells = []
+        ends_table = []
+        stage_counts = []
+        for name, layout_dir, trace_dir in options.release:
+            cells_of_release, ends_of_release, counts_of_release = trace_release(
+                name, layout_dir, trace_dir, cells, options.margin)
+            hold_cells.extend(cells_of_release)
+            ends_table.extend(ends_of_release)
+            stage_counts.extend(counts_of_release)
+    except (InputError, UnicodeDecodeError) as error:
+        print(f"hold_trace: {error}", file=sys.stderr)
+        return 1
+
+    counts = Counter((cell["release"], cell["stage"], cell["unit"], cell["pin_class"], cell["kind"]) for cell in hold_cells)
+    count_rows = [{"release": r, "stage": s, "unit": u, "pin_class": p, "kind": k, "cells": n}
+                  for (r, s, u, p, k), n in sorted(counts.items())]
+    os.makedirs(options.output, exist_ok=True)
+    write_table(os.path.join(options.output, "hold_cells.csv"), generator, hold_cells)
+    write_table(os.path.join(options.output, "hold_cell_counts.csv"), generator, count_rows)
+    write_table(os.path.join(options.output, "prerepair_ends.csv"), generator, ends_table)
+    write_table(os.path.join(options.output, "stage_def_counts.csv"), generator, stage_counts)
+
+    # Releases side by side, by stage and group
+    names = [name for name, _, _ in options.release]
+    ends_by_key = {(row["release"], row["stage"], row["unit"], row["pin_class"]): row for row in ends_table}
+    keys = sorted({key[1:] for key in ends_by_key} | {key[1:4] for key in counts},
+                  key=lambda key: (list(STAGE_NAMES.values()).index(key[0]), key[1], key[2]))
+    compare_rows = []
+    for stage, unit, pin_class in keys:
+        row = {"stage": stage, "unit": unit, "pin_class": pin_class}
+        for name in names:
+            ends = ends_by_key.get((name, stage, unit, pin_class), {})
+            row[f"{name}_ends_under_margin"] = ends.get("ends_under_margin", 0)
+            for column in ("worst_slack", "median_slack_under_margin", "median_launch", "median_capture",
+                           "median_skew", "median_crpr", "median_data_delay"):
+                row[f"{name}_{column}"] = ends.get(column, "")
+            for kind in ("delay cell", "buf_1", "buf_2", "buf_4"):
+                row[f"{name}_{kind.replace(' ', '_')}"] = counts.get((name, stage, unit, pin_class, kind), 0)
+        compare_rows.append(row)
+    write_table(os.path.join(options.output, "release_compare.csv"), generator, compare_rows)
+
+    lines = [f"# generated by {generator}"]
+    for name, _, _ in options.release:
+        mine = [cell for cell in hold_cells if cell["release"] == name]
+        lines.append(f"{name}: {len(mine)} hold cells")
+        for stage in STAGE_NAMES.values():
+            kinds = Counter(cell["kind"] for cell in mine if cell["stage"] == stage)
+            if kinds:
+                lines.append(f"  {stage}: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
+        groups = Counter((cell["unit"], cell["pin_class"]) for cell in mine)
+        for (unit, pin_class), count in groups.most_common(12):
+            lines.append(f"  {unit} {pin_class}: {count}")
+    with open(os.path.join(options.output, "summary.txt"), "w", encoding="utf-8") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
