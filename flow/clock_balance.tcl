@@ -417,7 +417,7 @@ proc remove_empty_clock_buffers {} {
         set empty {}
         foreach inst [$::block getInsts] {
             if {![string match clkbuf_* [$inst getName]] && ![string match sram_clock_delay_* [$inst getName]]
-                    && ![string match sram_clock_tap_* [$inst getName]]} { continue }
+                    && ![string match sram_clock_tap_* [$inst getName]] && ![string match sram_clock_trunk_* [$inst getName]]} { continue }
             set output [$inst findITerm X]
             if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
             set loads 0
@@ -556,6 +556,17 @@ proc sram_tap {port} {
     return ""
 }
 
+# A net that clocks a register directly, a leaf of the core tree
+proc drives_registers {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { continue }
+        set master [[$term getInst] getMaster]
+        if {[$master isBlock] || [$master getName] eq $::clock_gate_cell} { continue }
+        if {[$master isSequential]} { return 1 }
+    }
+    return 0
+}
+
 # The nets of the ungated tree from which a port's tap may be fed: driven
 # by a tree buffer, with room under the fanout limit, and arriving early
 # enough at the slow corner for a buffer and its wire to reach the target
@@ -570,6 +581,7 @@ proc sram_tap_candidates {target_slow exclude min_delay max_delay} {
         }
         if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} { continue }
         if {$loads + 1 > $::cts_cluster_size || ![free_tree_net $net]} { continue }
+        if {[drives_registers $net] || [$net getId] in $::sram_tap_excluded_nets} { continue }
         set at [sink_arrival [get_pins [[$driver getInst] getName]/X] clk slow]
         if {$at > $target_slow - $min_delay || $at < $target_slow - $max_delay} { continue }
         lappend candidates [list $net $at]
@@ -604,13 +616,16 @@ proc move_tap {tap net px py} {
 # as the offset allows.
 proc schedule_sram_clocks {} {
     set means [register_means]
-    set index 0
+    set index [next_tap_index]
+    # Taps sit above the leaves and off the core tree's first buffer, whose
+    # net feeds the whole core tree
+    set ::sram_tap_excluded_nets [list [[clock_root_net] getId] [[[[clock_root_load] getInst] findITerm X] getNet] getId]]
     # The earliest ports first, since the few nets early enough for them
     # have little room under the fanout limit
     set ports [lsort -decreasing -command {apply {{a b} {
         expr {[dict get $::sram_clock_schedule $a slow] < [dict get $::sram_clock_schedule $b slow] ? -1 :
               [dict get $::sram_clock_schedule $a slow] > [dict get $::sram_clock_schedule $b slow]}
-    }}} [dict keys $::sram_clock_schedule]]
+    }}} [sram_ports_on tap]]
     foreach port $ports {
         lassign $port inst letter
         set clock [[$::block findInst $inst] findITerm ${letter}_CLK]
@@ -629,13 +644,8 @@ proc schedule_sram_clocks {} {
 
         lassign [$clock getAvgXY] found x y
         set name sram_clock_tap_$index
-        insert_buffer -load_pins $loads -buffer_cell [lindex $::sram_tap_sizes 0] \
-            -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
-            -buffer_name $name -net_name $name
-        set tap [net_driver [$clock getNet]]
-        $tap rename $name
-        [[$tap findITerm X] getNet] rename ${name}_net
-        [[$tap findITerm X] getNet] setSigType CLOCK
+        set tap [place_clock_buffer $name [lindex $::sram_tap_sizes 0] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] [clock_root_net]]
+        move_sram_pins $port [[$tap findITerm X] getNet]
         incr index
 
         set best {}
@@ -735,8 +745,9 @@ proc tune_sram_taps {} {
         set driver [sram_tap $port]
         if {$driver eq ""} { error "SRAM clock schedule: $port has no tap" }
         set stages [list $driver]
-        if {[string match *_near [$driver getName]]} {
-            lappend stages [net_driver [[$driver findITerm A] getNet]]
+        set before [net_driver [[$driver findITerm A] getNet]]
+        if {[string match *_near [$driver getName]] || [string match sram_clock_tap_*_stage_* [$before getName]]} {
+            lappend stages $before
         }
         set best {}
         set trials {{}}
@@ -767,5 +778,317 @@ proc tune_sram_taps {} {
             lappend cells "[$stage getName] $cell"
         }
         puts [format "SRAM clock: %s taps %s, %.2f of the tolerance: %s" $port [join $cells {, }] $share $errors]
+    }
+}
+
+# SRAM clock trunk
+# The ports whose common point with their registers is the clock root's net
+# take their clock from a trunk of their own: branches of clock buffers
+# along the data flow to each SRAM, which leave the root's net beside the
+# core tree's first buffer and never pass a core tree buffer. Each
+# port ends on a tap buffer beside its pins, behind as many stage buffers as
+# its planned arrival needs. Short hops keep the trunk's delay in its cells,
+# so that it scales from the fast to the slow corner nearly as the core tree
+# does.
+proc sram_ports_on {common} {
+    set ports {}
+    dict for {port values} $::sram_clock_schedule {
+        if {![dict exists $values common]} { error "the SRAM clock schedule gives no common point for $port" }
+        if {[dict get $values common] eq $common} { lappend ports $port }
+    }
+    return $ports
+}
+
+proc next_tap_index {} {
+    set index 0
+    foreach inst [$::block getInsts] {
+        if {[regexp {^sram_clock_tap_(\d+)$} [$inst getName] -> number]} {
+            set index [expr {max($index, [scan $number %d] + 1)}]
+        }
+    }
+    return $index
+}
+
+proc place_clock_buffer {name cell x y input_net} {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} { error "no cell $cell" }
+    set inst [odb::dbInst_create $::block $master $name]
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $net
+    lassign [clear_of_macros $x $y] x y
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# A port's clock pin and its BIST twin onto a net; the net they leave is
+# taken out once nothing is left on it
+proc move_sram_pins {port net} {
+    lassign $port inst letter
+    foreach pin [list ${letter}_CLK ${letter}_BIST_CLK] {
+        set term [$::block findITerm $inst/$pin]
+        if {$term eq "NULL"} { continue }
+        set old [$term getNet]
+        $term disconnect
+        $term connect $net
+        if {$old ne "NULL" && ![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+            odb::dbNet_destroy $old
+        }
+    }
+}
+
+# The SRAMs with their halos, as boxes in um
+proc macro_boxes {} {
+    set boxes {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] / double($::dbu) - $::macro_halo}] [expr {[$box yMin] / double($::dbu) - $::macro_halo}] \
+            [expr {[$box xMax] / double($::dbu) + $::macro_halo}] [expr {[$box yMax] / double($::dbu) + $::macro_halo}]]
+    }
+    return $boxes
+}
+
+# A point inside a macro's halo moves to the nearest point outside it
+proc clear_of_macros {x y} {
+    foreach box [macro_boxes] {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} { continue }
+        set moves [list [list [expr {$x0 - 2.0}] $y [expr {$x - $x0}]] [list [expr {$x1 + 2.0}] $y [expr {$x1 - $x}]] \
+            [list $x [expr {$y0 - 2.0}] [expr {$y - $y0}]] [list $x [expr {$y1 + 2.0}] [expr {$y1 - $y}]]]
+        lassign [lindex [lsort -real -index 2 $moves] 0] x y
+    }
+    list $x $y
+}
+
+# Length of a straight segment that runs over the macros
+proc length_over_macros {x0 y0 x1 y1} {
+    set over 0.0
+    foreach box [macro_boxes] {
+        lassign $box bx0 by0 bx1 by1
+        if {$y0 == $y1 && $y0 > $by0 && $y0 < $by1} {
+            set over [expr {$over + max(0.0, min(max($x0, $x1), $bx1) - max(min($x0, $x1), $bx0))}]
+        } elseif {$x0 == $x1 && $x0 > $bx0 && $x0 < $bx1} {
+            set over [expr {$over + max(0.0, min(max($y0, $y1), $by1) - max(min($y0, $y1), $by0))}]
+        }
+    }
+    return $over
+}
+
+# The point outside a port's SRAM facing its clock pins
+proc sram_port_point {port} {
+    lassign $port inst letter
+    set term [$::block findITerm $inst/${letter}_CLK]
+    lassign [$term getAvgXY] found px py
+    set px [expr {$px / double($::dbu)}]
+    set py [expr {$py / double($::dbu)}]
+    set box [[$::block findInst $inst] getBBox]
+    set gap [expr {$::macro_halo + $::sram_trunk_pin_gap}]
+    set edges [list \
+        [list [expr {abs($py - [$box yMax] / double($::dbu))}] $px [expr {$py + $gap}]] \
+        [list [expr {abs($py - [$box yMin] / double($::dbu))}] $px [expr {$py - $gap}]] \
+        [list [expr {abs($px - [$box xMax] / double($::dbu))}] [expr {$px + $gap}] $py] \
+        [list [expr {abs($px - [$box xMin] / double($::dbu))}] [expr {$px - $gap}] $py]]
+    lrange [lindex [lsort -real -index 0 $edges] 0] 1 2
+}
+
+# One leg of a branch: buffers at most a hop apart on an L from a trunk
+# buffer to a point, its corner on the side with less wire over the macros.
+# Returns the new buffers, the last one at the point.
+proc trunk_leg {from x y cell} {
+    lassign [$from getLocation] fx fy
+    set fx [expr {$fx / double($::dbu)}]
+    set fy [expr {$fy / double($::dbu)}]
+    set corners [list [list $x $fy] [list $fx $y]]
+    set best {}
+    foreach corner $corners {
+        lassign $corner cx cy
+        set over [expr {[length_over_macros $fx $fy $cx $cy] + [length_over_macros $cx $cy $x $y]}]
+        if {$best eq {} || $over < [lindex $best 0]} { set best [list $over $cx $cy] }
+    }
+    lassign $best over cx cy
+    set first [expr {abs($cx - $fx) + abs($cy - $fy)}]
+    set length [expr {$first + abs($x - $cx) + abs($y - $cy)}]
+    set hops [expr {max(1, int(ceil($length / $::sram_trunk_hop)))}]
+    set driver $from
+    set buffers {}
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+        set along [expr {$length * $hop / double($hops)}]
+        if {$along <= $first} {
+            set share [expr {$first > 0 ? $along / $first : 1.0}]
+            set bx [expr {$fx + ($cx - $fx) * $share}]
+            set by [expr {$fy + ($cy - $fy) * $share}]
+        } else {
+            set rest [expr {$length - $first}]
+            set share [expr {$rest > 0 ? ($along - $first) / $rest : 1.0}]
+            set bx [expr {$cx + ($x - $cx) * $share}]
+            set by [expr {$cy + ($y - $cy) * $share}]
+        }
+        set name sram_clock_trunk_[incr ::trunk_index]
+        set driver [place_clock_buffer $name $cell $bx $by [[$driver findITerm X] getNet]]
+        lappend buffers $driver
+    }
+    return $buffers
+}
+
+proc distance_to {inst x y} {
+    lassign [$inst getLocation] ix iy
+    expr {abs($ix / double($::dbu) - $x) + abs($iy / double($::dbu) - $y)}
+}
+
+# A port's stage buffers between its branch and its tap, k of them
+proc set_tap_stages {tap count} {
+    set name [$tap getName]
+    set input [$tap findITerm A]
+    set net [$input getNet]
+    while {[net_driver $net] ne "" && [string match ${name}_stage_* [[net_driver $net] getName]]} {
+        set stage [net_driver $net]
+        set upstream [[$stage findITerm A] getNet]
+        [$stage findITerm A] disconnect
+        [$stage findITerm X] disconnect
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+    $input disconnect
+    lassign [$tap getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set stage [place_clock_buffer ${name}_stage_$index $::sram_trunk_stage_cell \
+            [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] $net]
+        set net [[$stage findITerm X] getNet]
+    }
+    $input connect $net
+}
+
+# A trial is better when the port comes within its tolerance where the best
+# did not; among trials within it, when it comes nearer its fast plan, late
+# by less than the fast tolerance
+proc better_trunk_trial {best share errors} {
+    if {$best eq {}} { return 1 }
+    lassign $best best_share best_error
+    set error [expr {abs([dict get $errors fast])}]
+    set within [expr {$share <= 1.0}]
+    set best_within [expr {$best_share <= 1.0}]
+    if {$within != $best_within} { return $within }
+    if {$within} { return [expr {$error < $best_error - 0.002}] }
+    return [expr {$share < $best_share - 1e-6}]
+}
+
+proc build_sram_trunk {} {
+    set means [register_means]
+    set ports [sram_ports_on root]
+    if {![llength $ports]} { return }
+    set ::trunk_index 0
+    set root [clock_root_load]
+    lassign [$root getAvgXY] found tx ty
+
+    # Branches, each from a head buffer on the root's net beside the core
+    # tree's first buffer, and each leg leaving from the branch's buffer
+    # nearest its SRAM
+    set index [next_tap_index]
+    set taps {}
+    foreach {branch macros} $::sram_trunk_branches {
+        set head [place_clock_buffer sram_clock_trunk_[incr ::trunk_index] $::sram_trunk_cell \
+            [expr {$tx / double($::dbu)}] [expr {$ty / double($::dbu)}] [$root getNet]]
+        set branch_buffers [list $head]
+        foreach macro $macros {
+            set macro_ports [lmap port $ports { if {[lindex $port 0] ne $macro} continue; set port }]
+            if {![llength $macro_ports]} { continue }
+            lassign [sram_port_point [lindex $macro_ports 0]] x y
+            set from ""
+            foreach inst $branch_buffers {
+                if {$from eq "" || [distance_to $inst $x $y] < [distance_to $from $x $y]} { set from $inst }
+            }
+            set leg [trunk_leg $from $x $y $::sram_trunk_cell]
+            set last [lindex $leg end]
+            lappend branch_buffers {*}$leg
+            foreach port $macro_ports {
+                lassign [sram_port_point $port] px py
+                set tap [place_clock_buffer sram_clock_tap_$index [lindex $::sram_trunk_tap_sizes 0] $px $py [[$last findITerm X] getNet]]
+                move_sram_pins $port [[$tap findITerm X] getNet]
+                dict set taps $port [list $tap $branch]
+                incr index
+            }
+        }
+    }
+    foreach port $ports {
+        if {![dict exists $taps $port]} { error "SRAM clock trunk: no branch reaches $port" }
+    }
+    estimate_parasitics -placement
+
+    # Sizes of each branch's buffers: the smallest that brings none of the
+    # branch's ports late at the fast corner with no stage and the largest
+    # tap, or else the least late
+    foreach port $ports { replace_cell [[lindex [dict get $taps $port] 0] getName] [lindex $::sram_trunk_tap_sizes end] }
+    foreach {branch macros} $::sram_trunk_branches {
+        set branch_ports [lmap port $ports { if {[lindex [dict get $taps $port] 1] ne $branch} continue; set port }]
+        if {![llength $branch_ports]} { continue }
+        set hops [lmap inst [$::block getInsts] {
+            if {![string match sram_clock_trunk_* [$inst getName]]} continue
+            set on 0
+            foreach port $branch_ports {
+                if {[on_clock_path $inst [lindex [dict get $taps $port] 0]]} { set on 1 }
+            }
+            if {!$on} continue
+            set inst
+        }]
+        set best {}
+        foreach cell $::sram_trunk_sizes {
+            foreach inst $hops { replace_cell [$inst getName] $cell }
+            set late [tcl::mathfunc::max {*}[lmap port $branch_ports {
+                lassign [sram_schedule_miss $port $means] share errors
+                dict get $errors fast
+            }]]
+            if {$late <= 0} {
+                set best [list $cell $late]
+                break
+            }
+            if {$best eq {} || $late < [lindex $best 1] - 0.002} { set best [list $cell $late] }
+        }
+        lassign $best cell late
+        foreach inst $hops { replace_cell [$inst getName] $cell }
+        puts [format "SRAM clock trunk: branch %s, %d buffers, %s, latest port %+.3f ns at the fast corner" $branch [llength $hops] $cell $late]
+    }
+
+    # Each port's stages and tap size, nearest its fast plan
+    foreach port $ports {
+        set tap [lindex [dict get $taps $port] 0]
+        set best {}
+        for {set count 0} {$count <= $::sram_trunk_max_stages} {incr count} {
+            set_tap_stages $tap $count
+            estimate_parasitics -placement
+            set early 0
+            foreach cell $::sram_trunk_tap_sizes {
+                replace_cell [$tap getName] $cell
+                lassign [sram_schedule_miss $port $means] share errors
+                if {[better_trunk_trial $best $share $errors]} {
+                    set best [list $share [expr {abs([dict get $errors fast])}] $count $cell $errors]
+                }
+                if {[dict get $errors fast] < 0} { set early 1 }
+            }
+            if {!$early} { break }
+        }
+        lassign $best share error count cell errors
+        set_tap_stages $tap $count
+        replace_cell [$tap getName] $cell
+        estimate_parasitics -placement
+        lassign [sram_schedule_miss $port $means] share errors
+        puts [format "SRAM clock: %s on the trunk's %s branch by %s %s behind %d stages, %.2f of the tolerance: %s" \
+            $port [lindex [dict get $taps $port] 1] [$tap getName] $cell $count $share $errors]
+    }
+}
+
+# Whether a clock buffer lies on the clock path to another
+proc on_clock_path {inst target} {
+    set current $target
+    while {1} {
+        set net [[$current findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+        set current [net_driver $net]
+        if {$current eq ""} { return 0 }
+        if {[$current getId] == [$inst getId]} { return 1 }
+        if {[$current findITerm A] eq "NULL"} { return 0 }
     }
 }

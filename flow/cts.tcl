@@ -11,9 +11,10 @@ set start [clock seconds]
 
 # Clock trees
 # The tree builder takes the SRAMs' clock pins as sinks like the flops; the
-# next step moves each SRAM port onto a tap of its own higher in the tree.
-# Each tree is built on its own, with its skew bounded where the router can
-# bound it, and the step after that balances the two clocks.
+# next step moves each SRAM port onto the SRAM clock trunk or onto a tap of
+# its own higher in the tree. Each tree is built on its own, with its skew
+# bounded where the router can bound it, and the step after that balances
+# the two clocks.
 estimate_parasitics -placement
 set cts_router_options {}
 if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
@@ -50,6 +51,8 @@ proc check_clock_fanout {stage} {
 # the AXI4-Lite tree delayed to the core's
 estimate_parasitics -placement
 join_sram_bist_clocks
+estimate_parasitics -placement
+build_sram_trunk
 estimate_parasitics -placement
 schedule_sram_clocks
 remove_empty_clock_buffers

@@ -165,7 +165,24 @@ set clock_spread_bound 0.20
 set clock_spread_aim 0.17
 set clock_leaf_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_delay_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
-# SRAM clock taps
+# SRAM clock trunk
+# The ports on the trunk by branch along the data flow. Each branch's head
+# buffer sits on the clock root's net beside the core tree's first buffer,
+# and each leg leaves from the branch's buffer nearest its SRAM, with a
+# buffer at least every hop.
+set sram_trunk_branches {
+    west   {u_lane0.u_bank1.u_macro u_lane0.u_bank0.u_macro}
+    north  {u_lane1.u_bank0.u_macro u_lane1.u_bank1.u_macro}
+    centre {u_fifo.u_sram.u_macro u_twiddle.u_table.u_macro u_pilot_store.u_sram.u_macro u_reindex.u_map.u_macro}
+}
+set sram_trunk_hop 1000.0
+set sram_trunk_pin_gap 5.0
+set sram_trunk_cell sg13g2_buf_8
+set sram_trunk_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_trunk_tap_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set sram_trunk_stage_cell sg13g2_buf_1
+set sram_trunk_max_stages 6
+# SRAM clock taps on core nets
 # Each SRAM port's tap buffer is fed from a net of the ungated tree that
 # arrives this much (slow corner, ns) before the port's planned arrival at
 # least and at most: a tap buffer with its wire takes about 0.15 ns.
