@@ -225,11 +225,14 @@ while {1} {
     remove_fillers
     global_route -start_incremental
     repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
+    lassign [reset_tree] reset_nets reset_cells
+    foreach net $reset_nets { $net setDoNotTouch 1 }
+    foreach inst $reset_cells { $inst setDoNotTouch 1 }
     if {$setup < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_size_down
     }
     if {$hold < $eco_hold_margin} {
-        set pin_nets [sram_input_nets]
+        set pin_nets [concat [sram_input_nets] $reset_nets]
         foreach net $pin_nets { $net setDoNotTouch 1 }
         unset_dont_use $hold_cells
         repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_size_down -hold_missed_only
@@ -238,6 +241,8 @@ while {1} {
         foreach net $pin_nets { $net setDoNotTouch 0 }
         puts "Delay cells set by hand in round $rounds: [llength $padded] ([join [lrange $padded 0 9] {, }])"
     }
+    foreach net $reset_nets { $net setDoNotTouch 0 }
+    foreach inst $reset_cells { $inst setDoNotTouch 0 }
     reroute_changes $cells_round
 }
 puts "ECO: $rounds rounds, $rerouted nets routed again, [expr {[clock seconds] - $start}] s"

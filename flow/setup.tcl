@@ -394,17 +394,78 @@ proc sram_input_nets {} {
     return [lsort -unique $nets]
 }
 
+proc drives_registers_only {net} {
+    set loads 0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { continue }
+        set master [[$term getInst] getMaster]
+        if {![$master isBlock] && ![$master isSequential]} { return 0 }
+        incr loads
+    }
+    return [expr {$loads > 0}]
+}
+
+# The core reset's tree: the reset input's net and input buffer, the gates
+# on that buffer's net, which form the core reset, and the buffers and
+# inverters behind them up to the first logic gates and registers. Hold
+# repair padded it where it is shared (the input buffer sized to a delay
+# cell and two buffers, about 1.1 ns at the slow corner) for 13 ends of the
+# AXI4-Lite port, and every end behind it paid in setup, the sequencer's
+# context clock gate most (R60). It is held out of hold repair, so that
+# those ends are padded on their own branches. Setup repair, which pads
+# some hold ends of its own, leaves it as well. A net of the tree that
+# drives registers alone stays open, since its registers can be padded
+# nowhere else (layout f of R60 failed on one).
+proc reset_tree {} {
+    set port_net [[$::block findBTerm rst_n] getNet]
+    set nets [list $port_net]
+    set insts {}
+    set front [list $port_net]
+    set level 0
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal] || ![$term isInputSignal]} { continue }
+                set inst [$term getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [$master isSequential]} { continue }
+                if {![single_input_cell $inst] && $level > 1} { continue }
+                if {$inst in $insts} { continue }
+                lappend insts $inst
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        if {![drives_registers_only [$output getNet]]} { lappend nets [$output getNet] }
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+        incr level
+    }
+    list $nets $insts
+}
+
 # Repair after the tree and on the global routes
 # Setup first, then hold, with the delay cells allowed for the hold step only.
+# Hold repair pads only the ends that miss the margin. Left to keep slack in
+# hand at ends that meet it, it padded ends that the routed clocks meet,
+# since the global routes read the core tree up to 0.2 ns later than the
+# routed wires (R59).
 proc repair_setup_and_hold {} {
     repair_design -cap_margin $::design_cap_margin
+    lassign [reset_tree] reset_nets reset_cells
+    foreach net $reset_nets { $net setDoNotTouch 1 }
+    foreach inst $reset_cells { $inst setDoNotTouch 1 }
     repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning
     set pin_nets [sram_input_nets]
     foreach net $pin_nets { $net setDoNotTouch 1 }
     unset_dont_use $::hold_cells
-    repair_timing -hold -hold_margin $::hold_margin
+    repair_timing -hold -hold_margin $::hold_margin -hold_missed_only
     set_dont_use $::hold_cells
-    foreach net $pin_nets { $net setDoNotTouch 0 }
+    foreach net [concat $pin_nets $reset_nets] { $net setDoNotTouch 0 }
+    foreach inst $reset_cells { $inst setDoNotTouch 0 }
     detailed_placement
 }
 
