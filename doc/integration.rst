@@ -250,7 +250,7 @@ Clock tree paths in the views
 The Liberty views give each clock pin's tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` over a range of input slews. The timing model takes
 them over every clock sink, which would put the early SRAM pins in
-``clk``'s minimum (0.713 ns at the slow corner instead of 2.247 ns), so the
+``clk``'s minimum (0.766 ns at the slow corner instead of 2.150 ns), so the
 views step replaces them with the registers' earliest and latest arrival,
 at each slew and for both edges (flow/views.tcl; it first checks that its
 own count over every sink gives the model's figures). These are the
@@ -261,14 +261,14 @@ compares the views with this table):
 ===============  ======  ======  ======  ======
 Clock            Mode    Corner  Min     Max
 ===============  ======  ======  ======  ======
-``clk``          func    slow    2.2467  2.4184
-``clk``          func    fast    0.9007  1.0556
-``clk``          shift   slow    2.2467  2.4184
-``clk``          shift   fast    0.9007  1.0556
-``s_axil_aclk``  func    slow    2.3272  2.3595
-``s_axil_aclk``  func    fast    0.9655  0.9933
-``s_axil_aclk``  shift   slow    2.3272  2.3595
-``s_axil_aclk``  shift   fast    0.9655  0.9933
+``clk``          func    slow    2.1499  2.3118
+``clk``          func    fast    0.8663  1.0094
+``clk``          shift   slow    2.1499  2.3118
+``clk``          shift   fast    0.8663  1.0094
+``s_axil_aclk``  func    slow    2.2231  2.2650
+``s_axil_aclk``  func    fast    0.9182  0.9490
+``s_axil_aclk``  shift   slow    2.2231  2.2650
+``s_axil_aclk``  shift   fast    0.9182  0.9490
 ===============  ======  ======  ======  ======
 
 They are nominal arrivals over the registers, without the constraints'
@@ -295,7 +295,7 @@ arrivals. At another slew, add to each pin's arrival the change of its
 tree's delay between the timed slew and the delivered one, taken from the
 views' ``max_clock_tree_path`` (for the later clock) and
 ``min_clock_tree_path`` (for the earlier), and keep the difference of the
-sums within 0.20 ns. From the views of release 1.7, whose clock tree
+sums within 0.20 ns. From the views of release 1.8, whose clock tree
 paths count the registers only (Clock tree paths in the views, above), the delay that a tree adds over
 its delay at 0.039 ns of slew, for a rising edge, is the same on the early
 and the late path within 1 ps:
@@ -303,18 +303,18 @@ and the late path within 1 ps:
 =====================  ========  ========  ========
 Slew at the pin        0.097 ns  0.174 ns  0.329 ns
 =====================  ========  ========  ========
-``clk``, fast          0.022 ns  0.042 ns  0.070 ns
-``s_axil_aclk``, fast  0.023 ns  0.043 ns  0.070 ns
-``clk``, slow          0.033 ns  0.069 ns  0.126 ns
-``s_axil_aclk``, slow  0.034 ns  0.070 ns  0.126 ns
+``clk``, fast          0.022 ns  0.041 ns  0.069 ns
+``s_axil_aclk``, fast  0.022 ns  0.041 ns  0.067 ns
+``clk``, slow          0.033 ns  0.068 ns  0.124 ns
+``s_axil_aclk``, slow  0.034 ns  0.069 ns  0.125 ns
 =====================  ========  ========  ========
 
-The two trees take a slower edge alike within 1 ps, so equal slews cost
+The two trees take a slower edge alike within 2 ps, so equal slews cost
 nothing (release 1.6's trees differed by 0.015 ns at 0.33 ns). Unequal
 slews cost their difference: a chip that delivers ``s_axil_aclk`` with
-0.33 ns of slew and ``clk`` with 0.04 ns has spent 0.126 ns of the budget
+0.33 ns of slew and ``clk`` with 0.04 ns has spent 0.125 ns of the budget
 at the slow corner before any difference in arrival, and may then let
-``s_axil_aclk`` reach its pin only 0.074 ns after ``clk``.
+``s_axil_aclk`` reach its pin only 0.075 ns after ``clk``.
 
 The ECO stage reports the worst slack between the clocks with the budget
 included (``8_eco_domains.rpt``, the flow's timing of release 1.7's layout
