@@ -105,7 +105,8 @@ needs = ["build/layout/3_pdn.def"]
 # Judged on every staged unit of the routed block after the ECO stage, on
 # its extracted wires, where every stage of the clean layout passes. The
 # fault's 86 registers unbalance the routed clock trees past the flow's
-# stops, so the patch widens those in its copy.
+# stops, and its layout leaves hold and a slew share that the ECO stage
+# cannot restore, so the patch widens those in its copy.
 [[fault]]
 name = "stage_pin_register"
 patch = "tests/faults/stage_pin_register.patch"
