@@ -148,6 +148,25 @@ port's own tolerance for coming early, and to the slew cap at the slow and
 fast corners, in place of the registers' window; the registers keep their
 spread, the two clocks' means and the enables.
 
+Release 1.8 changes three and adds two reports (runs/r59_hold_trace.rst
+and runs/r61_signoff.rst). ``make sram-offsets`` derives the schedule with
+each port's common point as its tap gives it: the clock root's net for a
+port on the SRAM clock trunk, whose arrival at each corner it reads from
+the SRAM port report's clock table (``clock root net``) and fails without,
+and the tap's net for a port on a core net. ``make power-report`` finds the
+clock network by walking each run's netlist from ``clk`` and
+``s_axil_aclk`` through buffers, inverters and clock gates, whatever the
+cells are named, and fails on a missing clock port or a walked cell that
+the power table lacks. ``make clock-tree-report`` gives the clock power by
+part (the core tree by level, the trunk, the port A and port B taps, the
+balance chain and the free tree) and fails on a missing clock port or a
+clock cell without power. ``flow/report_hold_trace.tcl`` writes every
+endpoint's hold under 0.30 ns with its clock arrivals, common path credit
+and data path at the state a stage's hold repair starts from, and
+``scripts/hold_trace.py`` puts every hold cell of a build in a group by
+kind, stage and end and compares builds; it fails on a missing table or a
+line that it cannot read.
+
 They read the placed DEF once the layout has written one (``PLACED_DEF``),
 and the synthesized netlist before that. The first line of each report says
 which design it read. None of them builds anything, so run synthesis or the
@@ -486,6 +505,28 @@ hand, each on a scratch copy of the repository.
        8_eco: u_fifo.u_sram.u_macro/A_BIST_CLK at 0.818 ns is -0.218 ns from
        its planned arrival 1.036 ns at slow (tolerance +0.100/-0.200 ns);
        ...``; the stage fails
+
+   * - SRAM offsets
+     - R54's clock table without the clock root net's rows, in a scratch
+       copy
+     - ``clocks.csv gives no arrival of the clock root net at the fast
+       corner``, exit 2
+   * - SRAM offsets
+     - R54's tables with the clock root net's arrival at the fast corner
+       raised from 0.0828 to 0.3828 ns
+     - the derived schedule differs, ``sram-offsets:
+       flow/sram_clock_schedule.tcl is not what /tmp/bad54 gives``, exit 2
+   * - Power report
+     - a run folder whose netlist names the clock port otherwise
+     - ``no clock input port clk``, exit 1
+   * - Clock tree report
+     - a copy of the routed DEF with the ``clk`` pin renamed
+     - ``the layout has no clock input port clk``, exit 1
+   * - Hold trace
+     - a stage DEF with a foreign line among its components; a trace folder
+       without the tree stage's table
+     - ``6_cts.def:357: unparsed component line``, exit 1; ``missing input
+       .../6_cts_prerepair_hold_trace.csv``, exit 1
 
 What is not checked
 -------------------

@@ -945,6 +945,87 @@ SRAM Liberty and the sign-off's help.
      - The fault tests the stage check and keeps its widened hold stop.
      - tests/faults/stage_pin_register.patch, unchanged; the release run
        (R57).
+   * - 78
+     - Seven port A taps hang on ``clknet_1_0__f_clk``, the level-1 buffer
+       that feeds the whole core tree, so the core registers came 0.08 ns
+       later, the worst setup fell to +0.965 ns, and each tap ran its own
+       wire from that net (R56).
+     - serious
+     - Every port A on the SRAM clock trunk, whose branches leave the clock
+       root's net beside the core tree's first buffer and follow the data
+       flow; offsets derived again from the root's net.
+     - R60 (layouts), R61: no core tree buffer drives a port A, the core
+       registers within 0.02 ns of R49's mean at every corner, every port
+       within its tolerance.
+   * - 79
+     - Hold repair placed 1,647 plain buffers against 510 in R49, and why
+       was not traced.
+     - serious
+     - Traced before any change (R59): the repair kept slack in hand at
+       ends that met its margin, 901 ``buf_1`` in the ECO's one round for
+       35 missed ends, and the global routes read the core tree up to
+       0.2 ns late. Hold repair now pads only missed ends at every stage;
+       the core reset's tree is held out of it.
+     - R59 (trace of R49 and R56), R61 and runs/r61 (the hold cells of
+       the signed-off layout by kind, stage and end).
+   * - 80
+     - The taps came early on the routed wires, most ports 0.04 to 0.41 ns
+       at the slow corner, since long wires behind one or two buffers
+       scale less than the tree between the corners.
+     - minor
+     - Each port A is aimed at its fast-corner plan; the near ports reach
+       it through stage buffers beside their pins, which scale with the
+       tree; the far ports' long legs still come early at the slow corner,
+       within their early tolerance.
+     - R60 (each port's ratio between the corners against its plan's),
+       R61's clock balance check.
+   * - 81
+     - The power report counted the taps as logic, since it grouped a cell
+       under the clock network by its tree buffer's name.
+     - minor
+     - Every cell on a clock path, found by walking the netlist from the
+       clock ports, is counted under the clock network, and the clock tree
+       report gives the trunk's share on its own.
+     - ``make power-report`` and ``make clock-tree-report`` (R59 on R56,
+       R61); seen to fail on a netlist without a clock port.
+   * - 82
+     - Aimed at the slow corner, a lane bank's port A would come late at
+       the fast corner, past its tolerance, since fast hold sets port A's
+       offset.
+     - serious
+     - Port A aimed at its fast-corner plan within the late tolerance of
+       0.06 ns, early at the slow corner within its early tolerance; port
+       B keeps an aim at the slow corner.
+     - R60 and R61: every port A within 0.06 ns late at the fast corner.
+   * - 83
+     - The tree and global route stages repair hold on their own wire
+       estimates, so a trunk that reads late there gets pads at port A that
+       the routed clock supplies.
+     - serious
+     - The trunk is set to the fast plan on the tree stage's own estimate
+       (the router takes no fitted clock wire estimate: it prices clock
+       trunks by their layers); the delay cells at SRAM pins are counted
+       after the tree stage and at the end.
+     - R60 (the fitted estimate tried and without effect), runs/r61: no
+       delay cell pads a port A end after the tree stage or at the end.
+   * - 84
+     - The trunk has little room in the power aim (about 0.159 mW for
+       everything that drives the SRAM clock pins).
+     - moderate
+     - Neighbouring ports share their branch's buffers, each branch leaves
+       the root's net once, and the trunk is priced from the clock tree
+       report.
+     - R61 (clock power by part).
+   * - 85
+     - Choosing port B's tap by power alone would leave out the common
+       clock path that it loses on the trunk.
+     - moderate
+     - Each port B is derived both ways, offset, setup cap and expected
+       delay cells, and keeps the option with fewer cells; taps on core
+       nets sit above the leaves and off the core tree's first buffer's
+       net.
+     - The derivation's port B table (R59's commit, ``make
+       sram-offsets``): the core net for all four lane banks.
 
 Held up under review
 --------------------
@@ -1011,3 +1092,9 @@ the crossings into the twiddle table, whose hold improves and whose setup
 pays, the stage figures, which count from the launching clock, the chip's
 budget counted at the registers, and the sign-off's check of clock
 arrivals on port paths held up.
+
+In the plan for release 1.8, the trunk above every gate, the views' clock
+tree paths and the skew budget counted at the registers, the crossings into
+the twiddle table, the read paths' hold and setup, more loads on the root's
+net within the fanout limit of 8, the +1.0 ns setup aim, which release 1.6
+met on the same tree, and the aim of 1,300 hold cells held up.

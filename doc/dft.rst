@@ -46,10 +46,11 @@ reset, and never on one of the sequencer's issue registers: in R19 chain 1's
 only reset flops were the pass flags, so a pass flag drove ``scan_out[1]``
 1.35 mm away and lengthened the issue nets (runs/r23_drift_trace.rst). A
 stripe without such a flop trades one with its neighbour. The routed
-netlist of the release 1.7 layout (run R56) has 3,755 scan flops, 304 of
-them the memory test's, as releases 1.5 and 1.6 (release 1.4 had 4,274 and
-823). Release 1.7 changes nothing before the clock tree, so its chains are
-R49's, and its chain list is the same file. The figures below are R56's:
+netlist of the release 1.8 layout (run R61) has 3,755 scan flops, 304 of
+them the memory test's, as releases 1.5 to 1.7 (release 1.4 had 4,274 and
+823). Releases 1.7 and 1.8 change nothing before the clock tree, so their
+chains are R49's, and the chain list is the same file. The figures below
+are R61's:
 
 =====  ===============  =====  ================================================
 Chain  Clock            Flops  Last flop
@@ -330,12 +331,13 @@ afterwards          both resets, configuration and tables        tables loaded a
 ==================  ===========================================  ===========================================
 
 Each SRAM port's BIST clock pin shares the net of its clock pin. From
-release 1.7 that net is the port's tap, which runs ahead of the core
-registers by the SRAM clock schedule (the plan, section SRAM clock
-schedule), so the collars' registers beside the BIST pins meet the pins'
-hold by the clock and not by delay cells, except at the lane banks' port B,
-whose offset the write stage's setup caps; those pins keep 50 delay cells
-(R56). The test's function is unchanged.
+release 1.7 that net runs ahead of the core registers by the SRAM clock
+schedule (the plan, section SRAM clock schedule), from release 1.8 on the
+SRAM clock trunk for port A and on a tap of its own for port B, so the
+collars' registers beside the BIST pins meet the pins' hold by the clock
+and not by delay cells, except at the lane banks' port B, whose offset the
+write stage's setup caps; 70 delay cells pad BIST pins, all of them at port
+B (R61). The test's function is unchanged.
 
 Neither covers the macros' internal multiplexers between the functional
 pins and the array. The memory test's own 304 flops are scan flops on the

@@ -444,8 +444,8 @@ most eight pins, the library's fanout limit, and the core tree's skew is
 bounded at 0.10 ns (0.15 ns until release 1.3; the first layouts with the
 memory test spread over 0.23 ns with it). The tree builder takes the twelve
 SRAM clock pins and their twelve BIST clock pins as sinks like the flops;
-from release 1.7 the next step moves each port onto a tap of its own
-(below). Each BIST clock pin must stay on the net of its port's
+from release 1.8 the next step moves every port A onto the SRAM clock
+trunk and every port B onto a tap of its own (below). Each BIST clock pin must stay on the net of its port's
 clock pin, so that the functional clock's arcs time a test. The tree
 builder may end the two on different leaves, and
 ``join_sram_bist_clocks`` then moves the BIST pin to the clock pin's leaf,
@@ -559,6 +559,36 @@ out faster than the placement's estimate of them: on release 1.7's first
 routed layouts the taps arrived 0.08 to 0.27 ns earlier at the slow corner
 than planned (R55).
 
+Release 1.7's taps put seven port A branches on ``clknet_1_0__f_clk``, the
+level-1 buffer that feeds the whole core tree, which made the core
+registers 0.08 ns later (R56). From release 1.8 every port A takes its
+clock from the SRAM clock trunk instead (``build_sram_trunk``). Its three
+branches follow the data flow: west to lane 0's banks, north to lane 1's,
+and through the centre to the FIFO, the twiddle table, the pilot store and
+the carrier map (``sram_trunk_branches`` in ``flow/settings.tcl``). Each
+branch starts with a head buffer on the clock root's net beside the core
+tree's first buffer, so that the trunk leaves the root's net there and no
+core tree buffer drives a port A. Each leg leaves from the branch's buffer
+nearest its SRAM and runs as an L, its corner on the side with less wire
+over the macros, with a buffer at least every 1,000 um and the last at the
+SRAM, outside its halo by the clock pins. Each port ends on a tap beside
+its pins (``sram_clock_tap_N``), behind as many stage buffers
+(``sram_clock_tap_N_stage_K``, ``buf_1``) as its plan needs. On the tree
+stage's estimate, each branch's hop buffers take the smallest size
+(``buf_4`` to ``buf_16``) that brings none of its ports late at the fast
+corner, or else the least late, and each port then takes the count of
+stages and the tap size (``buf_1`` to ``buf_8``) that bring it nearest its
+fast-corner plan within its tolerance and slew caps. The router prices
+clock trunks by the layers they will take, so the estimate of a long leg
+comes close to its route; the far ports came 0.02 to 0.05 ns earlier
+routed than estimated (R60). A first buffer of the trunk's own on the
+root's net, driving all the legs, made the far ports 0.1 ns later than
+the heads do, and a hop every 350 um another 0.1 ns (R60). The lane banks'
+port B keeps a tap of its own on a core net, chosen as above, but never on
+a net that clocks a register directly nor on the root's or the first tree
+buffer's net. The ECO stage sizes each tap and the stage before it on the
+extracted wires.
+
 With the memory test the core registers came out over 0.21 to 0.24 ns at
 the slow corner on the routed wires, each time with a few leaves at either
 end. ``tune_clock_leaves`` sizes the leaf buffers at the two ends on the
@@ -607,33 +637,30 @@ corner, when a gate's enable misses setup, or when an SRAM port's clock
 pins lie later than their planned arrival by more than the schedule's late
 tolerance, earlier by more than the port's early tolerance, or with a
 slower edge than its slew cap (``report_clock_branches``). The report after
-the ECO stage in run R56, on extracted wires (the SRAM rows count the clock
+the ECO stage in run R61, on extracted wires (the SRAM rows count the clock
 and BIST clock pins):
 
 ============  ======  =========  ======  =====  =====  =====  =====
 Clock         Corner  Sinks      Count   Min    Max    Mean   Skew
 ============  ======  =========  ======  =====  =====  =====  =====
-clk           slow    registers  3,531   2.254  2.417  2.335  0.164
-clk           slow    SRAMs      24      0.748  2.014  1.289  1.266
-s_axil_aclk   slow    registers  224     2.329  2.364  2.343  0.035
-clk           typ     registers  3,531   1.386  1.543  1.465  0.157
-clk           typ     SRAMs      24      0.452  1.259  0.808  0.807
-s_axil_aclk   typ     registers  224     1.443  1.478  1.462  0.035
-clk           fast    registers  3,531   0.894  1.043  0.969  0.149
-clk           fast    SRAMs      24      0.284  0.834  0.535  0.550
-s_axil_aclk   fast    registers  224     0.958  0.987  0.976  0.029
+clk           slow    registers  3,531   2.163  2.330  2.246  0.167
+clk           slow    SRAMs      24      0.803  2.155  1.320  1.352
+s_axil_aclk   slow    registers  224     2.226  2.271  2.245  0.045
+clk           typ     registers  3,531   1.333  1.481  1.405  0.148
+clk           typ     SRAMs      24      0.518  1.327  0.828  0.809
+s_axil_aclk   typ     registers  224     1.376  1.417  1.398  0.041
+clk           fast    registers  3,531   0.863  1.001  0.924  0.138
+clk           fast    SRAMs      24      0.357  0.859  0.551  0.503
+s_axil_aclk   fast    registers  224     0.911  0.942  0.930  0.032
 ============  ======  =========  ======  =====  =====  =====  =====
 
-All times are in ns. The means differ by 0.008, 0.003 and 0.007 ns at the
+All times are in ns. The means differ by 0.000, 0.007 and 0.005 ns at the
 slow, typical and fast corners in the flow's timing, and the core registers
-spread over 0.164 ns at the slow corner. Every SRAM port lies within its
+spread over 0.167 ns at the slow corner. Every SRAM port lies within its
 tolerance of its plan at every corner; each port's arrival and offset is in
-doc/integration.rst (Clocks). The core tree's insertion delay is 2.34 ns at
-the slow corner, against 2.25 ns in R49: seven taps hang on
-``clknet_1_0__f_clk``, the ``buf_4`` under the root that feeds the whole
-core tree (8 loads against 2 in R49), and its slower edge delays
-``clknet_leaf_0_clk`` by 0.057 ns and the level-2 nets by 0.088 ns at the
-slow corner.
+doc/integration.rst (Clocks). With the trunk the core tree's insertion
+delay is back at release 1.6's: 2.246 ns at the slow corner against
+2.253 ns in R49 and 2.335 ns in R56.
 
 Timing repair
 -------------
@@ -655,6 +682,20 @@ setup caps their offset. Hold repair may use the kit's delay cells, which cut th
 from about 2,500 buffers to about 600. Repair keeps the logic and its pin
 order (no rebuilt cones, swapped pins or cloned gates), which the
 equivalence checks pair by name.
+
+Hold repair pads only the ends that miss the margin (release 1.8). Left to
+keep slack in hand at ends that meet it, it padded ends that the routed
+clocks meet, since the global routes read the core tree up to 0.2 ns later
+than the routed wires; in R56 the tree and global route stages placed
+1,183 cells, in R61 892 (R59, R61). The core reset's tree, from the reset
+input through its buffer, the gates on that buffer's net and the buffers
+and inverters behind them, is held out of setup and hold repair
+(``reset_tree`` in ``flow/setup.tcl``), so that the AXI4-Lite ends that
+need the reset's hold are padded on their own branches. Padded on the
+shared tree, about 1.1 ns at the slow corner, it made the reset input into
+the sequencer's context clock gate the block's worst setup path (R60,
+layout d). A net of the tree that drives registers alone stays open, since
+those registers can be padded nowhere else.
 
 Every bank pin has long paths and a short one that meet in the last gate
 before the pin (the upper result through the swap and write select, the
@@ -788,6 +829,14 @@ the twiddle table's pins that the table loads reach from the other clock,
 and the lane banks' port B, whose write stage reaches ``B_DIN`` through
 its last gate with up to 86.5% of the period, so that a pad on the pin's
 net would delay that path as well. Port B keeps 72 delay cells (R56).
+
+From release 1.8 the stage's hold repair pads only the ends that miss the
+margin, with the core reset's tree held out of its setup and hold repair
+as at the earlier stages (Timing repair). On R56's routed block the repair
+had put 901 ``buf_1`` on 35 missed ends and about 550 that met (R59). On
+R61's block the first check read +0.061 ns of hold and +1.009 ns of setup;
+round 1 padded its 52 missed ends with 51 cells (+0.123 ns), round 2 one
+end with 2 (+0.126 ns), with no cell set by hand and setup unchanged.
 
 The stage writes ``8_eco.odb``, its DEF, netlists and SPEF, and
 ``reports/8_eco.rpt`` with the slack before and after and every cell that

@@ -3,19 +3,21 @@ Integration notes
 
 Blowhole-DEM is delivered as one flat hard macro, ``blowhole_dem``. This page
 gives what the chip level needs to place, connect, time, power and test it.
-Figures come from the routed block of run R56 (runs/r56_signoff.rst),
-release 1.7's layout, where a paragraph names R56, and from the runs of
-earlier releases where they name those: R49 (runs/r49_signoff.rst,
-release 1.6), R43 (runs/r43_signoff.rst, release 1.5), R36
-(runs/r36_signoff.rst, release 1.4) and R26 (runs/r26_signoff.rst,
-release 1.3). Release 1.7 is the block of R56, rebuilt from a clean clone
-in the release run R57 (runs/r57_release.rst). It has release 1.5's RTL,
-ports, registers and timing arcs and release 1.6's constraints and skew
-budget between the two clock pins; its SRAM clocks run ahead of the
-registers by a schedule (Clocks). Release 1.6 was the block of R49,
-rebuilt in R53, release 1.5 the block of R43, rebuilt in R44, and release
-1.4 the block of R36, rebuilt in R37. Release 1.3 was the block of R26
-with R27's fill, rebuilt in R29; release 1.2 the block of R19, rebuilt in
+Figures come from the routed block of run R61 (runs/r61_signoff.rst),
+release 1.8's layout, where a paragraph names R61, and from the runs of
+earlier releases where they name those: R56 (runs/r56_signoff.rst,
+release 1.7), R49 (runs/r49_signoff.rst, release 1.6), R43
+(runs/r43_signoff.rst, release 1.5), R36 (runs/r36_signoff.rst, release
+1.4) and R26 (runs/r26_signoff.rst, release 1.3). Release 1.8 is the block
+of R61, rebuilt from a clean clone in the release run R63
+(runs/r63_release.rst). It has release 1.5's RTL, ports, registers and
+timing arcs, release 1.6's constraints and skew budget between the two
+clock pins and release 1.7's SRAM clock schedule; its SRAM ports take their
+clocks from a trunk of their own (Clocks). Release 1.7 was the block of
+R56, rebuilt in R57, release 1.6 the block of R49, rebuilt in R53, release
+1.5 the block of R43, rebuilt in R44, and release 1.4 the block of R36,
+rebuilt in R37. Release 1.3 was the block of R26 with R27's fill, rebuilt
+in R29; release 1.2 the block of R19, rebuilt in
 R21; release 1.1 that of R13 and release 1.0 that of R08.
 
 Views
@@ -50,23 +52,23 @@ View                               Where       Contents
 ``make handoff`` rebuilds every view from the committed sources, and
 ``make update-views`` copies the committed ones from a build into
 ``views/``. ``make signoff`` then checks them (the sign-off's ``rebuilt``
-check). The build products of release run R57 had these checksums:
+check). The build products of release run R63 had these checksums:
 
 =================================  ================================================================
 File in build/views/               SHA-256
 =================================  ================================================================
-``blowhole_dem.gds``               ``c94e05031bd621ea1398f143e96ce8a4fcfb09255911e566d98b0436e608bf7a``
-``blowhole_dem.v``                 ``beb63afc772bdd6d19c0691087ed60fe58af6461fe7061c4dfcc319aa9334acf``
-``blowhole_dem_power.v``           ``4a137be466aae2aaaa5805f728a9fd3e35d7a68b24e8fcd17270fc4bbe938752``
-``blowhole_dem_slow.spef``         ``f1fcc2b16890671d5a9f6748ca2d98902fa13d5e038977ef565015dfd5ca7daf``
-``blowhole_dem_fast.spef``         ``23505f74abd36d59bdbfeb4142d22aef428fe13b83f33ec0c620ff9dd8cf0ce1``
+``blowhole_dem.gds``               ``5f09d3044ab8cfeb408c46372264d76c251fbc30814011f55ed7349a4eea24a9``
+``blowhole_dem.v``                 ``88fd3196b7d5259c75713c95e5c9efd920a55c8b8a005944c8caa81e0adff6a2``
+``blowhole_dem_power.v``           ``78b0d3812bfcb939a0263c8e41bc2de036b67a8404012cf5aaee2dd88b416516``
+``blowhole_dem_slow.spef``         ``02f440009c544349ee589f3d61333c93d3f931aea14705a84a5870f57eb168ad``
+``blowhole_dem_fast.spef``         ``d9201ddb0ac9dfee0d86e0472cfe3fbab72ab38f23ff4cc35ff650307a55323f``
 =================================  ================================================================
 
 The GDS is written without dates in its headers, so its checksum names the
-layout, not one build: the working build of R56 and the release build of
-R57 gave the same GDS, netlists and SPEF, byte for byte. The flow
+layout, not one build: the working build of R61 and the release build of
+R63 gave the same GDS, netlists and SPEF, byte for byte. The flow
 checks every GDS it writes for dated headers (``flow/check_gds_dates.py``).
-Release 1.6's GDS was ``9336e58a...``, release 1.5's ``8b30c4ce...``, release 1.4's ``31c2e9de...``,
+Release 1.7's GDS was ``c94e0503...``, release 1.6's ``9336e58a...``, release 1.5's ``8b30c4ce...``, release 1.4's ``31c2e9de...``,
 release 1.3's ``8144c7f8...`` and release 1.2's ``87fb0b27...``.
 
 Each Liberty view was written in a session of its own, from its mode's SDC
@@ -129,10 +131,10 @@ chip's to fill.
 The block's timing assumed exactly its own fill. The flow's extraction
 counts it (1.2% more net capacitance), and ``make fill-timing`` times the
 block with it, and with it taken as grounded metal as an upper bound, at
-both corners in both modes, with no limit missed (setup +0.867 ns at the
-slow corner and hold +0.147 ns at the fast corner with the fill grounded in
-R56, in the flow's timing, which read the setup 0.07 to 0.11 ns below the
-sign-off's on R49 and R56). The sign-off's own extraction leaves DEF fill
+both corners in both modes, with no limit missed (setup +1.000 ns at the
+slow corner and hold +0.124 ns at the fast corner with the fill grounded in
+R61, in the flow's timing, which read the setup 0.06 to 0.11 ns below the
+sign-off's on R49, R56 and R61). The sign-off's own extraction leaves DEF fill
 out, so the sign-off's timing is that of the block without fill, which
 differs from it by a few picoseconds. TopMetal2 fill over the block lies
 above the supply straps only and changes no signal's timing.
@@ -140,8 +142,8 @@ above the supply straps only and changes no signal's timing.
 The kit's density rules judge 800 um windows as well as the whole chip.
 Inside the block's nine windows that lie wholly inside the L, the block
 meets the window rules for Activ and Metal1 to Metal5 with its fill
-(runs/r27_density.rst; ``make check-density-windows`` on release 1.7's
-GDS in R58). The chip must meet the rules that the block cannot:
+(runs/r27_density.rst; ``make check-density-windows`` on release 1.8's
+GDS in R64). The chip must meet the rules that the block cannot:
 the chip-wide minima (Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
 TopMetal2; the block's straps give TopMetal1 17.1% over the L), TopMetal2
 in every window, and every window that overlaps the notch or the block's
@@ -186,21 +188,23 @@ end at the same mean insertion delay, within 0.02 ns at every corner.
 =====================  ======  =================  ======  ======
 Clock, sinks           Corner  Insertion delay    Mean    Skew
 =====================  ======  =================  ======  ======
-``clk``, registers     slow    2.254 to 2.417 ns  2.335   0.164
-``clk``, SRAMs         slow    0.748 to 2.014 ns  1.289   1.266
-``s_axil_aclk``        slow    2.329 to 2.364 ns  2.343   0.035
-``clk``, registers     typ     1.386 to 1.543 ns  1.465   0.157
-``clk``, SRAMs         typ     0.452 to 1.259 ns  0.808   0.807
-``s_axil_aclk``        typ     1.443 to 1.478 ns  1.462   0.035
-``clk``, registers     fast    0.894 to 1.043 ns  0.969   0.149
-``clk``, SRAMs         fast    0.284 to 0.834 ns  0.535   0.550
-``s_axil_aclk``        fast    0.958 to 0.987 ns  0.976   0.029
+``clk``, registers     slow    2.163 to 2.330 ns  2.246   0.167
+``clk``, SRAMs         slow    0.803 to 2.155 ns  1.320   1.352
+``s_axil_aclk``        slow    2.226 to 2.271 ns  2.245   0.045
+``clk``, registers     typ     1.333 to 1.481 ns  1.405   0.148
+``clk``, SRAMs         typ     0.518 to 1.327 ns  0.828   0.809
+``s_axil_aclk``        typ     1.376 to 1.417 ns  1.398   0.041
+``clk``, registers     fast    0.863 to 1.001 ns  0.924   0.138
+``clk``, SRAMs         fast    0.357 to 0.859 ns  0.551   0.503
+``s_axil_aclk``        fast    0.911 to 0.942 ns  0.930   0.032
 =====================  ======  =================  ======  ======
 
 From release 1.7 the SRAMs' clock pins run ahead of the registers by a
 schedule (doc/plan.rst, SRAM clock schedule), so that the SRAMs' input hold
-is met by the clock: each port's clock pin, with its BIST clock pin, on a
-tap of its own above every clock gate. The two clocks are balanced on
+is met by the clock. From release 1.8 every port A's clock and BIST clock
+pins hang on the SRAM clock trunk, which leaves the clock root's net beside
+the core tree's first buffer, and every lane bank's port B on a tap of its
+own on a core net; all of them sit above every clock gate. The two clocks are balanced on
 their registers, and the skew budget below counts at the registers only.
 Each port's clock arrival in ns, and in brackets how far ahead of
 ``clk``'s registers' mean it is and how far the schedule plans it:
@@ -208,18 +212,18 @@ Each port's clock arrival in ns, and in brackets how far ahead of
 ==============================  ======================  ======================  ======================
 SRAM port                       slow                    typ                     fast
 ==============================  ======================  ======================  ======================
-FIFO, A                         0.817 (1.518; 1.341)    0.522 (0.943; 0.827)    0.355 (0.614; 0.525)
-lane 0 bank 0, A                1.098 (1.237; 1.098)    0.712 (0.753; 0.701)    0.488 (0.481; 0.465)
-lane 0 bank 0, B                1.896 (0.439; 0.319)    1.188 (0.277; 0.219)    0.791 (0.178; 0.152)
-lane 0 bank 1, A                1.241 (1.094; 1.053)    0.788 (0.677; 0.666)    0.534 (0.435; 0.436)
-lane 0 bank 1, B                2.014 (0.321; 0.184)    1.259 (0.206; 0.127)    0.834 (0.135; 0.085)
-lane 1 bank 0, A                1.131 (1.204; 1.084)    0.733 (0.732; 0.697)    0.510 (0.459; 0.474)
-lane 1 bank 0, B                1.752 (0.583; 0.458)    1.078 (0.387; 0.309)    0.698 (0.271; 0.222)
-lane 1 bank 1, A                1.217 (1.118; 1.016)    0.770 (0.695; 0.654)    0.515 (0.454; 0.443)
-lane 1 bank 1, B                1.835 (0.500; 0.245)    1.145 (0.320; 0.176)    0.759 (0.210; 0.132)
-pilot store, A                  0.748 (1.587; 1.206)    0.452 (1.013; 0.770)    0.284 (0.685; 0.514)
-carrier map, A                  0.955 (1.380; 1.094)    0.582 (0.883; 0.701)    0.366 (0.603; 0.470)
-twiddle table, A                0.770 (1.565; 1.151)    0.465 (1.000; 0.744)    0.292 (0.677; 0.510)
+FIFO, A                         0.803 (1.442; 1.396)    0.518 (0.888; 0.861)    0.357 (0.568; 0.547)
+lane 0 bank 0, A                1.048 (1.197; 1.152)    0.668 (0.737; 0.735)    0.453 (0.471; 0.487)
+lane 0 bank 0, B                1.904 (0.341; 0.319)    1.186 (0.219; 0.219)    0.785 (0.139; 0.152)
+lane 0 bank 1, A                1.123 (1.122; 1.108)    0.702 (0.703; 0.700)    0.467 (0.458; 0.458)
+lane 0 bank 1, B                2.155 (0.091; 0.184)    1.327 (0.078; 0.127)    0.859 (0.065; 0.085)
+lane 1 bank 0, A                1.026 (1.220; 1.139)    0.675 (0.730; 0.731)    0.476 (0.449; 0.496)
+lane 1 bank 0, B                1.792 (0.454; 0.458)    1.105 (0.300; 0.309)    0.718 (0.206; 0.222)
+lane 1 bank 1, A                1.016 (1.229; 1.071)    0.666 (0.739; 0.688)    0.467 (0.457; 0.465)
+lane 1 bank 1, B                2.025 (0.221; 0.245)    1.249 (0.156; 0.176)    0.809 (0.116; 0.132)
+pilot store, A                  0.974 (1.272; 1.261)    0.605 (0.800; 0.804)    0.398 (0.526; 0.536)
+carrier map, A                  1.063 (1.183; 1.149)    0.661 (0.744; 0.735)    0.437 (0.488; 0.492)
+twiddle table, A                0.908 (1.337; 1.195)    0.576 (0.829; 0.772)    0.391 (0.533; 0.527)
 ==============================  ======================  ======================  ======================
 
 The block gates its own clocks. 25 clock gates (``sg13g2_slgcp_1``, 22 on
@@ -237,9 +241,9 @@ below. In scan shift every gate is held open by ``scan_en`` (its test
 enable), and every gate is open while a reset that its registers take is
 asserted, so reset and scan need nothing from the chip.
 
-These are the project's clock report after the ECO stage of release 1.7's
+These are the project's clock report after the ECO stage of release 1.8's
 layout (``build/layout/reports/8_eco_clocks.rpt`` and
-``8_eco_clock_branches.rpt``, run R56), each sink's arrival taken midway
+``8_eco_clock_branches.rpt``, run R61), each sink's arrival taken midway
 between its early and late value, with the clock pins driven as by
 ``sg13g2_buf_4``, as the SDC states. The SRAM rows count the SRAMs' clock
 and BIST clock pins, which share a net at each port.
@@ -317,24 +321,25 @@ at the slow corner before any difference in arrival, and may then let
 ``s_axil_aclk`` reach its pin only 0.075 ns after ``clk``.
 
 The ECO stage reports the worst slack between the clocks with the budget
-included (``8_eco_domains.rpt``, the flow's timing of release 1.7's layout
-on extracted wires, R56):
+included (``8_eco_domains.rpt``, the flow's timing of release 1.8's layout
+on extracted wires, R61):
 
 ==========================  ======  ==========  =========
 Paths                       Corner  Setup (ns)  Hold (ns)
 ==========================  ======  ==========  =========
-``clk`` to ``s_axil_aclk``  slow    1.761       1.119
-``clk`` to ``s_axil_aclk``  typ     3.277       0.573
-``clk`` to ``s_axil_aclk``  fast    4.124       0.256
-``s_axil_aclk`` to ``clk``  slow    2.281       0.930
-``s_axil_aclk`` to ``clk``  typ     5.268       0.490
-``s_axil_aclk`` to ``clk``  fast    6.831       0.249
+``clk`` to ``s_axil_aclk``  slow    2.239       0.801
+``clk`` to ``s_axil_aclk``  typ     3.602       0.379
+``clk`` to ``s_axil_aclk``  fast    4.346       0.133
+``s_axil_aclk`` to ``clk``  slow    2.389       0.744
+``s_axil_aclk`` to ``clk``  typ     5.223       0.354
+``s_axil_aclk`` to ``clk``  fast    6.779       0.155
 ==========================  ======  ==========  =========
 
 The shift mode gives the same hold. The hold above is what is left after
-the budget, so the chip's 0.20 ns is covered with at least 0.249 ns to
-spare in the flow's timing (R56; 0.171 ns in R49). At sign-off every path
-keeps +0.147 ns of hold at the fast corner, crossings included. Up to release 1.5 the chip had no budget but
+the budget, so the chip's 0.20 ns is covered with at least 0.133 ns to
+spare in the flow's timing (R61; 0.249 ns in R56, 0.171 ns in R49). At
+sign-off every path keeps +0.121 ns of hold at the fast corner, crossings
+included. Up to release 1.5 the chip had no budget but
 the fast-corner hold of the crossings less the ECO's margin: 0.09 and
 0.10 ns in release 1.5, 0.17 and 0.11 ns in release 1.4. The top's own
 flops that talk to the block should be balanced to the block's registers,
@@ -476,17 +481,18 @@ macros' internal multiplexers between the functional pins and the array.
 
 A test accesses every SRAM in every cycle, and each test read loads the
 function's read register of its SRAM, so the logic behind those registers
-switches too. Over its own window a test draws 37.005 mW at the typical
-corner (``make test-power``, R56; 37.06 mW in release 1.6, 37.42 mW in
-release 1.5, 38.40 mW in release 1.4), of which the SRAMs take 29.02 mW,
-the registers 3.66 mW and the clock network 2.56 mW; the
+switches too. Over its own window a test draws 37.072 mW at the typical
+corner (``make test-power``, R61; 37.005 mW in release 1.7, 37.06 mW in
+release 1.6, 37.42 mW in release 1.5, 38.40 mW in release 1.4), of which
+the SRAMs take 29.01 mW, the registers 3.63 mW and the clock network,
+every cell on a clock path, 2.86 mW; the
 power analysis undercounts the two-port banks as noted under Power, most
 of all here, since a test uses both ports of every bank. The static drop
 at that power, fed only at the chip's TopMetal2 crossings as for the busy
-window, is 0.034% on VDD (0.41 mV, at the pilot store's pins) and 0.032%
-on VSS (``make test-supply``, R56), against the specification's 3% and the
+window, is 0.034% on VDD (0.41 mV, at the pilot store's pins) and 0.033%
+on VSS (``make test-supply``, R61), against the specification's 3% and the
 block's 1% aim. A test is shorter and draws less than a symbol's busy
-phase (56.9 mW), so it sets no new peak for the chip's supply.
+phase (57.0 mW), so it sets no new peak for the chip's supply.
 
 The testbench's memory test runs the carrier map on a model of the
 project's own with one stuck bit (doc/verification.rst). That model serves
@@ -497,21 +503,22 @@ Power
 -----
 
 The sustained workload (four continuous 2,048-point symbols at three
-segments, one beat in 49 cycles) draws 5.593 mW at the typical corner over
-the whole run (``make power-report``, R56's layout), of which 1.47 mW is
-the clock network, 1.66 mW the registers, 0.99 mW the logic and 1.46 mW
-the SRAMs. Release 1.6 drew 5.472 mW (R49), release 1.5 5.613 mW (R43),
-release 1.4 5.726 mW (R36), release 1.3 5.594 mW (R26) and release 1.1
-12.265 mW (R16) on the same workload; release 1.7's aim was 5.527 mW
-(README, Open). The draw depends on the phase, because the gates shut
+segments, one beat in 49 cycles) draws 5.684 mW at the typical corner over
+the whole run (``make power-report``, R61's layout), of which 1.77 mW is
+the clock network (every cell on a clock path, the SRAM clock trunk and
+taps included), 1.66 mW the registers, 0.79 mW the logic and 1.46 mW the
+SRAMs. Release 1.7 drew 5.593 mW (R56), release 1.6 5.472 mW (R49),
+release 1.5 5.613 mW (R43), release 1.4 5.726 mW (R36), release 1.3
+5.594 mW (R26) and release 1.1 12.265 mW (R16) on the same workload;
+release 1.8's aim was 5.527 mW (README, Open). The draw depends on the phase, because the gates shut
 most of the registers while the block only loads:
 
 ==========================  ==========  ============  ============  ============
-Phase                       Time share  R56 (mW)      R49 (mW)      R43 (mW)
+Phase                       Time share  R61 (mW)      R56 (mW)      R49 (mW)
 ==========================  ==========  ============  ============  ============
-load, between symbols         84.5 %         2.944         2.814         2.951
-busy, passes and sweeps       11.5 %        56.924        56.878        57.054
-setup, table writes            4.0 %         2.801         2.662         2.799
+load, between symbols         84.5 %         3.041         2.944         2.814
+busy, passes and sweeps       11.5 %        56.969        56.924        56.878
+setup, table writes            4.0 %         2.899         2.801         2.662
 ==========================  ==========  ============  ============  ============
 
 The memory test's own cells draw 0.003 mW over the workload's whole run
@@ -520,20 +527,22 @@ The memory test's own cells draw 0.003 mW over the workload's whole run
 289 compare gates and the 92 buffers of its gated clock branch under
 0.001 mW), since its gate stays shut and the compare's AND gates with it;
 release 1.5's figure of 0.019 mW was the workload's rise over release 1.3,
-not the test's own cells. The free part of the core clock tree draws
-1.254 mW (``make clock-tree-report``, R56: 118 repeaters, 71 of them
-leaves, a leaf being a repeater that drives a sink, that is a flop, a
-clock gate or an SRAM clock pin; 185 flops, 22 gates and the 24 SRAM clock
-pins on it), against 1.127 mW in R49 and 1.240 mW in R43: the twelve tap
-buffers that drive the SRAM clock pins take 0.106 mW, with 2,609 um of
-wire, and all sixteen tap buffers 0.216 mW.
+not the test's own cells. ``make clock-tree-report`` gives the clock power
+by part (R61): the core tree 1.024 mW (99 buffers, levels 0 to 9; R56
+1.051 mW), the SRAM clock trunk 0.216 mW (13 buffers, 5,348 um of wire),
+the port A taps with their stage buffers 0.066 mW and the port B taps
+0.057 mW. The free part of ``clk``'s tree, every repeater before the
+gates, the trunk and taps included, draws 1.363 mW (132 repeaters, 71 of
+them leaves, a leaf being a repeater that drives a sink, that is a flop, a
+clock gate or an SRAM clock pin), against 1.254 mW in R56 and 1.127 mW in
+R49.
 
 The delay cells that pad the paths between the clocks switch only when
 the AXI4-Lite bus moves, which the workload above does not show. With
-every bit changing, they take 0.19 pJ for a table write, 0.50 pJ for a
-read and at most 2.05 pJ for a coefficient write, so at most 0.034 mW at
-back-to-back transfers and nothing while the bus is idle (R56; R49: 1.31,
-0.47 and 3.21 pJ, 0.054 mW).
+every bit changing, they take 0.18 pJ for a table write, 0.22 pJ for a
+read and at most 2.03 pJ for a coefficient write, so at most 0.034 mW at
+back-to-back transfers and nothing while the bus is idle (R61; R56: 0.19,
+0.50 and 2.05 pJ; R49: 1.31, 0.47 and 3.21 pJ, 0.054 mW).
 
 A chip-level budget should take the busy phase's 57 mW as the block's peak,
 held for about 12,700 core cycles (127 us) of every 103,500 at this rate,
@@ -555,16 +564,17 @@ sign-off judged the block's static drop on that feed alone: ideal sources
 at the 1,596 VDD and 1,587 VSS crossings, with the stripes' phase taken
 from the block's lower edge as the platform's grid puts them from its core,
 and the busy window's power (56.9 mW). The worst drop is 0.044% on VDD
-(0.53 mV, at the twiddle table's pins) and 0.032% on VSS (R56, as in R49;
+(0.53 mV, at the twiddle table's pins) and 0.033% on VSS (R61; 0.044%
+and 0.032% in R56 and R49;
 0.044% and 0.035% in R43, 0.044% and 0.023% in R26). The
 specification allows 3% per rail, and the drops of the levels add: the
 chip's own drop from its supply down to the crossings comes on top of the
 block's 0.044%, and the block keeps its own share under 1%. With every
 strap fed along its length the busy window's drop is 0.0437% on VDD and
-0.032% on VSS (``make supply-report``, R56; 0.0437% on VDD in R43), so
-the stripes' phase against the block changes it little. Over the whole
-workload run (5.593 mW) the drop is 0.032% on VSS and 0.024% on VDD fed
-at the crossings, and 0.031% and 0.024% with every strap fed.
+0.033% on VSS (``make supply-report``, R61; 0.0437% on VDD in R56 and
+R43), so the stripes' phase against the block changes it little. Over the
+whole workload run (5.684 mW) the drop is 0.033% on VSS and 0.029% on VDD
+fed at the crossings, and 0.033% and 0.029% with every strap fed.
 
 Clone record
 ------------

@@ -965,3 +965,89 @@ clocks' means within 0.008 ns. The read paths out of the SRAMs gained 0.8 to
 buffers and wire on the ungated tree draw 0.216 mW, and the leaves that
 they emptied gave back 0.104 mW. Hold repair also placed 1,647 plain
 buffers, against 510 in release 1.6 (README, Open).
+
+SRAM clock trunk and hold repair
+--------------------------------
+
+Release 1.8 changes no function, constraint or placement. It keeps release
+1.7's SRAM clock schedule and recovers the power, setup and area that the
+taps cost, at their causes.
+
+Release 1.7 hung seven port A taps on ``clknet_1_0__f_clk``, the level-1
+buffer that feeds the whole core tree, so the core registers came 0.08 ns
+later and the worst setup fell from +1.070 to +0.965 ns, and each tap ran
+its own wire from that net, up to 1,520 um (R56). Hold repair placed 1,647
+plain buffers against release 1.6's 510. The trace of both releases before
+each stage's repair (R59) found the buffers' cause in the repair itself:
+unless told to pad only the ends that miss the margin, it also keeps slack
+in hand at ends that meet it, and the ECO's one hold round put 901
+``buf_1`` on 35 missed ends and about 550 scan and data inputs that met.
+The global routes read the core tree up to 0.2 ns later than the routed
+wires, which made the global route stage pad ends that routing meets.
+
+Every port A now takes its clock from the SRAM clock trunk, which leaves
+the clock root's net beside the core tree's first buffer, so no core tree
+buffer drives a port A and ``clknet_1_0__f_clk`` drives what it drove in
+release 1.6. Three branches follow the data flow: west to lane 0's banks,
+north to lane 1's, and through the centre to the FIFO, the twiddle table,
+the pilot store and the carrier map. Each branch starts with a head buffer
+on the root's net, each leg leaves from its branch's buffer nearest the
+next SRAM with a buffer at least every 1,000 um, and each port ends on a
+tap beside its pins behind as many stage buffers as its fast-corner plan
+needs. The buffers are clock buffers only (``buf_1`` to ``buf_16``), above
+every gate, with the fanout limit of 8. Port B keeps a tap on a core net
+near its macro, above the leaves and off the core tree's first buffer's
+net: derived both ways, the core net leaves fewer delay cells at every
+lane bank (45 to 80 against 57 to 119), since it keeps the common clock
+path with the write stage.
+
+The offsets are derived again with each port's real common point, the
+root's net for the trunk, which asks 0.02 to 0.05 ns more of port A
+(scripts/derive_sram_offsets.py, checked by ``make sram-offsets``). Port A
+is aimed at its fast-corner plan, which its hold sets, and comes early at
+the slow corner within its setup's room. The far ports can be reached only
+by long legs, whose delay grows less than the tree's from the fast to the
+slow corner (2.2 to 2.3 times against 2.4), so they come up to 0.15 ns
+early at the slow corner. The near ports' stage buffers grow with the
+tree. Lane 1 bank 0's port A is the latest, 0.04 ns behind its plan at the
+fast corner against a tolerance of 0.06 ns, since its leg goes round the
+pilot store and the FIFO.
+
+Hold repair pads only the ends that miss its margin, at every stage, with
+the margins unchanged (0.125 ns, and the ECO's 0.9 ns of setup). The core
+reset's tree (the reset input, its input buffer, the gates that form the
+core reset and the buffers and inverters behind them) is held out of hold
+repair, as the SRAM pins' nets are. Padded where it is shared, it delayed
+every end behind it by about 1.1 ns at the slow corner for the sake of 13
+AXI4-Lite ends, and the reset input's setup into the sequencer's context
+clock gate became the block's worst path (R60). Those ends are now padded
+on their own branches.
+
+=================================================  ===============================
+Item                                               Aim
+=================================================  ===============================
+Hold cells in all (delay cells and buffers)        1,300 or fewer
+Delay cells                                        620 or fewer, none set by hand
+ECO hold round                                     150 cells or fewer, two rounds
+                                                   at most
+Core registers' mean insertion delay               within 0.02 ns of release 1.6's
+                                                   at every corner
+Setup at sign-off, slow corner                     +1.0 ns, with the ECO's 0.9 ns
+                                                   margin met in the flow
+Hold at sign-off, fast corner, both modes          +0.10 ns
+Workload power                                     5.527 mW or less, aiming at
+                                                   5.472 mW
+Everything else                                    as release 1.7
+=================================================  ===============================
+
+Release 1.8's layout (R60, layout g, signed off in R61 and rebuilt in the
+release run R63) met every aim above but the workload's power: 949 hold
+cells in all (332 delay cells, none set by hand), the ECO's hold rounds 53
+cells in two rounds, the core registers' mean within 0.018 ns of release
+1.6's at every corner, setup +1.071 ns and hold +0.121 ns at the fast
+corner in both modes at sign-off, every SRAM port within its tolerance and
+every port A within 0.047 ns of its fast plan. The workload drew 5.684 mW
+against 5.527 mW: the core tree came back below release 1.7's, but what
+drives the SRAM clock pins draws 0.339 mW, the trunk 0.216 mW of it with
+5,348 um of routed wire, against the budget of about 0.159 mW, and the far
+ports' legs leave little to save (README, Open).

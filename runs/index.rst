@@ -765,3 +765,46 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0 (862 rules, extra rules included)
      - R56's layout
      - r58_density_and_extra_drc.rst
+   * - R59
+     - 4438f7d (layouts), 7be3cf0 (trace)
+     - releases 1.6's and 1.7's layouts rebuilt and their hold repair
+       traced before each stage's repair: every hold cell by kind, stage
+       and end; the ECO's 901 ``buf_1`` in R56 padded ends that met the
+       margin; R56's SRAM clocks by stage and its clock power by part
+     - 51,290 / 51,570
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - R49's and R56's layouts
+     - r59_hold_trace.rst
+   * - R60
+     - 764fbd9 to c7f79eb
+     - release 1.8's trials and layouts a to g: the SRAM clock trunk (a
+       failed on lane 0 bank 0's port A, b on lane 1 bank 0's), c and d
+       signed off at +0.933 and +0.952 ns on the reset input's path, f
+       stalled on a register behind the held reset tree; g closed
+     - 50,429 (g)
+     - +1.009 (flow, g)
+     - 0
+     - +0.126 (fast, flow, g)
+     - none
+     - 0 (g)
+     - 689,047 (cells, g)
+     - r60_release_1_8_layouts.rst
+   * - R61
+     - c7f79eb, views d0cce05, record a4ed890
+     - sign-off of release 1.8's layout (R60 g), ``make signoff
+       SIGNOFF_FLAGS=--record``: SIGNOFF PASS (31 checks), every own check
+       passes; 949 hold cells, 53 in the ECO's hold rounds; every SRAM
+       port within its plan's tolerance; workload 5.684 mW (aim 5.527 mW
+       missed)
+     - 50,429
+     - +1.071 (sign-off)
+     - 0
+     - +0.282 (slow), +0.121 (fast, sign-off, both modes)
+     - none
+     - 0
+     - 689,050 (cells)
+     - r61_signoff.rst
