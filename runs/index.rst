@@ -808,3 +808,46 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0
      - 689,050 (cells)
      - r61_signoff.rst
+   * - R62
+     - a4ed890
+     - release 1.8 from a clean clone, ``make signoff
+       SIGNOFF_FLAGS=--release``: every check but ``faults`` passed (5 of
+       6); the planted fault ``stage_pin_register`` lost its build to a
+       slew share at the twiddle table's ``A_ADDR[7]`` in its own layout;
+       GDS equal to R61's
+     - 50,429
+     - +1.071 (sign-off)
+     - 0
+     - +0.282 (slow), +0.121 (fast, sign-off)
+     - none
+     - 0
+     - R61's layout, byte for byte
+     - r62_release_attempt.rst
+   * - R63
+     - 4d2926e
+     - release 1.8 from a clean clone, ``make signoff
+       SIGNOFF_FLAGS=--release``: SIGNOFF PASS with the release bars (32
+       checks, lock, faults 6 of 6); every own check passes; GDS equal to
+       R61's
+     - 50,429
+     - +1.071 (sign-off)
+     - 0
+     - +0.282 (slow), +0.121 (fast, sign-off)
+     - none
+     - 0
+     - R61's layout, byte for byte
+     - r63_release.rst
+   * - R64
+     - c7f79eb (layout)
+     - ``make density`` and ``make drc-extra-rules`` on release 1.8's GDS:
+       the density deck's 40 markers all over the notch or chip-wide
+       (``make check-density-windows`` 4 passed); 862 extra rules, no
+       marker
+     - 50,429
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0 (862 rules, extra rules included)
+     - R61's layout
+     - r64_density_and_extra_drc.rst

@@ -109,22 +109,22 @@ estimate and on the routed wires at the ECO, in ns, and the ratio of its
 routed arrival at the slow corner to that at the fast one against its
 plan's (the core registers' is 2.41):
 
-==============================  ================  ================  =======  ======
-Port                            tree, fast/slow   routed, fast/slow  ratio   plan
-==============================  ================  ================  =======  ======
-FIFO A                          -0.046 / -0.073   -0.089 / -0.178   2.30     2.24
-lane 0 bank 0 A                 +0.069 / -0.037   -0.016 / -0.140   2.25     2.45
-lane 0 bank 0 B                 +0.042 / -0.019   -0.026 / -0.120   2.40     2.47
-lane 0 bank 1 A                 +0.057 / +0.061   +0.001 / -0.042   2.32     2.41
-lane 0 bank 1 B                 +0.017 / -0.042   -0.050 / -0.137   2.41     2.43
-lane 1 bank 0 A                 +0.060 / -0.075   +0.015 / -0.120   2.22     2.53
-lane 1 bank 0 B                 +0.050 / +0.027   -0.049 / -0.125   2.51     2.51
-lane 1 bank 1 A                 +0.050 / -0.061   -0.011 / -0.102   2.36     2.51
-lane 1 bank 1 B                 -0.012 / -0.132   -0.078 / -0.255   2.42     2.50
-pilot store A                   -0.099 / -0.246   -0.171 / -0.381   2.63     2.48
-carrier map A                   -0.089 / -0.221   -0.133 / -0.286   2.61     2.49
-twiddle table A                 -0.109 / -0.337   -0.167 / -0.415   2.64     2.58
-==============================  ================  ================  =======  ======
+==============================  ================  =================  =======  ======
+Port                            tree, fast/slow   routed, fast/slow  ratio    plan
+==============================  ================  =================  =======  ======
+FIFO A                          -0.046 / -0.073   -0.089 / -0.178    2.30     2.24
+lane 0 bank 0 A                 +0.069 / -0.037   -0.016 / -0.140    2.25     2.45
+lane 0 bank 0 B                 +0.042 / -0.019   -0.026 / -0.120    2.40     2.47
+lane 0 bank 1 A                 +0.057 / +0.061   +0.001 / -0.042    2.32     2.41
+lane 0 bank 1 B                 +0.017 / -0.042   -0.050 / -0.137    2.41     2.43
+lane 1 bank 0 A                 +0.060 / -0.075   +0.015 / -0.120    2.22     2.53
+lane 1 bank 0 B                 +0.050 / +0.027   -0.049 / -0.125    2.51     2.51
+lane 1 bank 1 A                 +0.050 / -0.061   -0.011 / -0.102    2.36     2.51
+lane 1 bank 1 B                 -0.012 / -0.132   -0.078 / -0.255    2.42     2.50
+pilot store A                   -0.099 / -0.246   -0.171 / -0.381    2.63     2.48
+carrier map A                   -0.089 / -0.221   -0.133 / -0.286    2.61     2.49
+twiddle table A                 -0.109 / -0.337   -0.167 / -0.415    2.64     2.58
+==============================  ================  =================  =======  ======
 
 The global route stage's arrivals are in ``runs/r61/groute_sram_clocks.csv``
 beside release 1.8's. The far ports' taps (long wires behind one or two

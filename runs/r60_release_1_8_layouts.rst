@@ -118,22 +118,22 @@ Layout c's SRAM clocks, as an example (layout g's are in R61; error against the 
 ratio of the routed arrival at the slow corner to that at the fast one,
 against the plan's):
 
-==============================  ================  ================  =======  ======
-Port                            tree, fast/slow   routed, fast/slow  ratio   plan
-==============================  ================  ================  =======  ======
-FIFO A                          +0.013 / -0.015   -0.023 / -0.056   2.27     2.28
-lane 0 bank 0 A                 +0.032 / -0.050   +0.031 / -0.036   2.29     2.53
-lane 0 bank 0 B                 +0.008 / -0.041   +0.011 / -0.024   2.44     2.51
-lane 0 bank 1 A                 +0.008 / -0.038   -0.001 / -0.025   2.42     2.47
-lane 0 bank 1 B                 +0.017 / +0.072   +0.017 / +0.087   2.52     2.47
-lane 1 bank 0 A                 +0.094 / -0.011   +0.048 / -0.074   2.19     2.61
-lane 1 bank 0 B                 +0.031 / +0.036   +0.007 / -0.010   2.52     2.56
-lane 1 bank 1 A                 +0.047 / -0.098   +0.006 / -0.152   2.22     2.58
-lane 1 bank 1 B                 +0.044 / +0.076   +0.009 / +0.012   2.53     2.54
-pilot store A                   +0.013 / -0.038   +0.001 / -0.053   2.43     2.57
-carrier map A                   +0.003 / -0.065   +0.002 / -0.051   2.44     2.57
-twiddle table A                 -0.001 / -0.155   -0.011 / -0.159   2.34     2.68
-==============================  ================  ================  =======  ======
+==============================  ================  =================  =======  ======
+Port                            tree, fast/slow   routed, fast/slow  ratio    plan
+==============================  ================  =================  =======  ======
+FIFO A                          +0.013 / -0.015   -0.023 / -0.056    2.27     2.28
+lane 0 bank 0 A                 +0.032 / -0.050   +0.031 / -0.036    2.29     2.53
+lane 0 bank 0 B                 +0.008 / -0.041   +0.011 / -0.024    2.44     2.51
+lane 0 bank 1 A                 +0.008 / -0.038   -0.001 / -0.025    2.42     2.47
+lane 0 bank 1 B                 +0.017 / +0.072   +0.017 / +0.087    2.52     2.47
+lane 1 bank 0 A                 +0.094 / -0.011   +0.048 / -0.074    2.19     2.61
+lane 1 bank 0 B                 +0.031 / +0.036   +0.007 / -0.010    2.52     2.56
+lane 1 bank 1 A                 +0.047 / -0.098   +0.006 / -0.152    2.22     2.58
+lane 1 bank 1 B                 +0.044 / +0.076   +0.009 / +0.012    2.53     2.54
+pilot store A                   +0.013 / -0.038   +0.001 / -0.053    2.43     2.57
+carrier map A                   +0.003 / -0.065   +0.002 / -0.051    2.44     2.57
+twiddle table A                 -0.001 / -0.155   -0.011 / -0.159    2.34     2.68
+==============================  ================  =================  =======  ======
 
 The near ports (carrier map, pilot store, twiddle table, lane 0 bank 1)
 sit on their fast plan within 0.011 ns through stage buffers beside their

@@ -32,6 +32,7 @@ setup, slow, func                     +1.071 ns, ``u_estimator0.sample[1]`` to  
                                       ``pilot_estimate[15]``
 hold, fast, func and shift            +0.121 ns                                       +0.147 ns
 hold, slow                            +0.282 ns                                       +0.366 ns
+worst slew, slow                      0.551 ns (limit 0.595), twiddle ``A_ADDR[7]``    0.523 ns
 busy window power                     56.969 mW                                       56.924 mW
 cell area, placed cells               689,050 um2                                     696,209 um2
 ====================================  ==============================================  ===================
@@ -133,20 +134,20 @@ with the ends under the margin before each stage's repair; the tree stage's
 trace reproduced the build's clock tree, 934 drivers, and the ECO's first
 check its log):
 
-===============================  ======  ======  ======
-Figure                           R49     R56     R61
-===============================  ======  ======  ======
-hold cells in all                1,752   2,101   949
-- delay cells                    1,242   454     332
-- ``buf_1``                      441     1,621   574
-- ``buf_2`` / ``buf_4``          58 / 11  25 / 1  34 / 9
-placed at the tree stage         538     493     591
-placed at the global route       112     690     301
-placed by the ECO                1,102   918     57
-delay cells set by hand          672     0       0
-ECO rounds                       4       2       2
-ECO hold rounds' cells           see R49  901    53 (51 and 2)
-===============================  ======  ======  ======
+===============================  ========  ========  ==========
+Figure                           R49       R56       R61
+===============================  ========  ========  ==========
+hold cells in all                1,752     2,101     949
+- delay cells                    1,242     454       332
+- ``buf_1``                      441       1,621     574
+- ``buf_2`` / ``buf_4``          58 / 11   25 / 1    34 / 9
+placed at the tree stage         538       493       591
+placed at the global route       112       690       301
+placed by the ECO                1,102     918       57
+delay cells set by hand          672       0         0
+ECO rounds                       4         2         2
+ECO hold rounds' cells           1,102     901       53 (51, 2)
+===============================  ========  ========  ==========
 
 By where they end (R49 / R56 / R61): SRAM pins 1,064 / 296 / 274, register
 scan inputs 239 / 976 / 338, register data inputs 67 / 312 / 65, sample
