@@ -16,10 +16,6 @@ set start [clock seconds]
 # bounded where the router can bound it, and the step after that balances
 # the two clocks.
 estimate_parasitics -placement
-set cts_router_options {}
-if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
-    source $::env(ROUTER_HOOKS)
-}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_cluster_size {*}$cts_router_options
 set_propagated_clock [all_clocks]

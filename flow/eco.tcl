@@ -184,10 +184,10 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 # Repair rounds
-# Hold repair here pads only the ends that miss the margin. Left to keep
-# slack in hand at ends that meet it, as the earlier stages do while the
-# wires can still change, it put 1,108 buffers on 45 missed ends and about
-# 500 scan inputs that met (R60, layout a).
+# Hold repair here pads only the ends that miss the margin, as at the
+# earlier stages. Left to keep slack in hand at ends that meet it, it put
+# 1,108 buffers on 45 missed ends and about 500 scan inputs that met (R60,
+# layout a).
 # Each round keeps the fill's share of every net's capacitance and slew
 # limits in hand, repairs what misses a margin, routes the changed nets
 # again and extracts the block anew, since the repair's own estimate of the
@@ -235,7 +235,7 @@ while {1} {
         set pin_nets [concat [sram_input_nets] $reset_nets]
         foreach net $pin_nets { $net setDoNotTouch 1 }
         unset_dont_use $hold_cells
-        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_size_down -hold_missed_only
+        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_size_down {*}$hold_router_options
         set padded [pad_hold_ends $eco_hold_margin $pin_nets]
         set_dont_use $hold_cells
         foreach net $pin_nets { $net setDoNotTouch 0 }

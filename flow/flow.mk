@@ -19,7 +19,7 @@ MACRO_TYP_LIBS     := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p2
 LAYOUT_EXTRACTION_RULES := $(LAYOUT_PLATFORM)/IHP_rcx_patterns.rules
 LAYOUT_VIEWS := $(LAYOUT_TECH_LEF) $(LAYOUT_STDCELL_LEF) $(MACRO_LEFS) \
                 $(LAYOUT_SLOW_LIB) $(LAYOUT_FAST_LIB) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS)
-LAYOUT_COMMON := flow/setup.tcl $(LAYOUT_SDC) $(SHIFT_SDC) $(SIGNOFF_DIR)/sdc.tcl $(LAYOUT_VIEWS)
+LAYOUT_COMMON := flow/setup.tcl $(ROUTER_HOOKS) $(LAYOUT_SDC) $(SHIFT_SDC) $(SIGNOFF_DIR)/sdc.tcl $(LAYOUT_VIEWS)
 
 FLOORPLAN_DB    := $(LAYOUT_DIR)/1_floorplan.odb
 SCAN_DB         := $(LAYOUT_DIR)/2_scan.odb
@@ -120,7 +120,7 @@ $(DETAIL_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/layout-detail.sha256
 	$(call run_stage,5_detail,$(GLOBAL_DB),place.tcl)
 
 # Clock trees, their balance and timing repair
-$(STAMPS)/layout-cts.sha256: $(DETAIL_DB) $(LAYOUT_COMMON) $(ROUTER_HOOKS) flow/cts.tcl flow/report_clocks.tcl flow/clock_balance.tcl flow/sram_clock_schedule.tcl
+$(STAMPS)/layout-cts.sha256: $(DETAIL_DB) $(LAYOUT_COMMON) flow/cts.tcl flow/report_clocks.tcl flow/clock_balance.tcl flow/sram_clock_schedule.tcl
 $(CTS_DB) $(LAYOUT_DIR)/6_cts.def &: $(STAMPS)/layout-cts.sha256
 	$(call run_stage,6_cts,$(DETAIL_DB),cts.tcl)
 

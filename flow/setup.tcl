@@ -2,6 +2,13 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# Router options beyond OpenROAD's (tools/router_hooks.tcl)
+set cts_router_options {}
+set hold_router_options {}
+if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
+    source $::env(ROUTER_HOOKS)
+}
+
 set design $::env(DESIGN_TOP)
 set layout_dir $::env(LAYOUT_DIR)
 set report_dir $layout_dir/reports
@@ -449,10 +456,10 @@ proc reset_tree {} {
 
 # Repair after the tree and on the global routes
 # Setup first, then hold, with the delay cells allowed for the hold step only.
-# Hold repair pads only the ends that miss the margin. Left to keep slack in
-# hand at ends that meet it, it padded ends that the routed clocks meet,
-# since the global routes read the core tree up to 0.2 ns later than the
-# routed wires (R59).
+# Hold repair pads only the ends that miss the margin (the router's option
+# in tools/router_hooks.tcl). Left to keep slack in hand at ends that meet
+# it, it padded ends that the routed clocks meet, since the global routes
+# read the core tree up to 0.2 ns later than the routed wires (R59).
 proc repair_setup_and_hold {} {
     repair_design -cap_margin $::design_cap_margin
     lassign [reset_tree] reset_nets reset_cells
@@ -462,7 +469,7 @@ proc repair_setup_and_hold {} {
     set pin_nets [sram_input_nets]
     foreach net $pin_nets { $net setDoNotTouch 1 }
     unset_dont_use $::hold_cells
-    repair_timing -hold -hold_margin $::hold_margin -hold_missed_only
+    repair_timing -hold -hold_margin $::hold_margin {*}$::hold_router_options
     set_dont_use $::hold_cells
     foreach net [concat $pin_nets $reset_nets] { $net setDoNotTouch 0 }
     foreach inst $reset_cells { $inst setDoNotTouch 0 }

@@ -22,7 +22,7 @@ Trial    Change                                                Result on the tre
 2, 3     hops of 700 and 1,000 um, ``buf_16``                  far ports 0.10 to 0.27 ns late
 4, 5     the platform's clock wire values replaced by those    no change at all: the router prices clock trunks
          of R56's routed clock nets over 400 um (0.90 ohm,     by the layers they will take, not by the clock
-         0.131 fF per um)                                      wire values (EST-0326)
+         0.131 fF per um)                                      wire values
 6        SRAM clock pins back in the tree (release 1.6's       far ports 0.06 to 0.10 ns late
          tree); hops of 600 um; north branch to lane 1 bank
          0 first
