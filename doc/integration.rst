@@ -9,8 +9,8 @@ earlier releases where they name those: R56 (runs/r56_signoff.rst,
 release 1.7), R49 (runs/r49_signoff.rst, release 1.6), R43
 (runs/r43_signoff.rst, release 1.5), R36 (runs/r36_signoff.rst, release
 1.4) and R26 (runs/r26_signoff.rst, release 1.3). Release 1.8 is the block
-of R61, rebuilt from a clean clone in the release run R63
-(runs/r63_release.rst). It has release 1.5's RTL, ports, registers and
+of R61, rebuilt from a clean clone in the release run R65
+(runs/r65_release.rst). It has release 1.5's RTL, ports, registers and
 timing arcs, release 1.6's constraints and skew budget between the two
 clock pins and release 1.7's SRAM clock schedule; its SRAM ports take their
 clocks from a trunk of their own (Clocks). Release 1.7 was the block of
@@ -52,7 +52,7 @@ View                               Where       Contents
 ``make handoff`` rebuilds every view from the committed sources, and
 ``make update-views`` copies the committed ones from a build into
 ``views/``. ``make signoff`` then checks them (the sign-off's ``rebuilt``
-check). The build products of release run R63 had these checksums:
+check). The build products of release run R65 had these checksums:
 
 =================================  ================================================================
 File in build/views/               SHA-256
@@ -66,7 +66,7 @@ File in build/views/               SHA-256
 
 The GDS is written without dates in its headers, so its checksum names the
 layout, not one build: the working build of R61 and the release build of
-R63 gave the same GDS, netlists and SPEF, byte for byte. The flow
+R65 gave the same GDS, netlists and SPEF, byte for byte. The flow
 checks every GDS it writes for dated headers (``flow/check_gds_dates.py``).
 Release 1.7's GDS was ``c94e0503...``, release 1.6's ``9336e58a...``, release 1.5's ``8b30c4ce...``, release 1.4's ``31c2e9de...``,
 release 1.3's ``8144c7f8...`` and release 1.2's ``87fb0b27...``.

@@ -1041,7 +1041,7 @@ Everything else                                    as release 1.7
 =================================================  ===============================
 
 Release 1.8's layout (R60, layout g, signed off in R61 and rebuilt in the
-release run R63) met every aim above but the workload's power: 949 hold
+release run R65) met every aim above but the workload's power: 949 hold
 cells in all (332 delay cells, none set by hand), the ECO's hold rounds 53
 cells in two rounds, the core registers' mean within 0.018 ns of release
 1.6's at every corner, setup +1.071 ns and hold +0.121 ns at the fast

@@ -456,12 +456,12 @@ of 6, the release-only ``stage_pin_register`` among them.
 Release 1.8 changes no RTL and no test either; only the planted fault
 ``stage_pin_register`` keeps, in its copy, no slew share for the fill, so
 that its faulted block reaches the stage check (runs/r62_release_attempt.rst).
-Its sign-off R61 and release run R63 on release 1.8's routed block gave the
+Its sign-off R61 and release run R65 on release 1.8's routed block gave the
 same results as release 1.7: the ten bench runs pass with the locked
 testbench and cases unchanged (14 of 14 items); ``symbol_cycles`` 12,699
 and ``FIFO_PEAK`` 195; 99.5% of lines (1,096 of 1,101) and 97.9% of
 branches (411 of 420); mutants 27 of 30 and 18 of 20 caught; gate
-simulation of both netlists, 20 of 20; faults 6 of 6 in R63.
+simulation of both netlists, 20 of 20; faults 6 of 6 in R65.
 
 The fault ``mbist_compare_masked`` is written against the compare of
 release 1.5, which checks the function's read registers through the AND

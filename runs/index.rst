@@ -851,3 +851,18 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0 (862 rules, extra rules included)
      - R61's layout
      - r64_density_and_extra_drc.rst
+   * - R65
+     - 516c0e5
+     - release 1.8 from a clean clone after the router's hold repair
+       option moved into the router hooks, ``make signoff
+       SIGNOFF_FLAGS=--release``: SIGNOFF PASS with the release bars (32
+       checks, lock, faults 6 of 6); every own check passes; GDS equal to
+       R61's
+     - 50,429
+     - +1.071 (sign-off)
+     - 0
+     - +0.282 (slow), +0.121 (fast, sign-off)
+     - none
+     - 0
+     - R61's layout, byte for byte
+     - r65_release.rst

@@ -7,7 +7,10 @@ commit c7f79eb with the views of commit d0cce05: the placement of releases
 clock trunk, every port B on a tap of a core net above the leaves, hold
 repair padding only missed ends with the core reset's tree held out of it.
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in the working build
-folder and exited 0.
+folder and exited 0. It ran again on commit 516c0e5, which moved the
+router's hold repair option into the router hooks, from the floorplan on:
+the same layout byte for byte (GDS ``5f09d304...``), SIGNOFF PASS with the
+same figures, every own check passing.
 
 .. image:: images/r61_final.png
    :width: 600

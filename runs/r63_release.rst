@@ -62,3 +62,8 @@ rules, which a release run of over 10,000 cells leaves out; both ran once
 on the same GDS in R64. Releases 1.6 and 1.7 were not rebuilt from their
 commits in this session; R59 reran the tree stage of both from their
 commits and reproduced their clock trees exactly.
+
+The next commits moved the router's hold repair option from the layout
+scripts into the router hooks (tools/router_hooks.tcl), where the router's
+own options belong; the layout came out byte for byte the same, and
+release 1.8 was released again from commit 516c0e5 (R65).
