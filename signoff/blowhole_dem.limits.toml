@@ -2,9 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# The specification estimated about 34,000 cells as placed. This setting is twice
-# that estimate; the sign-off command holds the synthesized count to 1.5 times it.
-cells = 68000
+# The specification's estimate of about 34,000 cells as placed; the sign-off
+# command holds the synthesized count to 1.5 times it.
+cells = 34000
 
 [limits]
 ir_drop_pct = 3.0
