@@ -145,7 +145,7 @@ module dem_sequencer #(
     logic        load_done;
     logic [10:0] write_index;
     logic [1:0]  start_pilot_offset;
-    logic        band_changed;
+    logic        settings_changed;
 
     assign in_flight_next = in_flight + {1'b0, fifo_read_taken} - {1'b0, fifo_read_valid};
     assign word_arrives = fifo_read_valid & ((state == IDLE) | (state == LOAD));
@@ -155,7 +155,8 @@ module dem_sequencer #(
     assign head_window_last = 11'((12'd1 << context_log2n) - 12'd1);
     assign start_pilot_offset = context_pilot_set ? context_pilot_offset : ctx_pilot_next;
 
-    assign band_changed = (context_log2n != ctx_log2n) | (context_segments != ctx_segments) | (context_seg_carriers != ctx_seg_carriers) | (context_carrier_offset != ctx_carrier_offset);
+    // Estimates stored under another band or scale no longer fit
+    assign settings_changed = (context_log2n != ctx_log2n) | (context_segments != ctx_segments) | (context_seg_carriers != ctx_seg_carriers) | (context_carrier_offset != ctx_carrier_offset) | (context_scale != ctx_scale);
 
     assign fifo_read = (state == IDLE) | ((state == LOAD) & (remaining != 11'd0));
     assign context_pop = symbol_start;
@@ -360,6 +361,7 @@ module dem_sequencer #(
             ctx_segments <= 2'd3;
             ctx_seg_carriers <= 9'd432;
             ctx_carrier_offset <= 11'd0;
+            ctx_scale <= 22'h155555;
             ctx_pilot_offset <= 2'd0;
             ctx_pilot_next <= 2'd0;
             symbol_count <= 16'd0;
@@ -369,6 +371,7 @@ module dem_sequencer #(
             ctx_segments <= context_segments;
             ctx_seg_carriers <= context_seg_carriers;
             ctx_carrier_offset <= context_carrier_offset;
+            ctx_scale <= context_scale;
             ctx_pilot_offset <= start_pilot_offset;
             ctx_pilot_next <= start_pilot_offset + 2'd1;
             symbol_count <= symbol_count + 16'd1;
@@ -378,21 +381,20 @@ module dem_sequencer #(
 
     always_ff @(posedge context_clk) begin
         if (symbol_start) begin
-            ctx_scale <= context_scale;
             ctx_csi_shift <= context_csi_shift;
             ctx_coef <= context_coef;
         end
     end
 
-    // Refresh marks: cleared at the next sweep after an enable, a band
-    // change or a pilot offset set by software
+    // Refresh marks: cleared at the next sweep after an enable, a change of
+    // band or scale, or a pilot offset set by software
     always_ff @(posedge clk) begin
         if (rst) begin
             enable_q <= 1'b0;
             marks_pending <= 1'b0;
         end else begin
             enable_q <= config_enable;
-            if ((config_enable && !enable_q) || (symbol_start && (band_changed || context_pilot_set))) begin
+            if ((config_enable && !enable_q) || (symbol_start && (settings_changed || context_pilot_set))) begin
                 marks_pending <= 1'b1;
             end else if (sweep_start) begin
                 marks_pending <= 1'b0;
