@@ -146,6 +146,7 @@ module dem_sequencer #(
     logic [10:0] write_index;
     logic [1:0]  start_pilot_offset;
     logic        settings_changed;
+    logic        load_cut;
 
     assign in_flight_next = in_flight + {1'b0, fifo_read_taken} - {1'b0, fifo_read_valid};
     assign word_arrives = fifo_read_valid & ((state == IDLE) | (state == LOAD));
@@ -157,6 +158,11 @@ module dem_sequencer #(
 
     // Estimates stored under another band or scale no longer fit
     assign settings_changed = (context_log2n != ctx_log2n) | (context_segments != ctx_segments) | (context_seg_carriers != ctx_seg_carriers) | (context_carrier_offset != ctx_carrier_offset) | (context_scale != ctx_scale);
+
+    // A window whose capture ended early, by an overflow or a refused tag,
+    // never gets its last samples. Once the input unit has stopped and every
+    // word it wrote has arrived, the loader drops the window.
+    assign load_cut = (state == LOAD) & input_idle & fifo_empty & (in_flight == 2'd0);
 
     assign fifo_read = (state == IDLE) | ((state == LOAD) & (remaining != 11'd0));
     assign context_pop = symbol_start;
@@ -195,7 +201,7 @@ module dem_sequencer #(
 
     assign issue_last = pass_step & butterfly_end & pass_last;
     assign drain_done = (state == DRAIN) & (drain_count == 3'd0);
-    assign window_aborted_event = symbol_start & (state == LOAD);
+    assign window_aborted_event = (symbol_start & (state == LOAD)) | load_cut;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -233,6 +239,8 @@ module dem_sequencer #(
                 LOAD: begin
                     if (load_done) begin
                         state <= PASSES;
+                    end else if (load_cut) begin
+                        state <= IDLE;
                     end
                 end
                 PASSES: begin
@@ -583,6 +591,9 @@ module dem_sequencer #(
 
     assert property (@(posedge clk) disable iff (rst) symbol_start |-> context_valid)
         else $error("tagged word without a context");
+
+    assert property (@(posedge clk) disable iff (rst) load_cut |-> !context_valid)
+        else $error("window dropped with a context queued");
 
     assert property (@(posedge clk) disable iff (rst) pass_step |-> (pass_valid == 4'b1111))
         else $error("pass flag clear during the passes");
