@@ -87,9 +87,15 @@ module dem_input #(
     logic        sample_beat;
     logic        sample_write;
 
+    // The loader pops the head in the cycle that its tagged word leaves the
+    // FIFO, and a tag decided in that cycle takes the freed entry, so tags
+    // two cycles apart are never refused while the loader keeps up.
+    logic queue_room;
+
     assign tag_beat = beat_valid_q & beat_tag_q;
     assign tag_enabled = tag_beat & config_enable;
-    assign accept = tag_enabled & (queue_count != 2'd2) & ~fifo_full;
+    assign queue_room = (queue_count != 2'd2) | context_pop;
+    assign accept = tag_enabled & queue_room & ~fifo_full;
     assign sample_beat = beat_valid_q & ~beat_tag_q & capturing;
     assign sample_write = sample_beat & ~fifo_full;
 
@@ -189,5 +195,8 @@ module dem_input #(
 
     assert property (@(posedge clk) disable iff (rst) context_pop |-> context_valid)
         else $error("context popped from an empty queue");
+
+    assert property (@(posedge clk) disable iff (rst) queue_count != 2'd3)
+        else $error("context queue beyond two entries");
 
 endmodule
