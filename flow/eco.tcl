@@ -94,7 +94,13 @@ proc reroute_changes {cells_round} {
 # net is kept out of repair. Legalization places the cell at the nearest
 # free site, where its longer wire only adds delay. An end whose setup slack
 # could not take the cell's delay at the slow corner is left as it is.
-proc pad_point {path held_nets} {
+# An end that sits on the core reset's tree gets the cell at its own pin,
+# on a branch of its own, so that the shared tree keeps its delay.
+proc pad_point {path held_nets branch_nets} {
+    set end [$::block findITerm [string map {\\ {}} [get_full_name [get_property $path endpoint]]]]
+    if {$end ne "NULL" && [$end getNet] in $branch_nets} {
+        return [get_property $path endpoint]
+    }
     set points [lreverse [get_property $path points]]
     foreach point $points {
         set pin [get_property $point pin]
@@ -109,7 +115,7 @@ proc pad_point {path held_nets} {
     return ""
 }
 
-proc pad_hold_ends {margin held_nets} {
+proc pad_hold_ends {margin held_nets branch_nets} {
     set padded {}
     set ends {}
     foreach scene [sta::scenes] {
@@ -121,11 +127,15 @@ proc pad_hold_ends {margin held_nets} {
             lappend ends $end
             set setup [lindex [find_timing_paths -path_delay max -to [get_property $path endpoint] -group_path_count 1] 0]
             if {$setup eq "" || [get_property $setup slack] < $::eco_setup_margin + $::eco_pad_setup_room} { continue }
-            set pin [pad_point $path $held_nets]
+            set pin [pad_point $path $held_nets $branch_nets]
             if {$pin eq ""} { continue }
             set index [llength $padded]
+            set net [[$::block findITerm [string map {\\ {}} [get_full_name $pin]]] getNet]
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
             insert_buffer -buffer_cell $::eco_pad_cell -load_pins [list $pin] \
                 -buffer_name eco_hold_${::rounds}_$index -net_name eco_hold_net_${::rounds}_$index
+            $net setDoNotTouch $held
             lappend padded [get_full_name $pin]
         }
     }
@@ -236,7 +246,7 @@ while {1} {
         foreach net $pin_nets { $net setDoNotTouch 1 }
         unset_dont_use $hold_cells
         repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_size_down {*}$hold_router_options
-        set padded [pad_hold_ends $eco_hold_margin $pin_nets]
+        set padded [pad_hold_ends $eco_hold_margin $pin_nets $reset_nets]
         set_dont_use $hold_cells
         foreach net $pin_nets { $net setDoNotTouch 0 }
         puts "Delay cells set by hand in round $rounds: [llength $padded] ([join [lrange $padded 0 9] {, }])"
