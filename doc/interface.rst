@@ -78,14 +78,17 @@ Offset  Name                Access  Reset       Fields
 0x0008  ``STATUS``          RO/W1C  0x1         0: ``IDLE`` (RO); sticky, write 1 to clear:
                                                 8: ``SAT_FFT``, 9: ``SAT_OUT``, 10: ``FIFO_OVERFLOW``,
                                                 11: ``WINDOW_ABORTED``, 12: ``TAG_DROPPED``
-0x000C  ``FIFO_PEAK``       RO/WC   0           9:0 highest FIFO occupancy; any write clears it
+0x000C  ``FIFO_PEAK``       RO/WC   0           9:0 highest FIFO occupancy; any write restarts it
+                                                from the present occupancy
 0x0010  ``FFT_SIZE``        RW      11          3:0 log2(N), 7 to 11; other values SLVERR
 0x0014  ``FFT_SCALE``       RW      0x155555    21:0 two bits per pass, pass p in 2p+1:2p, shift 0 to 3
 0x0018  ``SEGMENTS``        RW      0x01B00003  1:0 segment count, 1 to 3 (0 is SLVERR);
                                                 24:16 carriers per segment, 1 to 432 (else SLVERR)
 0x001C  ``CARRIER_OFFSET``  RW      0           10:0 signed integer carrier offset in bins
 0x0020  ``PILOT_OFFSET``    RW      0           1:0 pilot offset for the next symbol; a write
-                                                requests it, read gives the last value written
+                                                requests it, read gives the last value written;
+                                                the read-back is a configuration register; the
+                                                request is core status
 0x0024  ``CSI_SHIFT``       RW      20          4:0 right shift of CSI before its 12-bit clamp
 0x0028  ``SYMBOLS``         RO      0           15:0 symbols started by the loader (wraps);
                                                 17:16 pilot offset of the last symbol started
@@ -109,9 +112,12 @@ SRAM contents are kept through both resets and are unknown at power-up.
 
 ``ENABLE`` lets the input unit accept start tags. Clearing it stops new
 windows only: a window whose tag was accepted is captured, loaded and
-processed to its last carrier with its own context. ``IDLE`` is 1 when no
-window is being captured, the FIFO and the context queue are empty and no
-symbol is in the datapath.
+processed to its last carrier with its own context. A tag refused while
+``ENABLE`` is 0 still ends the capture of the window in progress, which is
+then cut short (see Windows cut short). ``IDLE`` is 1
+when no window is being captured, the FIFO and the context queue are empty and
+no symbol is in the datapath, so with ``ENABLE`` 0 it returns once every
+accepted window has left the block or been dropped.
 
 A write to ``PILOT_OFFSET`` requests that offset for the next symbol that the
 input unit accepts. That symbol also clears the refresh marks. Symbols after
@@ -162,7 +168,9 @@ AXI4-Lite transactions
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The port handles one transaction at a time. A write is taken when both
-``awvalid`` and ``wvalid`` are high, and a read when ``arvalid`` is high. When
+``awvalid`` and ``wvalid`` are high, and a read when ``arvalid`` is high. A
+free port raises the ready one AXI4-Lite cycle after it sees the valid, so a
+request is taken one cycle after it is offered. When
 a read and a write are offered in the same cycle, the read is taken first, so
 a read and a write of the same register in one cycle return the old value and
 then write the new one. Register accesses answer two AXI4-Lite cycles after
@@ -206,7 +214,10 @@ Start tags
 Case                                        Outcome
 ==========================================  =====================================================
 tag while disabled                          refused; the window is dropped, no status
-tag with the context queue full             refused; ``TAG_DROPPED``
+tag with the context queue full             refused; ``TAG_DROPPED``; the queue is full while
+                                            two accepted windows wait for the loader to take
+                                            their tagged words, and an entry that the loader
+                                            frees in the tag's own cycle counts as free
 tag with the FIFO full                      refused and the beat dropped; ``TAG_DROPPED`` and
                                             ``FIFO_OVERFLOW``
 tag before the window is complete (early)   the window is abandoned and a new one starts at this
@@ -216,15 +227,31 @@ repeated tag on consecutive beats           each is an early tag for the one bef
 missing tag                                 beats after the window are dropped until a tag
 ==========================================  =====================================================
 
+While the loader takes words as they arrive, every tag at the allowed rate is
+accepted, however closely tags follow each other. A tag is refused for a full
+queue only while the tagged words of two earlier windows wait in the FIFO,
+behind older samples or a symbol in its passes.
+
+Windows cut short
+~~~~~~~~~~~~~~~~~
+
+The capture of a window ends early when one of its beats finds the FIFO full
+or when a tag is refused, whatever the reason. The window never gets its last
+samples, so the loader drops it once the words that were captured have been
+loaded. That happens when the input unit has stopped, the FIFO is empty and
+no word is on its way to the loader. No carrier leaves for a dropped window,
+and ``WINDOW_ABORTED`` is set. Its tagged word has already counted in
+``SYMBOLS``. If the next accepted tag reaches the loader first, the window is
+abandoned as for an early tag. The same holds with ``ENABLE`` at 1 or 0, and
+whether ``ENABLE`` is cleared before or after the capture ends.
+
 Input beyond the allowed rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Beats closer than two cycles apart, or faster than the datapath drains them,
 fill the FIFO. A beat that finds the FIFO full is dropped, sets
-``FIFO_OVERFLOW`` and ends the capture of its window, which is then
-incomplete. The loader waits for the rest of that window until the next
-tagged word arrives, then restarts on it. ``FIFO_PEAK`` records the highest
-occupancy.
+``FIFO_OVERFLOW`` and ends the capture of its window, which is cut short.
+``FIFO_PEAK`` records the highest occupancy.
 
 Memory test against the datapath
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -272,9 +299,13 @@ Sample input                         beats dropped while asserted; the window, F
                                                                                         0, so no new tag is accepted
 Carrier output                       ``m_axis_tvalid`` low while asserted and after it  carriers of the symbol in flight still leave
                                      until a new symbol's carriers
-AXI4-Lite                            no request taken while asserted (``awready``,      every output low while asserted; configuration
-                                     ``wready``, ``arready`` low); a table, status or   registers return to their reset values
-                                     pilot offset access cut off ends with SLVERR;
+AXI4-Lite                            no request taken after the first AXI4-Lite edge    every output low while asserted; configuration
+                                     of the reset (``awready``, ``wready``,             registers return to their reset values
+                                     ``arready`` low); a request whose handshake falls
+                                     on that edge ends with SLVERR and changes
+                                     nothing; a table, status or pilot offset access
+                                     cut off ends with SLVERR, and a table write cut
+                                     off this way may or may not have been made;
                                      configuration registers kept
 Core status                          ``STATUS`` stickies, ``FIFO_PEAK``, ``SYMBOLS``,   kept
                                      pilot offset request and refresh marks cleared

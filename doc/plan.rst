@@ -70,7 +70,11 @@ N-1 samples into the FIFO. The tagged sample carries a tag bit in the FIFO
 word. Samples outside an accepted window are dropped.
 
 A tag is accepted when the datapath is enabled, the context queue has a free
-entry and the FIFO has room for the tagged sample. Every accepted tag puts
+entry and the FIFO has room for the tagged sample. An entry that the loader
+pops in the tag's own cycle counts as free. The loader pops an entry only
+when the tagged word leaves the FIFO's read pipeline, three cycles after the
+read, and counting that entry as free keeps a burst of tags two cycles apart
+from filling the queue. Every accepted tag puts
 exactly one context into the queue and exactly one tagged word into the FIFO,
 in the same order, so the loader always pops the context that belongs to the
 tagged word it takes. We copy N at the tag for the same reason: the input
@@ -97,9 +101,16 @@ cycles or faster. Untagged words at the FIFO head while no load is running
 belong to an abandoned window and are discarded.
 
 If the loader meets a tagged word before it has loaded N samples, the window
-it was loading was abandoned by an early tag or an overflow. It pops the next
+it was loading was abandoned by an early tag or cut short. It pops the next
 context and restarts the load with the tagged word as sample 0, and sets the
 sticky ``WINDOW_ABORTED`` bit.
+
+A window whose capture ended early, by an overflow or a refused tag, never
+gets its last samples. When the loader is still loading it while the input
+unit is idle, the FIFO is empty and no read is in flight, no word of it can
+come any more, so the loader drops the window, returns to wait for a tag and
+sets ``WINDOW_ABORTED``. This is what lets ``IDLE`` return after ``ENABLE``
+is cleared, since no later tag would end the load.
 
 Passes
 ~~~~~~
@@ -274,12 +285,14 @@ Refresh marks
 
 Four flags say which pilot phases have been refreshed. All four are cleared
 when the datapath is enabled, by a core reset, and when a symbol starts whose
-size, segment count, carriers per segment or carrier offset differs from the
-previous symbol's, or whose pilot offset was set by software. The flag of
+size, per-pass scaling (``FFT_SCALE``), segment count, carriers per segment or
+carrier offset differs from the previous symbol's, or whose pilot offset was
+set by software. The flag of
 phase p is set at the end of a pilot sweep with pilot offset p. Address a is
-refreshed when the flag of phase ``a mod 4`` is set. Because the band cannot
-change without clearing the flags, a set flag means that every address of
-that phase up to A holds an estimate of the current band.
+refreshed when the flag of phase ``a mod 4`` is set. Because neither the band
+nor the scale of the bins can change without clearing the flags, a set flag
+means that every address of that phase up to A holds an estimate of the
+current band at the current scale.
 
 Interpolation
 ~~~~~~~~~~~~~
