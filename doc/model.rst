@@ -85,8 +85,8 @@ that hardware implements most simply:
 * The carrier offset is the 11-bit signed field of ``CARRIER_OFFSET`` (-1,024
   to 1,023). Bins wrap modulo N, also when K exceeds N.
 * The refresh flags are cleared at the start of the symbol that brings a new
-  band or a requested pilot offset, before its pilot sweep, so that symbol
-  sees its own phase as refreshed.
+  band, a new ``FFT_SCALE`` or a requested pilot offset, before its pilot
+  sweep, so that symbol sees its own phase as refreshed.
 * A carrier is marked when any of its T clamped addresses belongs to a phase
   whose flag is clear. At the top band edge the clamp can leave only addresses
   of the current phase, so such a carrier is unmarked even in the first symbol
@@ -139,11 +139,14 @@ The hand-worked cases give literal expected numbers: convergent rounding ties
 words at t = 0, 128, 256 and 511, the quadrant rule at k = 0, 511, 512 and
 1,023, pilot de-rotation with both signs, interpolation with the reset
 coefficients, clamping at both band edges, the refresh marks through enable,
-a band change, a pilot offset request and a core reset, and the combiner's
-output of 2,048 for Y equal to H, its CSI clamp and its output saturation. A
-last case runs four 2,048-point symbols with pilots through a flat channel on
-both branches and checks that every carrier of the fourth comes out within
-64 of 2,048 times its sent value (the largest error is 22).
+a band change, an ``FFT_SCALE`` change, a pilot offset request and a core
+reset, and the combiner's output of 2,048 for Y equal to H, its CSI clamp
+and its output saturation. After the ``FFT_SCALE`` change every carrier that
+is not marked must come out within 16 of 2,048 times its sent value, although
+the estimates stored before it are eight times too large. A last case runs
+four 2,048-point symbols with pilots through a flat channel on both branches
+and checks that every carrier of the fourth comes out within 64 of 2,048
+times its sent value (the largest error is 22).
 
 The normal run also breaks the model on purpose and runs the checks again,
 once with truncation in place of convergent rounding, once with the twiddle's

@@ -326,6 +326,58 @@ def check_marks():
     return "enable, fourth symbol, offset change, request, reset"
 
 
+@check("refresh marks after an FFT_SCALE change")
+def check_scale_marks():
+    settings = dem_model.Settings(log2n=7, scale=0x001405, segments=1, seg_carriers=24)
+    count = dem_model.band_size(settings)
+    rng = random.Random(17)
+    data = [(rng.choice((-1, 1)), rng.choice((-1, 1))) for _ in range(count)]
+    demodulator = dem_model.Demodulator(taps=2)
+    demodulator.enable()
+
+    # flat channel: pilots of 4/3 and data of +-1 +-1j at `level` per unit
+    def symbol(level):
+        offset = demodulator.next_pilot_offset
+        bins = [(0, 0)] * 128
+        sent = {}
+        for k in range(count):
+            value = (4 / 3, 0) if k % 12 == 3 * offset else data[k]
+            sent[k] = value
+            bins[dem_model.carrier_bin(k, settings)] = (round(level * value[0]), round(level * value[1]))
+        result = demodulator.demodulate_bins(settings, bins, bins)
+        worst = 0
+        for k in unmarked(result):
+            fields = dem_model.unpack_output(result.words[k])
+            worst = max(worst, abs(fields.i - 2048 * sent[k][0]), abs(fields.q - 2048 * sent[k][1]))
+        return result, worst
+
+    for _ in range(4):
+        symbol(3000)
+
+    # three more shifts: every estimate stored before is eight times too large
+    settings.scale = 0x001555
+    expected = [
+        [24],
+        [0, 1, 2, 12, 13, 14, 24],
+        [0, 1, 2, 3, 4, 5, 12, 13, 14, 15, 16, 17, 24],
+        list(range(count)),
+    ]
+    largest = 0
+    for symbol_number, keep in enumerate(expected, 5):
+        result, worst = symbol(375)
+        expect(unmarked(result), keep, f"unmarked carriers of symbol {symbol_number}")
+        largest = max(largest, worst)
+
+    # the same scale written again clears nothing
+    settings.scale = 0x001555
+    result, worst = symbol(375)
+    expect(unmarked(result), list(range(count)), "unmarked carriers at an unchanged scale")
+    largest = max(largest, worst)
+    if largest > 16:
+        raise AssertionError(f"an unmarked carrier is off by {largest}")
+    return f"flags cleared by the change, unmarked carriers within {largest:.1f} of 2048 times their value"
+
+
 # Combiner
 
 @check("combiner gives 2048 for Y equal to H")

@@ -417,11 +417,11 @@ class Demodulator:
         self.core_reset()
 
     def core_reset(self):
-        """rst_n: clears flags, offset sequence, request and band memory; keeps the store."""
+        """rst_n: clears flags, offset sequence, request and settings memory; keeps the store."""
         self.refresh_flags = [False] * 4
         self.next_pilot_offset = 0
         self.pending_pilot_offset = None
-        self.previous_band = None
+        self.previous_settings = None
         self.symbols = 0
         self.last_pilot_offset = 0
 
@@ -464,10 +464,12 @@ class Demodulator:
             offset = self.next_pilot_offset
         self.next_pilot_offset = (offset + 1) & 3
 
-        band = (settings.log2n, settings.segments, settings.seg_carriers, settings.carrier_offset)
-        if self.previous_band is not None and band != self.previous_band:
+        # stored estimates fit only symbols of the same band and scale
+        estimate_settings = (settings.log2n, settings.scale, settings.segments, settings.seg_carriers,
+                             settings.carrier_offset)
+        if self.previous_settings is not None and estimate_settings != self.previous_settings:
             self.refresh_flags = [False] * 4
-        self.previous_band = band
+        self.previous_settings = estimate_settings
 
         self.symbols = (self.symbols + 1) & 0xFFFF
         self.last_pilot_offset = offset
