@@ -37,8 +37,8 @@
     "data": ["tests/cases", "tests/memtest"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=sizes", "+test=scaling", "+test=band", "+test=context",
-                 "+test=tags", "+test=axil", "+test=reset_core", "+test=reset_axil",
-                 "+test=mbist"]
+                 "+test=tags", "+test=tag_spacing", "+test=axil",
+                 "+test=reset_core", "+test=reset_axil", "+test=mbist"]
   },
   "spec": "doc/plan.rst",
   "model": "model/dem_model.py",

@@ -4,6 +4,7 @@ reference model."""
 
 import argparse
 import cmath
+import itertools
 import math
 import os
 import random
@@ -571,6 +572,11 @@ class Case:
         self.cycles += settings.log2n * size // 2 + 2 * len(result.words) + 2 * size + 400
         return result
 
+    def abandon(self, settings):
+        """A window whose tagged word the loader takes but which never reaches the passes. It
+        counts in SYMBOLS and takes a pilot offset like any other."""
+        self.model.start_symbol(settings)
+
     def symbol(self, window, gap=2, guard=0, measure=False, limit=0, background=False, junk=False):
         """Send one window with its tag and expect its symbol under the current settings."""
         settings = self.settings()
@@ -1033,6 +1039,124 @@ def run_tags(case):
     case.finish()
 
 
+def run_tag_spacing(case):
+    """Bursts of tags two or more cycles apart, with the loader idle, loading a window and busy."""
+    rng = random.Random(101)
+    noise = random.Random(103)
+    tables = (case.twiddle, case.carrier_map)
+    case.prologue()
+
+    def lone_tags(count, spacing):
+        beats = []
+        for _ in range(count):
+            values = [noise.randint(-3000, 3000) for _ in range(4)]
+            beats.append((spacing, BEAT_TAG, model.pack_sample(*values)))
+        return beats
+
+    def last_window(spacing):
+        """The window of the burst's last tag, sent whole and expected."""
+        settings = case.settings()
+        window = ofdm_window(settings, case.next_pilot_offset(), tables, rng)
+        beats = case.beats_for(window, 2)
+        beats[0] = (spacing, BEAT_TAG, window[0])
+        case.expect(window, settings)
+        return beats
+
+    def settle():
+        case.wait_symbols()
+        case.wait_idle()
+        case.read_status()
+        case.read_symbols()
+        if case.sticky:
+            case.clear_status()
+
+    # three tags two cycles apart with the datapath idle and the FIFO empty
+    case.configure(ofdm_settings(8, 1, 50, 0, 3))
+    case.enable()
+    settings = case.settings()
+    case.abandon(settings)
+    case.abandon(settings)
+    case.send(lone_tags(2, 2))
+    window = ofdm_window(settings, case.next_pilot_offset(), tables, rng)
+    beats = case.beats_for(window, 2)
+    case.send(beats[:1])
+    case.wait_cycles(60)
+    case.sticky |= WINDOW_ABORTED
+    case.read_status(idle=False)
+    case.read(SYMBOLS, (case.model.symbols + 1) | (case.next_pilot_offset() << 16))
+    case.read(FIFO_PEAK, 1)
+    case.send(beats[1:])
+    case.expect(window, settings)
+    settle()
+
+    # Idle datapath: every tag is taken, and each abandons the window of the one before.
+    case.configure(ofdm_settings(7, 1, 24, 0, 2))
+    for spacing in (2, 3, 4, 5):
+        for count in range(1, 7):
+            for _ in range(count - 1):
+                case.abandon(case.settings())
+            beats = lone_tags(count - 1, spacing)
+            case.send(beats + last_window(spacing))
+            if count > 1:
+                case.sticky |= WINDOW_ABORTED
+            settle()
+
+    # The burst abandons a window that the loader is loading, from its first beat to its 50th.
+    # Its first tag comes 2 to 5 cycles after the window's last beat.
+    loading = [(prefix, lead, 3 + number % 4, 2)
+               for number, (prefix, lead) in enumerate(itertools.product((1, 2, 3, 8, 50), (2, 3, 4, 5)))]
+    loading += [(8, 2, 1, 3), (8, 3, 2, 4), (8, 4, 6, 5), (50, 2, 5, 3), (50, 3, 3, 4), (50, 5, 4, 5)]
+    for prefix, lead, count, spacing in loading:
+        settings = case.settings()
+        head = [(2, BEAT_TAG if n == 0 else 0, word)
+                for n, word in enumerate(ofdm_window(settings, 0, tables, rng)[:prefix])]
+        for _ in range(count):
+            case.abandon(settings)
+        burst = lone_tags(count - 1, spacing) + last_window(spacing)
+        burst[0] = (lead,) + burst[0][1:]
+        case.send(head + burst)
+        case.sticky |= WINDOW_ABORTED
+        settle()
+
+    # Busy datapath: the burst comes 2 to 7 cycles after the last beat of a whole window, whose
+    # symbol then holds the loader. Two tags are taken and wait, and a third is refused and
+    # ends the capture of the second one's window, which the loader drops later.
+    busy = [(lead, count, 2) for lead in range(2, 8) for count in (2, 3)]
+    busy += [(2, 1, 3), (5, 1, 5), (3, 6, 3), (4, 6, 5)]
+    for lead, count, spacing in busy:
+        settings = case.settings()
+        window = ofdm_window(settings, case.next_pilot_offset(), tables, rng)
+        case.expect(window, settings)
+        if count <= 2:
+            for _ in range(count - 1):
+                case.abandon(settings)
+            burst = lone_tags(count - 1, spacing) + last_window(spacing)
+        else:
+            case.abandon(settings)
+            case.abandon(settings)
+            burst = lone_tags(count, spacing)
+            case.sticky |= TAG_DROPPED | WINDOW_ABORTED
+        if count > 1:
+            case.sticky |= WINDOW_ABORTED
+        burst[0] = (lead,) + burst[0][1:]
+        case.send(case.beats_for(window, 2) + burst)
+        settle()
+
+    # right after a symbol's last carrier the datapath is idle again
+    for count, spacing in ((6, 2), (4, 3)):
+        window = ofdm_window(case.settings(), case.next_pilot_offset(), tables, rng)
+        case.symbol(window)
+        case.wait_symbols()
+        for _ in range(count - 1):
+            case.abandon(case.settings())
+        burst = lone_tags(count - 1, spacing) + last_window(spacing)
+        burst[0] = (20,) + burst[0][1:]
+        case.send(burst)
+        case.sticky |= WINDOW_ABORTED
+        settle()
+    case.read_status()
+    case.finish()
+
 def run_axil(case):
     """Register reset values, illegal accesses, same-cycle requests, table access while busy."""
     rng = random.Random(61)
@@ -1471,6 +1595,7 @@ RUNS = (
     ("band", run_band),
     ("context", run_context),
     ("tags", run_tags),
+    ("tag_spacing", run_tag_spacing),
     ("axil", run_axil),
     ("reset_core", run_reset_core),
     ("reset_axil", run_reset_axil),
