@@ -37,7 +37,7 @@
     "data": ["tests/cases", "tests/memtest"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=sizes", "+test=scaling", "+test=band", "+test=context",
-                 "+test=tags", "+test=tag_spacing", "+test=axil",
+                 "+test=tags", "+test=tag_spacing", "+test=cut_window", "+test=axil",
                  "+test=reset_core", "+test=reset_axil", "+test=mbist"]
   },
   "spec": "doc/plan.rst",

@@ -1157,6 +1157,115 @@ def run_tag_spacing(case):
     case.read_status()
     case.finish()
 
+def run_cut_window(case):
+    """Windows whose capture ends early, by an overflow or a refused tag, with ENABLE 1 and 0."""
+    rng = random.Random(107)
+    tables = (case.twiddle, case.carrier_map)
+    planted = model.memory_test([model.StuckBit(2, 0x0A5, 6, 1)])
+    case.prologue()
+
+    def tables_answer():
+        case.read(TWIDDLE_BASE + 4 * 300, case.twiddle[300])
+        case.write(MAP_BASE + 4 * 200, case.carrier_map[200], resp=OKAY)
+        case.read(MAP_BASE + 4 * 200, case.carrier_map[200])
+
+    # Two 2,048-point windows back to back: the second overflows the FIFO while the first
+    # symbol runs, and ENABLE is cleared after its capture ended.
+    case.configure(ofdm_settings(11, 3, 432, 0, 6))
+    case.enable()
+    settings = case.settings()
+    first = ofdm_window(settings, case.next_pilot_offset(), tables, rng)
+    case.expect(first, settings)
+    case.abandon(settings)
+    second = ofdm_window(settings, case.next_pilot_offset(), tables, rng)
+    case.send(case.beats_for(first, 2) + case.beats_for(second, 2))
+    case.disable()
+    case.wait_symbols()
+    case.wait_idle()
+    case.sticky |= FIFO_OVERFLOW | WINDOW_ABORTED
+    case.read_status()
+    case.read(FIFO_PEAK, 512)
+    case.read_symbols()
+    tables_answer()
+    case.clear_status()
+    case.write(FIFO_PEAK, 0)
+
+    # A window of 100 beats, then ENABLE cleared, then a tag that is refused and ends the
+    # capture, so the loader drops the window.
+    case.configure(ofdm_settings(8, 2, 40, 0, 3))
+
+    def window_cut_by_disabled_tag(stop):
+        case.enable()
+        settings = case.settings()
+        cut = ofdm_window(settings, case.next_pilot_offset(), tables, rng)
+        case.abandon(settings)
+        case.send(case.beats_for(cut, 2)[:100])
+        stop()
+        refused = ofdm_window(settings, 0, tables, rng)
+        case.send(case.beats_for(refused, 2)[:200])
+        case.wait_idle()
+        case.sticky |= WINDOW_ABORTED
+        case.read_status()
+        case.read_symbols()
+        tables_answer()
+        case.clear_status()
+
+    window_cut_by_disabled_tag(case.disable)
+
+    # the same with an AXI4-Lite reset in place of the write of CTRL
+    window_cut_by_disabled_tag(lambda: case.reset_axil(2))
+
+    # With ENABLE 1 the window cut by an overflow is dropped too, and the next one is clean.
+    case.configure(ofdm_settings(10, 1, 300, 6, 5))
+    case.enable()
+    settings = case.settings()
+    first = ofdm_window(settings, case.next_pilot_offset(), tables, rng)
+    case.expect(first, settings)
+    case.abandon(settings)
+    second = ofdm_window(settings, case.next_pilot_offset(), tables, rng)
+    case.send(case.beats_for(first, 2) + case.beats_for(second, 2))
+    case.wait_symbols()
+    case.wait_idle()
+    case.sticky |= FIFO_OVERFLOW | WINDOW_ABORTED
+    case.read_status()
+    case.read_symbols()
+    case.clear_status()
+    case.configure(ofdm_settings(7, 1, 108, -2, 2))
+    case.symbol(ofdm_window(case.settings(), case.next_pilot_offset(), tables, rng))
+    case.wait_symbols()
+    case.wait_idle()
+    case.read_status()
+    case.read_symbols()
+
+    # Two small windows wait behind a 1,024-point symbol. The tag after them is refused and
+    # ends the capture of the second, then ENABLE is cleared while the symbol still runs:
+    # the first small window leaves and the second is dropped.
+    case.configure(ofdm_settings(10, 1, 300, 6, 5))
+    case.symbol(ofdm_window(case.settings(), case.next_pilot_offset(), tables, rng))
+    case.configure(ofdm_settings(7, 1, 108, -2, 2))
+    settings = case.settings()
+    waiting = ofdm_window(settings, case.next_pilot_offset(), tables, rng)
+    case.expect(waiting, settings)
+    cut = ofdm_window(settings, case.next_pilot_offset(), tables, rng)
+    case.abandon(settings)
+    refused = ofdm_window(settings, 0, tables, rng)
+    case.send(case.beats_for(waiting, 2) + case.beats_for(cut, 2)[:40] + case.beats_for(refused, 2)[:20])
+    case.disable()
+    case.wait_symbols()
+    case.wait_idle()
+    case.sticky |= TAG_DROPPED | WINDOW_ABORTED
+    case.read_status()
+    case.read_symbols()
+    tables_answer()
+
+    # the memory test starts as usual
+    case.start_memory_test()
+    case.read(MBIST_CTRL)
+    case.finish_memory_test(planted)
+    case.read(MBIST_CTRL)
+    case.read(MBIST_RESULT)
+    case.finish()
+
 def run_axil(case):
     """Register reset values, illegal accesses, same-cycle requests, table access while busy."""
     rng = random.Random(61)
@@ -1596,6 +1705,7 @@ RUNS = (
     ("context", run_context),
     ("tags", run_tags),
     ("tag_spacing", run_tag_spacing),
+    ("cut_window", run_cut_window),
     ("axil", run_axil),
     ("reset_core", run_reset_core),
     ("reset_axil", run_reset_axil),
