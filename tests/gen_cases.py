@@ -792,6 +792,35 @@ def run_scaling(case):
     rng = random.Random(23)
     tables = (case.twiddle, case.carrier_map)
     case.prologue()
+
+    # A change of FFT_SCALE clears the refresh flags. Three more shifts leave the stored
+    # estimates eight times too large, so the fifth symbol is marked wherever a tap falls on a
+    # phase other than its own, until each phase is refreshed.
+    case.configure(model.Settings(log2n=9, scale=0x015405, segments=3, seg_carriers=108, carrier_offset=0,
+                                  csi_shift=20, coef=None))
+    case.enable()
+
+    marks_rng = random.Random(29)
+
+    def symbols(count):
+        for _ in range(count):
+            case.symbol(ofdm_window(case.settings(), case.next_pilot_offset(), tables, marks_rng))
+            case.wait_symbols()
+
+    symbols(4)
+    case.write(FFT_SCALE, 0x015555)
+    symbols(4)
+
+    # the same value written again, or another one and back before the next tag, clears nothing
+    case.write(FFT_SCALE, 0x015555)
+    symbols(1)
+    case.write(FFT_SCALE, 0x015405)
+    case.write(FFT_SCALE, 0x015555)
+    symbols(1)
+    case.wait_idle()
+    case.read_status()
+    case.disable()
+
     case.configure(model.Settings(log2n=7, scale=0, segments=1, seg_carriers=108, carrier_offset=0,
                                   csi_shift=6, coef=None))
     case.enable()
