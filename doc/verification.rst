@@ -92,80 +92,115 @@ run before any cycle.
 Runs
 ----
 
-The times are Verilator wall-clock times of the RTL on one core, about 3 s
-for all ten runs. The cycle counts are core cycles at 10 ns.
+The times are Verilator wall-clock times of the RTL on one core, about 2.3 s
+for all twelve runs. The cycle counts are core cycles at 10 ns.
 
-==============  =========  ======  ==========================================================
-Run             Cycles     Time    What it checks
-==============  =========  ======  ==========================================================
-``workload``    441,000    1.4 s   four continuous 2,048-point three-segment symbols at one
-                                   beat every 49 cycles with a guard of 1/32, against the
-                                   model; the refresh marks clearing after the fourth
-                                   symbol; no overflow; prints ``FIGURE symbol_cycles`` and
-                                   ``FIGURE fifo_peak``
-``sizes``       78,000     0.2 s   an impulse window and a single-tone window at every size
-                                   from 128 to 2,048 points, with one and three segments;
-                                   ``SAT_FFT`` and ``SAT_OUT`` after each symbol
-``scaling``     21,000     0.1 s   four symbols whose per-pass shifts use every step 0 to 3
-                                   in different passes; the butterfly with a = 20,000 and
-                                   b = -20,000 at a shift of 0 (``SAT_FFT``); combiner
-                                   saturation from small coefficients (``SAT_OUT``);
-                                   interpolator saturation from coefficients of 2,047;
-                                   write-one-to-clear of single status bits
-``band``        50,000     0.3 s   carrier offsets of +21, -30, -5 and +37 bins (the first two
-                                   wrap around N/2), three segments of 72 and one of 71
-                                   carriers, marks for three symbols after an offset change,
-                                   a ``PILOT_OFFSET`` write and a band change, clamping at
-                                   the upper band edge, a band of five carriers whose
-                                   symbols with pilot offsets 2 and 3 have no pilot
-``context``     47,000     0.2 s   register writes between the tags of back-to-back
-                                   512-point symbols at a guard of 1/32, a new FFT size
-                                   between a tag and the load of its window, and
-                                   coefficients written during a carrier sweep
-``tags``        38,000     0.1 s   a tag while disabled, untagged beats with idle-cycle tags
-                                   and spare data bits set, early and repeated tags, beats on
-                                   consecutive cycles, a full context queue, FIFO overflow,
-                                   the status bits and ``FIFO_PEAK``
-``axil``        43,000     0.2 s   reset values of every register, unlisted and unaligned
-                                   addresses, illegal values, bits outside the fields,
-                                   ``wstrb`` ignored, late ``bready``, ``rready`` and
-                                   ``wvalid``, a read and a write of one register in the same
-                                   cycle, table load and read-back, table access while
-                                   enabled or busy; ``STATUS`` and table accesses polled
-                                   through 128 tagged beats and a tagged window while
-                                   disabled (``IDLE`` 1, accesses done), and through a window
-                                   whose tag came just before a disable, once with the
-                                   datapath idle and once waiting in the FIFO behind a
-                                   1,024-point symbol (``IDLE`` 0 and SLVERR until 40
-                                   carriers before its end)
-``reset_core``  38,000     0.1 s   ``rst_n`` alone in the middle of a window with a tag in the
-                                   first cycle after it, and during carrier output with a
-                                   status read in the first AXI4-Lite cycle after it; cleared
-                                   status, peak, symbol count and pilot offset request; kept
-                                   configuration; one-cycle resets that cut off a table read,
-                                   a table write and a status read; tables read back
-``reset_axil``  40,000     0.1 s   ``CTRL.ENABLE`` cleared and ``s_axil_aresetn`` asserted,
-                                   each in the middle of a window: the window finishes with
-                                   its own settings, the next tag is refused, ``IDLE`` comes,
-                                   registers return to their reset values, core status is
-                                   kept, a read in the first cycle after the reset, tables
-                                   read back, a table read and a status read dropped by
-                                   the AXI4-Lite reset, and a clean symbol after enabling
-                                   again
-``mbist``       61,000     0.1 s   the memory test's reset values; a start refused while
-                                   enabled, during a test and while a window is finishing;
-                                   during a test ``IDLE`` 0, table accesses and setting
-                                   ``ENABLE`` refused, a write of 0 to ``CTRL`` and a second
-                                   start's SLVERR; a test abandoned by each reset, flags
-                                   cleared and the tables' contents read back; two full tests
-                                   against the model's length and result (the carrier map's
-                                   stuck bit, below); the tables loaded again and one
-                                   symbol checked against the model
-==============  =========  ======  ==========================================================
+===============  =========  ======  ==========================================================
+Run              Cycles     Time    What it checks
+===============  =========  ======  ==========================================================
+``workload``     441,000    0.7 s   four continuous 2,048-point three-segment symbols at one
+                                    beat every 49 cycles with a guard of 1/32, against the
+                                    model; the refresh marks clearing after the fourth
+                                    symbol; no overflow; prints ``FIGURE symbol_cycles`` and
+                                    ``FIGURE fifo_peak``
+``sizes``        78,000     0.2 s   an impulse window and a single-tone window at every size
+                                    from 128 to 2,048 points, with one and three segments;
+                                    ``SAT_FFT`` and ``SAT_OUT`` after each symbol
+``scaling``      58,000     0.3 s   ten 512-point three-segment symbols with ``FFT_SCALE``
+                                    raised by three shifts after the fourth: the marks of
+                                    every carrier with a tap on another phase until each
+                                    phase is refreshed, and no marks after the same value is
+                                    written again or a value is written and taken back
+                                    between two tags; four symbols whose per-pass shifts use
+                                    every step 0 to 3 in different passes; the butterfly with
+                                    a = 20,000 and b = -20,000 at a shift of 0 (``SAT_FFT``);
+                                    combiner saturation from small coefficients
+                                    (``SAT_OUT``); interpolator saturation from coefficients
+                                    of 2,047; write-one-to-clear of single status bits
+``band``         49,000     0.1 s   carrier offsets of +21, -30, -5 and +37 bins (the first two
+                                    wrap around N/2), three segments of 72 and one of 71
+                                    carriers, marks for three symbols after an offset change,
+                                    a ``PILOT_OFFSET`` write and a band change, clamping at
+                                    the upper band edge, a band of five carriers whose
+                                    symbols with pilot offsets 2 and 3 have no pilot
+``context``      47,000     0.1 s   register writes between the tags of back-to-back
+                                    512-point symbols at a guard of 1/32, a new FFT size
+                                    between a tag and the load of its window, and
+                                    coefficients written during a carrier sweep
+``tags``         38,000     0.1 s   a tag while disabled, untagged beats with idle-cycle tags
+                                    and spare data bits set, early and repeated tags, beats on
+                                    consecutive cycles, a full context queue, FIFO overflow,
+                                    the status bits and ``FIFO_PEAK``
+``tag_spacing``  79,000     0.2 s   bursts of one to six tags 2 to 5 cycles apart, the last
+                                    one starting a whole window, with the datapath idle, 20
+                                    cycles after a symbol's last carrier, and while the
+                                    loader loads a window after 1 to 50 of its beats: every
+                                    tag is taken and counts in ``SYMBOLS``, the last tag's
+                                    window comes out with the pilot offset that follows,
+                                    ``WINDOW_ABORTED`` is set and ``TAG_DROPPED`` is not;
+                                    three tags two cycles apart read 60 cycles later; bursts
+                                    2 to 7 cycles after the last beat of a whole window,
+                                    while its symbol holds the loader: two tags are taken,
+                                    and a third is refused (``TAG_DROPPED``) and ends the
+                                    second one's window, which is dropped
+``cut_window``   72,000     0.3 s   windows whose capture ends early, each dropped without
+                                    carriers with ``WINDOW_ABORTED`` set and its tag counted
+                                    in ``SYMBOLS``, after which ``IDLE`` returns and table
+                                    accesses are answered OKAY: a 2,048-point window that
+                                    overflows the FIFO behind a symbol, ``ENABLE`` cleared
+                                    after the overflow; a window ended by a tag refused
+                                    because ``ENABLE`` is 0, after a write of ``CTRL`` and
+                                    after an AXI4-Lite reset; an overflow with ``ENABLE`` 1
+                                    and a clean window after it; a window ended by a tag
+                                    refused on a full context queue behind a 1,024-point
+                                    symbol, then ``ENABLE`` cleared; a memory test started
+                                    at the end
+``axil``         43,000     0.1 s   reset values of every register, unlisted and unaligned
+                                    addresses, illegal values, bits outside the fields,
+                                    ``wstrb`` ignored, late ``bready``, ``rready`` and
+                                    ``wvalid``, a read and a write of one register in the same
+                                    cycle, table load and read-back, table access while
+                                    enabled or busy; ``STATUS`` and table accesses polled
+                                    through 128 tagged beats and a tagged window while
+                                    disabled (``IDLE`` 1, accesses done), and through a window
+                                    whose tag came just before a disable, once with the
+                                    datapath idle and once waiting in the FIFO behind a
+                                    1,024-point symbol (``IDLE`` 0 and SLVERR until 40
+                                    carriers before its end)
+``reset_core``   38,000     0.1 s   ``rst_n`` alone in the middle of a window with a tag in the
+                                    first cycle after it, and during carrier output with a
+                                    status read in the first AXI4-Lite cycle after it; cleared
+                                    status, peak, symbol count and pilot offset request; kept
+                                    configuration; one-cycle resets that cut off a table read,
+                                    a table write and a status read; tables read back
+``reset_axil``   40,000     0.1 s   ``CTRL.ENABLE`` cleared and ``s_axil_aresetn`` asserted,
+                                    each in the middle of a window: the window finishes with
+                                    its own settings, the next tag is refused, ``IDLE`` comes,
+                                    registers return to their reset values, core status is
+                                    kept, a read in the first cycle after the reset, tables
+                                    read back, a table read and a status read dropped by
+                                    the AXI4-Lite reset, and a clean symbol after enabling
+                                    again
+``mbist``        61,000     0.1 s   the memory test's reset values; a start refused while
+                                    enabled, during a test and while a window is finishing;
+                                    during a test ``IDLE`` 0, table accesses and setting
+                                    ``ENABLE`` refused, a write of 0 to ``CTRL`` and a second
+                                    start's SLVERR; a test abandoned by each reset, flags
+                                    cleared and the tables' contents read back; two full tests
+                                    against the model's length and result (the carrier map's
+                                    stuck bit, below); the tables loaded again and one
+                                    symbol checked against the model
+===============  =========  ======  ==========================================================
+
+The sign-off command allows twelve runs, so the marks after an ``FFT_SCALE``
+change open the ``scaling`` run instead of having a run of their own.
 
 The ``mbist`` run is read from tests/memtest/mbist.hex, which the generator
-writes with the other cases, and it is the only run added since the cases
-were frozen at release 1.1. The other runs and their files are unchanged.
+writes with the other cases and which stays frozen. The files in tests/cases
+are generated again whenever the model changes. Since ``FFT_SCALE`` joined
+the settings whose change clears the refresh flags, the ``sizes`` and
+``reset_axil`` runs expect marks after each of their scale changes, the
+AXI4-Lite reset that returns ``FFT_SCALE`` to its reset value among them.
 
 Memory test in the testbench
 ----------------------------
@@ -321,7 +356,9 @@ Number  Case                                             Covered by
 10      size written between a tag and its load          ``context``
 11      window cut short by a disable or an early tag    ``reset_axil`` (disable and AXI4-Lite reset
                                                          mid-window), ``tags`` (early and repeated
-                                                         tags, overflow)
+                                                         tags, overflow), ``tag_spacing`` (bursts of
+                                                         early tags), ``cut_window`` (windows ended
+                                                         by an overflow or a refused tag)
 12      one-cycle ``rst_n`` during a table read          ``reset_core``
 13      coefficients written while a symbol is in        ``context``
         flight
@@ -339,11 +376,6 @@ Where the specification allows more than one outcome, the bench is built so
 that the outcome does not matter, and the check is left out only where that
 is not possible.
 
-* Whether an abandoned window (early tag, overflow) advances the pilot offset
-  and counts in ``SYMBOLS`` is not stated. Each such run writes
-  ``PILOT_OFFSET`` before the tag that restarts the load, so the symbol's
-  offset is the requested one, and only ``SYMBOLS`` 17:16 is compared after a
-  restart.
 * ``STATUS`` is listed with reset value 0, but ``IDLE`` reads 1 while the block
   is idle. The bench expects ``IDLE`` set after reset.
 * A write to a read-only register (``ID``, ``SYMBOLS``) has no stated outcome
