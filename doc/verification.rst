@@ -143,7 +143,7 @@ Run              Cycles     Time    What it checks
                                     while its symbol holds the loader: two tags are taken,
                                     and a third is refused (``TAG_DROPPED``) and ends the
                                     second one's window, which is dropped
-``cut_window``   72,000     0.3 s   windows whose capture ends early, each dropped without
+``cut_window``   78,000     0.3 s   windows whose capture ends early, each dropped without
                                     carriers with ``WINDOW_ABORTED`` set and its tag counted
                                     in ``SYMBOLS``, after which ``IDLE`` returns and table
                                     accesses are answered OKAY: a 2,048-point window that
@@ -154,7 +154,8 @@ Run              Cycles     Time    What it checks
                                     and a clean window after it; a window ended by a tag
                                     refused on a full context queue behind a 1,024-point
                                     symbol, then ``ENABLE`` cleared; a memory test started
-                                    at the end
+                                    at the end. A window still captured at one beat in 49
+                                    cycles after ``ENABLE`` is cleared is not dropped.
 ``axil``         43,000     0.1 s   reset values of every register, unlisted and unaligned
                                     addresses, illegal values, bits outside the fields,
                                     ``wstrb`` ignored, late ``bready``, ``rready`` and

@@ -1244,6 +1244,22 @@ def run_cut_window(case):
     # the same with an AXI4-Lite reset in place of the write of CTRL
     window_cut_by_disabled_tag(lambda: case.reset_axil(2))
 
+    # A window that is still being captured is never dropped: ENABLE cleared after 10 of its
+    # beats at one beat in 49 cycles, it completes and leaves.
+    case.configure(ofdm_settings(7, 1, 108, -2, 2))
+    case.enable()
+    settings = case.settings()
+    window = ofdm_window(settings, case.next_pilot_offset(), tables, rng)
+    beats = case.beats_for(window, 49)
+    case.send(beats[:10])
+    case.disable()
+    case.send(beats[10:])
+    case.expect(window, settings)
+    case.wait_symbols()
+    case.wait_idle()
+    case.read_status()
+    case.read_symbols()
+
     # With ENABLE 1 the window cut by an overflow is dropped too, and the next one is clean.
     case.configure(ofdm_settings(10, 1, 300, 6, 5))
     case.enable()
