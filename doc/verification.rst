@@ -92,7 +92,7 @@ run before any cycle.
 Runs
 ----
 
-The times are Verilator wall-clock times of the RTL on one core, about 2.3 s
+The times are Verilator wall-clock times of the RTL on one core, about 2 s
 for all twelve runs. The cycle counts are core cycles at 10 ns.
 
 ===============  =========  ======  ==========================================================
@@ -106,7 +106,7 @@ Run              Cycles     Time    What it checks
 ``sizes``        78,000     0.2 s   an impulse window and a single-tone window at every size
                                     from 128 to 2,048 points, with one and three segments;
                                     ``SAT_FFT`` and ``SAT_OUT`` after each symbol
-``scaling``      58,000     0.3 s   ten 512-point three-segment symbols with ``FFT_SCALE``
+``scaling``      58,000     0.1 s   ten 512-point three-segment symbols with ``FFT_SCALE``
                                     raised by three shifts after the fourth: the marks of
                                     every carrier with a tap on another phase until each
                                     phase is refreshed, and no marks after the same value is
@@ -131,9 +131,9 @@ Run              Cycles     Time    What it checks
                                     and spare data bits set, early and repeated tags, beats on
                                     consecutive cycles, a full context queue, FIFO overflow,
                                     the status bits and ``FIFO_PEAK``
-``tag_spacing``  79,000     0.2 s   bursts of one to six tags 2 to 5 cycles apart, the last
-                                    one starting a whole window, with the datapath idle, 20
-                                    cycles after a symbol's last carrier, and while the
+``tag_spacing``  81,000     0.2 s   bursts of one to six tags 2 to 5 cycles apart, the last
+                                    one starting a whole window, with the datapath idle, 2 to
+                                    20 cycles after a symbol's last carrier, and while the
                                     loader loads a window after 1 to 50 of its beats: every
                                     tag is taken and counts in ``SYMBOLS``, the last tag's
                                     window comes out with the pilot offset that follows,
@@ -143,7 +143,7 @@ Run              Cycles     Time    What it checks
                                     while its symbol holds the loader: two tags are taken,
                                     and a third is refused (``TAG_DROPPED``) and ends the
                                     second one's window, which is dropped
-``cut_window``   78,000     0.3 s   windows whose capture ends early, each dropped without
+``cut_window``   78,000     0.2 s   windows whose capture ends early, each dropped without
                                     carriers with ``WINDOW_ABORTED`` set and its tag counted
                                     in ``SYMBOLS``, after which ``IDLE`` returns and table
                                     accesses are answered OKAY: a 2,048-point window that

@@ -1171,15 +1171,15 @@ def run_tag_spacing(case):
         case.send(case.beats_for(window, 2) + burst)
         settle()
 
-    # right after a symbol's last carrier the datapath is idle again
-    for count, spacing in ((6, 2), (4, 3)):
+    # 2 to 20 cycles after a symbol's last carrier the datapath is idle again
+    for count, spacing, lead in ((6, 2, 2), (3, 2, 4), (4, 3, 20)):
         window = ofdm_window(case.settings(), case.next_pilot_offset(), tables, rng)
         case.symbol(window)
         case.wait_symbols()
         for _ in range(count - 1):
             case.abandon(case.settings())
         burst = lone_tags(count - 1, spacing) + last_window(spacing)
-        burst[0] = (20,) + burst[0][1:]
+        burst[0] = (lead,) + burst[0][1:]
         case.send(burst)
         case.sticky |= WINDOW_ABORTED
         settle()
