@@ -139,11 +139,14 @@ The hand-worked cases give literal expected numbers: convergent rounding ties
 words at t = 0, 128, 256 and 511, the quadrant rule at k = 0, 511, 512 and
 1,023, pilot de-rotation with both signs, interpolation with the reset
 coefficients, clamping at both band edges, the refresh marks through enable,
-a band change, a scale change, a pilot offset request and a core reset, and the combiner's
-output of 2,048 for Y equal to H, its CSI clamp and its output saturation. A
-last case runs four 2,048-point symbols with pilots through a flat channel on
-both branches and checks that every carrier of the fourth comes out within
-64 of 2,048 times its sent value (the largest error is 22).
+a band change, an ``FFT_SCALE`` change, a pilot offset request and a core
+reset, and the combiner's output of 2,048 for Y equal to H, its CSI clamp
+and its output saturation. After the ``FFT_SCALE`` change every carrier that
+is not marked must come out within 16 of 2,048 times its sent value, although
+the estimates stored before it are eight times too large. A last case runs
+four 2,048-point symbols with pilots through a flat channel on both branches
+and checks that every carrier of the fourth comes out within 64 of 2,048
+times its sent value (the largest error is 22).
 
 The normal run also breaks the model on purpose and runs the checks again,
 once with truncation in place of convergent rounding, once with the twiddle's
