@@ -560,8 +560,8 @@ set after a reset (not low in 19,516 cycles of the workload).
 Mutants
 -------
 
-In the draw on the release 1.5 RTL three survivors touch the memory test,
-and two are inputs of the input unit's idle term (101 and 107, below).
+In the draw three survivors touch the memory test, and one is an input of
+the input unit's idle term (101, below).
 
 ================================================  ============================================
 Survivor                                          Why the testbench cannot see it
@@ -592,13 +592,17 @@ edges of its read gate during a test. Those benches do not count in the
 sign-off's mutant check, so the three stay survivors there. Release 1.4's
 survivor 7, a collar's delayed read address, went with that register.
 
-The other two survivors are inputs of the input unit's idle term
-(rtl/dem_input.sv, ``input_idle``) stuck at 1, and neither can change a
-port. ``STATUS.IDLE``,
-which also decides whether a table access is made, is the AND of that term
-with three terms of the sequencer: the FIFO is empty, the loader is idle and
-no FIFO read is in flight. The input unit's term is the AND of "not
-capturing", "context queue empty" and "no enabled tag in this cycle".
+The other survivor is an input of the input unit's idle term
+(rtl/dem_input.sv, ``input_idle``) stuck at 1, and it cannot change a port.
+``STATUS.IDLE``, which also decides whether a table access is made, is the
+AND of that term with three terms of the sequencer: the FIFO is empty, the
+loader is idle and no FIFO read is in flight. The loader's decision to drop
+a window cut short takes the same term with the same FIFO and read terms.
+The input unit's term is the AND of "not capturing", "context queue empty"
+and "no enabled tag in this cycle". Mutant 107, "not capturing and queue
+empty" stuck at 1, is caught by the ``reset_axil`` run, since a loader that
+drops a window while it is still being captured loses that symbol's
+carriers.
 
 ===========================================  ===============================================
 Survivor                                     Why no port can see it
@@ -615,24 +619,13 @@ Survivor                                     Why no port can see it
                                              empty its tagged word is therefore in the FIFO
                                              or in the read pipeline, and the FIFO-empty or
                                              the read-in-flight term is already 0.
-107: "not capturing and queue empty",        This also drops the capture term. A capture
-stuck at 1                                   with a non-empty queue is the case above. With
-                                             the queue empty, the tagged word of the window
-                                             being captured has reached the loader, which
-                                             went to its load state. It leaves that state
-                                             only after N-1 more untagged words, and these
-                                             can only be the window's own samples. Until the
-                                             capture ends at most N-2 of them are written,
-                                             and a word reaches the loader at least four
-                                             cycles after it is written. The loader is thus
-                                             loading in every cycle of the capture, and the
-                                             loader-idle term is already 0.
 ===========================================  ===============================================
 
 The argument is an induction over the FIFO's contents, which the sign-off's
-proof does not finish within its time limit. Both invariants held as
-assertions on a copy of the RTL in all nine runs, which pass through about
-425,000 cycles of capture with an empty queue. The polls in the
+proof does not finish within its time limit. The invariant (a queued
+context means a word in the FIFO or in the read pipeline) held as an
+assertion on a copy of the RTL in all twelve runs, and the same assertion
+with its consequent inverted failed in every run, so it was evaluated. The polls in the
 ``axil`` run were written to look for a difference at the ports and found
 none. They stay in because they check the specification's rule for table
 access at every stage of a window that was accepted before a disable.
