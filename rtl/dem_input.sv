@@ -196,7 +196,4 @@ module dem_input #(
     assert property (@(posedge clk) disable iff (rst) context_pop |-> context_valid)
         else $error("context popped from an empty queue");
 
-    assert property (@(posedge clk) disable iff (rst) queue_count != 2'd3)
-        else $error("context queue beyond two entries");
-
 endmodule

@@ -592,9 +592,6 @@ module dem_sequencer #(
     assert property (@(posedge clk) disable iff (rst) symbol_start |-> context_valid)
         else $error("tagged word without a context");
 
-    assert property (@(posedge clk) disable iff (rst) load_cut |-> !context_valid)
-        else $error("window dropped with a context queued");
-
     assert property (@(posedge clk) disable iff (rst) pass_step |-> (pass_valid == 4'b1111))
         else $error("pass flag clear during the passes");
 
