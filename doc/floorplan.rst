@@ -809,7 +809,12 @@ of each end that repair leaves short, for ends with 1.0 ns of setup to
 spare beyond the aim. The cell goes ahead of the last input on the end's
 path whose net repair may change, which is the end's own pin unless its
 net is held, and legalization places it at the nearest free site, where
-its longer wire only adds delay. On release 1.6's layout (R48, layout f)
+its longer wire only adds delay. An end whose own pin sits on the core
+reset's tree gets the cell at that pin all the same, as a branch of its
+own, so the shared tree keeps its delay. On release 1.9's layout (R66)
+that was ``reset_history[0]``, whose D pin shares the reset inverter's
+net with the gate that forms the core reset; with no pad the stage ended
+at +0.101 ns of hold, and with it in one round at +0.126 ns. On release 1.6's layout (R48, layout f)
 the routed block came in at -0.669 ns of hold at the fast corner, mostly at
 the SRAMs' BIST pins; the stage ran all four rounds, set 672 cells by hand
 (652, 12, 8 and 0), and met both margins (setup +0.959 ns, hold +0.126 ns

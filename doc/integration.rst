@@ -3,17 +3,20 @@ Integration notes
 
 Blowhole-DEM is delivered as one flat hard macro, ``blowhole_dem``. This page
 gives what the chip level needs to place, connect, time, power and test it.
-Figures come from the routed block of run R61 (runs/r61_signoff.rst),
-release 1.8's layout, where a paragraph names R61, and from the runs of
-earlier releases where they name those: R56 (runs/r56_signoff.rst,
-release 1.7), R49 (runs/r49_signoff.rst, release 1.6), R43
-(runs/r43_signoff.rst, release 1.5), R36 (runs/r36_signoff.rst, release
-1.4) and R26 (runs/r26_signoff.rst, release 1.3). Release 1.8 is the block
-of R61, rebuilt from a clean clone in the release run R65
-(runs/r65_release.rst). It has release 1.5's RTL, ports, registers and
-timing arcs, release 1.6's constraints and skew budget between the two
-clock pins and release 1.7's SRAM clock schedule; its SRAM ports take their
-clocks from a trunk of their own (Clocks). Release 1.7 was the block of
+Figures come from the routed block of run R66 (runs/r66_signoff.rst),
+release 1.9's layout, where a paragraph names R66, and from the runs of
+earlier releases where they name those: R61 (runs/r61_signoff.rst,
+release 1.8), R56 (runs/r56_signoff.rst, release 1.7), R49
+(runs/r49_signoff.rst, release 1.6), R43 (runs/r43_signoff.rst, release
+1.5), R36 (runs/r36_signoff.rst, release 1.4) and R26
+(runs/r26_signoff.rst, release 1.3). Release 1.9 is the block of R66,
+rebuilt from a clean clone in the release run R67 (runs/r67_release.rst).
+It has release 1.5's ports, registers and timing arcs, with the tag
+decision, the drop of windows cut short and the marks after an
+``FFT_SCALE`` change of doc/interface.rst, release 1.6's constraints and
+skew budget between the two clock pins, release 1.7's SRAM clock schedule
+and release 1.8's SRAM clock trunk (Clocks). Release 1.8 was the block of
+R61, rebuilt in R65, release 1.7 the block of
 R56, rebuilt in R57, release 1.6 the block of R49, rebuilt in R53, release
 1.5 the block of R43, rebuilt in R44, and release 1.4 the block of R36,
 rebuilt in R37. Release 1.3 was the block of R26 with R27's fill, rebuilt
@@ -52,23 +55,23 @@ View                               Where       Contents
 ``make handoff`` rebuilds every view from the committed sources, and
 ``make update-views`` copies the committed ones from a build into
 ``views/``. ``make signoff`` then checks them (the sign-off's ``rebuilt``
-check). The build products of release run R65 had these checksums:
+check). The build products of release run R67 had these checksums:
 
 =================================  ================================================================
 File in build/views/               SHA-256
 =================================  ================================================================
-``blowhole_dem.gds``               ``5f09d3044ab8cfeb408c46372264d76c251fbc30814011f55ed7349a4eea24a9``
-``blowhole_dem.v``                 ``88fd3196b7d5259c75713c95e5c9efd920a55c8b8a005944c8caa81e0adff6a2``
-``blowhole_dem_power.v``           ``78b0d3812bfcb939a0263c8e41bc2de036b67a8404012cf5aaee2dd88b416516``
-``blowhole_dem_slow.spef``         ``02f440009c544349ee589f3d61333c93d3f931aea14705a84a5870f57eb168ad``
-``blowhole_dem_fast.spef``         ``d9201ddb0ac9dfee0d86e0472cfe3fbab72ab38f23ff4cc35ff650307a55323f``
+``blowhole_dem.gds``               ``e0554a1243af569417ed3098e6851c250dd6db83e8545b2bc2c3d1700e737b6f``
+``blowhole_dem.v``                 ``ae6f79931b0f67d81d26804c63557c1aa995a0cb3d2237d4e338131cc9b98f3f``
+``blowhole_dem_power.v``           ``33abdc89d3b857d297e2216f079308787bcd9a6b8d7e13e089d0ac8b7aacdd46``
+``blowhole_dem_slow.spef``         ``4784dfea529514c36ee8d0bebf13f5c6b59f00281076807396c745d2d7f9c861``
+``blowhole_dem_fast.spef``         ``74a675324a0c0efb75d963b6d5aa095a658eac9397c2c16984e4403d69a95ecc``
 =================================  ================================================================
 
 The GDS is written without dates in its headers, so its checksum names the
-layout, not one build: the working build of R61 and the release build of
-R65 gave the same GDS, netlists and SPEF, byte for byte. The flow
+layout, not one build: the working build of R66 and the release build of
+R67 gave the same GDS, netlists and SPEF, byte for byte. The flow
 checks every GDS it writes for dated headers (``flow/check_gds_dates.py``).
-Release 1.7's GDS was ``c94e0503...``, release 1.6's ``9336e58a...``, release 1.5's ``8b30c4ce...``, release 1.4's ``31c2e9de...``,
+Release 1.8's GDS was ``5f09d304...``, release 1.7's ``c94e0503...``, release 1.6's ``9336e58a...``, release 1.5's ``8b30c4ce...``, release 1.4's ``31c2e9de...``,
 release 1.3's ``8144c7f8...`` and release 1.2's ``87fb0b27...``.
 
 Each Liberty view was written in a session of its own, from its mode's SDC
@@ -132,9 +135,9 @@ The block's timing assumed exactly its own fill. The flow's extraction
 counts it (1.2% more net capacitance), and ``make fill-timing`` times the
 block with it, and with it taken as grounded metal as an upper bound, at
 both corners in both modes, with no limit missed (setup +1.000 ns at the
-slow corner and hold +0.124 ns at the fast corner with the fill grounded in
-R61, in the flow's timing, which read the setup 0.06 to 0.11 ns below the
-sign-off's on R49, R56 and R61). The sign-off's own extraction leaves DEF fill
+slow corner and hold +0.120 ns at the fast corner with the fill grounded in
+R66, in the flow's timing, which read the setup 0.03 to 0.11 ns below the
+sign-off's on R49, R56, R61 and R66). The sign-off's own extraction leaves DEF fill
 out, so the sign-off's timing is that of the block without fill, which
 differs from it by a few picoseconds. TopMetal2 fill over the block lies
 above the supply straps only and changes no signal's timing.
@@ -142,8 +145,8 @@ above the supply straps only and changes no signal's timing.
 The kit's density rules judge 800 um windows as well as the whole chip.
 Inside the block's nine windows that lie wholly inside the L, the block
 meets the window rules for Activ and Metal1 to Metal5 with its fill
-(runs/r27_density.rst; ``make check-density-windows`` on release 1.8's
-GDS in R64). The chip must meet the rules that the block cannot:
+(runs/r27_density.rst; ``make check-density-windows`` on release 1.9's
+GDS in R68). The chip must meet the rules that the block cannot:
 the chip-wide minima (Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
 TopMetal2; the block's straps give TopMetal1 17.1% over the L), TopMetal2
 in every window, and every window that overlaps the notch or the block's
@@ -188,15 +191,15 @@ end at the same mean insertion delay, within 0.02 ns at every corner.
 =====================  ======  =================  ======  ======
 Clock, sinks           Corner  Insertion delay    Mean    Skew
 =====================  ======  =================  ======  ======
-``clk``, registers     slow    2.163 to 2.330 ns  2.246   0.167
-``clk``, SRAMs         slow    0.803 to 2.155 ns  1.320   1.352
-``s_axil_aclk``        slow    2.226 to 2.271 ns  2.245   0.045
-``clk``, registers     typ     1.333 to 1.481 ns  1.405   0.148
-``clk``, SRAMs         typ     0.518 to 1.327 ns  0.828   0.809
-``s_axil_aclk``        typ     1.376 to 1.417 ns  1.398   0.041
-``clk``, registers     fast    0.863 to 1.001 ns  0.924   0.138
-``clk``, SRAMs         fast    0.357 to 0.859 ns  0.551   0.503
-``s_axil_aclk``        fast    0.911 to 0.942 ns  0.930   0.032
+``clk``, registers     slow    2.159 to 2.337 ns  2.239   0.178
+``clk``, SRAMs         slow    0.774 to 2.128 ns  1.316   1.354
+``s_axil_aclk``        slow    2.233 to 2.261 ns  2.248   0.028
+``clk``, registers     typ     1.344 to 1.462 ns  1.408   0.118
+``clk``, SRAMs         typ     0.499 to 1.325 ns  0.828   0.826
+``s_axil_aclk``        typ     1.385 to 1.414 ns  1.403   0.029
+``clk``, registers     fast    0.895 to 0.970 ns  0.938   0.075
+``clk``, SRAMs         fast    0.348 to 0.876 ns  0.556   0.528
+``s_axil_aclk``        fast    0.930 to 0.952 ns  0.945   0.023
 =====================  ======  =================  ======  ======
 
 From release 1.7 the SRAMs' clock pins run ahead of the registers by a
@@ -212,18 +215,18 @@ Each port's clock arrival in ns, and in brackets how far ahead of
 ==============================  ======================  ======================  ======================
 SRAM port                       slow                    typ                     fast
 ==============================  ======================  ======================  ======================
-FIFO, A                         0.803 (1.442; 1.396)    0.518 (0.888; 0.861)    0.357 (0.568; 0.547)
-lane 0 bank 0, A                1.048 (1.197; 1.152)    0.668 (0.737; 0.735)    0.453 (0.471; 0.487)
-lane 0 bank 0, B                1.904 (0.341; 0.319)    1.186 (0.219; 0.219)    0.785 (0.139; 0.152)
-lane 0 bank 1, A                1.123 (1.122; 1.108)    0.702 (0.703; 0.700)    0.467 (0.458; 0.458)
-lane 0 bank 1, B                2.155 (0.091; 0.184)    1.327 (0.078; 0.127)    0.859 (0.065; 0.085)
-lane 1 bank 0, A                1.026 (1.220; 1.139)    0.675 (0.730; 0.731)    0.476 (0.449; 0.496)
-lane 1 bank 0, B                1.792 (0.454; 0.458)    1.105 (0.300; 0.309)    0.718 (0.206; 0.222)
-lane 1 bank 1, A                1.016 (1.229; 1.071)    0.666 (0.739; 0.688)    0.467 (0.457; 0.465)
-lane 1 bank 1, B                2.025 (0.221; 0.245)    1.249 (0.156; 0.176)    0.809 (0.116; 0.132)
-pilot store, A                  0.974 (1.272; 1.261)    0.605 (0.800; 0.804)    0.398 (0.526; 0.536)
-carrier map, A                  1.063 (1.183; 1.149)    0.661 (0.744; 0.735)    0.437 (0.488; 0.492)
-twiddle table, A                0.908 (1.337; 1.195)    0.576 (0.829; 0.772)    0.391 (0.533; 0.527)
+FIFO, A                         0.774 (1.465; 1.396)    0.499 (0.909; 0.861)    0.348 (0.590; 0.547)
+lane 0 bank 0, A                1.061 (1.178; 1.152)    0.671 (0.737; 0.735)    0.451 (0.487; 0.487)
+lane 0 bank 0, B                1.937 (0.302; 0.319)    1.209 (0.199; 0.219)    0.800 (0.138; 0.152)
+lane 0 bank 1, A                1.190 (1.049; 1.108)    0.740 (0.668; 0.700)    0.491 (0.447; 0.458)
+lane 0 bank 1, B                2.128 (0.111; 0.184)    1.325 (0.083; 0.127)    0.876 (0.062; 0.085)
+lane 1 bank 0, A                1.027 (1.212; 1.139)    0.666 (0.742; 0.731)    0.463 (0.475; 0.496)
+lane 1 bank 0, B                1.722 (0.517; 0.458)    1.078 (0.330; 0.309)    0.719 (0.219; 0.222)
+lane 1 bank 1, A                1.036 (1.203; 1.071)    0.666 (0.742; 0.688)    0.457 (0.481; 0.465)
+lane 1 bank 1, B                1.940 (0.299; 0.245)    1.215 (0.193; 0.176)    0.819 (0.119; 0.132)
+pilot store, A                  0.977 (1.262; 1.261)    0.608 (0.800; 0.804)    0.405 (0.533; 0.536)
+carrier map, A                  1.074 (1.165; 1.149)    0.669 (0.739; 0.735)    0.445 (0.493; 0.492)
+twiddle table, A                0.923 (1.316; 1.195)    0.591 (0.817; 0.772)    0.403 (0.535; 0.527)
 ==============================  ======================  ======================  ======================
 
 The block gates its own clocks. 25 clock gates (``sg13g2_slgcp_1``, 22 on
@@ -241,9 +244,9 @@ below. In scan shift every gate is held open by ``scan_en`` (its test
 enable), and every gate is open while a reset that its registers take is
 asserted, so reset and scan need nothing from the chip.
 
-These are the project's clock report after the ECO stage of release 1.8's
+These are the project's clock report after the ECO stage of release 1.9's
 layout (``build/layout/reports/8_eco_clocks.rpt`` and
-``8_eco_clock_branches.rpt``, run R61), each sink's arrival taken midway
+``8_eco_clock_branches.rpt``, run R66), each sink's arrival taken midway
 between its early and late value, with the clock pins driven as by
 ``sg13g2_buf_4``, as the SDC states. The SRAM rows count the SRAMs' clock
 and BIST clock pins, which share a net at each port.
@@ -254,7 +257,7 @@ Clock tree paths in the views
 The Liberty views give each clock pin's tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` over a range of input slews. The timing model takes
 them over every clock sink, which would put the early SRAM pins in
-``clk``'s minimum (0.766 ns at the slow corner instead of 2.150 ns), so the
+``clk``'s minimum (0.747 ns at the slow corner instead of 2.143 ns), so the
 views step replaces them with the registers' earliest and latest arrival,
 at each slew and for both edges (flow/views.tcl; it first checks that its
 own count over every sink gives the model's figures). These are the
@@ -265,14 +268,14 @@ compares the views with this table):
 ===============  ======  ======  ======  ======
 Clock            Mode    Corner  Min     Max
 ===============  ======  ======  ======  ======
-``clk``          func    slow    2.1499  2.3118
-``clk``          func    fast    0.8663  1.0094
-``clk``          shift   slow    2.1499  2.3118
-``clk``          shift   fast    0.8663  1.0094
-``s_axil_aclk``  func    slow    2.2231  2.2650
-``s_axil_aclk``  func    fast    0.9182  0.9490
-``s_axil_aclk``  shift   slow    2.2231  2.2650
-``s_axil_aclk``  shift   fast    0.9182  0.9490
+``clk``          func    slow    2.1429  2.3186
+``clk``          func    fast    0.8971  0.9710
+``clk``          shift   slow    2.1429  2.3186
+``clk``          shift   fast    0.8971  0.9710
+``s_axil_aclk``  func    slow    2.2318  2.2588
+``s_axil_aclk``  func    fast    0.9373  0.9596
+``s_axil_aclk``  shift   slow    2.2318  2.2588
+``s_axil_aclk``  shift   fast    0.9373  0.9596
 ===============  ======  ======  ======  ======
 
 They are nominal arrivals over the registers, without the constraints'
@@ -299,7 +302,7 @@ arrivals. At another slew, add to each pin's arrival the change of its
 tree's delay between the timed slew and the delivered one, taken from the
 views' ``max_clock_tree_path`` (for the later clock) and
 ``min_clock_tree_path`` (for the earlier), and keep the difference of the
-sums within 0.20 ns. From the views of release 1.8, whose clock tree
+sums within 0.20 ns. From the views of release 1.9, whose clock tree
 paths count the registers only (Clock tree paths in the views, above), the delay that a tree adds over
 its delay at 0.039 ns of slew, for a rising edge, is the same on the early
 and the late path within 1 ps:
@@ -307,13 +310,13 @@ and the late path within 1 ps:
 =====================  ========  ========  ========
 Slew at the pin        0.097 ns  0.174 ns  0.329 ns
 =====================  ========  ========  ========
-``clk``, fast          0.022 ns  0.041 ns  0.069 ns
+``clk``, fast          0.022 ns  0.042 ns  0.070 ns
 ``s_axil_aclk``, fast  0.022 ns  0.041 ns  0.067 ns
-``clk``, slow          0.033 ns  0.068 ns  0.124 ns
-``s_axil_aclk``, slow  0.034 ns  0.069 ns  0.125 ns
+``clk``, slow          0.033 ns  0.069 ns  0.125 ns
+``s_axil_aclk``, slow  0.033 ns  0.069 ns  0.125 ns
 =====================  ========  ========  ========
 
-The two trees take a slower edge alike within 2 ps, so equal slews cost
+The two trees take a slower edge alike within 3 ps, so equal slews cost
 nothing (release 1.6's trees differed by 0.015 ns at 0.33 ns). Unequal
 slews cost their difference: a chip that delivers ``s_axil_aclk`` with
 0.33 ns of slew and ``clk`` with 0.04 ns has spent 0.125 ns of the budget
@@ -321,25 +324,27 @@ at the slow corner before any difference in arrival, and may then let
 ``s_axil_aclk`` reach its pin only 0.075 ns after ``clk``.
 
 The ECO stage reports the worst slack between the clocks with the budget
-included (``8_eco_domains.rpt``, the flow's timing of release 1.8's layout
-on extracted wires, R61):
+included (``8_eco_domains.rpt``, the flow's timing of release 1.9's layout
+on extracted wires, R66):
 
 ==========================  ======  ==========  =========
 Paths                       Corner  Setup (ns)  Hold (ns)
 ==========================  ======  ==========  =========
-``clk`` to ``s_axil_aclk``  slow    2.239       0.801
-``clk`` to ``s_axil_aclk``  typ     3.602       0.379
-``clk`` to ``s_axil_aclk``  fast    4.346       0.133
-``s_axil_aclk`` to ``clk``  slow    2.389       0.744
-``s_axil_aclk`` to ``clk``  typ     5.223       0.354
-``s_axil_aclk`` to ``clk``  fast    6.779       0.155
+``clk`` to ``s_axil_aclk``  slow    2.402       0.763
+``clk`` to ``s_axil_aclk``  typ     3.641       0.377
+``clk`` to ``s_axil_aclk``  fast    4.353       0.139
+``s_axil_aclk`` to ``clk``  slow    3.121       0.855
+``s_axil_aclk`` to ``clk``  typ     5.619       0.400
+``s_axil_aclk`` to ``clk``  fast    7.016       0.164
 ==========================  ======  ==========  =========
 
 The shift mode gives the same hold. The hold above is what is left after
-the budget, so the chip's 0.20 ns is covered with at least 0.133 ns to
-spare in the flow's timing (R61; 0.249 ns in R56, 0.171 ns in R49). At
-sign-off every path keeps +0.121 ns of hold at the fast corner, crossings
-included. Up to release 1.5 the chip had no budget but
+the budget, so the chip's 0.20 ns is covered with at least 0.139 ns to
+spare in the flow's timing between registers (R66; 0.133 ns in R61, 0.249
+ns in R56, 0.171 ns in R49). The flow's crossing report, which also counts
+the reset input's paths into the AXI4-Lite port's registers, reads at least
+0.125 ns there (``u_axil.cut``). At sign-off every path keeps +0.120 ns of
+hold at the fast corner, crossings included. Up to release 1.5 the chip had no budget but
 the fast-corner hold of the crossings less the ECO's margin: 0.09 and
 0.10 ns in release 1.5, 0.17 and 0.11 ns in release 1.4. The top's own
 flops that talk to the block should be balanced to the block's registers,
@@ -481,18 +486,18 @@ macros' internal multiplexers between the functional pins and the array.
 
 A test accesses every SRAM in every cycle, and each test read loads the
 function's read register of its SRAM, so the logic behind those registers
-switches too. Over its own window a test draws 37.072 mW at the typical
-corner (``make test-power``, R61; 37.005 mW in release 1.7, 37.06 mW in
-release 1.6, 37.42 mW in release 1.5, 38.40 mW in release 1.4), of which
-the SRAMs take 29.01 mW, the registers 3.63 mW and the clock network,
-every cell on a clock path, 2.86 mW; the
+switches too. Over its own window a test draws 37.610 mW at the typical
+corner (``make test-power``, R66; 37.072 mW in release 1.8, 37.005 mW in
+release 1.7, 37.06 mW in release 1.6, 37.42 mW in release 1.5, 38.40 mW in
+release 1.4), of which the SRAMs take 29.02 mW, the registers 3.64 mW and
+the clock network, every cell on a clock path, 3.35 mW; the
 power analysis undercounts the two-port banks as noted under Power, most
 of all here, since a test uses both ports of every bank. The static drop
 at that power, fed only at the chip's TopMetal2 crossings as for the busy
-window, is 0.034% on VDD (0.41 mV, at the pilot store's pins) and 0.033%
-on VSS (``make test-supply``, R61), against the specification's 3% and the
+window, is 0.034% on VDD (0.41 mV, at the pilot store's pins) and 0.027%
+on VSS (``make test-supply``, R66), against the specification's 3% and the
 block's 1% aim. A test is shorter and draws less than a symbol's busy
-phase (57.0 mW), so it sets no new peak for the chip's supply.
+phase (57.8 mW), so it sets no new peak for the chip's supply.
 
 The testbench's memory test runs the carrier map on a model of the
 project's own with one stuck bit (doc/verification.rst). That model serves
@@ -503,22 +508,23 @@ Power
 -----
 
 The sustained workload (four continuous 2,048-point symbols at three
-segments, one beat in 49 cycles) draws 5.684 mW at the typical corner over
-the whole run (``make power-report``, R61's layout), of which 1.77 mW is
+segments, one beat in 49 cycles) draws 6.007 mW at the typical corner over
+the whole run (``make power-report``, R66's layout), of which 2.07 mW is
 the clock network (every cell on a clock path, the SRAM clock trunk and
-taps included), 1.66 mW the registers, 0.79 mW the logic and 1.46 mW the
-SRAMs. Release 1.7 drew 5.593 mW (R56), release 1.6 5.472 mW (R49),
-release 1.5 5.613 mW (R43), release 1.4 5.726 mW (R36), release 1.3
-5.594 mW (R26) and release 1.1 12.265 mW (R16) on the same workload;
-release 1.8's aim was 5.527 mW (README, Open). The draw depends on the phase, because the gates shut
+taps included), 1.66 mW the registers, 0.81 mW the logic and 1.46 mW the
+SRAMs. Release 1.8 drew 5.684 mW (R61), release 1.7 5.593 mW (R56),
+release 1.6 5.472 mW (R49), release 1.5 5.613 mW (R43), release 1.4
+5.726 mW (R36), release 1.3 5.594 mW (R26) and release 1.1 12.265 mW
+(R16) on the same workload; the rise in release 1.9 is its deeper core
+clock tree (README, Open). The draw depends on the phase, because the gates shut
 most of the registers while the block only loads:
 
 ==========================  ==========  ============  ============  ============
-Phase                       Time share  R61 (mW)      R56 (mW)      R49 (mW)
+Phase                       Time share  R66 (mW)      R61 (mW)      R56 (mW)
 ==========================  ==========  ============  ============  ============
-load, between symbols         84.5 %         3.041         2.944         2.814
-busy, passes and sweeps       11.5 %        56.969        56.924        56.878
-setup, table writes            4.0 %         2.899         2.801         2.662
+load, between symbols         84.5 %         3.303         3.041         2.944
+busy, passes and sweeps       11.5 %        57.759        56.969        56.924
+setup, table writes            4.0 %         3.174         2.899         2.801
 ==========================  ==========  ============  ============  ============
 
 The memory test's own cells draw 0.003 mW over the workload's whole run
@@ -528,29 +534,30 @@ The memory test's own cells draw 0.003 mW over the workload's whole run
 0.001 mW), since its gate stays shut and the compare's AND gates with it;
 release 1.5's figure of 0.019 mW was the workload's rise over release 1.3,
 not the test's own cells. ``make clock-tree-report`` gives the clock power
-by part (R61): the core tree 1.024 mW (99 buffers, levels 0 to 9; R56
-1.051 mW), the SRAM clock trunk 0.216 mW (13 buffers, 5,348 um of wire),
-the port A taps with their stage buffers 0.066 mW and the port B taps
-0.057 mW. The free part of ``clk``'s tree, every repeater before the
-gates, the trunk and taps included, draws 1.363 mW (132 repeaters, 71 of
-them leaves, a leaf being a repeater that drives a sink, that is a flop, a
-clock gate or an SRAM clock pin), against 1.254 mW in R56 and 1.127 mW in
-R49.
+by part (R66): the core tree 1.272 mW (125 buffers, levels 0 to 14; R61
+1.024 mW with 99 buffers, levels 0 to 9), the SRAM clock trunk 0.215 mW
+(13 buffers, 5,314 um of wire), the port A taps with their stage buffers
+0.076 mW and the port B taps 0.052 mW. The free part of ``clk``'s tree,
+every repeater before the gates, the trunk and taps included, draws
+1.615 mW (160 repeaters, 67 of them leaves, a leaf being a repeater that
+drives a sink, that is a flop, a clock gate or an SRAM clock pin),
+against 1.363 mW in R61, 1.254 mW in R56 and 1.127 mW in R49.
 
 The delay cells that pad the paths between the clocks switch only when
 the AXI4-Lite bus moves, which the workload above does not show. With
-every bit changing, they take 0.18 pJ for a table write, 0.22 pJ for a
-read and at most 2.03 pJ for a coefficient write, so at most 0.034 mW at
-back-to-back transfers and nothing while the bus is idle (R61; R56: 0.19,
-0.50 and 2.05 pJ; R49: 1.31, 0.47 and 3.21 pJ, 0.054 mW).
+every bit changing, they take 0.07 pJ for a table write, 0.21 pJ for a
+read and at most 1.97 pJ for a coefficient write, so at most 0.033 mW at
+back-to-back transfers and nothing while the bus is idle (R66; R61: 0.18,
+0.22 and 2.03 pJ; R56: 0.19, 0.50 and 2.05 pJ; R49: 1.31, 0.47 and
+3.21 pJ, 0.054 mW).
 
-A chip-level budget should take the busy phase's 57 mW as the block's peak,
+A chip-level budget should take the busy phase's 58 mW as the block's peak,
 held for about 12,700 core cycles (127 us) of every 103,500 at this rate,
 long against any decoupling. Note that the power analysis undercounts the
 SRAMs: it charges a two-port bank's port for the square of its access
 probability, so the whole run's SRAM figure is 1.46 mW where the access
 counts give about 5.0 mW (runs/r16_power_baseline.rst). With that
-correction the workload draws about 9.1 mW.
+correction the workload draws about 9.4 mW.
 
 Supply
 ------
@@ -563,18 +570,18 @@ net that it crosses, as the flow platform's chip grid has them. The
 sign-off judged the block's static drop on that feed alone: ideal sources
 at the 1,596 VDD and 1,587 VSS crossings, with the stripes' phase taken
 from the block's lower edge as the platform's grid puts them from its core,
-and the busy window's power (56.9 mW). The worst drop is 0.044% on VDD
-(0.53 mV, at the twiddle table's pins) and 0.033% on VSS (R61; 0.044%
-and 0.032% in R56 and R49;
+and the busy window's power (57.8 mW). The worst drop is 0.044% on VDD
+(0.53 mV, at the twiddle table's pins) and 0.031% on VSS (R66; 0.044%
+and 0.033% in R61, 0.044% and 0.032% in R56 and R49;
 0.044% and 0.035% in R43, 0.044% and 0.023% in R26). The
 specification allows 3% per rail, and the drops of the levels add: the
 chip's own drop from its supply down to the crossings comes on top of the
 block's 0.044%, and the block keeps its own share under 1%. With every
 strap fed along its length the busy window's drop is 0.0437% on VDD and
-0.033% on VSS (``make supply-report``, R61; 0.0437% on VDD in R56 and
+0.031% on VSS (``make supply-report``, R66; 0.0437% on VDD in R61, R56 and
 R43), so the stripes' phase against the block changes it little. Over the
-whole workload run (5.684 mW) the drop is 0.033% on VSS and 0.029% on VDD
-fed at the crossings, and 0.033% and 0.029% with every strap fed.
+whole workload run (6.007 mW) the drop is 0.015% on VDD and 0.017% on VSS
+fed at the crossings, and the same with every strap fed.
 
 Clone record
 ------------
