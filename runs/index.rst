@@ -866,3 +866,17 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0
      - R61's layout, byte for byte
      - r65_release.rst
+   * - R66
+     - a036c40
+     - release 1.9's layout (the RTL's three port mends), ``make signoff
+       SIGNOFF_FLAGS=--record``: SIGNOFF PASS, every own check passes; the
+       ECO pads a reset tree end at its own pin; the core tree deeper than
+       R61's and the workload 6.007 mW
+     - 51,962
+     - +1.438 (sign-off)
+     - 0
+     - +0.267 (slow), +0.120 (fast, sign-off)
+     - none
+     - 0
+     - R66
+     - r66_signoff.rst
