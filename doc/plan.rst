@@ -350,8 +350,9 @@ with scan flops, 0.59 mm2 in R08, is what the outline was drawn for
 (0.62 mm2), so the count is high because the cells are small, not because
 the block is large.
 
-The planned size is therefore corrected to about 49,000 placed cells, with
-no function cut and none added. A cheaper normalization (a reciprocal table
+The block is therefore expected at about 49,000 placed cells, over the
+specification's estimate, with no function cut and none added; the
+memory test added more from release 1.4 on (51,962 placed in R66). A cheaper normalization (a reciprocal table
 with one Newton step and products truncated to the output's precision) might
 hold the same output error with fewer cells. That is area recovery for a
 later release, not part of this one.

@@ -496,6 +496,19 @@ and ``FIFO_PEAK`` 195; 99.5% of lines (1,096 of 1,101) and 97.9% of
 branches (411 of 420); mutants 27 of 30 and 18 of 20 caught; gate
 simulation of both netlists, 20 of 20; faults 6 of 6 in R65.
 
+Release 1.9 changes the RTL at three places and adds the runs
+``tag_spacing`` and ``cut_window`` and the scale case at the start of
+``scaling``. Its sign-off R66 on its routed block gave: the twelve bench
+runs pass with the locked testbench unchanged and the cases generated again
+(16 of 16 items); ``symbol_cycles`` 12,699 and ``FIFO_PEAK`` 195; 99.5% of
+lines (1,099 of 1,104) and 97.9% of branches (412 of 421); mutants 27 of 30
+and 19 of 20 caught (one and two proved equivalent), the survivors being
+the three of the memory test's collars and the FIFO read gate above and the
+input's queue-empty term (101); gate simulation of both netlists, 24 of 24;
+faults 5 of 5, the release-only ``stage_pin_register`` left to the release
+run. ``mbist_compare_masked`` is now first caught by the ``cut_window``
+run, which starts a memory test at its end.
+
 The fault ``mbist_compare_masked`` is written against the compare of
 release 1.5, which checks the function's read registers through the AND
 gates: it masks the mismatch of every collar, so every SRAM passes whatever
