@@ -167,6 +167,9 @@ and data path at the state a stage's hold repair starts from, and
 kind, stage and end and compares builds; it fails on a missing table or a
 line that it cannot read.
 
+Release 1.9 changes no check. Its three mends are checked by testbench
+runs that fail on release 1.8's RTL (doc/verification.rst).
+
 They read the placed DEF once the layout has written one (``PLACED_DEF``),
 and the synthesized netlist before that. The first line of each report says
 which design it read. None of them builds anything, so run synthesis or the

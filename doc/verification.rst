@@ -509,6 +509,15 @@ faults 5 of 5, the release-only ``stage_pin_register`` left to the release
 run. ``mbist_compare_masked`` is now first caught by the ``cut_window``
 run, which starts a memory test at its end.
 
+Each new case was run once on release 1.8's RTL, where it fails:
+``tag_spacing`` on its first burst of three tags (``STATUS`` read 0x1800
+where 0x800 is expected), ``cut_window`` on its first case (``STATUS.IDLE``
+never came) and ``scaling`` on the fifth symbol's first carrier (mark bit
+clear where it is expected set); ``sizes`` and ``reset_axil`` fail there
+too, on the marks after their scale changes. The model's check of the
+marks after an ``FFT_SCALE`` change failed once with the model's rule
+taken out.
+
 The fault ``mbist_compare_masked`` is written against the compare of
 release 1.5, which checks the function's read registers through the AND
 gates: it masks the mismatch of every collar, so every SRAM passes whatever
