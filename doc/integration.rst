@@ -10,7 +10,7 @@ release 1.8), R56 (runs/r56_signoff.rst, release 1.7), R49
 (runs/r49_signoff.rst, release 1.6), R43 (runs/r43_signoff.rst, release
 1.5), R36 (runs/r36_signoff.rst, release 1.4) and R26
 (runs/r26_signoff.rst, release 1.3). Release 1.9 is the block of R66,
-rebuilt from a clean clone in the release run R67 (runs/r67_release.rst).
+rebuilt from a clean clone in the release run R68 (runs/r68_release.rst).
 It has release 1.5's ports, registers and timing arcs, with the tag
 decision, the drop of windows cut short and the marks after an
 ``FFT_SCALE`` change of doc/interface.rst, release 1.6's constraints and
@@ -55,7 +55,7 @@ View                               Where       Contents
 ``make handoff`` rebuilds every view from the committed sources, and
 ``make update-views`` copies the committed ones from a build into
 ``views/``. ``make signoff`` then checks them (the sign-off's ``rebuilt``
-check). The build products of release run R67 had these checksums:
+check). The build products of release run R68 had these checksums:
 
 =================================  ================================================================
 File in build/views/               SHA-256
@@ -69,7 +69,7 @@ File in build/views/               SHA-256
 
 The GDS is written without dates in its headers, so its checksum names the
 layout, not one build: the working build of R66 and the release build of
-R67 gave the same GDS, netlists and SPEF, byte for byte. The flow
+R68 gave the same GDS, netlists and SPEF, byte for byte. The flow
 checks every GDS it writes for dated headers (``flow/check_gds_dates.py``).
 Release 1.8's GDS was ``5f09d304...``, release 1.7's ``c94e0503...``, release 1.6's ``9336e58a...``, release 1.5's ``8b30c4ce...``, release 1.4's ``31c2e9de...``,
 release 1.3's ``8144c7f8...`` and release 1.2's ``87fb0b27...``.
@@ -146,7 +146,7 @@ The kit's density rules judge 800 um windows as well as the whole chip.
 Inside the block's nine windows that lie wholly inside the L, the block
 meets the window rules for Activ and Metal1 to Metal5 with its fill
 (runs/r27_density.rst; ``make check-density-windows`` on release 1.9's
-GDS in R68). The chip must meet the rules that the block cannot:
+GDS in R69). The chip must meet the rules that the block cannot:
 the chip-wide minima (Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
 TopMetal2; the block's straps give TopMetal1 17.1% over the L), TopMetal2
 in every window, and every window that overlaps the notch or the block's
