@@ -880,3 +880,45 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0
      - R66
      - r66_signoff.rst
+   * - R67
+     - 04d39ad
+     - release 1.9's first release run, ``make signoff
+       SIGNOFF_FLAGS=--release``: the planted fault ``stage_pin_register``
+       lost its build at the ECO stage's SRAM clock check (lane 1 bank 0's
+       port A 5 ps late); every own check passed; GDS equal to R66's
+     - 51,962
+     - +1.438 (sign-off)
+     - 0
+     - +0.267 (slow), +0.120 (fast, sign-off)
+     - none
+     - 0
+     - R66's layout, byte for byte
+     - r67_release_attempt.rst
+   * - R68
+     - 840b8ab
+     - release 1.9 from a clean clone, ``make signoff
+       SIGNOFF_FLAGS=--release``: SIGNOFF PASS with the release bars (32
+       checks, lock, faults 6 of 6); every own check passes; GDS equal to
+       R66's
+     - 51,962
+     - +1.438 (sign-off)
+     - 0
+     - +0.267 (slow), +0.120 (fast, sign-off)
+     - none
+     - 0
+     - R66's layout, byte for byte
+     - r68_release.rst
+   * - R69
+     - a036c40 (layout)
+     - ``make density`` and ``make drc-extra-rules`` on release 1.9's GDS:
+       the density deck's 41 markers all over the notch or chip-wide
+       (``make check-density-windows`` 4 passed); 862 extra rules, no
+       marker
+     - 51,962
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0 (862 rules, extra rules included)
+     - R66's layout
+     - r69_density_and_extra_drc.rst
