@@ -510,7 +510,7 @@ run. ``mbist_compare_masked`` is now first caught by the ``cut_window``
 run, which starts a memory test at its end.
 
 Each new case was run once on release 1.8's RTL, where it fails:
-``tag_spacing`` on its first burst of three tags (``STATUS`` read 0x1800
+``tag_spacing`` on a burst of three tags two cycles apart (``STATUS`` read 0x1800
 where 0x800 is expected), ``cut_window`` on its first case (``STATUS.IDLE``
 never came) and ``scaling`` on the fifth symbol's first carrier (mark bit
 clear where it is expected set); ``sizes`` and ``reset_axil`` fail there
