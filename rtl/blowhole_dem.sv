@@ -566,6 +566,9 @@ module blowhole_dem #(
     logic                 fifo_full;
     logic [9:0]           fifo_count;
     logic                 fifo_read;
+    logic                 fifo_read_ahead;
+    logic                 fifo_ahead_keep;
+    logic                 fifo_ahead_return;
     logic                 fifo_read_taken;
     logic                 fifo_read_valid;
     logic [56:0]          fifo_read_data;
@@ -629,18 +632,21 @@ module blowhole_dem #(
     );
 
     dem_fifo u_fifo (
-        .clk        (clk),
-        .rst        (rst),
-        .scan_en    (scan_en),
-        .push       (push),
-        .push_data  (push_data),
-        .read       (fifo_read),
-        .read_taken (fifo_read_taken),
-        .read_valid (fifo_read_valid),
-        .read_data  (fifo_read_data),
-        .empty      (fifo_empty),
-        .full       (fifo_full),
-        .count      (fifo_count),
+        .clk          (clk),
+        .rst          (rst),
+        .scan_en      (scan_en),
+        .push         (push),
+        .push_data    (push_data),
+        .read         (fifo_read),
+        .read_ahead   (fifo_read_ahead),
+        .ahead_keep   (fifo_ahead_keep),
+        .ahead_return (fifo_ahead_return),
+        .read_taken   (fifo_read_taken),
+        .read_valid   (fifo_read_valid),
+        .read_data    (fifo_read_data),
+        .empty        (fifo_empty),
+        .full         (fifo_full),
+        .count        (fifo_count),
         .bist_select      (fifo_bist_select),
         .bist_enable      (fifo_bist_enable),
         .bist_read        (fifo_bist_read),
@@ -719,6 +725,9 @@ module blowhole_dem #(
         .pilot_request_offset   (pilot_request_offset),
         .fifo_empty             (fifo_empty),
         .fifo_read              (fifo_read),
+        .fifo_read_ahead        (fifo_read_ahead),
+        .fifo_ahead_keep        (fifo_ahead_keep),
+        .fifo_ahead_return      (fifo_ahead_return),
         .fifo_read_taken        (fifo_read_taken),
         .fifo_read_valid        (fifo_read_valid),
         .fifo_read_tag          (fifo_read_data[56]),

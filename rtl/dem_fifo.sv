@@ -8,6 +8,9 @@ module dem_fifo (
     input  logic [56:0] push_data,
 
     input  logic        read,
+    input  logic        read_ahead,
+    input  logic        ahead_keep,
+    input  logic        ahead_return,
     output logic        read_taken,
     output logic        read_valid,
     output logic [56:0] read_data,
@@ -31,17 +34,26 @@ module dem_fifo (
 
     logic [8:0] write_pointer;
     logic [8:0] read_pointer;
+    logic [9:0] unread;
+    logic [1:0] ahead;
+    logic [1:0] ahead_taken;
+    logic [1:0] returned;
 
-    assign empty = (count == 10'd0);
-    assign full = count[9];
+    // Words read ahead stay in the count until the loader keeps them, and a
+    // return moves the read pointer back over them
     assign read_taken = read & ~push & ~empty;
+    assign ahead_taken = ahead + {1'b0, read_taken & read_ahead};
+    assign returned = ahead_return ? ahead_taken : 2'd0;
+    assign count = unread + {8'd0, ahead};
+    assign empty = (unread == 10'd0);
+    assign full = count[9];
 
-    // Pointers, count and the SRAM's address and write data change only in
-    // a cycle that writes a beat or takes a word
+    // Pointers, counts and the SRAM's address and write data change only in
+    // a cycle that writes a beat, takes a word or settles words read ahead
     logic access;
     logic access_clk;
 
-    assign access = push | read_taken;
+    assign access = push | read_taken | (ahead != 2'd0);
 
     dem_clock_gate u_gate_access (
         .clk         (clk),
@@ -54,11 +66,13 @@ module dem_fifo (
         if (rst) begin
             write_pointer <= 9'd0;
             read_pointer <= 9'd0;
-            count <= 10'd0;
+            unread <= 10'd0;
+            ahead <= 2'd0;
         end else begin
             write_pointer <= write_pointer + {8'd0, push};
-            read_pointer <= read_pointer + {8'd0, read_taken};
-            count <= count + {9'd0, push} - {9'd0, read_taken};
+            read_pointer <= read_pointer + {8'd0, read_taken} - {7'd0, returned};
+            unread <= unread + {9'd0, push} - {9'd0, read_taken} + {8'd0, returned};
+            ahead <= (ahead_keep | ahead_return) ? 2'd0 : ahead_taken;
         end
     end
 
@@ -79,7 +93,7 @@ module dem_fifo (
             write_q <= 1'b0;
             read_pending_q <= 3'd0;
         end else begin
-            enable_q <= access;
+            enable_q <= push | read_taken;
             write_q <= push;
             read_pending_q <= {read_pending_q[1:0], read_taken};
         end
@@ -134,6 +148,9 @@ module dem_fifo (
 
     assert property (@(posedge clk) disable iff (rst) push |-> !full)
         else $error("FIFO written while full");
+
+    assert property (@(posedge clk) disable iff (rst) !((ahead == 2'd3) && read_taken && read_ahead))
+        else $error("more than three words read ahead");
 
     assign bist_spare_data = macro_read_data[63:57];
 

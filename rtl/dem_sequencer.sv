@@ -39,6 +39,9 @@ module dem_sequencer #(
     // FIFO read side
     input  logic                        fifo_empty,
     output logic                        fifo_read,
+    output logic                        fifo_read_ahead,
+    output logic                        fifo_ahead_keep,
+    output logic                        fifo_ahead_return,
     input  logic                        fifo_read_taken,
     input  logic                        fifo_read_valid,
     input  logic                        fifo_read_tag,
@@ -164,7 +167,15 @@ module dem_sequencer #(
     // word it wrote has arrived, the loader drops the window.
     assign load_cut = (state == LOAD) & input_idle & fifo_empty & (in_flight == 2'd0);
 
-    assign fifo_read = (state == IDLE) | ((state == LOAD) & (remaining != 11'd0));
+    // The loader reads in every cycle of a load, also past the N-1 reads that
+    // a whole window needs, since the window may be short and the words after
+    // it belong to the next one. A read past that count stays held in the FIFO
+    // until its word's window is known: the next tagged word keeps it, and the
+    // end of a whole window returns it to be read again after the symbol.
+    assign fifo_read = (state == IDLE) | (state == LOAD);
+    assign fifo_read_ahead = (state == LOAD) & (remaining == 11'd0) & ~symbol_start;
+    assign fifo_ahead_keep = symbol_start;
+    assign fifo_ahead_return = load_done;
     assign context_pop = symbol_start;
 
     assign write_index = symbol_start ? 11'd0 : load_index;
@@ -222,7 +233,7 @@ module dem_sequencer #(
 
             if (symbol_start) begin
                 remaining <= head_window_last - {9'd0, in_flight_next};
-            end else if (state == LOAD) begin
+            end else if ((state == LOAD) && (remaining != 11'd0)) begin
                 remaining <= remaining - {10'd0, fifo_read_taken};
             end
 
@@ -586,8 +597,14 @@ module dem_sequencer #(
     assert property (@(posedge clk) disable iff (rst) (state == PASSES) |-> (index_parity != (^index_high)))
         else $error("butterfly operands in one bank");
 
-    assert property (@(posedge clk) disable iff (rst) fifo_read_valid |-> ((state == IDLE) || (state == LOAD)))
+    // Words read ahead of a whole window's end arrive in the first cycles of
+    // its passes, and are returned to the FIFO
+    assert property (@(posedge clk) disable iff (rst)
+        fifo_read_valid |-> ((state == IDLE) || (state == LOAD) || ((state == PASSES) && ($past(load_done, 1) || $past(load_done, 2) || $past(load_done, 3)))))
         else $error("FIFO word arrived outside a load");
+
+    assert property (@(posedge clk) disable iff (rst) ((state == IDLE) || (state == LOAD)) && !fifo_empty |-> fifo_read)
+        else $error("loader not reading a word in the FIFO");
 
     assert property (@(posedge clk) disable iff (rst) symbol_start |-> context_valid)
         else $error("tagged word without a context");
