@@ -568,17 +568,30 @@ and through the centre to the FIFO, the twiddle table, the pilot store and
 the carrier map (``sram_trunk_branches`` in ``flow/settings.tcl``). Each
 branch starts with a head buffer on the clock root's net beside the core
 tree's first buffer, so that the trunk leaves the root's net there and no
-core tree buffer drives a port A. Each leg leaves from the branch's buffer
-nearest its SRAM and runs as an L, its corner on the side with less wire
-over the macros, with a buffer at least every 1,000 um and the last at the
-SRAM, outside its halo by the clock pins. Each port ends on a tap beside
-its pins (``sram_clock_tap_N``), behind as many stage buffers
-(``sram_clock_tap_N_stage_K``, ``buf_1``) as its plan needs. On the tree
-stage's estimate, each branch's hop buffers take the smallest size
-(``buf_4`` to ``buf_16``) that brings none of its ports late at the fast
-corner, or else the least late, and each port then takes the count of
-stages and the tap size (``buf_1`` to ``buf_8``) that bring it nearest its
-fast-corner plan within its tolerance and slew caps. The router prices
+core tree buffer drives a port A. The legs are laid farthest SRAM first,
+so the farthest port takes no more hop buffers than its distance needs.
+Each leg leaves from the branch's buffer nearest its SRAM and runs as an L,
+its corner on the side with less wire over the macros, with a buffer at
+least every 1,000 um. Each port ends on a tap beside its pins
+(``sram_clock_tap_N``), behind as many stage buffers
+(``sram_clock_tap_N_stage_K``, ``buf_1``) as its plan needs, and the tap
+ends its leg's last hop, outside the SRAM's halo by the clock pins. The
+heads stay ``buf_8``, since they load the root's net together with the
+core tree. On the tree stage's estimate, each branch's hop buffers take the
+smallest size (``buf_8`` or ``buf_16``) that brings none of its ports late
+at the fast corner, or else the least late, and each port then takes the
+count of stages and the tap size (``buf_1`` to ``buf_8``) that bring it
+nearest its fast-corner plan within its tolerance and slew caps. Release
+1.10's layouts (R70) showed why each of these holds. Laid in the listed
+order, lane 0 bank 1's leg, one micron over 1,000 um, took two hop buffers,
+and bank 0's port behind it one more than its distance needs, which left
+it 0.011 ns past its tolerance at the typical corner. A leg's last hop
+buffer beside the tap added a buffer's delay and left lane 1 bank 0's port
+A 0.009 ns past its tolerance at the fast corner. Two ``buf_16`` heads made
+the core registers 0.016 to 0.019 ns later at the tree stage, which pulled
+the two clocks' means 0.030 ns apart at the slow corner, and a ``buf_4``
+hop came out 0.11 ns later at the slow corner on the routed wires than on
+the estimate. The router prices
 clock trunks by the layers they will take, so the estimate of a long leg
 comes close to its route; the far ports came 0.02 to 0.05 ns earlier
 routed than estimated (R60). A first buffer of the trunk's own on the

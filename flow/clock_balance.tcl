@@ -987,15 +987,27 @@ proc build_sram_trunk {} {
     # Branches, each from a head buffer on the root's net beside the core
     # tree's first buffer, and each leg leaving from the branch's buffer
     # nearest its SRAM
+    # The farthest SRAM's leg is laid first, straight from the head, and the
+    # nearer ones join it. Laid the other way, a near leg just over a hop
+    # long took two buffers, and the far port behind it one buffer more than
+    # its distance needs, which left it late at every corner.
     set index [next_tap_index]
     set taps {}
+    set heads {}
     foreach {branch macros} $::sram_trunk_branches {
         set head [place_clock_buffer sram_clock_trunk_[incr ::trunk_index] $::sram_trunk_cell \
             [expr {$tx / double($::dbu)}] [expr {$ty / double($::dbu)}] [$root getNet]]
+        lappend heads [$head getName]
         set branch_buffers [list $head]
+        set legs {}
         foreach macro $macros {
             set macro_ports [lmap port $ports { if {[lindex $port 0] ne $macro} continue; set port }]
             if {![llength $macro_ports]} { continue }
+            lassign [sram_port_point [lindex $macro_ports 0]] x y
+            lappend legs [list [distance_to $head $x $y] $macro $macro_ports]
+        }
+        foreach leg_order [lsort -real -decreasing -index 0 $legs] {
+            lassign $leg_order distance macro macro_ports
             lassign [sram_port_point [lindex $macro_ports 0]] x y
             set from ""
             foreach inst $branch_buffers {
@@ -1016,17 +1028,41 @@ proc build_sram_trunk {} {
     foreach port $ports {
         if {![dict exists $taps $port]} { error "SRAM clock trunk: no branch reaches $port" }
     }
+
+    # A leg's last buffer that drives only its port's tap, a few microns
+    # away, adds a buffer's delay and nothing else, so the tap takes its
+    # place at the end of the hop
+    set bypassed 0
+    foreach port $ports {
+        set input [[lindex [dict get $taps $port] 0] findITerm A]
+        set net [$input getNet]
+        set last [net_driver $net]
+        if {$last eq "" || ![string match sram_clock_trunk_* [$last getName]] || [llength [$net getITerms]] != 2} { continue }
+        set upstream [[$last findITerm A] getNet]
+        $input disconnect
+        [$last findITerm A] disconnect
+        [$last findITerm X] disconnect
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $net
+        $input connect $upstream
+        incr bypassed
+    }
+    puts "SRAM clock trunk: $bypassed taps in place of their leg's last buffer"
     estimate_parasitics -placement
 
     # Sizes of each branch's buffers: the smallest that brings none of the
     # branch's ports late at the fast corner with no stage and the largest
     # tap, or else the least late
+    # The heads keep their size. They load the clock root's net beside the
+    # core tree, and two heads of buf_16 made the core registers 0.016 to
+    # 0.019 ns later at the tree stage, a delay that hardly grows from the
+    # fast to the slow corner and so pulls the two clocks' means apart.
     foreach port $ports { replace_cell [[lindex [dict get $taps $port] 0] getName] [lindex $::sram_trunk_tap_sizes end] }
     foreach {branch macros} $::sram_trunk_branches {
         set branch_ports [lmap port $ports { if {[lindex [dict get $taps $port] 1] ne $branch} continue; set port }]
         if {![llength $branch_ports]} { continue }
         set hops [lmap inst [$::block getInsts] {
-            if {![string match sram_clock_trunk_* [$inst getName]]} continue
+            if {![string match sram_clock_trunk_* [$inst getName]] || [$inst getName] in $heads} continue
             set on 0
             foreach port $branch_ports {
                 if {[on_clock_path $inst [lindex [dict get $taps $port] 0]]} { set on 1 }
@@ -1035,7 +1071,8 @@ proc build_sram_trunk {} {
             set inst
         }]
         set best {}
-        foreach cell $::sram_trunk_sizes {
+        set sizes [expr {[llength $hops] ? $::sram_trunk_sizes : $::sram_trunk_cell}]
+        foreach cell $sizes {
             foreach inst $hops { replace_cell [$inst getName] $cell }
             set late [tcl::mathfunc::max {*}[lmap port $branch_ports {
                 lassign [sram_schedule_miss $port $means] share errors
@@ -1049,7 +1086,7 @@ proc build_sram_trunk {} {
         }
         lassign $best cell late
         foreach inst $hops { replace_cell [$inst getName] $cell }
-        puts [format "SRAM clock trunk: branch %s, %d buffers, %s, latest port %+.3f ns at the fast corner" $branch [llength $hops] $cell $late]
+        puts [format "SRAM clock trunk: branch %s, head and %d buffers, %s, latest port %+.3f ns at the fast corner" $branch [llength $hops] $cell $late]
     }
 
     # Each port's stages and tap size, nearest its fast plan

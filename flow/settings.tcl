@@ -167,9 +167,9 @@ set clock_leaf_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2
 set clock_leaf_delay_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 # SRAM clock trunk
 # The ports on the trunk by branch along the data flow. Each branch's head
-# buffer sits on the clock root's net beside the core tree's first buffer,
-# and each leg leaves from the branch's buffer nearest its SRAM, with a
-# buffer at least every hop.
+# buffer sits on the clock root's net beside the core tree's first buffer.
+# The legs are laid farthest SRAM first, and each leaves from the branch's
+# buffer nearest its SRAM, with a buffer at least every hop.
 set sram_trunk_branches {
     west   {u_lane0.u_bank1.u_macro u_lane0.u_bank0.u_macro}
     north  {u_lane1.u_bank0.u_macro u_lane1.u_bank1.u_macro}
@@ -178,7 +178,10 @@ set sram_trunk_branches {
 set sram_trunk_hop 1000.0
 set sram_trunk_pin_gap 5.0
 set sram_trunk_cell sg13g2_buf_8
-set sram_trunk_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Hops are buf_8 or larger. A leg with a buf_4 hop that met its fast plan
+# on the tree stage's estimate brought its port 0.11 ns later at the slow
+# corner on the routed wires, and 0.04 ns later at the fast corner.
+set sram_trunk_sizes {sg13g2_buf_8 sg13g2_buf_16}
 set sram_trunk_tap_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set sram_trunk_stage_cell sg13g2_buf_1
 set sram_trunk_max_stages 6
