@@ -620,7 +620,7 @@ The two trees must end at the same mean insertion delay, because every
 path between the core and the AXI4-Lite port is timed as one core period.
 The AXI4-Lite tree drives only 224 registers and ends about 1 ns before the
 core's tree. ``flow/clock_balance.tcl`` therefore puts a chain of
-``sg13g2_buf_2`` between the ``s_axil_aclk`` port and the root of its tree,
+``sg13g2_buf_8`` between the ``s_axil_aclk`` port and the root of its tree,
 one buffer at a time for as long as the worse corner gains. It runs on the
 placement estimate after the tree, again on the global routes, and a last
 time on the extracted wires in the ECO stage, where the number of buffers
@@ -637,6 +637,18 @@ two. The port keeps its own net through these edits. Rerouting the sized
 buffers moved the slow corner's gap by 0.018 ns in one run, so the rounds
 go on, at least two and at most four, until the routed gaps stay within
 0.02 ns.
+
+Up to release 1.9 the chain was built from ``buf_2``. On release 1.10's
+placement the core tree came out shallower (919 buffers, depth 11 to 14)
+and grew only 2.32 times from the fast to the slow corner, against about
+2.46 times for the AXI4-Lite tree behind the chain, and with ``buf_2``
+(2.36 times in a chain of its own kind) sizing left the means 0.020 ns
+apart at the slow corner and 0.023 ns at the fast one, with opposite
+signs. ``buf_8`` grows 2.32 times and ``buf_16`` 2.28 times. A chain of
+``buf_16`` brought the gaps to one sign (0.009 and 0.023 ns), but no faster
+cell was left to size it with; a chain of ``buf_8`` can be sized both ways
+and ended within 0.005, 0.004 and 0.012 ns at the slow, typical and fast
+corners (R70).
 
 ``flow/report_clocks.tcl`` reports, for every corner, the insertion delay
 and skew of each clock's registers, of the SRAM clock pins and of both

@@ -152,7 +152,15 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_max_skew 0.10
-set clock_balance_buffer sg13g2_buf_2
+# The AXI4-Lite clock's delay chain is built from buf_8. The tree behind
+# it grows more from the fast to the slow corner than the core tree, so the
+# chain must grow less for the two means to meet at every corner. In a
+# chain of its own kind buf_16 grows 2.28 times, buf_8 2.32 and buf_2 2.36
+# (the kit's Liberty). With buf_2 the means stayed 0.020 and 0.023 ns apart
+# at the slow and fast corners, with opposite signs, and with buf_16 0.009
+# and 0.023 ns, both of one sign, since no faster cell was left to size the
+# chain with (R70).
+set clock_balance_buffer sg13g2_buf_8
 set clock_balance_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # The two clocks' mean insertion delays: within 0.10 ns while the tree is
 # built and routed, and within 0.02 ns on the routed block, which leaves
