@@ -100,6 +100,22 @@ word and no sample is being written, so a backlog drains at one word per two
 cycles or faster. Untagged words at the FIFO head while no load is running
 belong to an abandoned window and are discarded.
 
+A word reaches the loader three cycles after its read, so the loader cannot
+tell a whole window's end from a short window's when it makes the N-1 reads
+that the window needs. It goes on reading after them. Each read past that
+count is a read ahead, and its word stays counted in the FIFO's occupancy
+(``FIFO_PEAK`` and the full flag) until the loader decides. If the window
+was short, a tagged word arrives first and the load restarts on it, and the
+words read ahead belong to the new window and are kept. If the window was
+whole, its last sample arrives first. The FIFO then moves its read pointer
+back over the words read ahead (at most three), and they are read again once
+the symbol has left the banks. Their first copies arrive in the first cycles
+of the passes and are ignored. For example, with N = 256, take a window of
+255 samples followed by four tags two cycles apart, the last of which starts
+a whole window. Every tagged word is read in the cycle after it is written,
+so each context entry is freed in time for the tag two cycles behind it, and
+every tag is accepted.
+
 If the loader meets a tagged word before it has loaded N samples, the window
 it was loading was abandoned by an early tag or cut short. It pops the next
 context and restarts the load with the tagged word as sample 0, and sets the
