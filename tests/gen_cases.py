@@ -1069,7 +1069,8 @@ def run_tags(case):
 
 
 def run_tag_spacing(case):
-    """Bursts of tags two or more cycles apart, with the loader idle, loading a window and busy."""
+    """Bursts of tags two or more cycles apart, with the loader idle, loading a window and busy,
+    and after windows one to three samples short."""
     rng = random.Random(101)
     noise = random.Random(103)
     tables = (case.twiddle, case.carrier_map)
@@ -1184,6 +1185,52 @@ def run_tag_spacing(case):
         case.sticky |= WINDOW_ABORTED
         settle()
     case.read_status()
+
+    # Windows a few samples short of N, each followed at two cycles by lone tags and a next
+    # window start. The loader's N reads of the short window then end on the next window's
+    # words, and it must go on reading while the FIFO holds a word. With these cases the run
+    # fills 15,955 of the image's 16,384 words, so 429 are left.
+    def short_window(length, lead=2):
+        beats = lone_tags(1, lead)
+        for _ in range(length - 1):
+            values = [noise.randint(-3000, 3000) for _ in range(4)]
+            beats.append((2, 0, model.pack_sample(*values)))
+        case.abandon(case.settings())
+        return beats
+
+    def lone_tags_taken(count, spacing):
+        for _ in range(count):
+            case.abandon(case.settings())
+        return lone_tags(count, spacing)
+
+    # Status first, so that a lost window fails on STATUS and SYMBOLS rather than the watchdog
+    def status_then_symbols():
+        case.wait_idle()
+        case.read_status()
+        case.read_symbols()
+        case.clear_status()
+        case.wait_symbols()
+
+    # after both resets: a window one sample short, three or four lone tags and a whole window
+    for count in (3, 4):
+        case.reset_axil(2)
+        case.reset_core(3)
+        case.configure(model.Settings(log2n=8, scale=0x155555, segments=1, seg_carriers=50, carrier_offset=3,
+                                      csi_shift=18, coef=None))
+        case.enable()
+        case.send(short_window(255) + lone_tags_taken(count, 2) + last_window(2))
+        case.sticky |= WINDOW_ABORTED
+        status_then_symbols()
+
+    # windows one, two and three samples short in a chain, bursts at spacings 2 and 3
+    case.configure(ofdm_settings(7, 1, 24, 0, 2))
+    for spacing in (2, 3):
+        beats = []
+        for length in (127, 126, 125):
+            beats += short_window(length, spacing if beats else 2) + lone_tags_taken(3, spacing)
+        case.send(beats + last_window(spacing))
+        case.sticky |= WINDOW_ABORTED
+        status_then_symbols()
     case.finish()
 
 def run_cut_window(case):
