@@ -41,6 +41,7 @@ include scripts/power.mk
 -include scripts/sim.mk
 include scripts/gates.mk
 include scripts/mbist.mk
+include scripts/loader_sweep.mk
 
 .PHONY: synth equiv equiv-flow equiv-handoff check-early ci ci-model ci-signoff ci-flow flow-defined handoff clean FORCE
 
@@ -110,14 +111,15 @@ check-early: $(EARLY_INPUT)
 
 # Continuous integration
 # The model's own checks, the clock gate activity bench, the memory test's
-# own benches, the sign-off groups that need only the sources (mutants since
-# the bench first passed, coverage since the RTL freeze), then the flow
+# own benches, the loader sweep, the sign-off groups that need only the
+# sources (mutants since the bench first passed, coverage since the RTL
+# freeze), then the flow
 # through global placement with its early sign-off and its equivalence, and
 # the supply configurations generated again from the phase logs and the
 # block's grid.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
-ci: ci-model gate-activity mbist-test ci-signoff ci-flow check-supply-config sram-offsets
+ci: ci-model gate-activity mbist-test loader-sweep ci-signoff ci-flow check-supply-config sram-offsets
 
 ci-model:
 	python3 model/check_model.py

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Write the testbench's case files in tests/cases, and the memory test's in tests/memtest, from the
-reference model."""
+reference model. With --loader-sweep, write the loader sweep's images to a folder of the build instead."""
 
 import argparse
 import cmath
@@ -1809,6 +1809,285 @@ MEMORY_TEST_RUNS = (
 )
 
 
+# Loader sweep
+# Images for make loader-sweep, written to the build folder. Every window length from 1 to N-1 is
+# ended by an early tag and followed by lone tags two cycles apart, at every size, and windows
+# cut short near their end are followed by the next window's words.
+
+SWEEP_SIZES = (7, 8, 9, 10, 11)
+SWEEP_CARRIERS = 36
+SWEEP_OFFSET = 5
+SWEEP_LONE_TAGS = 3
+SWEEP_SPARE_WORDS = 64
+SWEEP_BEHIND = 9
+SWEEP_FIFO_WORDS = 512
+
+
+def sweep_settings(log2n):
+    """One segment of 36 carriers at every size, with each carrier near 3,200."""
+    return ofdm_settings(log2n, 1, SWEEP_CARRIERS, SWEEP_OFFSET, log2n - 4)
+
+
+class SweepImage:
+    """One image of the loader sweep. It loads the tables and sends four 128-point windows in
+    two back-to-back pairs, which write every pilot store address of the band, so that the
+    whole windows after them are compared in every bit."""
+
+    def __init__(self, name, taps, tables, log2n, seed):
+        self.case = Case(name, taps, tables)
+        self.tables = tables
+        self.log2n = log2n
+        self.rng = random.Random(2 * seed)
+        self.noise = random.Random(2 * seed + 1)
+        case = self.case
+        case.prologue()
+        case.configure(sweep_settings(7))
+        case.enable()
+        self.whole_windows(2)
+        self.whole_windows(2)
+        case.configure(sweep_settings(log2n))
+
+    def words(self):
+        case = self.case
+        return 4 + len(case.commands) + len(case.beats) + len(case.expected) + len(case.symbols)
+
+    def room(self):
+        return IMAGE_WORDS - SWEEP_SPARE_WORDS - self.words()
+
+    # beats, with no change to the model
+
+    def sample(self):
+        return model.pack_sample(*(self.noise.randint(-8192, 8191) for _ in range(4)))
+
+    def tagged(self, length, lead=2, spacing=2):
+        return [(lead, BEAT_TAG, self.sample())] + [(spacing, 0, self.sample()) for _ in range(length - 1)]
+
+    def window(self, settings, lead=2):
+        case = self.case
+        window = ofdm_window(settings, case.next_pilot_offset(), self.tables, self.rng)
+        beats = case.beats_for(window, 2)
+        beats[0] = (lead, BEAT_TAG, window[0])
+        return beats, window
+
+    # beats whose windows the model takes in the order sent
+
+    def short(self, length, lead=2, spacing=2):
+        self.case.abandon(self.case.settings())
+        return self.tagged(length, lead, spacing)
+
+    def lone(self, count, spacing=2):
+        beats = []
+        for _ in range(count):
+            beats += self.short(1, spacing)
+        return beats
+
+    def whole(self, lead=2):
+        case = self.case
+        settings = case.settings()
+        beats, window = self.window(settings, lead)
+        self.expect(window, settings)
+        return beats
+
+    def expect(self, window, settings):
+        result = self.case.expect(window, settings)
+        if result.sat_fft or result.sat_out:
+            raise ValueError(f"{self.case.name}: a sweep window saturates")
+
+    # checks
+
+    def check(self, sticky=0):
+        """STATUS and SYMBOLS once the block is idle, then the last symbol. A lost window
+        therefore fails on the status read and not on the watchdog."""
+        case = self.case
+        log2n = case.settings().log2n
+        case.sticky |= sticky
+        case.wait_cycles(log2n * (1 << log2n) // 2 + 200)
+        case.wait_idle()
+        case.read_status()
+        case.read_symbols()
+        case.clear_status()
+        case.wait_symbols()
+
+    # cases
+
+    def whole_windows(self, count):
+        """Whole windows at two-cycle beats, each tag two cycles after the last beat before."""
+        beats = []
+        for _ in range(count):
+            beats += self.whole()
+        self.case.send(beats)
+        self.check()
+
+    def chain(self, lengths):
+        """Windows of the given lengths, each followed by lone tags and the next window's tag,
+        all two cycles apart, and a whole window at the end."""
+        beats = []
+        for length in lengths:
+            beats += self.short(length, 2) + self.lone(SWEEP_LONE_TAGS)
+        self.case.send(beats + self.whole())
+        self.check(WINDOW_ABORTED)
+
+    def near_end(self, length, lone_count, window_spacing, burst_spacing):
+        """One short window, lone tags and a whole window, then the checks."""
+        beats = self.short(length, 2, window_spacing) + self.lone(lone_count, burst_spacing)
+        self.case.send(beats + self.whole(burst_spacing))
+        self.check(WINDOW_ABORTED)
+
+    def cut_while_idle(self, length):
+        """A window of `length` samples that the loader has taken, cut by a tag refused
+        with ENABLE 0, then lone tags and a whole window with ENABLE 1."""
+        case = self.case
+        case.send(self.short(length))
+        case.disable()
+        case.send(self.tagged(1))
+        case.enable()
+        case.send(self.lone(SWEEP_LONE_TAGS) + self.whole())
+        self.check(WINDOW_ABORTED)
+
+    def behind_symbol(self):
+        """Send a whole 512-point window, whose symbol holds the loader for its 2,304
+        cycles of passes, and return it for the model."""
+        case = self.case
+        case.configure(sweep_settings(SWEEP_BEHIND))
+        settings = case.settings()
+        beats, window = self.window(settings)
+        case.send(beats)
+        return window, settings
+
+    def after_symbol(self, lead):
+        """A lone tag `lead` cycles after the held symbol's last carrier, then a whole window."""
+        case = self.case
+        case.wait_symbols()
+        case.send(self.lone(1, lead) + self.whole())
+
+    def cut_disabled_behind(self, length):
+        """A window of `length` samples waits in the FIFO behind a symbol and is cut by a tag
+        refused with ENABLE 0. The next tag comes once the loader reads it, so that its
+        tagged word follows the cut window's last sample in the FIFO."""
+        case = self.case
+        held, held_settings = self.behind_symbol()
+        case.configure(sweep_settings(self.log2n))
+        settings = case.settings()
+        case.send(self.tagged(length))
+        case.disable()
+        case.send(self.tagged(1))
+        case.enable()
+
+        # The enable clears the refresh flags during the held symbol's passes, before its
+        # pilot sweep, which the model shows by taking the enable first.
+        self.expect(held, held_settings)
+        case.abandon(settings)
+        self.after_symbol(20)
+        self.check(WINDOW_ABORTED)
+
+    def cut_by_overflow(self, length):
+        """A window cut by a FIFO overflow after `length` samples. A filler window of 512
+        points waits in front of it behind a symbol, so that the FIFO is full then."""
+        case = self.case
+        size = 1 << self.log2n
+        held, held_settings = self.behind_symbol()
+        filler = SWEEP_FIFO_WORDS - length
+        filler_settings = case.settings()
+        case.send(self.tagged(filler))
+        case.configure(sweep_settings(self.log2n))
+        settings = case.settings()
+        case.send(self.tagged(size))
+        self.expect(held, held_settings)
+        case.abandon(filler_settings)
+        case.abandon(settings)
+        self.after_symbol(filler + 30)
+        self.check(FIFO_OVERFLOW | WINDOW_ABORTED)
+
+    def whole_then_overflow(self):
+        """A whole window and, two cycles after its last beat, the next window, which the FIFO
+        cuts at 512 samples behind the symbol."""
+        case = self.case
+        case.send(self.whole() + self.short(SWEEP_FIFO_WORDS + 64))
+        self.after_symbol(20)
+        self.check(FIFO_OVERFLOW | WINDOW_ABORTED)
+
+
+def sweep_images(taps, tables):
+    """Yield the loader sweep's images for one INTERP_TAPS build."""
+    for log2n in SWEEP_SIZES:
+        size = 1 << log2n
+        seed = 1000 * log2n + taps
+
+        def image(kind, number):
+            return SweepImage(f"n{size}_{kind}_{number:02d}", taps, tables, log2n, seed + number)
+
+        # every length from 1 to N-1, packed in chains that each end with a whole window
+        cost = size + SWEEP_CARRIERS + 16
+        number = 0
+        current = image("early", number)
+        lengths = []
+        for length in range(1, size):
+            if sum(lengths) + len(lengths) * 3 + length + 3 + cost > current.room():
+                current.chain(lengths)
+                current.case.finish()
+                yield current
+                number += 1
+                current = image("early", number)
+                lengths = []
+            lengths.append(length)
+        current.chain(lengths)
+        current.case.finish()
+        yield current
+
+        # Each of the last three lengths alone, with bursts of 0 to 4 lone tags. Those that a
+        # loader which stops reading at the count passes come first in each image.
+        patterns = [(0, 2, 2), (1, 2, 2), (2, 2, 2), (3, 3, 3), (3, 2, 3), (3, 2, 2), (4, 2, 2)]
+        number = 0
+        current = image("end", number)
+        for length in (size - 3, size - 2, size - 1):
+            for count, window_spacing, burst_spacing in patterns:
+                if length + count + cost > current.room():
+                    current.case.finish()
+                    yield current
+                    number += 1
+                    current = image("end", number)
+                current.near_end(length, count, window_spacing, burst_spacing)
+        current.case.finish()
+        yield current
+
+        # windows cut short near their end, and whole windows back to back
+        number = 0
+        current = image("cut", number)
+        steps = [lambda image, j=j: image.cut_while_idle(size - j) for j in (1, 2, 3)]
+        if size <= SWEEP_FIFO_WORDS:
+            steps += [lambda image, j=j: image.cut_disabled_behind(size - j) for j in (1, 2, 3)]
+            steps += [lambda image, j=j: image.cut_by_overflow(size - j) for j in (1, 2, 3)]
+            steps.append(lambda image: image.whole_windows(3 if size == 128 else 2))
+        else:
+            steps.append(lambda image: image.whole_then_overflow())
+        for step in steps:
+            if 4 * SWEEP_FIFO_WORDS + 3 * cost > current.room():
+                current.case.finish()
+                yield current
+                number += 1
+                current = image("cut", number)
+            step(current)
+        current.case.finish()
+        yield current
+
+
+def write_loader_sweep(folder, taps, tables):
+    """Write the sweep's images, the tag_spacing run and a list of the images with the number
+    of checked items (register reads and symbols) of each."""
+    os.makedirs(folder, exist_ok=True)
+    write_tables(folder, tables)
+    spacing = Case("tag_spacing", taps, tables)
+    run_tag_spacing(spacing)
+    listing = []
+    for case in itertools.chain([spacing], (sweep.case for sweep in sweep_images(taps, tables))):
+        case.write_file(folder)
+        reads = sum(1 for word in case.commands if word >> 120 == OP_READ)
+        listing.append(f"{case.name} {reads + len(case.symbols)}")
+    with open(os.path.join(folder, "loader_sweep.txt"), "w") as handle:
+        handle.write("\n".join(listing) + "\n")
+    return len(listing)
+
+
 def write_tables(folder, tables):
     twiddle, carrier_map = tables
     lines = ["// Generated by tests/gen_cases.py: twiddle table words 0-511, carrier map words 512-1023. Do not edit."]
@@ -1824,8 +2103,15 @@ def main():
     parser.add_argument("--taps", type=int, default=2, help="INTERP_TAPS of the design (2 to 4)")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--memory-test-out", default=os.path.join(ROOT, "tests", "memtest"))
+    parser.add_argument("--loader-sweep", metavar="FOLDER",
+                        help="write the loader sweep's images, tag_spacing and tables.hex to FOLDER instead")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     arguments = parser.parse_args()
+
+    if arguments.loader_sweep:
+        count = write_loader_sweep(arguments.loader_sweep, arguments.taps, make_tables())
+        print(f"loader sweep: {count} images for INTERP_TAPS {arguments.taps} in {arguments.loader_sweep}")
+        return
 
     os.makedirs(arguments.out, exist_ok=True)
     tables = make_tables()
