@@ -1819,7 +1819,7 @@ SWEEP_CARRIERS = 36
 SWEEP_OFFSET = 5
 SWEEP_LONE_TAGS = 3
 SWEEP_SPARE_WORDS = 64
-SWEEP_BEHIND = 9
+SWEEP_HOLD_LOG2N = 9
 SWEEP_FIFO_WORDS = 512
 
 
@@ -1948,7 +1948,7 @@ class SweepImage:
         """Send a whole 512-point window, whose symbol holds the loader for its 2,304
         cycles of passes, and return it for the model."""
         case = self.case
-        case.configure(sweep_settings(SWEEP_BEHIND))
+        case.configure(sweep_settings(SWEEP_HOLD_LOG2N))
         settings = case.settings()
         beats, window = self.window(settings)
         case.send(beats)
