@@ -131,7 +131,7 @@ Run              Cycles     Time    What it checks
                                     and spare data bits set, early and repeated tags, beats on
                                     consecutive cycles, a full context queue, FIFO overflow,
                                     the status bits and ``FIFO_PEAK``
-``tag_spacing``  81,000     0.2 s   bursts of one to six tags 2 to 5 cycles apart, the last
+``tag_spacing``  88,000     0.2 s   bursts of one to six tags 2 to 5 cycles apart, the last
                                     one starting a whole window, with the datapath idle, 2 to
                                     20 cycles after a symbol's last carrier, and while the
                                     loader loads a window after 1 to 50 of its beats: every
@@ -142,7 +142,13 @@ Run              Cycles     Time    What it checks
                                     2 to 7 cycles after the last beat of a whole window,
                                     while its symbol holds the loader: two tags are taken,
                                     and a third is refused (``TAG_DROPPED``) and ends the
-                                    second one's window, which is dropped
+                                    second one's window, which is dropped; after both
+                                    resets, a 256-point window of 255 samples followed by
+                                    three or four lone tags and a whole window, all two
+                                    cycles apart: ``STATUS`` 0x801, ``SYMBOLS`` 5 or 6 and
+                                    the whole window's 50 carriers; 128-point windows of 127,
+                                    126 and 125 samples in a chain, each followed by three
+                                    lone tags, at two and at three cycles
 ``cut_window``   78,000     0.2 s   windows whose capture ends early, each dropped without
                                     carriers with ``WINDOW_ABORTED`` set and its tag counted
                                     in ``SYMBOLS``, after which ``IDLE`` returns and table
@@ -194,7 +200,9 @@ Run              Cycles     Time    What it checks
 ===============  =========  ======  ==========================================================
 
 The sign-off command allows twelve runs, so the marks after an ``FFT_SCALE``
-change open the ``scaling`` run instead of having a run of their own.
+change open the ``scaling`` run instead of having a run of their own, and
+the windows a few samples short join ``tag_spacing``, whose image then holds
+15,955 of the bench's 16,384 words.
 
 The ``mbist`` run is read from tests/memtest/mbist.hex, which the generator
 writes with the other cases and which stays frozen. The files in tests/cases
@@ -202,6 +210,72 @@ are generated again whenever the model changes. Since ``FFT_SCALE`` joined
 the settings whose change clears the refresh flags, the ``sizes`` and
 ``reset_axil`` runs expect marks after each of their scale changes, the
 AXI4-Lite reset that returns ``FFT_SCALE`` to its reset value among them.
+
+Loader sweep
+------------
+
+The loader counts the reads of a window from its tagged word, and a window
+that an early tag or a cut ends short leaves that count with words of the
+next window in it. ``make loader-sweep`` (in CI) looks for a loader that
+then stops reading while the FIFO holds a word. It runs the testbench on
+images that ``python3 tests/gen_cases.py --loader-sweep FOLDER`` writes into
+the build folder, 238 for each ``INTERP_TAPS`` build (2 and 4) and the
+``tag_spacing`` run in both. The testbench sets no parameter, so the build
+with four taps reads a copy of rtl/blowhole_dem.sv whose default is changed,
+with images written by ``--taps 4``. Each build runs in a folder of its own,
+because the testbench reads tests/cases/NAME.hex from its working folder.
+
+Every image loads the tables and sends four 128-point windows in two pairs,
+each pair back to back at two-cycle beats. They write every pilot store
+address of the band (one segment of 36 carriers at every size), so the
+whole windows after them are compared in every bit. After each case the
+bench waits for ``IDLE`` and reads ``STATUS`` and ``SYMBOLS`` before it
+waits for the last symbol. A refused tag therefore shows as
+``TAG_DROPPED`` and a lost window as a wrong count, and never only as the
+watchdog. At each size from 128 to 2,048 points the images hold:
+
+==========  =================================================================
+Images      Cases
+==========  =================================================================
+``early``   every window length from 1 to N-1 in chains, each window followed
+            by three lone tags and the next window's tag, all two cycles
+            apart, and a whole window at the end of each chain
+``end``     lengths N-3, N-2 and N-1 alone, each followed by no to four lone
+            tags at two cycles and by three lone tags at three cycles (the
+            window at two or at three), then a whole window
+``cut``     windows of N-3 to N-1 samples that the loader has taken, cut by a
+            tag refused with ``ENABLE`` 0, then three lone tags and a whole
+            window; up to 512 points, the same windows waiting in the FIFO
+            behind a 512-point symbol, and windows cut after N-3 to N-1
+            samples by a FIFO overflow behind such a symbol, each followed by
+            a lone tag as the loader reaches it and a whole window; whole
+            windows back to back, three at 128 points and two at 256 and 512;
+            at 1,024 and 2,048 points a whole window and at once the next,
+            which the FIFO cuts at 512 samples
+==========  =================================================================
+
+The target fails on an image that fails, is missing, crashes or runs past
+300 s, and prints one line with the images and items passed, an item being
+a register read or a symbol. It runs on four cores in about four minutes
+(4 min 4 s): half a minute to write the 476 images, then the simulator with
+one thread for each image, four at a time. In the four-state simulator a
+2,048-point image takes about 1.2 s, and 0.26 s in a Verilator build of the
+same bench. Four minutes fit the CI budget, so the sweep uses the
+simulator's own recipe and needs no build of its own.
+
+The sweep does not cover these:
+
+* Bursts that meet a backlog in the FIFO. The loader then reads one word
+  in two cycles, as fast as beats arrive, and which tag finds the queue full
+  depends on cycles that the interface specification leaves open. The busy
+  cases of ``tag_spacing`` cover them.
+* A window cut near its end by an overflow at 1,024 and 2,048 points. The
+  FIFO holds 512 words, so an overflow ends such a window after 512
+  samples at most.
+* A tag refused with ``ENABLE`` 0 followed two cycles later by a tag that is
+  taken, which the AXI4-Lite timing cannot place, and a size change inside a
+  burst.
+* Beats closer than two cycles, and the netlists.
 
 Memory test in the testbench
 ----------------------------
@@ -359,7 +433,9 @@ Number  Case                                             Covered by
                                                          mid-window), ``tags`` (early and repeated
                                                          tags, overflow), ``tag_spacing`` (bursts of
                                                          early tags), ``cut_window`` (windows ended
-                                                         by an overflow or a refused tag)
+                                                         by an overflow or a refused tag), the loader
+                                                         sweep (early tags at every length, windows
+                                                         cut near their end)
 12      one-cycle ``rst_n`` during a table read          ``reset_core``
 13      coefficients written while a symbol is in        ``context``
         flight
@@ -397,7 +473,8 @@ Not covered
   for the design's value, which every run reads back from the tap registers
   before anything else, and a run fails if the two differ. After the tap
   count changes, the cases are written again with
-  ``python3 tests/gen_cases.py --taps T``.
+  ``python3 tests/gen_cases.py --taps T``. The loader sweep runs a build
+  with four taps on their reset values.
 * Scan shift and the four-state reset simulation, which have scripts of their
   own.
 * A memory test fault in any SRAM but the carrier map, in the testbench. The
@@ -517,6 +594,27 @@ clear where it is expected set); ``sizes`` and ``reset_axil`` fail there
 too, on the marks after their scale changes. The model's check of the
 marks after an ``FFT_SCALE`` change failed once with the model's rule
 taken out.
+
+The cases of windows a few samples short in ``tag_spacing`` and the loader
+sweep were run on release 1.9's RTL, where both fail. ``tag_spacing`` fails
+on the first of them, the window of 255 samples with three lone tags:
+``STATUS`` read 0x1801 where 0x801 is expected, then ``SYMBOLS`` 0x30004
+where 0x5 is expected, and the whole window never comes. The sweep passed
+454 of 476 images. In each build 11 images fail, all first on ``STATUS``
+read 0x1801 where 0x801 is expected: ``tag_spacing``, and at every size the
+``early`` image whose chain ends with lengths N-3 to N-1 and the ``end``
+image that holds length N-1 with three lone tags at two cycles. In the
+``end`` images every case before that one passed, that is lengths N-3 and
+N-2 with every burst, and N-1 with up to two lone tags or with three at
+three cycles.
+
+On the RTL whose loader reads in every cycle of a load (b91cc20), the
+twelve runs pass in the sign-off command's bench check (16 of 16 items,
+2.1 s of simulation), and the sweep passes 476 of 476 images and 7,658 of
+7,658 items (2,832 symbols and 102,900 carriers) in 4 min 4 s on four
+cores. A copy of that RTL whose loader never gives back the words that it
+reads past a whole window failed each of the three images it was run on,
+at the first back-to-back pair (``STATUS.IDLE`` never came).
 
 The fault ``mbist_compare_masked`` is written against the compare of
 release 1.5, which checks the function's read registers through the AND
