@@ -149,7 +149,7 @@ module dem_fifo (
     assert property (@(posedge clk) disable iff (rst) push |-> !full)
         else $error("FIFO written while full");
 
-    assert property (@(posedge clk) disable iff (rst) !((ahead == 2'd3) && read_taken && read_ahead))
+    assert property (@(posedge clk) disable iff (rst) (read_taken && read_ahead) |-> (ahead != 2'd3))
         else $error("more than three words read ahead");
 
     assign bist_spare_data = macro_read_data[63:57];
