@@ -170,6 +170,16 @@ line that it cannot read.
 Release 1.9 changes no check. Its three mends are checked by testbench
 runs that fail on release 1.8's RTL (doc/verification.rst).
 
+Release 1.10 adds ``make loader-sweep`` (in CI), which runs the testbench
+on 476 images written into the build folder, early tags at every window
+length and windows cut short near their end at every size, in both
+``INTERP_TAPS`` builds (doc/verification.rst, Loader sweep). It fails on
+an image that fails, is missing, crashes or runs past its time. Three
+assertions come with the loader's read rule: the loader reads whenever it
+is loading or idle and the FIFO holds a word, a FIFO word arrives outside
+a load only in the three cycles after a whole window's end, and at most
+three words are read ahead.
+
 They read the placed DEF once the layout has written one (``PLACED_DEF``),
 and the synthesized netlist before that. The first line of each report says
 which design it read. None of them builds anything, so run synthesis or the
@@ -530,6 +540,25 @@ hand, each on a scratch copy of the repository.
        without the tree stage's table
      - ``6_cts.def:357: unparsed component line``, exit 1; ``missing input
        .../6_cts_prerepair_hold_trace.csv``, exit 1
+   * - Loader sweep
+     - release 1.9's RTL, whose loader stopped reading after a window's
+       N-1 reads
+     - 454 of 476 images pass; in each build 11 fail, first on ``STATUS``
+       read 0x1801 where 0x801 is expected
+   * - Loader read assertion
+     - release 1.10's RTL with release 1.9's read rule, on the window of
+       255 samples followed by three lone tags
+     - ``ERROR: .../dem_sequencer.sv:607: loader not reading a word in the
+       FIFO``, exit 1
+   * - Late FIFO word assertion
+     - release 1.10's RTL with the loader reading in every state, on the
+       ``context`` and ``tag_spacing`` runs
+     - ``ERROR: .../dem_sequencer.sv:604: FIFO word arrived outside a
+       load``, exit 1
+   * - Read-ahead bound assertion
+     - release 1.10's RTL with every read of a load marked ahead
+     - ``ERROR: .../dem_fifo.sv:153: more than three words read ahead``,
+       exit 1
 
 What is not checked
 -------------------
