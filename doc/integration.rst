@@ -3,25 +3,28 @@ Integration notes
 
 Blowhole-DEM is delivered as one flat hard macro, ``blowhole_dem``. This page
 gives what the chip level needs to place, connect, time, power and test it.
-Figures come from the routed block of run R66 (runs/r66_signoff.rst),
-release 1.9's layout, where a paragraph names R66, and from the runs of
-earlier releases where they name those: R61 (runs/r61_signoff.rst,
-release 1.8), R56 (runs/r56_signoff.rst, release 1.7), R49
-(runs/r49_signoff.rst, release 1.6), R43 (runs/r43_signoff.rst, release
-1.5), R36 (runs/r36_signoff.rst, release 1.4) and R26
-(runs/r26_signoff.rst, release 1.3). Release 1.9 is the block of R66,
-rebuilt from a clean clone in the release run R68 (runs/r68_release.rst).
-It has release 1.5's ports, registers and timing arcs, with the tag
-decision, the drop of windows cut short and the marks after an
-``FFT_SCALE`` change of doc/interface.rst, release 1.6's constraints and
-skew budget between the two clock pins, release 1.7's SRAM clock schedule
-and release 1.8's SRAM clock trunk (Clocks). Release 1.8 was the block of
-R61, rebuilt in R65, release 1.7 the block of
-R56, rebuilt in R57, release 1.6 the block of R49, rebuilt in R53, release
-1.5 the block of R43, rebuilt in R44, and release 1.4 the block of R36,
-rebuilt in R37. Release 1.3 was the block of R26 with R27's fill, rebuilt
-in R29; release 1.2 the block of R19, rebuilt in
-R21; release 1.1 that of R13 and release 1.0 that of R08.
+Figures come from the routed block of run R70 (runs/r70_signoff.rst),
+release 1.10's layout, where a paragraph names R70, and from the runs of
+earlier releases where they name those: R66 (runs/r66_signoff.rst,
+release 1.9), R61 (runs/r61_signoff.rst, release 1.8), R56
+(runs/r56_signoff.rst, release 1.7), R49 (runs/r49_signoff.rst, release
+1.6), R43 (runs/r43_signoff.rst, release 1.5), R36 (runs/r36_signoff.rst,
+release 1.4) and R26 (runs/r26_signoff.rst, release 1.3). Release 1.10 is
+the block of R70, rebuilt from a clean clone in the release run R71
+(runs/r71_release.rst). It has release 1.9's ports, registers and timing
+arcs, with the loader reading in every cycle of a load (doc/plan.rst,
+Load), and release 1.9's constraints, skew budget between the two clock
+pins and SRAM clock schedule. Its SRAM clock trunk lays its legs farthest
+SRAM first and ends each leg's last hop at the port's tap, with 5 trunk
+buffers against release 1.9's 13, and the balance chain of its AXI4-Lite
+clock is built from ``sg13g2_buf_8`` (doc/floorplan.rst, Clock trees).
+Release 1.9 was the block of R66, rebuilt in R68, release 1.8 the block
+of R61, rebuilt in R65, release 1.7 the block of R56, rebuilt in R57,
+release 1.6 the block of R49, rebuilt in R53, release 1.5 the block of
+R43, rebuilt in R44, and release 1.4 the block of R36, rebuilt in R37.
+Release 1.3 was the block of R26 with R27's fill, rebuilt in R29; release
+1.2 the block of R19, rebuilt in R21; release 1.1 that of R13 and release
+1.0 that of R08.
 
 Views
 -----
@@ -55,23 +58,22 @@ View                               Where       Contents
 ``make handoff`` rebuilds every view from the committed sources, and
 ``make update-views`` copies the committed ones from a build into
 ``views/``. ``make signoff`` then checks them (the sign-off's ``rebuilt``
-check). The build products of release run R68 had these checksums:
+check). The build products of release run R71 had these checksums:
 
 =================================  ================================================================
 File in build/views/               SHA-256
 =================================  ================================================================
-``blowhole_dem.gds``               ``e0554a1243af569417ed3098e6851c250dd6db83e8545b2bc2c3d1700e737b6f``
-``blowhole_dem.v``                 ``ae6f79931b0f67d81d26804c63557c1aa995a0cb3d2237d4e338131cc9b98f3f``
-``blowhole_dem_power.v``           ``33abdc89d3b857d297e2216f079308787bcd9a6b8d7e13e089d0ac8b7aacdd46``
-``blowhole_dem_slow.spef``         ``4784dfea529514c36ee8d0bebf13f5c6b59f00281076807396c745d2d7f9c861``
-``blowhole_dem_fast.spef``         ``74a675324a0c0efb75d963b6d5aa095a658eac9397c2c16984e4403d69a95ecc``
+``blowhole_dem.gds``               ``2e9510a2ace922608d4fbe6c7020b0ceebdc77175ec2fad3de7fbc1fac8b4e01``
+``blowhole_dem.v``                 ``7403d0f78b7f55f8cfdfcab6a7ba0195c35bd5e2ab4628d22c96c5a891694b93``
+``blowhole_dem_power.v``           ``56d14fe390e4ae709125df22f1aee2258bf6f14d0cccad0d69f5f35a9688b50d``
+``blowhole_dem_slow.spef``         ``46f469ad294c7b3ce5335c3f7211b057810b3370b92856d85757fe9fe0150fe3``
+``blowhole_dem_fast.spef``         ``8539b0a9729ae7849993c1bc2758c158d289b9b1bcec10da85f9c2c8ea4286fc``
 =================================  ================================================================
 
 The GDS is written without dates in its headers, so its checksum names the
-layout, not one build: the working build of R66 and the release build of
-R68 gave the same GDS, netlists and SPEF, byte for byte. The flow
+layout, not one build: the working build of R70 gave these files. The flow
 checks every GDS it writes for dated headers (``flow/check_gds_dates.py``).
-Release 1.8's GDS was ``5f09d304...``, release 1.7's ``c94e0503...``, release 1.6's ``9336e58a...``, release 1.5's ``8b30c4ce...``, release 1.4's ``31c2e9de...``,
+Release 1.9's GDS was ``e0554a12...``, release 1.8's ``5f09d304...``, release 1.7's ``c94e0503...``, release 1.6's ``9336e58a...``, release 1.5's ``8b30c4ce...``, release 1.4's ``31c2e9de...``,
 release 1.3's ``8144c7f8...`` and release 1.2's ``87fb0b27...``.
 
 Each Liberty view was written in a session of its own, from its mode's SDC
@@ -134,12 +136,13 @@ chip's to fill.
 The block's timing assumed exactly its own fill. The flow's extraction
 counts it (1.2% more net capacitance), and ``make fill-timing`` times the
 block with it, and with it taken as grounded metal as an upper bound, at
-both corners in both modes, with no limit missed (setup +1.000 ns at the
-slow corner and hold +0.120 ns at the fast corner with the fill grounded in
-R66, in the flow's timing, which read the setup 0.03 to 0.11 ns below the
-sign-off's on R49, R56, R61 and R66). The sign-off's own extraction leaves DEF fill
-out, so the sign-off's timing is that of the block without fill, which
-differs from it by a few picoseconds. TopMetal2 fill over the block lies
+both corners in both modes, with no limit missed (setup +0.972 ns at the
+slow corner and hold +0.059 ns at the fast corner with the fill grounded in
+R70, in the flow's timing, which read the setup 0.03 to 0.11 ns below the
+sign-off's on R49, R56, R61 and R66 and 0.045 ns above it on R70). The
+sign-off's own extraction leaves DEF fill out, so the sign-off's timing is
+that of the block without fill, which differs from it by a few
+picoseconds. TopMetal2 fill over the block lies
 above the supply straps only and changes no signal's timing.
 
 The kit's density rules judge 800 um windows as well as the whole chip.
@@ -191,15 +194,15 @@ end at the same mean insertion delay, within 0.02 ns at every corner.
 =====================  ======  =================  ======  ======
 Clock, sinks           Corner  Insertion delay    Mean    Skew
 =====================  ======  =================  ======  ======
-``clk``, registers     slow    2.159 to 2.337 ns  2.239   0.178
-``clk``, SRAMs         slow    0.774 to 2.128 ns  1.316   1.354
-``s_axil_aclk``        slow    2.233 to 2.261 ns  2.248   0.028
-``clk``, registers     typ     1.344 to 1.462 ns  1.408   0.118
-``clk``, SRAMs         typ     0.499 to 1.325 ns  0.828   0.826
-``s_axil_aclk``        typ     1.385 to 1.414 ns  1.403   0.029
-``clk``, registers     fast    0.895 to 0.970 ns  0.938   0.075
-``clk``, SRAMs         fast    0.348 to 0.876 ns  0.556   0.528
-``s_axil_aclk``        fast    0.930 to 0.952 ns  0.945   0.023
+``clk``, registers     slow    2.111 to 2.260 ns  2.172   0.149
+``clk``, SRAMs         slow    0.774 to 2.037 ns  1.276   1.262
+``s_axil_aclk``        slow    2.156 to 2.191 ns  2.177   0.035
+``clk``, registers     typ     1.334 to 1.432 ns  1.381   0.099
+``clk``, SRAMs         typ     0.517 to 1.277 ns  0.813   0.760
+``s_axil_aclk``        typ     1.353 to 1.389 ns  1.377   0.036
+``clk``, registers     fast    0.896 to 0.960 ns  0.933   0.064
+``clk``, SRAMs         fast    0.373 to 0.855 ns  0.554   0.482
+``s_axil_aclk``        fast    0.927 to 0.956 ns  0.945   0.029
 =====================  ======  =================  ======  ======
 
 From release 1.7 the SRAMs' clock pins run ahead of the registers by a
@@ -215,22 +218,22 @@ Each port's clock arrival in ns, and in brackets how far ahead of
 ==============================  ======================  ======================  ======================
 SRAM port                       slow                    typ                     fast
 ==============================  ======================  ======================  ======================
-FIFO, A                         0.774 (1.465; 1.396)    0.499 (0.909; 0.861)    0.348 (0.590; 0.547)
-lane 0 bank 0, A                1.061 (1.178; 1.152)    0.671 (0.737; 0.735)    0.451 (0.487; 0.487)
-lane 0 bank 0, B                1.937 (0.302; 0.319)    1.209 (0.199; 0.219)    0.800 (0.138; 0.152)
-lane 0 bank 1, A                1.190 (1.049; 1.108)    0.740 (0.668; 0.700)    0.491 (0.447; 0.458)
-lane 0 bank 1, B                2.128 (0.111; 0.184)    1.325 (0.083; 0.127)    0.876 (0.062; 0.085)
-lane 1 bank 0, A                1.027 (1.212; 1.139)    0.666 (0.742; 0.731)    0.463 (0.475; 0.496)
-lane 1 bank 0, B                1.722 (0.517; 0.458)    1.078 (0.330; 0.309)    0.719 (0.219; 0.222)
-lane 1 bank 1, A                1.036 (1.203; 1.071)    0.666 (0.742; 0.688)    0.457 (0.481; 0.465)
-lane 1 bank 1, B                1.940 (0.299; 0.245)    1.215 (0.193; 0.176)    0.819 (0.119; 0.132)
-pilot store, A                  0.977 (1.262; 1.261)    0.608 (0.800; 0.804)    0.405 (0.533; 0.536)
-carrier map, A                  1.074 (1.165; 1.149)    0.669 (0.739; 0.735)    0.445 (0.493; 0.492)
-twiddle table, A                0.923 (1.316; 1.195)    0.591 (0.817; 0.772)    0.403 (0.535; 0.527)
+FIFO, A                         0.774 (1.398; 1.396)    0.517 (0.864; 0.861)    0.373 (0.560; 0.547)
+lane 0 bank 0, A                1.034 (1.138; 1.152)    0.668 (0.713; 0.735)    0.457 (0.476; 0.487)
+lane 0 bank 0, B                1.812 (0.360; 0.319)    1.154 (0.227; 0.219)    0.784 (0.149; 0.152)
+lane 0 bank 1, A                1.158 (1.014; 1.108)    0.730 (0.651; 0.700)    0.487 (0.446; 0.458)
+lane 0 bank 1, B                2.037 (0.135; 0.184)    1.277 (0.104; 0.127)    0.855 (0.078; 0.085)
+lane 1 bank 0, A                0.968 (1.204; 1.139)    0.634 (0.747; 0.731)    0.438 (0.495; 0.496)
+lane 1 bank 0, B                1.704 (0.468; 0.458)    1.082 (0.299; 0.309)    0.733 (0.200; 0.222)
+lane 1 bank 1, A                0.950 (1.222; 1.071)    0.616 (0.765; 0.688)    0.422 (0.511; 0.465)
+lane 1 bank 1, B                1.909 (0.263; 0.245)    1.208 (0.173; 0.176)    0.820 (0.113; 0.132)
+pilot store, A                  0.984 (1.188; 1.261)    0.608 (0.773; 0.804)    0.406 (0.527; 0.536)
+carrier map, A                  1.047 (1.125; 1.149)    0.661 (0.720; 0.735)    0.452 (0.481; 0.492)
+twiddle table, A                0.929 (1.243; 1.195)    0.600 (0.781; 0.772)    0.416 (0.517; 0.527)
 ==============================  ======================  ======================  ======================
 
 The block gates its own clocks. 25 clock gates (``sg13g2_slgcp_1``, 22 on
-``clk`` and three on ``s_axil_aclk``) stop 3,508 of its 3,755 registers
+``clk`` and three on ``s_axil_aclk``) stop 3,510 of its 3,757 registers
 whenever their banks do not load, which is most of the time between
 symbols; the memory test's gate alone stops its 302 core registers except
 during a test. The gates sit inside the block's trees, and the figures above are
@@ -244,9 +247,9 @@ below. In scan shift every gate is held open by ``scan_en`` (its test
 enable), and every gate is open while a reset that its registers take is
 asserted, so reset and scan need nothing from the chip.
 
-These are the project's clock report after the ECO stage of release 1.9's
+These are the project's clock report after the ECO stage of release 1.10's
 layout (``build/layout/reports/8_eco_clocks.rpt`` and
-``8_eco_clock_branches.rpt``, run R66), each sink's arrival taken midway
+``8_eco_clock_branches.rpt``, run R70), each sink's arrival taken midway
 between its early and late value, with the clock pins driven as by
 ``sg13g2_buf_4``, as the SDC states. The SRAM rows count the SRAMs' clock
 and BIST clock pins, which share a net at each port.
@@ -257,7 +260,7 @@ Clock tree paths in the views
 The Liberty views give each clock pin's tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` over a range of input slews. The timing model takes
 them over every clock sink, which would put the early SRAM pins in
-``clk``'s minimum (0.747 ns at the slow corner instead of 2.143 ns), so the
+``clk``'s minimum (0.722 ns at the slow corner instead of 2.062 ns), so the
 views step replaces them with the registers' earliest and latest arrival,
 at each slew and for both edges (flow/views.tcl; it first checks that its
 own count over every sink gives the model's figures). These are the
@@ -268,14 +271,14 @@ compares the views with this table):
 ===============  ======  ======  ======  ======
 Clock            Mode    Corner  Min     Max
 ===============  ======  ======  ======  ======
-``clk``          func    slow    2.1429  2.3186
-``clk``          func    fast    0.8971  0.9710
-``clk``          shift   slow    2.1429  2.3186
-``clk``          shift   fast    0.8971  0.9710
-``s_axil_aclk``  func    slow    2.2318  2.2588
-``s_axil_aclk``  func    fast    0.9373  0.9596
-``s_axil_aclk``  shift   slow    2.2318  2.2588
-``s_axil_aclk``  shift   fast    0.9373  0.9596
+``clk``          func    slow    2.0624  2.2126
+``clk``          func    fast    0.8901  0.9528
+``clk``          shift   slow    2.0624  2.2126
+``clk``          shift   fast    0.8901  0.9528
+``s_axil_aclk``  func    slow    2.1463  2.1780
+``s_axil_aclk``  func    fast    0.9316  0.9593
+``s_axil_aclk``  shift   slow    2.1463  2.1780
+``s_axil_aclk``  shift   fast    0.9316  0.9593
 ===============  ======  ======  ======  ======
 
 They are nominal arrivals over the registers, without the constraints'
@@ -302,7 +305,7 @@ arrivals. At another slew, add to each pin's arrival the change of its
 tree's delay between the timed slew and the delivered one, taken from the
 views' ``max_clock_tree_path`` (for the later clock) and
 ``min_clock_tree_path`` (for the earlier), and keep the difference of the
-sums within 0.20 ns. From the views of release 1.9, whose clock tree
+sums within 0.20 ns. From the views of release 1.10, whose clock tree
 paths count the registers only (Clock tree paths in the views, above), the delay that a tree adds over
 its delay at 0.039 ns of slew, for a rising edge, is the same on the early
 and the late path within 1 ps:
@@ -310,41 +313,43 @@ and the late path within 1 ps:
 =====================  ========  ========  ========
 Slew at the pin        0.097 ns  0.174 ns  0.329 ns
 =====================  ========  ========  ========
-``clk``, fast          0.022 ns  0.042 ns  0.070 ns
-``s_axil_aclk``, fast  0.022 ns  0.041 ns  0.067 ns
-``clk``, slow          0.033 ns  0.069 ns  0.125 ns
-``s_axil_aclk``, slow  0.033 ns  0.069 ns  0.125 ns
+``clk``, fast          0.021 ns  0.041 ns  0.068 ns
+``s_axil_aclk``, fast  0.022 ns  0.042 ns  0.070 ns
+``clk``, slow          0.033 ns  0.067 ns  0.123 ns
+``s_axil_aclk``, slow  0.034 ns  0.069 ns  0.126 ns
 =====================  ========  ========  ========
 
-The two trees take a slower edge alike within 3 ps, so equal slews cost
+The two trees take a slower edge alike within 3.2 ps, so equal slews cost
 nothing (release 1.6's trees differed by 0.015 ns at 0.33 ns). Unequal
 slews cost their difference: a chip that delivers ``s_axil_aclk`` with
-0.33 ns of slew and ``clk`` with 0.04 ns has spent 0.125 ns of the budget
+0.33 ns of slew and ``clk`` with 0.04 ns has spent 0.126 ns of the budget
 at the slow corner before any difference in arrival, and may then let
-``s_axil_aclk`` reach its pin only 0.075 ns after ``clk``.
+``s_axil_aclk`` reach its pin only 0.074 ns after ``clk``.
 
 The ECO stage reports the worst slack between the clocks with the budget
-included (``8_eco_domains.rpt``, the flow's timing of release 1.9's layout
-on extracted wires, R66):
+included (``8_eco_domains.rpt``, the flow's timing of release 1.10's layout
+on extracted wires, R70):
 
 ==========================  ======  ==========  =========
 Paths                       Corner  Setup (ns)  Hold (ns)
 ==========================  ======  ==========  =========
-``clk`` to ``s_axil_aclk``  slow    2.402       0.763
-``clk`` to ``s_axil_aclk``  typ     3.641       0.377
-``clk`` to ``s_axil_aclk``  fast    4.353       0.139
-``s_axil_aclk`` to ``clk``  slow    3.121       0.855
-``s_axil_aclk`` to ``clk``  typ     5.619       0.400
-``s_axil_aclk`` to ``clk``  fast    7.016       0.164
+``clk`` to ``s_axil_aclk``  slow    2.759       0.669
+``clk`` to ``s_axil_aclk``  typ     3.862       0.339
+``clk`` to ``s_axil_aclk``  fast    4.493       0.126
+``s_axil_aclk`` to ``clk``  slow    2.447       0.856
+``s_axil_aclk`` to ``clk``  typ     5.250       0.405
+``s_axil_aclk`` to ``clk``  fast    6.799       0.176
 ==========================  ======  ==========  =========
 
 The shift mode gives the same hold. The hold above is what is left after
-the budget, so the chip's 0.20 ns is covered with at least 0.139 ns to
-spare in the flow's timing between registers (R66; 0.133 ns in R61, 0.249
-ns in R56, 0.171 ns in R49). The flow's crossing report, which also counts
-the reset input's paths into the AXI4-Lite port's registers, reads at least
-0.125 ns there (``u_axil.cut``). At sign-off every path keeps +0.120 ns of
-hold at the fast corner, crossings included. Up to release 1.5 the chip had no budget but
+the budget, so the chip's 0.20 ns is covered with at least 0.126 ns to
+spare in the flow's timing (R70). In R70 that least is the reset input's
+path into the AXI4-Lite port's registers (``u_axil.core_request_target``),
+which the flow's crossing report reads the same. Between registers the
+crossing report reads at least 0.130 ns (R70, into ``u_axil.s_axil_rdata``;
+0.139 ns in R66, 0.133 ns in R61, 0.249 ns in R56, 0.171 ns in R49). At
+sign-off every path keeps +0.119 ns of hold at the fast corner, crossings
+included. Up to release 1.5 the chip had no budget but
 the fast-corner hold of the crossings less the ECO's margin: 0.09 and
 0.10 ns in release 1.5, 0.17 and 0.11 ns in release 1.4. The top's own
 flops that talk to the block should be balanced to the block's registers,
@@ -427,11 +432,11 @@ The block has eight mux-D scan chains, from ``scan_in[i]`` to
 Chain  Clock            Flops
 =====  ===============  =====
 0      ``clk``          504
-1      ``clk``          504
+1      ``clk``          505
 2      ``clk``          505
 3      ``clk``          504
 4      ``clk``          505
-5      ``clk``          504
+5      ``clk``          505
 6      ``s_axil_aclk``  224
 7      ``clk``          505
 =====  ===============  =====
@@ -486,18 +491,19 @@ macros' internal multiplexers between the functional pins and the array.
 
 A test accesses every SRAM in every cycle, and each test read loads the
 function's read register of its SRAM, so the logic behind those registers
-switches too. Over its own window a test draws 37.610 mW at the typical
-corner (``make test-power``, R66; 37.072 mW in release 1.8, 37.005 mW in
-release 1.7, 37.06 mW in release 1.6, 37.42 mW in release 1.5, 38.40 mW in
-release 1.4), of which the SRAMs take 29.02 mW, the registers 3.64 mW and
-the clock network, every cell on a clock path, 3.35 mW; the
-power analysis undercounts the two-port banks as noted under Power, most
-of all here, since a test uses both ports of every bank. The static drop
-at that power, fed only at the chip's TopMetal2 crossings as for the busy
-window, is 0.034% on VDD (0.41 mV, at the pilot store's pins) and 0.027%
-on VSS (``make test-supply``, R66), against the specification's 3% and the
-block's 1% aim. A test is shorter and draws less than a symbol's busy
-phase (57.8 mW), so it sets no new peak for the chip's supply.
+switches too. Over its own window a test draws 37.494 mW at the typical
+corner (``make test-power``, R70; 37.610 mW in release 1.9, 37.072 mW in
+release 1.8, 37.005 mW in release 1.7, 37.06 mW in release 1.6, 37.42 mW in
+release 1.5, 38.40 mW in release 1.4), of which the SRAMs take 29.02 mW,
+the registers 3.67 mW and the clock network, every cell on a clock path,
+3.16 mW; the power analysis undercounts the two-port banks as noted under
+Power, most of all here, since a test uses both ports of every bank. The
+static drop at that power, fed only at the chip's TopMetal2 crossings as
+for the busy window, is 0.043% on VDD (0.51 mV, at a leaf buffer of lane 0's gated
+capture clock) and 0.037% on VSS (``make test-supply``, R70), against the
+specification's 3% and the block's 1% aim. A test is shorter and draws
+less than a symbol's busy phase (57.3 mW), so it sets no new peak for the
+chip's supply.
 
 The testbench's memory test runs the carrier map on a model of the
 project's own with one stuck bit (doc/verification.rst). That model serves
@@ -508,23 +514,23 @@ Power
 -----
 
 The sustained workload (four continuous 2,048-point symbols at three
-segments, one beat in 49 cycles) draws 6.007 mW at the typical corner over
-the whole run (``make power-report``, R66's layout), of which 2.07 mW is
+segments, one beat in 49 cycles) draws 5.907 mW at the typical corner over
+the whole run (``make power-report``, R70's layout), of which 1.97 mW is
 the clock network (every cell on a clock path, the SRAM clock trunk and
-taps included), 1.66 mW the registers, 0.81 mW the logic and 1.46 mW the
-SRAMs. Release 1.8 drew 5.684 mW (R61), release 1.7 5.593 mW (R56),
-release 1.6 5.472 mW (R49), release 1.5 5.613 mW (R43), release 1.4
-5.726 mW (R36), release 1.3 5.594 mW (R26) and release 1.1 12.265 mW
-(R16) on the same workload; the rise in release 1.9 is its deeper core
-clock tree (README, Open). The draw depends on the phase, because the gates shut
+taps included), 1.67 mW the registers, 0.80 mW the logic and 1.46 mW the
+SRAMs. Release 1.9 drew 6.007 mW (R66), release 1.8 5.684 mW (R61),
+release 1.7 5.593 mW (R56), release 1.6 5.472 mW (R49), release 1.5
+5.613 mW (R43), release 1.4 5.726 mW (R36), release 1.3 5.594 mW (R26) and
+release 1.1 12.265 mW (R16) on the same workload; the rise over release
+1.8 is in the clock network (README, Open). The draw depends on the phase, because the gates shut
 most of the registers while the block only loads:
 
 ==========================  ==========  ============  ============  ============
-Phase                       Time share  R66 (mW)      R61 (mW)      R56 (mW)
+Phase                       Time share  R70 (mW)      R66 (mW)      R61 (mW)
 ==========================  ==========  ============  ============  ============
-load, between symbols         84.5 %         3.303         3.041         2.944
-busy, passes and sweeps       11.5 %        57.759        56.969        56.924
-setup, table writes            4.0 %         3.174         2.899         2.801
+load, between symbols         84.5 %         3.245         3.303         3.041
+busy, passes and sweeps       11.5 %        57.340        57.759        56.969
+setup, table writes            4.0 %         3.106         3.174         2.899
 ==========================  ==========  ============  ============  ============
 
 The memory test's own cells draw 0.003 mW over the workload's whole run
@@ -534,30 +540,31 @@ The memory test's own cells draw 0.003 mW over the workload's whole run
 0.001 mW), since its gate stays shut and the compare's AND gates with it;
 release 1.5's figure of 0.019 mW was the workload's rise over release 1.3,
 not the test's own cells. ``make clock-tree-report`` gives the clock power
-by part (R66): the core tree 1.272 mW (125 buffers, levels 0 to 14; R61
-1.024 mW with 99 buffers, levels 0 to 9), the SRAM clock trunk 0.215 mW
-(13 buffers, 5,314 um of wire), the port A taps with their stage buffers
-0.076 mW and the port B taps 0.052 mW. The free part of ``clk``'s tree,
-every repeater before the gates, the trunk and taps included, draws
-1.615 mW (160 repeaters, 67 of them leaves, a leaf being a repeater that
-drives a sink, that is a flop, a clock gate or an SRAM clock pin),
-against 1.363 mW in R61, 1.254 mW in R56 and 1.127 mW in R49.
+by part (R70): the core tree 1.238 mW (129 buffers, levels 0 to 13; R66
+1.272 mW with 125 buffers, levels 0 to 14), the SRAM clock trunk 0.152 mW
+(5 buffers, 5,872 um of wire; R66 0.215 mW with 13 buffers), the port A
+taps with their stage buffers 0.062 mW and the port B taps 0.079 mW. The
+free part of ``clk``'s tree, every repeater before the gates, the trunk
+and taps included, draws 1.531 mW (160 repeaters, 62 of them leaves, a
+leaf being a repeater that drives a sink, that is a flop, a clock gate or
+an SRAM clock pin), against 1.615 mW in R66, 1.363 mW in R61, 1.254 mW in
+R56 and 1.127 mW in R49.
 
 The delay cells that pad the paths between the clocks switch only when
 the AXI4-Lite bus moves, which the workload above does not show. With
-every bit changing, they take 0.07 pJ for a table write, 0.21 pJ for a
-read and at most 1.97 pJ for a coefficient write, so at most 0.033 mW at
-back-to-back transfers and nothing while the bus is idle (R66; R61: 0.18,
-0.22 and 2.03 pJ; R56: 0.19, 0.50 and 2.05 pJ; R49: 1.31, 0.47 and
-3.21 pJ, 0.054 mW).
+every bit changing, they take 0.32 pJ for a table write, 0.28 pJ for a
+read and at most 2.18 pJ for a coefficient write, so at most 0.036 mW at
+back-to-back transfers and nothing while the bus is idle (R70; R66: 0.07,
+0.21 and 1.97 pJ; R61: 0.18, 0.22 and 2.03 pJ; R56: 0.19, 0.50 and
+2.05 pJ; R49: 1.31, 0.47 and 3.21 pJ, 0.054 mW).
 
-A chip-level budget should take the busy phase's 58 mW as the block's peak,
+A chip-level budget should take the busy phase's 57 mW as the block's peak,
 held for about 12,700 core cycles (127 us) of every 103,500 at this rate,
 long against any decoupling. Note that the power analysis undercounts the
 SRAMs: it charges a two-port bank's port for the square of its access
 probability, so the whole run's SRAM figure is 1.46 mW where the access
 counts give about 5.0 mW (runs/r16_power_baseline.rst). With that
-correction the workload draws about 9.4 mW.
+correction the workload draws about 9.5 mW.
 
 Supply
 ------
@@ -570,18 +577,18 @@ net that it crosses, as the flow platform's chip grid has them. The
 sign-off judged the block's static drop on that feed alone: ideal sources
 at the 1,596 VDD and 1,587 VSS crossings, with the stripes' phase taken
 from the block's lower edge as the platform's grid puts them from its core,
-and the busy window's power (57.8 mW). The worst drop is 0.044% on VDD
-(0.53 mV, at the twiddle table's pins) and 0.031% on VSS (R66; 0.044%
-and 0.033% in R61, 0.044% and 0.032% in R56 and R49;
+and the busy window's power (57.3 mW). The worst drop is 0.044% on VDD
+(0.53 mV, at the twiddle table's pins) and 0.020% on VSS (R70; 0.044% and
+0.031% in R66, 0.044% and 0.033% in R61, 0.044% and 0.032% in R56 and R49;
 0.044% and 0.035% in R43, 0.044% and 0.023% in R26). The
 specification allows 3% per rail, and the drops of the levels add: the
 chip's own drop from its supply down to the crossings comes on top of the
 block's 0.044%, and the block keeps its own share under 1%. With every
 strap fed along its length the busy window's drop is 0.0437% on VDD and
-0.031% on VSS (``make supply-report``, R66; 0.0437% on VDD in R61, R56 and
-R43), so the stripes' phase against the block changes it little. Over the
-whole workload run (6.007 mW) the drop is 0.015% on VDD and 0.017% on VSS
-fed at the crossings, and the same with every strap fed.
+0.019% on VSS (``make supply-report``, R70; 0.0437% on VDD in R66, R61, R56
+and R43), so the stripes' phase against the block changes it little. Over
+the whole workload run (5.907 mW) the drop is 0.019% on VDD and 0.016% on
+VSS fed at the crossings, and 0.018% and 0.016% with every strap fed.
 
 Clone record
 ------------

@@ -595,6 +595,16 @@ too, on the marks after their scale changes. The model's check of the
 marks after an ``FFT_SCALE`` change failed once with the model's rule
 taken out.
 
+Release 1.10 changes the loader's read rule and adds the windows a few
+samples short to ``tag_spacing`` and the loader sweep. Its sign-off R70 on
+its routed block gave: the twelve bench runs pass with the locked
+testbench unchanged and the ``tag_spacing`` image generated again (16 of
+16 items); ``symbol_cycles`` 12,699 and ``FIFO_PEAK`` 195; 99.5% of lines
+(1,102 of 1,107) and 97.9% of branches (416 of 425); mutants 27 of 30 and
+19 of 20 caught, with release 1.9's survivors; gate simulation of both
+netlists, 24 of 24; faults 5 of 5, the release-only
+``stage_pin_register`` left to the release run.
+
 The cases of windows a few samples short in ``tag_spacing`` and the loader
 sweep were run on release 1.9's RTL, where both fail. ``tag_spacing`` fails
 on the first of them, the window of 255 samples with three lone tags:
