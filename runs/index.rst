@@ -922,3 +922,17 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0 (862 rules, extra rules included)
      - R66's layout
      - r69_density_and_extra_drc.rst
+   * - R70
+     - 16388d1
+     - release 1.10's layout (the loader reading in every cycle of a load),
+       ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS, every own
+       check passes; layouts a to f stopped at the ECO stage's clock checks
+       until the SRAM clock trunk and the balance chain were changed
+     - 51,145
+     - +0.955 (sign-off)
+     - 0
+     - +0.301 (slow), +0.119 (fast, sign-off)
+     - none
+     - 0
+     - R70
+     - r70_signoff.rst
