@@ -71,7 +71,8 @@ File in build/views/               SHA-256
 =================================  ================================================================
 
 The GDS is written without dates in its headers, so its checksum names the
-layout, not one build: the working build of R70 gave these files. The flow
+layout, not one build: the working build of R70 and the release build of
+R71 gave the same GDS, netlists and SPEF, byte for byte. The flow
 checks every GDS it writes for dated headers (``flow/check_gds_dates.py``).
 Release 1.9's GDS was ``e0554a12...``, release 1.8's ``5f09d304...``, release 1.7's ``c94e0503...``, release 1.6's ``9336e58a...``, release 1.5's ``8b30c4ce...``, release 1.4's ``31c2e9de...``,
 release 1.3's ``8144c7f8...`` and release 1.2's ``87fb0b27...``.
@@ -148,8 +149,8 @@ above the supply straps only and changes no signal's timing.
 The kit's density rules judge 800 um windows as well as the whole chip.
 Inside the block's nine windows that lie wholly inside the L, the block
 meets the window rules for Activ and Metal1 to Metal5 with its fill
-(runs/r27_density.rst; ``make check-density-windows`` on release 1.9's
-GDS in R69). The chip must meet the rules that the block cannot:
+(runs/r27_density.rst; ``make check-density-windows`` on release 1.10's
+GDS in R72). The chip must meet the rules that the block cannot:
 the chip-wide minima (Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
 TopMetal2; the block's straps give TopMetal1 17.1% over the L), TopMetal2
 in every window, and every window that overlaps the notch or the block's

@@ -936,3 +936,31 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0
      - R70
      - r70_signoff.rst
+   * - R71
+     - a5148d6
+     - release 1.10 from a clean clone, ``make signoff
+       SIGNOFF_FLAGS=--release``: SIGNOFF PASS with the release bars (32
+       checks, lock, faults 6 of 6); every own check passes; GDS equal to
+       R70's
+     - 51,145
+     - +0.955 (sign-off)
+     - 0
+     - +0.301 (slow), +0.119 (fast, sign-off)
+     - none
+     - 0
+     - R70's layout, byte for byte
+     - r71_release.rst
+   * - R72
+     - 16388d1 (layout)
+     - ``make density`` and ``make drc-extra-rules`` on release 1.10's GDS:
+       the density deck's 41 markers all over the notch or chip-wide
+       (``make check-density-windows`` 4 passed); 862 extra rules, no
+       marker
+     - 51,145
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0 (862 rules, extra rules included)
+     - R70's layout
+     - r72_density_and_extra_drc.rst
