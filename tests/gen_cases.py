@@ -1042,11 +1042,14 @@ def run_tags(case):
     case.send(case.beats_for(refused, 4))
     case.wait_symbols()
     case.wait_idle()
-    case.read_status(TAG_DROPPED)
+    case.sticky |= TAG_DROPPED
+    case.read_status()
     case.read(FIFO_PEAK, 256)
     case.write(FIFO_PEAK, 0x3FF)
     case.read(FIFO_PEAK, 0)
-    case.clear_status()
+    # TAG_DROPPED is cleared by its own bit of the write
+    case.write(STATUS, TAG_DROPPED)
+    case.read_status()
 
     # overflow: a large window arrives while the previous large symbol holds the banks
     case.configure(large)
@@ -1060,10 +1063,15 @@ def run_tags(case):
     case.symbol(window_now(), gap=2)
     case.wait_symbols()
     case.wait_idle()
-    case.read_status(FIFO_OVERFLOW | WINDOW_ABORTED)
+    case.sticky |= FIFO_OVERFLOW | WINDOW_ABORTED
+    case.read_status()
     case.read(FIFO_PEAK, 512)
     case.read_symbols(0x30000)
-    case.clear_status()
+    # each sticky bit is cleared by its own bit of the write only: WINDOW_ABORTED first,
+    # then FIFO_OVERFLOW (cut_window clears them in the other order)
+    case.write(STATUS, WINDOW_ABORTED)
+    case.read_status()
+    case.write(STATUS, FIFO_OVERFLOW)
     case.read_status()
     case.finish()
 
@@ -1263,7 +1271,12 @@ def run_cut_window(case):
     case.read(FIFO_PEAK, 512)
     case.read_symbols()
     tables_answer()
-    case.clear_status()
+    # each sticky bit is cleared by its own bit of the write only: FIFO_OVERFLOW first,
+    # then WINDOW_ABORTED (tags clears them in the other order)
+    case.write(STATUS, FIFO_OVERFLOW)
+    case.read_status()
+    case.write(STATUS, WINDOW_ABORTED)
+    case.read_status()
     case.write(FIFO_PEAK, 0)
 
     # A window of 100 beats, then ENABLE cleared, then a tag that is refused and ends the
@@ -1349,6 +1362,11 @@ def run_cut_window(case):
     case.read_status()
     case.read_symbols()
     tables_answer()
+    # each sticky bit is cleared by its own bit of the write only
+    case.write(STATUS, WINDOW_ABORTED)
+    case.read_status()
+    case.write(STATUS, TAG_DROPPED)
+    case.read_status()
 
     # the memory test starts as usual
     case.start_memory_test()
