@@ -42,6 +42,7 @@ include scripts/power.mk
 include scripts/gates.mk
 include scripts/mbist.mk
 include scripts/loader_sweep.mk
+include scripts/status_mutants.mk
 
 .PHONY: synth equiv equiv-flow equiv-handoff check-early ci ci-model ci-signoff ci-flow flow-defined handoff clean FORCE
 
@@ -119,7 +120,7 @@ check-early: $(EARLY_INPUT)
 # block's grid.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
-ci: ci-model gate-activity mbist-test loader-sweep ci-signoff ci-flow check-supply-config sram-offsets
+ci: ci-model gate-activity mbist-test loader-sweep status-mutants ci-signoff ci-flow check-supply-config sram-offsets
 
 ci-model:
 	python3 model/check_model.py
