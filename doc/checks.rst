@@ -180,6 +180,12 @@ is loading or idle and the FIFO holds a word, a FIFO word arrives outside
 a load only in the three cycles after a whole window's end, and at most
 three words are read ahead.
 
+``make status-mutants`` (in CI) runs 20 copies of the RTL, each with one
+sticky bit of ``STATUS`` cleared by another bit of the write, and the
+unchanged RTL through the eleven runs (doc/verification.rst, Status clear
+mutants). It fails when a mutant passes every run, when the unchanged RTL
+fails one, or when a run ends without the bench's verdict.
+
 They read the placed DEF once the layout has written one (``PLACED_DEF``),
 and the synthesized netlist before that. The first line of each report says
 which design it read. None of them builds anything, so run synthesis or the
@@ -559,6 +565,12 @@ hand, each on a scratch copy of the repository.
      - release 1.10's RTL with every read of a load marked ahead
      - ``ERROR: .../dem_fifo.sv:153: more than three words read ahead``,
        exit 1
+   * - Status clear mutants
+     - the cases of release 1.10 (aa5d1fa); a time-out of one second; register
+       names that the change does not find
+     - ``c2by0: survived every run`` (8 of 20 survive), ``status mutants: 12
+       of 20 caught``; every run ``undecided: ... (time-out)``; ``c0by1: the
+       change was not made on exactly one line``; exit 2 each
 
 What is not checked
 -------------------

@@ -130,7 +130,10 @@ Run              Cycles     Time    What it checks
 ``tags``         38,000     0.1 s   a tag while disabled, untagged beats with idle-cycle tags
                                     and spare data bits set, early and repeated tags, beats on
                                     consecutive cycles, a full context queue, FIFO overflow,
-                                    the status bits and ``FIFO_PEAK``
+                                    the status bits and ``FIFO_PEAK``; each sticky bit
+                                    cleared by its own bit of a write with the others read
+                                    back set (``TAG_DROPPED``; ``WINDOW_ABORTED``, then
+                                    ``FIFO_OVERFLOW``)
 ``tag_spacing``  88,000     0.2 s   bursts of one to six tags 2 to 5 cycles apart, the last
                                     one starting a whole window, with the datapath idle, 2 to
                                     20 cycles after a symbol's last carrier, and while the
@@ -161,7 +164,10 @@ Run              Cycles     Time    What it checks
                                     refused on a full context queue behind a 1,024-point
                                     symbol, then ``ENABLE`` cleared; a memory test started
                                     at the end. A window still captured at one beat in 49
-                                    cycles after ``ENABLE`` is cleared is not dropped.
+                                    cycles after ``ENABLE`` is cleared is not dropped. The
+                                    sticky bits are cleared one at a time and read back
+                                    (``FIFO_OVERFLOW``, then ``WINDOW_ABORTED``;
+                                    ``WINDOW_ABORTED``, then ``TAG_DROPPED``).
 ``axil``         43,000     0.1 s   reset values of every register, unlisted and unaligned
                                     addresses, illegal values, bits outside the fields,
                                     ``wstrb`` ignored, late ``bready``, ``rready`` and
@@ -276,6 +282,39 @@ The sweep does not cover these:
   taken, which the AXI4-Lite timing cannot place, and a size change inside a
   burst.
 * Beats closer than two cycles, and the netlists.
+
+Status clear mutants
+--------------------
+
+Each sticky bit of ``STATUS`` (``SAT_FFT``, ``SAT_OUT``, ``FIFO_OVERFLOW``,
+``WINDOW_ABORTED``, ``TAG_DROPPED``) is cleared by a write with its own bit
+set, as the interface specification's register table states. ``make
+status-mutants`` (in CI, about two minutes on four cores) builds 20 copies
+of the RTL, each with one sticky register of the sequencer cleared by another
+of the five bits of the write (``status_clear_bits``), and runs each copy
+and the unchanged RTL through the eleven runs of tests/cases, with the
+carrier map on the project's SRAM model as in the sign-off's bench. It fails
+when a mutant passes every run, when the unchanged RTL fails a run, or when a
+run ends without the bench's verdict (no log, a crash or a time-out of
+300 s).
+
+At commit 8c4576e all 20 are caught: those of ``SAT_FFT`` and ``SAT_OUT`` by
+``scaling``, which writes each alone, and those of the other three by
+``tags`` and ``cut_window``, which clear ``TAG_DROPPED``, ``FIFO_OVERFLOW``
+and ``WINDOW_ABORTED`` one at a time with another bit still set and read
+``STATUS`` after each write; the unchanged RTL passes 11 of 11. On the cases
+of release 1.10 (aa5d1fa), where those three bits were cleared only by a
+write of every sticky bit, 8 of the 20 passed every run (the overflow and
+tag-dropped flags cleared by any other bit) and the target failed. It also
+failed with a one-second time-out (every run without a verdict) and with
+register names that the change does not find.
+
+The mutants change only which bit clears which flag. A clear that also
+clears a second flag is caught where the runs clear one flag with another
+set: ``WINDOW_ABORTED`` beside ``FIFO_OVERFLOW`` and beside ``TAG_DROPPED``,
+``FIFO_OVERFLOW`` beside ``WINDOW_ABORTED``, and ``SAT_OUT`` beside
+``SAT_FFT``; no run clears ``SAT_FFT`` or ``TAG_DROPPED`` alone with another
+flag set.
 
 Memory test in the testbench
 ----------------------------
