@@ -964,3 +964,16 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0 (862 rules, extra rules included)
      - R70's layout
      - r72_density_and_extra_drc.rst
+   * - R73
+     - 4f969d1
+     - the sticky status bits cleared one at a time in ``tags`` and
+       ``cut_window``, ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF
+       PASS, every own check passes; GDS equal to R70's
+     - 51,145
+     - +0.955 (sign-off)
+     - 0
+     - +0.301 (slow), +0.119 (fast, sign-off)
+     - none
+     - 0
+     - R70's layout, byte for byte
+     - r73_signoff.rst
