@@ -20,7 +20,8 @@ buffers against release 1.9's 13, and the balance chain of its AXI4-Lite
 clock is built from ``sg13g2_buf_8`` (doc/floorplan.rst, Clock trees).
 Release 1.11 changes only the testbench's cases and adds a check of them,
 and keeps release 1.10's block and views: run R73 (runs/r73_signoff.rst)
-built the same GDS, netlists and SPEF, byte for byte.
+and its release run R74 (runs/r74_release.rst) built the same GDS,
+netlists and SPEF, byte for byte.
 Release 1.9 was the block of R66, rebuilt in R68, release 1.8 the block
 of R61, rebuilt in R65, release 1.7 the block of R56, rebuilt in R57,
 release 1.6 the block of R49, rebuilt in R53, release 1.5 the block of

@@ -977,3 +977,17 @@ placement. Cell counts include scan, repair and tie cells but no fill.
      - 0
      - R70's layout, byte for byte
      - r73_signoff.rst
+   * - R74
+     - 5115ab2
+     - release 1.11 from a clean clone, ``make signoff
+       SIGNOFF_FLAGS=--release``: SIGNOFF PASS with the release bars (32
+       checks, lock, faults 6 of 6); every own check passes; GDS equal to
+       R70's
+     - 51,145
+     - +0.955 (sign-off)
+     - 0
+     - +0.301 (slow), +0.119 (fast, sign-off)
+     - none
+     - 0
+     - R70's layout, byte for byte
+     - r74_release.rst
