@@ -665,6 +665,18 @@ cores. A copy of that RTL whose loader never gives back the words that it
 reads past a whole window failed each of the three images it was run on,
 at the first back-to-back pair (``STATUS.IDLE`` never came).
 
+Release 1.11 changes only the ``tags`` and ``cut_window`` images (the
+sticky bits cleared one at a time) and adds ``make status-mutants``. Its
+sign-off R73 (``--record``) and release run R74, on release 1.10's layout
+rebuilt byte for byte, gave: the twelve bench runs pass (16 of 16 items;
+``tags`` 38,043 cycles, ``cut_window`` 78,515); ``symbol_cycles`` 12,699
+and ``FIFO_PEAK`` 195; 99.5% of lines and 97.9% of branches, as in R70;
+mutants 27 of 30 and 19 of 20 caught, with the same survivors; gate
+simulation of both netlists, 24 of 24; faults 5 of 5 in R73 and 6 of 6 in
+R74. The new cases fail on a copy of the RTL whose overflow flag is cleared
+by ``WINDOW_ABORTED``'s bit: ``tags`` read ``STATUS`` 0x001 where 0x401 is
+expected, ``cut_window`` 0xC01 where 0x801 is expected.
+
 The fault ``mbist_compare_masked`` is written against the compare of
 release 1.5, which checks the function's read registers through the AND
 gates: it masks the mismatch of every collar, so every SRAM passes whatever
